@@ -1,0 +1,543 @@
+Interface
+=========
+
+Bonaire-HSM has one clock input for its core, one forwarded configuration
+clock, a receiver clock for each of its four layers, and five groups of data
+ports. All ports are active high unless their name ends in ``_n``. Bus bits
+are numbered from 0, and the field of layer ``k`` (or link ``j``) in a packed
+bus is the ``k``-th slice from the least significant end.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 20 40
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 891.07 ps
+   * - ``core_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - core reset
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - AXI4-Lite ARESETn
+   * - ``cfg_clk_out``
+     - out
+     - 1
+     -
+     - ``core_clk`` divided by 2, forwarded to the AXI4-Lite master
+   * - ``lnk_clk_0`` to ``lnk_clk_3``
+     - in
+     - 1 each
+     -
+     - receiver clock of layer ``k``, 8316.7 ps
+   * - ``lnk_rst_n_0`` to ``lnk_rst_n_3``
+     - in
+     - 1 each
+     - asynchronous
+     - link reset of layer ``k``
+   * - ``rxK_valid`` (``K`` = 0 to 3)
+     - in
+     - 8
+     - ``lnk_clk_K``
+     - link word valid, bit ``j`` for link ``j``
+   * - ``rxK_header``
+     - in
+     - 8
+     - ``lnk_clk_K``
+     - link word is a control word
+   * - ``rxK_data``
+     - in
+     - 256
+     - ``lnk_clk_K``
+     - link word, bits ``32j+31:32j`` for link ``j``
+   * - ``req_valid``
+     - in
+     - 4
+     - ``core_clk``
+     - road request valid, bit ``k`` for layer ``k``
+   * - ``req_ready``
+     - out
+     - 4
+     - ``core_clk``
+     - request queue of layer ``k`` accepts a word
+   * - ``req_data``
+     - in
+     - 128
+     - ``core_clk``
+     - request word, bits ``32k+31:32k``
+   * - ``run_valid``
+     - out
+     - 4
+     - ``core_clk``
+     - hit-run result valid
+   * - ``run_ready``
+     - in
+     - 4
+     - ``core_clk``
+     - track fitter accepts a result
+   * - ``run_data``
+     - out
+     - 184
+     - ``core_clk``
+     - result word, bits ``46k+45:46k``
+   * - ``axi_*``
+     - 
+     -
+     - ``cfg_clk_out``
+     - AXI4-Lite slave, listed below
+   * - ``scan_en``
+     - in
+     - 1
+     - ``test_clk``
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 20
+     - ``test_clk``
+     - scan chain inputs: 4 per layer (``4k+3:4k``), then 4 for the top
+   * - ``scan_out``
+     - out
+     - 20
+     - ``test_clk``
+     - scan chain outputs, in the order of ``scan_in``
+
+The AXI4-Lite slave has a 12-bit byte address and 32-bit data. Its ports are
+``axi_awvalid``, ``axi_awready``, ``axi_awaddr[11:0]``, ``axi_wvalid``,
+``axi_wready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``, ``axi_bvalid``,
+``axi_bready``, ``axi_bresp[1:0]``, ``axi_arvalid``, ``axi_arready``,
+``axi_araddr[11:0]``, ``axi_rvalid``, ``axi_rready``, ``axi_rdata[31:0]`` and
+``axi_rresp[1:0]``. The protection signals are not used and are not ports.
+Inputs are sampled, and outputs change, on the rising edge of ``cfg_clk_out``.
+
+In scan shift the chip drives one test clock onto ``core_clk`` and every
+``lnk_clk_K``. Scan ports have no function in mission mode, and ``scan_en``
+must be low there.
+
+Partition ports
+---------------
+
+Each ``hsm_layer`` partition (``u_layer0`` to ``u_layer3``) has these ports.
+Its link ports connect straight to the top's ``rxK_`` ports of its layer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 20 40
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - ``core_clk``
+     - core reset, already synchronized in the top
+   * - ``lnk_clk``
+     - in
+     - 1
+     -
+     - receiver clock
+   * - ``lnk_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - link reset
+   * - ``rx_valid``, ``rx_header``, ``rx_data``
+     - in
+     - 8, 8, 256
+     - ``lnk_clk``
+     - the eight links
+   * - ``hit_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - merged stream word valid, registered
+   * - ``hit_end``
+     - out
+     - 1
+     - ``core_clk``
+     - the word is an end marker
+   * - ``hit_data``
+     - out
+     - 32
+     - ``core_clk``
+     - hit word, or marker fields
+   * - ``cfg_link_mask``
+     - in
+     - 8
+     - ``core_clk``
+     - bit ``j`` set: link ``j`` is ignored
+   * - ``stat_sel``
+     - in
+     - 5
+     - ``core_clk``
+     - counter select
+   * - ``stat_data``
+     - out
+     - 16
+     - ``core_clk``
+     - selected counter, registered
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - ``test_clk``
+     - scan
+
+The merged stream has no ready signal. The top accepts a word on every cycle.
+
+Link words
+----------
+
+A link word is 32 bits with ``valid`` and ``header`` flags, sampled on the
+rising edge of ``lnk_clk``. Each event on a link is an event header, its hits
+in non-decreasing superstrip order, and a trailer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - header
+     - bits 31:28
+     - word
+   * - 0
+     - any
+     - hit: superstrip in bits 31:16, hit data in bits 15:0
+   * - 1
+     - 0x1
+     - event header: event tag in bits 7:0, other bits 0
+   * - 1
+     - 0x2
+     - trailer: event tag in bits 7:0, other bits 0
+   * - 1
+     - other
+     - reserved, dropped at the ingress FIFO
+
+The event tag is 8 bits and counts up by one for each trigger, wrapping at 256.
+Tag ``a`` is older than tag ``b`` when ``(b - a) mod 256`` lies in 1 to 127,
+and newer when it lies in 129 to 255. Tag arithmetic below is always modulo 256.
+
+Merged stream
+-------------
+
+The partition emits the hits of one event, over all eight links, in ascending
+merge key, followed by exactly one end marker. The merge key is the superstrip
+followed by the 3-bit link index, so hits of different links never tie. Hits
+of one link with one superstrip keep their arrival order. A hit leaves on
+``hit_data`` unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - ``hit_data`` bits
+     - end marker field (``hit_end`` = 1)
+   * - 7:0
+     - event tag
+   * - 8
+     - truncated: some link's part of the event was closed without its trailer
+   * - 9
+     - dropped: some link refused hits of this event at its full ingress FIFO
+   * - 10
+     - mismatch: some trailer carried a tag other than the event's
+   * - 31:11
+     - 0
+
+Request and result words
+------------------------
+
+A road request group is the requests of one event, in non-decreasing
+superstrip order, followed by exactly one end word. The result group of an
+event is its road-tagged hits followed by exactly one end word. An end word
+carries no request or hit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - request bits
+     - field
+   * - 15:0
+     - superstrip
+   * - 28:16
+     - road tag (13 bits)
+   * - 29
+     - end of event
+   * - 31:30
+     - reserved, ignored
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - result bits
+     - field
+   * - 31:0
+     - the stored hit word (superstrip in bits 31:16)
+   * - 44:32
+     - road tag of the request
+   * - 45
+     - end of event
+
+On a request end word (bit 29 set), bits 7:0 carry the event tag and bits 28:8
+are ignored. On a result end word (bit 45 set), bits 44:32 are 0 and the hit
+field carries the event's tag and flags:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - result end word field
+   * - 7:0
+     - event tag of the stored hits
+   * - 10:8
+     - the merged stream's truncated, dropped and mismatch flags
+   * - 11
+     - overflow: the event had over 256 hits, and those past 256 were dropped
+   * - 12
+     - cut: the join stopped at the read limit
+   * - 13
+     - tag: the request group's end word carried another tag, so the results of
+       this group belong to no event and must be discarded
+   * - 31:14
+     - 0
+
+Join
+----
+
+Each stored event is joined with one request group. For each request, in
+group order, the result group holds every stored hit whose superstrip equals
+the request's, in merge order, each with the request's road tag. A request
+whose superstrip is lower than that of the request before it in the group
+yields no result. A repeated superstrip yields its hits again, once for each
+request.
+
+The join pairs a stored event with the next request group and compares the
+group's end-word tag with the event's tag:
+
+- Equal: the result end word carries the event's flags.
+- The group is older than the event: the end word has the tag flag set, the
+  stored event is kept, and it is joined again with the next group.
+- The group is newer than the event: the end word has the tag flag set, the
+  stored event is released, and every stored event older than the group's tag
+  plus one is then released without a join. Such events are counted as lost.
+
+After any reset, the first pairing therefore aligns the two streams within
+one group, and a mismatch never persists.
+
+A read is one access of the hit store by the join. The join stops reading an
+event once it has made ``READ_LIMIT`` reads. It then discards the rest of the
+request group up to its end word, and the end word has the cut flag set.
+A request that cannot match the stored hits needs no read.
+
+Throughput
+----------
+
+Per layer, one event of up to 256 hits, 128 requests and 512 reads is joined
+every 1,122 core cycles, with requests offered on every cycle and
+``run_ready`` high. The links can deliver at most 0.857 words per core cycle,
+and the merged stream carries one word per cycle. A hit reaches the hit store
+within 10 core cycles of leaving its ingress FIFO.
+
+Ingress overflow
+----------------
+
+Each link has an ingress FIFO of ``INGRESS_DEPTH`` entries (8). A hit is
+refused while fewer than two entries are free, so header and trailer words are
+kept. Refused hits are counted, and the link's next trailer carries their count
+(saturating at 255) into the core domain, where it sets the dropped flag of the
+event. A control word that meets a full FIFO is dropped. The merged stream
+then recovers through the tag rules below.
+
+Event alignment
+---------------
+
+The partition keeps one expected event tag. A link waiting for an event drops
+hits, trailers and headers older than the expected tag. A header with the
+expected tag opens the link's part of the event. A header newer than the
+expected tag, or any header met inside the event, closes the link's part as
+truncated and stays at the FIFO head for the next event. A trailer closes the
+link's part, and sets the mismatch flag when its tag differs from the expected
+tag. When every unmasked link has closed its part, the partition emits the end
+marker and the expected tag advances by one. A header that is several tags
+ahead therefore produces one empty, truncated event for each skipped tag.
+
+After ``core_rst_n`` the expected tag is taken from the first header that
+reaches a FIFO head (the lowest link on a tie).
+
+Hit store
+---------
+
+Each layer has two 256-word hit buffers. One fills from the merged stream
+while the other is joined. A hit past the 256th of its event is dropped and
+sets the overflow flag. At an end marker the filled buffer is complete. The
+buffers swap as soon as the join has released its buffer. A hit that arrives
+while the buffer being filled holds a complete event, so that no buffer is
+free, is dropped together with its whole event, and the event is counted as
+lost.
+
+Resets
+------
+
+Every reset input is asynchronous and is synchronized on both edges before any
+logic uses it, so a reset that falls or rises between two clock edges takes
+effect at a later edge. A port's ready signal falls one edge before the logic
+behind it enters reset and rises one edge after the logic has left it, so no
+transfer completes on an edge at which its logic is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - reset
+     - what it alone does
+   * - ``core_rst_n``
+     - ``req_ready`` and ``run_valid`` are low. The request and result queues,
+       hit stores, join engines, merge trees and core-side counters are
+       cleared, and every ingress FIFO is emptied. Link words are dropped and
+       not counted. AXI4-Lite reads of core-side counters return SLVERR.
+       Configuration registers keep their values.
+   * - ``cfg_rst_n``
+     - ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low, pending
+       responses are cancelled, and the configuration registers return to
+       their reset values, under which traffic continues.
+   * - ``lnk_rst_n_K``
+     - Link words of layer ``K`` are dropped. Each of its links that is inside
+       an event closes its part at once as truncated. The expected tag holds,
+       and after release the alignment rules above close the skipped events.
+       The other layers are untouched.
+
+An ingress FIFO is emptied by either of its resets. Each side stays in reset
+until the other side has entered it.
+
+AXI4-Lite registers
+-------------------
+
+One write and one read are handled at a time. A write is accepted when both
+``axi_awvalid`` and ``axi_wvalid`` are high, and ``axi_bvalid`` rises on the
+next cycle. A read returns ``axi_rvalid`` two cycles after it is accepted,
+from the counter value of the cycle after acceptance. ``axi_wstrb`` must be
+all ones, and a write with another strobe is ignored and answered with SLVERR.
+Unmapped addresses, and writes to read-only registers, are answered with SLVERR
+and read data 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 10 15 45
+
+   * - address
+     - name
+     - access
+     - reset
+     - function
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x48534D01
+     - design identifier
+   * - 0x004
+     - ``LINK_MASK``
+     - RW
+     - 0
+     - bit ``8k+j`` ignores link ``j`` of layer ``k``
+   * - 0x008
+     - ``READ_LIMIT``
+     - RW
+     - 540
+     - bits 9:0, reads per event before the join stops
+   * - 0x00C
+     - ``STATUS``
+     - RO
+     -
+     - bit 0: core in reset
+   * - 0x040 + 0x10k
+     - ``EVENTS_k``
+     - RO, core
+     - 0
+     - result end words sent by layer ``k``
+   * - 0x044 + 0x10k
+     - ``HITS_LOST_k``
+     - RO, core
+     - 0
+     - hits dropped past 256, and in lost events
+   * - 0x048 + 0x10k
+     - ``CUTS_k``
+     - RO, core
+     - 0
+     - joins stopped at the read limit
+   * - 0x04C + 0x10k
+     - ``TAG_ERRORS_k``
+     - RO, core
+     - 0
+     - request groups whose tag differed, and events lost
+   * - 0x100 + 0x80k + 4s
+     - ``LAYER_k_s``
+     - RO, core
+     - 0
+     - counter ``s`` of partition ``k`` (``stat_sel`` = ``s``)
+
+Counters are 16 bits, read as bits 15:0, and wrap. A read of ``LAYER_k_s``
+with ``s`` from 26 to 31 returns 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - ``stat_sel``
+     - partition counter
+   * - ``3j``
+     - hits of link ``j`` merged
+   * - ``3j + 1``
+     - hits of link ``j`` refused at its full FIFO
+   * - ``3j + 2``
+     - events in which link ``j``'s part was truncated
+   * - 24
+     - end markers emitted
+   * - 25
+     - trailers whose tag differed from the expected tag
+
+Shared resources
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - requests that meet
+     - outcome
+   * - AXI4-Lite write and read of one register, accepted in one cycle
+     - the read returns the value from before the write
+   * - a counter read while it counts
+     - the value of the cycle after acceptance, including every count up to
+       that cycle
+   * - hit-store fill and join
+     - always on different buffers; a completed fill waits until the join
+       releases its buffer, and the next event's hits are dropped meanwhile
+   * - request queue push when full
+     - impossible, since ``req_ready`` is low
+   * - request queue pop when empty
+     - the join waits; a word pushed in a cycle can be popped from the next
+   * - result queue push when full
+     - the join waits
+   * - result queue pop when empty
+     - ``run_valid`` stays low
