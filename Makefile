@@ -1,0 +1,43 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+export TMPDIR := /tmp
+PYTHON ?= python3
+SIGNOFF ?= signoff
+LEVELS := hsm_layer bonaire_hsm
+
+include flow/flow.mk
+include model/model.mk
+
+.PHONY: help check-tools model-test cases bench bench-% early-% ci signoff
+
+help:
+	@echo "make ci             the checks that run on every landing"
+	@echo "make bench          testbench at both levels through signoff"
+	@echo "make model          protocol models (outside CI)"
+	@echo "make model-test     reference model tests"
+	@echo "make signoff        every level to GDS and the full sign-off"
+
+check-tools:
+	@for tool in yosys openroad sta verilator iverilog $(SIGNOFF) $(PYTHON); do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+
+model-test:
+	$(PYTHON) -m unittest discover -s model -p 'test_*.py' -v
+
+cases:
+	$(PYTHON) model/make_cases.py
+
+bench: bench-hsm_layer bench-bonaire_hsm
+
+bench-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out build/signoff_runs/bench_$*
+
+early-hsm_layer: place-hsm_layer
+	$(SIGNOFF) run signoff/hsm_layer.toml --early build/hsm_layer/4_place.odb --out build/signoff_runs/early_hsm_layer
+
+early-bonaire_hsm: synth-bonaire_hsm
+	$(SIGNOFF) run signoff/bonaire_hsm.toml --early build/bonaire_hsm/1_synth.v --out build/signoff_runs/early_bonaire_hsm
+
+ci: check-tools model-test bench ci-flow early-hsm_layer early-bonaire_hsm

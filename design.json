@@ -1,0 +1,53 @@
+{
+  "top": "bonaire_hsm",
+  "files": [
+    "rtl/sync_2ff.sv",
+    "rtl/clock_gate.sv",
+    "rtl/merge_node.sv",
+    "rtl/merge_tree.sv",
+    "rtl/event_check.sv",
+    "rtl/link_ingress.sv",
+    "rtl/layer_status.sv",
+    "rtl/hsm_layer.sv",
+    "rtl/hit_ram.sv",
+    "rtl/fifo_ram.sv",
+    "rtl/hit_store.sv",
+    "rtl/request_queue.sv",
+    "rtl/join_engine.sv",
+    "rtl/result_queue.sv",
+    "rtl/axi_regs.sv",
+    "rtl/clock_reset.sv",
+    "rtl/bonaire_hsm.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.89107, "target_ns": 0.89107},
+    {"port": "lnk_clk_0", "period_ns": 8.31669, "target_ns": 8.31669},
+    {"port": "lnk_clk_1", "period_ns": 8.31669, "target_ns": 8.31669},
+    {"port": "lnk_clk_2", "period_ns": 8.31669, "target_ns": 8.31669},
+    {"port": "lnk_clk_3", "period_ns": 8.31669, "target_ns": 8.31669}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "cfg_rst_n", "active": "low", "sync": false},
+    {"port": "lnk_rst_n_0", "active": "low", "sync": false},
+    {"port": "lnk_rst_n_1", "active": "low", "sync": false},
+    {"port": "lnk_rst_n_2", "active": "low", "sync": false},
+    {"port": "lnk_rst_n_3", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "bonaire_hsm_tb",
+    "files": ["tb/models/fakeram7_256x32.sv", "tb/models/fakeregfile_32x46.sv", "tb/bonaire_hsm_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=normal"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/hsm_model.py",
+  "macros": ["fakeram7_256x32", "fakeregfile_32x46"],
+  "platform": "asap7",
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/bonaire_hsm.func.sdc"]},
+  "goal": {"figure": "bench_event_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

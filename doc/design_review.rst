@@ -1,0 +1,186 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time by reading and
+arithmetic against the requirements. The table keeps each finding with its
+failing case, its severity, the fix taken into the specification (or the
+reason for none) and the test or run that covers it. Testbench runs are named
+by their ``+test`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 30 32
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A hit read from its FIFO waits at a tree node for another link's next
+       word and reaches the hit store about 26 cycles later.
+     - serious
+     - Hits wait in the FIFOs. A word is popped only when it wins over all
+       eight heads, and fixed registers follow the pop.
+     - RTL assertions on the fixed pop-to-write latency (4 cycles) in every
+       run, with random keys at full link spacing in ``normal``; the merge
+       model checks delivery order.
+   * - R2
+     - Link 7's FIFO fills while links 0 to 6 send low keys, its trailer is
+       dropped, and the next event takes in link 7's event N+1.
+     - serious
+     - Hits are refused while fewer than two entries are free. A header met
+       inside an event closes the link's part as truncated.
+     - ``overflow``: the case followed by two clean events, N flagged and
+       N+1, N+2 exact.
+   * - R3
+     - A core reset alone restarts only the read pointer, and stale or
+       repeated words come out.
+     - serious
+     - Either reset empties the FIFO as a whole, with a handshake. In core
+       reset the read pointer follows the write pointer.
+     - ``core_reset`` (1, 10 and 100 cycles) and ``link_reset`` (2 to 20 ns
+       pulses) in mid-traffic.
+   * - R4
+     - A link reset across header arrivals leaves link 3 on event N+1 and the
+       others on N+2.
+     - serious
+     - One expected tag per layer. Links drop older words, and a newer
+       header closes the missed event as empty and truncated.
+     - ``link_reset`` with reset windows swept across header arrivals and one
+       long link; the reference model checks one event per tag.
+   * - R5
+     - An event with 1,024 reads occupies its buffer for about 2,146 cycles,
+       and later events lose their words.
+     - serious
+     - A configurable read limit (reset value 540) cuts the join, and hits
+       past 256 are dropped. Both are flagged and counted.
+     - ``over_envelope``: a 1,024-read and a 1,200-read event among envelope
+       events.
+   * - R6
+     - The neighbor completes a request on the edge at which the queue's
+       synchronous reset clears it.
+     - serious
+     - Ready falls one edge before the logic enters reset and rises after it
+       has left.
+     - RTL assertions that no handshake completes while the logic is in
+       reset; ``core_reset`` and ``cfg_reset`` with an access in the first
+       cycle after release.
+   * - R7
+     - A figure taken between join starts measures the trigger period, not
+       the join.
+     - serious
+     - ``event_cycles`` is the largest join occupancy over envelope-maximum
+       events, and the run asserts that nothing is dropped.
+     - ``workload`` with alternating and envelope-maximum events.
+   * - R8
+     - The top has no link registers, so the link clock insertion shows as
+       hold on 1,088 top inputs and breaks the top's 10% hold-buffer cap.
+     - serious
+     - The partition budgets its link inputs from its ``lnk_clk`` pin and
+       adds the hold delay inside.
+     - Top hold at FF on ``rx*`` in ``func``; the hold-buffer area script at
+       both levels.
+   * - R9
+     - AXI4-Lite delays counted from the registers hide a 147 ps setup miss
+       at the master and an FF hold miss.
+     - serious
+     - The AXI4-Lite ports are timed against ``cfg_clk_out`` at its pin, and
+       ``cfg_clk_out`` leaves from a leaf balanced to the AXI4-Lite
+       registers.
+     - Sign-off timing of ``axi_*`` at SS and FF; the skew script's
+       ``cfg_clk_out`` check.
+   * - R10
+     - The locked cell ceilings are twice the estimates and would pass a
+       60,000-cell partition.
+     - serious
+     - None in the limits: they bound synthesis settings. The project counts
+       against 22,000 and 13,000 and sets ``INGRESS_DEPTH`` to come nearest.
+     - Cell count at the first synthesis, recorded in the runs table and the
+       README.
+   * - R11
+     - The period was rounded to 891.27 ps.
+     - minor
+     - 891.07 ps for ``core_clk`` and 1782.15 ps for ``cfg_clk``.
+     - ``signoff run --only sdc`` at both levels.
+   * - R12
+     - A 32-bit hit and a 14-bit road tag fill the 46-bit result word and
+       leave no end flag.
+     - minor
+     - A 13-bit road tag and the end flag in bit 45.
+     - ``repeats``: result runs that wrap the result FIFO while
+       ``run_ready`` toggles.
+   * - R13
+     - A core-side copy of the configuration is reset by a core reset while
+       AXI4-Lite returns the programmed values.
+     - minor
+     - One copy, in the ``cfg_clk`` domain.
+     - ``core_reset`` and ``cfg_reset`` read the configuration back.
+   * - R14
+     - A depth that is not a power of two breaks the Gray pointer wrap.
+     - minor
+     - ``INGRESS_DEPTH`` is 4, 8 or 16, checked at elaboration.
+     - Elaboration check; FIFO wrap in every run.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 30 32
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R15
+     - A core reset alone while 60 of event N's 128 requests are taken. The
+       links drop their words during the reset, so the first complete hit
+       event after release is about N+4, while the first requests are the
+       rest of N. With no tag on the requests, every later event is joined
+       with the wrong requests.
+     - serious
+     - Each request group ends with an end word carrying its event tag, and
+       each stored event keeps its tag. The join compares them, flags a
+       misaligned group and realigns within one group.
+     - ``core_reset`` and ``tag_align``: results after realignment match
+       their events, misaligned groups carry the tag flag.
+   * - R16
+     - A link reset of 10 us during event 5. Nothing advances the expected
+       tag while no header arrives, so after release every link drops words
+       until the tag wraps.
+     - serious
+     - The expected tag holds during the reset. A newer header closes each
+       skipped event as empty and truncated, one by one, and the layer
+       resumes at that header.
+     - ``link_reset`` with a reset several events long.
+   * - R17
+     - An asynchronously asserted reset reaches the queue's reset flop in one
+       cycle and the ready flop in the next, so a request is accepted as the
+       queue clears.
+     - serious
+     - Assertion and release are both synchronized, and ready falls one edge
+       before the logic reset.
+     - RTL assertion on the request and AXI4-Lite ports in every run;
+       ``core_reset`` at random phases.
+   * - R18
+     - 256 hits in superstrip 5, two requests on it and 126 on higher
+       superstrips: 1,024 cycles of reads plus 126 cycles to take the other
+       requests exceed 1,122.
+     - serious
+     - The prefetch stage discards requests that cannot match while the loop
+       reads, one a cycle.
+     - ``workload`` includes this event.
+   * - R19
+     - The result word has no room for the event flags, and an event with no
+       matching hit cannot be ended. The request port has the same conflict.
+     - serious
+     - On both ports an end word is a marker that carries no hit or request
+       and is sent exactly once per event. The result end word carries the
+       tag and flags in its hit field.
+     - Every run checks one end word per event; ``tag_align`` and
+       ``repeats`` include groups with no match.

@@ -1,0 +1,415 @@
+Bonaire-HSM specification
+=========================
+
+Bonaire-HSM is the hit sorter and merge-join of the data organizer of a
+silicon track trigger. For each of four detector layers it takes the hits of
+eight front-end links, merges them into one stream ordered by superstrip,
+stores each event, and joins it with the road requests of the pattern-match
+neighbor. The result is a stream of road-tagged hits for the track fitter. The
+block is built in ASAP7 at a core clock of 1.12224 GHz (28 times the 40.08 MHz
+bunch-crossing clock), as four hardened layer partitions and a top that holds
+the 16 memory macros.
+
+The ports, word formats and register map are given in the Bonaire-HSM
+interface specification. This document gives the structure, the clocking, the
+budgets and the floorplan, and derives the main sizes and margins.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - planned cells
+     - synthesis ceiling
+   * - partition
+     - ``hsm_layer``
+     - ``u_layer0`` to ``u_layer3``
+     - 22,000 each
+     - 44,000
+   * - top
+     - ``bonaire_hsm``
+     - one
+     - 13,000 own
+     - 26,000
+
+The partition is hardened once and placed four times. The top instantiates it
+with no parameter override, so its sizing parameter ``INGRESS_DEPTH`` is set by
+its default. The ceiling is twice the estimate, because synthesis settings
+alone move the count by half. The project holds the count to the planned size
+and records it at every synthesis.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - domain
+   * - ``core_clk``
+     - top port
+     - 891.07 ps
+     - merge tree, hit store, join, queues, FIFO read sides
+   * - ``cfg_clk``
+     - clock gate on ``core_clk`` in ``clock_reset``, open every second cycle
+     - 1782.15 ps
+     - AXI4-Lite slave and configuration
+   * - ``cfg_clk_out``
+     - top output, generated from ``cfg_clk``
+     - 1782.15 ps
+     - forwarded to the AXI4-Lite master
+   * - ``lnk_clk_0`` to ``lnk_clk_3`` (``lnk_clk`` in the partition)
+     - receiver quad of each layer
+     - 8316.69 ps
+     - ingress FIFO write sides
+   * - ``test_clk``
+     - ``shift`` mode, on ``core_clk`` and every link clock port
+     - 5000 ps
+     - every scan flop
+
+The periods follow from the bunch-crossing clock: ``core_clk`` is 28 times
+40.08 MHz, ``cfg_clk`` half of it, and the link clock three times 40.08 MHz.
+``cfg_clk`` is made by a clock gate rather than a divider flop. A toggle flop
+on ``core_clk`` opens the gate on every second cycle, so ``cfg_clk`` is high
+for half a core period and low for one and a half (SDC ``-edges {1 2 5}``),
+and its edges coincide with ``core_clk`` edges. Paths between the two are
+synchronous and timed. ``scan_en`` opens the gate in shift. ``cfg_clk_out`` is
+driven from a leaf of the ``cfg_clk`` tree balanced to the AXI4-Lite
+registers.
+
+The link clocks are asynchronous to ``core_clk`` and to each other. Each
+crossing is a Gray pointer or a reset through a two-flop synchronizer, bounded
+by a maximum delay of one core period.
+
+The modes are ``func`` and ``shift``. Setup uncertainty is 27 ps and hold
+uncertainty 8 ps. Timing uses 5% on-chip variation on cells and nets and 10%
+on the macros, which have a typical view only. Setup is signed off at SS
+(0.63 V, 100 C) and hold at SS and FF.
+
+Resets
+------
+
+Every reset input passes through a two-flop synchronizer on both edges: its
+assertion as well as its release is synchronized. No flop has an asynchronous
+clear, because no ASAP7 scan flop has one and because an asynchronously
+asserted reset that reaches synchronous-reset logic can be seen by one flop
+and missed by its neighbor in the same cycle. The synchronized reset drives
+the ready signals of its ports, and a copy one edge later drives the logic, so
+a ready falls one edge before its logic enters reset and rises one edge after
+the logic has left it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - synchronized in
+     - clears
+   * - ``core_rst_n``
+     - ``clock_reset`` (top), sent to each partition as a synchronous reset
+     - every ``core_clk`` register but the configuration
+   * - ``cfg_rst_n``
+     - ``clock_reset``
+     - the AXI4-Lite slave and configuration
+   * - ``lnk_rst_n_K``
+     - ``hsm_layer`` of layer ``K``, into both its clocks
+     - the link side of its ingress FIFOs, and closes open events
+
+What each reset alone does at the ports is given in the interface
+specification, section Resets. An ingress FIFO is emptied by either of its
+resets. A handshake through the synchronizers keeps each side in reset until
+the other has entered it, and while the read side is in reset its pointer
+follows the synchronized write pointer, so the FIFO is empty and never full.
+
+Data path
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - level
+     - function
+     - pipeline
+   * - ``link_ingress`` (x8)
+     - partition
+     - link input register, control-word decode, ``INGRESS_DEPTH``-entry flop
+       FIFO with a show-ahead head, Gray pointers, overflow policy
+     -
+   * - ``event_check``
+     - partition
+     - event alignment at the eight FIFO heads
+     - at the heads
+   * - ``merge_tree`` of 7 ``merge_node``
+     - partition
+     - two-input merges over the eight heads; only the winning FIFO is popped
+     - compare and pop in 1 cycle
+   * - ``layer_status``
+     - partition
+     - per-link counters behind ``stat_sel``
+     - off the data path
+   * - merge output, partition output, top input registers
+     - boundary
+     - fixed registers with no flow control
+     - 3 cycles
+   * - ``hit_store`` (x4)
+     - top
+     - two ``fakeram7_256x32`` buffers, fill and swap
+     - write 1 cycle
+   * - ``request_queue`` (x4)
+     - top
+     - request port into a ``fakeregfile_32x46``, prefetch toward the join
+     -
+   * - ``join_engine`` (x4)
+     - top
+     - lockstep walk of requests and hit runs, tag alignment, read limit
+     - 2-cycle loop
+   * - ``result_queue`` (x4)
+     - top
+     - results into a ``fakeregfile_32x46``, output registers at the port
+     -
+   * - ``axi_regs``
+     - top
+     - AXI4-Lite slave, configuration, counters
+     - on ``cfg_clk``
+   * - ``clock_reset``
+     - top
+     - ``cfg_clk`` gate, ``cfg_clk_out``, reset synchronizers
+     -
+
+Merge tree
+~~~~~~~~~~
+
+Each merge node follows the two-input merge kernel of "Modular Sorting on a
+Fine-Grained Many-Core Processor Array", section 3.2. It passes the lower of
+its two keys. Once one input shows the end of the event it passes the other
+until that one ends too, and then passes a single end. The key is the 16-bit
+superstrip followed by the 3-bit link index, so keys of different links never
+tie, and a link that has closed its part of the event counts as the highest
+key.
+
+Hits wait in the ingress FIFOs, never in the tree. A word leaves its FIFO only
+when it wins at every node, which needs every competing link to show its head
+word or its end. The seven nodes therefore compare the eight heads in one
+cycle, and the compare-and-pop loop through three levels of nodes back into
+the head registers is the critical path of the partition. When every link
+shows its end, the tree pops the closing words together and forwards one end
+marker.
+
+After the pop a hit passes the merge output register, the partition output
+register and the top input register, and is written into the hit store on the
+next edge. It reaches the hit store 4 cycles after it left its FIFO, against
+the limit of 10. Because no hit waits inside the tree, this latency does not
+depend on the traffic of other links (finding R1).
+
+Event alignment
+~~~~~~~~~~~~~~~
+
+``event_check`` keeps one expected event tag for the layer and a state for
+each link: waiting for the header of the expected event, open, or closed. The
+rules are those of the interface specification, section Event alignment.
+They keep every link of a layer on the same event after a lost trailer, an
+overflow or a reset (findings R2 and R4). Because the expected tag holds
+during a link reset and the skipped events are closed one by one at the first
+newer header, every layer emits exactly one end marker for each tag, and the
+joins of the four layers stay in step with the neighbor.
+
+Hit store and join
+~~~~~~~~~~~~~~~~~~
+
+Each layer has two 256 x 32 hit buffers. One fills from the merged stream
+while the other is joined, and they swap as soon as the join releases its
+buffer. With each buffer the fill records the event's tag and flags, its hit
+count and the superstrip of its last hit.
+
+The join walks the request group and the stored hits in lockstep. Its loop is
+two cycles long. In the first the address register drives the hit-store macro.
+In the second the read data passes the buffer select, the superstrip compare
+and the next-address select back into the address register. The address
+increment, the start of the current run and whether the next request repeats
+the current superstrip are computed outside the loop. A repeated superstrip
+rewinds the address to the start of its run.
+
+A request that cannot match needs no read and must not hold up the loop. The
+prefetch stage in front of the join classifies each request before it
+reaches the loop. A request whose superstrip is above the last stored hit's,
+or below the first hit after a run whose end is already known, is discarded
+there, one a cycle, while the loop goes on reading.
+
+The request group's end word carries its event tag, and the join compares it
+with the tag of the stored event. The outcome of each case is given in the
+interface specification, section Join. After any reset the two streams are
+therefore aligned within one group, and the results of a misaligned group are
+flagged so that the fitter discards them.
+
+Queues and long hauls
+~~~~~~~~~~~~~~~~~~~~~
+
+The request port allows no retiming stage. The request queues stand at the
+west edge within about 40 um of their pins, the request enters the register
+file's write port directly, and ``req_ready`` comes straight from a full-flag
+register. The result queues stand at the east edge, their outputs come from
+registers there, and ``run_ready`` acts only on the output register pair
+beside them. Between a layer's join engine, above its partition, and the two
+edge columns, every signal is registered at both ends, including the backward
+flow control, so no combinational path crosses the die.
+
+Budgets
+-------
+
+Throughput
+~~~~~~~~~~
+
+At the 1 MHz trigger rate one event arrives every 1,122.24 core cycles. The
+join reads the hit store every second cycle, so the 512 reads of an
+envelope-maximum event take 1,024 cycles, which leaves 98 cycles for the swap,
+the request prefetch and the pipeline drain. Requests that need no read are
+discarded beside the loop, so the 128 requests add no cycles of their own
+while a run is being read.
+
+The read limit stops a join that would hold its buffer past the arrival of the
+next event. Its reset value, 540 reads, is the largest for which
+``2 x 540 + 42`` cycles of swap, prefetch and drain still fit in 1,122. An
+event beyond the envelope is cut at the limit, flagged and counted, and never
+delays the next (finding R5).
+
+The testbench's workload run offers envelope-maximum events on every layer at
+the trigger rate and prints ``event_cycles``, the largest join occupancy of any
+event, from the swap that starts its join to the first cycle at which the next
+join could start (finding R7). The goal is at most 1,122.
+
+Links and ingress FIFOs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The eight links of a layer deliver at most 8 x 120.24 / 1,122.24 = 0.857 words
+a core cycle, and the merge root drains one a cycle, so the tree keeps up with
+the links on average. A link whose head key is high waits while the other
+links deliver lower keys, and keeps receiving. An ingress FIFO of 8 entries
+covers 8 link words, about 75 core cycles, of such skew. Hits are refused while
+fewer than two entries are free, so a trailer and the next header always find
+room.
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - edge
+     - clock
+     - outside
+     - inside
+   * - ``req_``
+     - top west
+     - ``core_clk``
+     - 579 ps in, and on ready out
+     - 312 ps
+   * - ``run_``
+     - top east
+     - ``core_clk``
+     - 446 ps out, and on ready in
+     - 445 ps
+   * - ``rxK_``
+     - south, under each partition
+     - ``lnk_clk_K``
+     - 3.33 ns
+     - 4.99 ns
+   * - ``axi_``
+     - top north
+     - ``cfg_clk_out`` at its pin
+     - 802 ps
+     - 980 ps
+
+The ``req_``, ``run_`` and ``rx`` delays count from the mean clock arrival at
+the port registers, and the AXI4-Lite delays from ``cfg_clk_out`` at its pin
+(finding R9). Minimum delays are 0.
+
+The top has no link registers, so at the top the link ports' minimum delay
+counts from the clock port, and the whole link clock insertion would show as
+hold at the partition pins. The partition therefore budgets its link inputs
+from its own ``lnk_clk`` pin, and the hold delay that the links need is added
+inside the partition, under its 8% cap on hold buffers (finding R8).
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Insertion delay is at most 595 ps for ``core_clk`` and each link clock and
+714 ps for ``cfg_clk``, measured flat from the top port. The plan is about
+250 ps inside a partition and about 500 ps to the top's own registers, so the
+partition's ``core_clk`` pin is tapped earlier in the top tree by its internal
+insertion. Skew across the hierarchy is at most 100 ps, apart from scheduled
+registers, which must land within 15 ps of their planned offsets.
+
+The join loop's halves are unbalanced: half A is a register driving the macro
+address, while half B holds the macro's 218 ps clock-to-output (240 ps with
+the 10% derate), the buffer select, the compare and the next-address select.
+The hit-store macros' clock pins are therefore scheduled early, which moves
+slack from half A into half B and also helps the macros' 50 ps input hold.
+Each offset is listed in the skew schedule with its path and reason, and the
+flow builds it after the tree.
+
+Power and other caps
+~~~~~~~~~~~~~~~~~~~~
+
+Static IR drop is at most 3% of the supply for each rail, shared as 1% inside
+the partition and 2% at the top, since the drops add. For IR analysis each
+256 x 32 macro is budgeted at 3 mW and each 32 x 46 macro at 1.5 mW. SLVT
+cells are at most 32% of instances. Hold buffers are at most 8% of the
+standard-cell area in a partition and 10% at the top.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is 3 wide by 2 high at 58% utilization, routed on M1 to M6.
+From 22,000 cells of about 0.13 um\ :sup:`2` each, its core is about
+2,860 / 0.58 = 4,930 um\ :sup:`2`, or 86 x 57 um. The outline is recomputed
+from each synthesis.
+
+The eight links enter on the south edge in link order from west to east, and
+each ``link_ingress`` sits above its own pins. The comparator tree lies above
+the FIFO heads and converges on the north edge center, where the stream,
+``core_clk``, the reset, configuration, status and scan pins are. The
+``lnk_clk`` tree covers only the southern band. Rails run on M1 and M2 with
+straps on M5 and M6, and the supply pins are on M6.
+
+Top
+~~~
+
+The four partitions stand in a row along the south edge in layer order, west
+to east, with plain channels of 10 um between them. A strip of rows about
+4 um high under them holds the link and ``lnk_clk`` port buffers. Above each
+partition stand its two hit-store macros (8.36 x 42 um), side by side with
+their pins (M4, left edge) facing its join engine. The four request FIFOs
+(6.08 x 16.8 um) form a column at the west edge, and the four result FIFOs a
+column at the east edge. ``axi_regs``, ``clock_reset`` and the ``core_clk``
+and ``cfg_clk_out`` pins are at the north edge center. With partitions near
+87 x 58 um the die is near 390 x 135 um. The top routes signals up to M7 and
+carries power on M8 and M9.
+
+Scan
+----
+
+Scan flops replace every functional flop except the synchronizers. Each
+partition has four chains and the top four of its own, and the top exposes
+all twenty. No chain mixes link clock flops with ``core_clk`` flops, so no
+lockup latch is needed, and no chain ends on a synchronizer's first stage.
+The ASAP7 scan flop has an inverted output only, so each chain inverts at
+every stage, and the shift test accounts for the parity. Scan ports are
+declared in the RTL, with outputs tied low until the flow stitches them.
+
+Protocol models
+---------------
+
+The end-of-event and tag rules of the merge tree and the ownership of the
+double-buffered hit store are model-checked in Murphi. The models, what they
+cover and what they found are described in the Bonaire-HSM protocol models
+reference.
