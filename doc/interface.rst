@@ -233,7 +233,7 @@ in non-decreasing superstrip order, and a trailer.
      - reserved, dropped at the ingress FIFO
 
 The event tag is 8 bits and counts up by one for each trigger, wrapping at 256.
-Tag ``a`` is older than tag ``b`` when ``(b - a) mod 256`` lies in 1 to 127,
+Tag ``a`` is older than tag ``b`` when ``(b - a) mod 256`` lies in 1 to 128,
 and newer when it lies in 129 to 255. Tag arithmetic below is always modulo 256.
 
 Merged stream
@@ -332,23 +332,36 @@ whose superstrip is lower than that of the request before it in the group
 yields no result. A repeated superstrip yields its hits again, once for each
 request.
 
-The join pairs a stored event with the next request group and compares the
-group's end-word tag with the event's tag:
+Every request group yields exactly one result end word. The join knows the
+tag of the next request group once it has seen one end word since the last
+core reset: groups arrive in event order, so the next one carries the last
+end word's tag plus one. It pairs the oldest stored event with the next group
+as follows.
 
-- Equal: the result end word carries the event's flags.
-- The group is older than the event: the end word has the tag flag set, the
-  stored event is kept, and it is joined again with the next group.
-- The group is newer than the event: the end word has the tag flag set, the
-  stored event is released, and every stored event older than the group's tag
-  plus one is then released without a join. Such events are counted as lost.
+- The next group's tag is known and older than the stored event's: the group
+  is discarded without a read, one request a cycle. Its end word carries the
+  group's tag with the tag flag set, and the stored event is kept.
+- The next group's tag is known and newer than the stored event's: the stored
+  event's group was lost, so the event is released without a join and
+  counted as lost.
+- Otherwise the event is joined with the group, and the group's end-word tag
+  is compared with the event's. Equal: the result end word carries the
+  event's tag and flags. Different: the end word carries the event's tag with
+  the tag flag set. A group older than the event keeps the event for the next
+  group, and a group newer than the event releases it.
 
-After any reset, the first pairing therefore aligns the two streams within
-one group, and a mismatch never persists.
+After any reset, at most one group is therefore joined with the wrong event,
+and its results are flagged. Every later group is either joined with its own
+event or discarded without reads.
 
-A read is one access of the hit store by the join. The join stops reading an
-event once it has made ``READ_LIMIT`` reads. It then discards the rest of the
-request group up to its end word, and the end word has the cut flag set.
-A request that cannot match the stored hits needs no read.
+A read is one access of the hit store by the join. The join reads each stored
+hit once as it walks forward, and keeps the hit that ends a run, so the next
+request does not read it again. A repeated superstrip reads its run once more
+for each repeat, and no further. An event of 256 hits in 64 runs of 4, whose
+128 requests name each run twice, therefore takes 512 reads. A request that cannot match the stored hits needs no read.
+The join stops reading an event once it has made ``READ_LIMIT`` reads. It then
+discards the rest of the request group up to its end word, and the end word
+has the cut flag set.
 
 Throughput
 ----------
@@ -362,7 +375,7 @@ within 10 core cycles of leaving its ingress FIFO.
 Ingress overflow
 ----------------
 
-Each link has an ingress FIFO of ``INGRESS_DEPTH`` entries (8). A hit is
+Each link has an ingress FIFO of ``INGRESS_DEPTH`` entries (16). A hit is
 refused while fewer than two entries are free, so header and trailer words are
 kept. Refused hits are counted, and the link's next trailer carries their count
 (saturating at 255) into the core domain, where it sets the dropped flag of the
@@ -383,7 +396,16 @@ marker and the expected tag advances by one. A header that is several tags
 ahead therefore produces one empty, truncated event for each skipped tag.
 
 After ``core_rst_n`` the expected tag is taken from the first header that
-reaches a FIFO head (the lowest link on a tie).
+reaches a FIFO head (the lowest link on a tie). No end marker is formed while
+every link is masked, or before the expected tag is known.
+
+A link's refused-hit count is added to its counter when a trailer of that
+link leaves the FIFO, whether the trailer closes the link's part or is
+dropped as old. Only a closing trailer sets the dropped flag. A trailer
+dropped at a full FIFO leaves the count on the link side for the next trailer.
+Counter 25 counts every closing trailer whose tag differs, so one event can
+count several times. A change of ``cfg_link_mask`` takes effect one cycle
+after it reaches the partition.
 
 Hit store
 ---------
@@ -496,7 +518,8 @@ and read data 0.
      - 0
      - counter ``s`` of partition ``k`` (``stat_sel`` = ``s``)
 
-Counters are 16 bits, read as bits 15:0, and wrap. A read of ``LAYER_k_s``
+Counters are 16 bits, read as bits 15:0, and wrap. ``stat_data`` shows the
+selected counter as it stood at the end of the previous cycle. A read of ``LAYER_k_s``
 with ``s`` from 26 to 31 returns 0.
 
 .. list-table::

@@ -1,0 +1,291 @@
+import unittest
+
+from hsm_model import (LayerPartition, LayerTop, Request, RequestGroup, end_word, header_word,
+                       hit_word, is_newer, is_older, join, join_layer, superstrip, trailer_word)
+
+
+def event_schedule(start, tag, links, trailer_tags=None):
+    """links: {link: [superstrip, ...]}; one word per link cycle from start."""
+    schedule = {}
+    for j, strips in links.items():
+        words = [header_word(tag)]
+        words += [hit_word(ss, (j << 12) | n) for n, ss in enumerate(strips)]
+        words.append(trailer_word((trailer_tags or {}).get(j, tag)))
+        for offset, word in enumerate(words):
+            schedule.setdefault(start + offset, {})[j] = word
+    return schedule
+
+
+def merge(*schedules):
+    out = {}
+    for schedule in schedules:
+        for cycle, words in schedule.items():
+            for j, word in words.items():
+                assert j not in out.setdefault(cycle, {})
+                out[cycle][j] = word
+    return out
+
+
+def keys(event):
+    return [(superstrip(h), h >> 12 & 0xF) for h in event.hits]
+
+
+class TagTest(unittest.TestCase):
+
+    def test_order(self):
+        self.assertTrue(is_older(5, 6))
+        self.assertTrue(is_older(250, 3))
+        self.assertTrue(is_newer(3, 250))
+        self.assertTrue(is_older(0, 128))
+        self.assertFalse(is_newer(0, 128))
+
+
+class MergeTest(unittest.TestCase):
+
+    def test_order_and_marker(self):
+        links = {j: [j, 10, 40 - j] for j in range(8)}
+        links[2] = []
+        partition = LayerPartition()
+        events = partition.run(event_schedule(0, 7, links))
+        self.assertEqual(len(events), 1)
+        event = events[0]
+        self.assertEqual(event.tag, 7)
+        self.assertEqual(event.marker(), 7)
+        expected = sorted((ss, j) for j, strips in links.items() for ss in strips)
+        self.assertEqual(keys(event), expected)
+        self.assertEqual(partition.merged[3], 3)
+        self.assertEqual(partition.markers, 1)
+
+    def test_same_superstrip_keeps_arrival_order(self):
+        partition = LayerPartition()
+        links = {j: [] for j in range(8)}
+        links[4] = [9, 9, 9]
+        event = partition.run(event_schedule(0, 1, links))[0]
+        self.assertEqual([h & 0xFFF for h in event.hits], [0, 1, 2])
+
+    def test_reserved_control_word_dropped(self):
+        schedule = event_schedule(0, 3, {j: [5] for j in range(8)})
+        schedule[1][0] = (1, 0x70000055)
+        schedule = merge(schedule, {1: {}})
+        partition = LayerPartition()
+        event = partition.run(schedule)[0]
+        self.assertEqual(len(event.hits), 7)
+        self.assertEqual(event.marker(), 3)
+
+    def test_trailer_tag_mismatch(self):
+        partition = LayerPartition()
+        event = partition.run(event_schedule(0, 9, {j: [1] for j in range(8)}, {5: 0x33}))[0]
+        self.assertTrue(event.mismatch)
+        self.assertEqual(event.marker(), 9 | 1 << 10)
+        self.assertEqual(partition.tag_differs, 1)
+
+    def test_masked_link_ignored(self):
+        partition = LayerPartition(mask=1 << 6)
+        links = {j: [j] for j in range(8)}
+        event = partition.run(event_schedule(0, 2, links))[0]
+        self.assertEqual(len(event.hits), 7)
+        self.assertEqual(event.marker(), 2)
+
+    def test_r2_overflow_keeps_trailer(self):
+        # R2: links 0..6 send 20 low hits, link 7 sends 20 hits at 0x8000 and up
+        links = {j: list(range(0, 40, 2)) for j in range(7)}
+        links[7] = list(range(0x8000, 0x8014))
+        clean = {j: [100 + j] for j in range(8)}
+        schedule = merge(event_schedule(0, 40, links), event_schedule(30, 41, clean),
+                         event_schedule(40, 42, clean))
+        for lag in range(4):
+            partition = LayerPartition(view_lag=lag)
+            events = partition.run(schedule)
+            self.assertEqual([e.tag for e in events], [40, 41, 42])
+            first = events[0]
+            self.assertTrue(first.dropped)
+            self.assertFalse(first.truncated)
+            kept = [h for h in first.hits if superstrip(h) >= 0x8000]
+            self.assertEqual(len(kept) + partition.refused[7], 20)
+            self.assertEqual([superstrip(h) for h in kept],
+                             list(range(0x8000, 0x8000 + len(kept))))
+            self.assertEqual(len(first.hits), 140 + len(kept))
+            for event in events[1:]:
+                self.assertEqual(event.marker(), event.tag)
+                self.assertEqual(len(event.hits), 8)
+        self.assertEqual(len(LayerPartition(view_lag=0).run(schedule)[0].hits), 155)
+        self.assertEqual(len(LayerPartition(depth=8).run(schedule)[0].hits), 147)
+
+    def test_header_ahead_gives_empty_truncated_events(self):
+        links = {j: [j] for j in range(8)}
+        schedule = merge(event_schedule(0, 10, links), event_schedule(10, 13, links))
+        events = LayerPartition().run(schedule)
+        self.assertEqual([e.tag for e in events], [10, 11, 12, 13])
+        self.assertEqual([len(e.hits) for e in events], [8, 0, 0, 8])
+        self.assertEqual([e.truncated for e in events], [False, True, True, False])
+
+    def test_header_inside_event_truncates(self):
+        links = {j: [1, 2] for j in range(8)}
+        schedule = event_schedule(0, 5, links)
+        del schedule[3][4]
+        schedule = merge(schedule, event_schedule(10, 6, links))
+        partition = LayerPartition()
+        events = partition.run(schedule)
+        self.assertEqual([e.tag for e in events], [5, 6])
+        self.assertTrue(events[0].truncated)
+        self.assertEqual(len(events[0].hits), 16)
+        self.assertEqual(events[1].marker(), 6)
+        self.assertEqual(partition.truncations[4], 1)
+
+    def test_r4_link_reset_with_one_long_link(self):
+        # link 3 is inside a long event while the others wait with the next header
+        short = {j: [j] for j in range(8) if j != 3}
+        long = {3: list(range(0x100, 0x100 + 40))}
+        schedule = merge(event_schedule(0, 20, short), event_schedule(0, 20, long),
+                         event_schedule(12, 21, {j: [0x10 + j] for j in short}),
+                         event_schedule(50, 21, {3: [0x200]}),
+                         event_schedule(70, 22, {j: [j] for j in range(8)}))
+        for reset_at, until, survives in ((11, 13, False), (14, 16, False), (25, 27, False),
+                                          (8, 11, True), (10, 12, True)):
+            partition = LayerPartition()
+            actions = {reset_at: [lambda p, until=until: p.link_reset(until)]}
+            events = partition.run(schedule, actions)
+            self.assertEqual([e.tag for e in events], [20, 21, 22])
+            self.assertTrue(events[0].truncated)
+            if survives:
+                self.assertEqual(events[1].marker(), 21)
+                self.assertEqual(len(events[1].hits), 8)
+            else:
+                self.assertTrue(events[1].truncated)
+                self.assertEqual([superstrip(h) for h in events[1].hits], [0x200])
+            self.assertEqual(events[2].marker(), 22)
+
+    def test_link_reset_longer_than_events(self):
+        links = {j: [j, 0x40] for j in range(8)}
+        schedule = merge(*(event_schedule(20 * n, n, links) for n in range(6)))
+        partition = LayerPartition()
+        events = partition.run(schedule, {21: [lambda p: p.link_reset(75)]})
+        self.assertEqual([e.tag for e in events], [0, 1, 2, 3, 4, 5])
+        self.assertEqual([len(e.hits) for e in events], [16, 0, 0, 0, 16, 16])
+        self.assertEqual([e.truncated for e in events], [False, True, True, True, False, False])
+
+    def test_r3_core_reset_mid_event(self):
+        links = {j: list(range(10)) for j in range(8)}
+        schedule = merge(event_schedule(0, 60, links), event_schedule(20, 61, links))
+        for length in (1, 2, 5):
+            partition = LayerPartition()
+            events = partition.run(schedule, {4: [lambda p, n=length: p.core_reset(4 + n)]})
+            self.assertEqual([e.tag for e in events], [61])
+            self.assertEqual(events[0].marker(), 61)
+            self.assertEqual(len(events[0].hits), 80)
+            self.assertEqual(partition.markers, 1)
+
+    def test_expected_tag_from_first_header_lowest_link(self):
+        schedule = event_schedule(0, 30, {j: [1] for j in range(8)})
+        schedule[0][0] = header_word(29)
+        events = LayerPartition().run(schedule)
+        self.assertEqual(events[0].tag, 29)
+        self.assertTrue(events[0].truncated)
+
+
+class JoinTest(unittest.TestCase):
+
+    def hits(self, strips):
+        return [(ss << 16) | n for n, ss in enumerate(strips)]
+
+    def test_repeat_and_miss(self):
+        hits = self.hits([2, 4, 4, 7])
+        requests = [Request(1, 10), Request(4, 11), Request(4, 12), Request(5, 13), Request(7, 14)]
+        outcome = join(hits, requests)
+        self.assertEqual(outcome.words, [(11 << 32) | hits[1], (11 << 32) | hits[2],
+                                         (12 << 32) | hits[1], (12 << 32) | hits[2],
+                                         (14 << 32) | hits[3]])
+        self.assertEqual(outcome.reads, 6)
+        self.assertFalse(outcome.cut)
+
+    def test_lower_request_yields_nothing(self):
+        hits = self.hits([3, 5])
+        outcome = join(hits, [Request(5, 1), Request(3, 2), Request(5, 3)])
+        self.assertEqual(outcome.words, [(1 << 32) | hits[1], (3 << 32) | hits[1]])
+
+    def test_no_read_past_last_hit(self):
+        hits = self.hits([5] * 256)
+        requests = [Request(5, 1), Request(5, 2)] + [Request(6 + n, 3) for n in range(126)]
+        outcome = join(hits, requests)
+        self.assertEqual(outcome.reads, 512)
+        self.assertEqual(len(outcome.words), 512)
+
+    def test_envelope_event_has_512_reads(self):
+        strips = [10 + 3 * (n // 4) for n in range(256)]
+        requests = []
+        for run in range(64):
+            requests += [Request(10 + 3 * run, run), Request(10 + 3 * run, run + 64)]
+        outcome = join(self.hits(strips), requests)
+        self.assertEqual(outcome.reads, 512)
+        self.assertEqual(len(outcome.words), 512)
+
+    def test_r5_read_limit_cut(self):
+        hits = self.hits([9] * 8)
+        outcome = join(hits, [Request(9, n) for n in range(128)])
+        self.assertTrue(outcome.cut)
+        self.assertEqual(outcome.reads, 540)
+        self.assertEqual(len(outcome.words), 540)
+        self.assertEqual(outcome.words[-1], (67 << 32) | hits[3])
+        outcome = join(self.hits([9] * 16), [Request(9, n) for n in range(75)])
+        self.assertEqual(len(outcome.words), 540)
+
+    def test_overflow_and_cut_in_end_word(self):
+        top = LayerTop(read_limit=20)
+        from hsm_model import MergedEvent
+        top.store(MergedEvent(4, self.hits([1] * 300)))
+        top.request(RequestGroup([Request(1, 2)], 4))
+        words = top.results[0]
+        self.assertEqual(len(words), 21)
+        self.assertEqual(words[-1], end_word(4, overflow=True, cut=True))
+        self.assertEqual(top.counters.hits_lost, 44)
+        self.assertEqual(top.counters.cuts, 1)
+
+
+class AlignmentTest(unittest.TestCase):
+
+    def events(self, tags):
+        from hsm_model import MergedEvent
+        return [MergedEvent(t, [(t << 16) | 1]) for t in tags]
+
+    def test_group_older_keeps_event(self):
+        groups = [RequestGroup([Request(10, 1)], 10), RequestGroup([Request(11, 2)], 10),
+                  RequestGroup([Request(11, 3)], 11)]
+        top = join_layer(self.events([10, 11]), groups)
+        self.assertEqual(top.results[1], [(2 << 32) | (11 << 16) | 1,
+                                          end_word(11, tag_error=True)])
+        self.assertEqual(top.results[2], [(3 << 32) | (11 << 16) | 1, end_word(11)])
+        self.assertEqual(top.counters.tag_errors, 1)
+
+    def test_group_newer_releases_events(self):
+        groups = [RequestGroup([Request(30, 1)], 30), RequestGroup([Request(31, 2)], 32),
+                  RequestGroup([Request(33, 3)], 33)]
+        top = join_layer(self.events([30, 31, 32, 33]), groups)
+        self.assertEqual(top.results[1], [(2 << 32) | (31 << 16) | 1,
+                                          end_word(31, tag_error=True)])
+        self.assertEqual(top.results[2], [(3 << 32) | (33 << 16) | 1, end_word(33)])
+        self.assertEqual(top.counters.tag_errors, 2)
+        self.assertEqual(top.counters.hits_lost, 1)
+        self.assertEqual(top.counters.events, 3)
+
+    def test_lost_event_then_extra_group(self):
+        groups = [RequestGroup([Request(t, t)], t) for t in (20, 21, 22, 23)]
+        top = join_layer(self.events([20, 21, 22, 23]), groups, lost_tags={22})
+        self.assertEqual(top.results[2], [end_word(23, tag_error=True)])
+        self.assertEqual(top.results[3], [(23 << 32) | (23 << 16) | 1, end_word(23)])
+        self.assertEqual(top.counters.tag_errors, 2)
+
+    def test_empty_event_gives_end_word_only(self):
+        from hsm_model import MergedEvent
+        top = join_layer([MergedEvent(3, [], truncated=True)],
+                         [RequestGroup([Request(1, 1), Request(2, 2)], 3)])
+        self.assertEqual(top.results, [[end_word(3, 1 << 8)]])
+
+    def test_request_words(self):
+        group = RequestGroup([Request(0x1234, 0x1ABC)], 0x56, spare=0x1FFFFF)
+        words = group.words()
+        self.assertEqual(words[0], 0x1ABC1234)
+        self.assertEqual(words[1] & 0x200000FF, 0x20000056)
+
+
+if __name__ == '__main__':
+    unittest.main()
