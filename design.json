@@ -21,33 +21,110 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.89107, "target_ns": 0.89107},
-    {"port": "lnk_clk_0", "period_ns": 8.31669, "target_ns": 8.31669},
-    {"port": "lnk_clk_1", "period_ns": 8.31669, "target_ns": 8.31669},
-    {"port": "lnk_clk_2", "period_ns": 8.31669, "target_ns": 8.31669},
-    {"port": "lnk_clk_3", "period_ns": 8.31669, "target_ns": 8.31669}
+    {
+      "port": "core_clk",
+      "period_ns": 0.89107,
+      "target_ns": 0.89107
+    },
+    {
+      "port": "lnk_clk_0",
+      "period_ns": 8.31669,
+      "target_ns": 8.31669
+    },
+    {
+      "port": "lnk_clk_1",
+      "period_ns": 8.31669,
+      "target_ns": 8.31669
+    },
+    {
+      "port": "lnk_clk_2",
+      "period_ns": 8.31669,
+      "target_ns": 8.31669
+    },
+    {
+      "port": "lnk_clk_3",
+      "period_ns": 8.31669,
+      "target_ns": 8.31669
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "cfg_rst_n", "active": "low", "sync": false},
-    {"port": "lnk_rst_n_0", "active": "low", "sync": false},
-    {"port": "lnk_rst_n_1", "active": "low", "sync": false},
-    {"port": "lnk_rst_n_2", "active": "low", "sync": false},
-    {"port": "lnk_rst_n_3", "active": "low", "sync": false}
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lnk_rst_n_0",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lnk_rst_n_1",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lnk_rst_n_2",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lnk_rst_n_3",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "bonaire_hsm_tb",
-    "files": ["tb/models/fakeram7_256x32.sv", "tb/models/fakeregfile_32x46.sv", "tb/bonaire_hsm_tb.sv"],
+    "files": [
+      "tb/models/fakeram7_256x32.sv",
+      "tb/models/fakeregfile_32x46.sv",
+      "tb/bonaire_hsm_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=normal"]
+    "plusargs": [
+      "+test=normal",
+      "+test=workload",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=link_reset",
+      "+test=overflow",
+      "+test=repeats",
+      "+test=over_envelope",
+      "+test=axi",
+      "+test=tag_align",
+      "+test=random1",
+      "+test=random2"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/hsm_model.py",
-  "macros": ["fakeram7_256x32", "fakeregfile_32x46"],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeregfile_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/bonaire_hsm.func.sdc"]},
-  "goal": {"figure": "bench_event_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/bonaire_hsm.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_event_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

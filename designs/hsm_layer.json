@@ -58,7 +58,18 @@
     "seconds": 40,
     "instance": "dut.u_layer0",
     "plusargs": [
-      "+test=normal"
+      "+test=normal",
+      "+test=workload",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=link_reset",
+      "+test=overflow",
+      "+test=repeats",
+      "+test=over_envelope",
+      "+test=axi",
+      "+test=tag_align",
+      "+test=random1",
+      "+test=random2"
     ]
   },
   "spec": "doc/interface.rst",

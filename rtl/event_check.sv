@@ -23,6 +23,9 @@ module event_check (
   logic       tag_known;
   logic [7:0] link_open;
   logic [7:0] link_closed;
+  logic [7:0] link_done;
+  logic [7:0] done_dropped;
+  logic [7:0] done_mismatch;
   logic [7:0] first_header;
   logic [7:0] first_tag [8];
   logic [7:0] dropped;
@@ -50,7 +53,7 @@ module event_check (
     assign count = head_count[8*j +: 8];
     assign tag = head_tag[8*j +: 8];
     assign active = ~link_mask[j];
-    assign waiting = ~link_open[j] & ~link_closed[j];
+    assign waiting = ~link_open[j] & ~link_closed[j] & ~link_done[j];
     assign is_hit = head_valid[j] & ~control;
     assign is_header = head_valid[j] & control & ~trailer;
     assign is_trailer = head_valid[j] & control & trailer;
@@ -66,8 +69,8 @@ module event_check (
     assign close_late = is_header & tag_known & newer & ~head_reset[j];
 
     // a masked or closed link shows an end, an open link its head
-    assign leaf_valid[j] = ~active | link_closed[j] | (link_open[j] & head_valid[j]);
-    assign leaf_end[j] = ~active | link_closed[j] | (link_open[j] & head_valid[j] & control);
+    assign leaf_valid[j] = ~active | link_closed[j] | link_done[j] | (link_open[j] & head_valid[j]);
+    assign leaf_end[j] = ~active | link_closed[j] | link_done[j] | (link_open[j] & head_valid[j] & control);
 
     always_comb begin
       if (~active) begin
@@ -83,11 +86,23 @@ module event_check (
       if (~core_rst_n | ~active | event_end) begin
         link_open[j] <= 1'b0;
         link_closed[j] <= 1'b0;
+        link_done[j] <= 1'b0;
+      end else if (head_reset[j] & link_open[j] & is_trailer) begin
+        link_open[j] <= 1'b0;
+        link_done[j] <= 1'b1;
       end else if (head_reset[j] & link_open[j]) begin
         link_open[j] <= 1'b0;
         link_closed[j] <= 1'b1;
       end else if (waiting & (accept | close_late)) begin
         link_open[j] <= 1'b1;
+      end
+    end
+
+    // a trailer that waits at the head when the fifo resets has closed its part
+    always_ff @(posedge core_clk) begin
+      if (head_reset[j] & link_open[j] & is_trailer) begin
+        done_dropped[j] <= count != 8'd0;
+        done_mismatch[j] <= ~same;
       end
     end
 
@@ -97,11 +112,11 @@ module event_check (
 
     // end marker fields
     assign truncated[j] = event_end & active & (link_closed[j] | (link_open[j] & is_header));
-    assign dropped[j] = active & link_open[j] & is_trailer & (count != 8'd0);
-    assign mismatch[j] = event_end & active & link_open[j] & is_trailer & ~same;
+    assign dropped[j] = active & ((link_open[j] & is_trailer & (count != 8'd0)) | (link_done[j] & done_dropped[j]));
+    assign mismatch[j] = event_end & active & ((link_open[j] & is_trailer & ~same) | (link_done[j] & done_mismatch[j]));
 
     // refused hits ride on every trailer that leaves
-    assign refused_valid[j] = active & is_trailer & check_pop[j] & ~head_reset[j];
+    assign refused_valid[j] = active & is_trailer & ((check_pop[j] & ~head_reset[j]) | (head_reset[j] & link_open[j]));
     assign refused_count[8*j +: 8] = count;
   end
 
