@@ -1,0 +1,172 @@
+module hit_store (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        hit_valid,
+  input  logic        hit_end,
+  input  logic [31:0] hit_data,
+  input  logic        join_read,
+  input  logic [7:0]  join_address,
+  input  logic        join_release,
+  output logic [31:0] join_data,
+  output logic        event_ready,
+  output logic [7:0]  event_tag,
+  output logic [2:0]  event_flags,
+  output logic        event_overflow,
+  output logic [8:0]  event_count,
+  output logic [15:0] event_last,
+  output logic        hit_lost,
+  output logic        event_lost
+);
+
+  logic        input_valid;
+  logic        input_end;
+  logic [31:0] input_data;
+
+  logic        fill_select;
+  logic        join_select;
+  logic        waiting;
+  logic        losing;
+  logic [1:0]  complete;
+  logic [7:0]  record_tag [2];
+  logic [2:0]  record_flags [2];
+  logic [1:0]  record_overflow;
+  logic [8:0]  record_count [2];
+  logic [15:0] record_last [2];
+
+  logic        fill_hit;
+  logic        fill_end;
+  logic        fill_full;
+  logic        fill_write;
+  logic        fill_overflow;
+  logic        other_free;
+  logic        swap;
+  logic [7:0]  fill_address;
+  logic [31:0] buffer_data [2];
+  logic [1:0]  buffer_write;
+  logic [1:0]  buffer_enable;
+  logic [7:0]  buffer_address [2];
+
+  // top input register
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= hit_valid;
+    end
+    input_end <= hit_end;
+    input_data <= hit_data;
+  end
+
+  // fill decisions
+  assign fill_hit = input_valid && !input_end;
+  assign fill_end = input_valid && input_end;
+  assign fill_full = record_count[fill_select][8];
+  assign fill_address = record_count[fill_select][7:0];
+  assign fill_write = fill_hit && !losing && !waiting && !fill_full;
+  assign fill_overflow = fill_hit && !losing && !waiting && fill_full;
+  assign other_free = !complete[!fill_select] || (join_release && join_select != fill_select);
+  assign swap = (fill_end && !losing && !waiting && other_free) || (waiting && other_free);
+
+  assign hit_lost = fill_hit && (losing || waiting || fill_full);
+  assign event_lost = fill_end && (losing || waiting);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fill_select <= 1'b0;
+      join_select <= 1'b0;
+      waiting <= 1'b0;
+      losing <= 1'b0;
+      complete <= '0;
+      record_count[0] <= '0;
+      record_count[1] <= '0;
+      record_overflow <= '0;
+    end else begin
+      if (fill_write) begin
+        record_count[fill_select] <= record_count[fill_select] + 9'd1;
+      end
+
+      if (fill_overflow) begin
+        record_overflow[fill_select] <= 1'b1;
+      end
+
+      if (fill_hit && waiting) begin
+        losing <= 1'b1;
+      end else if (fill_end) begin
+        losing <= 1'b0;
+      end
+
+      if (join_release) begin
+        complete[join_select] <= 1'b0;
+        join_select <= !join_select;
+      end
+
+      if (fill_end && !losing && !waiting) begin
+        complete[fill_select] <= 1'b1;
+      end
+
+      if (swap) begin
+        fill_select <= !fill_select;
+        record_count[!fill_select] <= '0;
+        record_overflow[!fill_select] <= 1'b0;
+        waiting <= 1'b0;
+      end else if (fill_end && !losing && !waiting) begin
+        waiting <= 1'b1;
+      end
+    end
+  end
+
+  // event record
+  always_ff @(posedge clk) begin
+    if (fill_write) begin
+      record_last[fill_select] <= input_data[31:16];
+    end
+    if (fill_end && !losing && !waiting) begin
+      record_tag[fill_select] <= input_data[7:0];
+      record_flags[fill_select] <= input_data[10:8];
+    end
+  end
+
+  assign event_ready = complete[join_select];
+  assign event_tag = record_tag[join_select];
+  assign event_flags = record_flags[join_select];
+  assign event_overflow = record_overflow[join_select];
+  assign event_count = record_count[join_select];
+  assign event_last = record_last[join_select];
+
+  // buffers
+  always_comb begin
+    for (int index = 0; index < 2; index++) begin
+      buffer_write[index] = fill_write && fill_select == index[0];
+      buffer_enable[index] = buffer_write[index] || (join_read && join_select == index[0]);
+      buffer_address[index] = fill_select == index[0] ? fill_address : join_address;
+    end
+  end
+
+  hit_ram u_buffer0 (
+    .clk        (clk),
+    .enable     (buffer_enable[0]),
+    .write      (buffer_write[0]),
+    .address    (buffer_address[0]),
+    .write_data (input_data),
+    .read_data  (buffer_data[0])
+  );
+
+  hit_ram u_buffer1 (
+    .clk        (clk),
+    .enable     (buffer_enable[1]),
+    .write      (buffer_write[1]),
+    .address    (buffer_address[1]),
+    .write_data (input_data),
+    .read_data  (buffer_data[1])
+  );
+
+  assign join_data = buffer_data[join_select];
+
+  // every stored word is written or dropped on the edge after the input register
+  assert property (@(posedge clk) disable iff (reset)
+    fill_hit |-> (fill_write || hit_lost));
+
+  assert property (@(posedge clk) disable iff (reset)
+    !(join_read && join_select == fill_select && fill_write));
+
+endmodule
