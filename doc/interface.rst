@@ -328,9 +328,9 @@ Join
 Each stored event is joined with one request group. For each request, in
 group order, the result group holds every stored hit whose superstrip equals
 the request's, in merge order, each with the request's road tag. A request
-whose superstrip is lower than that of the request before it in the group
-yields no result. A repeated superstrip yields its hits again, once for each
-request.
+whose superstrip is lower than the highest earlier superstrip in its group
+yields no result. A request equal to it is a repeat and yields the run's hits
+again.
 
 Every request group yields exactly one result end word. The join knows the
 tag of the next request group once it has seen one end word since the last
@@ -354,21 +354,28 @@ After any reset, at most one group is therefore joined with the wrong event,
 and its results are flagged. Every later group is either joined with its own
 event or discarded without reads.
 
-A read is one access of the hit store by the join. The join reads each stored
-hit once as it walks forward, and keeps the hit that ends a run, so the next
-request does not read it again. A repeated superstrip reads its run once more
-for each repeat, and no further. An event of 256 hits in 64 runs of 4, whose
-128 requests name each run twice, therefore takes 512 reads. A request that cannot match the stored hits needs no read.
-The join stops reading an event once it has made ``READ_LIMIT`` reads. It then
-discards the rest of the request group up to its end word, and the end word
-has the cut flag set.
+A read is one access of the hit store by the join. The join keeps a position
+in the stored hits, starting at the first. For a request whose superstrip is
+above every earlier one in its group and not above the last stored hit, it
+reads from the position on until it has read a hit with a higher superstrip,
+which becomes the position, or the last hit. A hit read as the end of a run is
+not read again. A request above the last stored hit, or below the highest
+earlier superstrip in its group, needs no read. A repeated superstrip reads
+its run once more for each repeat, and no further. An event of 256 hits in 64
+runs of 4, whose 128 requests name each run twice, therefore takes 512 reads.
+Reads count for each pairing of an event and a group. If the join needs a read
+after ``READ_LIMIT`` reads, it stops and discards the rest of the request group
+up to its end word, and the end word has the cut flag set. A group that needs
+exactly ``READ_LIMIT`` reads is not cut.
 
 Throughput
 ----------
 
 Per layer, one event of up to 256 hits, 128 requests and 512 reads is joined
 every 1,122 core cycles, with requests offered on every cycle and
-``run_ready`` high. The links can deliver at most 0.857 words per core cycle,
+``run_ready`` high. A read takes two cycles. A request that needs no read
+takes one cycle, unless it is discarded while the join reads for an earlier
+request. A discarded group takes one cycle a request. The links can deliver at most 0.857 words per core cycle,
 and the merged stream carries one word per cycle. A hit reaches the hit store
 within 10 core cycles of leaving its ingress FIFO.
 
@@ -379,8 +386,14 @@ Each link has an ingress FIFO of ``INGRESS_DEPTH`` entries (16). A hit is
 refused while fewer than two entries are free, so header and trailer words are
 kept. Refused hits are counted, and the link's next trailer carries their count
 (saturating at 255) into the core domain, where it sets the dropped flag of the
-event. A control word that meets a full FIFO is dropped. The merged stream
-then recovers through the tag rules below.
+event if the trailer's tag is the expected one. The count is cleared whenever
+a header or trailer is written into the FIFO.
+
+A control word that meets a full FIFO is dropped. From then on the link
+refuses every word, hits and trailers alike, until a header can be written.
+Without this rule, a lost trailer and a lost header would let the next event's
+hits enter the open event. The kept header then closes the open event as
+truncated through the tag rules below.
 
 Event alignment
 ---------------
@@ -401,7 +414,8 @@ every link is masked, or before the expected tag is known.
 
 A link's refused-hit count is added to its counter when a trailer of that
 link leaves the FIFO, whether the trailer closes the link's part or is
-dropped as old. Only a closing trailer sets the dropped flag. A trailer
+dropped as old. Only a closing trailer with the expected tag sets the dropped
+flag. A trailer that reaches a waiting link is dropped. A trailer
 dropped at a full FIFO leaves the count on the link side for the next trailer.
 Counter 25 counts every closing trailer whose tag differs, so one event can
 count several times. A change of ``cfg_link_mask`` takes effect one cycle
@@ -413,10 +427,11 @@ Hit store
 Each layer has two 256-word hit buffers. One fills from the merged stream
 while the other is joined. A hit past the 256th of its event is dropped and
 sets the overflow flag. At an end marker the filled buffer is complete. The
-buffers swap as soon as the join has released its buffer. A hit that arrives
-while the buffer being filled holds a complete event, so that no buffer is
-free, is dropped together with its whole event, and the event is counted as
-lost.
+buffers swap as soon as the join has released its buffer. An event whose first
+word, hit or end marker, arrives while no buffer is free is lost whole, an
+empty event too, and is counted as lost. An event that has started filling is
+never lost. Releasing older stored events (section Join) releases only
+complete ones.
 
 Resets
 ------
@@ -434,7 +449,8 @@ transfer completes on an edge at which its logic is in reset.
    * - reset
      - what it alone does
    * - ``core_rst_n``
-     - ``req_ready`` and ``run_valid`` are low. The request and result queues,
+     - ``req_ready`` and ``run_valid`` are low, and results held at the
+       output are lost. The request and result queues,
        hit stores, join engines, merge trees and core-side counters are
        cleared, and every ingress FIFO is emptied. Link words are dropped and
        not counted. AXI4-Lite reads of core-side counters return SLVERR.
@@ -455,9 +471,10 @@ until the other side has entered it.
 AXI4-Lite registers
 -------------------
 
-One write and one read are handled at a time. A write is accepted when both
-``axi_awvalid`` and ``axi_wvalid`` are high, and ``axi_bvalid`` rises on the
-next cycle. A read returns ``axi_rvalid`` two cycles after it is accepted,
+One write and one read are handled at a time. Address bits 1:0 are ignored.
+The write address and data may arrive in different cycles, and each is held
+until the other has arrived. ``axi_bvalid`` rises in the cycle after the write
+is complete. A read returns ``axi_rvalid`` two cycles after it is accepted,
 from the counter value of the cycle after acceptance. ``axi_wstrb`` must be
 all ones, and a write with another strobe is ignored and answered with SLVERR.
 Unmapped addresses, and writes to read-only registers, are answered with SLVERR
@@ -496,12 +513,14 @@ and read data 0.
      - ``EVENTS_k``
      - RO, core
      - 0
-     - result end words sent by layer ``k``
+     - result end words sent by layer ``k``, counted at the ``run_``
+       handshake
    * - 0x044 + 0x10k
      - ``HITS_LOST_k``
      - RO, core
      - 0
-     - hits dropped past 256, and in lost events
+     - hits dropped past 256, hits of lost events, and hits of events
+       released without a join
    * - 0x048 + 0x10k
      - ``CUTS_k``
      - RO, core
@@ -520,7 +539,7 @@ and read data 0.
 
 Counters are 16 bits, read as bits 15:0, and wrap. ``stat_data`` shows the
 selected counter as it stood at the end of the previous cycle. A read of ``LAYER_k_s``
-with ``s`` from 26 to 31 returns 0.
+with ``s`` from 26 to 31 returns 0 with OKAY, also while the core is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -531,7 +550,8 @@ with ``s`` from 26 to 31 returns 0.
    * - ``3j``
      - hits of link ``j`` merged
    * - ``3j + 1``
-     - hits of link ``j`` refused at its full FIFO
+     - hits of link ``j`` refused at its full FIFO, as carried by its
+       trailers
    * - ``3j + 2``
      - events in which link ``j``'s part was truncated
    * - 24

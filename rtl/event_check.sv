@@ -101,7 +101,7 @@ module event_check (
     // a trailer that waits at the head when the fifo resets has closed its part
     always_ff @(posedge core_clk) begin
       if (head_reset[j] & link_open[j] & is_trailer) begin
-        done_dropped[j] <= count != 8'd0;
+        done_dropped[j] <= same & (count != 8'd0);
         done_mismatch[j] <= ~same;
       end
     end
@@ -112,7 +112,7 @@ module event_check (
 
     // end marker fields
     assign truncated[j] = event_end & active & (link_closed[j] | (link_open[j] & is_header));
-    assign dropped[j] = active & ((link_open[j] & is_trailer & (count != 8'd0)) | (link_done[j] & done_dropped[j]));
+    assign dropped[j] = active & ((link_open[j] & is_trailer & same & (count != 8'd0)) | (link_done[j] & done_dropped[j]));
     assign mismatch[j] = event_end & active & ((link_open[j] & is_trailer & ~same) | (link_done[j] & done_mismatch[j]));
 
     // refused hits ride on every trailer that leaves

@@ -48,6 +48,8 @@ module link_ingress #(
   logic [7:0]        refused;
   logic              is_hit;
   logic              is_control;
+  logic              is_event_header;
+  logic              control_lost;
   logic              write_hit;
   logic              write_control;
   logic              refuse;
@@ -63,13 +65,26 @@ module link_ingress #(
   // control word decode
   assign is_hit = word_valid & ~word_header;
   assign is_control = word_valid & word_header & ((word_data[31:28] == 4'h1) | (word_data[31:28] == 4'h2));
+  assign is_event_header = is_control & (word_data[31:28] == 4'h1);
 
   // overflow policy
   assign write_binary = gray_to_binary(write_gray);
   assign occupancy = write_binary - gray_to_binary(read_gray_lnk);
-  assign write_hit = is_hit & ~write_reset & (occupancy <= (ADDR + 1)'(DEPTH - 2));
-  assign write_control = is_control & ~write_reset & (occupancy != (ADDR + 1)'(DEPTH));
+  // after a lost control word every word is refused until a header is kept,
+  // so hits of the next event can never join the open one
+  assign write_hit = is_hit & ~write_reset & ~control_lost & (occupancy <= (ADDR + 1)'(DEPTH - 2));
+  assign write_control = is_control & ~write_reset & (occupancy != (ADDR + 1)'(DEPTH)) & (is_event_header | ~control_lost);
   assign refuse = is_hit & ~write_reset & ~write_hit;
+
+  always_ff @(posedge lnk_clk) begin
+    if (write_reset) begin
+      control_lost <= 1'b0;
+    end else if (is_control & ~write_control) begin
+      control_lost <= 1'b1;
+    end else if (write_control & is_event_header) begin
+      control_lost <= 1'b0;
+    end
+  end
 
   // a trailer carries the refused count in bits 15:8 and keeps bit 29 as its type
   assign entry = {word_header, word_data[31:16], word_header ? refused : word_data[15:8], word_data[7:0]};
@@ -83,7 +98,7 @@ module link_ingress #(
   always_ff @(posedge lnk_clk) begin
     if (write_reset) begin
       refused <= '0;
-    end else if (write_control & word_data[29]) begin
+    end else if (write_control) begin
       refused <= '0;
     end else if (refuse & (refused != 8'hff)) begin
       refused <= refused + 8'd1;
