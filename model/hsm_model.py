@@ -98,6 +98,7 @@ class LayerPartition:
         self.events = []
         self.merged = [0] * LINKS
         self.refused = [0] * LINKS
+        self.refused_carried = [0] * LINKS
         self.truncations = [0] * LINKS
         self.markers = 0
         self.tag_differs = 0
@@ -114,6 +115,7 @@ class LayerPartition:
         self.fifo = [deque() for _ in range(LINKS)]
         self.state = ['wait'] * LINKS
         self.pending_refused = [0] * LINKS
+        self.blocked = [False] * LINKS
         self.pops = [deque() for _ in range(LINKS)]
         self._open_event()
 
@@ -126,6 +128,7 @@ class LayerPartition:
     def clear_counters(self):
         self.merged = [0] * LINKS
         self.refused = [0] * LINKS
+        self.refused_carried = [0] * LINKS
         self.truncations = [0] * LINKS
         self.markers = 0
         self.tag_differs = 0
@@ -143,6 +146,7 @@ class LayerPartition:
                 self._close(j, truncated=True)
             self.fifo[j].clear()
             self.pending_refused[j] = 0
+            self.blocked[j] = False
         self.link_reset_until = until
         self.settle()
 
@@ -161,6 +165,13 @@ class LayerPartition:
         if kind == KIND_RESERVED:
             return
         occupancy = self._occupancy_view(j)
+
+        # after a control word was lost, everything up to a header that fits is refused
+        if self.blocked[j] and kind != KIND_HEADER:
+            if kind == KIND_HIT:
+                self.refused[j] += 1
+                self.pending_refused[j] += 1
+            return
         if kind == KIND_HIT:
             if self.depth - occupancy < 2:
                 self.refused[j] += 1
@@ -169,10 +180,14 @@ class LayerPartition:
             self.fifo[j].append(_Entry(word))
             return
         if occupancy >= self.depth:
+            self.blocked[j] = True
             return
         entry = _Entry(word)
         if kind == KIND_TRAILER:
             entry.refused = min(self.pending_refused[j], 255)
+            self.pending_refused[j] = 0
+        else:
+            self.blocked[j] = False
             self.pending_refused[j] = 0
         self.fifo[j].append(entry)
 
@@ -180,7 +195,9 @@ class LayerPartition:
         self.pops[j].append(self.cycle)
         while self.pops[j] and self.pops[j][0] <= self.cycle - max(self.view_lag, 1):
             self.pops[j].popleft()
-        return self.fifo[j].popleft()
+        entry = self.fifo[j].popleft()
+        self.refused_carried[j] += entry.refused
+        return entry
 
     def _close(self, j, truncated):
         self.state[j] = 'closed'
@@ -236,7 +253,7 @@ class LayerPartition:
                         if word_tag(entry.word) != self.expected:
                             self.mismatch = True
                             self.tag_differs += 1
-                        if entry.refused:
+                        elif entry.refused:
                             self.dropped = True
                         self._close(j, truncated=False)
                         progressed = True
@@ -312,57 +329,54 @@ class JoinResult:
 
 
 def join(hits, requests, read_limit=READ_LIMIT_RESET):
-    """Join stored hits with one request group.
-
-    Reads are counted as the fewest hit-store accesses a lockstep walk needs:
-    every stored hit up to the one that ends the highest requested run is
-    read once, a repeated superstrip rereads its run, and a request that
-    cannot match (below the previous one, on an empty run, or past the last
-    stored hit) needs no read.
-    """
+    """Join stored hits with one request group, counting reads as the interface does."""
     words = []
     reads = 0
-    read_upto = 0
     position = 0
-    previous = None
-    run_start = run_length = 0
+    position_read = False
+    highest = None
+    run = []
     count = len(hits)
-
-    def read(index):
-        nonlocal reads, read_upto
-        if index < read_upto:
-            return True
-        if reads >= read_limit:
-            return False
-        reads += 1
-        read_upto = index + 1
-        return True
+    last = superstrip(hits[-1]) if hits else None
 
     for request in requests:
         target = request.superstrip
-        if previous is not None and target < previous:
+        if highest is not None and target < highest:
             continue
-        if previous is not None and target == previous:
-            for index in range(run_start, run_start + run_length):
+
+        # repeat: the run once more, and no further
+        if highest is not None and target == highest:
+            for index in run:
                 if reads >= read_limit:
                     return JoinResult(words, reads, True)
                 reads += 1
                 words.append((request.road << 32) | hits[index])
             continue
-        while position < count and superstrip(hits[position]) < target:
-            if not read(position):
-                return JoinResult(words, reads, True)
-            position += 1
-        run_start = position
-        while position < count and superstrip(hits[position]) == target:
-            if not read(position):
-                return JoinResult(words, reads, True)
-            words.append((request.road << 32) | hits[position])
-            position += 1
-        run_length = position - run_start
-        if position < count and not read(position):
-            return JoinResult(words, reads, True)
-        previous = target
+
+        highest = target
+        run = []
+        if last is None or target > last:
+            continue
+
+        # walk from the position to the first higher hit or the last hit
+        index = position
+        while index < count:
+            if not (index == position and position_read):
+                if reads >= read_limit:
+                    return JoinResult(words, reads, True)
+                reads += 1
+            key = superstrip(hits[index])
+            if key > target:
+                position = index
+                position_read = True
+                break
+            if key == target:
+                run.append(index)
+                words.append((request.road << 32) | hits[index])
+            index += 1
+        else:
+            position = count
+            position_read = False
     return JoinResult(words, reads, False)
 
 
@@ -389,13 +403,21 @@ class LayerCounters:
 
 @dataclass
 class LayerTop:
-    """Hit store and join of one layer."""
+    """Hit store and join of one layer.
+
+    ``ends`` holds, for each result group, every end word that the interface
+    allows; it differs from the last word of the group only where the
+    interface leaves the flags of a mismatched join open.
+    """
 
     read_limit: int = READ_LIMIT_RESET
     counters: LayerCounters = field(default_factory=LayerCounters)
     stored: deque = field(default_factory=deque)
     groups: deque = field(default_factory=deque)
     results: list = field(default_factory=list)
+    ends: list = field(default_factory=list)
+    next_tag: int = None
+    discarded: list = field(default_factory=list)
 
     def store(self, event, lost=False):
         """A merged event reaches the hit store; ``lost`` when no buffer was free."""
@@ -413,26 +435,48 @@ class LayerTop:
         self.groups.append(group)
         self.step()
 
+    def _emit(self, words, ends):
+        self.results.append(words)
+        self.ends.append(ends)
+        self.counters.events += 1
+
     def step(self):
-        while self.stored and self.groups:
+        while self.stored:
             event = self.stored[0]
+
+            # the stored event's group has gone by
+            if self.next_tag is not None and is_newer(self.next_tag, event.tag):
+                self.stored.popleft()
+                self.counters.hits_lost += len(event.hits)
+                self.counters.tag_errors += 1
+                continue
+            if not self.groups:
+                return
             group = self.groups.popleft()
+
+            # the group's event has gone by: no reads
+            if self.next_tag is not None and is_older(self.next_tag, event.tag):
+                word = end_word(group.tag, tag_error=True)
+                self._emit([word], [word])
+                self.discarded.append(len(self.results) - 1)
+                self.counters.tag_errors += 1
+                self.next_tag = (group.tag + 1) % 256
+                continue
+
             outcome = join(event.hits, group.requests, self.read_limit)
-            distance = (group.tag - event.tag) % 256
-            tag_error = distance != 0
-            self.results.append(outcome.words + [end_word(event.tag, event.flags, event.overflow,
-                                                          outcome.cut, tag_error)])
-            self.counters.events += 1
             self.counters.cuts += outcome.cut
-            self.counters.tag_errors += tag_error
-            if distance == 0:
+            self.next_tag = (group.tag + 1) % 256
+            if group.tag == event.tag:
+                word = end_word(event.tag, event.flags, event.overflow, outcome.cut)
+                self._emit(outcome.words + [word], [word])
                 self.stored.popleft()
-            elif 1 <= distance <= 127:
+                continue
+            full = end_word(event.tag, event.flags, event.overflow, outcome.cut, True)
+            bare = end_word(event.tag, 0, False, outcome.cut, True)
+            self._emit(outcome.words + [full], [full, bare] if bare != full else [full])
+            self.counters.tag_errors += 1
+            if is_newer(group.tag, event.tag):
                 self.stored.popleft()
-                while self.stored and is_older(self.stored[0].tag, (group.tag + 1) % 256):
-                    lost = self.stored.popleft()
-                    self.counters.hits_lost += len(lost.hits)
-                    self.counters.tag_errors += 1
 
 
 def join_layer(events, groups, read_limit=READ_LIMIT_RESET, lost_tags=()):

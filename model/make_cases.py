@@ -21,6 +21,13 @@ PHASE_PS = (1500, 3700, 5900, 7300)
 TRIGGER_PS = 1122 * CORE_PS
 TRAFFIC_PS = 1_000_000
 
+# cycles allowed beyond one a request for a group discarded without reads
+DISCARD_SLACK = 60
+
+# latest store of an end marker after its last trailer's link edge, beyond one link cycle
+# for the link-side write: synchronizer, event check and the 10-cycle hit latency
+STORE_CYCLES = 16
+
 # control operations, as the bench decodes them
 OP_CORE_RESET = 1
 OP_CFG_RESET = 2
@@ -33,6 +40,7 @@ OP_DRAIN = 8
 OP_RUN_READY = 9
 OP_REQUEST_GAPS = 10
 OP_EVENTS_LIVE = 11
+OP_FLAGGED_COUNT = 12
 OP_END = 15
 
 OKAY = 0
@@ -79,11 +87,13 @@ def trigger_cycle(k, slot):
 
 
 class Group:
-    def __init__(self, group, gate_ps=0, measure=False, read_limit=READ_LIMIT_RESET):
+    def __init__(self, group, gate_ps=0, measure=False, read_limit=READ_LIMIT_RESET,
+                 discard_after=None):
         self.group = group
         self.gate_ps = gate_ps
         self.measure = measure
         self.read_limit = read_limit
+        self.discard_after = discard_after
         self.trailer_ps = 0
 
 
@@ -98,8 +108,11 @@ class Layer:
         self.mask = 0
         self.resets = []
         self.lost = {}
+        self.maybe_lost = []
+        self.flagged_weight = None
         self.trailer_cycle = {}
         self.resume = []
+        self.partitions = {}
 
     def put(self, cycle, link, word):
         words = self.schedule.setdefault(cycle, {})
@@ -161,7 +174,10 @@ class Layer:
                 requests.insert(at, Request(self.rng.randint(0, low - 1), self.road()))
         return self.request(tag, requests, **options)
 
-    def outcomes(self, variant):
+    def partition_run(self, variant):
+        timing = tuple(sorted((key, value) for key, value in variant.items() if key != 'lost'))
+        if timing in self.partitions:
+            return self.partitions[timing]
         partition = LayerPartition(mask=self.mask, depth=variant.get('depth', 16),
                                    view_lag=variant.get('lag', 0))
         actions = {}
@@ -176,20 +192,33 @@ class Layer:
                 boundaries.append(start)
         end = max(self.schedule) + 40
         events = partition.run(self.schedule, actions, end)
+        self.partitions[timing] = (events, boundaries, partition)
+        return self.partitions[timing]
+
+    def outcomes(self, variant):
+        events, boundaries, partition = self.partition_run(variant)
         eras = [[] for _ in range(len(boundaries) + 1)]
         for event in events:
             eras[sum(event.cycle >= b for b in boundaries)].append(event)
+        selected = variant.get('lost', 0)
+        lost_now = {tag for n, tag in enumerate(self.maybe_lost) if (selected >> n) & 1}
         cuts = [0] + [index for index, _ in self.resume] + [len(self.groups)]
         results = []
         top = None
         for era, era_events in enumerate(eras):
             top = LayerTop()
             for event in era_events:
-                top.store(event, lost=event.tag in self.lost.get(era, ()))
+                lost = event.tag in self.lost.get(era, ()) or (era == 0 and event.tag in lost_now)
+                top.store(event, lost=lost)
             for index in range(cuts[era], cuts[era + 1]):
                 top.read_limit = self.groups[index].read_limit
                 top.request(self.groups[index].group)
-            results.append(top.results)
+            alternatives = [[words[:-1] + [end] for end in ends]
+                            for words, ends in zip(top.results, top.ends)]
+            for index in range(cuts[era], cuts[era + 1]):
+                if self.groups[index].discard_after is not None:
+                    assert index - cuts[era] in top.discarded, (self.case.name, self.k, index)
+            results.append(alternatives)
         return results, partition, top
 
 
@@ -216,6 +245,9 @@ class Case:
         self.op(time_ps, OP_AXI_WRITE, 0, addr, value, strobe, resp)
 
     def write(self):
+        lost_bits = max(len(layer.maybe_lost) for layer in self.layers)
+        if lost_bits:
+            self.variants = [dict(v, lost=m) for v in self.variants for m in range(1 << lost_bits)]
         runs = [[layer.outcomes(v) for layer in self.layers] for v in self.variants]
         os.makedirs(CASES, exist_ok=True)
         self._write_links()
@@ -272,14 +304,25 @@ class Case:
                     for g in range(count):
                         alternatives = []
                         for v in per_variant:
-                            if v[era][g] not in alternatives:
-                                alternatives.append(v[era][g])
+                            for words in v[era][g]:
+                                if words not in alternatives:
+                                    alternatives.append(words)
                         assert len(alternatives) <= 8, (self.name, layer.k, g)
                         group = layer.groups[era_start + g]
                         trailer_ps = 0
                         if group.measure:
                             trailer_ps = edge_ps(layer.k, layer.trailer_cycle[group.group.tag])
                         out.write(f'{layer.k:x}2{0:02x}{number:04x}{trailer_ps:012x}\n')
+                        if group.discard_after is not None:
+                            # discarded without reads: one request a cycle from the time the
+                            # join can take the group
+                            index = era_start + g
+                            offset = sum(len(q.group.words()) for q in layer.groups[:index])
+                            bound = len(group.group.words()) + DISCARD_SLACK
+                            ready_ps = int(edge_ps(layer.k, layer.trailer_cycle[group.discard_after])
+                                           + LINK_PS + STORE_CYCLES * CORE_PS)
+                            out.write(f'{layer.k:x}3{0:02x}{number:04x}{ready_ps:012x}\n')
+                            out.write(f'{layer.k:x}4{0:02x}{number:04x}{bound:06x}{offset:06x}\n')
                         for a, words in enumerate(alternatives):
                             for word in words:
                                 out.write(f'{layer.k:x}1{a:02x}{number:04x}{word:012x}\n')
@@ -307,11 +350,24 @@ class Case:
                         continue
                     found[addr_layer(layer.k, 3 * j)] = partition.merged[j]
                     found[addr_layer(layer.k, 3 * j + 1)] = partition.refused[j]
+                    values.setdefault(addr_layer(layer.k, 3 * j + 1), set()).add(
+                        partition.refused_carried[j] & 0xFFFF)
                     found[addr_layer(layer.k, 3 * j + 2)] = partition.truncations[j]
                 for s in range(26, 32):
                     found[addr_layer(layer.k, s)] = 0
                 for addr, value in found.items():
                     values.setdefault(addr, set()).add(value & 0xFFFF)
+        for layer in self.layers:
+            if layer.flagged_weight is None:
+                continue
+            bases = set()
+            for run in runs:
+                results, _, top = run[layer.k]
+                flagged = sum(1 for words in top.results if (words[-1] >> 13) & 1)
+                bases.add(top.counters.tag_errors - layer.flagged_weight * flagged)
+            assert len(bases) == 1, (self.name, layer.k, bases)
+            self.op(time_ps, OP_FLAGGED_COUNT, layer.k, addr_tag_errors(layer.k), bases.pop(),
+                    layer.flagged_weight)
         for addr in sorted(values):
             low, high = min(values[addr]), max(values[addr])
             if low == high:
@@ -428,7 +484,7 @@ def light(layer, slot, tag):
     layer.request(tag, requests, measure=True)
 
 
-def same_strip(layer, slot, tag, strip=5):
+def same_strip(layer, slot, tag, strip=5, below=False):
     """256 hits on one superstrip, delivered link after link so no FIFO fills."""
     start = trigger_cycle(layer.k, slot)
     lanes = {j: [(0, header_word(tag)), (1, layer.hit(strip))] for j in range(LINKS)}
@@ -439,8 +495,13 @@ def same_strip(layer, slot, tag, strip=5):
         trailer = first + 31
         lanes[j].append((trailer, trailer_word(tag)))
     layer.place(start, lanes)
-    requests = [Request(strip, layer.road()), Request(strip, layer.road())]
-    requests += [Request(strip + 1 + n, layer.road()) for n in range(126)]
+    if below:
+        # 126 requests under the first stored hit, then the run twice: 512 reads
+        requests = [Request(strip - 126 + n, layer.road()) for n in range(126)]
+        requests += [Request(strip, layer.road()), Request(strip, layer.road())]
+    else:
+        requests = [Request(strip, layer.road()), Request(strip, layer.road())]
+        requests += [Request(strip + 1 + n, layer.road()) for n in range(126)]
     layer.request(tag, requests, measure=True)
     return trailer
 
@@ -449,9 +510,9 @@ def case_workload():
     case = Case('workload', 11)
     prologue(case)
     plans = (['heavy', 'heavy', 'light', 'heavy', 'light', 'heavy', 'same', None, None,
-              'heavy', 'heavy', 'light', 'heavy'],
-             ['heavy', 'light', 'heavy', 'heavy', 'same', None, None, 'heavy', 'light',
-              'heavy', 'heavy', 'light', 'heavy'])
+              'heavy', 'heavy', 'below', None, None, 'light', 'heavy'],
+             ['heavy', 'light', 'heavy', 'heavy', 'same', None, None, 'heavy', 'below', None,
+              None, 'light', 'heavy', 'heavy', 'light', 'heavy'])
     for layer in case.layers:
         tag = layer.rng.randint(0, 255)
         for slot, kind in enumerate(plans[layer.k % 2]):
@@ -461,6 +522,8 @@ def case_workload():
                 heavy(layer, slot, tag)
             elif kind == 'light':
                 light(layer, slot, tag)
+            elif kind == 'below':
+                same_strip(layer, slot, tag, strip=300, below=True)
             else:
                 same_strip(layer, slot, tag)
             tag = (tag + 1) % 256
@@ -585,23 +648,30 @@ def case_link_reset():
         layer.cover(third, strips, misses=2)
         tag = (tag + 3) % 256
 
-    # layer 1: one reset longer than two events; the next event's hits wait for the two
-    # empty events to pass the hit store, since a burst of three would find no free buffer
+    # layer 1: R16, a reset of about 10 us from inside event 3; the header of event 13
+    # closes events 4 to 12 as empty and truncated in one burst, of which the loss rule
+    # allows every one after the first two to be lost at the hit store; event 13's hits
+    # follow its header by 30 link cycles, so the burst has passed the hit store by then
     layer = case.layers[1]
     tag = layer.rng.randint(0, 255)
-    for n in range(12):
-        lanes = layer.slotted((tag + n) % 256, slots(layer.rng, 12, start=layer.rng.randint(0, 99)))
-        if n == 6:
+    for n in range(16):
+        current = (tag + n) % 256
+        lanes = layer.slotted(current, slots(layer.rng, 12, start=layer.rng.randint(0, 99)))
+        if n == 13:
             lanes = {j: [(o + 30 * (o > 0), w) for o, w in words] for j, words in lanes.items()}
         strips = layer.place(trigger_cycle(1, n), lanes)
         if n == 3:
-            layer.request((tag + n) % 256, [])
+            layer.request(current, [])
+        elif 4 <= n <= 12:
+            layer.cover(current, strips, misses=1, repeats=0.0, limit=4)
         else:
-            layer.cover((tag + n) % 256, strips, misses=3)
+            layer.cover(current, strips, misses=3)
     reset_ps = edge_ps(1, trigger_cycle(1, 3) + 5) + 777
-    release_ps = edge_ps(1, trigger_cycle(1, 5) + 60)
+    release_ps = edge_ps(1, trigger_cycle(1, 12) + 60)
     case.op(reset_ps, OP_LINK_RESET, 1, release_ps - reset_ps)
     layer.resets.append(('link', reset_ps, release_ps))
+    layer.maybe_lost = [(tag + n) % 256 for n in range(6, 13)]
+    layer.flagged_weight = 2
 
     # layer 2: short pulses inside event bodies
     layer = case.layers[2]
@@ -636,6 +706,38 @@ def case_link_reset():
     return case
 
 
+def control_drop(layer, slot, tag, second_header_late):
+    """Link 1 holds the merge in event tag while link 0 runs ahead and fills its FIFO.
+
+    Link 0 keeps the trailer of tag and the header of tag + 1, and loses the trailer of
+    tag + 1 at its full FIFO. With ``second_header_late`` false the header of tag + 2 is
+    lost too and the hits of tag + 2 follow once the FIFO has drained; otherwise that
+    header comes with the other links, after the FIFO has drained.
+    """
+    start = trigger_cycle(layer.k, slot)
+    lanes = {j: [(0, header_word(tag)), (1, layer.hit(0x40 + j)), (2, trailer_word(tag))]
+             for j in range(2, LINKS)}
+    lanes[1] = [(0, header_word(tag)), (24, layer.hit(0x41)), (25, layer.hit(0x600)),
+                (26, trailer_word(tag))]
+    words = [header_word(tag)] + [layer.hit(0x100 + n) for n in range(14)]
+    following = (tag + 1) % 256
+    after = (tag + 2) % 256
+    words += [trailer_word(tag), header_word(following), layer.hit(0x300), trailer_word(following)]
+    if not second_header_late:
+        words.append(header_word(after))
+    lanes[0] = list(enumerate(words))
+    if not second_header_late:
+        lanes[0] += [(32, layer.hit(0x500)), (33, layer.hit(0x501)), (34, trailer_word(after))]
+    strips = layer.place(start, lanes)
+    layer.cover(tag, strips, misses=2)
+    for n in (1, 2):
+        links = range(1, LINKS) if (n == 1 or not second_header_late) else range(LINKS)
+        current = (tag + n) % 256
+        strips = layer.event(trigger_cycle(layer.k, slot + n), current,
+                             slots(layer.rng, 3, start=0x40, links=links), links=links)
+        layer.cover(current, strips + [0x300, 0x500, 0x501], misses=1)
+
+
 def case_overflow():
     case = Case('overflow', 6)
     prologue(case)
@@ -657,9 +759,22 @@ def case_overflow():
             else:
                 strips = random_event(layer, n, current, size=12)
                 layer.cover(current, strips, misses=3)
+
+        # protocol model findings: two control words lost in a row, and a drop count
+        # left behind by a lost trailer
+        tag = (tag + 6) % 256
+        if layer.k >= 2:
+            control_drop(layer, 6, tag, second_header_late=(layer.k == 3))
+        else:
+            for n in range(3):
+                strips = random_event(layer, 6 + n, (tag + n) % 256, size=12)
+                layer.cover((tag + n) % 256, strips, misses=3)
+        for n in range(3, 5):
+            strips = random_event(layer, 6 + n, (tag + n) % 256, size=12)
+            layer.cover((tag + n) % 256, strips, misses=3)
     # a show-ahead head register may hold one word beyond the FIFO entries
     case.variants = [{'lag': lag, 'depth': depth} for lag in (0, 3) for depth in (16, 17)]
-    finish(case, 6)
+    finish(case, 11)
     return case
 
 
@@ -789,42 +904,90 @@ def case_tag_align():
         return layer.event(trigger_cycle(layer.k, slot), tag,
                            slots(layer.rng, size, start=layer.rng.randint(0, 200)))
 
-    # layer 0: an extra group, older than the stored event
+    def one_run(layer, slot, tag, strip):
+        """64 hits on one superstrip: a join of many requests on it would be cut late."""
+        return layer.event(trigger_cycle(layer.k, slot), tag,
+                           [{j: strip for j in range(LINKS)} for _ in range(8)])
+
+    def gate_after(layer, tag, link_cycles):
+        return edge_ps(layer.k, layer.trailer_cycle[tag]) + link_cycles * LINK_PS
+
+    # layer 0: an extra older group, then a burst of three events lost at the hit store
+    # while the join waits for a late group; their groups are discarded without reads
     layer = case.layers[0]
     base = 40
-    for n in range(6):
-        strips = simple(layer, n * spacing, base + n)
+    sent = {}
+    for n in range(12):
+        tag = base + n
+        if n == 11:
+            sent[tag] = one_run(layer, n * spacing, tag, 0x777)
+        else:
+            sent[tag] = simple(layer, n * spacing, tag)
+    for n in range(12):
+        tag = base + n
         if n == 2:
-            layer.cover(base + 1, strips, misses=2)
-        layer.cover(base + n, strips, misses=2)
+            layer.cover(base + 1, sent[base + 1], misses=2)
+        if n == 6:
+            layer.cover(tag, sent[tag], misses=2, gate_ps=gate_after(layer, base + 10, 40))
+        elif n in (8, 9, 10):
+            layer.request(tag, [Request(0x777, layer.road()) for _ in range(100)],
+                          discard_after=base + 11)
+        elif n == 11:
+            layer.request(tag, [Request(0x777, layer.road()) for _ in range(2)])
+        else:
+            layer.cover(tag, sent[tag], misses=2)
+    layer.lost = {0: {base + 8, base + 9, base + 10}}
 
-    # layer 1: an event lost at the hit store while the join waits for its group
+    # layer 1: an event lost while the join waits for an earlier group
     layer = case.layers[1]
     base = 90
-    sent = []
+    sent = {}
     for n in range(7):
-        sent.append(simple(layer, n * spacing, base + n, size=8))
+        tag = base + n
+        if n == 4:
+            sent[tag] = one_run(layer, n * spacing, tag, 0x1234)
+        else:
+            sent[tag] = simple(layer, n * spacing, tag, size=8)
     for n in range(7):
-        gate = 0
-        if n == 1:
-            gate = edge_ps(1, layer.trailer_cycle[base + 3]) + 40 * LINK_PS
-        layer.cover(base + n, sent[n], misses=2, gate_ps=gate)
+        tag = base + n
+        if n == 3:
+            layer.request(tag, [Request(0x1234, layer.road()) for _ in range(120)],
+                          discard_after=base + 4)
+            continue
+        gate = gate_after(layer, base + 3, 40) if n == 1 else 0
+        layer.cover(tag, sent[tag], misses=2, gate_ps=gate)
     layer.lost = {0: {base + 3}}
 
-    # layers 2 and 3: a missing group, newer than the stored event; layer 3 wraps the tag
-    for k, base in ((2, 120), (3, 253)):
-        layer = case.layers[k]
-        sent = []
-        for n in range(6):
-            sent.append(simple(layer, n * spacing, (base + n) % 256, size=7))
-        for n in range(6):
-            if n == 2:
-                continue
-            gate = 0
-            if n == 3:
-                gate = edge_ps(k, layer.trailer_cycle[(base + 3) % 256]) + 30 * LINK_PS
-            layer.cover((base + n) % 256, sent[n], misses=2, gate_ps=gate)
-    finish(case, 6 * spacing)
+    # layer 2: the neighbor skips a group; the next group meets the stored event, which is
+    # released, and the skipped group's event is released without a join
+    layer = case.layers[2]
+    base = 120
+    sent = []
+    for n in range(6):
+        sent.append(simple(layer, n * spacing, base + n, size=7))
+    for n in range(6):
+        if n == 2:
+            continue
+        gate = gate_after(layer, base + 3, 30) if n == 3 else 0
+        layer.cover(base + n, sent[n], misses=2, gate_ps=gate)
+
+    # layer 3: the skipped group's successor is offered early and meets the stored event
+    # before the next event, of 200 hits, is stored; that event is released when it arrives
+    layer = case.layers[3]
+    base = 253
+    sent = []
+    for n in range(6):
+        tag = (base + n) % 256
+        if n == 2:
+            sent.append(layer.event(trigger_cycle(3, n * spacing), tag,
+                                    slots(layer.rng, 25, start=layer.rng.randint(0, 50), step=2)))
+        else:
+            sent.append(simple(layer, n * spacing, tag, size=7))
+    for n in range(6):
+        if n == 1:
+            continue
+        layer.cover((base + n) % 256, sent[n], misses=2)
+    finish(case, 12 * spacing)
     return case
 
 

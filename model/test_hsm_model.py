@@ -175,6 +175,53 @@ class MergeTest(unittest.TestCase):
             self.assertEqual(len(events[0].hits), 80)
             self.assertEqual(partition.markers, 1)
 
+    def test_double_control_drop_keeps_next_event_out(self):
+        # link 1 holds the merge; link 0 fills its FIFO and loses T(N) and H(N+1)
+        schedule = {}
+        for j in range(2, 8):
+            schedule = merge(schedule, event_schedule(0, 19, {j: [j]}))
+        schedule = merge(schedule, {0: {1: header_word(19)}, 30: {1: trailer_word(19)}})
+        words = [header_word(19)] + [hit_word(0x100 + n, n) for n in range(14)]
+        words += [trailer_word(19), header_word(20), hit_word(0x300, 0x30), trailer_word(20),
+                  header_word(21), hit_word(0x500, 0x50), hit_word(0x501, 0x51),
+                  trailer_word(21)]
+        schedule = merge(schedule, {n: {0: w} for n, w in enumerate(words)})
+        for n, tag in ((1, 20), (2, 21), (3, 22), (4, 23)):
+            lanes = {j: [0x40 + j] for j in range(1, 8)}
+            if tag >= 22:
+                lanes[0] = [0x40]
+            schedule = merge(schedule, event_schedule(40 * n, tag, lanes))
+        partition = LayerPartition()
+        events = partition.run(schedule)
+        self.assertEqual([e.tag for e in events], [19, 20, 21, 22, 23])
+        self.assertEqual(len(events[0].hits), 20)
+        for event in events[1:3]:
+            self.assertTrue(event.truncated)
+            self.assertEqual(sorted(h & 0xFFF for h in event.hits if superstrip(h) >= 0x300), [])
+        self.assertEqual([e.marker() for e in events[3:]], [22, 23])
+        self.assertEqual(partition.refused[0], 3)
+
+    def test_drop_count_cleared_by_kept_header(self):
+        schedule = {}
+        for j in range(2, 8):
+            schedule = merge(schedule, event_schedule(0, 19, {j: [j]}))
+        schedule = merge(schedule, {0: {1: header_word(19)}, 30: {1: trailer_word(19)}})
+        words = [header_word(19)] + [hit_word(0x100 + n, n) for n in range(14)]
+        words += [trailer_word(19), header_word(20), hit_word(0x300, 0x30), trailer_word(20)]
+        schedule = merge(schedule, {n: {0: w} for n, w in enumerate(words)})
+        schedule = merge(schedule, event_schedule(40, 20, {j: [0x40 + j] for j in range(1, 8)}))
+        schedule = merge(schedule, event_schedule(80, 21, {j: [0x40 + j] for j in range(8)}))
+        partition = LayerPartition()
+        events = partition.run(schedule)
+        self.assertEqual([e.tag for e in events], [19, 20, 21])
+        self.assertTrue(events[1].truncated)
+        self.assertEqual(events[2].marker(), 21)
+        self.assertEqual(partition.refused[0], 1)
+        # with one more entry the trailer is kept and carries the count
+        events = LayerPartition(depth=17).run(schedule)
+        self.assertEqual(events[1].marker(), 20 | 1 << 9)
+        self.assertEqual(events[2].marker(), 21)
+
     def test_expected_tag_from_first_header_lowest_link(self):
         schedule = event_schedule(0, 30, {j: [1] for j in range(8)})
         schedule[0][0] = header_word(29)
@@ -229,6 +276,56 @@ class JoinTest(unittest.TestCase):
         outcome = join(self.hits([9] * 16), [Request(9, n) for n in range(75)])
         self.assertEqual(len(outcome.words), 540)
 
+    def test_request_above_last_hit_needs_no_read(self):
+        hits = self.hits([1, 2, 3, 4, 5])
+        outcome = join(hits, [Request(1, 1), Request(9, 2)])
+        self.assertEqual(outcome.reads, 2)
+        self.assertEqual(outcome.words, [(1 << 32) | hits[0]])
+        outcome = join(hits, [Request(1, 1), Request(9, 2)], read_limit=2)
+        self.assertFalse(outcome.cut)
+        outcome = join(hits, [Request(1, 1), Request(9, 2)], read_limit=1)
+        self.assertTrue(outcome.cut)
+        self.assertEqual(outcome.words, [(1 << 32) | hits[0]])
+
+    def test_run_end_not_read_again(self):
+        hits = self.hits([1, 3, 3, 6])
+        outcome = join(hits, [Request(1, 1), Request(3, 2)])
+        self.assertEqual(outcome.reads, 4)
+        outcome = join(hits, [Request(1, 1), Request(2, 2), Request(3, 3), Request(6, 4)])
+        self.assertEqual(outcome.reads, 4)
+        self.assertEqual(len(outcome.words), 4)
+        outcome = join(hits, [Request(0, 1)])
+        self.assertEqual(outcome.reads, 1)
+
+    def test_requests_below_first_hit(self):
+        hits = self.hits([200] * 256)
+        requests = [Request(n, 1) for n in range(126)] + [Request(200, 2), Request(200, 3)]
+        outcome = join(hits, requests)
+        self.assertEqual(outcome.reads, 1 + 255 + 256)
+        self.assertEqual(len(outcome.words), 512)
+        self.assertFalse(join(hits, requests, read_limit=512).cut)
+        outcome = join(hits, requests, read_limit=511)
+        self.assertTrue(outcome.cut)
+        self.assertEqual(len(outcome.words), 511)
+
+    def test_lower_request_needs_no_read(self):
+        hits = self.hits([2, 4, 4, 8])
+        outcome = join(hits, [Request(4, 1), Request(3, 2), Request(4, 3)])
+        self.assertEqual(outcome.reads, 4 + 2)
+        self.assertEqual(len(outcome.words), 4)
+
+    def test_repeat_reads_run_only(self):
+        hits = self.hits([4, 4, 4, 9])
+        outcome = join(hits, [Request(4, 1)] * 3)
+        self.assertEqual(outcome.reads, 4 + 3 + 3)
+        self.assertFalse(join(hits, [Request(4, 1)] * 3, read_limit=10).cut)
+        outcome = join(hits, [Request(4, 1)] * 3, read_limit=9)
+        self.assertTrue(outcome.cut)
+        self.assertEqual(len(outcome.words), 8)
+        outcome = join(hits, [Request(5, 1), Request(5, 2)])
+        self.assertEqual(outcome.reads, 4)
+        self.assertEqual(outcome.words, [])
+
     def test_overflow_and_cut_in_end_word(self):
         top = LayerTop(read_limit=20)
         from hsm_model import MergedEvent
@@ -267,12 +364,84 @@ class AlignmentTest(unittest.TestCase):
         self.assertEqual(top.counters.hits_lost, 1)
         self.assertEqual(top.counters.events, 3)
 
-    def test_lost_event_then_extra_group(self):
+    def test_lost_event_group_discarded(self):
         groups = [RequestGroup([Request(t, t)], t) for t in (20, 21, 22, 23)]
         top = join_layer(self.events([20, 21, 22, 23]), groups, lost_tags={22})
-        self.assertEqual(top.results[2], [end_word(23, tag_error=True)])
+        self.assertEqual(top.results[2], [end_word(22, tag_error=True)])
+        self.assertEqual(top.discarded, [2])
         self.assertEqual(top.results[3], [(23 << 32) | (23 << 16) | 1, end_word(23)])
         self.assertEqual(top.counters.tag_errors, 2)
+        self.assertEqual(top.counters.hits_lost, 1)
+
+    def test_lost_empty_event_burst(self):
+        from hsm_model import MergedEvent
+        events = [MergedEvent(t, [], truncated=True) for t in range(50, 54)]
+        events.append(MergedEvent(54, [(54 << 16) | 1]))
+        groups = [RequestGroup([Request(t, t)], t) for t in range(50, 55)]
+        top = join_layer(events, groups, lost_tags={51, 52, 53})
+        self.assertEqual(top.results[0], [end_word(50, 1 << 8)])
+        for n in (1, 2, 3):
+            self.assertEqual(top.results[n], [end_word(50 + n, tag_error=True)])
+        self.assertEqual(top.results[4], [(54 << 32) | (54 << 16) | 1, end_word(54)])
+        self.assertEqual(top.counters.tag_errors, 6)
+        self.assertEqual(top.counters.hits_lost, 0)
+
+    def test_discarded_group_never_reads(self):
+        from hsm_model import MergedEvent
+        top = LayerTop(read_limit=4)
+        top.store(MergedEvent(7, self.hits_on(9, 40)))
+        top.request(RequestGroup([Request(9, 1)] * 100, 5))
+        self.assertEqual(top.results, [[(1 << 32) | (9 << 16) | n for n in range(4)]
+                                       + [end_word(7, cut=True, tag_error=True)]])
+        top.request(RequestGroup([Request(9, 1)] * 100, 6))
+        self.assertEqual(top.results[1], [end_word(6, tag_error=True)])
+        self.assertEqual(top.counters.cuts, 1)
+        top.read_limit = 100
+        top.request(RequestGroup([Request(9, 2)], 7))
+        self.assertEqual(len(top.results[2]), 41)
+        self.assertEqual(top.results[2][-1], end_word(7))
+        self.assertEqual(top.counters.tag_errors, 2)
+
+    def hits_on(self, strip, count):
+        return [(strip << 16) | n for n in range(count)]
+
+    def test_newer_group_then_late_stored_event(self):
+        from hsm_model import MergedEvent
+        top = LayerTop()
+        top.request(RequestGroup([Request(1, 1)], 99))
+        top.store(MergedEvent(99, [(1 << 16) | 5]))
+        top.store(MergedEvent(100, [(1 << 16) | 6]))
+        # group 100 is skipped by the neighbor; group 101 meets event 100
+        top.request(RequestGroup([Request(1, 2)], 101))
+        self.assertEqual(top.results[1], [(2 << 32) | (1 << 16) | 6,
+                                          end_word(100, tag_error=True)])
+        # event 101 is stored only now and is released without a join
+        top.store(MergedEvent(101, [(1 << 16) | n for n in range(200)]))
+        self.assertEqual(len(top.stored), 0)
+        top.store(MergedEvent(102, [(1 << 16) | 7]))
+        top.request(RequestGroup([Request(1, 3)], 102))
+        self.assertEqual(top.results[2], [(3 << 32) | (1 << 16) | 7, end_word(102)])
+        self.assertEqual(top.counters.tag_errors, 2)
+        self.assertEqual(top.counters.hits_lost, 200)
+
+    def test_unknown_tag_after_reset_joins_and_compares(self):
+        from hsm_model import MergedEvent
+        top = LayerTop()
+        top.store(MergedEvent(7, [(3 << 16) | 1], dropped=True))
+        top.request(RequestGroup([Request(3, 4)], 200))
+        self.assertEqual(top.ends[0], [end_word(7, 1 << 9, tag_error=True),
+                                       end_word(7, tag_error=True)])
+        self.assertEqual(len(top.stored), 1)
+        # predicted 201 is older than 7: the next group is discarded whatever its tag
+        top.request(RequestGroup([Request(3, 5)], 7))
+        self.assertEqual(top.results[1], [end_word(7, tag_error=True)])
+        # predicted 8 is newer than 7: event 7 is released without a join
+        self.assertEqual(len(top.stored), 0)
+        self.assertEqual(top.counters.hits_lost, 1)
+        top.store(MergedEvent(8, [(3 << 16) | 2]))
+        top.request(RequestGroup([Request(3, 6)], 8))
+        self.assertEqual(top.results[2], [(6 << 32) | (3 << 16) | 2, end_word(8)])
+        self.assertEqual(top.counters.tag_errors, 3)
 
     def test_empty_event_gives_end_word_only(self):
         from hsm_model import MergedEvent

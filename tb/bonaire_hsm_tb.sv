@@ -26,6 +26,7 @@ module bonaire_hsm_tb;
   localparam logic [7:0] OP_RUN_READY = 8'd9;
   localparam logic [7:0] OP_REQUEST_GAPS = 8'd10;
   localparam logic [7:0] OP_EVENTS_LIVE = 8'd11;
+  localparam logic [7:0] OP_FLAGGED_COUNT = 8'd12;
   localparam logic [7:0] OP_END = 8'd15;
 
   localparam longint LINK_HIGH_PS = 4158;
@@ -142,6 +143,10 @@ module bonaire_hsm_tb;
   int alternative_first [4][GROUPS][ALTERNATIVES];
   int alternative_length [4][GROUPS][ALTERNATIVES];
   longint group_trailer_ps [4][GROUPS];
+  longint group_ready_ps [4][GROUPS];
+  int group_bound [4][GROUPS];
+  int group_request_offset [4][GROUPS];
+  longint request_accept_ps [REQUEST_LINES];
   int control_count;
 
   // state shared by the processes
@@ -157,6 +162,7 @@ module bonaire_hsm_tb;
   int ready_chance [4];
   int consumed [4];
   int events_seen [4];
+  int flagged [4];
   int resume_word [4];
   int resume_group [4];
   bit resume_pending [4];
@@ -289,6 +295,14 @@ module bonaire_hsm_tb;
         group_count[layer] = group + 1;
         alternative_count[layer][group] = 0;
         group_trailer_ps[layer][group] = longint'(expect_lines[line][47:0]);
+        group_bound[layer][group] = 0;
+        alternative = -1;
+      end else if (expect_lines[line][75:72] == 4'h3) begin
+        group_ready_ps[layer][group] = longint'(expect_lines[line][47:0]);
+        alternative = -1;
+      end else if (expect_lines[line][75:72] == 4'h4) begin
+        group_bound[layer][group] = int'(expect_lines[line][47:24]);
+        group_request_offset[layer][group] = int'(expect_lines[line][23:0]);
         alternative = -1;
       end else begin
         if (layer != previous_layer || group != previous_group
@@ -368,7 +382,10 @@ module bonaire_hsm_tb;
       logic [95:0] entry;
       bit accepted;
       accepted = request_offered[k] && request_ready_seen[k];
-      if (accepted) request_pointer[k]++;
+      if (accepted) begin
+        request_accept_ps[request_pointer[k]] = last_posedge_ps;
+        request_pointer[k]++;
+      end
       if (!core_rst_n || !traffic_checks) begin
         req_valid[k] = 1'b0;
       end else if (req_valid[k] && !accepted) begin
@@ -433,6 +450,25 @@ module bonaire_hsm_tb;
                    expect_lines[alternative_first[k][group][0] + first_difference][45:0]);
         end
       end
+      if (received[k][length - 1][13]) flagged[k]++;
+
+      // a group discarded without reads takes about one cycle a request
+      if (group_bound[k][group] != 0) begin
+        longint start_ps;
+        longint accept_ps;
+        int cycles;
+        start_ps = group_ready_ps[k][group];
+        accept_ps = request_accept_ps[request_first[k] + group_request_offset[k][group]];
+        if (accept_ps > start_ps) start_ps = accept_ps;
+        if (previous_end_ps[k] > start_ps) start_ps = previous_end_ps[k];
+        cycles = int'((last_posedge_ps - start_ps) / core_period_ps);
+        $display("layer %0d group %0d: discarded in %0d cycles (bound %0d)", k, group, cycles,
+                 group_bound[k][group]);
+        if (cycles > group_bound[k][group]) begin
+          fail($sformatf("layer %0d group %0d: end word %0d cycles after the join could take the group, bound %0d for a group discarded without reads",
+                         k, group, cycles, group_bound[k][group]));
+        end
+      end
       if (group_trailer_ps[k][group] != 0) begin
         longint start_ps;
         int cycles;
@@ -441,6 +477,10 @@ module bonaire_hsm_tb;
         if (previous_end_ps[k] > start_ps) start_ps = previous_end_ps[k];
         cycles = int'((last_posedge_ps - start_ps + core_period_ps - 1) / core_period_ps);
         measured++;
+        if (cycles > 1122) begin
+          $display("join occupancy %0d cycles over 1122: layer %0d group %0d, %0d result words", cycles,
+                   k, group, length);
+        end
         if (cycles > event_cycles) begin
           event_cycles = cycles;
           $display("join occupancy %0d cycles: layer %0d group %0d, %0d result words", cycles, k,
@@ -686,6 +726,26 @@ module bonaire_hsm_tb;
     end
   endtask
 
+  // lost events and discarded groups both count, so the count follows the flagged groups
+  task automatic axi_flagged_count(input int k, input logic [11:0] address, input int base,
+                                   input int weight);
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    logic [31:0] data;
+    int write_slot;
+    int read_slot;
+    int expected;
+    axi_access(1'b0, 1'b1, address, '0, '0, write_response, read_response, data, write_slot,
+               read_slot);
+    expected = (base + weight * flagged[k]) & 32'hffff;
+    $display("layer %0d: %0d result groups with the tag flag, register 0x%03h reads %0d",
+             k, flagged[k], address, data);
+    if (read_response !== 2'b00 || data !== 32'(expected)) begin
+      fail($sformatf("layer %0d: register 0x%03h reads 0x%08h (response %0d), expected %0d + %0d x %0d flagged groups = %0d",
+                     k, address, data, read_response, base, weight, flagged[k], expected));
+    end
+  endtask
+
   // resets
   task automatic core_reset_pulse(input longint width_ps);
     core_rst_n = 1'b0;
@@ -701,6 +761,7 @@ module bonaire_hsm_tb;
       end
       received[k].delete();
       events_seen[k] = 0;
+      flagged[k] = 0;
       previous_end_ps[k] = 0;
     end
     #(real'(width_ps) / 1000.0);
@@ -787,6 +848,7 @@ module bonaire_hsm_tb;
     for (int k = 0; k < 4; k++) begin
       consumed[k] = 0;
       events_seen[k] = 0;
+      flagged[k] = 0;
       resume_pending[k] = 1'b0;
       request_gap_percent[k] = 0;
       ready_chance[k] = 256;
@@ -862,6 +924,7 @@ module bonaire_hsm_tb;
           end
         end
         OP_EVENTS_LIVE: axi_events_live(int'(layer));
+        OP_FLAGGED_COUNT: axi_flagged_count(int'(layer), a[11:0], int'(b), int'(c));
         OP_END: begin
           finished = 1'b1;
         end
