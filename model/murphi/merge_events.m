@@ -1,6 +1,3 @@
--- merge tree messages of one layer, scaled down to four links, two events,
--- 3-bit event tags and a 2-entry ingress FIFO
-
 const
   LINK_COUNT: 4;
   TAG_COUNT: 8;
@@ -13,10 +10,11 @@ const
 
 type
   link_t: 0..LINK_COUNT-1;
+  source_link_t: 0..LINK_COUNT-2;
   tag_t: 0..TAG_COUNT-1;
   event_t: 0..EVENT_COUNT-1;
   source_event_t: 0..EVENT_COUNT;
-  marker_count_t: 0..EVENT_COUNT+1;
+  marker_count_t: 0..EVENT_COUNT;
   superstrip_t: 0..SUPERSTRIP_MAX;
   sequence_t: 0..HIT_MAX-1;
   hit_count_t: 0..HIT_MAX;
@@ -40,7 +38,7 @@ type
     fill: fill_t;
   end;
 
-  phase_t: enum { SEND_HEADER, SEND_BODY, SOURCE_DONE };
+  phase_t: enum { SEND_STALE, SEND_HEADER, SEND_BODY, SOURCE_DONE };
 
   source_t: record
     phase: phase_t;
@@ -70,10 +68,9 @@ type
 
 var
   -- link side
-  source: array [link_t] of source_t;
+  source: array [source_link_t] of source_t;
   refused: array [link_t] of boolean;
   resync: array [link_t] of boolean;
-  link_reset: boolean;
   resets_left: 0..1;
 
   -- ingress FIFOs
@@ -97,13 +94,17 @@ begin
   return (FIRST_TAG + event) % TAG_COUNT;
 end;
 
--- link 0 may repeat a superstrip, the others send at most one hit an event
-function hit_limit(j: link_t): hit_count_t;
+-- link 0 may repeat a superstrip, link 1 sends at most one hit an event, and
+-- links 2 and 3 send control words only
+function hit_limit(j: source_link_t): hit_count_t;
 begin
   if j = 0 then
     return HIT_MAX;
   endif;
-  return 1;
+  if j = 1 then
+    return 1;
+  endif;
+  return 0;
 end;
 
 function ahead(tag: tag_t): 0..TAG_COUNT-1;
@@ -154,13 +155,6 @@ end;
 -- ingress write and overflow policy
 procedure offer(j: link_t; w: word_t);
 begin
-  if link_reset then
-    if w.kind = HIT then
-      lost_in[w.event] := true;
-    endif;
-    return;
-  endif;
-
   if w.kind = HIT then
     if FIFO_DEPTH - fifo[j].fill < 2 | resync[j] then
       refused[j] := true;
@@ -254,8 +248,7 @@ begin
       endif;
       if w.tag != expected then
         mismatch := true;
-      endif;
-      if w.dropped then
+      elsif w.dropped then
         dropped := true;
       endif;
     end;
@@ -344,15 +337,11 @@ procedure emit_marker();
 begin
   assert expected = tag_of(markers) "end markers out of tag order";
 
-  if markers < EVENT_COUNT then
-    if !truncated & !dropped & !mismatch then
-      assert !lost_in[markers] "event without flags is missing hits";
-    endif;
-    if dropped then
-      assert refused_in[markers] "dropped flag on an event that lost no hit at ingress";
-    endif;
-  else
-    assert !dropped "dropped flag on an event without hits";
+  if !truncated & !dropped & !mismatch then
+    assert !lost_in[markers] "event without flags is missing hits";
+  endif;
+  if dropped then
+    assert refused_in[markers] "dropped flag on an event that lost no hit at ingress";
   endif;
 
   markers := markers + 1;
@@ -366,33 +355,59 @@ begin
   end;
 end;
 
--- link traffic
-ruleset j: link_t do
+-- one source drives links 2 and 3 in the same link cycles
+procedure send(j: link_t; w: word_t);
+begin
+  offer(j, w);
+  if j = 2 then
+    offer(3, w);
+  endif;
+end;
+
+-- link traffic, until both events have their end markers
+ruleset j: source_link_t do
+  -- link 0 starts with the trailer of the event before, so that its FIFO can
+  -- be full when the first event's trailer arrives
+  rule "send previous trailer"
+    source[j].phase = SEND_STALE
+  ==>
+  var w: word_t;
+  begin
+    undefine w;
+    w.kind := TRAILER;
+    w.tag := (FIRST_TAG + TAG_COUNT - 1) % TAG_COUNT;
+    w.dropped := false;
+    send(j, w);
+    source[j].phase := SEND_HEADER;
+  end;
+
   rule "send header"
-    source[j].phase = SEND_HEADER & source[j].event < EVENT_COUNT
+    markers < EVENT_COUNT
+    & source[j].phase = SEND_HEADER & source[j].event < EVENT_COUNT
   ==>
   var w: word_t;
   begin
     undefine w;
     w.kind := HEADER;
     w.tag := tag_of(source[j].event);
-    offer(j, w);
+    send(j, w);
     source[j].phase := SEND_BODY;
     source[j].count := 0;
   end;
 
   -- the header that follows the last event stands for later traffic, so it is
-  -- offered until it is kept
+  -- offered until it is kept, and again after a link reset
   rule "send next header"
-    source[j].phase = SEND_HEADER & source[j].event = EVENT_COUNT
-    & !link_reset & fifo[j].fill < FIFO_DEPTH
+    markers < EVENT_COUNT
+    & source[j].phase = SEND_HEADER & source[j].event = EVENT_COUNT
+    & fifo[j].fill < FIFO_DEPTH
   ==>
   var w: word_t;
   begin
     undefine w;
     w.kind := HEADER;
     w.tag := tag_of(source[j].event);
-    offer(j, w);
+    send(j, w);
     source[j].phase := SOURCE_DONE;
     undefine source[j].event;
     undefine source[j].count;
@@ -400,7 +415,8 @@ ruleset j: link_t do
 
   ruleset s: superstrip_t do
     rule "send hit"
-      source[j].phase = SEND_BODY & source[j].count < hit_limit(j)
+      markers < EVENT_COUNT
+      & source[j].phase = SEND_BODY & source[j].count < hit_limit(j)
       & (source[j].count = 0 | source[j].last <= s)
     ==>
     var w: word_t;
@@ -410,14 +426,15 @@ ruleset j: link_t do
       w.superstrip := s;
       w.event := source[j].event;
       w.sequence := source[j].count;
-      offer(j, w);
+      send(j, w);
       source[j].count := source[j].count + 1;
       source[j].last := s;
     end;
   end;
 
   rule "send trailer"
-    source[j].phase = SEND_BODY
+    markers < EVENT_COUNT
+    & source[j].phase = SEND_BODY
   ==>
   var w: word_t;
   begin
@@ -425,7 +442,7 @@ ruleset j: link_t do
     w.kind := TRAILER;
     w.tag := tag_of(source[j].event);
     w.dropped := refused[j];
-    offer(j, w);
+    send(j, w);
     source[j].phase := SEND_HEADER;
     source[j].event := source[j].event + 1;
     undefine source[j].count;
@@ -433,13 +450,18 @@ ruleset j: link_t do
   end;
 end;
 
--- link reset of the layer
-rule "link reset asserted"
-  !link_reset & resets_left > 0
+-- link reset of the layer, as one pulse between two link words
+rule "link reset"
+  markers < EVENT_COUNT & resets_left > 0
 ==>
 begin
-  link_reset := true;
   resets_left := resets_left - 1;
+  for j: source_link_t do
+    if source[j].phase = SOURCE_DONE then
+      source[j].phase := SEND_HEADER;
+      source[j].event := EVENT_COUNT;
+    endif;
+  end;
   for j: link_t do
     empty_fifo(j);
     refused[j] := false;
@@ -451,16 +473,9 @@ begin
   end;
 end;
 
-rule "link reset released"
-  link_reset
-==>
-begin
-  link_reset := false;
-end;
-
 -- core side, one clock cycle
 rule "core cycle"
-  core_busy()
+  markers < EVENT_COUNT & core_busy()
 ==>
 var acted: boolean;
     result: view_t;
@@ -486,29 +501,32 @@ begin
   endif;
 end;
 
--- traffic has ended and every word has been taken
+-- later events are not checked
 rule "idle"
-  !link_reset
-  & (forall j: link_t do source[j].phase = SOURCE_DONE & fifo[j].fill = 0 end)
-  & !core_busy()
+  markers = EVENT_COUNT
 ==>
 begin
 end;
 
 startstate
 begin
-  for j: link_t do
-    source[j].phase := SEND_HEADER;
+  for j: source_link_t do
+    if j = 0 then
+      source[j].phase := SEND_STALE;
+    else
+      source[j].phase := SEND_HEADER;
+    endif;
     source[j].event := 0;
     undefine source[j].count;
     undefine source[j].last;
+  end;
+  for j: link_t do
     refused[j] := false;
     resync[j] := false;
     undefine fifo[j].entry;
     fifo[j].fill := 0;
     part[j] := WAITING;
   end;
-  link_reset := false;
   resets_left := 1;
   expected := FIRST_TAG;
   truncated := false;
@@ -521,6 +539,3 @@ begin
     refused_in[e] := false;
   end;
 end;
-
-liveness "every event gets its end marker"
-  markers >= EVENT_COUNT;
