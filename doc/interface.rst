@@ -340,7 +340,8 @@ as follows.
 
 - The next group's tag is known and older than the stored event's: the group
   is discarded without a read, one request a cycle. Its end word carries the
-  group's tag with the tag flag set, and the stored event is kept.
+  group's tag with the tag flag set and bits 12:8 clear, and the stored event
+  is kept.
 - The next group's tag is known and newer than the stored event's: the stored
   event's group was lost, so the event is released without a join and
   counted as lost.
@@ -350,6 +351,8 @@ as follows.
   the tag flag set. A group older than the event keeps the event for the next
   group, and a group newer than the event releases it.
 
+A group is paired, and so also discarded, only once an event is stored.
+Until then its requests wait in the request queue, and ``req_ready`` may fall.
 After any reset, at most one group is therefore joined with the wrong event,
 and its results are flagged. Every later group is either joined with its own
 event or discarded without reads.
@@ -513,8 +516,8 @@ and read data 0.
      - ``EVENTS_k``
      - RO, core
      - 0
-     - result end words sent by layer ``k``, counted at the ``run_``
-       handshake
+     - result end words sent by layer ``k``, discarded groups' included,
+       counted at the ``run_`` handshake
    * - 0x044 + 0x10k
      - ``HITS_LOST_k``
      - RO, core
@@ -530,7 +533,8 @@ and read data 0.
      - ``TAG_ERRORS_k``
      - RO, core
      - 0
-     - request groups whose tag differed, and events lost
+     - request groups whose tag differed, discarded older groups, events
+       released without a join, and events lost at the hit store
    * - 0x100 + 0x80k + 4s
      - ``LAYER_k_s``
      - RO, core

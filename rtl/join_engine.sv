@@ -31,10 +31,28 @@ module join_engine (
   typedef enum logic [1:0] {
     StateIdle,
     StateJoin,
-    StatePurge
+    StateDiscard
   } state_t;
 
   state_t      state;
+
+  typedef struct packed {
+    logic [8:0] address;
+    logic       slot;
+    logic       active;
+    logic       next_valid;
+    logic       scan;
+    logic       matched;
+    logic       held;
+    logic       run_matched;
+    logic       position_end;
+  } loop_state_t;
+
+  loop_state_t loop_other;
+  loop_state_t loop_choice [2];
+  (* keep *) loop_state_t loop_above;
+  (* keep *) loop_state_t loop_not_above;
+  loop_state_t loop_next;
 
   // request receive queue
   logic        input_valid;
@@ -50,13 +68,8 @@ module join_engine (
   logic [12:0] head_road;
   logic        head_pop;
 
-  // event record
-  logic [7:0]  tag;
-  logic [2:0]  flags;
-  logic        overflow;
+  // hit count of the stored event, kept here for the issue path
   logic [8:0]  count;
-  logic [8:0]  last_index;
-  logic [15:0] last_superstrip;
 
   // classifier
   logic        group_first;
@@ -97,8 +110,10 @@ module join_engine (
   logic        next_held;
   logic [15:0] next_superstrip;
   logic [12:0] next_road;
+  logic        next_load;
+  logic [15:0] next_load_superstrip;
+  logic [12:0] next_load_road;
   logic [8:0]  next_start;
-  logic [8:0]  next_run_start;
 
   // repeats waiting behind the next request
   localparam int BacklogDepth = 4;
@@ -123,6 +138,13 @@ module join_engine (
   logic        current_held;
   logic [8:0]  address;
 
+  // the current and next requests sit in two slots, and a pointer names the
+  // current one, so taking the next request flips one flop
+  logic        current_slot;
+  logic        write_slot;
+  logic [15:0] slot_superstrip [2];
+  logic [12:0] slot_road [2];
+
   // read in flight
   logic        read_phase;
   logic [8:0]  read_address;
@@ -133,9 +155,12 @@ module join_engine (
   logic [9:0]  reads;
   logic        cut;
   logic [5:0]  credits;
+  logic        credit_one;
+  logic        credit_two;
   logic        credit_in;
 
   logic        limit_now;
+  logic [9:0]  reads_next;
   logic [8:0]  current_remaining;
   logic        bound_valid;
   logic [9:0]  bound_reads;
@@ -152,7 +177,6 @@ module join_engine (
   logic        launch_drop;
   logic        launch;
   logic        start_held;
-  logic        start_scan;
   logic        start_exhausted;
   logic        step;
   logic        credits_ready;
@@ -166,29 +190,43 @@ module join_engine (
 
   logic [15:0] hit_superstrip;
   logic        current_equal;
-  logic        current_below;
   logic        current_above;
   logic        next_equal;
-  logic        next_below;
+  logic        next_above;
   logic        emit;
-  logic        done;
-  logic        matched_final;
-  logic        take_next;
-  logic        take_scan;
+  logic        current_active_other;
+  logic        next_valid_other;
+  logic        loop_done;
   logic [8:0]  take_address;
+  logic        start_load;
 
   logic        end_ready;
   logic [7:0]  group_tag;
   logic [7:0]  tag_distance;
   logic        tag_equal;
   logic        group_older;
-  logic [7:0]  purge_limit;
-  logic [7:0]  purge_distance;
-  logic        purge_event;
   logic        result_push;
+
+  // tag of the next request group
+  logic        expected_known;
+  logic [7:0]  expected_tag;
+  logic [7:0]  pairing_distance;
+  logic        pairing_older;
+  logic        pairing_newer;
+  logic        pair;
+  logic        discard_group;
+  logic        release_event;
+  logic        discard_request;
+  logic        discard_end;
+  logic [7:0]  discard_distance;
+  logic        discard_again;
 
   logic        lost_group;
   logic [8:0]  lost_hits;
+
+  function automatic logic above(input logic [3:1] equal, input logic [3:0] greater);
+    return greater[3] || (equal[3] && greater[2]) || (&equal[3:2] && greater[1]) || (&equal[3:1] && greater[0]);
+  endfunction
 
   // receive register and queue
   always_ff @(posedge clk) begin
@@ -222,11 +260,22 @@ module join_engine (
   assign head_road = head[28:16];
   assign head_superstrip = head[15:0];
 
+  // reads move only on an issue, which is never in two cycles running, so
+  // the limit compare is taken from a register
+  assign reads_next = issue ? reads + 10'd1 : reads;
+
+  always_ff @(posedge clk) begin
+    if (pair) begin
+      limit_now <= read_limit == 10'd0;
+    end else begin
+      limit_now <= reads_next >= read_limit;
+    end
+  end
+
   // reads that are certain to follow. Once they pass the limit the cut is
   // certain, so the rest of the group is discarded now rather than after the
   // last read, which keeps a cut join inside its time budget. The sum is
   // pipelined over whole snapshots: a cut that is certain stays certain.
-  assign limit_now = reads >= read_limit;
   assign current_remaining = current_active && !current_scan ? run_end - (read_phase ? read_increment : address) : 9'd0;
   // while the run is still being scanned, its hits so far bound its length
   always_comb begin
@@ -257,7 +306,8 @@ module join_engine (
   assign position_known = !(current_active && current_scan) && !(next_valid && !next_repeat);
   assign is_lower = !group_first && head_superstrip < highest;
   assign is_repeat = !group_first && head_superstrip == highest;
-  assign beyond = count == 9'd0 || head_superstrip > last_superstrip;
+  // the hit store holds the event record at its outputs until the release
+  assign beyond = event_count == 9'd0 || head_superstrip > event_last;
 
   assign backlog_empty = backlog_count == 3'd0;
 
@@ -302,7 +352,6 @@ module join_engine (
   assign resolved_start = position + {8'd0, position_read};
   assign resolved_held = position_read && next_superstrip == position_superstrip;
   assign resolve_drop = position_end || (position_read && next_superstrip < position_superstrip);
-  assign next_run_start = next_held ? position : next_start;
 
   // loop, half A: start a read
   assign launch_ready = !current_active && next_valid && !next_pending && (!next_repeat || run_matched);
@@ -311,13 +360,12 @@ module join_engine (
 
   // a held first hit is sent in the cycle that reads the hit after it.
   assign start_held = current_active ? current_held : next_held && !next_repeat;
-  assign start_scan = current_active ? current_scan : !next_repeat;
-  assign start_exhausted = start_scan && issue_address == count;
+  assign start_exhausted = current_active ? current_scan && address == count : !next_repeat && next_start == count;
   assign step = state == StateJoin && !read_phase && !cut && (current_active || launch_ready);
   assign want_read = step && !start_exhausted;
-  assign credits_ready = start_held ? credits > 6'd1 : credits != 6'd0;
+  assign credits_ready = start_held ? credit_two : credit_one;
   assign issue = want_read && !limit_now && credits_ready;
-  assign held_emit = step && start_held && credits != 6'd0 && (issue || limit_now || start_exhausted);
+  assign held_emit = step && start_held && credit_one && (issue || limit_now || start_exhausted);
   assign launch = !current_active && (issue || held_emit);
   assign exhausted = step && current_active && !current_held && start_exhausted;
 
@@ -336,58 +384,91 @@ module join_engine (
 
   // loop, half B: compare and select the next address
   assign hit_superstrip = join_data[31:16];
-  assign current_equal = hit_superstrip == current_superstrip;
-  assign current_below = hit_superstrip < current_superstrip;
-  assign current_above = !current_equal && !current_below;
-  assign next_equal = hit_superstrip == next_superstrip;
-  assign next_below = hit_superstrip < next_superstrip;
+  assign current_superstrip = slot_superstrip[current_slot];
+  assign current_road = slot_road[current_slot];
+  assign next_superstrip = slot_superstrip[!current_slot];
+  assign next_road = slot_road[!current_slot];
+
+  // The compares are built from kept 4-bit slices. Synthesis sees the read
+  // data as early inputs and would otherwise fold them into a slow ripple.
+  (* keep *) logic [3:0] current_slice_equal;
+  (* keep *) logic [3:0] current_slice_above;
+  (* keep *) logic [3:0] next_slice_equal;
+  (* keep *) logic [3:0] next_slice_above;
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_compare
+    assign current_slice_equal[slice] = hit_superstrip[4 * slice +: 4] == current_superstrip[4 * slice +: 4];
+    assign current_slice_above[slice] = hit_superstrip[4 * slice +: 4] > current_superstrip[4 * slice +: 4];
+    assign next_slice_equal[slice] = hit_superstrip[4 * slice +: 4] == next_superstrip[4 * slice +: 4];
+    assign next_slice_above[slice] = hit_superstrip[4 * slice +: 4] > next_superstrip[4 * slice +: 4];
+  end
+
+  assign current_equal = &current_slice_equal;
+  assign current_above = above(current_slice_equal[3:1], current_slice_above);
+  assign next_equal = &next_slice_equal;
+  assign next_above = above(next_slice_equal[3:1], next_slice_above);
 
   assign emit = read_phase && (current_scan ? current_equal : 1'b1);
-  assign emit_next = read_phase && current_scan && current_above && next_valid && next_pending && next_equal;
-  assign done = current_scan ? (current_above || read_last_hit) : read_run_last;
-  assign matched_final = !current_scan || current_matched || current_equal;
+  assign emit_next = read_phase && current_scan && next_valid && next_pending && next_equal;
 
+  // a request that is not taken leaves the current slot idle, so its address
+  // is loaded anyway
   always_comb begin
-    take_next = 1'b0;
-    take_scan = 1'b1;
-    take_address = next_start;
-    if (next_valid) begin
-      if (next_repeat) begin
-        take_next = matched_final;
-        take_scan = 1'b0;
-        take_address = run_start;
-      end else if (!next_pending) begin
-        take_next = 1'b1;
-        take_address = next_start;
-      end else begin
-        take_next = current_scan && current_above && (next_equal || next_below);
-        take_address = read_increment;
-      end
+    if (next_repeat) begin
+      take_address = current_matched ? run_start : read_address;
+    end else if (next_pending) begin
+      take_address = read_increment;
+    end else begin
+      take_address = next_start;
     end
   end
 
+  // A run starts at its first equal hit, or at the held hit once sent. A
+  // pending request equal to the hit is above the current one, so its
+  // compare alone marks the start.
+  assign start_load = read_phase && current_scan
+                      && ((current_equal && !current_matched) || (next_valid && next_pending && next_equal));
+
   // tag alignment
   assign end_ready = state == StateJoin && head_valid && head_end && !current_active && !next_valid && backlog_empty
-                     && !read_phase && credits != 6'd0;
+                     && !read_phase && credit_one;
   assign group_tag = head[7:0];
-  assign tag_distance = tag - group_tag;
+  assign tag_distance = event_tag - group_tag;
   assign tag_equal = tag_distance == 8'd0;
   assign group_older = !tag_equal && (!tag_distance[7] || tag_distance == 8'h80);
-  assign purge_distance = purge_limit - event_tag;
-  assign purge_event = state == StatePurge && event_ready && purge_distance != 8'd0
-                       && (!purge_distance[7] || purge_distance == 8'h80);
 
-  assign head_pop = discard || discard_new || accept_repeat || push_repeat || accept_new || end_ready;
+  // pairing of the oldest stored event with the next group
+  assign pairing_distance = event_tag - expected_tag;
+  assign pairing_older = expected_known && pairing_distance != 8'd0
+                         && (!pairing_distance[7] || pairing_distance == 8'h80);
+  assign pairing_newer = expected_known && pairing_distance[7] && pairing_distance != 8'h80;
+  assign pair = state == StateIdle && event_ready;
+  assign discard_group = pair && pairing_older;
+  assign release_event = pair && pairing_newer;
+
+  // an older group is dropped one word a cycle, and the next one too while
+  // it is still older than the kept event
+  assign discard_request = state == StateDiscard && head_valid && !head_end;
+  assign discard_end = state == StateDiscard && head_valid && head_end && credit_one;
+  assign discard_distance = event_tag - group_tag - 8'd1;
+  assign discard_again = discard_distance != 8'd0 && (!discard_distance[7] || discard_distance == 8'h80);
+
+  assign head_pop = discard || discard_new || accept_repeat || push_repeat || accept_new || end_ready
+                    || discard_request || discard_end;
   assign refill = state == StateJoin && next_open && !backlog_empty;
-  assign join_release = (end_ready && !group_older) || purge_event;
-  assign result_push = emit || emit_next || held_emit || end_ready;
+  assign join_release = (end_ready && !group_older) || release_event;
+  assign result_push = emit || emit_next || held_emit || end_ready || discard_end;
+
+  // The counter takes a result a cycle late, from send_valid, so the compare
+  // reaches one flop only. Words sent in the previous cycle are taken off here.
+  assign credit_one = send_valid ? credits > 6'd1 : credits != 6'd0;
+  assign credit_two = send_valid ? credits > 6'd2 : credits > 6'd1;
 
   // control
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= StateIdle;
-      current_active <= 1'b0;
-      next_valid <= 1'b0;
+      expected_known <= 1'b0;
       read_phase <= 1'b0;
       cut <= 1'b0;
       reads <= '0;
@@ -399,19 +480,19 @@ module join_engine (
       send_valid <= 1'b0;
     end else begin
       credit_in <= result_credit;
-      if (result_push && !credit_in) begin
-        credits <= credits - 6'd1;
-      end else if (credit_in && !result_push) begin
-        credits <= credits + 6'd1;
-      end
+      credits <= credits + {5'd0, credit_in} - {5'd0, send_valid};
       send_valid <= result_push;
+
+      if (end_ready || discard_end) begin
+        expected_known <= 1'b1;
+      end
 
       case (state)
         StateIdle: begin
-          if (event_ready) begin
+          if (discard_group) begin
+            state <= StateDiscard;
+          end else if (pair && !pairing_newer) begin
             state <= StateJoin;
-            current_active <= 1'b0;
-            next_valid <= 1'b0;
             backlog_count <= '0;
             backlog_write <= '0;
             backlog_read <= '0;
@@ -421,62 +502,39 @@ module join_engine (
           end
         end
         StateJoin: begin
-          if (end_ready && (tag_equal || group_older)) begin
+          if (end_ready) begin
             state <= StateIdle;
-          end else if (end_ready) begin
-            state <= StatePurge;
           end
         end
         default: begin
-          if (!purge_event) begin
+          if (discard_end && !discard_again) begin
             state <= StateIdle;
           end
         end
       endcase
 
       if (state == StateJoin) begin
+        reads <= reads_next;
         if (issue) begin
-          reads <= reads + 10'd1;
           read_phase <= 1'b1;
         end
 
-        if (launch) begin
-          current_active <= 1'b1;
-          next_valid <= 1'b0;
-        end else if (exhausted) begin
-          current_active <= 1'b0;
-        end else if (launch_drop) begin
-          next_valid <= 1'b0;
-        end else if (resolve) begin
-          if (resolve_drop) begin
-            next_valid <= 1'b0;
-          end else begin
-            next_pending <= 1'b0;
-            next_held <= resolved_held;
-          end
+        if (!launch && !exhausted && !launch_drop && resolve && !resolve_drop) begin
+          next_pending <= 1'b0;
+          next_held <= resolved_held;
         end
 
         if (read_phase) begin
           read_phase <= 1'b0;
-          if (done) begin
-            if (take_next) begin
-              next_valid <= 1'b0;
-            end else begin
-              current_active <= 1'b0;
-              next_valid <= 1'b0;
-            end
-          end
         end
 
         if (accept_repeat || accept_new) begin
-          next_valid <= 1'b1;
           next_repeat <= accept_repeat;
           next_pending <= accept_pending;
           next_held <= accept_start && classified_held;
         end
 
         if (refill) begin
-          next_valid <= 1'b1;
           next_repeat <= 1'b1;
           next_pending <= 1'b0;
           next_held <= 1'b0;
@@ -493,8 +551,6 @@ module join_engine (
         // read limit: drop the requests in hand and the rest of the group
         if (want_read && limit_now) begin
           cut <= 1'b1;
-          current_active <= 1'b0;
-          next_valid <= 1'b0;
           backlog_count <= '0;
         end
       end
@@ -503,19 +559,12 @@ module join_engine (
 
   // request and run state
   always_ff @(posedge clk) begin
-    if (state == StateIdle && event_ready) begin
-      tag <= event_tag;
-      flags <= event_flags;
-      overflow <= event_overflow;
+    if (pair) begin
       count <= event_count;
-      last_index <= event_count - 9'd1;
-      last_superstrip <= event_last;
       group_first <= 1'b1;
       highest_empty <= 1'b0;
       position <= '0;
-      position_end <= event_count == 9'd0;
       position_read <= 1'b0;
-      run_matched <= 1'b0;
     end
 
     if (discard_new || accept_new) begin
@@ -525,14 +574,7 @@ module join_engine (
     end
 
     if (accept_repeat || accept_new) begin
-      next_superstrip <= head_superstrip;
-      next_road <= head_road;
       next_start <= classified_start;
-    end
-
-    if (refill) begin
-      next_superstrip <= backlog_superstrip;
-      next_road <= backlog_road[backlog_read];
     end
 
     if (push_repeat) begin
@@ -542,36 +584,17 @@ module join_engine (
 
     if (state == StateJoin && resolve) begin
       next_start <= resolved_start;
-      if (resolve_drop) begin
-        run_matched <= 1'b0;
-      end
     end
 
     if (issue) begin
       read_address <= issue_address;
       read_increment <= issue_address + 9'd1;
-      read_last_hit <= issue_address == last_index;
+      read_last_hit <= issue_address + 9'd1 == count;
       read_run_last <= issue_address + 9'd1 == run_end;
     end
 
-    if (launch) begin
-      address <= issue_address;
-      current_scan <= !next_repeat;
-      current_superstrip <= next_superstrip;
-      current_road <= next_road;
-      current_matched <= held_emit;
-      current_held <= 1'b0;
-      if (!next_repeat) begin
-        run_start <= next_run_start;
-      end
-    end else if (held_emit) begin
-      current_held <= 1'b0;
-      current_matched <= 1'b1;
-    end
-
-    if (exhausted) begin
-      run_matched <= current_matched;
-      position_end <= 1'b1;
+    if (held_emit) begin
+      run_start <= position;
     end
 
     // Every hit a scan reads is kept as the position, so the last one is the
@@ -584,62 +607,159 @@ module join_engine (
       held_data <= join_data;
     end
 
-    if (state == StateJoin && read_phase) begin
-      if (!done) begin
-        address <= read_increment;
-        current_matched <= current_matched || current_equal;
-        if (current_scan && current_below) begin
-          run_start <= read_increment;
-        end
-      end else begin
-        if (current_scan) begin
-          run_matched <= matched_final;
-          if (!current_above) begin
-            position_end <= 1'b1;
-          end
-        end
-        if (take_next) begin
-          address <= take_address;
-          current_scan <= take_scan;
-          current_superstrip <= next_superstrip;
-          current_road <= next_road;
-          current_matched <= emit_next;
-          current_held <= !next_repeat && !next_pending && next_held;
-          if (emit_next) begin
-            run_start <= read_address;
-          end else if (next_pending) begin
-            run_start <= read_increment;
-          end else if (!next_repeat) begin
-            run_start <= next_run_start;
-          end
-        end else if (next_valid && next_pending) begin
-          run_matched <= 1'b0;
-        end
+    if (state == StateJoin && read_phase && start_load) begin
+      run_start <= read_address;
+    end
+  end
+
+  // loop state outside a read
+  always_comb begin
+    current_active_other = current_active;
+    next_valid_other = next_valid;
+    if (state == StateIdle && pair && !pairing_older && !pairing_newer) begin
+      current_active_other = 1'b0;
+      next_valid_other = 1'b0;
+    end
+    if (state == StateJoin) begin
+      if (launch) begin
+        current_active_other = 1'b1;
+        next_valid_other = 1'b0;
+      end else if (exhausted) begin
+        current_active_other = 1'b0;
+      end else if (launch_drop || (resolve && resolve_drop)) begin
+        next_valid_other = 1'b0;
       end
+      if (next_load) begin
+        next_valid_other = 1'b1;
+      end
+      if (want_read && limit_now) begin
+        current_active_other = 1'b0;
+        next_valid_other = 1'b0;
+      end
+    end
+
+    loop_other.address = launch ? issue_address : address;
+    loop_other.slot = current_slot ^ launch;
+    loop_other.active = current_active_other;
+    loop_other.next_valid = next_valid_other;
+    loop_other.scan = launch ? !next_repeat : current_scan;
+    loop_other.matched = launch ? held_emit : current_matched || held_emit;
+    loop_other.held = current_held && !launch && !held_emit;
+    loop_other.run_matched = run_matched;
+    loop_other.position_end = position_end;
+    if (pair) begin
+      loop_other.run_matched = 1'b0;
+      loop_other.position_end = event_count == 9'd0;
+    end
+    if (state == StateJoin && resolve && resolve_drop) begin
+      loop_other.run_matched = 1'b0;
+    end
+    if (exhausted) begin
+      loop_other.run_matched = current_matched;
+      loop_other.position_end = 1'b1;
+    end
+  end
+
+  // Loop state after a read, worked out for both outcomes of the superstrip
+  // compare from registers and the faster compares. The two are kept apart in
+  // synthesis, which does not know that the read data arrive late, so that
+  // the compare drives only the last mux.
+  always_comb begin
+    for (int outcome = 0; outcome < 2; outcome++) begin
+      logic above_hit;
+      logic ends;
+      logic equal_hit;
+      logic matched_run;
+      logic taken;
+      loop_state_t after_read;
+      loop_state_t chosen;
+
+      above_hit = outcome[0];
+      ends = above_hit ? current_scan || read_run_last : current_scan ? read_last_hit : read_run_last;
+      equal_hit = !above_hit && current_equal;
+      matched_run = !current_scan || current_matched || equal_hit;
+      if (next_repeat) begin
+        taken = next_valid && matched_run;
+      end else begin
+        taken = next_valid && (!next_pending || (above_hit && current_scan && !next_above));
+      end
+
+      after_read.address = ends ? take_address : read_increment;
+      after_read.slot = current_slot ^ (ends && next_valid);
+      after_read.active = ends ? taken : current_active;
+      after_read.next_valid = ends ? next_load : next_valid || next_load;
+      after_read.scan = ends ? !next_repeat : current_scan;
+      after_read.matched = ends ? emit_next : current_matched || equal_hit;
+      after_read.held = ends ? !next_repeat && !next_pending && next_held : current_held;
+      after_read.run_matched = run_matched;
+      if (ends && current_scan) begin
+        after_read.run_matched = matched_run;
+      end
+      if (ends && !taken && next_valid && next_pending) begin
+        after_read.run_matched = 1'b0;
+      end
+      after_read.position_end = position_end || (ends && current_scan && !above_hit);
+
+      chosen = state == StateJoin && read_phase ? after_read : loop_other;
+      if (reset) begin
+        chosen.slot = 1'b0;
+        chosen.active = 1'b0;
+        chosen.next_valid = 1'b0;
+      end
+      loop_choice[outcome] = chosen;
+    end
+  end
+
+  // an and-or rather than a mux, so that synthesis takes no enable out of it
+  assign loop_above = loop_choice[1];
+  assign loop_not_above = loop_choice[0];
+  assign loop_next = ({$bits(loop_state_t){current_above}} & loop_above) | ({$bits(loop_state_t){!current_above}} & loop_not_above);
+
+  always_ff @(posedge clk) begin
+    {address, current_slot, current_active, next_valid, current_scan, current_matched, current_held, run_matched, position_end}
+      <= loop_next;
+  end
+
+  assign loop_done = state == StateJoin && read_phase
+                     && (current_above ? current_scan || read_run_last : current_scan ? read_last_hit : read_run_last);
+
+  // request slots
+  assign next_load = accept_repeat || accept_new || refill;
+  assign next_load_superstrip = refill ? backlog_superstrip : head_superstrip;
+  assign next_load_road = refill ? backlog_road[backlog_read] : head_road;
+  // the slots flip at the end of a run only while the next one is full, and a
+  // full slot takes no load
+  assign write_slot = launch ? current_slot : !current_slot;
+
+  always_ff @(posedge clk) begin
+    if (next_load) begin
+      slot_superstrip[write_slot] <= next_load_superstrip;
+      slot_road[write_slot] <= next_load_road;
     end
   end
 
   // results and end words
   always_ff @(posedge clk) begin
-    if (end_ready) begin
-      send_data <= {1'b1, 13'd0, 18'd0, !tag_equal, cut, overflow, flags, tag};
+    if (discard_end) begin
+      send_data <= {1'b1, 13'd0, 18'd0, 1'b1, 5'd0, group_tag};
+    end else if (end_ready) begin
+      send_data <= {1'b1, 13'd0, 18'd0, !tag_equal, cut, event_overflow, event_flags, event_tag};
     end else if (held_emit) begin
       send_data <= {1'b0, current_active ? current_road : next_road, held_data};
     end else begin
-      send_data <= {1'b0, emit_next ? next_road : current_road, join_data};
+      send_data <= {1'b0, slot_road[current_slot ^ (current_scan && !current_equal)], join_data};
     end
   end
 
-  // purge state
   always_ff @(posedge clk) begin
-    if (end_ready) begin
-      purge_limit <= group_tag + 8'd1;
+    if (end_ready || discard_end) begin
+      expected_tag <= group_tag + 8'd1;
     end
   end
 
   // counters
-  assign lost_group = end_ready && !tag_equal;
-  assign lost_hits = purge_event ? event_count : 9'd0;
+  assign lost_group = (end_ready && !tag_equal) || discard_end;
+  assign lost_hits = release_event ? event_count : 9'd0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -649,7 +769,7 @@ module join_engine (
     end else begin
       hits_lost <= hits_lost + {15'd0, hit_lost} + {7'd0, lost_hits};
       cuts <= cuts + {15'd0, end_ready && cut};
-      tag_errors <= tag_errors + {15'd0, lost_group} + {15'd0, purge_event} + {15'd0, event_lost};
+      tag_errors <= tag_errors + {15'd0, lost_group} + {15'd0, release_event} + {15'd0, event_lost};
     end
   end
 
@@ -658,7 +778,7 @@ module join_engine (
   logic [8:0] emitted_address;
 
   always_ff @(posedge clk) begin
-    if (reset || launch || (read_phase && done)) begin
+    if (reset || launch || loop_done) begin
       emitted <= 1'b0;
     end else if (emit) begin
       emitted <= 1'b1;
@@ -671,6 +791,6 @@ module join_engine (
   assert property (@(posedge clk) disable iff (reset) emit && emitted |-> read_address == emitted_address + 9'd1);
   assert property (@(posedge clk) disable iff (reset) !(input_valid && queued == 4'(QueueDepth)));
   assert property (@(posedge clk) disable iff (reset) !(head_pop && !head_valid));
-  assert property (@(posedge clk) disable iff (reset) !(result_push && credits == 6'd0));
+  assert property (@(posedge clk) disable iff (reset) !(result_push && !credit_one));
 
 endmodule
