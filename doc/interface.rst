@@ -378,7 +378,14 @@ Per layer, one event of up to 256 hits, 128 requests and 512 reads is joined
 every 1,122 core cycles, with requests offered on every cycle and
 ``run_ready`` high. A read takes two cycles. A request that needs no read
 takes one cycle, unless it is discarded while the join reads for an earlier
-request. A discarded group takes one cycle a request. The links can deliver at most 0.857 words per core cycle,
+request. A discarded group takes one cycle a request.
+
+Once the event that a group will be paired with has stored its first hit, and
+the group's tag is known, every request of the group but its first that lies
+below that hit is removed in the request queue, without a join cycle. Once the
+event is complete, so is a request above its last hit, every later request of
+that group, and every request paired with an empty event. Removing a request
+changes no result, read count or cut. The links can deliver at most 0.857 words per core cycle,
 and the merged stream carries one word per cycle. A hit reaches the hit store
 within 10 core cycles of leaving its ingress FIFO.
 

@@ -236,10 +236,19 @@ the current superstrip are computed outside the loop. A repeated superstrip
 rewinds the address to the start of its run.
 
 A request that cannot match needs no read and must not hold up the loop. The
-prefetch stage in front of the join classifies each request before it
-reaches the loop. A request whose superstrip is above the last stored hit's,
-or below the first hit after a run whose end is already known, is discarded
-there, one a cycle, while the loop goes on reading.
+join's prefetch stage discards a request whose superstrip lies below the first
+hit after a run whose end is already known, one a cycle, while the loop goes
+on reading. Requests ahead of the first read of a group cannot overlap a read
+in the join, so they are removed earlier, at the read side of the request
+queue, which runs ahead of the join by the queue's contents. The hit store
+sends each buffer's record to the request queue: whether it is filling or
+complete, the tag that its end marker will carry, and the superstrips of its
+first and last hits. The first hit is final once written, so requests below it
+are removed while the event is still filling, and requests above the last hit
+once it is complete. The request queue predicts the tag of the group it reads
+as the join does. The tag of a filling buffer is the last end marker's tag
+plus one, which holds because the partition emits one end marker for every
+tag in order between core resets; an assertion checks it.
 
 The request group's end word carries its event tag, and the join compares it
 with the tag of the stored event. The outcome of each case is given in the
@@ -257,7 +266,8 @@ register. The result queues stand at the east edge, their outputs come from
 registers there, and ``run_ready`` acts only on the output register pair
 beside them. Between a layer's join engine, above its partition, and the two
 edge columns, every signal is registered at both ends, including the backward
-flow control, so no combinational path crosses the die.
+flow control, so no combinational path crosses the die. The hit-store records
+travel to the request queue the same way, from record flops to registers.
 
 Budgets
 -------

@@ -84,6 +84,12 @@ module bonaire_hsm (
   logic [31:0] join_data [4];
   logic [3:0]  hit_lost;
   logic [3:0]  event_lost;
+  logic [1:0]  stored_valid [4];
+  logic [1:0]  stored_complete [4];
+  logic [1:0]  stored_empty [4];
+  logic [15:0] stored_tag [4];
+  logic [31:0] stored_first [4];
+  logic [31:0] stored_last [4];
   logic [3:0]  request_valid;
   logic [29:0] request_data [4];
   logic [3:0]  request_credit;
@@ -161,35 +167,47 @@ module bonaire_hsm (
   );
 
   hit_store u_hit_store0 (
-    .clk            (core_clk),
-    .reset          (core_reset),
-    .hit_valid      (hit_valid[0]),
-    .hit_end        (hit_end[0]),
-    .hit_data       (hit_data[0]),
-    .join_read      (join_read[0]),
-    .join_address   (join_address[0]),
-    .join_release   (join_release[0]),
-    .join_data      (join_data[0]),
-    .event_ready    (event_ready[0]),
-    .event_tag      (event_tag[0]),
-    .event_flags    (event_flags[0]),
-    .event_overflow (event_overflow[0]),
-    .event_count    (event_count[0]),
-    .event_last     (event_last[0]),
-    .hit_lost       (hit_lost[0]),
-    .event_lost     (event_lost[0])
+    .clk             (core_clk),
+    .reset           (core_reset),
+    .hit_valid       (hit_valid[0]),
+    .hit_end         (hit_end[0]),
+    .hit_data        (hit_data[0]),
+    .join_read       (join_read[0]),
+    .join_address    (join_address[0]),
+    .join_release    (join_release[0]),
+    .join_data       (join_data[0]),
+    .event_ready     (event_ready[0]),
+    .event_tag       (event_tag[0]),
+    .event_flags     (event_flags[0]),
+    .event_overflow  (event_overflow[0]),
+    .event_count     (event_count[0]),
+    .event_last      (event_last[0]),
+    .hit_lost        (hit_lost[0]),
+    .event_lost      (event_lost[0]),
+    .stored_valid    (stored_valid[0]),
+    .stored_complete (stored_complete[0]),
+    .stored_empty    (stored_empty[0]),
+    .stored_tag      (stored_tag[0]),
+    .stored_first    (stored_first[0]),
+    .stored_last     (stored_last[0])
   );
 
   request_queue u_request_queue0 (
-    .clk           (core_clk),
-    .reset         (core_reset),
-    .reset_early   (core_reset_early),
-    .req_valid     (req_valid[0]),
-    .req_ready     (req_ready[0]),
-    .req_data      (req_data[31:0]),
-    .send_valid    (request_valid[0]),
-    .send_data     (request_data[0]),
-    .credit_return (request_credit[0])
+    .clk             (core_clk),
+    .reset           (core_reset),
+    .reset_early     (core_reset_early),
+    .req_valid       (req_valid[0]),
+    .req_ready       (req_ready[0]),
+    .req_data        (req_data[31:0]),
+    .send_valid      (request_valid[0]),
+    .send_data       (request_data[0]),
+    .credit_return   (request_credit[0]),
+    .stored_valid    (stored_valid[0]),
+    .stored_complete (stored_complete[0]),
+    .stored_empty    (stored_empty[0]),
+    .stored_tag      (stored_tag[0]),
+    .stored_first    (stored_first[0]),
+    .stored_last     (stored_last[0])
   );
 
   join_engine u_join_engine0 (
@@ -253,35 +271,47 @@ module bonaire_hsm (
   );
 
   hit_store u_hit_store1 (
-    .clk            (core_clk),
-    .reset          (core_reset),
-    .hit_valid      (hit_valid[1]),
-    .hit_end        (hit_end[1]),
-    .hit_data       (hit_data[1]),
-    .join_read      (join_read[1]),
-    .join_address   (join_address[1]),
-    .join_release   (join_release[1]),
-    .join_data      (join_data[1]),
-    .event_ready    (event_ready[1]),
-    .event_tag      (event_tag[1]),
-    .event_flags    (event_flags[1]),
-    .event_overflow (event_overflow[1]),
-    .event_count    (event_count[1]),
-    .event_last     (event_last[1]),
-    .hit_lost       (hit_lost[1]),
-    .event_lost     (event_lost[1])
+    .clk             (core_clk),
+    .reset           (core_reset),
+    .hit_valid       (hit_valid[1]),
+    .hit_end         (hit_end[1]),
+    .hit_data        (hit_data[1]),
+    .join_read       (join_read[1]),
+    .join_address    (join_address[1]),
+    .join_release    (join_release[1]),
+    .join_data       (join_data[1]),
+    .event_ready     (event_ready[1]),
+    .event_tag       (event_tag[1]),
+    .event_flags     (event_flags[1]),
+    .event_overflow  (event_overflow[1]),
+    .event_count     (event_count[1]),
+    .event_last      (event_last[1]),
+    .hit_lost        (hit_lost[1]),
+    .event_lost      (event_lost[1]),
+    .stored_valid    (stored_valid[1]),
+    .stored_complete (stored_complete[1]),
+    .stored_empty    (stored_empty[1]),
+    .stored_tag      (stored_tag[1]),
+    .stored_first    (stored_first[1]),
+    .stored_last     (stored_last[1])
   );
 
   request_queue u_request_queue1 (
-    .clk           (core_clk),
-    .reset         (core_reset),
-    .reset_early   (core_reset_early),
-    .req_valid     (req_valid[1]),
-    .req_ready     (req_ready[1]),
-    .req_data      (req_data[63:32]),
-    .send_valid    (request_valid[1]),
-    .send_data     (request_data[1]),
-    .credit_return (request_credit[1])
+    .clk             (core_clk),
+    .reset           (core_reset),
+    .reset_early     (core_reset_early),
+    .req_valid       (req_valid[1]),
+    .req_ready       (req_ready[1]),
+    .req_data        (req_data[63:32]),
+    .send_valid      (request_valid[1]),
+    .send_data       (request_data[1]),
+    .credit_return   (request_credit[1]),
+    .stored_valid    (stored_valid[1]),
+    .stored_complete (stored_complete[1]),
+    .stored_empty    (stored_empty[1]),
+    .stored_tag      (stored_tag[1]),
+    .stored_first    (stored_first[1]),
+    .stored_last     (stored_last[1])
   );
 
   join_engine u_join_engine1 (
@@ -345,35 +375,47 @@ module bonaire_hsm (
   );
 
   hit_store u_hit_store2 (
-    .clk            (core_clk),
-    .reset          (core_reset),
-    .hit_valid      (hit_valid[2]),
-    .hit_end        (hit_end[2]),
-    .hit_data       (hit_data[2]),
-    .join_read      (join_read[2]),
-    .join_address   (join_address[2]),
-    .join_release   (join_release[2]),
-    .join_data      (join_data[2]),
-    .event_ready    (event_ready[2]),
-    .event_tag      (event_tag[2]),
-    .event_flags    (event_flags[2]),
-    .event_overflow (event_overflow[2]),
-    .event_count    (event_count[2]),
-    .event_last     (event_last[2]),
-    .hit_lost       (hit_lost[2]),
-    .event_lost     (event_lost[2])
+    .clk             (core_clk),
+    .reset           (core_reset),
+    .hit_valid       (hit_valid[2]),
+    .hit_end         (hit_end[2]),
+    .hit_data        (hit_data[2]),
+    .join_read       (join_read[2]),
+    .join_address    (join_address[2]),
+    .join_release    (join_release[2]),
+    .join_data       (join_data[2]),
+    .event_ready     (event_ready[2]),
+    .event_tag       (event_tag[2]),
+    .event_flags     (event_flags[2]),
+    .event_overflow  (event_overflow[2]),
+    .event_count     (event_count[2]),
+    .event_last      (event_last[2]),
+    .hit_lost        (hit_lost[2]),
+    .event_lost      (event_lost[2]),
+    .stored_valid    (stored_valid[2]),
+    .stored_complete (stored_complete[2]),
+    .stored_empty    (stored_empty[2]),
+    .stored_tag      (stored_tag[2]),
+    .stored_first    (stored_first[2]),
+    .stored_last     (stored_last[2])
   );
 
   request_queue u_request_queue2 (
-    .clk           (core_clk),
-    .reset         (core_reset),
-    .reset_early   (core_reset_early),
-    .req_valid     (req_valid[2]),
-    .req_ready     (req_ready[2]),
-    .req_data      (req_data[95:64]),
-    .send_valid    (request_valid[2]),
-    .send_data     (request_data[2]),
-    .credit_return (request_credit[2])
+    .clk             (core_clk),
+    .reset           (core_reset),
+    .reset_early     (core_reset_early),
+    .req_valid       (req_valid[2]),
+    .req_ready       (req_ready[2]),
+    .req_data        (req_data[95:64]),
+    .send_valid      (request_valid[2]),
+    .send_data       (request_data[2]),
+    .credit_return   (request_credit[2]),
+    .stored_valid    (stored_valid[2]),
+    .stored_complete (stored_complete[2]),
+    .stored_empty    (stored_empty[2]),
+    .stored_tag      (stored_tag[2]),
+    .stored_first    (stored_first[2]),
+    .stored_last     (stored_last[2])
   );
 
   join_engine u_join_engine2 (
@@ -437,35 +479,47 @@ module bonaire_hsm (
   );
 
   hit_store u_hit_store3 (
-    .clk            (core_clk),
-    .reset          (core_reset),
-    .hit_valid      (hit_valid[3]),
-    .hit_end        (hit_end[3]),
-    .hit_data       (hit_data[3]),
-    .join_read      (join_read[3]),
-    .join_address   (join_address[3]),
-    .join_release   (join_release[3]),
-    .join_data      (join_data[3]),
-    .event_ready    (event_ready[3]),
-    .event_tag      (event_tag[3]),
-    .event_flags    (event_flags[3]),
-    .event_overflow (event_overflow[3]),
-    .event_count    (event_count[3]),
-    .event_last     (event_last[3]),
-    .hit_lost       (hit_lost[3]),
-    .event_lost     (event_lost[3])
+    .clk             (core_clk),
+    .reset           (core_reset),
+    .hit_valid       (hit_valid[3]),
+    .hit_end         (hit_end[3]),
+    .hit_data        (hit_data[3]),
+    .join_read       (join_read[3]),
+    .join_address    (join_address[3]),
+    .join_release    (join_release[3]),
+    .join_data       (join_data[3]),
+    .event_ready     (event_ready[3]),
+    .event_tag       (event_tag[3]),
+    .event_flags     (event_flags[3]),
+    .event_overflow  (event_overflow[3]),
+    .event_count     (event_count[3]),
+    .event_last      (event_last[3]),
+    .hit_lost        (hit_lost[3]),
+    .event_lost      (event_lost[3]),
+    .stored_valid    (stored_valid[3]),
+    .stored_complete (stored_complete[3]),
+    .stored_empty    (stored_empty[3]),
+    .stored_tag      (stored_tag[3]),
+    .stored_first    (stored_first[3]),
+    .stored_last     (stored_last[3])
   );
 
   request_queue u_request_queue3 (
-    .clk           (core_clk),
-    .reset         (core_reset),
-    .reset_early   (core_reset_early),
-    .req_valid     (req_valid[3]),
-    .req_ready     (req_ready[3]),
-    .req_data      (req_data[127:96]),
-    .send_valid    (request_valid[3]),
-    .send_data     (request_data[3]),
-    .credit_return (request_credit[3])
+    .clk             (core_clk),
+    .reset           (core_reset),
+    .reset_early     (core_reset_early),
+    .req_valid       (req_valid[3]),
+    .req_ready       (req_ready[3]),
+    .req_data        (req_data[127:96]),
+    .send_valid      (request_valid[3]),
+    .send_data       (request_data[3]),
+    .credit_return   (request_credit[3]),
+    .stored_valid    (stored_valid[3]),
+    .stored_complete (stored_complete[3]),
+    .stored_empty    (stored_empty[3]),
+    .stored_tag      (stored_tag[3]),
+    .stored_first    (stored_first[3]),
+    .stored_last     (stored_last[3])
   );
 
   join_engine u_join_engine3 (

@@ -15,7 +15,13 @@ module hit_store (
   output logic [8:0]  event_count,
   output logic [15:0] event_last,
   output logic        hit_lost,
-  output logic        event_lost
+  output logic        event_lost,
+  output logic [1:0]  stored_valid,
+  output logic [1:0]  stored_complete,
+  output logic [1:0]  stored_empty,
+  output logic [15:0] stored_tag,
+  output logic [31:0] stored_first,
+  output logic [31:0] stored_last
 );
 
   logic        input_valid;
@@ -32,6 +38,11 @@ module hit_store (
   logic [1:0]  record_overflow;
   logic [8:0]  record_count [2];
   logic [15:0] record_last [2];
+  logic [15:0] record_first [2];
+  logic        marker_known;
+  logic [1:0]  record_shown;
+  logic [1:0]  record_empty;
+  logic [7:0]  marker_tag;
 
   logic        fill_hit;
   logic        fill_end;
@@ -120,11 +131,59 @@ module hit_store (
     if (fill_write) begin
       record_last[fill_select] <= input_data[31:16];
     end
+    if (fill_write && record_count[fill_select] == 9'd0) begin
+      record_first[fill_select] <= input_data[31:16];
+      record_tag[fill_select] <= marker_tag + 8'd1;
+    end
     if (fill_end && !losing && !waiting) begin
       record_tag[fill_select] <= input_data[7:0];
       record_flags[fill_select] <= input_data[10:8];
     end
   end
+
+  // tag of the latest end marker, stored or lost
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      marker_known <= 1'b0;
+    end else if (fill_end) begin
+      marker_known <= 1'b1;
+    end
+    if (fill_end) begin
+      marker_tag <= input_data[7:0];
+    end
+  end
+
+  // The request queue classifies against these records. A filling buffer is
+  // shown from its first hit, with the tag that its end marker will carry,
+  // because the partition emits one end marker for every tag in turn. Its
+  // last hit is not final until the buffer is complete.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      record_shown <= '0;
+      record_empty <= '1;
+    end else begin
+      if (fill_write && record_count[fill_select] == 9'd0) begin
+        record_shown[fill_select] <= marker_known;
+        record_empty[fill_select] <= 1'b0;
+      end
+      if (fill_end && !losing && !waiting) begin
+        record_shown[fill_select] <= 1'b1;
+      end
+      if (join_release) begin
+        record_shown[join_select] <= 1'b0;
+      end
+      if (swap) begin
+        record_empty[!fill_select] <= 1'b1;
+      end
+    end
+  end
+
+  assign stored_valid = record_shown;
+  assign stored_complete = complete;
+  assign stored_empty = record_empty;
+  assign stored_tag = {record_tag[1], record_tag[0]};
+  assign stored_first = {record_first[1], record_first[0]};
+  assign stored_last = {record_last[1], record_last[0]};
 
   assign event_ready = complete[join_select];
   assign event_tag = record_tag[join_select];
@@ -168,5 +227,9 @@ module hit_store (
 
   assert property (@(posedge clk) disable iff (reset)
     !(join_read && join_select == fill_select && fill_write));
+
+  // the request queue relies on the tag shown for a filling buffer
+  assert property (@(posedge clk) disable iff (reset)
+    fill_end && marker_known |-> input_data[7:0] == marker_tag + 8'd1);
 
 endmodule
