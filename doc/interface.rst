@@ -123,6 +123,13 @@ The AXI4-Lite slave has a 12-bit byte address and 32-bit data. Its ports are
 ``axi_rresp[1:0]``. The protection signals are not used and are not ports.
 Inputs are sampled, and outputs change, on the rising edge of ``cfg_clk_out``.
 
+``cfg_clk_out`` is high for the first half of every second ``core_clk`` cycle
+and low otherwise, so its rising edges are ``core_clk`` rising edges. It keeps
+running through a core reset. After a core reset its phase is set again: it
+rises on the ``core_clk`` edge after the one at which ``req_ready`` first
+rises, and on every second edge from then on. A ``cfg_clk_out`` high phase can
+therefore be followed by a low phase one ``core_clk`` cycle longer than usual.
+
 In scan shift the chip drives one test clock onto ``core_clk`` and every
 ``lnk_clk_K``. Scan ports have no function in mission mode, and ``scan_en``
 must be low there.
