@@ -1,0 +1,154 @@
+proc bits {name low high} {
+  set names {}
+  for {set bit $low} {$bit <= $high} {incr bit} {
+    lappend names "$name\[$bit\]"
+  }
+  return $names
+}
+
+# synthesis
+set synth(top) bonaire_hsm
+set synth(design) design.json
+set synth(blackboxes) {hsm_layer}
+set synth(macros) {fakeram7_256x32 fakeregfile_32x46}
+set synth(parameters) {}
+set synth(vt) {LVT RVT SLVT}
+set synth(corner) SS
+set synth(period) 891.07
+set synth(planned_cells) 13000
+set synth(nonscan_sources) {sync_2ff.sv}
+
+# floorplan, derived from the partition's outline (its planned 87 x 58 um until its views exist)
+set partition_lef build/hsm_layer/views/hsm_layer.lef
+set partition {87.0 58.0}
+if {[file exists $partition_lef]} {
+  set handle [open $partition_lef]
+  regexp {SIZE\s+([\d.]+)\s+BY\s+([\d.]+)} [read $handle] -> width height
+  close $handle
+  set partition [list $width $height]
+}
+lassign $partition partition_width partition_height
+
+proc snap {value grid} {
+  return [format %.3f [expr {round($value / $grid) * $grid}]]
+}
+
+set floorplan(utilization) {}
+set floorplan(aspect) {}
+set floorplan(margin) 1.08
+set floorplan(tap_distance) 25
+set floorplan(macro_halo) 1.08
+set floorplan(blocks) {hsm_layer build/hsm_layer/views}
+set floorplan(pin_layers) {M4 M5}
+
+# partitions in a row along the south edge, over a strip of rows for the link port buffers
+set channel 10.0
+set strip 4.32
+set partition_y [expr {$floorplan(margin) + $strip + $floorplan(macro_halo)}]
+set partition_top [expr {$partition_y + $partition_height}]
+set partition_x {}
+for {set layer 0} {$layer < 4} {incr layer} {
+  lappend partition_x [snap [expr {$floorplan(margin) + $floorplan(macro_halo) + $layer * ($partition_width + $channel)}] 0.432]
+}
+set die_width [snap [expr {[lindex $partition_x 3] + $partition_width + $floorplan(macro_halo) + $floorplan(margin)}] 0.432]
+
+# request FIFOs in a column at the west edge, result FIFOs at the east edge, layer 0 lowest
+set fifo_width 6.08
+set fifo_height 16.8
+set fifo_pitch 19.44
+set fifo_y [snap [expr {$partition_top + 4.32}] 2.16]
+set west_x [expr {$floorplan(margin) + $floorplan(macro_halo)}]
+set east_x [format %.3f [expr {$die_width - $floorplan(margin) - $floorplan(macro_halo) - $fifo_width}]]
+set die_height [snap [expr {$fifo_y + 3 * $fifo_pitch + $fifo_height + $floorplan(macro_halo) + $floorplan(margin) + 0.27}] 0.27]
+set floorplan(die) [list $die_width $die_height]
+
+# hit stores above each partition, pins facing the join engine between them
+set ram_width 8.36
+set join_width 30.24
+set ram_y [snap [expr {$partition_top + 8.64}] 2.16]
+
+set floorplan(macros) {}
+for {set layer 0} {$layer < 4} {incr layer} {
+  set x [lindex $partition_x $layer]
+  set center [expr {$x + $partition_width / 2}]
+  lappend floorplan(macros) hsm_layer u_layer$layer $x $partition_y R0
+  lappend floorplan(macros) fakeram7_256x32 u_hit_store$layer.u_buffer0.* \
+    [snap [expr {$center - $join_width / 2 - $ram_width}] 0.432] $ram_y MY
+  lappend floorplan(macros) fakeram7_256x32 u_hit_store$layer.u_buffer1.* \
+    [snap [expr {$center + $join_width / 2}] 0.432] $ram_y R0
+  set y [format %.3f [expr {$fifo_y + $layer * $fifo_pitch}]]
+  lappend floorplan(macros) fakeregfile_32x46 u_request_queue$layer.* $west_x $y MY
+  lappend floorplan(macros) fakeregfile_32x46 u_result_queue$layer.* $east_x $y R0
+}
+
+# pin plan: edge, span as fractions of the edge, ports
+set floorplan(pins) {}
+for {set layer 0} {$layer < 4} {incr layer} {
+  set y [expr {$fifo_y + $layer * $fifo_pitch}]
+  set low [expr {$y / $die_height}]
+  set high [expr {($y + $fifo_height) / $die_height}]
+  set first [expr {32 * $layer}]
+  lappend floorplan(pins) left $low $high [concat req_valid\[$layer\] req_ready\[$layer\] \
+    [bits req_data $first [expr {$first + 31}]]]
+  set first [expr {46 * $layer}]
+  lappend floorplan(pins) right $low $high [concat run_valid\[$layer\] run_ready\[$layer\] \
+    [bits run_data $first [expr {$first + 45}]]]
+
+  # links under their partition, as at the partition's own south edge
+  set x [lindex $partition_x $layer]
+  for {set link 0} {$link < 8} {incr link} {
+    set ports [concat [bits rx${layer}_data [expr {32 * $link}] [expr {32 * $link + 31}]] \
+      [bits rx${layer}_valid $link $link] [bits rx${layer}_header $link $link]]
+    set low [expr {($x + $partition_width * ($link / 8.0 + 0.01)) / $die_width}]
+    set high [expr {($x + $partition_width * (($link + 1) / 8.0 - 0.01)) / $die_width}]
+    lappend floorplan(pins) bottom $low $high $ports
+  }
+  set low [expr {($x + $partition_width * 0.494) / $die_width}]
+  set high [expr {($x + $partition_width * 0.506) / $die_width}]
+  lappend floorplan(pins) bottom $low $high [list lnk_clk_$layer lnk_rst_n_$layer]
+}
+
+# clock, resets, AXI4-Lite and scan at the north edge center
+set axi_ports [concat axi_awvalid axi_awready [bits axi_awaddr 0 11] axi_wvalid axi_wready [bits axi_wdata 0 31] \
+  [bits axi_wstrb 0 3] axi_bvalid axi_bready [bits axi_bresp 0 1] axi_arvalid axi_arready [bits axi_araddr 0 11] \
+  axi_rvalid axi_rready [bits axi_rdata 0 31] [bits axi_rresp 0 1]]
+lappend floorplan(pins) top 0.497 0.503 {core_clk}
+lappend floorplan(pins) top 0.40 0.495 $axi_ports
+lappend floorplan(pins) top 0.505 0.58 [concat cfg_clk_out core_rst_n cfg_rst_n scan_en [bits scan_in 0 19] \
+  [bits scan_out 0 19]]
+
+# scan: the top's own chains, numbered from 16
+set scan(chains) {core_clk 3 cfg_clk 1}
+set scan(first_chain) 16
+
+# power grid: rails on M1 and M2, straps up to M9, joined to the partitions' M6 pins by M7
+set pdn(pins) M9
+set pdn(straps) {
+  M5 0.12 0.072 5.4 0.300
+  M6 0.288 0.096 5.4 0.513
+  M7 0.544 0.096 10.8 2.0
+  M8 1.6 0.4 21.6 4.0
+  M9 1.6 0.4 21.6 4.0
+}
+set pdn(connects) {
+  M2 M5 {}
+  M5 M6 {}
+  M6 M7 0.078
+  M7 M8 {}
+  M8 M9 0.114
+}
+set pdn(macro_grids) {
+  partitions hsm_layer 1.08 {M6 M7}
+  memories {fakeram7_256x32 fakeregfile_32x46} 1.08 {M4 M5}
+}
+
+# placement
+set place(density) 0.65
+set place(min_layer) M2
+set place(max_layer) M7
+set place(clock_min_layer) M4
+set place(layer_adjustment) 0.25
+set place(port_buffer) BUFx4_ASAP7_75t_L
+set place(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4* DFFLQ* ICG* DHL* DLL* DFFASRHQN*}
+set place(setup_moves) {unbuffer,sizeup,swap,vt_swap}
+set place(regions) {}

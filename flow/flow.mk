@@ -1,0 +1,143 @@
+flow_default_goal := $(.DEFAULT_GOAL)
+
+FLOW_THREADS ?= 8
+PYTHON ?= python3
+YOSYS ?= yosys
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+export FLOW_HOME ?= /opt/orfs/flow
+
+STAMP := flow/scripts/stamp.sh
+FLOW_SCRIPTS := flow/scripts/load.tcl
+
+design_json_hsm_layer := designs/hsm_layer.json
+design_json_bonaire_hsm := design.json
+rtl_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+# environment of one level's stage
+flow_env = FLOW_SETTINGS=flow/$(1).tcl FLOW_BUILD=build/$(1) FLOW_DIR=flow FLOW_THREADS=$(FLOW_THREADS) \
+  FLOW_SDC=constraints/$(1).func.sdc TMPDIR=/tmp
+
+# run one openroad stage and keep its log
+define openroad_stage
+	@mkdir -p build/$(1)/logs
+	@echo "$(1): $(2)"
+	@$(call flow_env,$(1)) $(OPENROAD) -no_init -no_splash -exit flow/scripts/$(2).tcl > build/$(1)/logs/$(2).log 2>&1 \
+	  || { tail -20 build/$(1)/logs/$(2).log; exit 1; }
+	@grep -h "FLW-000[4]\|FLW-0011\|FLW-0020" build/$(1)/logs/$(2).log || true
+endef
+
+define flow_level
+build/$(1)/stamps/synth.md5: FORCE
+	@$(STAMP) $$@ synth flow/$(1).tcl $(call rtl_files,$(design_json_$(1))) $(design_json_$(1)) \
+	  flow/scripts/synth.tcl flow/cells/clock_gate.v
+
+build/$(1)/1_synth.v: build/$(1)/stamps/synth.md5
+	@mkdir -p build/$(1)/logs
+	@echo "$(1): synth"
+	@$(call flow_env,$(1)) FLOW_OUT=build/$(1)/1_synth RTL_FILES="$(call rtl_files,$(design_json_$(1)))" \
+	  $(YOSYS) -c flow/scripts/synth.tcl > build/$(1)/logs/synth.log 2>&1 \
+	  || { tail -20 build/$(1)/logs/synth.log; exit 1; }
+	@cat build/$(1)/1_synth.count
+
+build/$(1)/stamps/floorplan.md5: FORCE build/$(1)/1_synth.v $(floorplan_inputs_$(1))
+	@$(STAMP) $$@ synth,floorplan,scan flow/$(1).tcl build/$(1)/1_synth.v build/$(1)/1_synth.nonscan \
+	  constraints/$(1).func.sdc $(FLOW_SCRIPTS) flow/scripts/floorplan.tcl flow/scripts/scan.tcl \
+	  flow/scripts/pins.tcl flow/scripts/macros.tcl $(floorplan_inputs_$(1))
+
+build/$(1)/2_floorplan.odb: build/$(1)/stamps/floorplan.md5
+	$(call openroad_stage,$(1),floorplan)
+
+build/$(1)/stamps/pdn.md5: FORCE build/$(1)/2_floorplan.odb
+	@$(STAMP) $$@ synth,floorplan,pdn flow/$(1).tcl build/$(1)/2_floorplan.odb constraints/$(1).func.sdc \
+	  $(FLOW_SCRIPTS) flow/scripts/pdn.tcl
+
+build/$(1)/3_pdn.odb: build/$(1)/stamps/pdn.md5
+	$(call openroad_stage,$(1),pdn)
+
+build/$(1)/stamps/gplace.md5: FORCE build/$(1)/3_pdn.odb
+	@$(STAMP) $$@ synth,floorplan,scan,place flow/$(1).tcl build/$(1)/3_pdn.odb constraints/$(1).func.sdc \
+	  $(FLOW_SCRIPTS) flow/scripts/gplace.tcl flow/scripts/scan.tcl
+
+build/$(1)/4_gplace.odb: build/$(1)/stamps/gplace.md5
+	$(call openroad_stage,$(1),gplace)
+
+build/$(1)/stamps/place.md5: FORCE build/$(1)/4_gplace.odb
+	@$(STAMP) $$@ synth,floorplan,place flow/$(1).tcl build/$(1)/4_gplace.odb constraints/$(1).func.sdc \
+	  $(FLOW_SCRIPTS) flow/scripts/place.tcl
+
+build/$(1)/5_place.odb: build/$(1)/stamps/place.md5
+	$(call openroad_stage,$(1),place)
+
+runs/$(1)_place.png: build/$(1)/5_place.odb flow/scripts/image.py
+	@$(KLAYOUT) -zz -r flow/scripts/image.py -rd layout=build/$(1)/5_place.def -rd lefs="$(image_lefs_$(1))" -rd out=$$@
+
+synth-$(1): build/$(1)/1_synth.v
+floorplan-$(1): build/$(1)/2_floorplan.odb
+pdn-$(1): build/$(1)/3_pdn.odb
+gplace-$(1): build/$(1)/4_gplace.odb
+place-$(1): build/$(1)/5_place.odb runs/$(1)_place.png
+image-$(1): runs/$(1)_place.png
+check-floorplan-$(1): build/$(1)/5_place.odb
+	@$(call flow_env,$(1)) FLOW_CHECK_ODB=build/$(1)/5_place.odb $(OPENROAD) -no_init -no_splash -exit \
+	  scripts/check_floorplan.tcl
+
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) gplace-$(1) place-$(1) image-$(1) check-floorplan-$(1)
+endef
+
+# lefs for the pictures
+kit_lef := $(FLOW_HOME)/platforms/asap7/lef
+image_lefs_hsm_layer := $(kit_lef)/asap7_tech_1x_201209.lef $(kit_lef)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(kit_lef)/asap7sc7p5t_28_R_1x_220121a.lef $(kit_lef)/asap7sc7p5t_28_SL_1x_220121a.lef
+image_lefs_bonaire_hsm := $(image_lefs_hsm_layer) $(kit_lef)/fakeram7_256x32.lef $(kit_lef)/fakeregfile_32x46.lef \
+  build/hsm_layer/views/hsm_layer.lef
+
+# the top reads the partition's abstract and timing views
+floorplan_inputs_bonaire_hsm := build/hsm_layer/views/hsm_layer.lef build/hsm_layer/views/hsm_layer_SS.lib \
+  build/hsm_layer/views/hsm_layer_TT.lib build/hsm_layer/views/hsm_layer_FF.lib
+
+$(foreach level,hsm_layer bonaire_hsm,$(eval $(call flow_level,$(level))))
+
+# partition views
+build/hsm_layer/stamps/views.md5: FORCE build/hsm_layer/5_place.odb
+	@$(STAMP) $@ synth flow/hsm_layer.tcl build/hsm_layer/5_place.odb constraints/hsm_layer.func.sdc \
+	  $(FLOW_SCRIPTS) flow/scripts/views.tcl
+
+$(floorplan_inputs_bonaire_hsm) &: build/hsm_layer/stamps/views.md5
+	@mkdir -p build/hsm_layer/views build/hsm_layer/logs
+	@for corner in SS TT FF; do \
+	  echo "hsm_layer: views $$corner"; \
+	  $(call flow_env,hsm_layer) FLOW_CORNER=$$corner $(OPENROAD) -no_init -no_splash -exit flow/scripts/views.tcl \
+	    > build/hsm_layer/logs/views_$$corner.log 2>&1 || { tail -20 build/hsm_layer/logs/views_$$corner.log; exit 1; }; \
+	done
+
+views-hsm_layer: $(floorplan_inputs_bonaire_hsm)
+
+# cell counts of the partition at each accepted ingress depth
+cells-hsm_layer:
+	@mkdir -p build/hsm_layer/depth
+	@for depth in 4 8 16; do \
+	  $(call flow_env,hsm_layer) FLOW_OUT=build/hsm_layer/depth/depth$$depth SYNTH_PARAMETERS="INGRESS_DEPTH $$depth" \
+	    RTL_FILES="$(call rtl_files,$(design_json_hsm_layer))" $(YOSYS) -c flow/scripts/synth.tcl \
+	    > build/hsm_layer/depth/depth$$depth.log 2>&1 || { tail -20 build/hsm_layer/depth/depth$$depth.log; exit 1; }; \
+	  echo "INGRESS_DEPTH $$depth: $$(cat build/hsm_layer/depth/depth$$depth.count)"; \
+	done
+
+# continuous integration: the partition through global placement, then the floorplan rules
+ci-flow: gplace-hsm_layer
+	@$(call flow_env,hsm_layer) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# the floorplan check must refuse a copy with lnk_clk on the wrong edge
+check-floorplan-demo: build/hsm_layer/4_gplace.odb
+	@$(call flow_env,hsm_layer) $(OPENROAD) -no_init -no_splash -exit flow/scripts/misplace_pin.tcl \
+	  > build/hsm_layer/logs/misplace_pin.log 2>&1
+	@$(call flow_env,hsm_layer) FLOW_CHECK_ODB=build/hsm_layer/misplaced_pin.odb $(OPENROAD) -no_init -no_splash \
+	  -exit scripts/check_floorplan.tcl > build/hsm_layer/logs/check_demo.log 2>&1; status=$$?; \
+	  grep "FAIL" build/hsm_layer/logs/check_demo.log; \
+	  if [ $$status -ne 0 ] && grep -q "FAIL pin lnk_clk" build/hsm_layer/logs/check_demo.log; then \
+	    echo "check_floorplan refuses the misplaced pin"; else echo "check_floorplan missed the misplaced pin"; exit 1; fi
+
+.PHONY: views-hsm_layer cells-hsm_layer ci-flow check-floorplan-demo FORCE
+FORCE:
+
+.DEFAULT_GOAL := $(flow_default_goal)

@@ -1,0 +1,40 @@
+source $::env(FLOW_DIR)/scripts/load.tcl
+load_checkpoint $build/2_floorplan.odb
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# standard cell grid
+if {$pdn(pins) ne ""} {
+  define_pdn_grid -name core -voltage_domains CORE -pins $pdn(pins)
+} else {
+  define_pdn_grid -name core -voltage_domains CORE
+}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+foreach {layer width spacing pitch offset} $pdn(straps) {
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
+add_pdn_connect -grid core -layers {M1 M2}
+foreach {lower upper cut_pitch} $pdn(connects) {
+  if {$cut_pitch eq ""} {
+    add_pdn_connect -grid core -layers [list $lower $upper]
+  } else {
+    add_pdn_connect -grid core -layers [list $lower $upper] -cut_pitch $cut_pitch
+  }
+}
+
+# macros and partitions
+foreach {name cells halo layers} $pdn(macro_grids) {
+  define_pdn_grid -name $name -voltage_domains CORE -macro -cells $cells -halo [list $halo $halo $halo $halo]
+  foreach {lower upper} $layers {
+    add_pdn_connect -grid $name -layers [list $lower $upper]
+  }
+}
+
+pdngen
+check_supplies
+save_checkpoint $build/3_pdn.odb
