@@ -399,7 +399,7 @@ within 10 core cycles of leaving its ingress FIFO.
 Ingress overflow
 ----------------
 
-Each link has an ingress FIFO of ``INGRESS_DEPTH`` entries (16). A hit is
+Each link has an ingress FIFO of ``INGRESS_DEPTH`` entries (8). A hit is
 refused while fewer than two entries are free, so header and trailer words are
 kept. Refused hits are counted, and the link's next trailer carries their count
 (saturating at 255) into the core domain, where it sets the dropped flag of the

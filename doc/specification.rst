@@ -300,14 +300,18 @@ The eight links of a layer deliver at most 8 x 120.24 / 1,122.24 = 0.857 words
 a core cycle, and the merge root drains one a cycle, so the tree keeps up with
 the links on average. A link whose head key is high waits while the other
 links deliver lower keys, and keeps receiving. A FIFO of 8 entries covers 8
-link words, about 75 core cycles, of such skew. With random keys at the full
-link rate that was not enough: in the first trial of the partition, 10 to 15
-of 40 events were flagged as dropped at depth 8, and none at depth 16. The
-first synthesis gave 11,408, 15,864 and 25,138 cells at depths 4, 8 and 16
-against the planned 22,000, so depth 16 is also the nearest, and
-``INGRESS_DEPTH`` is 16. It covers about 150 core cycles of skew. Hits are
-refused while fewer than two entries are free, so a trailer and the next
-header always find room.
+link words, about 75 core cycles, of such skew. Hits are refused while fewer
+than two entries are free, so a trailer and the next header always find room.
+
+``INGRESS_DEPTH`` sets the partition's size more than anything else. The
+flow's synthesis of the partition gave 12,339, 17,840 and 27,788 cells at
+depths 4, 8 and 16, against the planned 22,000 (run ``place-r1`` in the runs
+table), so ``INGRESS_DEPTH`` is 8, the nearest. Depth 8 refuses hits on
+legal traffic whose keys are skewed between links by more than about 8 link
+words: in a trial of the partition with random keys at the full link rate,
+10 to 15 of 40 events were flagged as dropped at depth 8 and none at depth 16.
+Such events are flagged and counted, and the workload of envelope-maximum
+events at the trigger rate drops nothing at depth 8.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -1,5 +1,5 @@
 module hsm_layer #(
-  parameter int INGRESS_DEPTH = 16
+  parameter int INGRESS_DEPTH = 8
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
