@@ -19,3 +19,26 @@ the macros' typical-only timing view are estimates.
      - DRC
      - cell area (um2)
      - commit
+   * - place-r1
+     - ``hsm_layer``
+     - placement (depth 16)
+     - -6.9
+     - -13.8
+     - not run
+     - not run
+     - not run
+     - 4,207 (synthesis)
+     - 9a09791
+   * - place-r1
+     - ``bonaire_hsm``
+     - placement
+     - -2.5
+     - -23.7
+     - -21.4 (ideal clocks)
+     - not run
+     - not run
+     - not recorded
+     - 9a09791
+
+Records: ``place-r1.rst`` (first placement of both levels), ``bench-r1.rst``
+(the workload against the join's throughput).
