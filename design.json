@@ -110,7 +110,8 @@
   "model": "model/hsm_model.py",
   "macros": [
     "fakeram7_256x32",
-    "fakeregfile_32x46"
+    "fakeregfile_32x46",
+    "hsm_layer"
   ],
   "platform": "asap7",
   "flow": {
