@@ -29,15 +29,28 @@ model-test:
 cases:
 	$(PYTHON) model/make_cases.py
 
+CI_JOBS ?= 8
+
 bench: bench-hsm_layer bench-bonaire_hsm
 
 bench-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out build/signoff_runs/bench_$*
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(CI_JOBS) --out build/signoff_runs/bench_$*
 
-early-hsm_layer: place-hsm_layer
-	$(SIGNOFF) run signoff/hsm_layer.toml --early build/hsm_layer/4_place.odb --out build/signoff_runs/early_hsm_layer
+mutants: mutants-hsm_layer mutants-bonaire_hsm
 
-early-bonaire_hsm: synth-bonaire_hsm
+mutants-%:
+	$(SIGNOFF) run signoff/$*.toml --only mutants -j $(CI_JOBS) --out build/signoff_runs/mutants_$*
+
+coverage-%:
+	$(SIGNOFF) run signoff/$*.toml --only coverage -j $(CI_JOBS) --out build/signoff_runs/coverage_$*
+
+early-hsm_layer: build/hsm_layer/4_gplace.odb
+	$(SIGNOFF) run signoff/hsm_layer.toml --early build/hsm_layer/4_gplace.odb --out build/signoff_runs/early_hsm_layer
+
+early-bonaire_hsm: build/bonaire_hsm/1_synth.v
 	$(SIGNOFF) run signoff/bonaire_hsm.toml --early build/bonaire_hsm/1_synth.v --out build/signoff_runs/early_bonaire_hsm
 
-ci: check-tools model-test bench ci-flow early-hsm_layer early-bonaire_hsm
+xcheck:
+	$(PYTHON) scripts/reset_xcheck.py
+
+ci: check-tools model-test bench mutants ci-flow check-floorplan-demo early-hsm_layer early-bonaire_hsm xcheck

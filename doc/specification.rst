@@ -355,6 +355,41 @@ hold at the partition pins. The partition therefore budgets its link inputs
 from its own ``lnk_clk`` pin, and the hold delay that the links need is added
 inside the partition, under its 8% cap on hold buffers (finding R8).
 
+The partition's other budgets follow from the top's floorplan. Its stream
+outputs feed the top's input register, which stands right above its north
+edge, and its configuration and status ports reach the AXI4-Lite registers at
+the north center of the top over up to 260 um of buffered wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition ports
+     - counted from
+     - outside
+     - derivation
+   * - ``rx_``
+     - ``lnk_clk`` at the partition pin
+     - 3.63 ns
+     - the top's 3.33 ns, 50 ps for the top's port buffer and wire, and the
+       250 ps of planned link clock insertion inside the partition
+   * - ``core_rst_n``, ``cfg_link_mask``, ``stat_sel`` in; ``stat_data`` out
+     - ``core_clk`` mean arrival
+     - 356 ps (40%)
+     - about 130 ps of wire from the north center, 60 ps for the register at
+       the far end and 100 ps of skew across the hierarchy
+   * - ``hit_`` out
+     - ``core_clk`` mean arrival
+     - 267 ps (30%)
+     - about 60 ps of wire and setup at the top's register, and 100 ps of skew
+   * - ``lnk_rst_n``
+     - none
+     - bounded at 891 ps
+     - asynchronous, into synchronizers only
+   * - scan, in ``shift``
+     - ``test_clk``
+     - 2 ns (40%)
+     - a tester budget of the project's own
+
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
