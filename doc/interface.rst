@@ -399,9 +399,11 @@ within 10 core cycles of leaving its ingress FIFO.
 Ingress overflow
 ----------------
 
-Each link has an ingress FIFO of ``INGRESS_DEPTH`` entries (8). A hit is
-refused while fewer than two entries are free, so header and trailer words are
-kept. Refused hits are counted, and the link's next trailer carries their count
+Each link has an ingress FIFO of ``INGRESS_DEPTH`` entries (8) and a head
+register, which holds the oldest word once it has been read from the FIFO. A
+hit is refused while fewer than two FIFO entries are free, so header and
+trailer words are kept. A link whose head word waits therefore holds
+``INGRESS_DEPTH`` + 1 words: at depth 8, eight hits and the trailer. Refused hits are counted, and the link's next trailer carries their count
 (saturating at 255) into the core domain, where it sets the dropped flag of the
 event if the trailer's tag is the expected one. The count is cleared whenever
 a header or trailer is written into the FIFO.

@@ -21,6 +21,10 @@ PHASE_PS = (1500, 3700, 5900, 7300)
 TRIGGER_PS = 1122 * CORE_PS
 TRAFFIC_PS = 1_000_000
 
+# a link holds its INGRESS_DEPTH entries and one word in the show-ahead head register
+INGRESS_DEPTH = 8
+LINK_WORDS = INGRESS_DEPTH + 1
+
 # cycles allowed beyond one a request for a group discarded without reads
 DISCARD_SLACK = 60
 
@@ -41,6 +45,7 @@ OP_RUN_READY = 9
 OP_REQUEST_GAPS = 10
 OP_EVENTS_LIVE = 11
 OP_FLAGGED_COUNT = 12
+OP_AXI_SPLIT_WRITE = 13
 OP_END = 15
 
 OKAY = 0
@@ -178,7 +183,7 @@ class Layer:
         timing = tuple(sorted((key, value) for key, value in variant.items() if key != 'lost'))
         if timing in self.partitions:
             return self.partitions[timing]
-        partition = LayerPartition(mask=self.mask, depth=variant.get('depth', 16),
+        partition = LayerPartition(mask=self.mask, depth=variant.get('depth', LINK_WORDS),
                                    view_lag=variant.get('lag', 0))
         actions = {}
         boundaries = []
@@ -447,8 +452,10 @@ def random_event(layer, slot, tag, size=None, gaps=True, reserved=True):
 def case_normal(name='normal', seed=1, events=8):
     case = Case(name, seed)
     prologue(case)
+    base_tags = []
     for layer in case.layers:
         base = layer.rng.randint(0, 255)
+        base_tags.append(base)
         for n in range(events):
             tag = (base + n) % 256
             if n == 3:
@@ -461,8 +468,63 @@ def case_normal(name='normal', seed=1, events=8):
                 layer.request(tag, [])
             else:
                 layer.cover(tag, strips, misses=layer.rng.randint(0, 12), dip=(n == 2))
-    finish(case, events)
+    if name != 'normal':
+        finish(case, events)
+        return case
+
+    # exact overflow behind a blocking link, and a trailer without its header
+    for layer in case.layers:
+        tag = (base_tags[layer.k] + events) % 256
+        strips = blocked_overflow(layer, events, tag, (2, 0, 7, 5)[layer.k], (6, 3, 1, 2)[layer.k])
+        layer.cover(tag, strips, misses=2)
+        tag = (tag + 1) % 256
+        for n, strips in enumerate(trailer_without_header(layer, events + 1, tag)):
+            layer.cover((tag + n) % 256, strips, misses=2)
+    finish(case, events + 3)
     return case
+
+
+def blocked_overflow(layer, slot, tag, link, blocker):
+    """One link overflows behind a link that has opened the event and sends nothing."""
+    start = trigger_cycle(layer.k, slot)
+    lanes = {j: [(0, header_word(tag)), (1, layer.hit(0x80 + j)), (2, layer.hit(0x90 + j)),
+                 (3, trailer_word(tag))] for j in range(LINKS)}
+    lanes[blocker] = [(0, header_word(tag)), (40, layer.hit(0x60)), (41, layer.hit(0x900)),
+                      (42, trailer_word(tag))]
+    lanes[link] = ([(1, header_word(tag))] + [(2 + n, layer.hit(0x100 + n)) for n in range(20)]
+                   + [(22, trailer_word(tag))])
+    return layer.place(start, lanes)
+
+
+def trailer_without_header(layer, slot, tag, link=3):
+    """The link loses its header of tag; the header of tag + 1 closes its part."""
+    strips = []
+    for n in (0, 1):
+        current = (tag + n) % 256
+        lanes = layer.slotted(current, slots(layer.rng, 5, start=layer.rng.randint(0, 200)))
+        if n == 0:
+            lanes[link] = lanes[link][1:]
+        else:
+            # the other links hold event N until this header arrives, so they wait for its merge
+            lanes = {j: [(o + 8 * (j != link), w) for o, w in words] for j, words in lanes.items()}
+        strips.append(layer.place(trigger_cycle(layer.k, slot + n), lanes))
+    return strips
+
+
+def stacked_runs(layer, slot, tag, strips):
+    """Up to 256 sorted hits, 32 to a link and link after link, so no FIFO fills."""
+    start = trigger_cycle(layer.k, slot)
+    chunks = [strips[32 * j:32 * j + 32] for j in range(LINKS)]
+    lanes = {j: [(0, header_word(tag))] + ([(1, layer.hit(chunks[j][0]))] if chunks[j] else [])
+             for j in range(LINKS)}
+    trailer = 1
+    for j in range(LINKS):
+        first = 2 if j == 0 else trailer
+        rest = chunks[j][1:]
+        lanes[j] += [(first + n, layer.hit(value)) for n, value in enumerate(rest)]
+        trailer = max(first + len(rest), 2)
+        lanes[j].append((trailer, trailer_word(tag)))
+    return layer.place(start, lanes)
 
 
 def heavy(layer, slot, tag, measure=True):
@@ -496,8 +558,9 @@ def same_strip(layer, slot, tag, strip=5, below=False):
         lanes[j].append((trailer, trailer_word(tag)))
     layer.place(start, lanes)
     if below:
-        # 126 requests under the first stored hit, then the run twice: 512 reads
-        requests = [Request(strip - 126 + n, layer.road()) for n in range(126)]
+        # 126 requests under the first stored hit, then the run twice (512 reads), with
+        # the run's high superstrip bits set in every request
+        requests = [Request(strip - 0x7F0 + 16 * n, layer.road()) for n in range(126)]
         requests += [Request(strip, layer.road()), Request(strip, layer.road())]
     else:
         requests = [Request(strip, layer.road()), Request(strip, layer.road())]
@@ -523,7 +586,7 @@ def case_workload():
             elif kind == 'light':
                 light(layer, slot, tag)
             elif kind == 'below':
-                same_strip(layer, slot, tag, strip=300, below=True)
+                same_strip(layer, slot, tag, strip=0xFFF0, below=True)
             else:
                 same_strip(layer, slot, tag)
             tag = (tag + 1) % 256
@@ -538,6 +601,7 @@ def case_core_reset():
     spacing = 2
     resets = {2: 1, 5: 10, 8: 100}
     events = 11
+    resumed = {k: {} for k in range(4)}
     for layer in case.layers:
         base = layer.rng.randint(0, 255)
         for n in range(events):
@@ -545,12 +609,38 @@ def case_core_reset():
             slot = n * spacing
             start = trigger_cycle(layer.k, slot)
             if n in resets:
-                # link 7 runs ahead in keys, so its FIFO holds unread words at the reset
+                # link 0 opens the event and stops, so every FIFO holds unread words at the
+                # reset; link 2 has already sent its whole event and the next header
                 event_slots = slots(layer.rng, 30, start=400, step=4)
                 for m in range(5):
                     event_slots[m][7] = 100 + m
-                layer.event(start, tag, event_slots)
+                for m in range(30):
+                    event_slots[m].pop(0, None)
+                    event_slots[m].pop(2, None)
+                lanes = layer.slotted(tag, event_slots)
+                following = (tag + 1) % 256
+                lanes[0] = [(0, header_word(tag))]
+                lanes[2] = [(0, header_word(tag)), (1, layer.hit(0x20)), (2, trailer_word(tag)),
+                            (3, header_word(following)), (4, layer.hit(0x30)),
+                            (5, layer.hit(0x31))]
+                layer.place(start, lanes)
                 layer.cover(tag, [400])
+                continue
+            resumed[layer.k][n] = len(layer.groups)
+            if n == 6:
+                # header 128 ahead: link 0 sets the expected tag, link 1's words 128 away are
+                # dropped, and the first group, with end tag E + 128, is joined and keeps E
+                far = (tag + 128) % 256
+                event_slots = slots(layer.rng, 8, fill=0.9, start=layer.rng.randint(0, 200), step=5)
+                lanes = layer.slotted(tag, event_slots)
+                lanes = {j: [(o + (j != 0) + 6 * (j == 1), w) for o, w in words]
+                         for j, words in lanes.items()}
+                lanes[1] += [(1, header_word(far)), (2, layer.hit(0x11)), (3, layer.hit(0x12)),
+                             (4, trailer_word(far)), (5, header_word(far))]
+                strips = layer.place(start, lanes)
+                strips = [strip for strip in strips if strip not in (0x11, 0x12)]
+                layer.cover(far, strips, misses=2)
+                layer.cover(tag, strips, misses=2)
                 continue
             strips = layer.event(start, tag, slots(layer.rng, layer.rng.randint(6, 16),
                                                    fill=0.9, start=layer.rng.randint(0, 200),
@@ -562,11 +652,17 @@ def case_core_reset():
         case.op(start_ps, OP_CORE_RESET, 0, int(cycles * CORE_PS))
         for layer in case.layers:
             layer.resets.append(('core', start_ps, release_ps + 3 * LINK_PS))
-            layer.resume.append((n + 1, start_ps))
+            layer.resume.append((resumed[layer.k][n + 1], start_ps))
         if cycles == 100:
             case.axi_read(start_ps + 15_000, addr_events(0), 0, 0, SLVERR)
             case.axi_read(start_ps + 30_000, ADDR_STATUS, 1)
             case.axi_read(start_ps + 45_000, addr_layer(1, 0), 0, 0, SLVERR)
+
+            # a link reset of layer 2 from inside the core reset to beyond its end
+            link_start_ps = start_ps + 20_000
+            link_release_ps = release_ps + 30_000
+            case.op(link_start_ps, OP_LINK_RESET, 2, int(link_release_ps - link_start_ps))
+            case.layers[2].resets.append(('link', link_start_ps, link_release_ps))
         after = release_ps + 200_000
         case.axi_read(after, ADDR_STATUS, 0)
         case.axi_read(after + 10_000, ADDR_READ_LIMIT, 1000)
@@ -717,9 +813,10 @@ def control_drop(layer, slot, tag, second_header_late):
     start = trigger_cycle(layer.k, slot)
     lanes = {j: [(0, header_word(tag)), (1, layer.hit(0x40 + j)), (2, trailer_word(tag))]
              for j in range(2, LINKS)}
-    lanes[1] = [(0, header_word(tag)), (24, layer.hit(0x41)), (25, layer.hit(0x600)),
-                (26, trailer_word(tag))]
-    words = [header_word(tag)] + [layer.hit(0x100 + n) for n in range(14)]
+    pause = INGRESS_DEPTH + 8
+    lanes[1] = [(0, header_word(tag)), (pause, layer.hit(0x41)), (pause + 1, layer.hit(0x600)),
+                (pause + 2, trailer_word(tag))]
+    words = [header_word(tag)] + [layer.hit(0x100 + n) for n in range(LINK_WORDS - 2)]
     following = (tag + 1) % 256
     after = (tag + 2) % 256
     words += [trailer_word(tag), header_word(following), layer.hit(0x300), trailer_word(following)]
@@ -727,7 +824,8 @@ def control_drop(layer, slot, tag, second_header_late):
         words.append(header_word(after))
     lanes[0] = list(enumerate(words))
     if not second_header_late:
-        lanes[0] += [(32, layer.hit(0x500)), (33, layer.hit(0x501)), (34, trailer_word(after))]
+        lanes[0] += [(pause + 8, layer.hit(0x500)), (pause + 9, layer.hit(0x501)),
+                     (pause + 10, trailer_word(after))]
     strips = layer.place(start, lanes)
     layer.cover(tag, strips, misses=2)
     for n in (1, 2):
@@ -772,8 +870,8 @@ def case_overflow():
         for n in range(3, 5):
             strips = random_event(layer, 6 + n, (tag + n) % 256, size=12)
             layer.cover((tag + n) % 256, strips, misses=3)
-    # a show-ahead head register may hold one word beyond the FIFO entries
-    case.variants = [{'lag': lag, 'depth': depth} for lag in (0, 3) for depth in (16, 17)]
+    # the write side sees reads late, which moves the first refused hit
+    case.variants = [{'lag': lag} for lag in (0, 3)]
     finish(case, 11)
     return case
 
@@ -805,7 +903,28 @@ def case_repeats():
             if n == 2:
                 requests = []
             layer.request(current, requests[:128])
-    finish(case, 21)
+
+        # dense mixes: matches, repeats, misses and lower requests back to back
+        for n in range(7, 10):
+            current = (tag + n) % 256
+            per_run = layer.rng.randint(1, 3)
+            event_slots = run_slots(layer.rng, 24, per_run, layer.rng.randint(0, 99))
+            strips = layer.event(trigger_cycle(layer.k, 3 * n), current, event_slots)
+            present = sorted(set(strips))
+            requests = []
+            highest = 0
+            for strip in present:
+                for _ in range(layer.rng.choice((1, 1, 2, 3))):
+                    choice = layer.rng.random()
+                    if choice < 0.25 and highest > 0:
+                        requests.append(Request(layer.rng.randint(0, highest - 1), layer.road()))
+                    elif choice < 0.4:
+                        requests.append(Request(strip - 1 if strip - 1 > highest else strip,
+                                                layer.road()))
+                    requests.append(Request(strip, layer.road()))
+                    highest = strip
+            layer.request(current, requests[:128])
+    finish(case, 30)
     return case
 
 
@@ -831,7 +950,38 @@ def case_over_envelope():
                 layer.cover(current, strips, misses=4, repeats=0.0)
             else:
                 heavy(layer, n, current, measure=False)
-    finish(case, 10)
+
+        # long runs whose pending repeats alone need over 256 reads, cut at the reset limit
+        # in the middle of a repeat
+        current = (tag + 10) % 256
+        strip = layer.rng.randint(0x100, 0xFF00)
+        first = (200, 120)[layer.k % 2]
+        stacked_runs(layer, 10, current, [strip] * first + [strip + 1] * (256 - first))
+        layer.request(current, [Request(strip, layer.road()) for _ in range(3 + 2 * (layer.k % 2))])
+
+        # run_ready low: the join of E1 stalls, E2 fills the other buffer, and E3 finds no
+        # buffer free and is lost whole, although a buffer frees while it arrives. Its group
+        # is discarded against E4.
+        lost = (tag + 13) % 256
+        for n in range(4):
+            current = (tag + 11 + n) % 256
+            if n == 0:
+                strips = layer.event(trigger_cycle(layer.k, 14), current,
+                                     run_slots(layer.rng, 16, 4, layer.rng.randint(0, 2000)))
+                requests = []
+                for strip in sorted(set(strips)):
+                    requests += [Request(strip, layer.road()), Request(strip, layer.road())]
+                layer.request(current, requests)
+                continue
+            size = (20, 40, 12)[n - 1]
+            strips = layer.event(trigger_cycle(layer.k, 14 + n + (n == 3)), current,
+                                 slots(layer.rng, size, fill=0.5, start=layer.rng.randint(0, 300)))
+            layer.cover(current, strips, misses=2)
+        layer.lost = {0: {lost}}
+    case.op(TRAFFIC_PS + 13.9 * TRIGGER_PS, OP_RUN_READY, 0, 0b1111, 0)
+    # the join resumes while E3 still arrives, so a buffer frees in the middle of it
+    case.op(TRAFFIC_PS + 16.06 * TRIGGER_PS, OP_RUN_READY, 0, 0b1111, 256)
+    finish(case, 19)
     return case
 
 
@@ -847,6 +997,13 @@ def case_axi():
         for addr in (addr_events(k), addr_hits_lost(k), addr_cuts(k), addr_tag_errors(k)):
             case.axi_read(time_ps, addr, 0)
     case.axi_write(time_ps, ADDR_LINK_MASK, 0xA5C3_0F96)
+    case.axi_read(time_ps, ADDR_LINK_MASK, 0xA5C3_0F96)
+    # data ahead of the address, then the address ahead of the data
+    case.op(time_ps, OP_AXI_SPLIT_WRITE, 0, ADDR_LINK_MASK, 0x5A3C_F069, 3, OKAY)
+    case.axi_read(time_ps, ADDR_LINK_MASK, 0x5A3C_F069)
+    case.op(time_ps, OP_AXI_SPLIT_WRITE, 0, ADDR_READ_LIMIT, 0x0004_0155, 0x100 | 2, OKAY)
+    case.axi_read(time_ps, ADDR_READ_LIMIT, 0x155)
+    case.op(time_ps, OP_AXI_SPLIT_WRITE, 0, ADDR_LINK_MASK, 0xA5C3_0F96, 0x100 | 4, OKAY)
     case.axi_read(time_ps, ADDR_LINK_MASK, 0xA5C3_0F96)
     case.axi_write(time_ps, ADDR_READ_LIMIT, 0xFFFF_FC05)
     case.axi_read(time_ps, ADDR_READ_LIMIT, 0x005)

@@ -27,6 +27,7 @@ module bonaire_hsm_tb;
   localparam logic [7:0] OP_REQUEST_GAPS = 8'd10;
   localparam logic [7:0] OP_EVENTS_LIVE = 8'd11;
   localparam logic [7:0] OP_FLAGGED_COUNT = 8'd12;
+  localparam logic [7:0] OP_AXI_SPLIT_WRITE = 8'd13;
   localparam logic [7:0] OP_END = 8'd15;
 
   localparam longint LINK_HIGH_PS = 4158;
@@ -524,6 +525,43 @@ module bonaire_hsm_tb;
     end
   end
 
+  // cfg_clk_out phase and duty
+  // after a core reset it rises on the core edge after the one at which req_ready first rises
+  int core_edge_count;
+  int phase_edge;
+  bit phase_pending;
+  bit phase_known;
+  int phase_errors;
+  logic [3:0] ready_before;
+
+  always @(posedge core_clk) begin
+    logic high;
+    core_edge_count++;
+    #(real'(core_period_ps / 4) / 1000.0);
+    high = cfg_clk_out;
+    if (!core_rst_n) begin
+      phase_pending = 1'b1;
+      phase_known = 1'b0;
+    end else if (phase_pending && ready_before == 4'b0 && req_ready != 4'b0) begin
+      phase_pending = 1'b0;
+      phase_known = 1'b1;
+      phase_edge = core_edge_count;
+    end
+    ready_before = req_ready;
+    if (phase_known && high !== 1'((core_edge_count - phase_edge) & 1)) begin
+      phase_errors++;
+      if (phase_errors <= 3) begin
+        fail($sformatf("cfg_clk_out %b in the first half of core cycle %0d after req_ready rose, expected %b",
+                       high, core_edge_count - phase_edge, 1'((core_edge_count - phase_edge) & 1)));
+      end
+    end
+    #(real'(core_period_ps / 2) / 1000.0);
+    if (phase_known && cfg_clk_out !== 1'b0) begin
+      phase_errors++;
+      if (phase_errors <= 3) fail("cfg_clk_out high in the second half of a core cycle");
+    end
+  end
+
   // AXI4-Lite master; it acts on the falling core edge before each cfg_clk_out edge
   bit cfg_high_seen;
   event cfg_slot;
@@ -690,6 +728,68 @@ module bonaire_hsm_tb;
     end
   endtask
 
+  // address and data in different cycles, with neither valid waiting for a ready
+  task automatic axi_split_write(input logic [11:0] address, input logic [31:0] data,
+                                 input bit address_first, input int delay,
+                                 input logic [1:0] expected);
+    bit address_pending;
+    bit data_pending;
+    bit response_seen;
+    int slot;
+    int timeout;
+    address_pending = 1'b1;
+    data_pending = 1'b1;
+    response_seen = 1'b0;
+    slot = 0;
+    timeout = 0;
+    @(cfg_slot);
+    axi_awaddr = address;
+    axi_wdata = data;
+    axi_wstrb = 4'hf;
+    axi_bready = 1'b1;
+    axi_awvalid = address_first;
+    axi_wvalid = !address_first;
+    while (!response_seen) begin
+      bit address_handshake;
+      bit data_handshake;
+      address_handshake = address_pending && axi_awvalid && axi_awready;
+      data_handshake = data_pending && axi_wvalid && axi_wready;
+      if (axi_bvalid && (address_pending || data_pending)) begin
+        fail($sformatf("axi_bvalid before the split write to 0x%03h was complete", address));
+      end
+      @(cfg_slot);
+      slot++;
+      if (address_handshake) begin
+        address_pending = 1'b0;
+        axi_awvalid = 1'b0;
+        axi_awaddr = 12'($urandom);
+      end
+      if (data_handshake) begin
+        data_pending = 1'b0;
+        axi_wvalid = 1'b0;
+        axi_wdata = $urandom;
+      end
+      if (!address_pending && !data_pending && axi_bvalid) begin
+        response_seen = 1'b1;
+        if (axi_bresp !== expected) begin
+          fail($sformatf("split write 0x%03h: response %0d, expected %0d", address, axi_bresp,
+                         expected));
+        end
+      end
+      if (slot == delay) begin
+        if (address_pending) axi_awvalid = 1'b1;
+        if (data_pending) axi_wvalid = 1'b1;
+      end
+      timeout++;
+      if (timeout > 200) begin
+        fail($sformatf("split write to 0x%03h got no response", address));
+        break;
+      end
+    end
+    @(cfg_slot);
+    axi_idle();
+  endtask
+
   task automatic axi_write_and_read(input logic [11:0] address, input logic [31:0] data,
                                     input logic [31:0] old_value);
     logic [1:0] write_response;
@@ -831,6 +931,12 @@ module bonaire_hsm_tb;
     cfg_low_count = 0;
     cfg_slot_count = 0;
     response_timing_errors = 0;
+    core_edge_count = 0;
+    phase_edge = 0;
+    phase_pending = 1'b1;
+    phase_known = 1'b0;
+    phase_errors = 0;
+    ready_before = '0;
     cfg_high_seen = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
@@ -924,6 +1030,7 @@ module bonaire_hsm_tb;
           end
         end
         OP_EVENTS_LIVE: axi_events_live(int'(layer));
+        OP_AXI_SPLIT_WRITE: axi_split_write(a[11:0], b, c[8], int'(c[7:0]), d[1:0]);
         OP_FLAGGED_COUNT: axi_flagged_count(int'(layer), a[11:0], int'(b), int'(c));
         OP_END: begin
           finished = 1'b1;
