@@ -8,6 +8,7 @@ LEVELS := hsm_layer bonaire_hsm
 
 include flow/flow.mk
 include model/model.mk
+include scripts/checks.mk
 
 .PHONY: help check-tools model-test cases bench bench-% early-% ci signoff
 

@@ -1,0 +1,63 @@
+PYTHON ?= python3
+OWN_OUT ?= build/own_checks
+OWN_STA ?= sta -threads 2 -no_splash -exit
+OWN_OPENROAD ?= openroad -threads 2 -no_init -no_splash -exit
+
+# sign-off run folders (layout/final.v, parasitics/CORNER.spef) and final databases of each level
+SIGNOFF_OUT_hsm_layer ?= build/signoff/hsm_layer
+SIGNOFF_OUT_bonaire_hsm ?= build/signoff/bonaire_hsm
+NETLIST_hsm_layer ?= $(SIGNOFF_OUT_hsm_layer)/layout/final.v
+NETLIST_bonaire_hsm ?= $(SIGNOFF_OUT_bonaire_hsm)/layout/final.v
+ODB_hsm_layer ?= build/hsm_layer/8_final.odb
+ODB_bonaire_hsm ?= build/bonaire_hsm/8_final.odb
+SKEW_SCHEDULE ?= constraints/skew_schedule.tsv
+OWN_CLOCKS ?= propagated
+
+own_flat_env = TOP=bonaire_hsm BLOCK=hsm_layer TOP_DIR=$(SIGNOFF_OUT_bonaire_hsm) BLOCK_DIR=$(SIGNOFF_OUT_hsm_layer) \
+  OUT=$(OWN_OUT) CLOCKS=$(OWN_CLOCKS) SCHEDULE=$(SKEW_SCHEDULE)
+
+# one check in the running shell, counted and logged
+own_run = if $(2) > $(OWN_OUT)/logs/$(1).log 2>&1; then echo "PASS $(1)"; passed=$$((passed + 1)); \
+  else echo "FAIL $(1): $(OWN_OUT)/logs/$(1).log"; grep -h "FAIL" $(OWN_OUT)/logs/$(1).log | head -5; \
+  failed=$$((failed + 1)); fi;
+
+# one bad input in the running shell: it must fail, and for the named reason
+own_refuse = $(2) > $(OWN_OUT)/selftest/$(1).log 2>&1; status=$$?; \
+  if [ $$status -ne 0 ] && grep -q -E "$(3)" $(OWN_OUT)/selftest/$(1).log; then \
+  echo "PASS $(1): refused"; grep -h -m2 -E "$(3)" $(OWN_OUT)/selftest/$(1).log; passed=$$((passed + 1)); \
+  else echo "FAIL $(1): exit $$status, no match for '$(3)' in $(OWN_OUT)/selftest/$(1).log"; failed=$$((failed + 1)); fi;
+
+own-checks:
+	@mkdir -p $(OWN_OUT)/logs
+	@passed=0; failed=0; \
+	$(foreach mode,func shift,$(foreach corner,SS FF,\
+	  $(call own_run,flat_timing_$(mode)_$(corner),$(own_flat_env) MODE=$(mode) CORNER=$(corner) $(OWN_STA) scripts/flat_timing.tcl))) \
+	$(foreach corner,SS FF,\
+	  $(call own_run,clock_skew_$(corner),$(own_flat_env) MODE=func CORNER=$(corner) $(OWN_STA) scripts/clock_skew.tcl)) \
+	$(call own_run,scan_shift_hsm_layer,$(PYTHON) scripts/scan_shift.py --top hsm_layer \
+	  --netlist $(NETLIST_hsm_layer) --out $(OWN_OUT)/scan_shift/hsm_layer) \
+	$(call own_run,scan_shift_bonaire_hsm,$(PYTHON) scripts/scan_shift.py --top bonaire_hsm \
+	  --netlist $(NETLIST_hsm_layer) --netlist $(NETLIST_bonaire_hsm) --out $(OWN_OUT)/scan_shift/bonaire_hsm) \
+	$(call own_run,reset_xcheck,$(PYTHON) scripts/reset_xcheck.py --out $(OWN_OUT)/xcheck) \
+	$(call own_run,cell_mix_hsm_layer,ODB=$(ODB_hsm_layer) HOLD_LIMIT_PCT=8 $(OWN_OPENROAD) scripts/cell_mix.tcl) \
+	$(call own_run,cell_mix_bonaire_hsm,ODB=$(ODB_bonaire_hsm) HOLD_LIMIT_PCT=10 $(OWN_OPENROAD) scripts/cell_mix.tcl) \
+	echo "own-checks: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# each check once on a bad input
+own-checks-selftest:
+	@mkdir -p $(OWN_OUT)/selftest
+	@sed -e 's/-period 891.07/-period 445.5/' constraints/bonaire_hsm.func.sdc > $(OWN_OUT)/selftest/short_period.sdc
+	@passed=0; failed=0; \
+	$(call own_refuse,flat_timing_short_period,$(own_flat_env) OUT=$(OWN_OUT)/selftest MODE=func CORNER=SS \
+	  SDC=$(OWN_OUT)/selftest/short_period.sdc $(OWN_STA) scripts/flat_timing.tcl,flat_timing: setup .*FAIL) \
+	$(call own_refuse,clock_skew_moved_offset,$(own_flat_env) OUT=$(OWN_OUT)/selftest MODE=func CORNER=SS BAD_SCHEDULE=1 \
+	  $(OWN_STA) scripts/clock_skew.tcl,scheduled pins off plan .*FAIL) \
+	$(call own_refuse,scan_shift_cut_chain,$(PYTHON) scripts/scan_shift.py --top hsm_layer --cut \
+	  --netlist $(NETLIST_hsm_layer) --out $(OWN_OUT)/selftest/scan_cut,SCAN FAIL) \
+	$(call own_refuse,reset_xcheck_no_core_reset,$(PYTHON) scripts/reset_xcheck.py --no-core-reset \
+	  --out $(OWN_OUT)/selftest/xcheck,XCHECK FAIL) \
+	$(call own_refuse,cell_mix_slvt,ODB=$(ODB_hsm_layer) HOLD_LIMIT_PCT=8 BREAK_SLVT=1 $(OWN_OPENROAD) \
+	  scripts/cell_mix.tcl,FAIL slvt share) \
+	echo "own-checks-selftest: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+.PHONY: own-checks own-checks-selftest

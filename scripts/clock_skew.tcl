@@ -1,0 +1,209 @@
+# one mode and one corner a session, because several corners in one session mix the clock latencies
+set flat(script) clock_skew
+source [file join [file dirname [info script]] flat_load.tcl]
+
+set report_dir $flat(out)/clock_skew/$flat(mode)/$flat(corner)
+if {$flat(clocks) ne "propagated"} {
+  flat_stop "clock latencies need propagated clocks"
+}
+
+# late arrival of each clock's rising edge at a pin, in ps from the clock's own edge
+proc clock_arrivals {pin} {
+  set found {}
+  foreach vertex [$pin vertices] {
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock]} continue
+      set latency [expr {([$path arrival] - [[sta::find_clock $clock] time rise]) * 1e12}]
+      if {![dict exists $found $clock] || $latency > [dict get $found $clock]} {
+        dict set found $clock $latency
+      }
+    }
+    $paths finish
+  }
+  return $found
+}
+
+# clock pins of every flop and macro, the partitions' included
+sta::worst_slack_cmd max
+set sinks {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set sinks [get_full_name $pin] [clock_arrivals $pin]
+}
+set handle [open $report_dir/sinks.tsv w]
+puts $handle "pin\tclock\tlatency_ps"
+dict for {name clocks} $sinks {
+  dict for {clock latency} $clocks {
+    puts $handle [format "%s\t%s\t%.1f" $name $clock $latency]
+  }
+}
+close $handle
+puts "clock_skew: [dict size $sinks] register clock pins"
+
+# insertion delay from the top ports
+set limits {core_clk 595 lnk_clk* 595 cfg_clk 714}
+foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
+  set latencies {}
+  dict for {name clocks} $sinks {
+    if {[dict exists $clocks $clock]} {
+      lappend latencies [dict get $clocks $clock]
+    }
+  }
+  if {![llength $latencies]} continue
+  set latest [tcl::mathfunc::max {*}$latencies]
+  set limit ""
+  foreach {pattern value} $limits {
+    if {[string match $pattern $clock]} {
+      set limit $value
+      break
+    }
+  }
+  set verdict info
+  if {$limit ne ""} {
+    set verdict [expr {$latest > $limit ? "FAIL" : "ok"}]
+  }
+  flat_result "insertion $clock ([llength $latencies] pins)" [format "%.1f ps" $latest] \
+    [expr {$limit eq "" ? $verdict : "$verdict (limit $limit)"}]
+}
+
+# skew schedule: pin pattern, planned offset from the mean of the unscheduled core_clk registers, reason
+set schedule_file [flat_setting SCHEDULE constraints/skew_schedule.tsv]
+set schedule {}
+if {[file exists $schedule_file]} {
+  set handle [open $schedule_file]
+  set number 0
+  while {[gets $handle line] >= 0} {
+    incr number
+    if {[string trim $line] eq "" || [string match #* $line]} continue
+    set fields [split $line \t]
+    if {[lindex $fields 0] eq "pin"} continue
+    if {[llength $fields] < 3 || ![string is double -strict [lindex $fields 1]] || [string trim [lindex $fields 2]] eq ""} {
+      flat_stop "$schedule_file line $number: want pin, offset_ps and reason, tab-separated"
+    }
+    lappend schedule [lindex $fields 0] [lindex $fields 1]
+  }
+  close $handle
+  puts "clock_skew: [expr {[llength $schedule] / 2}] scheduled pins from $schedule_file"
+} else {
+  puts "clock_skew: no skew schedule at $schedule_file, every register counts"
+}
+
+# deliberate bad input: every planned offset moved by 40 ps, or with no schedule the earliest register planned 40 ps off
+set bad_schedule [expr {[flat_setting BAD_SCHEDULE 0] eq "1"}]
+if {$bad_schedule} {
+  set moved {}
+  foreach {pattern offset} $schedule {
+    lappend moved $pattern [expr {$offset + 40}]
+  }
+  set schedule $moved
+  puts "clock_skew: bad input, planned offsets moved by 40 ps"
+}
+
+# core_clk skew over its own and the cfg_clk registers, which share its tree
+if {[llength [get_clocks -quiet core_clk]]} {
+  set free {}
+  set scheduled {}
+  set matched {}
+  dict for {name clocks} $sinks {
+    set latency ""
+    foreach clock {core_clk cfg_clk} {
+      if {[dict exists $clocks $clock]} {
+        set latency [dict get $clocks $clock]
+        break
+      }
+    }
+    if {$latency eq ""} continue
+    # a schedule entry names a pin exactly or as a glob pattern
+    set planned ""
+    foreach {pattern offset} $schedule {
+      if {$pattern eq $name || [string match $pattern $name]} {
+        set planned $offset
+        dict set matched $pattern 1
+        break
+      }
+    }
+    if {$planned eq ""} {
+      dict set free $name $latency
+    } else {
+      dict set scheduled $name [list $latency $planned]
+    }
+  }
+  foreach {pattern offset} $schedule {
+    if {![dict exists $matched $pattern]} {
+      flat_fail "scheduled pin $pattern matches no core_clk register"
+    }
+  }
+  if {$bad_schedule && ![dict size $scheduled]} {
+    set earliest [lindex [lsort -real -stride 2 -index 1 $free] 0]
+    set values [dict values [dict remove $free $earliest]]
+    set offset [expr {[dict get $free $earliest] - [tcl::mathop::+ {*}$values] / [llength $values]}]
+    dict set scheduled $earliest [list [dict get $free $earliest] [expr {$offset + 40}]]
+    set free [dict remove $free $earliest]
+    puts "clock_skew: bad input, $earliest planned 40 ps off its offset"
+  }
+  set values [dict values $free]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set earliest [tcl::mathfunc::min {*}$values]
+  set latest [tcl::mathfunc::max {*}$values]
+  set skew [expr {$latest - $earliest}]
+  foreach {label value} [list earliest $earliest latest $latest] {
+    dict for {name latency} $free {
+      if {$latency == $value} {
+        puts [format "clock_skew: %s core_clk register %s at %.1f ps" $label $name $latency]
+        break
+      }
+    }
+  }
+  flat_result "core_clk skew ([llength $values] pins)" [format "%.1f ps" $skew] \
+    "[expr {$skew > 100 ? {FAIL} : {ok}}] (limit 100)"
+  flat_result "core_clk mean latency" [format "%.1f ps" $mean] info
+
+  set handle [open $report_dir/schedule.tsv w]
+  puts $handle "pin\tplanned_ps\tmeasured_ps\terror_ps"
+  set worst 0.0
+  dict for {name entry} $scheduled {
+    lassign $entry latency planned
+    set offset [expr {$latency - $mean}]
+    set error [expr {$offset - $planned}]
+    puts $handle [format "%s\t%.1f\t%.1f\t%.1f" $name $planned $offset $error]
+    if {abs($error) > 15} {
+      puts [format "clock_skew: %s is %.1f ps from the mean, planned %.1f" $name $offset $planned]
+    }
+    set worst [expr {max($worst, abs($error))}]
+  }
+  close $handle
+  if {[dict size $scheduled]} {
+    flat_result "scheduled pins off plan ([dict size $scheduled])" [format "%.1f ps" $worst] \
+      "[expr {$worst > 15 ? {FAIL} : {ok}}] (limit 15)"
+  }
+}
+
+# the forwarded cfg_clk_out against the cfg_clk registers that the AXI4-Lite ports are timed to
+if {[llength [get_clocks -quiet cfg_clk]] && [llength [get_ports -quiet cfg_clk_out]]} {
+  set port_latency ""
+  # the port is the source of the generated cfg_clk_out, whose arrival there is the forwarded cfg_clk's
+  set arrivals [clock_arrivals [sta::find_pin cfg_clk_out]]
+  foreach clock {cfg_clk_out cfg_clk} {
+    if {[dict exists $arrivals $clock]} {
+      set port_latency [dict get $arrivals $clock]
+      break
+    }
+  }
+  set registers {}
+  dict for {name clocks} $sinks {
+    if {[dict exists $clocks cfg_clk]} {
+      lappend registers [dict get $clocks cfg_clk]
+    }
+  }
+  if {$port_latency eq "" || ![llength $registers]} {
+    flat_fail "no cfg_clk latency at cfg_clk_out or at any register"
+  } else {
+    set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+    flat_result "cfg_clk_out at its pin" [format "%.1f ps" $port_latency] info
+    flat_result "cfg_clk registers mean ([llength $registers])" [format "%.1f ps" $mean] info
+    flat_result "cfg_clk_out minus registers" [format "%.1f ps" [expr {$port_latency - $mean}]] info
+  }
+}
+
+flat_finish

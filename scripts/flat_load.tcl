@@ -1,0 +1,428 @@
+# flat hierarchy in sta for flat_timing.tcl and clock_skew.tcl
+
+sta::set_thread_count 2
+suppress_msg 1212
+
+proc flat_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set flat(failures) {}
+set flat(results) {}
+
+proc flat_fail {message} {
+  global flat
+  puts "$flat(script): FAIL $message"
+  lappend flat(failures) $message
+}
+
+proc flat_stop {message} {
+  global flat
+  puts "$flat(script): FAIL $message"
+  exit 1
+}
+
+proc flat_result {name value verdict} {
+  global flat
+  puts [format "%s: %-36s %14s  %s" $flat(script) $name $value $verdict]
+  lappend flat(results) [list $name $value $verdict]
+  if {[string match FAIL* $verdict]} {
+    lappend flat(failures) $name
+  }
+}
+
+proc flat_finish {} {
+  global flat
+  set handle [open $flat(out)/$flat(script)/$flat(mode)/$flat(corner)/summary.tsv w]
+  puts $handle "item\tvalue\tverdict"
+  foreach result $flat(results) {
+    puts $handle [join $result \t]
+  }
+  close $handle
+  if {[llength $flat(failures)]} {
+    puts "$flat(script): FAIL $flat(top) $flat(mode) $flat(corner): [llength $flat(failures)] failed"
+    exit 1
+  }
+  puts "$flat(script): PASS $flat(top) $flat(mode) $flat(corner)"
+  exit 0
+}
+
+proc flat_need {path} {
+  if {$path eq "" || ![file readable $path]} {
+    flat_stop "missing file '$path'"
+  }
+  return $path
+}
+
+# inputs
+set flat(top) [flat_setting TOP bonaire_hsm]
+set flat(block) [string map {none {}} [flat_setting BLOCK hsm_layer]]
+set flat(mode) [flat_setting MODE func]
+set flat(corner) [flat_setting CORNER SS]
+set flat(out) [flat_setting OUT build/own_checks]
+set flat(clocks) [flat_setting CLOCKS propagated]
+set top_dir [flat_setting TOP_DIR build/signoff/$flat(top)]
+set flat(top_netlist) [flat_need [flat_setting TOP_NETLIST $top_dir/layout/final.v]]
+# TOP_SPEF=none serves development before the top is placed; its nets then count as unannotated
+set flat(top_spef) [flat_setting TOP_SPEF $top_dir/parasitics/$flat(corner).spef]
+if {$flat(top_spef) ne "none"} {
+  flat_need $flat(top_spef)
+}
+set flat(sdc) [flat_need [flat_setting SDC constraints/$flat(top).$flat(mode).sdc]]
+if {$flat(block) ne ""} {
+  set block_dir [flat_setting BLOCK_DIR build/signoff/$flat(block)]
+  set flat(block_netlist) [flat_need [flat_setting BLOCK_NETLIST $block_dir/layout/final.v]]
+  set flat(block_spef) [flat_need [flat_setting BLOCK_SPEF $block_dir/parasitics/$flat(corner).spef]]
+  set flat(block_sdc) [flat_need [flat_setting BLOCK_SDC constraints/$flat(block).$flat(mode).sdc]]
+}
+if {$flat(corner) ni {SS TT FF}} {
+  flat_stop "unknown corner $flat(corner)"
+}
+if {$flat(clocks) ni {propagated ideal}} {
+  flat_stop "CLOCKS must be propagated or ideal"
+}
+file mkdir $flat(out)/$flat(script)/$flat(mode)/$flat(corner)
+
+# libraries of the corner: every threshold voltage, the same families that the flow maps to, and the macros' typical view
+set libdir [flat_setting FLOW_HOME /opt/orfs/flow]/platforms/asap7/lib/NLDM
+foreach vt {LVT RVT SLVT} {
+  foreach family {AO INVBUF OA SEQ SIMPLE} {
+    set files [lsort [glob -nocomplain $libdir/asap7sc7p5t_${family}_${vt}_$flat(corner)_nldm_*.lib*]]
+    if {![llength $files]} {
+      flat_stop "no $family $vt library at $flat(corner) in $libdir"
+    }
+    read_liberty [lindex $files 0]
+  }
+}
+foreach macro {fakeram7_256x32 fakeregfile_32x46} {
+  read_liberty [flat_need $libdir/$macro.lib]
+}
+
+# netlists, linked flat; a cell without a model is a black box and stops the run
+if {$flat(block) ne ""} {
+  read_verilog $flat(block_netlist)
+}
+read_verilog $flat(top_netlist)
+if {![link_design $flat(top)]} {
+  flat_stop "link of $flat(top) failed"
+}
+set black_boxes 0
+foreach cell [get_cells -hierarchical *] {
+  if {![get_property $cell is_hierarchical] && [get_property $cell liberty_cell] eq ""} {
+    incr black_boxes
+    if {$black_boxes <= 5} {
+      puts "$flat(script): no model for [get_full_name $cell] ([get_property $cell ref_name])"
+    }
+  }
+}
+if {$black_boxes} {
+  flat_stop "$black_boxes cells have no Liberty model"
+}
+set flat(instances) {}
+if {$flat(block) ne ""} {
+  foreach cell [get_cells -hierarchical -filter "ref_name == $flat(block)" *] {
+    lappend flat(instances) [get_full_name $cell]
+  }
+  if {![llength $flat(instances)]} {
+    flat_stop "$flat(top) holds no instance of $flat(block)"
+  }
+}
+puts "$flat(script): $flat(top) $flat(mode) $flat(corner), partitions: [join $flat(instances) {, }]"
+
+# parasitics: the top's, then the partition's once for every instance
+proc flat_read_spef {file args} {
+  set handle [open $file]
+  set divider /
+  for {set line 0} {$line < 40 && [gets $handle text] >= 0} {incr line} {
+    if {[regexp {^\*DIVIDER\s+(\S)} $text -> divider]} break
+  }
+  close $handle
+  sta::set_path_divider $divider
+  read_spef {*}$args $file
+  sta::set_path_divider /
+}
+if {$flat(top_spef) ne "none"} {
+  flat_read_spef $flat(top_spef)
+} else {
+  puts "$flat(script): DEVELOPMENT no parasitics for $flat(top)"
+}
+foreach instance $flat(instances) {
+  flat_read_spef $flat(block_spef) -path $instance
+}
+
+# the top's constraints, as after the tree
+if {$flat(clocks) eq "propagated"} {
+  set ::clock_tree_built 1
+}
+read_sdc $flat(sdc)
+
+# a command as sta defines it, also while the partition's constraints are replayed
+proc flat_original {command args} {
+  if {[info commands ::flat_real_$command] ne ""} {
+    return [::flat_real_$command {*}$args]
+  }
+  return [::$command {*}$args]
+}
+
+# the partition's own exceptions inside each copy; its clocks, ports and budgets are the top's business
+proc flat_block_clock {instance port} {
+  set pin [get_pins $instance/$port]
+  for {set step 0} {$step < 64} {incr step} {
+    set net [get_nets -of_objects $pin]
+    set ports [flat_original get_ports -quiet -of_objects $net]
+    if {[llength $ports]} {
+      return [get_full_name [lindex $ports 0]]
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output && is_hierarchical == 0"]
+    if {[llength $drivers] != 1} {
+      flat_stop "cannot trace $instance/$port back to a port"
+    }
+    set inputs [get_pins -quiet -of_objects [get_cells -of_objects $drivers] -filter "direction == input"]
+    if {[llength $inputs] != 1} {
+      flat_stop "$instance/$port is driven through [get_full_name $drivers], which has [llength $inputs] inputs"
+    }
+    set pin $inputs
+  }
+  flat_stop "cannot trace $instance/$port back to a port"
+}
+
+proc flat_top_clocks {ports} {
+  set names {}
+  foreach clock [flat_original all_clocks] {
+    foreach source [get_property $clock sources] {
+      if {[get_full_name $source] in $ports && [get_full_name $clock] ni $names} {
+        lappend names [get_full_name $clock]
+      }
+    }
+  }
+  return $names
+}
+
+proc flat_scope {instance} {
+  sta::redirect_string_begin
+  if {$instance eq ""} {
+    current_instance
+  } else {
+    current_instance $instance
+  }
+  sta::redirect_string_end
+}
+
+set flat(skipped) 0
+proc flat_apply_block_exceptions {instance} {
+  global flat
+  set ignored {create_clock create_generated_clock set_clock_uncertainty set_timing_derate set_case_analysis
+    set_driving_cell set_load set_input_delay set_output_delay set_input_transition set_clock_latency
+    set_clock_transition set_max_transition set_max_capacitance set_max_fanout}
+  set passed {set_max_delay set_min_delay set_false_path set_multicycle_path set_disable_timing}
+  set replaced [concat $ignored $passed get_clocks get_ports all_inputs all_outputs at_mean_arrival mean_clock_arrival source]
+  foreach command $replaced {
+    rename ::$command ::flat_real_$command
+  }
+
+  # clock names of the partition, as created on its ports
+  set ::flat_clock_ports {}
+  foreach command $ignored {
+    proc ::$command {args} "::flat_note_clock $command \$args"
+  }
+  proc ::flat_note_clock {command arguments} {
+    if {$command ni {create_clock create_generated_clock}} return
+    set name ""
+    set index [lsearch -exact $arguments -name]
+    if {$index >= 0} {
+      set name [lindex $arguments [expr {$index + 1}]]
+    }
+    set ports {}
+    foreach object [lindex $arguments end] {
+      if {[string match flat_port:* $object]} {
+        lappend ports [string range $object 10 end]
+      }
+    }
+    if {$name eq "" && [llength $ports]} {
+      set name [lindex $ports 0]
+    }
+    if {$name ne ""} {
+      dict set ::flat_clock_ports $name $ports
+    }
+  }
+  proc ::get_ports {args} {
+    return [lmap name [lindex $args end] { string cat flat_port: $name }]
+  }
+  proc ::all_inputs {args} { return flat_port:* }
+  proc ::all_outputs {args} { return flat_port:* }
+  proc ::at_mean_arrival {clock} { return {-clock flat_port:clock} }
+  proc ::mean_clock_arrival {args} { return 0.0 }
+  proc ::source {args} {}
+  proc ::get_clocks {args} {
+    set found {}
+    foreach name [lindex $args end] {
+      if {![dict exists $::flat_clock_ports $name]} {
+        flat_stop "partition clock $name is not created on a port"
+      }
+      set ports {}
+      flat_scope ""
+      foreach port [dict get $::flat_clock_ports $name] {
+        lappend ports [flat_block_clock $::flat_instance $port]
+      }
+      set clocks [flat_top_clocks $ports]
+      flat_scope $::flat_instance
+      if {[llength $clocks] != 1} {
+        flat_stop "partition clock $name in $::flat_instance maps to top clocks '$clocks'"
+      }
+      lappend found {*}[::flat_real_get_clocks [lindex $clocks 0]]
+    }
+    return $found
+  }
+  # sta reads the caller's command text for its messages, so the call must stay a plain list
+  foreach command $passed {
+    proc ::$command {args} [format {
+      if {[string match *flat_port:* $args]} {
+        incr ::flat(skipped)
+        return
+      }
+      eval [linsert $args 0 ::flat_real_%s]
+    } $command]
+  }
+
+  set ::flat_instance $instance
+  flat_scope $instance
+  set handle [open $flat(block_sdc)]
+  set text [read $handle]
+  close $handle
+  set failed [catch {uplevel #0 $text} message]
+  flat_scope ""
+  foreach command $replaced {
+    rename ::$command {}
+    rename ::flat_real_$command ::$command
+  }
+  if {$failed} {
+    flat_stop "partition exceptions in $instance: $message\n$::errorInfo"
+  }
+}
+foreach instance $flat(instances) {
+  flat_apply_block_exceptions $instance
+}
+if {[llength $flat(instances)]} {
+  puts "$flat(script): partition exceptions applied in [llength $flat(instances)] instances,\
+    $flat(skipped) on partition ports left to the top's constraints"
+}
+if {$flat(clocks) eq "propagated"} {
+  set_propagated_clock [all_clocks]
+} else {
+  puts "$flat(script): DEVELOPMENT clocks are ideal, for a database without a clock tree"
+}
+
+# the derates that the constraints must carry
+proc flat_check_derates {} {
+  global flat
+  set file $flat(out)/$flat(script)/$flat(mode)/$flat(corner)/constraints.sdc
+  write_sdc -no_timestamp $file
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set found {}
+  foreach line [split $text \n] {
+    if {![regexp {^set_timing_derate\s+(.*)$} $line -> words]} continue
+    set kinds {cell_delay net_delay}
+    if {[regexp -- {-cell_delay} $words]} {
+      set kinds cell_delay
+    } elseif {[regexp -- {-net_delay} $words]} {
+      set kinds net_delay
+    }
+    if {![regexp -- {-(early|late)\s+([\d.]+)} $words -> side value]} continue
+    set target all
+    if {[regexp {get_lib_cells \{?([^\]\}]+)} $words -> cells]} {
+      set target [lindex [split [string trim $cells] /] end]
+    } elseif {[regexp {\[get_} $words]} {
+      set target other
+    }
+    foreach kind $kinds {
+      dict set found $target,$kind,$side $value
+    }
+  }
+  set wanted {all,cell_delay,early 0.95 all,cell_delay,late 1.05 all,net_delay,early 0.95 all,net_delay,late 1.05}
+  foreach macro {fakeram7_256x32 fakeregfile_32x46} {
+    if {[llength [get_cells -quiet -hierarchical -filter "ref_name == $macro" *]]} {
+      lappend wanted $macro,cell_delay,early 0.90 $macro,cell_delay,late 1.10
+    }
+  }
+  set missing {}
+  dict for {key value} $wanted {
+    if {![dict exists $found $key] || abs([dict get $found $key] - $value) > 1e-6} {
+      lappend missing "$key $value"
+    }
+  }
+  if {[llength $missing]} {
+    flat_fail "derates missing or wrong in $flat(sdc): [join $missing {; }]"
+  } else {
+    puts "$flat(script): derates 5% on cells and nets, 10% on the macros, as set by $flat(sdc)"
+  }
+}
+flat_check_derates
+
+# every net with a load annotated; an output that drives nothing carries no delay
+proc flat_check_annotation {} {
+  global flat
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set log [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $log -> count] ||
+      ![regexp {Found (\d+) partially unannotated drivers} $log -> partial]} {
+    flat_stop "unparsed parasitic annotation report"
+  }
+  set unannotated 0
+  set dangling 0
+  foreach line [split $log \n] {
+    if {![regexp {^ (\S+)$} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    set net ""
+    if {[llength $pin]} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[llength [get_ports -quiet $name]]} {
+      set net [get_nets -quiet $name]
+    }
+    set loaded 1
+    if {[llength $net]} {
+      set loads [get_pins -quiet -of_objects $net -filter "direction == input && is_hierarchical == 0"]
+      set loaded [expr {[llength $loads] || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
+    }
+    if {$loaded} {
+      incr unannotated
+      if {$unannotated <= 10} {
+        puts "$flat(script): unannotated $name"
+      }
+    } else {
+      incr dangling
+    }
+  }
+  if {$dangling} {
+    puts "$flat(script): $dangling unannotated drivers have no load"
+  }
+  flat_result "unannotated nets" [expr {$unannotated + $partial}] [expr {$unannotated + $partial ? "FAIL" : "ok"}]
+}
+flat_check_annotation
+
+# worst slack of the paths that match the arguments, in ps
+proc flat_worst_slack {side {arguments {}}} {
+  sta::redirect_string_begin
+  report_checks -path_delay $side -format end -group_path_count 1 {*}$arguments
+  set log [sta::redirect_string_end]
+  set worst ""
+  foreach line [split $log \n] {
+    if {[regexp {(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+\((MET|VIOLATED)\)\s*$} $line -> required arrival slack]} {
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  if {$worst eq ""} {
+    if {[string match "*No paths found*" $log]} {
+      return ""
+    }
+    flat_stop "unparsed report_checks output:\n$log"
+  }
+  return $worst
+}
