@@ -172,9 +172,13 @@ Second review
        superstrips: 1,024 cycles of reads plus 126 cycles to take the other
        requests exceed 1,122.
      - serious
-     - The prefetch stage discards requests that cannot match while the loop
-       reads, one a cycle.
-     - ``workload`` includes this event.
+     - The join's prefetch stage discards requests that cannot match while
+       the loop reads, and the request queue removes requests below the first
+       or above the last stored hit before they reach the join. The first
+       group after a core reset is not classified, and an event of this kind
+       there would still take about 1,165 cycles.
+     - ``workload`` includes this event and the one with 126 requests below
+       the first stored hit (1,048 cycles each).
    * - R19
      - The result word has no room for the event flags, and an event with no
        matching hit cannot be ended. The request port has the same conflict.
