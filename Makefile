@@ -39,6 +39,8 @@ bench-%:
 
 mutants: mutants-hsm_layer mutants-bonaire_hsm
 
+coverage: coverage-hsm_layer coverage-bonaire_hsm
+
 mutants-%:
 	$(SIGNOFF) run signoff/$*.toml --only mutants -j $(CI_JOBS) --out build/signoff_runs/mutants_$*
 
@@ -54,4 +56,4 @@ early-bonaire_hsm: build/bonaire_hsm/1_synth.v
 xcheck:
 	$(PYTHON) scripts/reset_xcheck.py
 
-ci: check-tools model-test bench mutants ci-flow check-floorplan-demo early-hsm_layer early-bonaire_hsm xcheck
+ci: check-tools model-test bench mutants coverage ci-flow check-floorplan-demo early-hsm_layer early-bonaire_hsm xcheck
