@@ -181,6 +181,17 @@ module axi_regs (
     end
   end
 
-  assert property (@(posedge cfg_clk) cfg_reset |-> !address_fire && !data_fire && !read_fire);
+  // gate-level runs start from random states, so the checks wait for a reset of four cycles
+  /* verilator lint_off PROCASSINIT */
+  logic [2:0] reset_cycles = 3'd0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge cfg_clk) begin
+    if ((cfg_reset) && reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+  end
+
+  assert property (@(posedge cfg_clk) disable iff (reset_cycles != 3'd4) cfg_reset |-> !address_fire && !data_fire && !read_fire);
 
 endmodule

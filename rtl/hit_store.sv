@@ -222,14 +222,25 @@ module hit_store (
   assign join_data = buffer_data[join_select];
 
   // every stored word is written or dropped on the edge after the input register
-  assert property (@(posedge clk) disable iff (reset)
+  // gate-level runs start from random states, so the checks wait for a reset of four cycles
+  /* verilator lint_off PROCASSINIT */
+  logic [2:0] reset_cycles = 3'd0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if ((reset) && reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset || reset_cycles != 3'd4)
     fill_hit |-> (fill_write || hit_lost));
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset || reset_cycles != 3'd4)
     !(join_read && join_select == fill_select && fill_write));
 
   // the request queue relies on the tag shown for a filling buffer
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset || reset_cycles != 3'd4)
     fill_end && marker_known |-> input_data[7:0] == marker_tag + 8'd1);
 
 endmodule

@@ -788,9 +788,20 @@ module join_engine (
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset) emit && emitted |-> read_address == emitted_address + 9'd1);
-  assert property (@(posedge clk) disable iff (reset) !(input_valid && queued == 4'(QueueDepth)));
-  assert property (@(posedge clk) disable iff (reset) !(head_pop && !head_valid));
-  assert property (@(posedge clk) disable iff (reset) !(result_push && !credit_one));
+  // gate-level runs start from random states, so the checks wait for a reset of four cycles
+  /* verilator lint_off PROCASSINIT */
+  logic [2:0] reset_cycles = 3'd0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if ((reset) && reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset || reset_cycles != 3'd4) emit && emitted |-> read_address == emitted_address + 9'd1);
+  assert property (@(posedge clk) disable iff (reset || reset_cycles != 3'd4) !(input_valid && queued == 4'(QueueDepth)));
+  assert property (@(posedge clk) disable iff (reset || reset_cycles != 3'd4) !(head_pop && !head_valid));
+  assert property (@(posedge clk) disable iff (reset || reset_cycles != 3'd4) !(result_push && !credit_one));
 
 endmodule

@@ -185,9 +185,20 @@ module request_queue (
     end
   end
 
-  assert property (@(posedge clk) reset |-> !(req_valid && req_ready));
-  assert property (@(posedge clk) disable iff (reset) !(push && count == 6'(Depth)));
-  assert property (@(posedge clk) disable iff (reset) !(pop && count == 6'd0));
-  assert property (@(posedge clk) disable iff (reset) !(head_send && credits == 4'd0 && !credit_in));
+  // gate-level runs start from random states, so the checks wait for a reset of four cycles
+  /* verilator lint_off PROCASSINIT */
+  logic [2:0] reset_cycles = 3'd0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if ((reset) && reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset_cycles != 3'd4) reset |-> !(req_valid && req_ready));
+  assert property (@(posedge clk) disable iff (reset || reset_cycles != 3'd4) !(push && count == 6'(Depth)));
+  assert property (@(posedge clk) disable iff (reset || reset_cycles != 3'd4) !(pop && count == 6'd0));
+  assert property (@(posedge clk) disable iff (reset || reset_cycles != 3'd4) !(head_send && credits == 4'd0 && !credit_in));
 
 endmodule

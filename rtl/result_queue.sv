@@ -111,8 +111,19 @@ module result_queue (
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset) !(input_valid && count == 6'(Depth)));
-  assert property (@(posedge clk) disable iff (reset) !(pop && count == 6'd0));
-  assert property (@(posedge clk) disable iff (reset) !(arriving && skid_valid && !take && run_valid));
+  // gate-level runs start from random states, so the checks wait for a reset of four cycles
+  /* verilator lint_off PROCASSINIT */
+  logic [2:0] reset_cycles = 3'd0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if ((reset) && reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset || reset_cycles != 3'd4) !(input_valid && count == 6'(Depth)));
+  assert property (@(posedge clk) disable iff (reset || reset_cycles != 3'd4) !(pop && count == 6'd0));
+  assert property (@(posedge clk) disable iff (reset || reset_cycles != 3'd4) !(arriving && skid_valid && !take && run_valid));
 
 endmodule
