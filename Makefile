@@ -56,4 +56,8 @@ early-bonaire_hsm: build/bonaire_hsm/1_synth.v
 xcheck:
 	$(PYTHON) scripts/reset_xcheck.py
 
-ci: check-tools model-test bench mutants coverage ci-flow check-floorplan-demo early-hsm_layer early-bonaire_hsm xcheck
+CI_STEPS := check-tools model-test bench mutants coverage ci-flow check-floorplan-demo early-hsm_layer early-bonaire_hsm xcheck
+
+# make stops at the first failing step, so reaching the end means every step passed
+ci: $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
