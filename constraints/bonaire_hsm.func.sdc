@@ -67,10 +67,10 @@ set_output_delay -clock cfg_clk_out -min 0 $axi_outputs
 foreach layer {0 1 2 3} {
   for {set chain 0} {$chain < 3} {incr chain} {
     set bit [expr {4 * $layer + $chain}]
-    set_input_delay -clock lnk_clk_$layer -max 3300 [get_ports "scan_in[$bit]"]
-    set_input_delay -clock lnk_clk_$layer -min 0 [get_ports "scan_in[$bit]"]
-    set_output_delay -clock lnk_clk_$layer -max 3300 [get_ports "scan_out[$bit]"]
-    set_output_delay -clock lnk_clk_$layer -min 0 [get_ports "scan_out[$bit]"]
+    set_input_delay {*}[at_mean_arrival lnk_clk_$layer] -max 3300 [get_ports "scan_in[$bit]"]
+    set_input_delay {*}[at_mean_arrival lnk_clk_$layer] -min 0 [get_ports "scan_in[$bit]"]
+    set_output_delay {*}[at_mean_arrival lnk_clk_$layer] -max 3300 [get_ports "scan_out[$bit]"]
+    set_output_delay {*}[at_mean_arrival lnk_clk_$layer] -min 0 [get_ports "scan_out[$bit]"]
   }
 }
 set core_scan_in [get_ports {scan_in[3] scan_in[7] scan_in[11] scan_in[15] scan_in[16] scan_in[17] scan_in[18]}]

@@ -41,10 +41,10 @@ set_output_delay {*}[at_mean_arrival core_clk] -max 267 $stream_outputs
 set_output_delay {*}[at_mean_arrival core_clk] -min 0 $stream_outputs
 
 # scan ports on the clock of their chain: chains 0 to 2 hold lnk_clk flops, chain 3 core_clk flops
-set_input_delay -clock lnk_clk -max 3300 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
-set_input_delay -clock lnk_clk -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
-set_output_delay -clock lnk_clk -max 3300 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
-set_output_delay -clock lnk_clk -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_input_delay {*}[at_mean_arrival lnk_clk] -max 3300 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set_input_delay {*}[at_mean_arrival lnk_clk] -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set_output_delay {*}[at_mean_arrival lnk_clk] -max 3300 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_output_delay {*}[at_mean_arrival lnk_clk] -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
 set_input_delay {*}[at_mean_arrival core_clk] -max 356 [get_ports {scan_in[3]}]
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports {scan_in[3]}]
 set_output_delay {*}[at_mean_arrival core_clk] -max 356 [get_ports {scan_out[3]}]

@@ -152,3 +152,38 @@ set place(port_buffer) BUFx4_ASAP7_75t_L
 set place(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4* DFFLQ* ICG* DHL* DLL* DFFASRHQN*}
 set place(setup_moves) {unbuffer,sizeup,swap,vt_swap}
 set place(regions) {}
+
+# clock tree: about 500 ps to the registers on M5 wire; macros, partitions and the forwarded
+# clock are hung back on the built tree at the offsets of the skew schedule
+set cts(corners) {SS FF}
+set cts(wire_layer) M5
+set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts(root_buffer) BUFx16f_ASAP7_75t_L
+set cts(cluster_size) 24
+set cts(cluster_diameter) 40
+set cts(schedule) constraints/skew_schedule.tsv
+set cts(offset_buffer) BUFx8_ASAP7_75t_L
+set cts(offset_allowance) 25
+set cts(offset_wire_delay) 0.25
+set cts(offset_trials) 3
+set cts(offset_masters) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts(setup_margin) 10
+set cts(hold_margin) 12
+set cts(hold_buffer_percent) 30
+set cts(hold_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# routing, judged at global route before detailed routing starts
+set route(congestion_iterations) 50
+set route(setup_margin) 20
+set route(hold_margin) 10
+set route(end_iteration) 64
+set route(case_ports) {scan_en}
+
+# routed repair, run only while routed timing misses
+set eco(slack_margin) 0
+set eco(setup_margin) 5
+set eco(hold_margin) 5
+
+# finishing
+set final(fill_cells) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set final(physical_cells) {FILLER* TAPCELL*}

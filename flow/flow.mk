@@ -92,18 +92,91 @@ image_lefs_hsm_layer := $(kit_lef)/asap7_tech_1x_201209.lef $(kit_lef)/asap7sc7p
 image_lefs_bonaire_hsm := $(image_lefs_hsm_layer) $(kit_lef)/fakeram7_256x32.lef $(kit_lef)/fakeregfile_32x46.lef \
   build/hsm_layer/views/hsm_layer.lef
 
-# the top reads the partition's abstract and timing views
-floorplan_inputs_bonaire_hsm := build/hsm_layer/views/hsm_layer.lef build/hsm_layer/views/hsm_layer_SS.lib \
-  build/hsm_layer/views/hsm_layer_TT.lib build/hsm_layer/views/hsm_layer_FF.lib
+# The top is floorplanned and placed on the partition's abstract, and its timing views join at the
+# clock tree, where timing is repaired against them.
+partition_timing_views := build/hsm_layer/views/hsm_layer_SS.lib build/hsm_layer/views/hsm_layer_TT.lib \
+  build/hsm_layer/views/hsm_layer_FF.lib
+floorplan_inputs_bonaire_hsm := build/hsm_layer/views/hsm_layer.lef
 
 $(foreach level,hsm_layer bonaire_hsm,$(eval $(call flow_level,$(level))))
 
-# partition views
-build/hsm_layer/stamps/views.md5: FORCE build/hsm_layer/5_place.odb
-	@$(STAMP) $@ synth flow/hsm_layer.tcl build/hsm_layer/5_place.odb constraints/hsm_layer.func.sdc \
-	  $(FLOW_SCRIPTS) flow/scripts/views.tcl
+# clock tree, routing, ECO and finishing, one checkpoint a stage
+BACK_SCRIPTS := $(FLOW_SCRIPTS) flow/scripts/corners.tcl flow/scripts/clocks.tcl
 
-$(floorplan_inputs_bonaire_hsm) &: build/hsm_layer/stamps/views.md5
+define back_end
+build/$(1)/stamps/cts.md5: FORCE build/$(1)/5_place.odb $(cts_inputs_$(1))
+	@$(STAMP) $$@ synth,floorplan,place,cts flow/$(1).tcl build/$(1)/5_place.odb constraints/$(1).func.sdc \
+	  $(BACK_SCRIPTS) flow/scripts/cts.tcl $(cts_inputs_$(1))
+
+build/$(1)/6_cts.odb: build/$(1)/stamps/cts.md5
+	$(call openroad_stage,$(1),cts)
+
+build/$(1)/stamps/grt.md5: FORCE build/$(1)/6_cts.odb
+	@$(STAMP) $$@ synth,floorplan,place,cts,route flow/$(1).tcl build/$(1)/6_cts.odb constraints/$(1).func.sdc \
+	  $(BACK_SCRIPTS) flow/scripts/groute.tcl
+
+build/$(1)/7_1_grt.odb: build/$(1)/stamps/grt.md5
+	$(call openroad_stage,$(1),groute)
+
+build/$(1)/stamps/route.md5: FORCE build/$(1)/7_1_grt.odb
+	@$(STAMP) $$@ synth,floorplan,place,route flow/$(1).tcl build/$(1)/7_1_grt.odb $(BACK_SCRIPTS) \
+	  flow/scripts/droute.tcl
+
+build/$(1)/7_2_route.odb: build/$(1)/stamps/route.md5
+	$(call openroad_stage,$(1),droute)
+
+build/$(1)/stamps/eco.md5: FORCE build/$(1)/7_2_route.odb
+	@$(STAMP) $$@ synth,floorplan,place,cts,route,eco flow/$(1).tcl build/$(1)/7_2_route.odb \
+	  constraints/$(1).func.sdc $(BACK_SCRIPTS) flow/scripts/eco_extract.tcl flow/scripts/eco.tcl
+
+build/$(1)/7_3_eco.odb: build/$(1)/stamps/eco.md5
+	$(call openroad_stage,$(1),eco_extract)
+	$(call openroad_stage,$(1),eco)
+
+build/$(1)/stamps/final.md5: FORCE build/$(1)/7_3_eco.odb
+	@$(STAMP) $$@ synth,floorplan,place,cts,route,final flow/$(1).tcl build/$(1)/7_3_eco.odb \
+	  constraints/$(1).func.sdc $(BACK_SCRIPTS) flow/scripts/final.tcl
+
+build/$(1)/8_final.odb: build/$(1)/stamps/final.md5
+	$(call openroad_stage,$(1),final)
+
+build/$(1)/8_final.gds: build/$(1)/8_final.odb flow/scripts/gds.py $(gds_inputs_$(1))
+	@echo "$(1): gds"
+	@$(KLAYOUT) -zz -r flow/scripts/gds.py -rd design=$(1) -rd layout_def=build/$(1)/8_final.def \
+	  -rd lefs="$(image_lefs_$(1))" -rd gds="$(gds_$(1))" -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  -rd out=build/$(1)/8_final.gds > build/$(1)/logs/gds.log 2>&1 || { tail -20 build/$(1)/logs/gds.log; exit 1; }
+
+runs/$(1)_route.png: build/$(1)/8_final.gds flow/scripts/route_image.py
+	@$(KLAYOUT) -zz -r flow/scripts/route_image.py -rd gds=build/$(1)/8_final.gds \
+	  -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd out=$$@
+
+cts-$(1): build/$(1)/6_cts.odb
+groute-$(1): build/$(1)/7_1_grt.odb
+route-$(1): build/$(1)/7_2_route.odb
+eco-$(1): build/$(1)/7_3_eco.odb
+final-$(1): build/$(1)/8_final.gds runs/$(1)_route.png
+
+.PHONY: cts-$(1) groute-$(1) route-$(1) eco-$(1) final-$(1)
+endef
+
+# the kit's cell layouts and the macros' for the stream
+kit_gds := $(FLOW_HOME)/platforms/asap7/gds
+gds_hsm_layer := $(kit_gds)/asap7sc7p5t_28_L_220121a.gds $(kit_gds)/asap7sc7p5t_28_R_220121a.gds \
+  $(kit_gds)/asap7sc7p5t_28_SL_220121a.gds
+gds_bonaire_hsm := $(gds_hsm_layer) \
+  build/hsm_layer/8_final.gds
+
+gds_inputs_bonaire_hsm := build/hsm_layer/8_final.gds
+cts_inputs_bonaire_hsm := flow/scripts/schedule.tcl constraints/skew_schedule.tsv $(partition_timing_views)
+
+$(foreach level,hsm_layer bonaire_hsm,$(eval $(call back_end,$(level))))
+
+# partition views from the routed database, one corner a session
+build/hsm_layer/stamps/views.md5: FORCE build/hsm_layer/8_final.odb build/hsm_layer/8_final.gds
+	@$(STAMP) $@ synth,final flow/hsm_layer.tcl build/hsm_layer/8_final.odb constraints/hsm_layer.func.sdc \
+	  $(BACK_SCRIPTS) flow/scripts/views.tcl
+
+$(floorplan_inputs_bonaire_hsm) $(partition_timing_views) &: build/hsm_layer/stamps/views.md5
 	@mkdir -p build/hsm_layer/views build/hsm_layer/logs
 	@for corner in SS TT FF; do \
 	  echo "hsm_layer: views $$corner"; \
@@ -111,7 +184,7 @@ $(floorplan_inputs_bonaire_hsm) &: build/hsm_layer/stamps/views.md5
 	    > build/hsm_layer/logs/views_$$corner.log 2>&1 || { tail -20 build/hsm_layer/logs/views_$$corner.log; exit 1; }; \
 	done
 
-views-hsm_layer: $(floorplan_inputs_bonaire_hsm)
+views-hsm_layer: $(floorplan_inputs_bonaire_hsm) $(partition_timing_views)
 
 # cell counts of the partition at each accepted ingress depth
 cells-hsm_layer:
@@ -141,3 +214,21 @@ check-floorplan-demo: build/hsm_layer/4_gplace.odb
 FORCE:
 
 .DEFAULT_GOAL := $(flow_default_goal)
+
+# every level to GDS, then the whole sign-off of each and the project's own checks
+SIGNOFF_RUNS := build/signoff_runs
+signoff:
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory final-hsm_layer views-hsm_layer final-bonaire_hsm || exit 1; \
+	echo "layouts built in $$(( ($$(date +%s) - start) / 60 )) min"; \
+	for level in hsm_layer bonaire_hsm; do \
+	  $(SIGNOFF) run signoff/$$level.toml --out $(SIGNOFF_RUNS)/full_$$level > build/$$level/logs/signoff.log 2>&1 \
+	    || status=1; \
+	  tail -1 build/$$level/logs/signoff.log; \
+	done; \
+	if [ -f scripts/checks.mk ]; then \
+	  $(MAKE) --no-print-directory -f scripts/checks.mk own-checks SIGNOFF_OUT_hsm_layer=$(SIGNOFF_RUNS)/full_hsm_layer \
+	    SIGNOFF_OUT_bonaire_hsm=$(SIGNOFF_RUNS)/full_bonaire_hsm || status=1; \
+	fi; \
+	echo "make signoff took $$(( ($$(date +%s) - start) / 60 )) min"; \
+	exit $$status

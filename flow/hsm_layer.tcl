@@ -78,3 +78,32 @@ for {set link 0} {$link < 8} {incr link} {
   lappend place(regions) link$link "link\\\[$link\\\].u_ingress.*" \
     [expr {($link + 0.15) / 8}] 0.0 [expr {($link + 0.85) / 8}] 0.6
 }
+
+# clock tree: about 250 ps of insertion on M5 wire, sized for 60 ps of clock slew at TT
+set cts(corners) {SS FF}
+set cts(wire_layer) M5
+set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts(root_buffer) BUFx16f_ASAP7_75t_L
+set cts(cluster_size) 24
+set cts(cluster_diameter) 40
+set cts(schedule) {}
+set cts(setup_margin) 10
+set cts(hold_margin) 12
+set cts(hold_buffer_percent) 30
+set cts(hold_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# routing, judged at global route before detailed routing starts
+set route(congestion_iterations) 50
+set route(setup_margin) 20
+set route(hold_margin) 10
+set route(end_iteration) 64
+set route(case_ports) {scan_en}
+
+# routed repair, run only while routed timing misses
+set eco(slack_margin) 0
+set eco(setup_margin) 5
+set eco(hold_margin) 5
+
+# finishing
+set final(fill_cells) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set final(physical_cells) {FILLER* TAPCELL*}

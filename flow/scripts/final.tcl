@@ -1,0 +1,25 @@
+source $::env(FLOW_DIR)/scripts/load.tcl
+source $::env(FLOW_DIR)/scripts/corners.tcl
+source $::env(FLOW_DIR)/scripts/clocks.tcl
+set ::clock_tree_built 1
+load_corners $build/7_3_eco.odb $cts(corners)
+set_propagated_clock [all_clocks]
+
+report_vt
+
+# fill every row gap
+filler_placement $final(fill_cells)
+global_connect
+check_placement -verbose
+check_supplies
+
+# the database and DEF before extraction, which drops the router's patches
+save_checkpoint $build/8_final.odb
+write_def $build/8_final.def
+write_verilog -remove_cells $final(physical_cells) $build/8_final.v
+
+extract_routed $build/8_final.spef
+report_stage_timing final
+report_corner_slack final
+report_clock_figures final
+report_hold_buffers final
