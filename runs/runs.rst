@@ -39,6 +39,19 @@ the macros' typical-only timing view are estimates.
      - not run
      - not recorded
      - 9a09791
+   * - route-r2
+     - ``hsm_layer``
+     - signed off (SIGNOFF PASS)
+     - +15.5
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 3,018.5
+     - 4893c7e
 
 Records: ``place-r1.rst`` (first placement of both levels), ``bench-r1.rst``
-(the workload against the join's throughput).
+(the workload against the join's throughput), ``mutants-r1.rst`` (mutants and
+the tests their survivors called for), ``signoff-r1.rst`` (the partition's
+first whole sign-off, failing checks by class), ``signoff-r2.rst`` (the
+partition signed off).
