@@ -8,7 +8,7 @@ joins them with the road requests of the pattern-match neighbor into
 road-tagged hits for the track fitter. It is built in ASAP7 at a 1.12224 GHz
 core clock, with 16 memory macros.
 
-![bonaire_hsm placed](runs/bonaire_hsm_place.png)
+![bonaire_hsm placed, with the four partitions along the south edge](runs/bonaire_hsm_place.png)
 
 The specification is in `doc/`: the plan with its floorplan, clocking and
 budgets (`doc/specification.rst`), the ports, words and registers
@@ -18,44 +18,56 @@ protocol models (`doc/protocol_models.rst`) and the integration notes
 
 ## Status
 
-The design is not signed off. Both levels are placed at full size on their
-designed floorplans, and the RTL and its testbench pass. Clock trees, routing,
-GDS and the whole sign-off run are the open work.
+The design is not signed off as a whole. The partition `hsm_layer` is signed
+off: `signoff run signoff/hsm_layer.toml` gave SIGNOFF PASS (run signoff-r2).
+The top `bonaire_hsm` is placed at full size on its designed floorplan, and
+its clock tree, routing, GDS and whole sign-off run are the open work.
 
 Closed:
 - RTL of every unit at full size (4 partitions of 8 links, 16 macros), with
   `INGRESS_DEPTH` 8, the depth nearest the planned partition size.
 - Reference model, two Murphi protocol models (`make model`, outside CI) and
-  a self-checking testbench of twelve runs that pass on the RTL.
-- Mutants: 26 of 30 caught over all modules and 18 of 20 in control logic.
+  a self-checking testbench of twelve runs that pass on the RTL and on the
+  partition's netlists.
 - Constraints for `func` and `shift` at both levels; early sign-off passes at
   both levels.
-- Both levels placed, with placed WNS at SS within 45 ps.
+- `hsm_layer` through clock tree, routing on M1 to M6, GDS and its views, and
+  signed off in every mode and corner.
+- Coverage (100% of lines and branches in the partition, 99.7% at the top)
+  and mutants in CI.
 
 Open:
-- Clock trees, routing, GDS, views of the routed partition, and the whole
-  `signoff run` at both levels.
+- `bonaire_hsm`: clock tree with the skew schedule, routing, GDS and the
+  whole `signoff run`; flat timing, skew, insertion and the top's scan shift
+  through the project's own scripts, which need the routed top.
 - The top's own cell count is about twice the planned 13,000.
-- Six surviving mutants (listed in `runs/mutants-r1.rst`).
+- Surviving mutants, listed in `runs/mutants-r1.rst`.
+- RTL freeze is not declared.
 
 ## Targets and measured results
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| placed WNS at SS, `hsm_layer` | -45 ps | -6.9 ps (depth 16) | place-r1 | 9a09791 |
-| placed WNS at SS, `bonaire_hsm` | -45 ps | -2.5 ps | place-r1 | 9a09791 |
-| partition cells at synthesis | planned 22,000 | 17,840 at depth 8 (81%) | place-r1 | 9a09791 |
+| sign-off, `hsm_layer` | SIGNOFF PASS | SIGNOFF PASS | signoff-r2 | 4893c7e |
+| setup slack, `hsm_layer`, every mode and corner | 0 | +15.5 ps (func, SS) | signoff-r2 | 4893c7e |
+| hold slack, `hsm_layer`, every mode and corner | 0 | +4.3 ps (shift, FF) | signoff-r2 | 4893c7e |
+| `core_clk` insertion inside `hsm_layer` | plan 250 ps | 119.8 ps at SS, skew 28.8 ps | signoff-r2 | 4893c7e |
+| hold-buffer area, `hsm_layer` | 8% | 5.79% (own script) | signoff-r2 | 4893c7e |
+| SLVT share, `hsm_layer` | 32% | 8.64% (own script) | signoff-r2 | 4893c7e |
+| static IR drop inside `hsm_layer` | 1% | 0.21% | signoff-r2 | 4893c7e |
+| partition outline and utilization | 3:2, 58% | 85.86 x 57.24 um; 58% at the floorplan, 65.9% routed | signoff-r2 | 4893c7e |
+| partition cells at synthesis | planned 22,000 | 17,852 at depth 8 (81%) | signoff-r2 | 4893c7e |
 | top's own cells at synthesis | planned 13,000 | 27,163 (209%) | place-r1 | 9a09791 |
-| join occupancy (`bench_event_cycles`) | 1,122 cycles | 1,048 | bench-r1 | de84908 |
-| mutants caught, all / control | 85% / 70% | 26 of 30 / 18 of 20 | mutants-r1 | 5fd5aac |
-| SLVT share of instances | 32% | 7 to 8% after placement | place-r1 | 9a09791 |
-| setup and hold, every mode and corner | no violation | not yet routed | | |
-| `core_clk` skew across the hierarchy | 100 ps | not yet built | | |
-| insertion delay, `core_clk` and `lnk_clk` / `cfg_clk` | 595 / 714 ps | not yet built | | |
-| hold-buffer area, partition / top | 8% / 10% | not yet built | | |
-| static IR drop per rail | 3% | not yet run | | |
+| placed WNS at SS, `bonaire_hsm` | -45 ps | -2.5 ps | place-r1 | 9a09791 |
+| join occupancy (`bench_event_cycles`) | 1,122 cycles | 1,048 | signoff-r2 | 4893c7e |
+| mutants caught, all / control (top) | 85% / 70% | 26 of 30 / 18 of 20 | mutants-r1 | 5fd5aac |
+| setup and hold at the top, flat timing | no violation | not yet routed | | |
+| `core_clk` skew across the hierarchy | 100 ps | not yet built at the top | | |
+| insertion delay from the top ports, `core_clk` and `lnk_clk` / `cfg_clk` | 595 / 714 ps | not yet built at the top | | |
+| hold-buffer area, top | 10% | not yet built | | |
+| static IR drop per rail, whole chip | 3% | not yet run at the top | | |
 
-Timing figures before the clock tree use ideal clocks and the macros'
+Figures at the top before its clock tree use ideal clocks and the macros'
 typical-only view with a 10% derate, so they are estimates.
 
 ## Test command
