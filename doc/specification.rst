@@ -408,6 +408,45 @@ slack from half A into half B and also helps the macros' 50 ps input hold.
 Each offset is listed in the skew schedule with its path and reason, and the
 flow builds it after the tree.
 
+.. list-table:: Skew schedule (``constraints/skew_schedule.tsv``)
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - clock pins
+     - offset
+     - path and reason
+   * - hit-store macros
+     - -80 ps
+     - The join loop: moves slack from half A (address register to the macro
+       address, 168 ps at placement) into half B (read data to the address
+       register, -2.5 ps at placement), and adds to the macros' 50 ps input
+       hold.
+   * - request-FIFO macros
+     - +40 ps
+     - ``req_data`` enters the write port straight from the pin with a
+       minimum input delay of 0 (-21 ps of hold at placement against the
+       macro's 50 ps), while the read side has over 300 ps of setup slack.
+   * - result-FIFO macros
+     - +20 ps
+     - The 50 ps input hold at FF, while the read data has over 400 ps of
+       setup slack to the ``run_data`` registers.
+   * - partition ``core_clk`` pins
+     - -120 ps
+     - Tapped earlier by the partition's internal insertion (its mean at SS),
+       so the partition's registers land at the mean of the top's.
+   * - ``cfg_clk`` gate
+     - -40 ps
+     - Tapped earlier by the depth of the ``cfg_clk`` branch, so the AXI4-Lite
+       registers land at the ``core_clk`` mean and paths between the two
+       clocks see no skew.
+   * - ``cfg_clk_out``
+     - 0
+     - Driven from a leaf of the ``cfg_clk`` tree balanced to the AXI4-Lite
+       registers.
+
+Offsets are against the mean arrival of the top's unscheduled ``core_clk``
+registers, with negative values earlier.
+
 Power and other caps
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -457,7 +496,8 @@ partition has four chains and the top four of its own, and the top exposes
 all twenty. No chain mixes link clock flops with ``core_clk`` flops, so no
 lockup latch is needed, and no chain ends on a synchronizer's first stage.
 The ASAP7 scan flop has an inverted output only, so each chain inverts at
-every stage, and the shift test accounts for the parity. Scan ports are
+every stage, and the shift test accounts for the parity. In the routed partition the three link
+clock chains hold 832 flops each and the ``core_clk`` chain 901. Scan ports are
 declared in the RTL, with outputs tied low until the flow stitches them.
 
 Protocol models
