@@ -57,6 +57,7 @@ proc report_clock_figures {name} {
     report_clock_latency -scenes $scene -digits 1
   }
   utl::redirectFileEnd
+  sta::worst_slack_cmd max
   foreach clock [all_clocks] {
     set clock_name [get_name $clock]
     foreach scene [sta::scenes] {
@@ -78,9 +79,9 @@ proc report_clock_figures {name} {
 }
 
 # rising clock arrival at a pin in one scene, midway between its early and late arrival;
-# with a clock named, only that clock's
+# with a clock named, only that clock's. The caller brings timing up to date first, because
+# doing it here for every pin scans every endpoint each time.
 proc pin_clock_arrival {pin scene {clock ""}} {
-  sta::worst_slack_cmd max
   set vertex [lindex [$pin vertices] 0]
   set sum 0.0
   foreach side {min max} {
@@ -106,6 +107,7 @@ proc pin_clock_arrival {pin scene {clock ""}} {
 
 # mean arrival at the registers of a clock, macros and partitions left out
 proc register_mean {clock scene} {
+  sta::worst_slack_cmd max
   set sum 0.0
   set count 0
   foreach pin [all_registers -clock_pins -clock $clock] {

@@ -142,6 +142,7 @@ proc attach_clock_pins {detached} {
     set inst [$input getInst]
     set own [string match clock_offset_* [$inst getName]]
     lassign [pin_location $measured] x y
+    sta::worst_slack_cmd max
     set ranked {}
     foreach net [tree_nets $root] {
       set driver [driver_iterm $net]
@@ -158,8 +159,9 @@ proc attach_clock_pins {detached} {
       set predicted [expr {$arrival + $cts(offset_allowance) + $distance * $cts(offset_wire_delay)}]
       lappend ranked [list [expr {abs($predicted - $target)}] $net $origin]
     }
-    set best ""
-    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$cts(offset_trials) - 1}]] {
+    set ranked [lsort -real -index 0 $ranked]
+    set best [lrange [lindex $ranked 0] 0 2]
+    foreach candidate [lrange $ranked 0 [expr {$cts(offset_trials) - 1}]] {
       lassign $candidate predicted net origin
       if {[$input getNet] ne "NULL"} {
         set old [$input getNet]
@@ -172,20 +174,24 @@ proc attach_clock_pins {detached} {
         $inst setLocation {*}[clamp_to_core {*}$origin]
       }
       set error [offset_error $measured $scene $target]
-      if {$best eq "" || $error < [lindex $best 0]} {
+      if {$error < [lindex $best 0] || [lindex $best 1] ne $net && $candidate eq [lindex $ranked 0]} {
         set best [list $error $net $origin]
       }
     }
     lassign $best error net origin
     set old [$input getNet]
-    $input disconnect
-    est::estimate_parasitic_net [get_nets [$old getName]]
+    if {$old ne "NULL"} {
+      $input disconnect
+      est::estimate_parasitic_net [get_nets [$old getName]]
+    }
     $input connect $net
     set trial_nets [list $net [[$inst findITerm Y] getNet]]
 
     # a port keeps its own buffer
     if {$own} {
       $inst setLocation {*}[clamp_to_core {*}$origin]
+    }
+    if {$own && [llength $cts(offset_masters)]} {
       set master [$inst getMaster]
       foreach name $cts(offset_masters) {
         $inst swapMaster [[ord::get_db] findMaster $name]
@@ -196,8 +202,8 @@ proc attach_clock_pins {detached} {
         }
       }
       $inst swapMaster $master
+      offset_error $measured $scene $target
     }
-    offset_error $measured $scene $target
   }
   estimate_parasitics -placement
 
@@ -212,7 +218,7 @@ proc attach_clock_pins {detached} {
     set target [expr {[dict get $means $clock] + $offset}]
     set inst [$input getInst]
     set trial_nets [list [$input getNet] [[$inst findITerm Y] getNet]]
-    if {[string match clock_offset_* [$inst getName]]} {
+    if {[string match clock_offset_* [$inst getName]] && [llength $cts(offset_masters)]} {
       set master [$inst getMaster]
       set error [offset_error $measured $scene $target]
       foreach name $cts(offset_masters) {
@@ -226,6 +232,7 @@ proc attach_clock_pins {detached} {
       $inst swapMaster $master
       offset_error $measured $scene $target
     }
+    sta::worst_slack_cmd max
     utl::info FLW 35 [format "schedule %s: tap %s through %s, %.1f ps against %.1f planned" $measured \
       [[$input getNet] getName] [[$inst getMaster] getName] [pin_clock_arrival [sta_pin $measured] $scene] $target]
   }
@@ -249,6 +256,7 @@ proc offset_error {measured scene target} {
   foreach net $trial_nets {
     est::estimate_parasitic_net [get_nets [$net getName]]
   }
+  sta::worst_slack_cmd max
   set arrival [pin_clock_arrival [sta_pin $measured] $scene]
   if {$arrival eq ""} {
     utl::error FLW 37 "schedule: no clock arrives at $measured"
