@@ -171,13 +171,24 @@ module hsm_layer #(
     end
   end
 
-  assert property (@(posedge core_clk) disable iff (~core_rst_n)
+  // gate-level runs start from random states, so the checks wait for a reset of four cycles
+  /* verilator lint_off PROCASSINIT */
+  logic [2:0] reset_cycles = 3'd0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge core_clk) begin
+    if ((~core_rst_n) && reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (~core_rst_n || reset_cycles != 3'd4)
     $past(core_rst_n) & $past(core_rst_n, 2) |-> (hit_valid == $past(|merge_pop | event_end, 2)) & (hit_end == $past(event_end, 2)));
 
-  assert property (@(posedge core_clk) disable iff (~core_rst_n)
+  assert property (@(posedge core_clk) disable iff (~core_rst_n || reset_cycles != 3'd4)
     $onehot0(merge_pop) & ~(event_end & (|merge_pop)));
 
-  assert property (@(posedge core_clk) disable iff (~core_rst_n)
+  assert property (@(posedge core_clk) disable iff (~core_rst_n || reset_cycles != 3'd4)
     hit_valid & ~hit_end |-> hit_data[31:16] >= last_superstrip);
 
 endmodule

@@ -1,8 +1,8 @@
 # klayout -zz -r route_image.py -rd gds=GDS -rd layers=LYP -rd out=PNG
 import pya
 
-# metal layers of the kit's map, lowest first, each in a colour of its own
-metals = {19: 0x9e9e9e, 20: 0x1f77b4, 30: 0x2ca02c, 40: 0xd62728, 50: 0x9467bd, 60: 0xff7f0e, 70: 0x17becf,
+# M4 and above, each in a colour of its own, so the picture stays small
+metals = {40: 0xd62728, 50: 0x9467bd, 60: 0xff7f0e, 70: 0x17becf,
           80: 0x8c564b, 90: 0xe377c2}
 
 view = pya.LayoutView()
@@ -24,4 +24,4 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.zoom_fit()
-view.save_image_with_options(out, 1200, 800, 0, 0, 0, pya.DBox(), False)
+view.save_image_with_options(out, 800, 533, 0, 0, 0, pya.DBox(), False)
