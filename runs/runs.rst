@@ -49,9 +49,25 @@ the macros' typical-only timing view are estimates.
      - 0
      - 3,018.5
      - 4893c7e
+   * - cts-r1
+     - ``bonaire_hsm``
+     - clock tree
+     - -119.6
+     - -5,027
+     - -535 (FF)
+     - not routed
+     - not routed
+     - 4,372 at placement
+     - 53b1e86
 
 Records: ``place-r1.rst`` (first placement of both levels), ``bench-r1.rst``
 (the workload against the join's throughput), ``mutants-r1.rst`` (mutants and
 the tests their survivors called for), ``signoff-r1.rst`` (the partition's
 first whole sign-off, failing checks by class), ``signoff-r2.rst`` (the
-partition signed off).
+partition signed off), ``cts-r1.rst`` (the top's clock tree and skew
+schedule, and its sign-off on the placed database).
+
+signoff-r2 ran on a partition database built with commit 4893c7e. Later
+commits changed the partition's SDC (scan output budgets), a speed-only part
+of its clock-tree script and its RTL assertions, so ``make`` rebuilds the
+partition before its next run.
