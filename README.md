@@ -18,10 +18,14 @@ protocol models (`doc/protocol_models.rst`) and the integration notes
 
 ## Status
 
-The design is not signed off as a whole. The partition `hsm_layer` is signed
-off: `signoff run signoff/hsm_layer.toml` gave SIGNOFF PASS (run signoff-r2).
-The top `bonaire_hsm` is placed at full size on its designed floorplan, and
-its clock tree, routing, GDS and whole sign-off run are the open work.
+The design is not signed off. The partition `hsm_layer` was signed off:
+`signoff run signoff/hsm_layer.toml` gave SIGNOFF PASS on the database of
+commit 4893c7e (run signoff-r2). Later commits changed its scan output
+budgets, a speed-only part of its clock-tree script and its RTL assertions,
+so `make` rebuilds it and its next run is due. The top `bonaire_hsm` is
+placed at full size on its designed floorplan and has a first clock tree
+(run cts-r1), whose far scheduled clock pins arrive up to 450 ps late; it is
+not routed.
 
 Closed:
 - RTL of every unit at full size (4 partitions of 8 links, 16 macros), with
@@ -37,9 +41,12 @@ Closed:
   and mutants in CI.
 
 Open:
-- `bonaire_hsm`: clock tree with the skew schedule, routing, GDS and the
-  whole `signoff run`; flat timing, skew, insertion and the top's scan shift
-  through the project's own scripts, which need the routed top.
+- `bonaire_hsm`: the skew schedule at the far macros and partitions (a second
+  buffer near each far pin), hold repair under the 10% cap, routing, GDS and
+  the whole `signoff run`; flat timing, skew, insertion and the top's scan
+  shift through the project's own scripts, which need the routed top.
+- `make signoff` is written but has not yet been run from a clean checkout,
+  so its run time is not known.
 - The top's own cell count is about twice the planned 13,000.
 - Surviving mutants, listed in `runs/mutants-r1.rst`.
 - RTL freeze is not declared.
@@ -59,12 +66,13 @@ Open:
 | partition cells at synthesis | planned 22,000 | 17,852 at depth 8 (81%) | signoff-r2 | 4893c7e |
 | top's own cells at synthesis | planned 13,000 | 27,163 (209%) | place-r1 | 9a09791 |
 | placed WNS at SS, `bonaire_hsm` | -45 ps | -2.5 ps | place-r1 | 9a09791 |
+| `bonaire_hsm` after its first clock tree, setup / hold | 0 / 0 | -119.6 ps at SS / -535 ps at FF | cts-r1 | 53b1e86 |
+| hold-buffer area, top | 10% | 14.6% after the first clock tree | cts-r1 | 53b1e86 |
 | join occupancy (`bench_event_cycles`) | 1,122 cycles | 1,048 | signoff-r2 | 4893c7e |
 | mutants caught, all / control (top) | 85% / 70% | 26 of 30 / 18 of 20 | mutants-r1 | 5fd5aac |
 | setup and hold at the top, flat timing | no violation | not yet routed | | |
-| `core_clk` skew across the hierarchy | 100 ps | not yet built at the top | | |
+| `core_clk` skew across the hierarchy | 100 ps | top tree alone 52 ps at SS, before the scheduled pins; not measured flat | cts-r1 | 53b1e86 |
 | insertion delay from the top ports, `core_clk` and `lnk_clk` / `cfg_clk` | 595 / 714 ps | not yet built at the top | | |
-| hold-buffer area, top | 10% | not yet built | | |
 | static IR drop per rail, whole chip | 3% | not yet run at the top | | |
 
 Figures at the top before its clock tree use ideal clocks and the macros'
