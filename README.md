@@ -88,7 +88,8 @@ its mutants at both levels, the reference model's tests, the flow of
 endpoints, constraints that match nothing, illegal macros, unconnected
 supplies), the floorplan and scan target check and its failing demonstration,
 `signoff run --early` on the placed partition and the synthesized top, and
-the four-state reset check. It takes about 12 minutes on 4 cores.
+the four-state reset check. It took about 13 minutes in a clean clone with
+4 to 6 cores, and ends with `ci: 10 passed, 0 failed`.
 
 Other targets: `make place-hsm_layer place-bonaire_hsm` (the flow by stage),
 `make model` (protocol models), `make own-checks` and
