@@ -33,6 +33,8 @@ Figures
 
    * - figure
      - value
+   * - placed WNS and TNS at SS, ideal clocks (flow)
+     - -3.4 ps, -18.6 ps
    * - die
      - 85.86 x 57.24 um (4,914.6 um2), 3:2
    * - core utilization

@@ -36,7 +36,8 @@ Closed:
 - Constraints for `func` and `shift` at both levels; early sign-off passes at
   both levels.
 - `hsm_layer` through clock tree, routing on M1 to M6, GDS and its views, and
-  signed off in every mode and corner.
+  signed off in every mode and corner on the database of commit 4893c7e
+  (run signoff-r2); it is rebuilt before its next run.
 - Coverage (100% of lines and branches in the partition, 99.7% at the top)
   and mutants in CI.
 
@@ -65,6 +66,7 @@ Open:
 | partition outline and utilization | 3:2, 58% | 85.86 x 57.24 um; 58% at the floorplan, 65.9% routed | signoff-r2 | 4893c7e |
 | partition cells at synthesis | planned 22,000 | 17,852 at depth 8 (81%) | signoff-r2 | 4893c7e |
 | top's own cells at synthesis | planned 13,000 | 27,163 (209%) | place-r1 | 9a09791 |
+| placed WNS at SS, `hsm_layer` at depth 8 | -45 ps | -3.4 ps | signoff-r2 | 4893c7e |
 | placed WNS at SS, `bonaire_hsm` | -45 ps | -2.5 ps | place-r1 | 9a09791 |
 | `bonaire_hsm` after its first clock tree, setup / hold | 0 / 0 | -119.6 ps at SS / -535 ps at FF | cts-r1 | 53b1e86 |
 | hold-buffer area, top | 10% | 14.6% after the first clock tree | cts-r1 | 53b1e86 |
