@@ -602,8 +602,10 @@ def case_core_reset():
     resets = {2: 1, 5: 10, 8: 100}
     events = 11
     resumed = {k: {} for k in range(4)}
+    bases = {}
     for layer in case.layers:
         base = layer.rng.randint(0, 255)
+        bases[layer.k] = base
         for n in range(events):
             tag = (base + n) % 256
             slot = n * spacing
@@ -667,9 +669,36 @@ def case_core_reset():
         case.axi_read(after, ADDR_STATUS, 0)
         case.axi_read(after + 10_000, ADDR_READ_LIMIT, 1000)
         case.axi_read(after + 20_000, ADDR_LINK_MASK, 1 << 31)
+
+    # a short group of tag E passes the request queue before a core reset and before event E
+    # arrives; after the reset, events E and E + 1 are stored before E's group is offered
+    # again, so a tag predicted before the reset would pair that group with event E + 1
+    reset_slot = events * spacing
+    start_ps = edge_ps(0, trigger_cycle(0, reset_slot)) + 2345
+    release_ps = start_ps + 10 * CORE_PS
+    case.op(start_ps, OP_CORE_RESET, 0, int(10 * CORE_PS))
+    for layer in case.layers:
+        tag = (bases[layer.k] + events) % 256
+        following = (tag + 1) % 256
+        layer.request(tag, [Request(0x110, layer.road()), Request(0x118, layer.road())])
+        layer.resets.append(('core', start_ps, release_ps + 3 * LINK_PS))
+        layer.resume.append((len(layer.groups), start_ps))
+        low = layer.event(trigger_cycle(layer.k, reset_slot + 1), tag,
+                          slots(layer.rng, 10, start=0x100, step=6))
+        high = layer.event(trigger_cycle(layer.k, reset_slot + 2), following,
+                           slots(layer.rng, 10, start=0x2000, step=6))
+        gate_ps = edge_ps(layer.k, layer.trailer_cycle[following]) + 10 * LINK_PS
+        layer.cover(tag, low, misses=4, gate_ps=gate_ps)
+        layer.cover(following, high, misses=2)
+        last = (tag + 2) % 256
+        strips = layer.event(trigger_cycle(layer.k, reset_slot + 3), last,
+                             slots(layer.rng, 8, start=layer.rng.randint(0, 200), step=5))
+        layer.cover(last, strips, misses=3)
+    case.axi_read(release_ps + 200_000, ADDR_STATUS, 0)
+
     for variant in ({'assert': -2}, {'assert': 1}, {'release': 3}, {'assert': -1, 'release': 1}):
         case.variants.append(variant)
-    finish(case, events * spacing)
+    finish(case, reset_slot + 3)
     return case
 
 
@@ -743,6 +772,7 @@ def case_link_reset():
                              slots(layer.rng, 6, start=layer.rng.randint(0, 99)))
         layer.cover(third, strips, misses=2)
         tag = (tag + 3) % 256
+    following = {0: tag}
 
     # layer 1: R16, a reset of about 10 us from inside event 3; the header of event 13
     # closes events 4 to 12 as empty and truncated in one burst, of which the loss rule
@@ -768,6 +798,7 @@ def case_link_reset():
     layer.resets.append(('link', reset_ps, release_ps))
     layer.maybe_lost = [(tag + n) % 256 for n in range(6, 13)]
     layer.flagged_weight = 2
+    following[1] = (tag + 16) % 256
 
     # layer 2: short pulses inside event bodies
     layer = case.layers[2]
@@ -789,6 +820,7 @@ def case_link_reset():
             layer.resets.append(('link', reset_ps, reset_ps + pulses[n]))
         else:
             layer.cover((tag + n) % 256, strips, misses=3)
+    following[2] = (tag + 11) % 256
 
     # layer 3: untouched
     layer = case.layers[3]
@@ -796,10 +828,38 @@ def case_link_reset():
     for n in range(16):
         strips = random_event(layer, n, (tag + n) % 256)
         layer.cover((tag + n) % 256, strips, misses=4)
+    following[3] = (tag + 16) % 256
+
+    # every layer: a second short reset from 30 to 50 ns after the first, while the links
+    # stream hits to a waiting partition, so no hit may be refused
+    offsets = [30_000 + 500 * n for n in range(41)]
+    for layer in case.layers:
+        tag = following[layer.k]
+        reset_pairs(case, layer, 18, (tag - 1) % 256, 6_000, offsets)
+        strips = random_event(layer, 27, tag)
+        layer.cover(tag, strips, misses=4)
 
     case.variants = [{'assert': a, 'release': r} for a in (-2, 0, 1) for r in (0, 2, 4)]
-    finish(case, 18)
+    finish(case, 27)
     return case
+
+
+def reset_pairs(case, layer, slot, old_tag, width_ps, offsets_ps, period=26):
+    """Two link resets a trial, the second at each offset after the first, while every link
+    sends a hit in every cycle and a trailer of an old event after the resets."""
+    start = trigger_cycle(layer.k, slot)
+    for trial, offset_ps in enumerate(offsets_ps):
+        first = start + period * trial
+        for cycle in range(period):
+            for j in range(LINKS):
+                if cycle == period - 6:
+                    layer.put(first + cycle, j, trailer_word(old_tag))
+                else:
+                    layer.put(first + cycle, j, layer.hit(0x40 + cycle))
+        first_ps = edge_ps(layer.k, first) + 1300
+        for reset_ps in (first_ps, first_ps + offset_ps):
+            case.op(reset_ps, OP_LINK_RESET, layer.k, width_ps)
+            layer.resets.append(('link', reset_ps, reset_ps + width_ps))
 
 
 def control_drop(layer, slot, tag, second_header_late):
@@ -836,6 +896,17 @@ def control_drop(layer, slot, tag, second_header_late):
         layer.cover(current, strips + [0x300, 0x500, 0x501], misses=1)
 
 
+def all_links_overflow(layer, slot, tag, blocker):
+    """The blocker opens the event and sends nothing for 40 link cycles; every other link
+    sends 20 hits on superstrips 0x1F00 to 0x2030 and its trailer meanwhile."""
+    start = trigger_cycle(layer.k, slot)
+    lanes = {j: [(0, header_word(tag))] + [(1 + m, layer.hit(0x1F00 + 16 * m)) for m in range(20)]
+             + [(21, trailer_word(tag))] for j in range(LINKS)}
+    lanes[blocker] = [(0, header_word(tag)), (40, layer.hit(0x800)), (41, layer.hit(0x3000)),
+                      (42, trailer_word(tag))]
+    return layer.place(start, lanes)
+
+
 def case_overflow():
     case = Case('overflow', 6)
     prologue(case)
@@ -870,9 +941,16 @@ def case_overflow():
         for n in range(3, 5):
             strips = random_event(layer, 6 + n, (tag + n) % 256, size=12)
             layer.cover((tag + n) % 256, strips, misses=3)
+
+        # every link overflows once behind a blocking link, with hit superstrips whose top
+        # bits equal the header and trailer codes
+        for n, blocker in enumerate((0, 7)):
+            current = (tag + 5 + n) % 256
+            strips = all_links_overflow(layer, 11 + n, current, blocker)
+            layer.cover(current, strips, misses=2)
     # the write side sees reads late, which moves the first refused hit
     case.variants = [{'lag': lag} for lag in (0, 3)]
-    finish(case, 11)
+    finish(case, 13)
     return case
 
 
@@ -882,8 +960,10 @@ def case_repeats():
     case.op(200_000, OP_RUN_READY, 0, 0b0111, 128)
     case.op(200_000, OP_RUN_READY, 0, 0b1000, 64)
     case.op(200_000, OP_REQUEST_GAPS, 0, 0b1111, 80)
+    bases = {}
     for layer in case.layers:
         tag = layer.rng.randint(0, 255)
+        bases[layer.k] = tag
         for n in range(7):
             current = (tag + n) % 256
             slot = 3 * n
@@ -924,13 +1004,34 @@ def case_repeats():
                     requests.append(Request(strip, layer.road()))
                     highest = strip
             layer.request(current, requests[:128])
-    finish(case, 30)
+
+    # requests that trickle in while the join reads: each group is offered once its event is
+    # stored, with a gap in most cycles, so requests reach the join at any point of a run
+    first = 30
+    case.op(TRAFFIC_PS + (first - 0.5) * TRIGGER_PS, OP_REQUEST_GAPS, 0, 0b1111, 210)
+    case.op(TRAFFIC_PS + (first - 0.5) * TRIGGER_PS, OP_RUN_READY, 0, 0b1111, 256)
+    for layer in case.layers:
+        for n in range(6):
+            current = (bases[layer.k] + 10 + n) % 256
+            per_run = layer.rng.randint(1, 4)
+            event_slots = run_slots(layer.rng, 24, per_run, layer.rng.randint(0, 99))
+            strips = layer.event(trigger_cycle(layer.k, first + n), current, event_slots)
+            requests = []
+            for strip in sorted(set(strips)):
+                repeats = layer.rng.choice((1, 1, 2))
+                requests += [Request(strip, layer.road()) for _ in range(repeats)]
+                if layer.rng.random() < 0.3:
+                    requests.append(Request(strip + 1, layer.road()))
+            gate_ps = edge_ps(layer.k, layer.trailer_cycle[current]) + 4 * LINK_PS
+            layer.request(current, requests[:128], gate_ps=gate_ps)
+    finish(case, first + 6)
     return case
 
 
 def case_over_envelope():
     case = Case('over_envelope', 8)
     prologue(case)
+    following = {}
     for layer in case.layers:
         tag = layer.rng.randint(0, 255)
         for n in range(10):
@@ -978,10 +1079,23 @@ def case_over_envelope():
                                  slots(layer.rng, size, fill=0.5, start=layer.rng.randint(0, 300)))
             layer.cover(current, strips, misses=2)
         layer.lost = {0: {lost}}
+        following[layer.k] = (tag + 15) % 256
     case.op(TRAFFIC_PS + 13.9 * TRIGGER_PS, OP_RUN_READY, 0, 0b1111, 0)
     # the join resumes while E3 still arrives, so a buffer frees in the middle of it
     case.op(TRAFFIC_PS + 16.06 * TRIGGER_PS, OP_RUN_READY, 0, 0b1111, 256)
-    finish(case, 19)
+
+    # cut joins must still fit the trigger period when the group holds twice the envelope's
+    # requests: four runs of 64 hits, each requested 62 times
+    for layer in case.layers:
+        for n in range(2):
+            current = (following[layer.k] + n) % 256
+            strip = layer.rng.randint(0x100, 0xF000)
+            runs = [strip + 3 * (m // 64) for m in range(256)]
+            stacked_runs(layer, 20 + 3 * n, current, runs)
+            requests = [Request(value, layer.road()) for value in sorted(set(runs))
+                        for _ in range(62)]
+            layer.request(current, requests, measure=True)
+    finish(case, 26)
     return case
 
 
