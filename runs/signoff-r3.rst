@@ -5,7 +5,8 @@ signoff-r3: the partition rebuilt and signed off
 from a clean build folder on commit 7c5fae1, which carries the partition's
 scan output budgets at their mean arrival and the RTL assertions that wait
 for reset. ``signoff run signoff/hsm_layer.toml --record -j 5`` then ran
-whole on that database::
+whole on that database, with the test cases of commit a7fb32d (the design and
+flow files are those of 7c5fae1)::
 
     SIGNOFF PASS hsm_layer: 26 passed; not applicable: frozen, macros, antenna,
     rebuilt, levels, goals, faults, record
@@ -18,7 +19,7 @@ The flow took 80 minutes from synthesis to the views (global-route repair was
 
    * - figure
      - signoff-r2 (4893c7e)
-     - signoff-r3 (7c5fae1)
+     - signoff-r3 (7c5fae1, a7fb32d)
    * - setup slack, worst mode and corner
      - +15.5 ps
      - +8.1 ps (func, SS)
