@@ -447,6 +447,17 @@ flow builds it after the tree.
 Offsets are against the mean arrival of the top's unscheduled ``core_clk``
 registers, with negative values earlier.
 
+The scheduled pins are taken off the clock nets before the tree is built and
+hung back on it afterwards, because the tree builder ignores latency set on
+pins. Each pin gets an offset buffer beside it, fed from a chosen tree net
+through repeaters every 100 um, so that no buffer drives a long wire and the
+tree net gains only a short branch. The partitions at the die's corners and
+the FIFO columns at its edges lie up to 260 um from the tree, which no
+repeated wire from the root covers in the register mean less 120 ps. Five
+buffers below the tree's root therefore delay every unscheduled register by
+about 70 ps, and the far pins tap above them. This raises the register mean
+at SS to about 330 ps, well inside the 595 ps insertion limit.
+
 Power and other caps
 ~~~~~~~~~~~~~~~~~~~~
 

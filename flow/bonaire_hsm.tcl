@@ -163,13 +163,22 @@ set cts(cluster_size) 24
 set cts(cluster_diameter) 40
 set cts(schedule) constraints/skew_schedule.tsv
 set cts(offset_buffer) BUFx8_ASAP7_75t_L
+set cts(offset_repeater) BUFx12f_ASAP7_75t_L
+set cts(offset_segment) 100
+set cts(offset_stub) 20
 set cts(offset_allowance) 25
-set cts(offset_wire_delay) 0.25
-set cts(offset_trials) 3
-set cts(offset_masters) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts(offset_wire_delay) 0.5
+set cts(delayed_clocks) {core_clk}
+set cts(tree_delay) 70
+set cts(tree_delay_buffer) BUFx12f_ASAP7_75t_L
+set cts(offset_trials) 5
+set cts(offset_tolerance) 8
+set cts(offset_passes) 1
+set cts(offset_masters) {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts(setup_margin) 10
 set cts(hold_margin) 12
 set cts(hold_buffer_percent) 30
+set cts(hold_skip_clocks) {cfg_clk cfg_clk_out}
 set cts(hold_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # routing, judged at global route before detailed routing starts

@@ -127,13 +127,26 @@ proc is_macro_pin {pin} {
 
 # Hold repair may use the kit's delay cells, which the general list bars; they give about
 # three times the delay of a BUFx2 for each square micron.
+# With several corners in one session, a generated clock gets the slow corner's latency at the
+# fast one, so hold on its paths is misjudged here. Those clocks are left to sign-off, which
+# loads one corner at a time.
 proc repair_hold {margin} {
   global cts
+  set skipped {}
+  if {[info exists cts(hold_skip_clocks)]} {
+    set skipped [get_clocks $cts(hold_skip_clocks)]
+    set_false_path -hold -from $skipped
+    set_false_path -hold -to $skipped
+  }
   unset_dont_use $cts(hold_cells)
   if {[catch {repair_timing -hold -hold_margin $margin -max_buffer_percent $cts(hold_buffer_percent)} message]} {
     utl::warn FLW 36 "hold repair stopped: $message"
   }
   set_dont_use $cts(hold_cells)
+  if {[llength $skipped]} {
+    unset_path_exceptions -hold -from $skipped
+    unset_path_exceptions -hold -to $skipped
+  }
 }
 
 # Extract once and read the result into every corner. Extraction in a session with several

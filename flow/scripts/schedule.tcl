@@ -79,7 +79,7 @@ proc clamp_to_core {x y} {
 
 proc sta_pin {name} {
   if {[string first / $name] < 0} {
-    return [get_ports $name]
+    return [sta::get_port_pin [get_ports $name]]
   }
   return [get_pins $name]
 }
@@ -93,7 +93,8 @@ proc tree_nets {root} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {![string match BUF* [[$inst getMaster] getName]] || [string match clock_offset_* [$inst getName]]} continue
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      if {[string match clock_offset_* [$inst getName]] || [string match clock_chain_* [$inst getName]]} continue
       set output [$inst findITerm Y]
       if {$output eq "NULL" || [$output getNet] eq "NULL" || [llength [[$output getNet] getBTerms]]} continue
       lappend nets [$output getNet]
@@ -101,6 +102,57 @@ proc tree_nets {root} {
     }
   }
   return $nets
+}
+
+# The far partitions and macro columns cannot be reached by the register mean minus their
+# offset, since a repeated wire from the root takes longer. Buffers between the first branch of
+# the tree and its loads delay every register by cts(tree_delay), and the far pins tap above them.
+proc delay_tree {root} {
+  global cts
+  set block [ord::get_db_block]
+  set scene [lindex $cts(corners) 0]
+  set clock [net_clock $root]
+  set before [register_mean $clock $scene]
+  set net $root
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    set net [[$inst findITerm Y] getNet]
+  }
+  set driver [driver_iterm $net]
+  set location [pin_location [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  set master [[ord::get_db] findMaster $cts(tree_delay_buffer)]
+  set mean $before
+  set stage 0
+  while {$mean - $before < $cts(tree_delay) && $stage < 8} {
+    incr stage
+    set name clock_delay_${clock}_$stage
+    set buffer [odb::dbInst_create $block $master $name]
+    set next [odb::dbNet_create $block $name]
+    $next setSigType CLOCK
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $next
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $next
+    foreach supply {VDD VSS} {
+      [$buffer findITerm $supply] connect [$block findNet $supply]
+    }
+    $buffer setLocation {*}[clamp_to_core {*}[clear_of_blocks {*}$location]]
+    $buffer setPlacementStatus PLACED
+    set net $next
+    estimate_parasitics -placement
+    set mean [register_mean $clock $scene]
+  }
+  utl::info FLW 39 [format "tree delay %s: %d buffers after %s, register mean %.1f to %.1f ps" $clock $stage     [[$driver getInst] getName] $before $mean]
 }
 
 proc driver_iterm {net} {
@@ -129,113 +181,266 @@ proc net_clock {net} {
 }
 
 # Hang each detached pin on the tree net that brings it nearest its offset from the mean
-# register latency at the slow corner, then size its buffer to close the rest. The buffer
-# stands beside the tap and drives the long wire, which keeps the tap net short. The tree
-# builder ignores set_clock_latency on pins.
+# register latency at the slow corner. The offset buffer stays beside its pin, and a chain of
+# repeaters carries the clock from the tap to it, one every cts(offset_segment) um, so that no
+# buffer drives a long wire; the tap net only gains one short branch. Candidate taps are ranked
+# by their driver's arrival plus a linear estimate of the chain, and the best few are built and
+# measured. The last buffer is then sized to close the rest. The tree builder ignores
+# set_clock_latency on pins.
 proc attach_clock_pins {detached} {
   global cts trial_nets
+  set ::schedule_full_update 0
   set scene [lindex $cts(corners) 0]
+  foreach clock $cts(delayed_clocks) {
+    foreach entry $detached {
+      if {[net_clock [lindex $entry 2]] eq $clock} {
+        delay_tree [lindex $entry 2]
+        break
+      }
+    }
+  }
+  # a generated clock's latency is read right only after a full estimate
+  set index 0
+  set previous ""
   foreach entry $detached {
-    lassign $entry pattern offset root input measured
-    set clock [net_clock $root]
-    set target [expr {[register_mean $clock $scene] + $offset}]
-    set inst [$input getInst]
-    set own [string match clock_offset_* [$inst getName]]
-    lassign [pin_location $measured] x y
-    sta::worst_slack_cmd max
-    set ranked {}
-    foreach net [tree_nets $root] {
-      set driver [driver_iterm $net]
-      if {$driver eq ""} {
-        set arrival 0.0
-        set origin [pin_location [[lindex [$net getBTerms] 0] getName]]
-      } else {
-        set name [[$driver getInst] getName]/[[$driver getMTerm] getName]
-        set arrival [pin_clock_arrival [get_pins $name] $scene]
-        set origin [pin_location $name]
-      }
-      if {$arrival eq ""} continue
-      set distance [expr {(abs([lindex $origin 0] - $x) + abs([lindex $origin 1] - $y)) / 1000.0}]
-      set predicted [expr {$arrival + $cts(offset_allowance) + $distance * $cts(offset_wire_delay)}]
-      lappend ranked [list [expr {abs($predicted - $target)}] $net $origin]
+    set clock [net_clock [lindex $entry 2]]
+    if {$clock ne $previous} {
+      estimate_parasitics -placement
+      set previous $clock
     }
-    set ranked [lsort -real -index 0 $ranked]
-    set best [lrange [lindex $ranked 0] 0 2]
-    foreach candidate [lrange $ranked 0 [expr {$cts(offset_trials) - 1}]] {
-      lassign $candidate predicted net origin
-      if {[$input getNet] ne "NULL"} {
-        set old [$input getNet]
-        $input disconnect
-        est::estimate_parasitic_net [get_nets [$old getName]]
-      }
-      $input connect $net
-      set trial_nets [list $net [[$inst findITerm Y] getNet]]
-      if {$own} {
-        $inst setLocation {*}[clamp_to_core {*}$origin]
-      }
-      set error [offset_error $measured $scene $target]
-      if {$error < [lindex $best 0] || [lindex $best 1] ne $net && $candidate eq [lindex $ranked 0]} {
-        set best [list $error $net $origin]
-      }
-    }
-    lassign $best error net origin
-    set old [$input getNet]
-    if {$old ne "NULL"} {
-      $input disconnect
-      est::estimate_parasitic_net [get_nets [$old getName]]
-    }
-    $input connect $net
-    set trial_nets [list $net [[$inst findITerm Y] getNet]]
-
-    # a port keeps its own buffer
-    if {$own} {
-      $inst setLocation {*}[clamp_to_core {*}$origin]
-    }
-    if {$own && [llength $cts(offset_masters)]} {
-      set master [$inst getMaster]
-      foreach name $cts(offset_masters) {
-        $inst swapMaster [[ord::get_db] findMaster $name]
-        set trial [offset_error $measured $scene $target]
-        if {$trial < $error} {
-          set error $trial
-          set master [$inst getMaster]
-        }
-      }
-      $inst swapMaster $master
-      offset_error $measured $scene $target
-    }
+    place_tap $entry $index [expr {[register_mean $clock $scene] + [lindex $entry 1]}]
+    incr index
   }
   estimate_parasitics -placement
 
-  # the taps load the tree and move its mean, so the buffers are sized again against the final mean
+  # The taps load the tree and move its mean. Each pin is sized again against the final mean,
+  # and a pin still off by more than the tolerance gets its tap chosen again.
+  set ::schedule_full_update 1
   set means {}
+  set index 0
   foreach entry $detached {
     lassign $entry pattern offset root input measured
     set clock [net_clock $root]
     if {![dict exists $means $clock]} {
       dict set means $clock [register_mean $clock $scene]
     }
+    if {$cts(offset_passes) < 2} break
     set target [expr {[dict get $means $clock] + $offset}]
     set inst [$input getInst]
     set trial_nets [list [$input getNet] [[$inst findITerm Y] getNet]]
-    if {[string match clock_offset_* [$inst getName]] && [llength $cts(offset_masters)]} {
-      set master [$inst getMaster]
-      set error [offset_error $measured $scene $target]
-      foreach name $cts(offset_masters) {
-        $inst swapMaster [[ord::get_db] findMaster $name]
-        set trial [offset_error $measured $scene $target]
-        if {$trial < $error} {
-          set error $trial
-          set master [$inst getMaster]
-        }
-      }
-      $inst swapMaster $master
-      offset_error $measured $scene $target
+    set error [size_chain [chain_of $index] $inst $measured $scene $target [net_clock $root]]
+    if {$error > $cts(offset_tolerance)} {
+      place_tap $entry $index $target {0 1}
     }
-    sta::worst_slack_cmd max
-    utl::info FLW 35 [format "schedule %s: tap %s through %s, %.1f ps against %.1f planned" $measured \
-      [[$input getNet] getName] [[$inst getMaster] getName] [pin_clock_arrival [sta_pin $measured] $scene] $target]
+    incr index
   }
+  utl::info FLW 40 "schedule: [remove_idle_repeaters] idle repeaters removed"
+  estimate_parasitics -placement
+  foreach entry $detached {
+    lassign $entry pattern offset root input measured
+    set clock [net_clock $root]
+    set target [expr {[register_mean $clock $scene] + $offset}]
+    utl::info FLW 35 [format "schedule %s: through %s, %.1f ps against %.1f planned" $measured \
+      [[[$input getInst] getMaster] getName] [pin_clock_arrival [sta_pin $measured] $scene \
+      [net_clock $root]] $target]
+  }
+}
+
+# choose the tap of one scheduled pin, build its chain and size it
+proc place_tap {entry index target {extras 0}} {
+  global cts
+  set scene [lindex $cts(corners) 0]
+  lassign $entry pattern offset root input measured
+  set clock [net_clock $root]
+  set inst [$input getInst]
+  set destination [inst_center $inst]
+  sta::worst_slack_cmd max
+  set ranked {}
+  foreach net [tree_nets $root] {
+    set driver [driver_iterm $net]
+    if {$driver eq ""} {
+      set arrival 0.0
+      set origin [pin_location [[lindex [$net getBTerms] 0] getName]]
+    } else {
+      set name [[$driver getInst] getName]/[[$driver getMTerm] getName]
+      set arrival [pin_clock_arrival [get_pins $name] $scene [net_clock $root]]
+      set origin [pin_location $name]
+    }
+    if {$arrival eq ""} continue
+    set distance [expr {(abs([lindex $origin 0] - [lindex $destination 0]) \
+      + abs([lindex $origin 1] - [lindex $destination 1])) / 1000.0}]
+    set predicted [expr {$arrival + $cts(offset_allowance) + $distance * $cts(offset_wire_delay)}]
+    lappend ranked [list [expr {abs($predicted - $target)}] $net $origin $distance]
+  }
+  set ranked [lsort -real -index 0 $ranked]
+  set best ""
+  foreach candidate [lrange $ranked 0 [expr {$cts(offset_trials) - 1}]] {
+    lassign $candidate predicted net origin
+    foreach extra $extras {
+      build_chain $input $net $origin $destination clock_chain_$index $extra
+      set error [offset_error $measured $scene $target $clock]
+      if {$best eq "" || $error < [lindex $best 0]} {
+        set best [list $error $net $origin [lindex $candidate 3] $extra]
+      }
+    }
+  }
+  lassign $best error net origin distance extra
+  set chain [build_chain $input $net $origin $destination clock_chain_$index $extra]
+  set error [size_chain $chain $inst $measured $scene $target $clock]
+  utl::info FLW 38 [format "schedule %s: tap %s, %d repeaters over %.0f um, %.1f ps against %.1f" $measured \
+    [$net getName] [llength $chain] $distance [pin_clock_arrival [sta_pin $measured] $scene $clock] $target]
+}
+
+# the repeaters of a chain in use, from the tap on
+proc chain_of {index} {
+  set block [ord::get_db_block]
+  set chain {}
+  set step 1
+  while {[set repeater [$block findInst clock_chain_${index}_$step]] ne "NULL"} {
+    if {[[$repeater findITerm A] getNet] ne "NULL"} {
+      lappend chain $repeater
+    }
+    incr step
+  }
+  return $chain
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Connect an offset buffer's input to a tap net through repeaters spaced evenly on the line from
+# the tap's driver to the buffer. The first stands at the tap, since a long stub on a tree net
+# would slow every register below it. Repeaters are kept between trials and only rewired,
+# because destroying instances under a live timing graph crashed the tool; the unused ones are
+# removed once every pin is placed. Returns the repeaters in use; trial_nets gets every net
+# whose wire changed.
+proc build_chain {input tap origin destination prefix {extra 0}} {
+  global cts trial_nets
+  set block [ord::get_db_block]
+  set trial_nets {}
+  set old [$input getNet]
+  if {$old ne "NULL"} {
+    $input disconnect
+  }
+  set step 1
+  while {[set repeater [$block findInst ${prefix}_$step]] ne "NULL"} {
+    set upstream [[$repeater findITerm A] getNet]
+    if {$upstream ne "NULL"} {
+      [$repeater findITerm A] disconnect
+      lappend trial_nets $upstream
+    }
+    incr step
+  }
+  if {$old ne "NULL"} {
+    lappend trial_nets $old
+  }
+  foreach net [lsort -unique $trial_nets] {
+    est::estimate_parasitic_net [get_nets [$net getName]]
+  }
+
+  lassign $origin x0 y0
+  lassign $destination x1 y1
+  set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0}]
+  set count [expr {($distance > $cts(offset_stub) ? int(ceil($distance / $cts(offset_segment))) : 0) + $extra}]
+  set master [[ord::get_db] findMaster $cts(offset_repeater)]
+  set net $tap
+  set repeaters {}
+  set trial_nets [list $tap]
+  for {set step 1} {$step <= $count} {incr step} {
+    set fraction [expr {double($step - 1) / $count}]
+    set point [clear_of_blocks [expr {round($x0 + ($x1 - $x0) * $fraction)}] \
+      [expr {round($y0 + ($y1 - $y0) * $fraction)}]]
+    set name ${prefix}_$step
+    set repeater [$block findInst $name]
+    if {$repeater eq "NULL"} {
+      set repeater [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block $name]
+      $output setSigType CLOCK
+      [$repeater findITerm Y] connect $output
+      foreach supply {VDD VSS} {
+        [$repeater findITerm $supply] connect [$block findNet $supply]
+      }
+    }
+    [$repeater findITerm A] connect $net
+    set net [[$repeater findITerm Y] getNet]
+    $repeater setLocation {*}[clamp_to_core {*}$point]
+    $repeater setPlacementStatus PLACED
+    lappend repeaters $repeater
+    lappend trial_nets $net
+  }
+  $input connect $net
+  set inst [$input getInst]
+  set output [[$inst findITerm Y] getNet]
+  if {$output ne "NULL"} {
+    lappend trial_nets $output
+  }
+  return $repeaters
+}
+
+# repeaters left without an input by the trials
+proc remove_idle_repeaters {} {
+  set block [ord::get_db_block]
+  set idle {}
+  foreach inst [$block getInsts] {
+    if {[string match clock_chain_* [$inst getName]] && [[$inst findITerm A] getNet] eq "NULL"} {
+      lappend idle $inst
+    }
+  }
+  foreach inst $idle {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+  return [llength $idle]
+}
+
+# Size each repeater of a chain and the offset buffer in turn, keeping the size that brings
+# the pin nearest its target.
+proc size_chain {chain inst measured scene target clock} {
+  global cts
+  set error [offset_error $measured $scene $target $clock]
+  set sized $chain
+  if {[string match clock_offset_* [$inst getName]]} {
+    lappend sized $inst
+  }
+  foreach cell [lreverse $sized] {
+    set master [$cell getMaster]
+    foreach name $cts(offset_masters) {
+      $cell swapMaster [[ord::get_db] findMaster $name]
+      set trial [offset_error $measured $scene $target $clock]
+      if {$trial < $error} {
+        set error $trial
+        set master [$cell getMaster]
+      }
+    }
+    $cell swapMaster $master
+    set error [offset_error $measured $scene $target $clock]
+    if {$error <= $cts(offset_tolerance) / 2.0} break
+  }
+  return $error
+}
+
+# a point outside every block and its halo, moved to the nearest edge of the block it falls in
+proc clear_of_blocks {x y} {
+  global floorplan
+  set halo [expr {round($floorplan(macro_halo) * 1000) + 500}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set left [expr {[$box xMin] - $halo}]
+    set right [expr {[$box xMax] + $halo}]
+    set bottom [expr {[$box yMin] - $halo}]
+    set top [expr {[$box yMax] + $halo}]
+    if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} continue
+    set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+      [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+    lassign [lindex [lsort -real -index 0 $moves] 0] -> x y
+  }
+  return [list $x $y]
 }
 
 # a pin's or port's place in database units
@@ -251,13 +456,19 @@ proc pin_location {name} {
 
 # Only the tap net and the buffer's own net are estimated again, since a full estimate for
 # each trial would take seconds.
-proc offset_error {measured scene target} {
+proc offset_error {measured scene target {clock ""}} {
   global trial_nets
   foreach net $trial_nets {
     est::estimate_parasitic_net [get_nets [$net getName]]
   }
+
+  # once the cfg_clk gate hangs on the tree, the generated clock's source paths go stale when
+  # the tree above it is rewired, and an incremental update then crashed the tool
+  if {$::schedule_full_update} {
+    sta::arrivals_invalid
+  }
   sta::worst_slack_cmd max
-  set arrival [pin_clock_arrival [sta_pin $measured] $scene]
+  set arrival [pin_clock_arrival [sta_pin $measured] $scene $clock]
   if {$arrival eq ""} {
     utl::error FLW 37 "schedule: no clock arrives at $measured"
   }

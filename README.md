@@ -56,22 +56,24 @@ Open:
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| sign-off, `hsm_layer` | SIGNOFF PASS | SIGNOFF PASS | signoff-r2 | 4893c7e |
-| setup slack, `hsm_layer`, every mode and corner | 0 | +15.5 ps (func, SS) | signoff-r2 | 4893c7e |
-| hold slack, `hsm_layer`, every mode and corner | 0 | +4.3 ps (shift, FF) | signoff-r2 | 4893c7e |
-| `core_clk` insertion inside `hsm_layer` | plan 250 ps | 119.8 ps at SS, skew 28.8 ps | signoff-r2 | 4893c7e |
-| hold-buffer area, `hsm_layer` | 8% | 5.79% (own script) | signoff-r2 | 4893c7e |
-| SLVT share, `hsm_layer` | 32% | 8.64% (own script) | signoff-r2 | 4893c7e |
-| static IR drop inside `hsm_layer` | 1% | 0.21% | signoff-r2 | 4893c7e |
-| partition outline and utilization | 3:2, 58% | 85.86 x 57.24 um; 58% at the floorplan, 65.9% routed | signoff-r2 | 4893c7e |
-| partition cells at synthesis | planned 22,000 | 17,852 at depth 8 (81%) | signoff-r2 | 4893c7e |
+| sign-off, `hsm_layer` | SIGNOFF PASS | SIGNOFF PASS | signoff-r3 | 7c5fae1 |
+| setup slack, `hsm_layer`, every mode and corner | 0 | +8.1 ps (func, SS) | signoff-r3 | 7c5fae1 |
+| hold slack, `hsm_layer`, every mode and corner | 0 | +4.8 ps (shift, FF); +7.7 ps in func | signoff-r3 | 7c5fae1 |
+| `core_clk` insertion inside `hsm_layer` | plan 250 ps | 121.4 ps at SS, skew 32.5 ps | signoff-r3 | 7c5fae1 |
+| hold-buffer area, `hsm_layer` | 8% | 5.66% (own script) | signoff-r3 | 7c5fae1 |
+| SLVT share, `hsm_layer` | 32% | 10.15% (own script) | signoff-r3 | 7c5fae1 |
+| static IR drop inside `hsm_layer` | 1% | 0.24% (VDD), 0.22% (VSS) | signoff-r3 | 7c5fae1 |
+| partition outline and utilization | 3:2, 58% | 85.86 x 57.24 um (4,914.6 um2); 58% at the floorplan, 66.0% routed | signoff-r3 | 7c5fae1 |
+| partition cells at synthesis | planned 22,000 | 17,922 at depth 8 (81%) | signoff-r3 | 7c5fae1 |
+| partition scan shift, four chains | pass | 832, 832, 832 and 901 flops pass (own script) | signoff-r3 | 7c5fae1 |
 | top's own cells at synthesis | planned 13,000 | 27,163 (209%) | place-r1 | 9a09791 |
 | placed WNS at SS, `hsm_layer` at depth 8 | -45 ps | -3.4 ps | signoff-r2 | 4893c7e |
 | placed WNS at SS, `bonaire_hsm` | -45 ps | -2.5 ps | place-r1 | 9a09791 |
 | `bonaire_hsm` after its first clock tree, setup / hold | 0 / 0 | -119.6 ps at SS / -535 ps at FF | cts-r1 | 53b1e86 |
 | hold-buffer area, top | 10% | 14.6% after the first clock tree | cts-r1 | 53b1e86 |
 | join occupancy (`bench_event_cycles`) | 1,122 cycles | 1,048 | signoff-r2 | 4893c7e |
-| mutants caught, all / control (top) | 85% / 70% | 26 of 30 / 18 of 20 | mutants-r1 | 5fd5aac |
+| mutants caught, all / control (top) | 85% / 70% | 28 of 30 / 19 of 20 | mutants-r2 | a7fb32d |
+| mutants caught, all / control (partition) | 85% / 70% | 30 of 30 / 19 of 20 | mutants-r2 | a7fb32d |
 | setup and hold at the top, flat timing | no violation | not yet routed | | |
 | `core_clk` skew across the hierarchy | 100 ps | top tree alone 52 ps at SS, before the scheduled pins; not measured flat | cts-r1 | 53b1e86 |
 | insertion delay from the top ports, `core_clk` and `lnk_clk` / `cfg_clk` | 595 / 714 ps | not yet built at the top | | |
