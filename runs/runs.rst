@@ -59,13 +59,35 @@ the macros' typical-only timing view are estimates.
      - not routed
      - 4,372 at placement
      - 53b1e86
+   * - signoff-r3
+     - ``hsm_layer``
+     - signed off (SIGNOFF PASS)
+     - +8.1
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 3,022.5
+     - 7c5fae1
+   * - cts-r2
+     - ``bonaire_hsm``
+     - clock tree, then global route
+     - -5.3 (-38.1 at global route)
+     - -6.8
+     - -34.4 (core_clk paths, SS)
+     - 0
+     - not routed
+     - 4,607.1 after the tree
+     - 7b72926
 
 Records: ``place-r1.rst`` (first placement of both levels), ``bench-r1.rst``
 (the workload against the join's throughput), ``mutants-r1.rst`` (mutants and
 the tests their survivors called for), ``signoff-r1.rst`` (the partition's
 first whole sign-off, failing checks by class), ``signoff-r2.rst`` (the
 partition signed off), ``cts-r1.rst`` (the top's clock tree and skew
-schedule, and its sign-off on the placed database).
+schedule, and its sign-off on the placed database), ``signoff-r3.rst`` (the
+partition rebuilt and signed off again), ``mutants-r2.rst`` (tests for the
+survivors) and ``cts-r2.rst`` (the top's tree with the schedule built).
 
 signoff-r2 ran on a partition database built with commit 4893c7e. Later
 commits changed the partition's SDC (scan output budgets), a speed-only part

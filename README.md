@@ -18,14 +18,23 @@ protocol models (`doc/protocol_models.rst`) and the integration notes
 
 ## Status
 
-The design is not signed off. The partition `hsm_layer` was signed off:
-`signoff run signoff/hsm_layer.toml` gave SIGNOFF PASS on the database of
-commit 4893c7e (run signoff-r2). Later commits changed its scan output
-budgets, a speed-only part of its clock-tree script and its RTL assertions,
-so `make` rebuilds it and its next run is due. The top `bonaire_hsm` is
-placed at full size on its designed floorplan and has a first clock tree
-(run cts-r1), whose far scheduled clock pins arrive up to 450 ps late; it is
-not routed.
+The design is not signed off. The partition `hsm_layer` is signed off:
+`signoff run signoff/hsm_layer.toml` gave SIGNOFF PASS on the database that
+`make` built from commit 7c5fae1 (run signoff-r3). The top `bonaire_hsm` is
+placed on its floorplan from the partition's routed views, has its clock
+tree with the skew schedule built (run cts-r2) and is globally routed without
+overflow; its detailed routing, GDS and whole sign-off are open.
+
+RTL freeze: the RTL is frozen at commit 0e45a3d, the last to change `rtl/`.
+Coverage on it is 100% of lines and branches in the partition (signoff-r3)
+and 99.7% at the top. Later fixes are made in the layout.
+
+Die outlines, as built:
+
+| level | die (um) | area (um2) | run |
+|---|---|---|---|
+| `hsm_layer` | 85.86 x 57.24 | 4,914.6 | signoff-r3 |
+| `bonaire_hsm` | 378.00 x 144.45 | 54,602.1 | cts-r2 |
 
 Closed:
 - RTL of every unit at full size (4 partitions of 8 links, 16 macros), with
@@ -36,21 +45,29 @@ Closed:
 - Constraints for `func` and `shift` at both levels; early sign-off passes at
   both levels.
 - `hsm_layer` through clock tree, routing on M1 to M6, GDS and its views, and
-  signed off in every mode and corner on the database of commit 4893c7e
-  (run signoff-r2); it is rebuilt before its next run.
-- Coverage (100% of lines and branches in the partition, 99.7% at the top)
-  and mutants in CI.
+  signed off in every mode and corner (run signoff-r3), with its own checks
+  (hold buffers, SLVT share, scan shift) passing.
+- The top's clock tree with the scheduled pins within 10 ps of plan at the
+  hit stores and partitions, and hold buffers at 3.55% (run cts-r2).
+- Coverage and mutants at both levels in CI; mutants caught 28 of 30 at the
+  top and 30 of 30 in the partition (run mutants-r2).
 
 Open:
-- `bonaire_hsm`: the skew schedule at the far macros and partitions (a second
-  buffer near each far pin), hold repair under the 10% cap, routing, GDS and
-  the whole `signoff run`; flat timing, skew, insertion and the top's scan
-  shift through the project's own scripts, which need the routed top.
+- `bonaire_hsm`: the request FIFOs' clock pins land 6 to 44 ps behind plan,
+  which leaves -34.4 ps of hold on their write data and -5.3 ps of setup on
+  `req_valid` after the tree; hit store 0 is 20 ps early and `cfg_clk_out`
+  34 ps late. Then detailed routing, GDS and the whole `signoff run`, and
+  flat timing, skew, insertion and the top's scan shift through the
+  project's own scripts, which need the routed top (run cts-r2).
+- In a session with two corners, the generated clocks `cfg_clk` and
+  `cfg_clk_out` take the other corner's latency, so the flow leaves their
+  hold to sign-off; their real margins are not yet known.
 - `make signoff` is written but has not yet been run from a clean checkout,
-  so its run time is not known.
+  so its run time is not known. The partition alone took 80 minutes to its
+  views on 8 threads and 15 minutes of sign-off on 5 cores (signoff-r3).
 - The top's own cell count is about twice the planned 13,000.
-- Surviving mutants, listed in `runs/mutants-r1.rst`.
-- RTL freeze is not declared.
+- Surviving mutants (top 5, 12 and 106; partition 105), listed in
+  `runs/mutants-r2.rst`.
 
 ## Targets and measured results
 
@@ -68,18 +85,19 @@ Open:
 | partition scan shift, four chains | pass | 832, 832, 832 and 901 flops pass (own script) | signoff-r3 | 7c5fae1 |
 | top's own cells at synthesis | planned 13,000 | 27,163 (209%) | place-r1 | 9a09791 |
 | placed WNS at SS, `hsm_layer` at depth 8 | -45 ps | -3.4 ps | signoff-r2 | 4893c7e |
-| placed WNS at SS, `bonaire_hsm` | -45 ps | -2.5 ps | place-r1 | 9a09791 |
-| `bonaire_hsm` after its first clock tree, setup / hold | 0 / 0 | -119.6 ps at SS / -535 ps at FF | cts-r1 | 53b1e86 |
-| hold-buffer area, top | 10% | 14.6% after the first clock tree | cts-r1 | 53b1e86 |
+| placed WNS at SS, `bonaire_hsm` | -45 ps | -4.6 ps | cts-r2 | 7b72926 |
+| `bonaire_hsm` after its clock tree, setup / hold (core_clk paths) | 0 / 0 | -5.3 ps / -34.4 ps, both at SS | cts-r2 | 7b72926 |
+| hold-buffer area, top | 10% | 3.55% after the clock tree | cts-r2 | 7b72926 |
+| scheduled clock pins against plan, top | 15 ps | hit stores -20.5 to -0.5 ps, partitions -9.6 to +2.8 ps, FIFOs +6 to +24 ps, cfg_clk_out +34 ps (at the tree) | cts-r2 | 7b72926 |
 | join occupancy (`bench_event_cycles`) | 1,122 cycles | 1,048 | signoff-r2 | 4893c7e |
 | mutants caught, all / control (top) | 85% / 70% | 28 of 30 / 19 of 20 | mutants-r2 | a7fb32d |
 | mutants caught, all / control (partition) | 85% / 70% | 30 of 30 / 19 of 20 | mutants-r2 | a7fb32d |
-| setup and hold at the top, flat timing | no violation | not yet routed | | |
-| `core_clk` skew across the hierarchy | 100 ps | top tree alone 52 ps at SS, before the scheduled pins; not measured flat | cts-r1 | 53b1e86 |
-| insertion delay from the top ports, `core_clk` and `lnk_clk` / `cfg_clk` | 595 / 714 ps | not yet built at the top | | |
+| setup and hold at the top, flat timing | no violation | not run: the top is not yet routed | | |
+| `core_clk` skew across the hierarchy | 100 ps | top registers 49.4 ps at SS; not measured flat | cts-r2 | 7b72926 |
+| insertion delay from the top ports, `core_clk` and `lnk_clk` / `cfg_clk` | 595 / 714 ps | top registers 309.7 to 359.1 ps for `core_clk` and 329.5 to 339.7 ps for `cfg_clk` at SS, estimated; not measured flat | cts-r2 | 7b72926 |
 | static IR drop per rail, whole chip | 3% | not yet run at the top | | |
 
-Figures at the top before its clock tree use ideal clocks and the macros'
+Figures at the top rest on the macros'
 typical-only view with a 10% derate, so they are estimates.
 
 ## Test command
