@@ -188,8 +188,9 @@ set route(hold_margin) 10
 set route(end_iteration) 64
 set route(case_ports) {scan_en}
 
-# routed repair, run only while routed timing misses
-set eco(slack_margin) 0
+# Routed repair is off: on the first routed top, repair_timing crashed in its unbuffer move.
+# The routed timing goes to sign-off as it stands.
+set eco(slack_margin) -1000000
 set eco(setup_margin) 5
 set eco(hold_margin) 5
 

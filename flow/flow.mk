@@ -167,7 +167,7 @@ gds_bonaire_hsm := $(gds_hsm_layer) \
   build/hsm_layer/8_final.gds
 
 gds_inputs_bonaire_hsm := build/hsm_layer/8_final.gds
-cts_inputs_bonaire_hsm := flow/scripts/schedule.tcl constraints/skew_schedule.tsv $(partition_timing_views)
+cts_inputs_bonaire_hsm := flow/scripts/schedule.tcl flow/scripts/rename_clock_nets.tcl constraints/skew_schedule.tsv $(partition_timing_views)
 
 $(foreach level,hsm_layer bonaire_hsm,$(eval $(call back_end,$(level))))
 

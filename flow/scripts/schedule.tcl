@@ -235,6 +235,8 @@ proc attach_clock_pins {detached} {
     incr index
   }
   utl::info FLW 40 "schedule: [remove_idle_repeaters] idle repeaters removed"
+  source $::env(FLOW_DIR)/scripts/rename_clock_nets.tcl
+  rename_clock_nets
   estimate_parasitics -placement
   foreach entry $detached {
     lassign $entry pattern offset root input measured
