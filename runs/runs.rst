@@ -79,6 +79,16 @@ the macros' typical-only timing view are estimates.
      - not routed
      - 4,607.1 after the tree
      - 7b72926
+   * - route-r1
+     - ``bonaire_hsm``
+     - routed, GDS, sign-off stopped before its end
+     - -8.8
+     - not recorded
+     - -65.6 (FF)
+     - 0
+     - not judged
+     - 4,711.8
+     - 9171f96
 
 Records: ``place-r1.rst`` (first placement of both levels), ``bench-r1.rst``
 (the workload against the join's throughput), ``mutants-r1.rst`` (mutants and
@@ -87,7 +97,8 @@ first whole sign-off, failing checks by class), ``signoff-r2.rst`` (the
 partition signed off), ``cts-r1.rst`` (the top's clock tree and skew
 schedule, and its sign-off on the placed database), ``signoff-r3.rst`` (the
 partition rebuilt and signed off again), ``mutants-r2.rst`` (tests for the
-survivors) and ``cts-r2.rst`` (the top's tree with the schedule built).
+survivors), ``cts-r2.rst`` (the top's tree with the schedule built) and
+``route-r1.rst`` (the top routed to GDS and its first sign-off).
 
 signoff-r2 ran on a partition database built with commit 4893c7e. Later
 commits changed the partition's SDC (scan output budgets), a speed-only part

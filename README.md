@@ -22,8 +22,11 @@ The design is not signed off. The partition `hsm_layer` is signed off:
 `signoff run signoff/hsm_layer.toml` gave SIGNOFF PASS on the database that
 `make` built from commit 7c5fae1 (run signoff-r3). The top `bonaire_hsm` is
 placed on its floorplan from the partition's routed views, has its clock
-tree with the skew schedule built (run cts-r2) and is globally routed without
-overflow; its detailed routing, GDS and whole sign-off are open.
+tree with the skew schedule built (run cts-r2), and is routed on M2 to M7
+with 0 router violations, filled and streamed to GDS (run route-r1). Its
+first whole sign-off run was stopped before its end; of the checks that
+ended, it misses setup by 8.8 ps and hold by up to 65.6 ps on the request
+FIFOs' write side, and slew on 3 pins.
 
 RTL freeze: the RTL is frozen at commit 0e45a3d, the last to change `rtl/`.
 Coverage on it is 100% of lines and branches in the partition (signoff-r3)
@@ -54,11 +57,11 @@ Closed:
 
 Open:
 - `bonaire_hsm`: the request FIFOs' clock pins land 6 to 44 ps behind plan,
-  which leaves -34.4 ps of hold on their write data and -5.3 ps of setup on
-  `req_valid` after the tree; hit store 0 is 20 ps early and `cfg_clk_out`
-  34 ps late. Then detailed routing, GDS and the whole `signoff run`, and
-  flat timing, skew, insertion and the top's scan shift through the
-  project's own scripts, which need the routed top (run cts-r2).
+  which leaves hold misses of -38.6 to -65.6 ps on their write data and
+  -8.8 ps of setup on `req_valid` (route-r1); hit store 0 is 20 ps early and
+  `cfg_clk_out` 34 ps late (cts-r2). Routed repair crashed and is off. A
+  whole `signoff run` to its end, drc among it, and flat timing and flat
+  skew and insertion through the project's own scripts are still to run.
 - In a session with two corners, the generated clocks `cfg_clk` and
   `cfg_clk_out` take the other corner's latency, so the flow leaves their
   hold to sign-off; their real margins are not yet known.
@@ -92,7 +95,9 @@ Open:
 | join occupancy (`bench_event_cycles`) | 1,122 cycles | 1,048 | signoff-r2 | 4893c7e |
 | mutants caught, all / control (top) | 85% / 70% | 28 of 30 / 19 of 20 | mutants-r2 | a7fb32d |
 | mutants caught, all / control (partition) | 85% / 70% | 30 of 30 / 19 of 20 | mutants-r2 | a7fb32d |
-| setup and hold at the top, flat timing | no violation | not run: the top is not yet routed | | |
+| setup and hold at the top, flat timing | no violation | not run; the top's own sign-off reads setup -8.8 ps (SS) and hold -65.6 ps (FF) | route-r1 | 9171f96 |
+| hold-buffer area and SLVT share, top, routed | 10% / 32% | 3.73% / 9.23% (own script) | route-r1 | 9171f96 |
+| top scan shift, 20 chains | pass | SCAN PASS (173 to 1,657 flops a chain, own script) | route-r1 | 9171f96 |
 | `core_clk` skew across the hierarchy | 100 ps | top registers 49.4 ps at SS; not measured flat | cts-r2 | 7b72926 |
 | insertion delay from the top ports, `core_clk` and `lnk_clk` / `cfg_clk` | 595 / 714 ps | top registers 309.7 to 359.1 ps for `core_clk` and 329.5 to 339.7 ps for `cfg_clk` at SS, estimated; not measured flat | cts-r2 | 7b72926 |
 | static IR drop per rail, whole chip | 3% | not yet run at the top | | |
