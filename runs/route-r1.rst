@@ -26,9 +26,14 @@ checks that had ended::
           u_request_queue1.u_fifo.u_macro/wdata_in[29], 139 endpoints
     OPEN  electrical: slew 0.332 ns against 0.32 at _27290_/Y and two more;
           scan_in[16] and scan_in[19] reach logic without a port buffer
+    PASS  routing (its only miss was the pending row, now removed)
+    OPEN  ir: static drop 7.04 % on VDD and 7.10 % on VSS (at most 2),
+          49.3 mV at u_result_queue1.u_fifo.u_macro, supplies at the 18
+          pin shapes on M9
 
-Routing, drc, clocks, sdc, constrained, exceptions, ir and record had not
-ended and are not judged.
+Drc, clocks, sdc, constrained, exceptions and record had not ended and are
+not judged. The drop sits at the east FIFO column, at the die's edge, far
+from the M9 pins; the grid near the edge columns needs more straps or pins.
 
 .. list-table::
    :header-rows: 1

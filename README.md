@@ -26,7 +26,8 @@ tree with the skew schedule built (run cts-r2), and is routed on M2 to M7
 with 0 router violations, filled and streamed to GDS (run route-r1). Its
 first whole sign-off run was stopped before its end; of the checks that
 ended, it misses setup by 8.8 ps and hold by up to 65.6 ps on the request
-FIFOs' write side, and slew on 3 pins.
+FIFOs' write side, slew on 3 pins, and static IR drop by 7.1% against 2%
+at the east FIFO column.
 
 RTL freeze: the RTL is frozen at commit 0e45a3d, the last to change `rtl/`.
 Coverage on it is 100% of lines and branches in the partition (signoff-r3)
@@ -100,7 +101,7 @@ Open:
 | top scan shift, 20 chains | pass | SCAN PASS (173 to 1,657 flops a chain, own script) | route-r1 | 9171f96 |
 | `core_clk` skew across the hierarchy | 100 ps | top registers 49.4 ps at SS; not measured flat | cts-r2 | 7b72926 |
 | insertion delay from the top ports, `core_clk` and `lnk_clk` / `cfg_clk` | 595 / 714 ps | top registers 309.7 to 359.1 ps for `core_clk` and 329.5 to 339.7 ps for `cfg_clk` at SS, estimated; not measured flat | cts-r2 | 7b72926 |
-| static IR drop per rail, whole chip | 3% | not yet run at the top | | |
+| static IR drop per rail, whole chip | 3% (2% at the top) | 7.04% VDD, 7.10% VSS at the top, worst at the east result FIFO | route-r1 | 9171f96 |
 
 Figures at the top rest on the macros'
 typical-only view with a 10% derate, so they are estimates.
