@@ -52,7 +52,8 @@ Closed:
   signed off in every mode and corner (run signoff-r3), with its own checks
   (hold buffers, SLVT share, scan shift) passing.
 - The top's clock tree with the scheduled pins within 10 ps of plan at the
-  hit stores and partitions, and hold buffers at 3.55% (run cts-r2).
+  partitions and seven of eight hit stores (hit store 0 is 20 ps early), and
+  hold buffers at 3.55% (run cts-r2).
 - Coverage and mutants at both levels in CI; mutants caught 28 of 30 at the
   top and 30 of 30 in the partition (run mutants-r2).
 
@@ -117,7 +118,8 @@ endpoints, constraints that match nothing, illegal macros, unconnected
 supplies), the floorplan and scan target check and its failing demonstration,
 `signoff run --early` on the placed partition and the synthesized top, and
 the four-state reset check. It took about 13 minutes in a clean clone with
-4 to 6 cores, and ends with `ci: 10 passed, 0 failed`.
+4 to 6 cores, and under 25 minutes on commit 7b72926 while sharing the
+machine with a flow run; it ends with `ci: 10 passed, 0 failed`.
 
 Other targets: `make place-hsm_layer place-bonaire_hsm` (the flow by stage),
 `make model` (protocol models), `make own-checks` and
