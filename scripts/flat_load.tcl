@@ -157,7 +157,50 @@ foreach instance $flat(instances) {
 if {$flat(clocks) eq "propagated"} {
   set ::clock_tree_built 1
 }
+
+# at_mean_arrival measures every register clock pin on each call, about ten seconds here. Each clock is measured once
+# and again only after a command other than a port delay, because port delays leave the clock arrivals as they are.
+set flat(arrivals) {}
+proc flat_forget_arrivals {args} {
+  set ::flat(arrivals) {}
+}
+proc flat_mean_arrival {clock} {
+  global flat
+  if {![dict exists $flat(arrivals) $clock]} {
+    dict set flat(arrivals) $clock [::flat_measured_at_mean_arrival $clock]
+  }
+  return [dict get $flat(arrivals) $clock]
+}
+proc flat_cache_mean_arrival {args} {
+  if {[info procs ::at_mean_arrival] eq ""} return
+  if {[info commands ::flat_measured_at_mean_arrival] ne ""} {
+    rename ::flat_measured_at_mean_arrival {}
+  }
+  rename ::at_mean_arrival ::flat_measured_at_mean_arrival
+  interp alias {} ::at_mean_arrival {} flat_mean_arrival
+  flat_forget_arrivals
+}
+set changes {}
+foreach pattern {set_* unset_* create_* remove_* delete_* reset_* read_* link_* connect_* disconnect_* make_* replace_* insert_* group_path} {
+  foreach command [info commands $pattern] {
+    if {$command ni {set_input_delay set_output_delay}} {
+      lappend changes $command
+    }
+  }
+}
+foreach command $changes {
+  trace add execution $command enter flat_forget_arrivals
+}
+trace add execution source leave flat_cache_mean_arrival
 read_sdc $flat(sdc)
+trace remove execution source leave flat_cache_mean_arrival
+foreach command $changes {
+  trace remove execution $command enter flat_forget_arrivals
+}
+if {[info commands ::flat_measured_at_mean_arrival] ne ""} {
+  rename ::at_mean_arrival {}
+  rename ::flat_measured_at_mean_arrival ::at_mean_arrival
+}
 
 # a command as sta defines it, also while the partition's constraints are replayed
 proc flat_original {command args} {
@@ -405,23 +448,25 @@ proc flat_check_annotation {} {
 }
 flat_check_annotation
 
-# worst slack of the paths that match the arguments, in ps
-proc flat_worst_slack {side {arguments {}}} {
+# worst slack of the paths that match the arguments, in ps, by max and min; a side without paths is left out
+proc flat_worst_slack {{arguments {}}} {
   sta::redirect_string_begin
-  report_checks -path_delay $side -format end -group_path_count 1 {*}$arguments
+  report_checks -path_delay min_max -format end -group_path_count 1 {*}$arguments
   set log [sta::redirect_string_end]
-  set worst ""
+  set worst {}
+  set side ""
   foreach line [split $log \n] {
+    if {[regexp {^(max|min)_delay/} $line -> side]} continue
     if {[regexp {(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+\((MET|VIOLATED)\)\s*$} $line -> required arrival slack]} {
-      if {$worst eq "" || $slack < $worst} {
-        set worst $slack
+      if {$side eq ""} {
+        flat_stop "unparsed report_checks output:\n$log"
+      }
+      if {![dict exists $worst $side] || $slack < [dict get $worst $side]} {
+        dict set worst $side $slack
       }
     }
   }
-  if {$worst eq ""} {
-    if {[string match "*No paths found*" $log]} {
-      return ""
-    }
+  if {![dict size $worst] && ![string match "*No paths found*" $log]} {
     flat_stop "unparsed report_checks output:\n$log"
   }
   return $worst

@@ -8,8 +8,9 @@ file mkdir $report_dir
 # slack
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded -digits 1 > $report_dir/setup.rpt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded -digits 1 > $report_dir/hold.rpt
-set slack(setup) [flat_worst_slack max]
-set slack(hold) [flat_worst_slack min]
+set worst [flat_worst_slack]
+set slack(setup) [dict get $worst max]
+set slack(hold) [dict get $worst min]
 
 # setup is judged at the slow corner, hold at both
 set judged(setup) [expr {$flat(corner) eq "SS"}]
@@ -20,11 +21,13 @@ foreach check {setup hold} {
 }
 
 # worst paths through partition pins, which no single level sees whole
+foreach instance $flat(instances) {
+  set through($instance) [flat_worst_slack [list -through [get_pins $instance/*]]]
+}
 foreach check {setup hold} side {max min} {
   foreach instance $flat(instances) {
-    set value [flat_worst_slack $side [list -through [get_pins $instance/*]]]
-    if {$value ne ""} {
-      flat_result "$check through $instance pins" [format "%.1f ps" $value] info
+    if {[dict exists $through($instance) $side]} {
+      flat_result "$check through $instance pins" [format "%.1f ps" [dict get $through($instance) $side]] info
     }
   }
 }
