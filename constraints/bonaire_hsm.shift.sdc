@@ -17,6 +17,12 @@ set_timing_derate -late 1.10 -cell_delay $macros
 # shift; scan_en also holds the cfg clock gate open
 set_case_analysis 1 [get_ports scan_en]
 
+# Functional inputs are held low by the chip for the whole shift, as in the shift testbench, so they
+# launch no transition; timed against the test clock, they only put hold buffers on mission paths.
+set held_inputs [get_ports {req_valid[*] req_data[*] run_ready[*] rx*_valid[*] rx*_header[*] rx*_data[*] axi_awvalid
+  axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready}]
+set_case_analysis 0 $held_inputs
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -29,13 +35,9 @@ set_input_delay {*}[at_mean_arrival test_clk] -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}[at_mean_arrival test_clk] -max 2000 [get_ports {scan_out[*]}]
 set_output_delay {*}[at_mean_arrival test_clk] -min 0 [get_ports {scan_out[*]}]
 
-# functional ports, held by the tester while shifting
-set held_inputs [get_ports {req_valid[*] req_data[*] run_ready[*] rx*_valid[*] rx*_header[*] rx*_data[*] axi_awvalid
-  axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready}]
+# functional outputs
 set held_outputs [get_ports {req_ready[*] run_valid[*] run_data[*] axi_awready axi_wready axi_bvalid axi_bresp[*]
   axi_arready axi_rvalid axi_rdata[*] axi_rresp[*] cfg_clk_out}]
-set_input_delay {*}[at_mean_arrival test_clk] -max 2000 $held_inputs
-set_input_delay {*}[at_mean_arrival test_clk] -min 0 $held_inputs
 set_output_delay {*}[at_mean_arrival test_clk] -max 2000 $held_outputs
 set_output_delay {*}[at_mean_arrival test_clk] -min 0 $held_outputs
 

@@ -17,7 +17,8 @@ counted from ``cfg_clk_out`` at the pin.
 Each ``lnk_clk_K`` comes from the receiver quad of layer ``K``, which sits
 south of partition ``K``. The link ports of a layer are timed against its own
 link clock with 3.33 ns outside. In scan shift the chip drives one test clock
-onto ``core_clk`` and every ``lnk_clk_K``.
+onto ``core_clk`` and every ``lnk_clk_K`` and holds every functional input
+low, which the ``shift`` constraints assume.
 
 Resets
 ------

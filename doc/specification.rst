@@ -422,10 +422,13 @@ flow builds it after the tree.
        register, -2.5 ps at placement), and adds to the macros' 50 ps input
        hold.
    * - request-FIFO macros
-     - +40 ps
-     - ``req_data`` enters the write port straight from the pin with a
-       minimum input delay of 0 (-21 ps of hold at placement against the
-       macro's 50 ps), while the read side has over 300 ps of setup slack.
+     - +20 ps
+     - ``req_data`` and ``req_valid`` reach the write port with 35% of the
+       period left, of which the macro's setup takes 104 ps at SS, while the
+       read side has over 300 ps of setup slack. The offset stays small
+       because the FIFO is a port register, which sign-off keeps within 5% of
+       the period of the register mean, and because a later write clock adds
+       to the hold that the write data needs from the pin.
    * - result-FIFO macros
      - +20 ps
      - The 50 ps input hold at FF, while the read data has over 400 ps of
@@ -457,6 +460,20 @@ repeated wire from the root covers in the register mean less 120 ps. Five
 buffers below the tree's root therefore delay every unscheduled register by
 about 70 ps, and the far pins tap above them. This raises the register mean
 at SS to about 330 ps, well inside the 595 ps insertion limit.
+
+The taps are chosen on placement estimates, and the routed tree moves the
+scheduled pins by up to 40 ps against the register mean. After routing, each
+scheduled ``core_clk`` pin is measured on the extracted parasitics at SS, and
+its offset buffer and repeaters are sized again to bring it back to plan.
+
+In shift the test clock enters each ``lnk_clk_K`` port as well. The link
+clocks reach the partitions straight from their ports, about 200 ps before
+the ``core_clk`` taps, so the partitions' crossings and link-clock scan chains
+would see that skew at the top although they meet timing in the partition
+alone. A chain of buffers before each partition's ``lnk_clk`` pin brings it
+level with the partition's ``core_clk`` pin at SS and FF. In ``func`` this
+only adds to the link clocks' insertion, and the link port budgets count from
+the link registers' mean arrival.
 
 Power and other caps
 ~~~~~~~~~~~~~~~~~~~~
@@ -498,6 +515,14 @@ column at the east edge. ``axi_regs``, ``clock_reset`` and the ``core_clk``
 and ``cfg_clk_out`` pins are at the north edge center. With partitions near
 87 x 58 um the die is near 390 x 135 um. The top routes signals up to M7 and
 carries power on M8 and M9.
+
+The top's grid has straps on M5 to M9, with its supply pins on M9 and M7
+straps over the partitions' M6 pins. A FIFO draws about 8.8 mA from a
+6 x 17 um outline, and fed through the core straps alone the FIFO columns
+dropped 7%. Each macro therefore has straps of its own on M5 to M7 over it,
+at 1.08 um (M5) and 2.16 um (M6, M7) over the FIFOs and at twice that pitch
+over the hit stores, where the top routes across them. The FIFOs' grid has
+no halo, so the single row between two stacked FIFOs keeps its core straps.
 
 Scan
 ----

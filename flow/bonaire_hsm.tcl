@@ -120,6 +120,7 @@ lappend floorplan(pins) top 0.505 0.58 [concat cfg_clk_out core_rst_n cfg_rst_n 
 # scan: the top's own chains, numbered from 16
 set scan(chains) {core_clk 3 cfg_clk 1}
 set scan(first_chain) 16
+set scan(after_port_buffer) 1
 
 # power grid: rails on M1 and M2, straps up to M9, joined to the partitions' M6 pins by M7
 set pdn(pins) M9
@@ -127,7 +128,7 @@ set pdn(straps) {
   M5 0.12 0.072 5.4 0.300
   M6 0.288 0.096 5.4 0.513
   M7 0.544 0.096 10.8 2.0
-  M8 1.6 0.4 21.6 4.0
+  M8 1.6 0.4 10.8 4.0
   M9 1.6 0.4 21.6 4.0
 }
 set pdn(connects) {
@@ -137,9 +138,24 @@ set pdn(connects) {
   M7 M8 {}
   M8 M9 0.114
 }
+
+# Each FIFO draws about 8.8 mA from 6 x 17 um. Fed through the core straps alone, the FIFO
+# columns dropped 7%, so the macros get straps of their own on M5 to M7. The FIFOs take no halo,
+# so that the single row between two stacked FIFOs keeps the core straps.
 set pdn(macro_grids) {
   partitions hsm_layer 1.08 {M6 M7}
-  memories {fakeram7_256x32 fakeregfile_32x46} 1.08 {M4 M5}
+  fifos fakeregfile_32x46 0 {M4 M5 M5 M6 M6 M7 M7 M8}
+  rams fakeram7_256x32 1.08 {M4 M5 M5 M6 M6 M7 M7 M8}
+}
+set pdn(macro_straps,fifos) {
+  M5 0.12 0.072 1.08 0.6
+  M6 0.288 0.096 2.16 0.5
+  M7 0.544 0.096 2.16 0.6
+}
+set pdn(macro_straps,rams) {
+  M5 0.12 0.072 2.16 0.6
+  M6 0.288 0.096 2.16 0.5
+  M7 0.544 0.096 5.4 0.6
 }
 
 # placement
@@ -186,12 +202,22 @@ set route(congestion_iterations) 50
 set route(setup_margin) 20
 set route(hold_margin) 10
 set route(end_iteration) 64
+set route(slew_margin) 10
 set route(case_ports) {scan_en}
 
-# Routed repair is off: on the first routed top, repair_timing crashed in its unbuffer move.
-# The routed timing goes to sign-off as it stands.
-set eco(slack_margin) -1000000
+# Routed repair leaves out the unbuffer move, in which repair_timing crashed on the first routed top.
+set eco(slack_margin) 0
 set eco(setup_margin) 5
+set eco(setup_moves) {sizeup,swap,vt_swap}
+set eco(trim_schedule) 1
+set eco(trim_slew) 60
+set eco(balance_pins) {}
+foreach layer {0 1 2 3} {
+  lappend eco(balance_pins) u_layer$layer/lnk_clk u_layer$layer/core_clk
+}
+set eco(balance_buffer) BUFx2_ASAP7_75t_L
+set eco(balance_masters) {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set eco(balance_limit) 40
 set eco(hold_margin) 5
 
 # finishing

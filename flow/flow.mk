@@ -103,6 +103,16 @@ $(foreach level,hsm_layer bonaire_hsm,$(eval $(call flow_level,$(level))))
 # clock tree, routing, ECO and finishing, one checkpoint a stage
 BACK_SCRIPTS := $(FLOW_SCRIPTS) flow/scripts/corners.tcl flow/scripts/clocks.tcl
 
+# hold of the scan paths, in shift mode, on the routed database
+define eco_shift_pass
+	@echo "$(1): eco shift"
+	@$(call flow_env,$(1)) FLOW_ECO_IN=7_3_eco $(OPENROAD) -no_init -no_splash -exit flow/scripts/eco_extract.tcl \
+	  > build/$(1)/logs/eco_extract_shift.log 2>&1 || { tail -20 build/$(1)/logs/eco_extract_shift.log; exit 1; }
+	@$(call flow_env,$(1)) FLOW_SDC=constraints/$(1).shift.sdc FLOW_ECO_IN=7_3_eco FLOW_ECO_PASS=shift \
+	  $(OPENROAD) -no_init -no_splash -exit flow/scripts/eco.tcl > build/$(1)/logs/eco_shift.log 2>&1 \
+	  || { tail -20 build/$(1)/logs/eco_shift.log; exit 1; }
+endef
+
 define back_end
 build/$(1)/stamps/cts.md5: FORCE build/$(1)/5_place.odb $(cts_inputs_$(1))
 	@$(STAMP) $$@ synth,floorplan,place,cts flow/$(1).tcl build/$(1)/5_place.odb constraints/$(1).func.sdc \
@@ -127,11 +137,12 @@ build/$(1)/7_2_route.odb: build/$(1)/stamps/route.md5
 
 build/$(1)/stamps/eco.md5: FORCE build/$(1)/7_2_route.odb
 	@$(STAMP) $$@ synth,floorplan,place,cts,route,eco flow/$(1).tcl build/$(1)/7_2_route.odb \
-	  constraints/$(1).func.sdc $(BACK_SCRIPTS) flow/scripts/eco_extract.tcl flow/scripts/eco.tcl
+	  constraints/$(1).func.sdc $(BACK_SCRIPTS) flow/scripts/eco_extract.tcl flow/scripts/eco.tcl $(eco_inputs_$(1))
 
 build/$(1)/7_3_eco.odb: build/$(1)/stamps/eco.md5
 	$(call openroad_stage,$(1),eco_extract)
 	$(call openroad_stage,$(1),eco)
+	$(if $(filter shift,$(eco_passes_$(1))),$(call eco_shift_pass,$(1)))
 
 build/$(1)/stamps/final.md5: FORCE build/$(1)/7_3_eco.odb
 	@$(STAMP) $$@ synth,floorplan,place,cts,route,final flow/$(1).tcl build/$(1)/7_3_eco.odb \
@@ -167,6 +178,9 @@ gds_bonaire_hsm := $(gds_hsm_layer) \
   build/hsm_layer/8_final.gds
 
 gds_inputs_bonaire_hsm := build/hsm_layer/8_final.gds
+eco_passes_bonaire_hsm := func shift
+eco_inputs_bonaire_hsm := flow/scripts/schedule.tcl flow/scripts/trim_schedule.tcl constraints/skew_schedule.tsv \
+  constraints/bonaire_hsm.shift.sdc
 cts_inputs_bonaire_hsm := flow/scripts/schedule.tcl flow/scripts/rename_clock_nets.tcl constraints/skew_schedule.tsv $(partition_timing_views)
 
 $(foreach level,hsm_layer bonaire_hsm,$(eval $(call back_end,$(level))))

@@ -134,7 +134,9 @@ proc repair_hold {margin} {
   global cts
   set skipped {}
   if {[info exists cts(hold_skip_clocks)]} {
-    set skipped [get_clocks $cts(hold_skip_clocks)]
+    set skipped [get_clocks -quiet $cts(hold_skip_clocks)]
+  }
+  if {[llength $skipped]} {
     set_false_path -hold -from $skipped
     set_false_path -hold -to $skipped
   }

@@ -2,13 +2,22 @@ source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/scripts/corners.tcl
 source $::env(FLOW_DIR)/scripts/clocks.tcl
 set ::clock_tree_built 1
-load_corners $build/7_2_route.odb $cts(corners)
+
+# A second pass in shift mode repairs the hold of the scan paths, which the mission constraints
+# leave untimed. It reads the first pass's database and writes it again.
+set source 7_2_route
+set pass func
+if {[info exists ::env(FLOW_ECO_PASS)]} {
+  set source $::env(FLOW_ECO_IN)
+  set pass $::env(FLOW_ECO_PASS)
+}
+load_corners $build/$source.odb $cts(corners)
 set_propagated_clock [all_clocks]
 set_layers
 foreach scene [sta::scenes] {
-  read_spef -corner $scene $build/7_2_route.spef
+  read_spef -corner $scene $build/$source.spef
 }
-report_corner_slack eco_before
+report_corner_slack eco_${pass}_before
 
 set block [ord::get_db_block]
 set before {}
@@ -17,10 +26,16 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# scheduled clock pins back to their offsets
+if {$pass eq "func" && [info exists eco(trim_schedule)] && $eco(trim_schedule)} {
+  source $::env(FLOW_DIR)/scripts/trim_schedule.tcl
+}
+
 # timing only while the routed database still misses
 set missed 0
+set sides [expr {$pass eq "func" ? {max min} : {min}}]
 foreach scene $cts(corners) {
-  foreach side {max min} {
+  foreach side $sides {
     set slack [scene_slack $scene $side]
     if {$slack ne "" && $slack < $eco(slack_margin)} {
       set missed 1
@@ -28,7 +43,13 @@ foreach scene $cts(corners) {
   }
 }
 if {$missed} {
-  repair_timing -setup -setup_margin $eco(setup_margin) -sequence $place(setup_moves) -skip_last_gasp
+  set moves $place(setup_moves)
+  if {[info exists eco(setup_moves)]} {
+    set moves $eco(setup_moves)
+  }
+  if {$pass eq "func"} {
+    repair_timing -setup -setup_margin $eco(setup_margin) -sequence $moves -skip_last_gasp
+  }
   repair_hold $eco(hold_margin)
 }
 
@@ -68,8 +89,8 @@ dict for {name net} $touched {
 utl::info FLW 50 "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental
 if {[dict size $touched]} {
-  detailed_route -droute_end_iter $route(end_iteration) -output_drc $build/reports/eco_drc.rpt -verbose 1
+  detailed_route -droute_end_iter $route(end_iteration) -output_drc $build/reports/eco_${pass}_drc.rpt -verbose 1
 }
-check_antennas -report_file $build/reports/eco_antenna.rpt
+check_antennas -report_file $build/reports/eco_${pass}_antenna.rpt
 check_placement -verbose
 save_checkpoint $build/7_3_eco.odb

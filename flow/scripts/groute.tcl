@@ -25,7 +25,11 @@ report_stage_timing grt_before_repair
 
 # repair against the routed estimate, rerouting what it touches
 global_route -start_incremental
-repair_design
+if {[info exists route(slew_margin)]} {
+  repair_design -slew_margin $route(slew_margin) -cap_margin $route(slew_margin)
+} else {
+  repair_design
+}
 repair_timing -setup -setup_margin $route(setup_margin) -sequence $place(setup_moves) -skip_last_gasp
 repair_hold $route(hold_margin)
 detailed_placement

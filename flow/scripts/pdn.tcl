@@ -27,11 +27,31 @@ foreach {lower upper cut_pitch} $pdn(connects) {
   }
 }
 
-# macros and partitions
+# Macros and partitions. A grid's connections take the cut pitch of the core grid's connection
+# between the same layers, because the default via arrays break the deck's cut spacing there.
+proc cut_pitch {lower upper} {
+  global pdn
+  foreach {core_lower core_upper pitch} $pdn(connects) {
+    if {$core_lower eq $lower && $core_upper eq $upper} {
+      return $pitch
+    }
+  }
+  return ""
+}
 foreach {name cells halo layers} $pdn(macro_grids) {
   define_pdn_grid -name $name -voltage_domains CORE -macro -cells $cells -halo [list $halo $halo $halo $halo]
+  if {[info exists pdn(macro_straps,$name)]} {
+    foreach {layer width spacing pitch offset} $pdn(macro_straps,$name) {
+      add_pdn_stripe -grid $name -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+    }
+  }
   foreach {lower upper} $layers {
-    add_pdn_connect -grid $name -layers [list $lower $upper]
+    set pitch [cut_pitch $lower $upper]
+    if {$pitch eq ""} {
+      add_pdn_connect -grid $name -layers [list $lower $upper]
+    } else {
+      add_pdn_connect -grid $name -layers [list $lower $upper] -cut_pitch $pitch
+    }
   }
 }
 

@@ -117,6 +117,20 @@ proc scan_connect {block chain ordered} {
   if {$previous eq "NULL"} {
     utl::error FLW 14 "scan: no net scan_in\[$chain\]"
   }
+  # where the port has a buffer, the chain starts behind it
+  global scan
+  if {[info exists scan(after_port_buffer)] && $scan(after_port_buffer)} {
+    foreach iterm [$previous getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match input* [$inst getName]]} continue
+      set output [$inst findITerm Y]
+      if {[$output getNet] eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_in_buffered\[$chain\]"]
+        $output connect $net
+      }
+      set previous [$output getNet]
+    }
+  }
   foreach inst $ordered {
     set si [$inst findITerm SI]
     $si disconnect

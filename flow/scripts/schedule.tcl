@@ -272,9 +272,22 @@ proc place_tap {entry index target {extras 0}} {
     set distance [expr {(abs([lindex $origin 0] - [lindex $destination 0]) \
       + abs([lindex $origin 1] - [lindex $destination 1])) / 1000.0}]
     set predicted [expr {$arrival + $cts(offset_allowance) + $distance * $cts(offset_wire_delay)}]
-    lappend ranked [list [expr {abs($predicted - $target)}] $net $origin $distance]
+    lappend ranked [list [expr {abs($predicted - $target)}] $net $origin $distance $predicted]
   }
   set ranked [lsort -real -index 0 $ranked]
+
+  # The first trial shows how far the linear chain estimate is off for this pin, and the
+  # candidates are ranked again with that bias; the estimate ran late at the FIFO columns.
+  lassign [lindex $ranked 0] -> net origin distance predicted
+  build_chain $input $net $origin $destination clock_chain_$index
+  offset_error $measured $scene $target $clock
+  set bias [expr {[pin_clock_arrival [sta_pin $measured] $scene $clock] - $predicted}]
+  set reranked {}
+  foreach candidate $ranked {
+    lassign $candidate -> net origin distance predicted
+    lappend reranked [list [expr {abs($predicted + $bias - $target)}] $net $origin $distance $predicted]
+  }
+  set ranked [lsort -real -index 0 $reranked]
   set best ""
   foreach candidate [lrange $ranked 0 [expr {$cts(offset_trials) - 1}]] {
     lassign $candidate predicted net origin
