@@ -461,19 +461,12 @@ buffers below the tree's root therefore delay every unscheduled register by
 about 70 ps, and the far pins tap above them. This raises the register mean
 at SS to about 330 ps, well inside the 595 ps insertion limit.
 
-The taps are chosen on placement estimates, and the routed tree moves the
-scheduled pins by up to 40 ps against the register mean. After routing, each
-scheduled ``core_clk`` pin is measured on the extracted parasitics at SS, and
-its offset buffer and repeaters are sized again to bring it back to plan.
-
-In shift the test clock enters each ``lnk_clk_K`` port as well. The link
-clocks reach the partitions straight from their ports, about 200 ps before
-the ``core_clk`` taps, so the partitions' crossings and link-clock scan chains
-would see that skew at the top although they meet timing in the partition
-alone. A chain of buffers before each partition's ``lnk_clk`` pin brings it
-level with the partition's ``core_clk`` pin at SS and FF. In ``func`` this
-only adds to the link clocks' insertion, and the link port budgets count from
-the link registers' mean arrival.
+Each tap is chosen in two steps: candidate taps are ranked by their arrival
+plus a linear estimate of the chain, the best one is built and measured, and
+the candidates are ranked again with the difference as a bias for that pin
+before the best few are built, measured and sized. The taps are chosen on
+placement estimates, and routing moves the scheduled pins by up to 45 ps
+against the register mean.
 
 Power and other caps
 ~~~~~~~~~~~~~~~~~~~~

@@ -209,15 +209,6 @@ set route(case_ports) {scan_en}
 set eco(slack_margin) 0
 set eco(setup_margin) 5
 set eco(setup_moves) {sizeup,swap,vt_swap}
-set eco(trim_schedule) 1
-set eco(trim_slew) 60
-set eco(balance_pins) {}
-foreach layer {0 1 2 3} {
-  lappend eco(balance_pins) u_layer$layer/lnk_clk u_layer$layer/core_clk
-}
-set eco(balance_buffer) BUFx2_ASAP7_75t_L
-set eco(balance_masters) {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
-set eco(balance_limit) 40
 set eco(hold_margin) 5
 
 # finishing

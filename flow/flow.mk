@@ -179,8 +179,7 @@ gds_bonaire_hsm := $(gds_hsm_layer) \
 
 gds_inputs_bonaire_hsm := build/hsm_layer/8_final.gds
 eco_passes_bonaire_hsm := func shift
-eco_inputs_bonaire_hsm := flow/scripts/schedule.tcl flow/scripts/trim_schedule.tcl constraints/skew_schedule.tsv \
-  constraints/bonaire_hsm.shift.sdc
+eco_inputs_bonaire_hsm := constraints/bonaire_hsm.shift.sdc
 cts_inputs_bonaire_hsm := flow/scripts/schedule.tcl flow/scripts/rename_clock_nets.tcl constraints/skew_schedule.tsv $(partition_timing_views)
 
 $(foreach level,hsm_layer bonaire_hsm,$(eval $(call back_end,$(level))))

@@ -26,11 +26,6 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# scheduled clock pins back to their offsets
-if {$pass eq "func" && [info exists eco(trim_schedule)] && $eco(trim_schedule)} {
-  source $::env(FLOW_DIR)/scripts/trim_schedule.tcl
-}
-
 # timing only while the routed database still misses
 set missed 0
 set sides [expr {$pass eq "func" ? {max min} : {min}}]
