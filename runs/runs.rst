@@ -89,6 +89,16 @@ the macros' typical-only timing view are estimates.
      - not judged
      - 4,711.8
      - 9171f96
+   * - route-r2, signoff-r4
+     - ``bonaire_hsm``
+     - routed with ECO in func and shift, GDS, whole sign-off
+     - +13.8
+     - 0
+     - -36.4 (func FF); -125.0 (shift SS)
+     - 0
+     - 0 beyond stock rules
+     - 4,702.3
+     - 69b09d9
 
 Records: ``place-r1.rst`` (first placement of both levels), ``bench-r1.rst``
 (the workload against the join's throughput), ``mutants-r1.rst`` (mutants and
@@ -98,7 +108,9 @@ partition signed off), ``cts-r1.rst`` (the top's clock tree and skew
 schedule, and its sign-off on the placed database), ``signoff-r3.rst`` (the
 partition rebuilt and signed off again), ``mutants-r2.rst`` (tests for the
 survivors), ``cts-r2.rst`` (the top's tree with the schedule built) and
-``route-r1.rst`` (the top routed to GDS and its first sign-off).
+``route-r1.rst`` (the top routed to GDS and its first sign-off),
+``route-r2.rst`` (the top's macro grid, schedule and routed repair reworked)
+and ``signoff-r4.rst`` (the top's first whole sign-off run).
 
 signoff-r2 ran on a partition database built with commit 4893c7e. Later
 commits changed the partition's SDC (scan output budgets), a speed-only part

@@ -129,9 +129,36 @@ if {[llength [get_clocks -quiet core_clk]]} {
       dict set scheduled $name [list $latency $planned]
     }
   }
+  # a scheduled tree pin or port, such as the cfg_clk gate, counts by its own arrival
   foreach {pattern offset} $schedule {
-    if {![dict exists $matched $pattern]} {
-      flat_fail "scheduled pin $pattern matches no core_clk register"
+    if {[dict exists $matched $pattern]} continue
+    set objects [concat [get_pins -quiet $pattern] [get_ports -quiet $pattern]]
+    if {![llength $objects]} {
+      flat_fail "scheduled pin $pattern matches no pin or port"
+      continue
+    }
+    foreach object $objects {
+      set pin $object
+      if {[llength [get_ports -quiet [get_full_name $object]]]} {
+        set pin [sta::get_port_pin $object]
+      } elseif {[get_property $object is_hierarchical]} {
+        # a partition's clock pin: its registers count in the skew above, at their own arrival
+        puts "clock_skew: [get_full_name $object] is a partition pin, judged by its registers"
+        continue
+      }
+      set clocks [clock_arrivals $pin]
+      set latency ""
+      foreach clock {core_clk cfg_clk cfg_clk_out} {
+        if {[dict exists $clocks $clock]} {
+          set latency [dict get $clocks $clock]
+          break
+        }
+      }
+      if {$latency eq ""} {
+        flat_fail "scheduled pin [get_full_name $object] has no core_clk arrival"
+        continue
+      }
+      dict set scheduled [get_full_name $object] [list $latency $offset]
     }
   }
   if {$bad_schedule && ![dict size $scheduled]} {
