@@ -22,16 +22,16 @@ The design is not signed off. The partition `hsm_layer` is signed off:
 `signoff run signoff/hsm_layer.toml` gave SIGNOFF PASS on the database that
 `make` built from commit 7c5fae1 (run signoff-r3). The top `bonaire_hsm` is
 routed to GDS with its skew schedule, its macro grid and a routed repair in
-`func` and `shift` (run route-r2, commit 69b09d9), and its whole sign-off
-run (signoff-r4) passes every check but four: hold on the request FIFOs'
-write data (-36.4 ps at FF), hold at the first flop of scan chain 19 in
-shift (-125 ps at SS), slew on two long nets (0.336 ns against 0.32) and
-static drop on VSS (2.57% against 2%). The project's flat timing and flat
-skew checks fail as listed under Open.
+`func` and `shift` (run route-r2, commit 69b09d9). Its whole sign-off run
+(signoff-r4) passes every check except slack, electrical and ir: hold on the
+request FIFOs' write data (-36.4 ps at FF), hold at the first flop of scan
+chain 19 in shift (-125 ps at SS), slew on two long nets (0.336 ns against
+0.32) and static drop on VSS (2.57% against 2%). The project's flat timing
+and flat skew checks fail as listed under Open.
 
 RTL freeze: the RTL is frozen at commit 0e45a3d, the last to change `rtl/`.
 Coverage on it is 100% of lines and branches in the partition (signoff-r3)
-and 99.7% at the top. Later fixes are made in the layout and constraints.
+and at the top (signoff-r4). Later fixes are made in the layout and constraints.
 
 Die outlines, as built:
 
