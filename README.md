@@ -76,12 +76,12 @@ Open:
   SS against 0.32): routed repair does not yet run `repair_design`.
 - `bonaire_hsm` static drop on VSS 2.57% at a hold buffer 4.4 um from the
   first M5 strap at the core's west edge; VDD passes.
-- Skew schedule, flat at SS (own `clock_skew`): `core_clk` skew 171.6 ps
-  across the hierarchy against 100, with the `cfg_clk` registers 124 ps
+- Skew schedule, flat at SS (own `clock_skew`, route-r2): `core_clk` skew
+  171.6 ps across the hierarchy against 100 (102.6 ps at FF), with the `cfg_clk` registers 124 ps
   late, and scheduled pins up to 36 ps off plan at the hit stores, 56 ps at
   result FIFO 1 and 115 ps at `cfg_clk_out`. The flow's schedule trim after
   routing was tried and dropped (route-r2).
-- Flat timing (own `flat_timing`): setup -8.9 ps at SS on `stat_sel` into
+- Flat timing (own `flat_timing`, route-r2): setup -8.9 ps at SS on `stat_sel` into
   `u_layer3` (the top alone meets setup); hold -25.7 / -42.9 ps (func SS /
   FF, request FIFOs as above) and -175.7 / -134.5 ps (shift SS / FF) inside
   the partitions, where the link clocks reach each partition about 200 ps
@@ -92,7 +92,7 @@ Open:
   them is wrong; the schedule's `cfg_clk` gate offset was planned on it.
 - `make signoff` has not yet been run from a clean checkout. Measured stage
   times on 8 threads: the partition 80 minutes to its views, the top about
-  2.5 hours from its floorplan to GDS, its sign-off 40 minutes on 14 cores.
+  2.5 hours from its floorplan to GDS, its sign-off 38 minutes on 14 cores (signoff-r4).
 - The top's own cell count is about twice the planned 13,000.
 - Surviving mutants (top 5, 12 and 106; partition 105), listed in
   `runs/mutants-r2.rst`.
