@@ -438,10 +438,12 @@ flow builds it after the tree.
      - Tapped earlier by the partition's internal insertion (its mean at SS),
        so the partition's registers land at the mean of the top's.
    * - ``cfg_clk`` gate
-     - -40 ps
+     - -125 ps
      - Tapped earlier by the depth of the ``cfg_clk`` branch, so the AXI4-Lite
        registers land at the ``core_clk`` mean and paths between the two
-       clocks see no skew.
+       clocks see no skew. The branch from the gate to its registers is
+       123 ps at SS in single-corner timing (route-r2); the first plan of
+       -40 ps rested on two-corner sessions, which read it short.
    * - ``cfg_clk_out``
      - 0
      - Driven from a leaf of the ``cfg_clk`` tree balanced to the AXI4-Lite

@@ -142,10 +142,13 @@ set pdn(connects) {
 # Each FIFO draws about 8.8 mA from 6 x 17 um. Fed through the core straps alone, the FIFO
 # columns dropped 7%, so the macros get straps of their own on M5 to M7. The FIFOs take no halo,
 # so that the single row between two stacked FIFOs keeps the core straps.
+# The partitions' and hit stores' grid halo is 0.9 um, inside their 1.08 um placement halo:
+# at 1.08 the core's M5 straps stopped one rail short of the first row beyond the halo, whose
+# outer rail was then fed only along M2 (2.57% static drop at a cell at the die's west edge).
 set pdn(macro_grids) {
-  partitions hsm_layer 1.08 {M6 M7}
+  partitions hsm_layer 0.9 {M6 M7}
   fifos fakeregfile_32x46 0 {M4 M5 M5 M6 M6 M7 M7 M8}
-  rams fakeram7_256x32 1.08 {M4 M5 M5 M6 M6 M7 M7 M8}
+  rams fakeram7_256x32 0.9 {M4 M5 M5 M6 M6 M7 M7 M8}
 }
 set pdn(macro_straps,fifos) {
   M5 0.12 0.072 1.08 0.6
@@ -196,6 +199,11 @@ set cts(hold_margin) 12
 set cts(hold_buffer_percent) 30
 set cts(hold_skip_clocks) {cfg_clk cfg_clk_out}
 set cts(hold_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# req_data reaches the request FIFOs' write ports with a setup window at SS and a hold window
+# at FF that barely overlap, so hold buffers are chosen for the least delay lost from SS to FF:
+# a BUFx4 in SLVT keeps 1/2.15 of its late SS delay as early FF delay, a BUFx2 in RVT 1/2.67
+# (kit tables, worst edge, 25 ps slew at SS and 10 ps at FF, 1.5 fF, with the 5% derates).
+set cts(hold_buffers) {BUFx4_ASAP7_75t_SL}
 
 # routing, judged at global route before detailed routing starts
 set route(congestion_iterations) 50
@@ -210,6 +218,7 @@ set eco(slack_margin) 0
 set eco(setup_margin) 5
 set eco(setup_moves) {sizeup,swap,vt_swap}
 set eco(hold_margin) 5
+set eco(slew_margin) 10
 
 # finishing
 set final(fill_cells) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

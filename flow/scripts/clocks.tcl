@@ -131,7 +131,7 @@ proc is_macro_pin {pin} {
 # fast one, so hold on its paths is misjudged here. Those clocks are left to sign-off, which
 # loads one corner at a time.
 proc repair_hold {margin} {
-  global cts
+  global cts place
   set skipped {}
   if {[info exists cts(hold_skip_clocks)]} {
     set skipped [get_clocks -quiet $cts(hold_skip_clocks)]
@@ -141,8 +141,24 @@ proc repair_hold {margin} {
     set_false_path -hold -to $skipped
   }
   unset_dont_use $cts(hold_cells)
+  # A level may give hold repair only the buffers whose delay shrinks least from the slow
+  # corner to the fast one, where a port path's setup window at SS and hold window at FF
+  # barely overlap; every other buffer is barred for the repair and restored after it.
+  set barred {}
+  if {[info exists cts(hold_buffers)]} {
+    foreach cell [get_lib_cells -quiet {*/BUF* */HB*}] {
+      if {[lsearch -exact $cts(hold_buffers) [get_name $cell]] < 0} {
+        lappend barred $cell
+      }
+    }
+    set_dont_use $barred
+  }
   if {[catch {repair_timing -hold -hold_margin $margin -max_buffer_percent $cts(hold_buffer_percent)} message]} {
     utl::warn FLW 36 "hold repair stopped: $message"
+  }
+  if {[llength $barred]} {
+    unset_dont_use $barred
+    set_dont_use $place(dont_use)
   }
   set_dont_use $cts(hold_cells)
   if {[llength $skipped]} {

@@ -11,13 +11,23 @@ if {[info exists ::env(FLOW_ECO_PASS)]} {
   set source $::env(FLOW_ECO_IN)
   set pass $::env(FLOW_ECO_PASS)
 }
-load_corners $build/$source.odb $cts(corners)
+# The shift pass loads one corner a session, since with several the register mean that the
+# scan port budgets count from mixes the corners' latencies.
+set corners $cts(corners)
+if {[info exists ::env(FLOW_ECO_CORNERS)]} {
+  set corners $::env(FLOW_ECO_CORNERS)
+}
+load_corners $build/$source.odb $corners
+set tag $pass
+if {[info exists ::env(FLOW_ECO_CORNERS)]} {
+  append tag _[join $corners _]
+}
 set_propagated_clock [all_clocks]
 set_layers
 foreach scene [sta::scenes] {
   read_spef -corner $scene $build/$source.spef
 }
-report_corner_slack eco_${pass}_before
+report_corner_slack eco_${tag}_before
 
 set block [ord::get_db_block]
 set before {}
@@ -29,13 +39,18 @@ global_route -start_incremental
 # timing only while the routed database still misses
 set missed 0
 set sides [expr {$pass eq "func" ? {max min} : {min}}]
-foreach scene $cts(corners) {
+foreach scene $corners {
   foreach side $sides {
     set slack [scene_slack $scene $side]
     if {$slack ne "" && $slack < $eco(slack_margin)} {
       set missed 1
     }
   }
+}
+# A level may repair slew and capacitance again on the routed parasitics: long nets into a
+# partition's pins broke the slew limit at SS after routing.
+if {$pass eq "func" && [info exists eco(slew_margin)]} {
+  repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(slew_margin)
 }
 if {$missed} {
   set moves $place(setup_moves)
@@ -84,8 +99,8 @@ dict for {name net} $touched {
 utl::info FLW 50 "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental
 if {[dict size $touched]} {
-  detailed_route -droute_end_iter $route(end_iteration) -output_drc $build/reports/eco_${pass}_drc.rpt -verbose 1
+  detailed_route -droute_end_iter $route(end_iteration) -output_drc $build/reports/eco_${tag}_drc.rpt -verbose 1
 }
-check_antennas -report_file $build/reports/eco_${pass}_antenna.rpt
+check_antennas -report_file $build/reports/eco_${tag}_antenna.rpt
 check_placement -verbose
 save_checkpoint $build/7_3_eco.odb
