@@ -182,6 +182,11 @@ set cts(cluster_size) 24
 set cts(cluster_diameter) 40
 set cts(schedule) constraints/skew_schedule.tsv
 set cts(offset_buffer) BUFx8_ASAP7_75t_L
+# The request FIFOs' write clock: an RVT HB4xp67 ahead of the offset buffer, 114 ps at SS and
+# 42 ps at FF (2.7 times) against about 1.7 times for the tree's LVT buffers, so that for the
+# planned arrival at SS the pin arrives about 25 ps earlier against the register mean at FF,
+# where req_data needs 50 ps of macro hold from the pin.
+set cts(offset_shaping) {u_request_queue*.u_fifo.u_macro/*clk {HB4xp67_ASAP7_75t_R}}
 set cts(offset_repeater) BUFx12f_ASAP7_75t_L
 set cts(offset_segment) 100
 set cts(offset_stub) 20

@@ -63,8 +63,8 @@ proc detach_clock_pins {schedule} {
       lassign [clamp_to_core [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] x y
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
-      lappend detached [list $pattern $offset $root [$buffer findITerm A] \
-        $inst_name/[[$first getMTerm] getName]]
+      set input [shape_offset $pattern $buffer $x $y]
+      lappend detached [list $pattern $offset $root $input $inst_name/[[$first getMTerm] getName]]
     }
   }
   return $detached
@@ -248,6 +248,38 @@ proc attach_clock_pins {detached} {
   }
 }
 
+# Delay cells ahead of an offset buffer, for pins listed in cts(offset_shaping). A cell whose
+# delay shrinks more from SS to FF than the tree's buffers do makes the pin's tap earlier for the
+# same arrival at SS, so the pin arrives earlier against the register mean at FF: the request
+# FIFOs' write ports then need less hold from the pin at FF without losing setup at SS. Returns
+# the input that the chain from the tap drives.
+proc shape_offset {pattern buffer x y} {
+  global cts shaped_offsets
+  set input [$buffer findITerm A]
+  if {![info exists cts(offset_shaping)] || ![dict exists $cts(offset_shaping) $pattern]} {
+    return $input
+  }
+  set block [ord::get_db_block]
+  set step 0
+  foreach master [lreverse [dict get $cts(offset_shaping) $pattern]] {
+    incr step
+    set name clock_shape_[string range [$buffer getName] 13 end]_$step
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$cell findITerm Y] connect $net
+    $input connect $net
+    foreach supply {VDD VSS} {
+      [$cell findITerm $supply] connect [$block findNet $supply]
+    }
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    dict set shaped_offsets $name $buffer
+    set input [$cell findITerm A]
+  }
+  return $input
+}
+
 # choose the tap of one scheduled pin, build its chain and size it
 proc place_tap {entry index target {extras 0}} {
   global cts
@@ -418,9 +450,12 @@ proc remove_idle_repeaters {} {
 proc size_chain {chain inst measured scene target clock} {
   global cts
   set error [offset_error $measured $scene $target $clock]
+  global shaped_offsets
   set sized $chain
   if {[string match clock_offset_* [$inst getName]]} {
     lappend sized $inst
+  } elseif {[info exists shaped_offsets] && [dict exists $shaped_offsets [$inst getName]]} {
+    lappend sized [dict get $shaped_offsets [$inst getName]]
   }
   foreach cell [lreverse $sized] {
     set master [$cell getMaster]
