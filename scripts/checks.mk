@@ -38,6 +38,10 @@ own-checks:
 	  --netlist $(NETLIST_hsm_layer) --out $(OWN_OUT)/scan_shift/hsm_layer) \
 	$(call own_run,scan_shift_bonaire_hsm,$(PYTHON) scripts/scan_shift.py --top bonaire_hsm \
 	  --netlist $(NETLIST_hsm_layer) --netlist $(NETLIST_bonaire_hsm) --out $(OWN_OUT)/scan_shift/bonaire_hsm) \
+	$(call own_run,scan_poison_hsm_layer,$(PYTHON) scripts/scan_shift.py --top hsm_layer --poison \
+	  --netlist $(NETLIST_hsm_layer) --out $(OWN_OUT)/scan_poison/hsm_layer) \
+	$(call own_run,scan_poison_bonaire_hsm,$(PYTHON) scripts/scan_shift.py --top bonaire_hsm --poison \
+	  --netlist $(NETLIST_hsm_layer) --netlist $(NETLIST_bonaire_hsm) --out $(OWN_OUT)/scan_poison/bonaire_hsm) \
 	$(call own_run,reset_xcheck,$(PYTHON) scripts/reset_xcheck.py --out $(OWN_OUT)/xcheck) \
 	$(call own_run,cell_mix_hsm_layer,ODB=$(ODB_hsm_layer) HOLD_LIMIT_PCT=8 $(OWN_OPENROAD) scripts/cell_mix.tcl) \
 	$(call own_run,cell_mix_bonaire_hsm,ODB=$(ODB_bonaire_hsm) HOLD_LIMIT_PCT=10 $(OWN_OPENROAD) scripts/cell_mix.tcl) \
@@ -54,6 +58,8 @@ own-checks-selftest:
 	  $(OWN_STA) scripts/clock_skew.tcl,scheduled pins off plan .*FAIL) \
 	$(call own_refuse,scan_shift_cut_chain,$(PYTHON) scripts/scan_shift.py --top hsm_layer --cut \
 	  --netlist $(NETLIST_hsm_layer) --out $(OWN_OUT)/selftest/scan_cut,SCAN FAIL) \
+	$(call own_refuse,scan_poison_si,$(PYTHON) scripts/scan_shift.py --top hsm_layer --poison --poison-pin SI \
+	  --netlist $(NETLIST_hsm_layer) --out $(OWN_OUT)/selftest/scan_poison_si,SCAN FAIL) \
 	$(call own_refuse,reset_xcheck_no_core_reset,$(PYTHON) scripts/reset_xcheck.py --no-core-reset \
 	  --out $(OWN_OUT)/selftest/xcheck,XCHECK FAIL) \
 	$(call own_refuse,cell_mix_slvt,ODB=$(ODB_hsm_layer) HOLD_LIMIT_PCT=8 BREAK_SLVT=1 $(OWN_OPENROAD) \

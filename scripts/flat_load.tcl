@@ -97,7 +97,8 @@ foreach vt {LVT RVT SLVT} {
     read_liberty [lindex $files 0]
   }
 }
-foreach macro {fakeram7_256x32 fakeregfile_32x46} {
+set flat(macros) {fakeram7_256x32 fakeregfile_32x46}
+foreach macro $flat(macros) {
   read_liberty [flat_need $libdir/$macro.lib]
 }
 
@@ -173,6 +174,12 @@ proc flat_mean_arrival {clock} {
 }
 proc flat_cache_mean_arrival {args} {
   if {[info procs ::at_mean_arrival] eq ""} return
+  # Sign-off's measure leaves the macros out of the register mean, but finds them in the database,
+  # which sta does not have; without this the mean counted the macros and a hit store could serve
+  # as the reference pin of the scan ports.
+  if {[info procs ::clock_arrival::macros] ne ""} {
+    proc ::clock_arrival::macros {} { return $::flat(macros) }
+  }
   if {[info commands ::flat_measured_at_mean_arrival] ne ""} {
     rename ::flat_measured_at_mean_arrival {}
   }
@@ -351,6 +358,33 @@ foreach instance $flat(instances) {
 if {[llength $flat(instances)]} {
   puts "$flat(script): partition exceptions applied in [llength $flat(instances)] instances,\
     $flat(skipped) on partition ports left to the top's constraints"
+}
+# Shift mode: with scan_en high every scan flop passes SI and does not sample D, and no non-scan
+# flop or macro read port reaches a chain. The scan shift check with --poison shows both: with X at
+# every scan flop's D, on every non-scan flop's output and on every macro read port, every chain
+# still shifts. Paths into scan flops' D pins, non-scan flops and macros are therefore not timed in
+# shift mode. A partition alone times them only because the test clock reaches its link and core
+# clock pins at once; flat, the link clocks reach a partition about 200 ps before its core_clk.
+if {$flat(mode) eq "shift"} {
+  set scan_d {}
+  set unsampled {}
+  foreach cell [get_cells -hierarchical *] {
+    set ref [get_property $cell ref_name]
+    if {[string match SDF* $ref]} {
+      lappend scan_d [get_pins [get_full_name $cell]/D]
+    } elseif {[string match DFF* $ref] || [string match fake* $ref]} {
+      lappend unsampled $cell
+    }
+  }
+  if {![llength $scan_d]} {
+    flat_stop "shift mode, but no scan flop found"
+  }
+  set_false_path -to $scan_d
+  if {[llength $unsampled]} {
+    set_false_path -to $unsampled
+  }
+  puts "$flat(script): shift: [llength $scan_d] scan flop D pins and [llength $unsampled] non-scan flops and\
+    macros not timed (scan_shift --poison)"
 }
 if {$flat(clocks) eq "propagated"} {
   set_propagated_clock [all_clocks]

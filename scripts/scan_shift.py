@@ -248,9 +248,12 @@ class Tracer:
         return result
 
 
-def model_library(out):
+def model_library(out, poison=False, poison_pin="D"):
     """The kit's cell models in every threshold voltage, with a small clock-to-output delay on the flops,
-    because a zero-delay flop behind a clock buffer would otherwise see its neighbor's new value."""
+    because a zero-delay flop behind a clock buffer would otherwise see its neighbor's new value. With
+    poison, every flop without a scan input drives X and every scan flop reads X at D, so a shift that
+    still passes shows that with scan_en high no scan flop samples D and no synchronizer or other
+    non-scan flop reaches a chain."""
     kit = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell"
     primitives = {}
     modules = []
@@ -265,6 +268,15 @@ def model_library(out):
             body = match.group(0)
             if re.match(r"module\s+(DFF|SDF)", body):
                 body = re.sub(r"buf \((QN?), ", r"buf #0.01 (\1, ", body)
+            if poison and re.match(r"module\s+DFF", body):
+                body, count = re.subn(r"buf #0.01 \((QN?), [^)]*\)", r"buf #0.01 (\1, 1'bx)", body)
+                if count != 1:
+                    fail(f"cannot poison the output of {body.split()[1]}")
+            if poison and re.match(r"module\s+SDF", body):
+                body, count = re.subn(rf"not \(delayed_{poison_pin}__bar, delayed_{poison_pin}\);",
+                                      f"not (delayed_{poison_pin}__bar, 1'bx);", body)
+                if count != 1:
+                    fail(f"cannot poison the {poison_pin} input of {body.split()[1]}")
             modules.append(body)
     lines = ["`timescale 1ns/10ps"] + list(primitives.values())
     for body in modules:
@@ -273,6 +285,17 @@ def model_library(out):
     library = out / "cells.v"
     library.write_text("\n".join(lines) + "\n")
     return library
+
+
+def poison_macro(out, source):
+    """A copy of a macro model whose read data is X."""
+    text = pathlib.Path(source).read_text()
+    poisoned, count = re.subn(r"assign (\w+) = read_word;", r"assign \1 = 'x;", text)
+    if count != 1:
+        fail(f"cannot find the read data assignment in {source}")
+    copy = out / ("poisoned_" + pathlib.Path(source).name)
+    copy.write_text(poisoned)
+    return copy
 
 
 def write_table(chains, table):
@@ -326,6 +349,12 @@ def main():
     parser.add_argument("--out", default="build/own_checks/scan_shift")
     parser.add_argument("--chains", help="expected chains from an earlier trace, in place of this netlist's")
     parser.add_argument("--extra", type=int, default=256, help="cycles beyond the longest chain")
+    parser.add_argument("--poison", action="store_true",
+                        help="every scan flop reads X at D, and every non-scan flop and macro read port drives X: the "
+                             "shift must still pass, which shows that timing into them does not matter in shift mode")
+    parser.add_argument("--poison-pin", choices=["D", "SI"], default="D",
+                        help="the scan flop input that --poison drives X; SI is the bad input, on which every chain "
+                             "must fail")
     parser.add_argument("--cut", action="store_true",
                         help="bad input: tie low the scan input of the middle flop of the first chain in a copy of the "
                              "last netlist, and shift that copy against the intact chains; the check must then fail")
@@ -363,12 +392,16 @@ def main():
     # shift simulation
     bench = ROOT / f"tb/scan/{args.top}_scan_tb.sv"
     checker = ROOT / "tb/scan/scan_shift_checker.sv"
-    sources = [str(bench), str(checker)] + args.netlist + [str(model_library(out))]
+    sources = [str(bench), str(checker)] + args.netlist + [str(model_library(out, args.poison, args.poison_pin))]
+    macro_sources = []
     if args.top == "bonaire_hsm":
-        sources += [str(ROOT / name) for name in MACRO_MODELS]
+        macro_sources = [str(ROOT / name) for name in MACRO_MODELS]
+        sources += macro_sources
     for source in sources:
         if not pathlib.Path(source).exists():
             fail(f"missing source {source}")
+    if args.poison:
+        sources = [str(poison_macro(out, source)) if source in macro_sources else source for source in sources]
     binary = out / "scan.vvp"
     result = subprocess.run(["iverilog", "-g2012", "-o", str(binary), "-s", f"{args.top}_scan_tb"] + sources,
                             capture_output=True, text=True)
