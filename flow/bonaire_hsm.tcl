@@ -224,6 +224,9 @@ set eco(setup_margin) 5
 set eco(setup_moves) {sizeup,swap,vt_swap}
 set eco(hold_margin) 5
 set eco(slew_margin) 10
+# the heads of the core_clk chains: the top's chains 16 to 19 and each partition's chain 3
+set eco(scan_in_margin) {{scan_in[3] scan_in[7] scan_in[11] scan_in[15] scan_in[16] scan_in[17] scan_in[18]
+  scan_in[19]} 150}
 
 # finishing
 set final(fill_cells) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

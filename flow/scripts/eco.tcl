@@ -27,6 +27,17 @@ set_layers
 foreach scene [sta::scenes] {
   read_spef -corner $scene $build/$source.spef
 }
+# A level may ask the shift pass for more hold at chosen scan inputs: a virtual clock at the register
+# mean less the margin launches them again. Flat, the partitions' link registers pull the whole
+# chip's register mean, from which the flat check counts the scan ports, about 100 ps before the
+# top's; the core chains' heads then need that much more hold than the top's constraints ask.
+if {$pass eq "shift" && [info exists eco(scan_in_margin)]} {
+  lassign $eco(scan_in_margin) pattern margin
+  set period [get_property [get_clocks test_clk] period]
+  create_clock -name scan_in_hold -period $period
+  set_input_delay -add_delay -min [expr {[mean_clock_arrival test_clk] - $margin}] -clock scan_in_hold \
+    [get_ports $pattern]
+}
 report_corner_slack eco_${tag}_before
 
 set block [ord::get_db_block]
