@@ -428,7 +428,12 @@ flow builds it after the tree.
        read side has over 300 ps of setup slack. The offset stays small
        because the FIFO is a port register, which sign-off keeps within 5% of
        the period of the register mean, and because a later write clock adds
-       to the hold that the write data needs from the pin.
+       to the hold that the write data needs from the pin. The chain to the
+       write clock ends in an RVT HB4xp67 delay cell ahead of the offset
+       buffer: its delay shrinks 2.7 times from SS to FF, the tree's LVT
+       buffers' about 1.7 times, so the write clock keeps its arrival at SS
+       and comes about 25 ps earlier against the register mean at FF, where
+       the write data needs the macro's 50 ps hold from the pin.
    * - result-FIFO macros
      - +20 ps
      - The 50 ps input hold at FF, while the read data has over 400 ps of
@@ -477,7 +482,11 @@ Static IR drop is at most 3% of the supply for each rail, shared as 1% inside
 the partition and 2% at the top, since the drops add. For IR analysis each
 256 x 32 macro is budgeted at 3 mW and each 32 x 46 macro at 1.5 mW. SLVT
 cells are at most 32% of instances. Hold buffers are at most 8% of the
-standard-cell area in a partition and 10% at the top.
+standard-cell area in a partition and 10% at the top. At the top, hold
+repair uses only the SLVT BUFx4, which keeps the largest share of its SS
+delay at FF (1/2.15 of its late SS delay as early FF delay, against 1/2.67
+for the RVT BUFx2, from the kit's tables at the worst edge): on the request
+port the SS setup window and the FF hold window barely overlap.
 
 Floorplan
 ---------
