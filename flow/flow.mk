@@ -106,13 +106,13 @@ BACK_SCRIPTS := $(FLOW_SCRIPTS) flow/scripts/corners.tcl flow/scripts/clocks.tcl
 # hold of the scan paths, in shift mode, on the routed database
 define eco_shift_pass
 	@for corner in SS FF; do \
-	  echo "$(1): eco shift $$corner"; \
+	  echo "$(1): eco shift $$$$corner"; \
 	  $(call flow_env,$(1)) FLOW_ECO_IN=7_3_eco $(OPENROAD) -no_init -no_splash -exit flow/scripts/eco_extract.tcl \
-	    > build/$(1)/logs/eco_extract_shift_$$corner.log 2>&1 \
-	    || { tail -20 build/$(1)/logs/eco_extract_shift_$$corner.log; exit 1; }; \
+	    > build/$(1)/logs/eco_extract_shift_$$$$corner.log 2>&1 \
+	    || { tail -20 build/$(1)/logs/eco_extract_shift_$$$$corner.log; exit 1; }; \
 	  $(call flow_env,$(1)) FLOW_SDC=constraints/$(1).shift.sdc FLOW_ECO_IN=7_3_eco FLOW_ECO_PASS=shift \
-	    FLOW_ECO_CORNERS=$$corner $(OPENROAD) -no_init -no_splash -exit flow/scripts/eco.tcl \
-	    > build/$(1)/logs/eco_shift_$$corner.log 2>&1 || { tail -20 build/$(1)/logs/eco_shift_$$corner.log; exit 1; }; \
+	    FLOW_ECO_CORNERS=$$$$corner $(OPENROAD) -no_init -no_splash -exit flow/scripts/eco.tcl \
+	    > build/$(1)/logs/eco_shift_$$$$corner.log 2>&1 || { tail -20 build/$(1)/logs/eco_shift_$$$$corner.log; exit 1; }; \
 	done
 endef
 
