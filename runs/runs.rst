@@ -99,6 +99,27 @@ the macros' typical-only timing view are estimates.
      - 0 beyond stock rules
      - 4,702.3
      - 69b09d9
+   * - route-r3, signoff-r5
+     - ``bonaire_hsm``
+     - rebuilt from the grid, routed with ECO in func and shift, GDS, whole
+       sign-off
+     - +2.6
+     - 0
+     - -20.5 (func FF); -41.9 (shift FF, ``cfg_clk_out``)
+     - 0
+     - 0 beyond stock rules
+     - 4,824.9
+     - bbfa392
+   * - release-r1
+     - both
+     - ``make signoff`` from a clean checkout
+     - see its record
+     - see its record
+     - see its record
+     - see its record
+     - see its record
+     - see its record
+     - 870bde4
 
 Records: ``place-r1.rst`` (first placement of both levels), ``bench-r1.rst``
 (the workload against the join's throughput), ``mutants-r1.rst`` (mutants and
@@ -109,8 +130,11 @@ schedule, and its sign-off on the placed database), ``signoff-r3.rst`` (the
 partition rebuilt and signed off again), ``mutants-r2.rst`` (tests for the
 survivors), ``cts-r2.rst`` (the top's tree with the schedule built) and
 ``route-r1.rst`` (the top routed to GDS and its first sign-off),
-``route-r2.rst`` (the top's macro grid, schedule and routed repair reworked)
-and ``signoff-r4.rst`` (the top's first whole sign-off run).
+``route-r2.rst`` (the top's macro grid, schedule and routed repair reworked),
+``signoff-r4.rst`` (the top's first whole sign-off run), ``route-r3.rst``
+(the top rebuilt for the request port, the ``cfg_clk`` branch and the grid),
+``signoff-r5.rst`` (its whole sign-off) and ``release-r1.rst`` (``make
+signoff`` from a clean checkout).
 
 signoff-r2 ran on a partition database built with commit 4893c7e. Later
 commits changed the partition's SDC (scan output budgets), a speed-only part

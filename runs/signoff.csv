@@ -1,18 +1,18 @@
 name,figure,value
 bonaire_hsm,bench_event_cycles,1048
-bonaire_hsm,cell_area_um2,4702.33
+bonaire_hsm,cell_area_um2,4824.9
 bonaire_hsm,core_area_um2,53478.3
 bonaire_hsm,die_area_um2,54602.1
 bonaire_hsm,excepted_endpoints,24
 bonaire_hsm,exceptions,7
-bonaire_hsm,hold_slack_ns,-0.125012
+bonaire_hsm,hold_slack_ns,-0.041887
 bonaire_hsm,max_delays_ns,0.891
 bonaire_hsm,period_ns,0.89107
-bonaire_hsm,power_mw,135.1
-bonaire_hsm,setup_slack_ns,0.013803
+bonaire_hsm,power_mw,135.385
+bonaire_hsm,setup_slack_ns,0.002637
 bonaire_hsm,synth_cells,27033
 bonaire_hsm,timed_endpoints,23680
-bonaire_hsm,wire_length_um,259635
+bonaire_hsm,wire_length_um,261698
 hsm_layer,bench_event_cycles,1048
 hsm_layer,cell_area_um2,3022.52
 hsm_layer,core_area_um2,4610.2

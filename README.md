@@ -20,25 +20,26 @@ protocol models (`doc/protocol_models.rst`) and the integration notes
 
 The design is not signed off. The partition `hsm_layer` is signed off:
 `signoff run signoff/hsm_layer.toml` gave SIGNOFF PASS on the database that
-`make` built from commit 7c5fae1 (run signoff-r3). The top `bonaire_hsm` is
-routed to GDS with its skew schedule, its macro grid and a routed repair in
-`func` and `shift` (run route-r2, commit 69b09d9). Its whole sign-off run
-(signoff-r4) passes every check except slack, electrical and ir: hold on the
-request FIFOs' write data (-36.4 ps at FF), hold at the first flop of scan
-chain 19 in shift (-125 ps at SS), slew on two long nets (0.336 ns against
-0.32) and static drop on VSS (2.57% against 2%). The project's flat timing
-and flat skew checks fail as listed under Open.
+`make` built from commit 7c5fae1 (run signoff-r3), and again on a rebuild
+from a clean checkout of commit 870bde4 (run release-r1). The top
+`bonaire_hsm` is routed to GDS (run route-r3, commit bbfa392). Its whole
+sign-off run (signoff-r5) passes every check but slack, electrical and
+clocks: hold on the request FIFOs' write data (-20.5 ps at FF), output hold
+at `cfg_clk_out` in shift (-41.9 ps at FF) and one shift hold of -2.8 ps,
+slew on two long nets (0.334 ns against 0.32) and clock slew at one leaf
+(83.8 ps at TT against 60). Static drop now passes (VDD 1.11%, VSS 1.04%).
+The project's flat timing and flat skew checks fail as listed under Open.
 
 RTL freeze: the RTL is frozen at commit 0e45a3d, the last to change `rtl/`.
 Coverage on it is 100% of lines and branches in the partition (signoff-r3)
-and at the top (signoff-r4). Later fixes are made in the layout and constraints.
+and at the top (signoff-r4 and signoff-r5). Later fixes are made in the layout and constraints.
 
 Die outlines, as built:
 
 | level | die (um) | area (um2) | run |
 |---|---|---|---|
 | `hsm_layer` | 85.86 x 57.24 | 4,914.6 | signoff-r3 |
-| `bonaire_hsm` | 378.00 x 144.45 | 54,602.1 | route-r2 |
+| `bonaire_hsm` | 378.00 x 144.45 | 54,602.1 | route-r3 |
 
 Closed:
 - RTL of every unit at full size (4 partitions of 8 links, 16 macros), with
@@ -47,52 +48,60 @@ Closed:
   a self-checking testbench of twelve runs that pass on the RTL and on the
   netlists of both levels.
 - Constraints for `func` and `shift` at both levels, with sdc, constrained
-  and exceptions passing at the routed top (signoff-r4).
+  and exceptions passing at the routed top (signoff-r5).
 - `hsm_layer` through clock tree, routing on M1 to M6, GDS and its views, and
-  signed off in every mode and corner (run signoff-r3), with its own checks
-  (hold buffers, SLVT share, scan shift) passing.
-- The top routed on M2 to M7 with 0 router violations, LVS, routing, grid,
-  macros, crossings, equivalence, gate-level simulation and power passing;
-  setup met in every mode and corner at the top (signoff-r4).
-- Static drop at the top on VDD from 7.04% to 1.12%, with straps of their
-  own over the macros (route-r2, signoff-r4).
+  signed off in every mode and corner (runs signoff-r3 and release-r1), with
+  its own checks (hold buffers, SLVT share, scan shift) passing.
+- The top routed on M2 to M7 with 0 router violations, LVS, routing, drc,
+  grid, macros, crossings, equivalence, gate-level simulation and power
+  passing; setup met in every mode and corner at the top (+2.6 ps at func
+  SS, signoff-r5).
+- Static drop at the top: 1.11% on VDD and 1.04% on VSS (signoff-r5), with
+  straps of their own over the macros and the core's M5 straps reaching the
+  first row beyond each partition's and hit store's halo (route-r3).
+- The `cfg_clk` registers at the `core_clk` register mean (20.7 ps before
+  it at SS, signoff-r5; 102 ps after it in signoff-r4), which closed the
+  shift hold at `scan_in[19]` and the flat setup miss from `stat_sel`.
+- `core_clk` skew across the hierarchy, flat: 86.1 ps at SS and 74.2 ps at
+  FF against 100 (own `clock_skew`, route-r3).
+- Flat timing in shift mode at SS and FF, and flat setup at SS (+8.2 ps),
+  on the proof of the scan shift check with `--poison` (route-r3).
 - Coverage and mutants at both levels in CI; mutants caught 28 of 30 at the
   top and 30 of 30 in the partition (run mutants-r2).
 
 Open:
-- `bonaire_hsm` hold on `req_data` into the request FIFOs: 83, 132 and 161
-  endpoints miss at SS, TT and FF, by up to 36.4 ps (signoff-r4). The write
-  data has 35% of the period inside, of which the macro's setup takes
-  104 ps at SS, and its hold at FF is 50 ps plus the write clock's offset,
-  so at this clocking no buffer fixes hold without breaking setup; routed
-  repair stopped at -24.7 ps (route-r2). The fix needs a change of the plan
-  at this port, such as a register at the pin or a write clock placed for
-  this window.
-- `bonaire_hsm` shift hold at `scan_in[19]` into the first `cfg_clk` flop:
-  -125 ps at SS. The `cfg_clk` registers sit 124 ps behind the `core_clk`
-  mean at SS in sign-off, while the flow, with two corners in one session,
-  saw them 38 ps behind; the flow's shift pass therefore left this path.
-- `bonaire_hsm` slew at `_27290_/Y` and `_27291_/Y` (0.336 and 0.334 ns at
-  SS against 0.32): routed repair does not yet run `repair_design`.
-- `bonaire_hsm` static drop on VSS 2.57% at a hold buffer 4.4 um from the
-  first M5 strap at the core's west edge; VDD passes.
-- Skew schedule, flat at SS (own `clock_skew`, route-r2): `core_clk` skew
-  171.6 ps across the hierarchy against 100 (102.6 ps at FF), with the `cfg_clk` registers 124 ps
-  late, and scheduled pins up to 36 ps off plan at the hit stores, 56 ps at
-  result FIFO 1 and 115 ps at `cfg_clk_out`. The flow's schedule trim after
-  routing was tried and dropped (route-r2).
-- Flat timing (own `flat_timing`, route-r2): setup -8.9 ps at SS on `stat_sel` into
-  `u_layer3` (the top alone meets setup); hold -25.7 / -42.9 ps (func SS /
-  FF, request FIFOs as above) and -175.7 / -134.5 ps (shift SS / FF) inside
-  the partitions, where the link clocks reach each partition about 200 ps
-  before the `core_clk` taps and its crossings and synchronizers see that
-  skew in shift. Balancing the link clocks was tried and dropped (route-r2).
+- `bonaire_hsm` hold on `req_data` into the request FIFOs: 43, 130 and 164
+  endpoints miss at SS, TT and FF, by up to 20.5 ps (signoff-r5; 36.4 ps in
+  signoff-r4). The write data has 35% of the period inside and the macro
+  needs 50 ps of hold. The write clock's chain now ends in an RVT delay cell
+  that makes it earlier at FF for the same SS arrival, and the top's hold
+  buffers are the SLVT BUFx4, which keeps the most of its SS delay at FF;
+  the flow's two-corner repair ended at -7.2 ps, 13 ps better than
+  sign-off's single-corner view. Next: a routed repair against sign-off's
+  view of the port, with SS setup on the same paths at +2.6 to +70 ps.
+- `bonaire_hsm` output hold at `cfg_clk_out` in shift: -34.8 / -38.6 /
+  -41.9 ps at SS / TT / FF. The port is balanced to the `cfg_clk` registers,
+  which now stand 21 ps before the register mean, and the shift constraints
+  count the held outputs from that mean. Also a shift hold of -2.8 ps at FF
+  into `u_axi_regs.configuration[20]/SI`.
+- `bonaire_hsm` slew at `_27288_/Y` and `_27291_/Y` (0.334 and 0.325 ns at
+  SS against 0.32): the routed repair's `repair_design` fixed 5 other nets
+  but its two-corner view does not see these two.
+- `bonaire_hsm` clock slew at TT: 83.8 ps against 60 at 12 pins of one leaf
+  net, a BUFx8 driving 24 registers spread over 50 x 20 um (signoff-r5).
+- Skew schedule, flat (own `clock_skew`, route-r3): scheduled pins up to
+  45.7 ps off plan at SS (result FIFO 1 +45.7, a hit store -26.4, the
+  `cfg_clk` gate -21.0, request FIFO 0 +19.2 ps) and 33.2 ps at FF, against
+  15. At the tree all but the `cfg_clk` gate and two hit stores were within
+  13 ps; routing moves them.
+- Flat timing (own `flat_timing`, route-r3): hold -22.3 / -25.0 ps at func
+  SS / FF on the request port, as above.
 - In a session with two corners, the generated clocks `cfg_clk` and
   `cfg_clk_out` take the other corner's latency, so the flow's view of
-  them is wrong; the schedule's `cfg_clk` gate offset was planned on it.
-- `make signoff` has not yet been run from a clean checkout. Measured stage
-  times on 8 threads: the partition 80 minutes to its views, the top about
-  2.5 hours from its floorplan to GDS, its sign-off 38 minutes on 14 cores (signoff-r4).
+  them is wrong; the `cfg_clk` gate's offset is now planned from sign-off's
+  single-corner figures.
+- `make signoff` has been run from a clean checkout only at commit 870bde4
+  (run release-r1), before this round of layout changes.
 - The top's own cell count is about twice the planned 13,000.
 - Surviving mutants (top 5, 12 and 106; partition 105), listed in
   `runs/mutants-r2.rst`.
@@ -114,19 +123,21 @@ Open:
 | top's own cells at synthesis | planned 13,000 | 27,163 (209%) | place-r1 | 9a09791 |
 | placed WNS at SS, `hsm_layer` at depth 8 | -45 ps | -3.4 ps | signoff-r2 | 4893c7e |
 | placed WNS at SS, `bonaire_hsm` | -45 ps | -4.6 ps | cts-r2 | 7b72926 |
-| sign-off, `bonaire_hsm` | SIGNOFF PASS | SIGNOFF FAIL as run, since drc, clocks and record passed under pending rows (removed since); open: slack, electrical, ir | signoff-r4 | 69b09d9 |
-| setup slack, `bonaire_hsm`, every mode and corner | 0 | +13.8 ps (func, SS) | signoff-r4 | 69b09d9 |
-| hold slack, `bonaire_hsm`, every mode and corner | 0 | -36.4 ps (func FF, request-FIFO write data); -125.0 ps (shift SS, `scan_in[19]`) | signoff-r4 | 69b09d9 |
-| hold-buffer area and SLVT share, top, routed | 10% / 32% | 3.47% / 10.00% (own script) | route-r2 | 69b09d9 |
-| scheduled clock pins against plan, top | 15 ps | at the tree: hit stores -23.1 to +0.5 ps, FIFOs -1.5 to +6.4 ps, partitions -2.9 to +1.8 ps, cfg_clk_out -3.8 ps; routed and flat at SS: up to 115 ps off (own script) | route-r2 | 69b09d9 |
+| sign-off, `hsm_layer`, from a clean checkout | SIGNOFF PASS | SIGNOFF PASS | release-r1 | 870bde4 |
+| sign-off, `bonaire_hsm` | SIGNOFF PASS | SIGNOFF FAIL: clocks (clock slew at one leaf), and ir passed under a stale pending row (removed since); open: slack, electrical | signoff-r5 | bbfa392 |
+| setup slack, `bonaire_hsm`, every mode and corner | 0 | +2.6 ps (func, SS) | signoff-r5 | bbfa392 |
+| hold slack, `bonaire_hsm`, every mode and corner | 0 | -20.5 ps (func FF, request-FIFO write data); -41.9 ps (shift FF, output hold at `cfg_clk_out`) | signoff-r5 | bbfa392 |
+| clock slew at register clock pins, top | 60 ps | 83.8 ps at TT (12 pins of one leaf) | signoff-r5 | bbfa392 |
+| hold-buffer area and SLVT share, top, routed | 10% / 32% | 5.87% / 16.64% (own script) | route-r3 | bbfa392 |
+| scheduled clock pins against plan, top | 15 ps | at the tree (flow's estimate): hit stores -20.2 to +5.8 ps, request FIFOs -13.1 to -0.5 ps, result FIFOs -1.4 to +4.3 ps, partitions -8.7 to +1.0 ps, `cfg_clk` gate -16.0 ps, `cfg_clk_out` -3.8 ps; routed and flat: up to 45.7 ps off at SS, 33.2 ps at FF (own script) | route-r3 | bbfa392 |
 | join occupancy (`bench_event_cycles`) | 1,122 cycles | 1,048 | signoff-r2 | 4893c7e |
 | mutants caught, all / control (top) | 85% / 70% | 28 of 30 / 19 of 20 | mutants-r2 | a7fb32d |
 | mutants caught, all / control (partition) | 85% / 70% | 30 of 30 / 19 of 20 | mutants-r2 | a7fb32d |
-| setup and hold at the top, flat timing | no violation | setup -8.9 ps (func SS); hold -42.9 ps (func FF), -175.7 ps (shift SS) (own script) | route-r2 | 69b09d9 |
-| top scan shift, 20 chains | pass | SCAN PASS (18,732 flops, own script) | route-r2 | 69b09d9 |
-| `core_clk` skew across the hierarchy | 100 ps | 171.6 ps at SS, flat (own script) | route-r2 | 69b09d9 |
-| insertion delay from the top ports, `core_clk` and `lnk_clk` / `cfg_clk` | 595 / 714 ps | 431.2 ps and 144.1 ps / 487.7 ps at SS, flat (own script) | route-r2 | 69b09d9 |
-| static IR drop per rail, whole chip | 3% (2% at the top) | 1.12% VDD, 2.57% VSS at the top | signoff-r4 | 69b09d9 |
+| setup and hold at the top, flat timing | no violation | setup +8.2 ps (func SS); hold -25.0 ps (func FF); shift met at SS and FF (own script) | route-r3 | bbfa392 |
+| top scan shift, 20 chains | pass | SCAN PASS (18,732 flops), and with X at every scan flop's D, non-scan flop and macro read port (own script) | route-r3 | bbfa392 |
+| `core_clk` skew across the hierarchy | 100 ps | 86.1 ps at SS, 74.2 ps at FF, flat (own script) | route-r3 | bbfa392 |
+| insertion delay from the top ports, `core_clk` and `lnk_clk` / `cfg_clk` | 595 / 714 ps | 420.4 ps and 144.1 ps / 357.8 ps at SS, flat (own script) | route-r3 | bbfa392 |
+| static IR drop per rail, whole chip | 3% (2% at the top) | 1.11% VDD, 1.04% VSS at the top | signoff-r5 | bbfa392 |
 
 Figures at the top rest on the macros'
 typical-only view with a 10% derate, so they are estimates.
@@ -142,8 +153,15 @@ endpoints, constraints that match nothing, illegal macros, unconnected
 supplies), the floorplan and scan target check and its failing demonstration,
 `signoff run --early` on the placed partition and the synthesized top, and
 the four-state reset check. It took about 13 minutes in a clean clone with
-4 to 6 cores, and under 25 minutes on commit 7b72926 while sharing the
-machine with a flow run; it ends with `ci: 10 passed, 0 failed`.
+4 to 6 cores, and 24 minutes on commit bbfa392 while sharing the machine
+with two flow runs; it ends with `ci: 10 passed, 0 failed`.
+
+`make signoff` rebuilds every level from the committed files to GDS, runs
+`signoff run` whole at both levels and then the project's own checks. From a
+clean checkout of commit 870bde4 on 8 flow threads, beside a second flow
+run, the layouts took 233 minutes and both sign-off runs another 65 (run
+release-r1); the rebuilt databases gave the same sign-off figures as the runs
+made stage by stage.
 
 Other targets: `make place-hsm_layer place-bonaire_hsm` (the flow by stage),
 `make model` (protocol models), `make own-checks` and
