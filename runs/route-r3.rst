@@ -147,3 +147,8 @@ partition alone times only because the test clock reaches both its clock
 pins at once. The flat register mean also leaves the macros out now, as
 sign-off's does: in sta, without a database, the mean had counted them, and
 a hit store had served as the scan ports' reference pin.
+
+Each own check was also run once on its bad input on this database
+(``make own-checks-selftest``): a halved period (flat setup -530.6 ps), a
+moved offset (66.4 ps off plan), a cut chain, X at every scan flop's SI, no
+core reset, and an SLVT share over its limit; all six were refused.
