@@ -17,8 +17,8 @@ time, so the times below are those of a shared machine.
      - 247 minutes
    * - ``bonaire_hsm`` sign-off
      - 298 minutes
-   * - the project's own checks
-     - OWN_CHECKS_TIME
+   * - the project's own checks, and ``make signoff`` in all
+     - 335 minutes
 
 The rebuild gave the same databases as the runs that had been made stage by
 stage: every figure that sign-off recorded agrees with signoff-r3 and
@@ -30,3 +30,8 @@ and -36.4 ps on the request port, VSS drop 2.574%).
 Verdicts: ``SIGNOFF PASS hsm_layer`` (26 passed); ``SIGNOFF OPEN
 bonaire_hsm`` (26 passed; open under that commit's pending rows: ir, slack,
 electrical).
+
+The own checks, as that commit had them: scan shift at both levels, the
+reset X check and the cell mix at both levels pass; flat timing (four runs)
+and flat skew (two) fail with the figures of route-r2. ``make signoff``
+therefore ended with status 1, after printing every verdict.

@@ -159,9 +159,9 @@ with two flow runs; it ends with `ci: 10 passed, 0 failed`.
 `make signoff` rebuilds every level from the committed files to GDS, runs
 `signoff run` whole at both levels and then the project's own checks. From a
 clean checkout of commit 870bde4 on 8 flow threads, beside a second flow
-run, the layouts took 233 minutes and both sign-off runs another 65 (run
-release-r1); the rebuilt databases gave the same sign-off figures as the runs
-made stage by stage.
+run, the layouts took 233 minutes, both sign-off runs another 65 and the
+own checks 37: 335 minutes in all (run release-r1). The rebuilt databases
+gave the same sign-off figures as the runs made stage by stage.
 
 Other targets: `make place-hsm_layer place-bonaire_hsm` (the flow by stage),
 `make model` (protocol models), `make own-checks` and
