@@ -27,7 +27,9 @@ sign-off run (signoff-r5) passes every check but slack, electrical and
 clocks: hold on the request FIFOs' write data (-20.5 ps at FF), output hold
 at `cfg_clk_out` in shift (-41.9 ps at FF) and one shift hold of -2.8 ps,
 slew on two long nets (0.334 ns against 0.32) and clock slew at one leaf
-(83.8 ps at TT against 60). Static drop now passes (VDD 1.11%, VSS 1.04%).
+(83.8 ps at TT against 60). Static drop now passes (VDD 1.11%, VSS 1.04%);
+its verdict also counted ir as failed because a stale pending row stood
+over it, which is removed.
 The project's flat timing and flat skew checks fail as listed under Open.
 
 RTL freeze: the RTL is frozen at commit 0e45a3d, the last to change `rtl/`.
