@@ -18,9 +18,8 @@ set synth(period) 891.07
 set synth(planned_cells) 22000
 set synth(nonscan_sources) {sync_2ff.sv}
 
-# floorplan
-set floorplan(utilization) 0.58
-set floorplan(aspect) {3 2}
+# floorplan: the outline is fixed at RTL freeze, at 58% utilization and 3:2 from the frozen netlist
+set floorplan(die) {85.860 57.240}
 set floorplan(margin) 1.08
 set floorplan(tap_distance) 25
 set floorplan(macro_halo) 2

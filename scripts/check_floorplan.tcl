@@ -26,10 +26,10 @@ set die_height [expr {[$die dy] / double($dbu)}]
 
 # outline and utilization of the partition
 if {$partition} {
-  if {$floorplan(utilization) != 0.58 || $floorplan(aspect) ne {3 2}} {
-    fail "settings: utilization $floorplan(utilization) and aspect $floorplan(aspect), planned 0.58 and 3 2"
+  if {![info exists floorplan(die)] || $floorplan(die) ne {85.860 57.240}} {
+    fail "settings: the outline is not fixed at 85.860 x 57.240 um"
   } else {
-    pass "settings: utilization 0.58, aspect 3:2"
+    pass "settings: outline fixed at 85.860 x 57.240 um"
   }
   set ratio [expr {$die_width / $die_height}]
   if {abs($ratio - 1.5) > 0.015} {

@@ -80,3 +80,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_event_cycles"
 max = 1122
+
+[[goal]]
+figure = "die_area_um2"
+max = 54603

@@ -29,3 +29,8 @@ name = "test_clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.027]
+
+[[goal]]
+figure = "die_area_um2"
+min = 4865
+max = 4915
