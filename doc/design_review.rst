@@ -188,3 +188,61 @@ Second review
        tag and flags in its hit field.
      - Every run checks one end word per event; ``tag_align`` and
        ``repeats`` include groups with no match.
+
+Review of the request capture change
+------------------------------------
+
+Sign-off of the routed top showed hold misses at the request register files'
+write inputs, which were then the port registers of ``req_valid`` and
+``req_data``. The change that captures the request port in flops and writes
+the register file one edge later was reviewed against the
+requirements, the specification and the interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 30 32
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - With the captured word added to one write-minus-read count, an empty
+       queue reads at edge n+1 the entry that the captured word is written to
+       on the same edge, returns the old word and loses the new one. With
+       ready from registered state alone, a word taken at 31 accepted words
+       overwrites the oldest unread one.
+     - serious
+     - Ready follows an accepted count that includes the word taken on the
+       current edge, and reads follow a written count. An RTL assertion
+       checks each count.
+     - ``normal``: groups of 41 and 61 words offered in every cycle while the
+       join takes none, 41 accepted with ``req_ready`` high and 42 with
+       ``req_ready`` low, and every result exact. The assertions in every run,
+       whose requests also fill the queues before the first event.
+   * - Q2
+     - Capture alone puts a request into the head register at n+3 rather
+       than n+2 after its write at n, and every result of its group a cycle
+       later. A bypass alone still leaves a word a cycle late when the head
+       opens on the edge after its capture, and the stream behind it stays
+       late.
+     - serious
+     - A captured word passes straight to the head register when no written
+       word waits and no read is in flight, and the head is free or leaving.
+       The only written word is taken from a copy of the last write as soon as
+       the head opens.
+     - ``normal``: the first result of a request in an idle layer is taken 12
+       cycles after the request (13 with the register file at the port). An
+       RTL assertion that an idle queue takes a captured word into its head on
+       the next edge.
+   * - Q3
+     - After a core reset no tag is known, so the queue removes nothing
+       early. An event with 126 requests below its first hit and two on a
+       256-hit run (512 reads) takes about 1,165 cycles as the first group.
+     - serious
+     - While the tag is unknown the join pairs the group with the oldest
+       stored event, so the hit store also sends which buffer holds it, and
+       the queue classifies the group against that buffer's record.
+     - ``workload``: that event as the first group after a core reset, 1,046
+       to 1,047 cycles (1,164 to 1,166 without the fix).

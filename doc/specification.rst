@@ -250,6 +250,19 @@ as the join does. The tag of a filling buffer is the last end marker's tag
 plus one, which holds because the partition emits one end marker for every
 tag in order between core resets; an assertion checks it.
 
+The first group after a core reset has no predicted tag, and the join pairs
+it with the oldest stored event whatever its tag. That event is in the buffer
+that the join reads next, and the join cannot release it before it has taken
+the first group's end word. The hit store therefore also sends which buffer
+holds the oldest event, and until the queue has read its first end word after
+the reset it classifies against that buffer's record, from the buffer's first
+hit on, without its tag. A filling buffer's tag is not known before the first
+end marker after the reset, and this record does not need it. Without this
+rule an event that leads with 126 requests below its first hit and then needs
+512 reads took about 1,165 cycles as the first group after a reset, because
+the join took the leading requests one a cycle before its first read
+(finding Q3).
+
 The request group's end word carries its event tag, and the join compares it
 with the tag of the stored event. The outcome of each case is given in the
 interface specification, section Join. After any reset the two streams are
@@ -260,9 +273,49 @@ Queues and long hauls
 ~~~~~~~~~~~~~~~~~~~~~
 
 The request port allows no retiming stage. The request queues stand at the
-west edge within about 40 um of their pins, the request enters the register
-file's write port directly, and ``req_ready`` comes straight from a full-flag
-register. The result queues stand at the east edge, their outputs come from
+west edge within about 40 um of their pins. In each queue, flops capture
+``req_valid`` and ``req_data`` and are the port registers of the request
+inputs, and ``req_ready`` comes straight from a register beside them. The
+captured word is written into the register file on the next edge, with the
+write enable, address and data all from flops. The register file is not the
+port register because its inputs need 50 ps of hold, 55 ps with the derate of
+its typical view, and the port's minimum input delay of 0 cannot give that at
+FF. Every picosecond of hold delay added at FF costs 2.15 to 2.7 ps at SS,
+where the port leaves only 312 ps inside. With the register file at the port,
+the routed top missed hold on its write inputs by up to 20.5 ps at FF (run
+signoff-r5).
+
+The queue keeps two counts. The accepted count holds the words in the
+register file and the word in the capture flops, and ``req_ready`` is computed
+from it with the word taken on the current edge included, so ready is low
+from the edge that takes the 32nd word. ``req_valid`` only selects between two
+values prepared from registers. The written count holds the words in the
+register file alone, and reads follow it. A single count of both would let an
+empty queue read, on the edge that writes the captured word, the entry that
+word is written to, which returns the old word and loses the new one. An
+assertion checks each count (finding Q1). While the join takes no request, a
+layer accepts 42 words: 8 in the join's receive queue, one in the head
+register, one in the register file's read register and 32 in the register
+file.
+
+A capture stage alone would add a cycle to every request, which the latency
+reason for the port's single register does not allow. A captured word
+therefore passes straight to the head register when no written word waits,
+no read is in flight, and the head is free or leaving. When the head is busy
+on that edge, the word is written, and while it is the only written word and
+no read is in flight, the head takes it from a copy of the last written word
+as soon as the head opens, instead of reading it. Without the copy, a stream
+of requests behind a head that opens one edge late would stay a cycle behind.
+In an idle queue a request accepted at edge n is in the head register at n+1
+and goes toward the join at n+2, and no request reaches the head later than
+with the register file at the port (finding Q2). The head register's input is
+a mux of the register file's read data, the captured word and the copy,
+selected by registers, so the path from the read data to the head register
+gains one mux and the classifier after the head is unchanged. A bypassed word
+is also written, into the free entry at the write pointer, which does not
+move, so that the write port is driven from flops alone.
+
+The result queues stand at the east edge, their outputs come from
 registers there, and ``run_ready`` acts only on the output register pair
 beside them. Between a layer's join engine, above its partition, and the two
 edge columns, every signal is registered at both ends, including the backward
@@ -347,7 +400,9 @@ Port budgets
 
 The ``req_``, ``run_`` and ``rx`` delays count from the mean clock arrival at
 the port registers, and the AXI4-Lite delays from ``cfg_clk_out`` at its pin
-(finding R9). Minimum delays are 0.
+(finding R9). Minimum delays are 0. ``req_valid`` and ``req_data`` are
+captured by flops at the west edge, which are their port registers (section
+Queues and long hauls).
 
 The top has no link registers, so at the top the link ports' minimum delay
 counts from the clock port, and the whole link clock insertion would show as

@@ -15,6 +15,15 @@ LINKS = 8
 HIT_STORE_WORDS = 256
 READ_LIMIT_RESET = 540
 
+# A layer's request port takes this many words in a row while its join takes none: the join's
+# receive queue of 8, the head and read registers of the request queue, and its register file
+# of 32, whose count includes the word in the capture flops.
+REQUEST_PORT_WORDS = 8 + 2 + 32
+
+# edges from a request's acceptance to its first result at the run port, in an idle layer whose
+# join waits with the event stored, for a request on the first stored hit and run_ready high
+REQUEST_RESULT_EDGES = 12
+
 KIND_HIT = 0
 KIND_HEADER = 1
 KIND_TRAILER = 2
@@ -321,6 +330,13 @@ class RequestGroup:
         return out
 
 
+def port_accepts(offered):
+    """Words a layer accepts of ``offered`` back to back while its join takes none, and whether
+    req_ready is still high then."""
+    accepted = min(offered, REQUEST_PORT_WORDS)
+    return accepted, accepted < REQUEST_PORT_WORDS
+
+
 @dataclass
 class JoinResult:
     words: list
@@ -378,6 +394,25 @@ def join(hits, requests, read_limit=READ_LIMIT_RESET):
             position = count
             position_read = False
     return JoinResult(words, reads, False)
+
+
+def removable(hits, requests):
+    """Requests that the request queue may remove before the join, against the stored event that
+    the join pairs the group with: the event of the group's tag, or the oldest stored event for
+    the first group after a core reset.  Every request but the first below the first hit, and,
+    once the event is complete, the first request above the last hit with every later one.
+    Which of them the queue removes depends on when the event's record arrives."""
+    if not hits:
+        return set(range(len(requests)))
+    first = superstrip(hits[0])
+    last = superstrip(hits[-1])
+    out = set()
+    beyond = False
+    for index, request in enumerate(requests):
+        beyond = beyond or request.superstrip > last
+        if beyond or (index > 0 and request.superstrip < first):
+            out.add(index)
+    return out
 
 
 def end_word(tag, marker_flags=0, overflow=False, cut=False, tag_error=False):
@@ -463,7 +498,10 @@ class LayerTop:
                 self.next_tag = (group.tag + 1) % 256
                 continue
 
-            outcome = join(event.hits, group.requests, self.read_limit)
+            # the request queue removes what cannot match, which changes no result
+            removed = removable(event.hits, group.requests)
+            kept = [r for index, r in enumerate(group.requests) if index not in removed]
+            outcome = join(event.hits, kept, self.read_limit)
             self.counters.cuts += outcome.cut
             self.next_tag = (group.tag + 1) % 256
             if group.tag == event.tag:

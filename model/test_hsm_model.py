@@ -1,7 +1,10 @@
 import unittest
 
-from hsm_model import (LayerPartition, LayerTop, Request, RequestGroup, end_word, header_word,
-                       hit_word, is_newer, is_older, join, join_layer, superstrip, trailer_word)
+import random
+
+from hsm_model import (REQUEST_PORT_WORDS, LayerPartition, LayerTop, MergedEvent, Request,
+                       RequestGroup, end_word, header_word, hit_word, is_newer, is_older, join,
+                       join_layer, port_accepts, removable, superstrip, trailer_word)
 
 
 def event_schedule(start, tag, links, trailer_tags=None):
@@ -454,6 +457,65 @@ class AlignmentTest(unittest.TestCase):
         words = group.words()
         self.assertEqual(words[0], 0x1ABC1234)
         self.assertEqual(words[1] & 0x200000FF, 0x20000056)
+
+
+class RequestPortTest(unittest.TestCase):
+
+    def test_queue_fills_to_42_words(self):
+        self.assertEqual(REQUEST_PORT_WORDS, 42)
+        self.assertEqual(port_accepts(41), (41, True))
+        self.assertEqual(port_accepts(42), (42, False))
+        self.assertEqual(port_accepts(61), (42, False))
+
+    def test_removal_below_first_hit_keeps_first_request(self):
+        hits = [(200 << 16) | n for n in range(256)]
+        requests = [Request(n, 1) for n in range(126)] + [Request(200, 2), Request(200, 3)]
+        self.assertEqual(removable(hits, requests), set(range(1, 126)))
+        self.assertEqual(removable([], requests), set(range(128)))
+
+    def test_removal_after_first_request_above_last_hit(self):
+        hits = [(ss << 16) for ss in (4, 6, 9)]
+        requests = [Request(4, 1), Request(10, 2), Request(5, 3), Request(12, 4)]
+        self.assertEqual(removable(hits, requests), {1, 2, 3})
+
+    def test_removal_changes_no_result(self):
+        rng = random.Random(5)
+        for _ in range(400):
+            strips = sorted(rng.randint(20, 60) for _ in range(rng.randint(1, 30)))
+            hits = [(ss << 16) | n for n, ss in enumerate(strips)]
+            requests = [Request(rng.randint(0, 80), rng.getrandbits(13))
+                        for _ in range(rng.randint(1, 40))]
+            requests.sort(key=lambda r: r.superstrip)
+            if rng.random() < 0.3:
+                requests.insert(rng.randrange(len(requests) + 1), Request(rng.randint(0, 80), 7))
+            limit = rng.choice((5, 20, 540))
+            whole = join(hits, requests, limit)
+            # the queue removes any of the requests below the first hit but the first, and
+            # every request from one above the last hit on, depending on when records arrive
+            removed = {i for i in removable(hits, requests) if requests[i].superstrip < strips[0]
+                       and rng.random() < 0.5}
+            above = [i for i, r in enumerate(requests) if r.superstrip > strips[-1]]
+            if above:
+                removed |= set(range(rng.choice(above), len(requests)))
+            for subset in (removed, removable(hits, requests)):
+                kept = [r for i, r in enumerate(requests) if i not in subset]
+                self.assertEqual(join(hits, kept, limit), whole)
+
+    def test_first_group_after_reset_against_oldest_event(self):
+        # no tag is known after a core reset: the first group meets the oldest stored event,
+        # whose record the queue classifies it against, and a misaligned tag is only flagged
+        older = [(0xFFF0 << 16) | n for n in range(256)]
+        requests = [Request(0xFFF0 - 0x7F0 + 16 * n, n) for n in range(126)]
+        requests += [Request(0xFFF0, 200), Request(0xFFF0, 201)]
+        top = LayerTop()
+        top.store(MergedEvent(40, older))
+        top.store(MergedEvent(41, [(0x10 << 16) | 1]))
+        top.request(RequestGroup(requests, 40))
+        self.assertEqual(len(top.results[0]), 513)
+        self.assertEqual(top.results[0][-1], end_word(40))
+        self.assertEqual(top.results[0][:-1], join(older, requests).words)
+        top.request(RequestGroup([Request(0x10, 3)], 41))
+        self.assertEqual(top.results[1], [(3 << 32) | (0x10 << 16) | 1, end_word(41)])
 
 
 if __name__ == '__main__':

@@ -90,6 +90,7 @@ module bonaire_hsm (
   logic [15:0] stored_tag [4];
   logic [31:0] stored_first [4];
   logic [31:0] stored_last [4];
+  logic [3:0]  stored_oldest;
   logic [3:0]  request_valid;
   logic [29:0] request_data [4];
   logic [3:0]  request_credit;
@@ -189,7 +190,8 @@ module bonaire_hsm (
     .stored_empty    (stored_empty[0]),
     .stored_tag      (stored_tag[0]),
     .stored_first    (stored_first[0]),
-    .stored_last     (stored_last[0])
+    .stored_last     (stored_last[0]),
+    .stored_oldest   (stored_oldest[0])
   );
 
   request_queue u_request_queue0 (
@@ -207,7 +209,8 @@ module bonaire_hsm (
     .stored_empty    (stored_empty[0]),
     .stored_tag      (stored_tag[0]),
     .stored_first    (stored_first[0]),
-    .stored_last     (stored_last[0])
+    .stored_last     (stored_last[0]),
+    .stored_oldest   (stored_oldest[0])
   );
 
   join_engine u_join_engine0 (
@@ -293,7 +296,8 @@ module bonaire_hsm (
     .stored_empty    (stored_empty[1]),
     .stored_tag      (stored_tag[1]),
     .stored_first    (stored_first[1]),
-    .stored_last     (stored_last[1])
+    .stored_last     (stored_last[1]),
+    .stored_oldest   (stored_oldest[1])
   );
 
   request_queue u_request_queue1 (
@@ -311,7 +315,8 @@ module bonaire_hsm (
     .stored_empty    (stored_empty[1]),
     .stored_tag      (stored_tag[1]),
     .stored_first    (stored_first[1]),
-    .stored_last     (stored_last[1])
+    .stored_last     (stored_last[1]),
+    .stored_oldest   (stored_oldest[1])
   );
 
   join_engine u_join_engine1 (
@@ -397,7 +402,8 @@ module bonaire_hsm (
     .stored_empty    (stored_empty[2]),
     .stored_tag      (stored_tag[2]),
     .stored_first    (stored_first[2]),
-    .stored_last     (stored_last[2])
+    .stored_last     (stored_last[2]),
+    .stored_oldest   (stored_oldest[2])
   );
 
   request_queue u_request_queue2 (
@@ -415,7 +421,8 @@ module bonaire_hsm (
     .stored_empty    (stored_empty[2]),
     .stored_tag      (stored_tag[2]),
     .stored_first    (stored_first[2]),
-    .stored_last     (stored_last[2])
+    .stored_last     (stored_last[2]),
+    .stored_oldest   (stored_oldest[2])
   );
 
   join_engine u_join_engine2 (
@@ -501,7 +508,8 @@ module bonaire_hsm (
     .stored_empty    (stored_empty[3]),
     .stored_tag      (stored_tag[3]),
     .stored_first    (stored_first[3]),
-    .stored_last     (stored_last[3])
+    .stored_last     (stored_last[3]),
+    .stored_oldest   (stored_oldest[3])
   );
 
   request_queue u_request_queue3 (
@@ -519,7 +527,8 @@ module bonaire_hsm (
     .stored_empty    (stored_empty[3]),
     .stored_tag      (stored_tag[3]),
     .stored_first    (stored_first[3]),
-    .stored_last     (stored_last[3])
+    .stored_last     (stored_last[3]),
+    .stored_oldest   (stored_oldest[3])
   );
 
   join_engine u_join_engine3 (

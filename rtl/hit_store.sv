@@ -21,7 +21,8 @@ module hit_store (
   output logic [1:0]  stored_empty,
   output logic [15:0] stored_tag,
   output logic [31:0] stored_first,
-  output logic [31:0] stored_last
+  output logic [31:0] stored_last,
+  output logic        stored_oldest
 );
 
   logic        input_valid;
@@ -156,7 +157,8 @@ module hit_store (
   // The request queue classifies against these records. A filling buffer is
   // shown from its first hit, with the tag that its end marker will carry,
   // because the partition emits one end marker for every tag in turn. Its
-  // last hit is not final until the buffer is complete.
+  // last hit is not final until the buffer is complete. The first group
+  // after a reset has no tag and meets the buffer that the join takes next.
   always_ff @(posedge clk) begin
     if (reset) begin
       record_shown <= '0;
@@ -184,6 +186,7 @@ module hit_store (
   assign stored_tag = {record_tag[1], record_tag[0]};
   assign stored_first = {record_first[1], record_first[0]};
   assign stored_last = {record_last[1], record_last[0]};
+  assign stored_oldest = join_select;
 
   assign event_ready = complete[join_select];
   assign event_tag = record_tag[join_select];

@@ -13,21 +13,29 @@ module request_queue (
   input  logic [1:0]  stored_empty,
   input  logic [15:0] stored_tag,
   input  logic [31:0] stored_first,
-  input  logic [31:0] stored_last
+  input  logic [31:0] stored_last,
+  input  logic        stored_oldest
 );
 
   localparam int Depth = 32;
   localparam int Credits = 8;
 
+  // port register
+  logic        push;
+  logic        capture_valid;
+  logic [31:0] capture_data;
+
+  // write side
   logic [5:0]  write_pointer;
-  logic [5:0]  write_next;
   logic [5:0]  read_pointer;
-  logic [5:0]  count;
+  logic [5:0]  written;
+  logic [5:0]  accepted;
+  logic        write_counted;
+  logic [29:0] written_word;
   logic        fills;
   logic        stays_full;
   logic [3:0]  credits;
   logic        credit_in;
-  logic        push;
   logic        pop;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [45:0] read_word;
@@ -36,6 +44,9 @@ module request_queue (
   // read side: the register file output, then the head register
   logic        read_valid;
   logic        read_move;
+  logic        bypass;
+  logic        forward;
+  logic        head_open;
   logic        head_valid;
   logic [29:0] head;
   logic        head_end;
@@ -51,6 +62,7 @@ module request_queue (
   logic [7:0]  record_tag [2];
   logic [15:0] record_first [2];
   logic [15:0] record_last [2];
+  logic        record_oldest;
 
   // group being read
   logic        tag_known;
@@ -65,17 +77,39 @@ module request_queue (
   logic        below;
   logic        beyond;
 
-  // the port goes straight into the write side of the register file
+  // capture flops at the port
   assign push = req_valid && req_ready;
-  assign count = write_pointer - read_pointer;
-  assign write_next = write_pointer + 6'd1;
-  assign read_move = read_valid && (!head_valid || head_leave);
-  assign pop = count != 6'd0 && (!read_valid || read_move);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      capture_valid <= 1'b0;
+    end else begin
+      capture_valid <= push;
+    end
+    capture_data <= req_data;
+  end
+
+  // Ready follows the accepted words, the captured one included, and reads
+  // follow the written words alone. A read of the captured word would meet
+  // its write on the same edge and return the old word.
+  assign written = write_pointer - read_pointer;
+  assign accepted = written + {5'd0, capture_valid};
+
+  // A captured word goes straight to the head when nothing written waits
+  // before it. The only written word is taken from a copy of the last write,
+  // so a head that opens an edge late costs no cycle either.
+  assign head_open = !head_valid || head_leave;
+  assign read_move = read_valid && head_open;
+  assign bypass = capture_valid && written == 6'd0 && !read_valid && head_open;
+  assign forward = written == 6'd1 && !read_valid && head_open;
+  assign pop = written != 6'd0 && (!read_valid || read_move) && !forward;
+  assign write_counted = capture_valid && !bypass;
 
   // the port leaves only a third of the period inside, so req_valid only
-  // selects between values prepared from registers.
-  assign fills = count == 6'(Depth - 1) && !pop;
-  assign stays_full = count == 6'(Depth) && !pop;
+  // selects between values prepared from registers. A bypass or forward
+  // needs a nearly empty queue, so only a read frees an entry near full.
+  assign fills = accepted == 6'(Depth - 1) && !pop;
+  assign stays_full = accepted == 6'(Depth) && !pop;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -87,14 +121,14 @@ module request_queue (
       credit_in <= 1'b0;
       credits <= 4'(Credits);
     end else begin
-      if (push) begin
-        write_pointer <= write_next;
+      if (write_counted) begin
+        write_pointer <= write_pointer + 6'd1;
       end
-      if (pop) begin
+      if (pop || forward) begin
         read_pointer <= read_pointer + 6'd1;
       end
       read_valid <= pop || (read_valid && !read_move);
-      head_valid <= read_move || (head_valid && !head_leave);
+      head_valid <= read_move || bypass || forward || (head_valid && !head_leave);
       send_valid <= head_send;
       credit_in <= credit_return;
       credits <= credits + {3'd0, credit_in} - {3'd0, head_send};
@@ -106,20 +140,35 @@ module request_queue (
     req_ready <= !reset_early && !reset && !stays_full && !(fills && push);
   end
 
+  // A bypassed word is written too, into the free entry at the write
+  // pointer, which does not move. The write then comes from flops alone.
   fifo_ram u_fifo (
     .clk           (clk),
-    .write         (push),
+    .write         (capture_valid),
     .write_address (write_pointer[4:0]),
-    .write_data    ({14'd0, req_data}),
+    .write_data    ({14'd0, capture_data}),
     .read          (pop),
     .read_address  (read_pointer[4:0]),
     .read_data     (read_word)
   );
 
+  // copy of the last write
+  always_ff @(posedge clk) begin
+    if (capture_valid) begin
+      written_word <= capture_data[29:0];
+    end
+  end
+
   // head register and prefetch register toward the join
   always_ff @(posedge clk) begin
-    if (read_move) begin
-      head <= read_word[29:0];
+    if (read_move || bypass || forward) begin
+      if (read_valid) begin
+        head <= read_word[29:0];
+      end else if (written == 6'd0) begin
+        head <= capture_data[29:0];
+      end else begin
+        head <= written_word;
+      end
     end
     send_data <= head;
   end
@@ -136,6 +185,7 @@ module request_queue (
     end
     record_complete <= stored_complete;
     record_empty <= stored_empty;
+    record_oldest <= stored_oldest;
     for (int index = 0; index < 2; index++) begin
       record_tag[index] <= stored_tag[8 * index +: 8];
       record_first[index] <= stored_first[16 * index +: 16];
@@ -145,13 +195,19 @@ module request_queue (
 
   // The group is paired with the stored event of its predicted tag, so a
   // request outside that event's hits is dropped here without a credit. The
+  // first group after a reset has no predicted tag, and the join pairs it
+  // with the oldest stored event, from that event's first hit on. The
   // first request of a group below the first hit still goes to the join,
   // which counts a read of the first hit for it. After a request above the
   // last hit every request of the group yields nothing, so the rest of the
   // group is dropped too.
   always_comb begin
     for (int index = 0; index < 2; index++) begin
-      match[index] = tag_known && record_valid[index] && record_tag[index] == group_tag;
+      if (tag_known) begin
+        match[index] = record_valid[index] && record_tag[index] == group_tag;
+      end else begin
+        match[index] = record_oldest == index[0] && (!record_empty[index] || record_complete[index]);
+      end
     end
   end
 
@@ -197,8 +253,13 @@ module request_queue (
   end
 
   assert property (@(posedge clk) disable iff (reset_cycles != 3'd4) reset |-> !(req_valid && req_ready));
-  assert property (@(posedge clk) disable iff (reset || reset_cycles != 3'd4) !(push && count == 6'(Depth)));
-  assert property (@(posedge clk) disable iff (reset || reset_cycles != 3'd4) !(pop && count == 6'd0));
+  assert property (@(posedge clk) disable iff (reset || reset_cycles != 3'd4) !(push && accepted == 6'(Depth)));
+  assert property (@(posedge clk) disable iff (reset || reset_cycles != 3'd4) !(write_counted && written == 6'(Depth)));
+  assert property (@(posedge clk) disable iff (reset || reset_cycles != 3'd4) !(pop && written == 6'd0));
   assert property (@(posedge clk) disable iff (reset || reset_cycles != 3'd4) !(head_send && credits == 4'd0 && !credit_in));
+
+  // an idle queue passes a captured word to its head on the next edge
+  assert property (@(posedge clk) disable iff (reset || reset_cycles != 3'd4)
+    capture_valid && written == 6'd0 && !read_valid && !head_valid |=> head_valid && head == $past(capture_data[29:0]));
 
 endmodule

@@ -28,7 +28,9 @@ module bonaire_hsm_tb;
   localparam logic [7:0] OP_EVENTS_LIVE = 8'd11;
   localparam logic [7:0] OP_FLAGGED_COUNT = 8'd12;
   localparam logic [7:0] OP_AXI_SPLIT_WRITE = 8'd13;
+  localparam logic [7:0] OP_REQUEST_COUNT = 8'd14;
   localparam logic [7:0] OP_END = 8'd15;
+  localparam logic [7:0] OP_REQUEST_LATENCY = 8'd16;
 
   localparam longint LINK_HIGH_PS = 4158;
   localparam longint LINK_LOW_PS = 4159;
@@ -148,6 +150,7 @@ module bonaire_hsm_tb;
   int group_bound [4][GROUPS];
   int group_request_offset [4][GROUPS];
   longint request_accept_ps [REQUEST_LINES];
+  longint request_accept_cycle [REQUEST_LINES];
   int control_count;
 
   // state shared by the processes
@@ -156,6 +159,7 @@ module bonaire_hsm_tb;
   bit finished;
   longint end_time_ps;
   longint last_posedge_ps;
+  longint core_cycle;
   int link_cycle [4];
   int link_pointer [4];
   int request_pointer [4];
@@ -171,6 +175,9 @@ module bonaire_hsm_tb;
   longint previous_end_ps [4];
   int event_cycles;
   int measured;
+  int latency_line [4];
+  int latency_expected [4];
+  bit latency_armed [4];
   int core_low_count;
   int cfg_low_count;
   int response_timing_errors;
@@ -203,10 +210,12 @@ module bonaire_hsm_tb;
     void'($value$plusargs("period_ns=%f", core_period_ns));
     core_period_ps = longint'(core_period_ns * 1000.0 + 0.5);
     core_clk = 1'b0;
+    core_cycle = 0;
     forever begin
       #(real'(core_period_ps - core_period_ps / 2) / 1000.0);
       core_clk = 1'b1;
       last_posedge_ps = now_ps();
+      core_cycle++;
       #(real'(core_period_ps / 2) / 1000.0);
       core_clk = 1'b0;
     end
@@ -385,6 +394,7 @@ module bonaire_hsm_tb;
       accepted = request_offered[k] && request_ready_seen[k];
       if (accepted) begin
         request_accept_ps[request_pointer[k]] = last_posedge_ps;
+        request_accept_cycle[request_pointer[k]] = core_cycle;
         request_pointer[k]++;
       end
       if (!core_rst_n || !traffic_checks) begin
@@ -495,9 +505,23 @@ module bonaire_hsm_tb;
     received[k].delete();
   endtask
 
+  // first result of a request that entered an idle layer
+  task automatic check_latency(input int k);
+    int cycles;
+    cycles = int'(core_cycle - request_accept_cycle[latency_line[k]]);
+    latency_armed[k] = 1'b0;
+    $display("layer %0d: first result %0d cycles after its request was accepted (specified %0d)", k,
+             cycles, latency_expected[k]);
+    if (cycles != latency_expected[k]) begin
+      fail($sformatf("layer %0d: first result %0d cycles after its request was accepted in an idle layer, specified %0d",
+                     k, cycles, latency_expected[k]));
+    end
+  endtask
+
   for (genvar k = 0; k < 4; k++) begin : result_monitors
     always @(negedge core_clk) begin
       if (traffic_checks && result_valid_seen[k] && result_ready_offered[k]) begin
+        if (latency_armed[k] && request_pointer[k] > latency_line[k]) check_latency(k);
         received[k].push_back(result_data_seen[k]);
         if (result_data_seen[k][45]) compare_group(k);
       end else if (traffic_checks && result_valid_seen[k] && core_rst_n) begin
@@ -846,6 +870,18 @@ module bonaire_hsm_tb;
     end
   endtask
 
+  // words taken from a group while the join takes none
+  task automatic check_request_count(input int k, input int offset, input int expected,
+                                     input logic ready);
+    int taken;
+    taken = request_pointer[k] - request_first[k] - offset;
+    $display("layer %0d: %0d words of the group accepted, req_ready %b", k, taken, req_ready[k]);
+    if (taken != expected || req_ready[k] !== ready) begin
+      fail($sformatf("layer %0d: %0d words of the group accepted and req_ready %b, expected %0d and %b",
+                     k, taken, req_ready[k], expected, ready));
+    end
+  endtask
+
   // resets
   task automatic core_reset_pulse(input longint width_ps);
     core_rst_n = 1'b0;
@@ -956,6 +992,7 @@ module bonaire_hsm_tb;
       events_seen[k] = 0;
       flagged[k] = 0;
       resume_pending[k] = 1'b0;
+      latency_armed[k] = 1'b0;
       request_gap_percent[k] = 0;
       ready_chance[k] = 256;
       previous_end_ps[k] = 0;
@@ -1032,6 +1069,12 @@ module bonaire_hsm_tb;
         OP_EVENTS_LIVE: axi_events_live(int'(layer));
         OP_AXI_SPLIT_WRITE: axi_split_write(a[11:0], b, c[8], int'(c[7:0]), d[1:0]);
         OP_FLAGGED_COUNT: axi_flagged_count(int'(layer), a[11:0], int'(b), int'(c));
+        OP_REQUEST_COUNT: check_request_count(int'(layer), int'(a), int'(b), c[0]);
+        OP_REQUEST_LATENCY: begin
+          latency_line[layer] = request_first[layer] + int'(a);
+          latency_expected[layer] = int'(b);
+          latency_armed[layer] = 1'b1;
+        end
         OP_END: begin
           finished = 1'b1;
         end
@@ -1047,6 +1090,9 @@ module bonaire_hsm_tb;
         fail($sformatf("layer %0d: %0d result groups and %0d loose words, expected %0d groups",
                        k, consumed[k], received[k].size(), group_count[k]));
       end
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (latency_armed[k]) fail($sformatf("layer %0d: no result for the request whose latency is checked", k));
     end
     if (response_timing_errors > 0) begin
       fail($sformatf("%0d AXI4-Lite responses off the specified latency", response_timing_errors));
