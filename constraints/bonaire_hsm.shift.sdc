@@ -17,6 +17,12 @@ set_timing_derate -late 1.10 -cell_delay $macros
 # shift; scan_en also holds the cfg clock gate open
 set_case_analysis 1 [get_ports scan_en]
 
+# cfg_clk_out forwards the test clock through the open gate, as it forwards cfg_clk in func, so
+# the port is a clock output in both modes and never a data output of the test clock
+set cfg_gate [get_cells -filter "ref_name =~ ICG*" *u_clock_reset.*]
+create_generated_clock -name cfg_clk_out -source [get_pins [get_full_name $cfg_gate]/GCLK] -master_clock test_clk \
+  -divide_by 1 [get_ports cfg_clk_out]
+
 # Functional inputs are held low by the chip for the whole shift, as in the shift testbench, so they
 # launch no transition; timed against the test clock, they only put hold buffers on mission paths.
 set held_inputs [get_ports {req_valid[*] req_data[*] run_ready[*] rx*_valid[*] rx*_header[*] rx*_data[*] axi_awvalid
@@ -37,7 +43,7 @@ set_output_delay {*}[at_mean_arrival test_clk] -min 0 [get_ports {scan_out[*]}]
 
 # functional outputs
 set held_outputs [get_ports {req_ready[*] run_valid[*] run_data[*] axi_awready axi_wready axi_bvalid axi_bresp[*]
-  axi_arready axi_rvalid axi_rdata[*] axi_rresp[*] cfg_clk_out}]
+  axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}]
 set_output_delay {*}[at_mean_arrival test_clk] -max 2000 $held_outputs
 set_output_delay {*}[at_mean_arrival test_clk] -min 0 $held_outputs
 

@@ -163,6 +163,9 @@ set pdn(macro_straps,rams) {
 
 # placement
 set place(density) 0.65
+# long hauls, such as the configuration nets from the north center to the far partitions, get a
+# repeater every 100 um; unrepeated, two reached 0.33 ns of slew at SS after routing (route-r3)
+set place(max_wire_length) 100
 set place(min_layer) M2
 set place(max_layer) M7
 set place(clock_min_layer) M4
@@ -178,15 +181,12 @@ set cts(corners) {SS FF}
 set cts(wire_layer) M5
 set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts(root_buffer) BUFx16f_ASAP7_75t_L
+# A BUFx8 leaf with 24 register pins inside 50 um of half perimeter stayed under 40 ps of slew at
+# TT after routing, and one spread over 69 um reached 84 ps against the limit of 60 (route-r3).
 set cts(cluster_size) 24
-set cts(cluster_diameter) 40
+set cts(cluster_diameter) 25
 set cts(schedule) constraints/skew_schedule.tsv
 set cts(offset_buffer) BUFx8_ASAP7_75t_L
-# The request FIFOs' write clock: an RVT HB4xp67 ahead of the offset buffer, 114 ps at SS and
-# 42 ps at FF (2.7 times) against about 1.7 times for the tree's LVT buffers, so that for the
-# planned arrival at SS the pin arrives about 25 ps earlier against the register mean at FF,
-# where req_data needs 50 ps of macro hold from the pin.
-set cts(offset_shaping) {u_request_queue*.u_fifo.u_macro/*clk {HB4xp67_ASAP7_75t_R}}
 set cts(offset_repeater) BUFx12f_ASAP7_75t_L
 set cts(offset_segment) 100
 set cts(offset_stub) 20
@@ -204,11 +204,10 @@ set cts(hold_margin) 12
 set cts(hold_buffer_percent) 30
 set cts(hold_skip_clocks) {cfg_clk cfg_clk_out}
 set cts(hold_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-# req_data reaches the request FIFOs' write ports with a setup window at SS and a hold window
-# at FF that barely overlap, so hold buffers are chosen for the least delay lost from SS to FF:
-# a BUFx4 in SLVT keeps 1/2.15 of its late SS delay as early FF delay, a BUFx2 in RVT 1/2.67
-# (kit tables, worst edge, 25 ps slew at SS and 10 ps at FF, 1.5 fF, with the 5% derates).
-set cts(hold_buffers) {BUFx4_ASAP7_75t_SL}
+# trims of the scheduled pins on the global route and on the routed database, at SS alone
+set cts(trim_tolerance) 5
+set cts(trim_depth) 3
+set cts(trim_leaf_slew) 70
 
 # routing, judged at global route before detailed routing starts
 set route(congestion_iterations) 50

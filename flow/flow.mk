@@ -116,6 +116,25 @@ define eco_shift_pass
 	done
 endef
 
+# the scheduled clock pins measured and trimmed at SS alone, on the global route or the routed database
+define clock_trim_pass
+	@echo "$(1): clock trim $(2)"
+	@$(call flow_env,$(1)) FLOW_TRIM_IN=$(2) FLOW_TRIM_OUT=$(3) $(OPENROAD) -no_init -no_splash -exit \
+	  flow/scripts/clock_trim.tcl > build/$(1)/logs/clock_trim_$(2).log 2>&1 \
+	  || { tail -20 build/$(1)/logs/clock_trim_$(2).log; exit 1; }
+	@grep -h "FLW-006[234]" build/$(1)/logs/clock_trim_$(2).log || true
+endef
+
+# the mission-mode repair of the routed database, from the trimmed one where the level trims its clocks
+define eco_func_pass
+	@echo "$(1): eco func from $(2)"
+	@$(call flow_env,$(1)) FLOW_ECO_IN=$(2) $(OPENROAD) -no_init -no_splash -exit flow/scripts/eco_extract.tcl \
+	  > build/$(1)/logs/eco_extract.log 2>&1 || { tail -20 build/$(1)/logs/eco_extract.log; exit 1; }
+	@$(call flow_env,$(1)) FLOW_ECO_IN=$(2) $(OPENROAD) -no_init -no_splash -exit flow/scripts/eco.tcl \
+	  > build/$(1)/logs/eco.log 2>&1 || { tail -20 build/$(1)/logs/eco.log; exit 1; }
+	@grep -h "FLW-000[4]\|FLW-0011\|FLW-0020" build/$(1)/logs/eco.log || true
+endef
+
 define back_end
 build/$(1)/stamps/cts.md5: FORCE build/$(1)/5_place.odb $(cts_inputs_$(1))
 	@$(STAMP) $$@ synth,floorplan,place,cts flow/$(1).tcl build/$(1)/5_place.odb constraints/$(1).func.sdc \
@@ -126,10 +145,11 @@ build/$(1)/6_cts.odb: build/$(1)/stamps/cts.md5
 
 build/$(1)/stamps/grt.md5: FORCE build/$(1)/6_cts.odb
 	@$(STAMP) $$@ synth,floorplan,place,cts,route flow/$(1).tcl build/$(1)/6_cts.odb constraints/$(1).func.sdc \
-	  $(BACK_SCRIPTS) flow/scripts/groute.tcl
+	  $(BACK_SCRIPTS) flow/scripts/groute.tcl $(clock_trim_$(1))
 
 build/$(1)/7_1_grt.odb: build/$(1)/stamps/grt.md5
 	$(call openroad_stage,$(1),groute)
+	$(if $(clock_trim_$(1)),$(call clock_trim_pass,$(1),7_1_grt,7_1_grt))
 
 build/$(1)/stamps/route.md5: FORCE build/$(1)/7_1_grt.odb
 	@$(STAMP) $$@ synth,floorplan,place,route flow/$(1).tcl build/$(1)/7_1_grt.odb $(BACK_SCRIPTS) \
@@ -140,11 +160,13 @@ build/$(1)/7_2_route.odb: build/$(1)/stamps/route.md5
 
 build/$(1)/stamps/eco.md5: FORCE build/$(1)/7_2_route.odb
 	@$(STAMP) $$@ synth,floorplan,place,cts,route,eco flow/$(1).tcl build/$(1)/7_2_route.odb \
-	  constraints/$(1).func.sdc $(BACK_SCRIPTS) flow/scripts/eco_extract.tcl flow/scripts/eco.tcl $(eco_inputs_$(1))
+	  constraints/$(1).func.sdc $(BACK_SCRIPTS) flow/scripts/eco_extract.tcl flow/scripts/eco.tcl $(eco_inputs_$(1)) \
+	  $(clock_trim_$(1))
 
 build/$(1)/7_3_eco.odb: build/$(1)/stamps/eco.md5
-	$(call openroad_stage,$(1),eco_extract)
-	$(call openroad_stage,$(1),eco)
+	$(if $(clock_trim_$(1)),$(call openroad_stage,$(1),eco_extract),)
+	$(if $(clock_trim_$(1)),$(call clock_trim_pass,$(1),7_2_route,7_2_trim),)
+	$(call eco_func_pass,$(1),$(if $(clock_trim_$(1)),7_2_trim,7_2_route))
 	$(if $(filter shift,$(eco_passes_$(1))),$(call eco_shift_pass,$(1)))
 
 build/$(1)/stamps/final.md5: FORCE build/$(1)/7_3_eco.odb
@@ -183,6 +205,7 @@ gds_bonaire_hsm := $(gds_hsm_layer) \
 gds_inputs_bonaire_hsm := build/hsm_layer/8_final.gds
 eco_passes_bonaire_hsm := func shift
 eco_inputs_bonaire_hsm := constraints/bonaire_hsm.shift.sdc
+clock_trim_bonaire_hsm := flow/scripts/clock_trim.tcl flow/scripts/schedule.tcl constraints/skew_schedule.tsv
 cts_inputs_bonaire_hsm := flow/scripts/schedule.tcl flow/scripts/rename_clock_nets.tcl constraints/skew_schedule.tsv $(partition_timing_views)
 
 $(foreach level,hsm_layer bonaire_hsm,$(eval $(call back_end,$(level))))

@@ -7,8 +7,10 @@ set ::clock_tree_built 1
 # leave untimed. It reads the first pass's database and writes it again.
 set source 7_2_route
 set pass func
-if {[info exists ::env(FLOW_ECO_PASS)]} {
+if {[info exists ::env(FLOW_ECO_IN)]} {
   set source $::env(FLOW_ECO_IN)
+}
+if {[info exists ::env(FLOW_ECO_PASS)]} {
   set pass $::env(FLOW_ECO_PASS)
 }
 # The shift pass loads one corner a session, since with several the register mean that the

@@ -3,7 +3,12 @@ load_checkpoint $build/4_gplace.odb
 set_layers
 estimate_parasitics -placement
 
-repair_design
+# long hauls get repeaters by distance, which the placement estimate alone gave too few
+if {[info exists place(max_wire_length)]} {
+  repair_design -max_wire_length $place(max_wire_length)
+} else {
+  repair_design
+}
 repair_timing -setup -skip_last_gasp -sequence $place(setup_moves)
 
 detailed_placement
