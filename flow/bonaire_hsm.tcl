@@ -221,7 +221,8 @@ set route(case_ports) {scan_en}
 set eco(slack_margin) 0
 set eco(setup_margin) 5
 set eco(setup_moves) {sizeup,swap,vt_swap}
-set eco(hold_margin) 5
+# sign-off's own extraction read a shift hold path 2.8 ps worse than the flow's at FF (route-r3)
+set eco(hold_margin) 10
 set eco(slew_margin) 10
 # the heads of the core_clk chains: the top's chains 16 to 19 and each partition's chain 3
 set eco(scan_in_margin) {{scan_in[3] scan_in[7] scan_in[11] scan_in[15] scan_in[16] scan_in[17] scan_in[18]

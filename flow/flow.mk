@@ -122,7 +122,7 @@ define clock_trim_pass
 	@$(call flow_env,$(1)) FLOW_TRIM_IN=$(2) FLOW_TRIM_OUT=$(3) $(OPENROAD) -no_init -no_splash -exit \
 	  flow/scripts/clock_trim.tcl > build/$(1)/logs/clock_trim_$(2).log 2>&1 \
 	  || { tail -20 build/$(1)/logs/clock_trim_$(2).log; exit 1; }
-	@grep -h "FLW-006[234]" build/$(1)/logs/clock_trim_$(2).log || true
+	@grep -h "FLW-006[2345]" build/$(1)/logs/clock_trim_$(2).log || true
 endef
 
 # the mission-mode repair of the routed database, from the trimmed one where the level trims its clocks
@@ -133,6 +133,15 @@ define eco_func_pass
 	@$(call flow_env,$(1)) FLOW_ECO_IN=$(2) $(OPENROAD) -no_init -no_splash -exit flow/scripts/eco.tcl \
 	  > build/$(1)/logs/eco.log 2>&1 || { tail -20 build/$(1)/logs/eco.log; exit 1; }
 	@grep -h "FLW-000[4]\|FLW-0011\|FLW-0020" build/$(1)/logs/eco.log || true
+endef
+
+# hold of the generated clocks' paths in mission mode, at FF alone
+define eco_hold_pass
+	@echo "$(1): eco hold FF"
+	@$(call flow_env,$(1)) FLOW_ECO_IN=7_3_eco $(OPENROAD) -no_init -no_splash -exit flow/scripts/eco_extract.tcl \
+	  > build/$(1)/logs/eco_extract_hold_FF.log 2>&1 || { tail -20 build/$(1)/logs/eco_extract_hold_FF.log; exit 1; }
+	@$(call flow_env,$(1)) FLOW_ECO_IN=7_3_eco FLOW_ECO_PASS=hold FLOW_ECO_CORNERS=FF $(OPENROAD) -no_init -no_splash \
+	  -exit flow/scripts/eco.tcl > build/$(1)/logs/eco_hold_FF.log 2>&1 || { tail -20 build/$(1)/logs/eco_hold_FF.log; exit 1; }
 endef
 
 define back_end
@@ -167,6 +176,7 @@ build/$(1)/7_3_eco.odb: build/$(1)/stamps/eco.md5
 	$(if $(clock_trim_$(1)),$(call openroad_stage,$(1),eco_extract),)
 	$(if $(clock_trim_$(1)),$(call clock_trim_pass,$(1),7_2_route,7_2_trim),)
 	$(call eco_func_pass,$(1),$(if $(clock_trim_$(1)),7_2_trim,7_2_route))
+	$(if $(filter hold,$(eco_passes_$(1))),$(call eco_hold_pass,$(1)))
 	$(if $(filter shift,$(eco_passes_$(1))),$(call eco_shift_pass,$(1)))
 
 build/$(1)/stamps/final.md5: FORCE build/$(1)/7_3_eco.odb
@@ -203,7 +213,7 @@ gds_bonaire_hsm := $(gds_hsm_layer) \
   build/hsm_layer/8_final.gds
 
 gds_inputs_bonaire_hsm := build/hsm_layer/8_final.gds
-eco_passes_bonaire_hsm := func shift
+eco_passes_bonaire_hsm := func hold shift
 eco_inputs_bonaire_hsm := constraints/bonaire_hsm.shift.sdc
 clock_trim_bonaire_hsm := flow/scripts/clock_trim.tcl flow/scripts/schedule.tcl constraints/skew_schedule.tsv
 cts_inputs_bonaire_hsm := flow/scripts/schedule.tcl flow/scripts/rename_clock_nets.tcl constraints/skew_schedule.tsv $(partition_timing_views)

@@ -178,7 +178,15 @@ foreach row $rows {
   puts $handle [join [list {*}[lrange $row 0 2] [format %.1f [lindex $row 3]] [format %.1f [lindex $row 4]]] \t]
 }
 close $handle
+# before detailed routing, the electrical limits in the same single-corner view
 if {!$routed} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set log [utl::teeStringEnd]
+  set handle [open $build/reports/$tag.electrical.rpt w]
+  puts $handle $log
+  close $handle
+  utl::info FLW 65 "clock trim: [regexp -all {VIOLATED} $log] slew, capacitance or fanout violations at $scene"
   exit
 }
 

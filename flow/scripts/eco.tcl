@@ -4,7 +4,8 @@ source $::env(FLOW_DIR)/scripts/clocks.tcl
 set ::clock_tree_built 1
 
 # A second pass in shift mode repairs the hold of the scan paths, which the mission constraints
-# leave untimed. It reads the first pass's database and writes it again.
+# leave untimed, and a hold pass in mission mode at one corner repairs the generated clocks'
+# paths. Each reads the first pass's database and writes it again.
 set source 7_2_route
 set pass func
 if {[info exists ::env(FLOW_ECO_IN)]} {
@@ -18,6 +19,11 @@ if {[info exists ::env(FLOW_ECO_PASS)]} {
 set corners $cts(corners)
 if {[info exists ::env(FLOW_ECO_CORNERS)]} {
   set corners $::env(FLOW_ECO_CORNERS)
+}
+# With one corner loaded, the generated clocks' latencies are right, so their hold paths are
+# repaired too; the AXI4-Lite inputs missed hold at FF by 8 ps when they were left to sign-off.
+if {[llength $corners] == 1} {
+  set cts(hold_skip_clocks) {}
 }
 load_corners $build/$source.odb $corners
 set tag $pass
