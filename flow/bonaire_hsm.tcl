@@ -207,7 +207,9 @@ set cts(hold_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
 # trims of the scheduled pins on the global route and on the routed database, at SS alone
 set cts(trim_tolerance) 5
 set cts(trim_depth) 3
-set cts(trim_leaf_slew) 70
+# 60 ps at TT; the leaf that read 83.8 ps at TT read 93.1 ps at SS (route-r3)
+set cts(trim_leaf_slew) 62
+set cts(trim_delay_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 
 # routing, judged at global route before detailed routing starts
 set route(congestion_iterations) 50

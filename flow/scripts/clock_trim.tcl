@@ -21,9 +21,11 @@ if {$routed} {
   estimate_parasitics -global_routing
 }
 set ::schedule_full_update 1
+set ::trim_index 0
+set ::idle_delays {}
 set tag trim_$source
 
-# clock of a scheduled pin: the one that arrives there, not one defined on it
+# clock of a scheduled pin: the one that arrives there, or at a forwarded clock's port its own
 proc arriving_clock {pin} {
   set own {}
   foreach clock [all_clocks] {
@@ -43,6 +45,9 @@ proc arriving_clock {pin} {
       }
     }
     $paths finish
+  }
+  if {![llength $found]} {
+    set found $own
   }
   if {[llength $found] != 1} {
     utl::error FLW 60 "clock trim: [get_full_name $pin] has clocks {$found}, want one"
@@ -72,6 +77,42 @@ proc trim_cells {measured} {
     if {$net eq "NULL"} break
   }
   return $cells
+}
+
+# a delay cell ahead of a buffer's input, beside it
+proc insert_delay {cell master index} {
+  set block [ord::get_db_block]
+  set name clock_trim_$index
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  set input [$cell findITerm A]
+  set source [$input getNet]
+  $input disconnect
+  [$delay findITerm A] connect $source
+  [$delay findITerm Y] connect $net
+  $input connect $net
+  foreach supply {VDD VSS} {
+    [$delay findITerm $supply] connect [$block findNet $supply]
+  }
+  $delay setLocation {*}[$cell getLocation]
+  $delay setPlacementStatus PLACED
+  return $delay
+}
+
+# Take a delay cell out of its chain but keep the instance until every pin is trimmed, because
+# destroying instances under a live timing graph crashed the tool.
+proc bypass_delay {delay} {
+  set output [[$delay findITerm Y] getNet]
+  set source [[$delay findITerm A] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $delay} continue
+    $iterm disconnect
+    $iterm connect $source
+  }
+  [$delay findITerm A] disconnect
+  [$delay findITerm Y] disconnect
+  lappend ::idle_delays $delay $output
 }
 
 proc pin_error {measured scene clock target} {
@@ -110,42 +151,8 @@ if {$routed} {
   global_route -start_incremental
 }
 
-# size the buffers nearest each pin that is off its offset by more than the tolerance
-sta::worst_slack_cmd max
-set means {}
-set rows {}
-foreach {measured offset} $entries {
-  set clock [arriving_clock [sta_pin $measured]]
-  if {![dict exists $means $clock]} {
-    dict set means $clock [register_mean $clock $scene]
-  }
-  set target [expr {[dict get $means $clock] + $offset}]
-  set error [pin_error $measured $scene $clock $target]
-  set first $error
-  set changes {}
-  if {$routed && abs($error) > $cts(trim_tolerance)} {
-    foreach cell [lrange [trim_cells $measured] 0 [expr {$cts(trim_depth) - 1}]] {
-      set master [$cell getMaster]
-      foreach name $cts(offset_masters) {
-        $cell swapMaster [[ord::get_db] findMaster $name]
-        set trial [pin_error $measured $scene $clock $target]
-        if {abs($trial) < abs($error)} {
-          set error $trial
-          set master [$cell getMaster]
-        }
-      }
-      $cell swapMaster $master
-      lappend changes [$cell getName]:[$master getName]
-      if {abs($error) <= $cts(trim_tolerance) / 2.0} break
-    }
-    set error [pin_error $measured $scene $clock $target]
-  }
-  utl::info FLW 62 [format "clock trim %s: %.1f ps off %s%+g before, %.1f after %s" $measured $first $clock \
-    $offset $error [join $changes " "]]
-  lappend rows [list $measured $clock $offset $first $error]
-}
-
-# leaf drivers whose register clock pins see more slew than the tree allows
+# Tree buffers whose loads see more slew than the tree allows are sized first, so that the
+# scheduled pins are trimmed against the final tree; the schedule's own chains are left to the trim.
 set upsized 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -153,6 +160,7 @@ foreach net [$block getNets] {
   if {$driver eq ""} continue
   set inst [$driver getInst]
   if {[lsearch -exact $cts(buffers) [[$inst getMaster] getName]] < 0} continue
+  if {[regexp {^clock_(chain|offset|trim|shape)_} [$inst getName]]} continue
   set worst 0.0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -188,6 +196,69 @@ if {!$routed} {
   close $handle
   utl::info FLW 65 "clock trim: [regexp -all {VIOLATED} $log] slew, capacitance or fanout violations at $scene"
   exit
+}
+
+# Size the buffers nearest each pin that is off its offset by more than the tolerance. Every
+# offset counts from the mean of the top's core_clk registers, as the flat check counts them.
+sta::worst_slack_cmd max
+set reference [lindex $cts(delayed_clocks) 0]
+set mean [register_mean $reference $scene]
+set rows {}
+foreach {measured offset} $entries {
+  set clock [arriving_clock [sta_pin $measured]]
+  set target [expr {$mean + $offset}]
+  set error [pin_error $measured $scene $clock $target]
+  set first $error
+  set changes {}
+  if {$routed && abs($error) > $cts(trim_tolerance)} {
+    foreach cell [lrange [trim_cells $measured] 0 [expr {$cts(trim_depth) - 1}]] {
+      set master [$cell getMaster]
+      foreach name $cts(offset_masters) {
+        $cell swapMaster [[ord::get_db] findMaster $name]
+        set trial [pin_error $measured $scene $clock $target]
+        if {abs($trial) < abs($error)} {
+          set error $trial
+          set master [$cell getMaster]
+        }
+      }
+      $cell swapMaster $master
+      lappend changes [$cell getName]:[$master getName]
+      if {abs($error) <= $cts(trim_tolerance) / 2.0} break
+    }
+    set error [pin_error $measured $scene $clock $target]
+
+    # A pin still early gets delay cells ahead of its buffer, since a smaller buffer on a light
+    # load is hardly slower: the cfg_clk gate's offset buffer gained 1 ps from BUFx4 to BUFx2.
+    set cell [lindex [trim_cells $measured] 0]
+    while {$error < -$cts(trim_tolerance) && [llength $changes] < 8} {
+      set delay [insert_delay $cell [lindex $cts(trim_delay_cells) 0] [incr ::trim_index]]
+      set best ""
+      foreach master $cts(trim_delay_cells) {
+        $delay swapMaster [[ord::get_db] findMaster $master]
+        set trial [pin_error $measured $scene $clock $target]
+        if {$best eq "" || abs($trial) < abs([lindex $best 1])} {
+          set best [list $master $trial]
+        }
+      }
+      if {abs([lindex $best 1]) >= abs($error)} {
+        bypass_delay $delay
+        set error [pin_error $measured $scene $clock $target]
+        break
+      }
+      $delay swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+      set cell $delay
+      lappend changes [$cell getName]:[lindex $best 0]
+      set error [pin_error $measured $scene $clock $target]
+    }
+  }
+  utl::info FLW 62 [format "clock trim %s (%s): %.1f ps off %s%+g before, %.1f after %s" $measured $clock $first \
+    $reference $offset $error [join $changes " "]]
+  lappend rows [list $measured $clock $offset $first $error]
+}
+
+foreach {delay net} $::idle_delays {
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $net
 }
 
 # only the resized cells move, and only their nets are routed again
