@@ -7,6 +7,7 @@ SIGNOFF ?= signoff
 LEVELS := hsm_layer bonaire_hsm
 
 include flow/flow.mk
+include flow/handoff.mk
 include model/model.mk
 include scripts/checks.mk
 
@@ -18,6 +19,7 @@ help:
 	@echo "make model          protocol models (outside CI)"
 	@echo "make model-test     reference model tests"
 	@echo "make signoff        every level to GDS and the full sign-off"
+	@echo "make handoff        hand-off views of both levels under build/handoff"
 
 check-tools:
 	@for tool in yosys openroad sta verilator iverilog $(SIGNOFF) $(PYTHON); do \
