@@ -68,17 +68,17 @@ Top-level ports
      - in
      - 4
      - ``core_clk``
-     - road request valid, bit ``k`` for layer ``k``
+     - road request valid, bit ``k`` for layer ``k``, registered at the port
    * - ``req_ready``
      - out
      - 4
      - ``core_clk``
-     - request queue of layer ``k`` accepts a word
+     - request queue of layer ``k`` accepts a word, from a register
    * - ``req_data``
      - in
      - 128
      - ``core_clk``
-     - request word, bits ``32k+31:32k``
+     - request word, bits ``32k+31:32k``, registered at the port
    * - ``run_valid``
      - out
      - 4
@@ -487,6 +487,20 @@ transfer completes on an edge at which its logic is in reset.
 An ingress FIFO is emptied by either of its resets. Each side stays in reset
 until the other side has entered it.
 
+A link reset reaches the core side of its layer through a two-flop
+synchronizer, and link words reach a FIFO head through the FIFO's own pointer
+synchronizers. The ports therefore define neither the ``core_clk`` edge at
+which a link reset acts on the words already in a FIFO, nor how many link
+words the FIFO's reset drops after ``lnk_rst_n_K`` rises. A word that stands
+at a FIFO head in the first cycle of the reset is either emptied with the FIFO
+or taken as if the reset had acted one edge later, and both outcomes are
+allowed. A trailer at the head of a waiting link may thus add its refused-hit
+count to counter ``3j + 1`` or not, and after a core reset a header at the
+head may set the expected tag or not. A header that arrives in the link cycles
+after the release may open its link's part of the event, or be dropped, which
+leaves that part truncated. The links of one layer may differ in each of
+these.
+
 AXI4-Lite registers
 -------------------
 
@@ -588,18 +602,76 @@ Shared resources
 
    * - requests that meet
      - outcome
-   * - AXI4-Lite write and read of one register, accepted in one cycle
-     - the read returns the value from before the write
+   * - AXI4-Lite write and read of one configuration register
+     - A read accepted on or before the edge at which the write completes
+       (the edge that accepts the later of its address and data) returns the
+       value from before the write. A read accepted on a later edge returns
+       the new value. The two channels are independent, so either order is
+       allowed.
    * - a counter read while it counts
-     - the value of the cycle after acceptance, including every count up to
-       that cycle
+     - ``EVENTS_k``, ``HITS_LOST_k``, ``CUTS_k`` and ``TAG_ERRORS_k`` return
+       every count made up to and including the ``core_clk`` edge after the
+       accepting edge. ``LAYER_k_s`` returns every count made up to and
+       including the accepting edge, because ``stat_data`` is registered in
+       the partition. A later count is seen by the next read.
+   * - a read of a core-side counter, or of ``STATUS``, and a core reset
+     - The value is taken at the second ``core_clk`` edge after the accepting
+       edge. If the core is in reset at that edge, a counter read returns
+       SLVERR with data 0, and ``STATUS`` bit 0 reads 1, also when the read
+       was accepted before the reset began.
+   * - configuration write while the core is in reset
+     - Accepted and answered with OKAY, because the AXI4-Lite slave is reset
+       by ``cfg_rst_n`` only. ``LINK_MASK`` and ``READ_LIMIT`` take the new
+       value and read it back at once, and the layers use it from the first
+       cycle after the core leaves reset.
+   * - configuration write while a layer is in link reset
+     - Accepted as at any other time. The layer's core side keeps running and
+       uses the new value as described in the next two rows, and the link
+       reset neither delays nor undoes it.
+   * - ``LINK_MASK`` write while a link is inside an event
+     - The partition applies the new mask one ``core_clk`` cycle after it
+       reaches the partition. A link masked inside an event leaves it at
+       once: its remaining words are dropped, and the event ends without it
+       and without a truncated flag for it. A link unmasked inside an event
+       takes part from its next header. A header with the expected tag opens
+       its part, and a newer header closes the event as truncated.
+   * - ``READ_LIMIT`` write during a join
+     - The join compares its reads with the register on every cycle, so the
+       new limit applies to the join in progress, to reads issued from the
+       second ``core_clk`` edge after the write completes. A join that has
+       already made as many reads as the new limit stops before its next
+       read, and its end word has the cut flag set.
+   * - configuration write and ``cfg_rst_n``
+     - No write is accepted in the reset, because ``axi_awready`` and
+       ``axi_wready`` are low. A write of which only the address or only the
+       data had been accepted when the reset is taken is dropped without a
+       response.
    * - hit-store fill and join
-     - always on different buffers; a completed fill waits until the join
-       releases its buffer, and the next event's hits are dropped meanwhile
+     - Always on different buffers. An end marker that completes a fill while
+       the other buffer still holds an unreleased event waits, and the
+       buffers swap on the edge at which the join releases that event, also
+       when the end marker arrives on that edge. While a completed event
+       waits, the first word of the next event is lost with its whole event.
+       This includes a first word that the hit store takes on the release
+       edge itself, because the freed buffer takes words from the next cycle
+       on.
+   * - a request group offered while its event is still filling
+     - The join pairs an event with a group only once the event's end marker
+       is stored and the join has released the event before it. Until then
+       the group's requests wait in the request queue, which may remove some
+       of them while the event fills (section Throughput). Removing a request
+       changes no result, so the results and the flags of the group do not
+       depend on how far the event had filled when the group arrived.
    * - request queue push when full
-     - impossible, since ``req_ready`` is low
+     - Impossible, since ``req_ready`` is low. From empty queues, while the
+       join takes no request, a layer accepts 42 words offered in a row, and
+       ``req_ready`` is low from the edge that accepts the 42nd.
    * - request queue pop when empty
-     - the join waits; a word pushed in a cycle can be popped from the next
+     - The join waits. A request can leave the queue toward the join from the
+       edge after the one that accepts it. In a layer whose queues are empty
+       and whose join waits with its event stored, the first result of a
+       request on the first stored hit is taken at the run port 12 cycles
+       after the edge that accepts the request, with ``run_ready`` high.
    * - result queue push when full
      - the join waits
    * - result queue pop when empty

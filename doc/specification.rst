@@ -25,22 +25,48 @@ Levels
      - instances
      - planned cells
      - synthesis ceiling
+     - synthesized
+     - placed
+     - routed
    * - partition
      - ``hsm_layer``
      - ``u_layer0`` to ``u_layer3``
-     - 22,000 each
+     - 18,000 each
      - 44,000
+     - 17,922
+     - 18,631
+     - 21,292
    * - top
      - ``bonaire_hsm``
      - one
-     - 13,000 own
+     - 27,000 own
      - 26,000
+     - 27,053
+     - 31,583
+     - 34,651
+   * - chip
+     -
+     -
+     - 99,000
+     -
+     - 98,741
+     - 106,107
+     - 119,819
 
 The partition is hardened once and placed four times. The top instantiates it
 with no parameter override, so its sizing parameter ``INGRESS_DEPTH`` is set by
-its default. The ceiling is twice the estimate, because synthesis settings
-alone move the count by half. The project holds the count to the planned size
-and records it at every synthesis.
+its default. The first plan split about 101,000 cells as 22,000 per partition
+and 13,000 at the top. Synthesis of the frozen RTL gave nearly the same total
+in another split, since the hit stores' records, the request classifier and the
+queues' registers at the top came out larger and the partition smaller, so the
+split above is taken from that run (synthesized and placed counts from the
+flow's reports of the runs signoff-r3 and route-r3, routed counts with hold and
+clock buffers, without fill and taps). The ceilings are the locked limits,
+twice the first estimate, because synthesis settings alone move the count by
+half. The top's own count has stood above its ceiling since its first
+synthesis. The request capture stage of the closure round adds 256 flops and
+about 1,300 cells at the top (28,380 at synthesis, run route-r4). The project
+records the count at every synthesis.
 
 Clocks and modes
 ----------------
@@ -81,7 +107,9 @@ for half a core period and low for one and a half (SDC ``-edges {1 2 5}``),
 and its edges coincide with ``core_clk`` edges. Paths between the two are
 synchronous and timed. ``scan_en`` opens the gate in shift. ``cfg_clk_out`` is
 driven from a leaf of the ``cfg_clk`` tree balanced to the AXI4-Lite
-registers.
+registers. It is a generated clock at its port in both modes: from ``cfg_clk``
+in ``func`` and from ``test_clk`` through the open gate in ``shift``. It is
+never a data output, so no output delay applies to it.
 
 The link clocks are asynchronous to ``core_clk`` and to each other. Each
 crossing is a Gray pointer or a reset through a two-flop synchronizer, bounded
@@ -321,6 +349,10 @@ beside them. Between a layer's join engine, above its partition, and the two
 edge columns, every signal is registered at both ends, including the backward
 flow control, so no combinational path crosses the die. The hit-store records
 travel to the request queue the same way, from record flops to registers.
+Every net longer than 100 um gets repeaters by distance at placement. The
+configuration nets from the AXI4-Lite registers to the far partitions run up
+to 260 um, and two of them, left to repair by slew alone, reached 0.33 ns at
+SS after routing against the limit of 0.32 ns (route-r3).
 
 Budgets
 -------
@@ -404,6 +436,42 @@ the port registers, and the AXI4-Lite delays from ``cfg_clk_out`` at its pin
 captured by flops at the west edge, which are their port registers (section
 Queues and long hauls).
 
+A macro cannot be the register of the request port. Each input bit must meet
+setup at SS and hold at FF through the same path, and hold delay added for FF
+costs 2.15 to 2.7 times as much at SS (the SLVT BUFx4 and the RVT delay cells,
+from the kit's tables at the worst edge). With the register file at the port,
+the window per bit was as follows (run signoff-r5, worst bit ``req_data[2]``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - SS, setup
+     - FF, hold
+   * - time left inside the port
+     - 312 ps
+     - 0 ps (minimum input delay at the register mean)
+   * - clock uncertainty
+     - 27 ps
+     - 8 ps
+   * - macro setup or hold
+     - 104 ps
+     - 50 ps
+   * - write clock against the register mean
+     - +20 ps planned
+     - +39.6 ps measured
+   * - port buffer and wire
+     - about 40 ps
+     - about 19 ps
+   * - left for hold delay
+     - 161 ps at most
+     - 78.6 ps needed
+
+The 78.6 ps needed at FF cost 169 to 212 ps at SS, against at most 161 ps
+there, so no bit can meet both, and the routed top missed hold by 12.8 to
+20.5 ps. Capture flops need about 10 ps of hold and leave the macro a whole
+cycle, so the window opens by more than 100 ps.
+
 The top has no link registers, so at the top the link ports' minimum delay
 counts from the clock port, and the whole link clock insertion would show as
 hold at the partition pins. The partition therefore budgets its link inputs
@@ -477,18 +545,14 @@ flow builds it after the tree.
        register, -2.5 ps at placement), and adds to the macros' 50 ps input
        hold.
    * - request-FIFO macros
-     - +20 ps
-     - ``req_data`` and ``req_valid`` reach the write port with 35% of the
-       period left, of which the macro's setup takes 104 ps at SS, while the
-       read side has over 300 ps of setup slack. The offset stays small
-       because the FIFO is a port register, which sign-off keeps within 5% of
-       the period of the register mean, and because a later write clock adds
-       to the hold that the write data needs from the pin. The chain to the
-       write clock ends in an RVT HB4xp67 delay cell ahead of the offset
-       buffer: its delay shrinks 2.7 times from SS to FF, the tree's LVT
-       buffers' about 1.7 times, so the write clock keeps its arrival at SS
-       and comes about 25 ps earlier against the register mean at FF, where
-       the write data needs the macro's 50 ps hold from the pin.
+     - 0
+     - The write port takes the capture flops one cycle after the port, so
+       the write clock need no longer be late, and the write data get the
+       macro's 50 ps input hold from hold buffers on a path with most of a
+       cycle of setup room. The clock is not early either, because the read
+       enable and address come through the classifier after the head
+       register: with the clock 40 ps early they missed setup by 101.6 ps
+       before repair and 24.5 ps after it at the tree (route-r4, stopped).
    * - result-FIFO macros
      - +20 ps
      - The 50 ps input hold at FF, while the read data has over 400 ps of
@@ -527,8 +591,33 @@ Each tap is chosen in two steps: candidate taps are ranked by their arrival
 plus a linear estimate of the chain, the best one is built and measured, and
 the candidates are ranked again with the difference as a bias for that pin
 before the best few are built, measured and sized. The taps are chosen on
-placement estimates, and routing moves the scheduled pins by up to 45 ps
-against the register mean.
+placement estimates, and routing moved the scheduled pins by up to 45.7 ps
+against the register mean (route-r3), so they are measured twice more. On the
+global route each pin is measured at SS in a session of its own, since with
+two corners loaded a generated clock mixes their latencies, and the figures
+are reported before detailed routing. On the routed database, with its own
+extraction, each pin more than 5 ps off its offset gets its offset buffer and
+the two repeaters nearest it resized, one at a time, keeping the size that
+brings it nearest. Only the resized cells move and only their nets are routed
+again, ahead of the mission-mode repair.
+
+The 15 ps tolerance is judged at SS, the corner at which the offsets are
+planned and built. The tree's LVT buffers lose about 1.7 times their delay
+from SS to FF, and a chain of repeaters, offset buffer and wire scales a
+little differently, so an offset at FF is about 0.6 times its SS value and its
+error is reported beside it, not judged. Flat, the mean counts every
+unscheduled ``core_clk`` and ``cfg_clk`` register of the chip, the partitions'
+included, while the flow's trim counts the top's registers and places each
+partition pin by its own arrival. The two agree when the partitions' registers
+land at the top's mean.
+
+The tree's leaves are clustered within 25 um. The limit on clock slew is 60 ps
+at TT. After routing, a BUFx8 leaf with 24 register pins stayed under 40 ps
+while its pins lay within 50 um of half perimeter, driver included, and one
+spread over 69 um reached 84 ps (route-r3). A cluster diameter of 25 um keeps
+a leaf's half perimeter near 50 um with the driver placed beside it. The
+routed trim also resizes to BUFx16f any tree buffer whose register pins see
+more than 62 ps at SS, which is about 56 ps at TT.
 
 Power and other caps
 ~~~~~~~~~~~~~~~~~~~~
@@ -537,11 +626,7 @@ Static IR drop is at most 3% of the supply for each rail, shared as 1% inside
 the partition and 2% at the top, since the drops add. For IR analysis each
 256 x 32 macro is budgeted at 3 mW and each 32 x 46 macro at 1.5 mW. SLVT
 cells are at most 32% of instances. Hold buffers are at most 8% of the
-standard-cell area in a partition and 10% at the top. At the top, hold
-repair uses only the SLVT BUFx4, which keeps the largest share of its SS
-delay at FF (1/2.15 of its late SS delay as early FF delay, against 1/2.67
-for the RVT BUFx2, from the kit's tables at the worst edge): on the request
-port the SS setup window and the FF hold window barely overlap.
+standard-cell area in a partition and 10% at the top.
 
 Floorplan
 ---------
@@ -551,8 +636,9 @@ Partition
 
 The partition is 3 wide by 2 high at 58% utilization, routed on M1 to M6.
 From 22,000 cells of about 0.13 um\ :sup:`2` each, its core is about
-2,860 / 0.58 = 4,930 um\ :sup:`2`, or 86 x 57 um. The outline is recomputed
-from each synthesis.
+2,860 / 0.58 = 4,930 um\ :sup:`2`, or 86 x 57 um. The frozen netlist gave
+85.860 x 57.240 um (4,914.6 um\ :sup:`2`), and the outline has been fixed
+there since the RTL freeze rather than recomputed from each synthesis.
 
 The eight links enter on the south edge in link order from west to east, and
 each ``link_ingress`` sits above its own pins. The comparator tree lies above

@@ -67,3 +67,36 @@ own-checks-selftest:
 	echo "own-checks-selftest: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 .PHONY: own-checks own-checks-selftest
+
+# hand-off documents, from the own-checks folder of one named run (build/own_checks/route-r3)
+HANDOFF_DOCS_RUN ?=
+HANDOFF_DOCS_RUN_NAME ?= $(notdir $(abspath $(HANDOFF_DOCS_RUN)))
+HANDOFF_DOCS_OUT ?= $(OWN_OUT)/handoff_docs
+DEF_bonaire_hsm ?= build/bonaire_hsm/8_final.def
+LEF_hsm_layer ?= build/hsm_layer/views/hsm_layer.lef
+HOLD_LIMIT_hsm_layer ?= 8
+HOLD_LIMIT_bonaire_hsm ?= 10
+
+handoff_docs_run_set = test -n "$(HANDOFF_DOCS_RUN)" || { echo "$@: set HANDOFF_DOCS_RUN to the own-checks folder of a run"; exit 1; }
+
+skew-table:
+	@$(handoff_docs_run_set)
+	$(PYTHON) scripts/skew_table.py --schedule $(SKEW_SCHEDULE) --run $(HANDOFF_DOCS_RUN) \
+	  --run-name $(HANDOFF_DOCS_RUN_NAME) --def $(DEF_bonaire_hsm) --out doc/skew_schedule.rst
+
+hold_area_run = ODB=$(ODB_$(1)) HOLD_LIMIT_PCT=$(HOLD_LIMIT_$(1)) REPORT=$(HANDOFF_DOCS_OUT)/cell_mix_$(1).tsv \
+  $(OWN_OPENROAD) scripts/cell_mix.tcl > $(HANDOFF_DOCS_OUT)/cell_mix_$(1).log 2>&1 || status=1; \
+  grep -h -E '^cell_mix: (.*from|cells|hold buffers [0-9]|PASS|FAIL)' $(HANDOFF_DOCS_OUT)/cell_mix_$(1).log;
+
+hold-area:
+	@mkdir -p $(HANDOFF_DOCS_OUT)
+	@status=0; $(foreach level,hsm_layer bonaire_hsm,$(call hold_area_run,$(level))) exit $$status
+
+integration-tables:
+	@$(handoff_docs_run_set)
+	$(PYTHON) scripts/integration_tables.py --run $(HANDOFF_DOCS_RUN) --run-name $(HANDOFF_DOCS_RUN_NAME) \
+	  --hold $(HANDOFF_DOCS_OUT) --lef $(LEF_hsm_layer) --def $(DEF_bonaire_hsm) --out doc/integration_tables.rst
+
+handoff-docs: hold-area skew-table integration-tables
+
+.PHONY: skew-table hold-area integration-tables handoff-docs

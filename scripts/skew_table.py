@@ -1,0 +1,409 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import pathlib
+import re
+import sys
+import textwrap
+
+CORNERS = ("SS", "FF")
+TOLERANCE = 15.0
+SKEW_LIMIT = 100.0
+
+
+def fail(message):
+    sys.exit(f"skew_table: FAIL {message}")
+
+
+def read_tsv(path, columns):
+    if not path.is_file():
+        fail(f"missing file {path}")
+    lines = [line for line in path.read_text().splitlines() if line.strip()]
+    if not lines:
+        fail(f"empty file {path}")
+    header = lines[0].split("\t")
+    for column in columns:
+        if column not in header:
+            fail(f"{path} has no column {column}")
+    rows = []
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        if len(fields) != len(header):
+            fail(f"{path} line {number}: {len(fields)} fields, {len(header)} expected")
+        rows.append(dict(zip(header, fields)))
+    return rows
+
+
+def number(text, where):
+    match = re.match(r"^\s*(-?[0-9.]+)", text)
+    if not match:
+        fail(f"{where}: no number in '{text}'")
+    return float(match.group(1))
+
+
+# tcl string match and fnmatch agree on the schedule's patterns, which use only *
+def matcher(pattern):
+    return re.compile(fnmatch.translate(pattern)).match
+
+
+def read_schedule(path):
+    rows = read_tsv(path, ("pin", "offset_ps", "reason"))
+    if not rows:
+        fail(f"{path} schedules no pin")
+    for row in rows:
+        row["offset"] = number(row["offset_ps"], f"{path} {row['pin']}")
+        row["match"] = matcher(row["pin"])
+    return rows
+
+
+# ports and instance pins of the top's DEF, with the net of each
+def read_def(path, schedule):
+    if not path.is_file():
+        fail(f"missing file {path}")
+    ports = set()
+    pins = {}
+    masters = {}
+    section = None
+    net = None
+    statement = ""
+    with path.open() as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] in ("COMPONENTS", "PINS", "NETS") and len(words) == 3:
+                section = words[0]
+                continue
+            if words[0] == "END" and len(words) == 2 and words[1] == section:
+                section = None
+                continue
+            if section == "COMPONENTS" and words[0] == "-":
+                masters[words[1]] = words[2]
+            elif section == "PINS" and words[0] == "-":
+                ports.add(words[1])
+            elif section == "NETS":
+                if words[0] == "-":
+                    net = words[1]
+                    statement = line[line.index(net) + len(net):]
+                elif net is not None:
+                    statement += line
+                if net is not None and ("+" in statement or ";" in statement):
+                    head = re.split(r"[+;]", statement, maxsplit=1)[0]
+                    for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head):
+                        name = pin if instance == "PIN" else f"{instance}/{pin}"
+                        if any(row["match"](name) for row in schedule):
+                            pins[name] = (net, None if instance == "PIN" else instance)
+                    net = None
+    if not masters or not ports:
+        fail(f"{path} has no components or pins")
+    return pins
+
+
+def read_corner(run, corner):
+    folder = run / "clock_skew" / "func" / corner
+    measured = {}
+    for row in read_tsv(folder / "schedule.tsv", ("pin", "planned_ps", "measured_ps", "error_ps")):
+        measured[row["pin"]] = (number(row["planned_ps"], row["pin"]), number(row["measured_ps"], row["pin"]))
+    sinks = {}
+    for row in read_tsv(folder / "sinks.tsv", ("pin", "clock", "latency_ps")):
+        sinks.setdefault(row["pin"], {})[row["clock"]] = number(row["latency_ps"], row["pin"])
+    summary = {}
+    for row in read_tsv(folder / "summary.tsv", ("item", "value", "verdict")):
+        summary[row["item"]] = row["value"]
+    return {"measured": measured, "sinks": sinks, "summary": summary, "folder": folder}
+
+
+def summary_figure(data, prefix):
+    for item, value in data["summary"].items():
+        if item.startswith(prefix):
+            count = re.search(r"\((\d+) pins\)", item)
+            return number(value, f"{data['folder']} {item}"), int(count.group(1)) if count else None
+    fail(f"{data['folder']}/summary.tsv has no row '{prefix}'")
+
+
+# the check's own rule: a register counts by its core_clk arrival, else its cfg_clk one
+def core_latency(clocks):
+    for clock in ("core_clk", "cfg_clk"):
+        if clock in clocks:
+            return clock, clocks[clock]
+    return None, None
+
+
+def reason_parts(text):
+    label, _, rest = text.partition(":")
+    depth = 0
+    kept = []
+    for character in rest:
+        if character == "(":
+            depth += 1
+        elif character == ")":
+            depth = max(0, depth - 1)
+        elif depth == 0:
+            kept.append(character)
+    rest = re.sub(r"\s+([,.;])", r"\1", re.sub(r"\s+", " ", "".join(kept))).strip()
+    rest = re.split(r"(?<=[a-z0-9])\. ", rest)[0].rstrip(".")
+    sentences = [part.strip() for part in rest.split(";")]
+    sentences = [part[0].upper() + part[1:] if re.match(r"^[a-z]+\b(?!_)", part) else part for part in sentences]
+    return label.strip(), ". ".join(sentences) + "."
+
+
+def natural(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def signed(value):
+    return f"{value:+.1f}"
+
+
+# grid table with cells that span rows: a cell given as None continues the one above
+def grid_table(header, rows, widths):
+    def wrap(text, width):
+        lines = textwrap.wrap(text, width, break_long_words=False, break_on_hyphens=False) if text else []
+        return lines or [""]
+
+    def fit(lines, width):
+        return [line.ljust(width) for line in lines]
+
+    columns = len(widths)
+    height = []
+    spans = []
+    for index, row in enumerate(rows):
+        height.append(max(len(wrap(cell, widths[column])) for column, cell in enumerate(row) if cell is not None))
+    for column in range(columns):
+        start = None
+        for index in range(len(rows) + 1):
+            if index == len(rows) or rows[index][column] is not None:
+                if start is not None:
+                    spans.append((column, start, index))
+                start = index
+    for column, start, end in spans:
+        need = len(wrap(rows[start][column], widths[column]))
+        have = sum(height[start:end]) + (end - start - 1)
+        if need > have:
+            height[end - 1] += need - have
+    text = {}
+    for column, start, end in spans:
+        lines = wrap(rows[start][column], widths[column])
+        total = sum(height[start:end]) + (end - start - 1)
+        text[(column, start)] = fit(lines + [""] * (total - len(lines)), widths[column])
+
+    def rule(character, ruled):
+        parts = []
+        for column in range(columns):
+            edge = "+" if ruled[column] or (column and ruled[column - 1]) else "|"
+            parts.append(edge)
+            parts.append(character * (widths[column] + 2) if ruled[column] else None)
+        parts.append("+" if ruled[-1] else "|")
+        return parts
+
+    header_lines = [fit(wrap(cell, width), width) for cell, width in zip(header, widths)]
+    header_height = max(len(lines) for lines in header_lines)
+    out = ["".join(rule("-", [True] * columns))]
+    for line in range(header_height):
+        cells = [lines[line] if line < len(lines) else " " * width for lines, width in zip(header_lines, widths)]
+        out.append("| " + " | ".join(cells) + " |")
+    out.append("".join(rule("=", [True] * columns)))
+
+    owner = {}
+    offset = {}
+    for column, start, end in spans:
+        position = 0
+        for index in range(start, end):
+            owner[(column, index)] = start
+            offset[(column, index)] = position
+            position += height[index] + 1
+    for index in range(len(rows)):
+        for line in range(height[index]):
+            cells = [text[(column, owner[(column, index)])][offset[(column, index)] + line] for column in range(columns)]
+            out.append("| " + " | ".join(cells) + " |")
+        last = index == len(rows) - 1
+        ruled = [last or rows[index + 1][column] is not None for column in range(columns)]
+        parts = rule("-", ruled)
+        for column in range(columns):
+            if not ruled[column]:
+                separator = offset[(column, index)] + height[index]
+                parts[2 * column + 1] = " " + text[(column, owner[(column, index)])][separator] + " "
+        out.append("".join(parts))
+    return out
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--schedule", default="constraints/skew_schedule.tsv")
+    parser.add_argument("--run", required=True, help="own checks folder holding clock_skew/func/{SS,FF}")
+    parser.add_argument("--run-name", help="run name as recorded in runs/ (default: the folder's name)")
+    parser.add_argument("--def", dest="def_file", default="build/bonaire_hsm/8_final.def")
+    parser.add_argument("--out", default="doc/skew_schedule.rst")
+    args = parser.parse_args()
+
+    run = pathlib.Path(args.run)
+    run_name = args.run_name or run.resolve().name
+    schedule = read_schedule(pathlib.Path(args.schedule))
+    def_pins = read_def(pathlib.Path(args.def_file), schedule)
+    corners = {corner: read_corner(run, corner) for corner in CORNERS}
+
+    # every scheduled pin, from the database rather than from the measurements
+    groups = []
+    for row in schedule:
+        names = sorted((name for name in def_pins if row["match"](name)), key=natural)
+        if not names:
+            fail(f"schedule pattern {row['pin']} matches no pin or port of {args.def_file}")
+        groups.append((row, names))
+
+    # the registers that the check leaves out of the skew, and its register mean, found again
+    means = {}
+    excepted = {}
+    for corner, data in corners.items():
+        free = []
+        for name, clocks in data["sinks"].items():
+            clock, latency = core_latency(clocks)
+            if clock is None:
+                continue
+            if any(row["match"](name) for row in schedule):
+                excepted[name] = clock
+            else:
+                free.append(latency)
+        mean, _ = summary_figure(data, "core_clk mean latency")
+        skew, count = summary_figure(data, "core_clk skew")
+        if not free:
+            fail(f"{data['folder']}/sinks.tsv has no core_clk register")
+        own_mean = sum(free) / len(free)
+        if count != len(free) or abs(own_mean - mean) > 0.1 or abs(max(free) - min(free) - skew) > 0.1:
+            fail(f"{data['folder']}: {len(free)} registers, mean {own_mean:.1f} ps and skew "
+                 f"{max(free) - min(free):.1f} ps, but the check's summary gives {count}, {mean} and {skew}")
+        means[corner] = own_mean
+
+    table = []
+    proxies = []
+    measured_pins = {corner: set() for corner in CORNERS}
+    misses = {corner: [] for corner in CORNERS}
+    partition_registers = {}
+    for row, names in groups:
+        path, reason = reason_parts(row["reason"])
+        label = f"**{path}**. {reason}"
+        first = True
+        rows_out = []
+        by_net = {}
+        for name in names:
+            net, instance = def_pins[name]
+            by_net.setdefault((net, instance), []).append(name)
+        for (net, instance), members in sorted(by_net.items(), key=lambda item: natural(item[1][0])):
+            values = {}
+            role = None
+            for corner, data in corners.items():
+                found = [name for name in members if name in data["measured"]]
+                registers = []
+                # a partition's registers lie one level below its instance
+                if instance is not None:
+                    registers = [latency for pin, clocks in data["sinks"].items()
+                                 if pin.startswith(instance + "/") and "/" in pin[len(instance) + 1:]
+                                 and pin not in excepted
+                                 for clock, latency in [core_latency(clocks)] if clock is not None]
+                if found:
+                    planned, offset = data["measured"][found[0]]
+                    if abs(planned - row["offset"]) > 0.05:
+                        fail(f"{found[0]} planned {planned} ps in {data['folder']}/schedule.tsv, "
+                             f"{row['offset']} ps in {args.schedule}: the run used another schedule")
+                    values[corner] = offset
+                    measured_pins[corner].update(found)
+                    if abs(offset - planned) > TOLERANCE:
+                        misses[corner].append((abs(offset - planned), found[0], offset - planned))
+                    if len(members) > len(found):
+                        proxies.append((members, found[0]))
+                    role = "excepted" if any(name in excepted for name in members) else (
+                        "port" if instance is None else "tree")
+                elif registers:
+                    values[corner] = sum(registers) / len(registers) - means[corner]
+                    partition_registers[instance] = len(registers)
+                    role = "partition"
+                else:
+                    fail(f"scheduled pin {members[0]} has no measurement in {data['folder']}")
+            pin_text = " ".join(f"``{name}``" for name in members)
+            if role == "excepted":
+                target = f"Excepted from the {SKEW_LIMIT:.0f} ps skew, held within {TOLERANCE:.0f} ps of its offset."
+            elif role == "partition":
+                target = (f"Its {partition_registers[instance]} registers count in the {SKEW_LIMIT:.0f} ps skew. "
+                          "Measured is their mean offset, planned 0.")
+            elif role == "tree":
+                target = (f"A tree pin, held within {TOLERANCE:.0f} ps of its offset. The registers below it count in "
+                          f"the {SKEW_LIMIT:.0f} ps skew.")
+            else:
+                target = f"A port, held within {TOLERANCE:.0f} ps of its offset."
+            planned_text = f"{row['offset']:+.0f}" if row["offset"] else "0"
+            rows_out.append([pin_text, planned_text if first else None, signed(values["SS"]), signed(values["FF"]),
+                             target, label if first else None])
+            first = False
+        # one target text for the group when every pin shares it
+        if len({entry[4] for entry in rows_out}) == 1:
+            for entry in rows_out[1:]:
+                entry[4] = None
+        table.extend(rows_out)
+
+    for corner, data in corners.items():
+        extra = sorted(set(data["measured"]) - measured_pins[corner])
+        if extra:
+            fail(f"{data['folder']}/schedule.tsv measures {extra[0]}, which the schedule does not move")
+
+    link_pins = {}
+    for name, clocks in corners["SS"]["sinks"].items():
+        for clock in clocks:
+            if clock.startswith("lnk_clk"):
+                link_pins[name] = clock
+    counted = len(corners["SS"]["sinks"]) - len(link_pins) - len(excepted)
+
+    header = ["clock pin", "planned (ps)", "SS (ps)", "FF (ps)", "skew target", "path and reason"]
+    out = ["Skew schedule", "=============", ""]
+    out += textwrap.wrap(
+        "The clock pins below are moved from the mean clock arrival of the registers on purpose. "
+        "Offsets are against the mean arrival of the unscheduled ``core_clk`` and ``cfg_clk`` register "
+        "clock pins over the whole hierarchy, the partitions' included, with negative values earlier. "
+        "Measured offsets are from flat timing of the routed top and its partitions with extracted "
+        "parasitics, in ``func`` mode at the SS and FF corners. "
+        f"The register mean is {means['SS']:.1f} ps at SS and {means['FF']:.1f} ps at FF. "
+        f"Each scheduled pin must land within {TOLERANCE:.0f} ps of its offset, and the other "
+        f"``core_clk`` and ``cfg_clk`` registers within {SKEW_LIMIT:.0f} ps of each other.",
+        79, break_long_words=False, break_on_hyphens=False)
+    out.append("")
+    out += [line for line in grid_table(header, table, [40, 12, 7, 7, 30, 44])]
+    out.append("")
+    notes = []
+    notes.append(
+        f"The {SKEW_LIMIT:.0f} ps skew is taken over {counted:,} ``core_clk`` and ``cfg_clk`` register clock "
+        f"pins. The {len(excepted)} macro clock pins that the schedule moves are excepted from it, because "
+        f"their offsets are intended, and each is held to its offset instead. The {len(link_pins):,} link clock "
+        "registers are outside it, because each link clock is asynchronous to ``core_clk``. They are held "
+        "only to the insertion limit.")
+    if proxies:
+        shown = proxies[0]
+        notes.append(
+            "A FIFO macro's two clock pins share one net from their offset buffer. The clock skew check "
+            f"lists only ``{shown[1].split('/')[-1]}`` among them, which stands for both.")
+    if partition_registers:
+        notes.append(
+            "A partition's ``core_clk`` pin is not a register. Its offset is the partition's internal "
+            "insertion, so that the partition's registers land at the register mean, and the table gives "
+            "their mean offset.")
+    for corner in CORNERS:
+        if misses[corner]:
+            worst = max(misses[corner])
+            notes.append(
+                f"At {corner}, {len(misses[corner])} of {len(measured_pins[corner])} measured pins lie more "
+                f"than {TOLERANCE:.0f} ps from their offset, the worst ``{worst[1]}`` at {worst[2]:+.1f} ps.")
+        else:
+            notes.append(f"At {corner}, every measured pin lies within {TOLERANCE:.0f} ps of its offset.")
+    for note in notes:
+        out += textwrap.wrap(note, 79, break_long_words=False, break_on_hyphens=False) + [""]
+    sources = ", ".join(f"``{corners[corner]['folder']}``" for corner in CORNERS)
+    provenance = (
+        f"This document is generated by ``scripts/skew_table.py`` from ``{args.schedule}``, from the "
+        f"clock skew check of run {run_name} ({sources}) and from the top's database "
+        f"(``{args.def_file}``), which expands the schedule's patterns into pins. "
+        "It is written again by ``make skew-table`` and is not edited by hand.")
+    out += textwrap.wrap(provenance, 79, break_long_words=False, break_on_hyphens=False)
+    pathlib.Path(args.out).write_text("\n".join(out) + "\n")
+    print(f"skew_table: {len(table)} rows, {sum(len(names) for _, names in groups)} pins from "
+          f"{len(schedule)} schedule rows, run {run_name}, written to {args.out}")
+
+
+if __name__ == "__main__":
+    main()
