@@ -452,7 +452,7 @@ def random_event(layer, slot, tag, size=None, gaps=True, reserved=True):
     return layer.place(start, lanes)
 
 
-def case_normal(name='normal', seed=1, events=8):
+def case_normal(name='normal', seed=1, events=8, long_cycles=0):
     case = Case(name, seed)
     prologue(case)
     base_tags = []
@@ -472,7 +472,13 @@ def case_normal(name='normal', seed=1, events=8):
             else:
                 layer.cover(tag, strips, misses=layer.rng.randint(0, 12), dip=(n == 2))
     if name != 'normal':
-        finish(case, events)
+        last_slot = events
+        if long_cycles:
+            # every link's merged-hit counter passes 16,384 before the counters are read
+            for layer in case.layers:
+                tag = (base_tags[layer.k] + events) % 256
+                last_slot = long_event(layer, events, tag, long_cycles)
+        finish(case, last_slot)
         return case
 
     # exact overflow behind a blocking link, and a trailer without its header
@@ -486,6 +492,25 @@ def case_normal(name='normal', seed=1, events=8):
         request_port(case, layer, events + 4, (tag + 2) % 256)
     finish(case, events + 6)
     return case
+
+
+def long_event(layer, slot, tag, cycles, base=0x100):
+    """Every link sends a hit in each of ``cycles`` link cycles, all links on one superstrip a
+    cycle and rising by one, so no FIFO fills; the hit store keeps the first 256 hits and drops
+    the rest as overflow. Returns the trigger slot in which the trailer arrives."""
+    start = trigger_cycle(layer.k, slot)
+    lanes = {j: [(0, header_word(tag))] for j in range(LINKS)}
+    for m in range(cycles):
+        for j in range(LINKS):
+            lanes[j].append((1 + m, layer.hit(base + m)))
+    for j in range(LINKS):
+        lanes[j].append((1 + cycles, trailer_word(tag)))
+    layer.place(start, lanes)
+    stored = 256 // LINKS
+    wanted = [base + 2, base + 2, base + stored // 2 + 1, base + stored - 1, base + stored + 200]
+    layer.request(tag, [Request(strip, layer.road()) for strip in wanted])
+    trailer_ps = edge_ps(layer.k, start + 1 + cycles)
+    return math.ceil((trailer_ps - TRAFFIC_PS) / TRIGGER_PS)
 
 
 def words_before(layer, index):
@@ -885,9 +910,17 @@ def case_link_reset():
         reset_pairs(case, layer, 18, (tag - 1) % 256, 6_000, offsets)
         strips = random_event(layer, 27, tag)
         layer.cover(tag, strips, misses=4)
+        following[layer.k] = (tag + 1) % 256
+
+    # every layer: a second short reset in 100 ps steps across the end of the first one's
+    # handshake, with one link's header of the expected event in the cycles that the second
+    # handshake drops or keeps
+    offsets = [38_000 + 100 * n for n in range(121)]
+    for layer in case.layers:
+        reset_at_release(case, layer, 29, following[layer.k], 6_000, offsets)
 
     case.variants = [{'assert': a, 'release': r} for a in (-2, 0, 1) for r in (0, 2, 4)]
-    finish(case, 27)
+    finish(case, 29 + math.ceil(len(offsets) * 28 * LINK_PS / TRIGGER_PS))
     return case
 
 
@@ -903,6 +936,36 @@ def reset_pairs(case, layer, slot, old_tag, width_ps, offsets_ps, period=26):
                     layer.put(first + cycle, j, trailer_word(old_tag))
                 else:
                     layer.put(first + cycle, j, layer.hit(0x40 + cycle))
+        first_ps = edge_ps(layer.k, first) + 1300
+        for reset_ps in (first_ps, first_ps + offset_ps):
+            case.op(reset_ps, OP_LINK_RESET, layer.k, width_ps)
+            layer.resets.append(('link', reset_ps, reset_ps + width_ps))
+
+
+def reset_at_release(case, layer, slot, tag, width_ps, offsets_ps, period=28):
+    """Two link resets a trial while every link streams hits to a waiting partition, the
+    second at each offset after the first. One link a trial, in turn, sends the header of the
+    expected event at cycle 10, which a reset that ends early keeps and a longer one drops; the
+    other links send theirs after every reset has ended, and a second event closes the first
+    as truncated when the header was dropped."""
+    start = trigger_cycle(layer.k, slot)
+    for trial, offset_ps in enumerate(offsets_ps):
+        first = start + period * trial
+        current = (tag + 2 * trial) % 256
+        following = (current + 1) % 256
+        early = trial % LINKS
+        lanes = {}
+        for j in range(LINKS):
+            opening = 10 if j == early else 16
+            lanes[j] = [(cycle, layer.hit(0x40 + cycle)) for cycle in range(opening)]
+            lanes[j] += [(opening, header_word(current)), (opening + 1, layer.hit(0x50)),
+                         (opening + 2, layer.hit(0x51)), (opening + 3, layer.hit(0x52)),
+                         (opening + 4, trailer_word(current)), (22, header_word(following)),
+                         (23, layer.hit(0x60)), (24, layer.hit(0x61)),
+                         (25, trailer_word(following))]
+        layer.place(first, lanes)
+        layer.request(current, [Request(0x50, layer.road()), Request(0x52, layer.road())])
+        layer.request(following, [Request(0x60, layer.road()), Request(0x61, layer.road())])
         first_ps = edge_ps(layer.k, first) + 1300
         for reset_ps in (first_ps, first_ps + offset_ps):
             case.op(reset_ps, OP_LINK_RESET, layer.k, width_ps)
@@ -1312,7 +1375,7 @@ def case_tag_align():
 def main():
     cases = [case_normal(), case_workload(), case_core_reset(), case_cfg_reset(),
              case_link_reset(), case_overflow(), case_repeats(), case_over_envelope(),
-             case_axi(), case_tag_align(), case_normal('random1', 101, 10),
+             case_axi(), case_tag_align(), case_normal('random1', 101, 10, long_cycles=16_500),
              case_normal('random2', 102, 10)]
     for case in cases:
         case.write()

@@ -120,6 +120,16 @@ the macros' typical-only timing view are estimates.
      - see its record
      - see its record
      - 870bde4
+   * - mutants-r3
+     - both
+     - RTL testbench and mutants (top 29 of 30, partition 30 of 30)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - fc6a8e4 (RTL)
 
 Records: ``place-r1.rst`` (first placement of both levels), ``bench-r1.rst``
 (the workload against the join's throughput), ``mutants-r1.rst`` (mutants and

@@ -3,10 +3,10 @@ module bonaire_hsm_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int LINK_LINES = 16384;
+  localparam int LINK_LINES = 131072;
   localparam int REQUEST_LINES = 32768;
   localparam int EXPECT_LINES = 65536;
-  localparam int CONTROL_LINES = 1024;
+  localparam int CONTROL_LINES = 4096;
   localparam int GROUPS = 512;
   localparam int ALTERNATIVES = 8;
   localparam int MAX_ERRORS = 100;
