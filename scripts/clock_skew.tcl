@@ -200,9 +200,15 @@ if {[llength [get_clocks -quiet core_clk]]} {
     set worst [expr {max($worst, abs($error))}]
   }
   close $handle
+  # The offsets are planned and judged at SS. At FF the same chains give about 0.6 times the
+  # offset, so the error against the SS plan is reported there, not judged.
   if {[dict size $scheduled]} {
-    flat_result "scheduled pins off plan ([dict size $scheduled])" [format "%.1f ps" $worst] \
-      "[expr {$worst > 15 ? {FAIL} : {ok}}] (limit 15)"
+    if {$flat(corner) eq "SS"} {
+      set verdict "[expr {$worst > 15 ? {FAIL} : {ok}}] (limit 15)"
+    } else {
+      set verdict "info (judged at SS)"
+    }
+    flat_result "scheduled pins off plan ([dict size $scheduled])" [format "%.1f ps" $worst] $verdict
   }
 }
 
