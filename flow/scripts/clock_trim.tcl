@@ -151,8 +151,9 @@ if {$routed} {
   global_route -start_incremental
 }
 
-# Tree buffers whose loads see more slew than the tree allows are sized first, so that the
-# scheduled pins are trimmed against the final tree; the schedule's own chains are left to the trim.
+# Tree buffers whose register or macro clock pins see more slew than the tree allows are sized
+# first, so that the scheduled pins are trimmed against the final tree; the schedule's own chains
+# are left to the trim, and slew at buffer inputs inside the tree is not limited.
 set upsized 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -163,7 +164,7 @@ foreach net [$block getNets] {
   if {[regexp {^clock_(chain|offset|trim|shape)_} [$inst getName]]} continue
   set worst 0.0
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
+    if {![$iterm isInputSignal] || [string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
     set pin [get_pins -quiet [$iterm getName]]
     if {![llength $pin]} continue
     set slew [get_property $pin slew_max]
@@ -178,24 +179,6 @@ foreach net [$block getNets] {
       incr upsized
     }
   }
-}
-
-set handle [open $build/reports/$tag.tsv w]
-puts $handle "pin\tclock\tplanned_ps\tbefore_ps\tafter_ps"
-foreach row $rows {
-  puts $handle [join [list {*}[lrange $row 0 2] [format %.1f [lindex $row 3]] [format %.1f [lindex $row 4]]] \t]
-}
-close $handle
-# before detailed routing, the electrical limits in the same single-corner view
-if {!$routed} {
-  utl::teeStringBegin
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-  set log [utl::teeStringEnd]
-  set handle [open $build/reports/$tag.electrical.rpt w]
-  puts $handle $log
-  close $handle
-  utl::info FLW 65 "clock trim: [regexp -all {VIOLATED} $log] slew, capacitance or fanout violations at $scene"
-  exit
 }
 
 # Size the buffers nearest each pin that is off its offset by more than the tolerance. Every
@@ -254,6 +237,24 @@ foreach {measured offset} $entries {
   utl::info FLW 62 [format "clock trim %s (%s): %.1f ps off %s%+g before, %.1f after %s" $measured $clock $first \
     $reference $offset $error [join $changes " "]]
   lappend rows [list $measured $clock $offset $first $error]
+}
+
+set handle [open $build/reports/$tag.tsv w]
+puts $handle "pin\tclock\tplanned_ps\tbefore_ps\tafter_ps"
+foreach row $rows {
+  puts $handle [join [list {*}[lrange $row 0 2] [format %.1f [lindex $row 3]] [format %.1f [lindex $row 4]]] \t]
+}
+close $handle
+# before detailed routing, the electrical limits in the same single-corner view
+if {!$routed} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set log [utl::teeStringEnd]
+  set handle [open $build/reports/$tag.electrical.rpt w]
+  puts $handle $log
+  close $handle
+  utl::info FLW 65 "clock trim: [regexp -all {VIOLATED} $log] slew, capacitance or fanout violations at $scene"
+  exit
 }
 
 foreach {delay net} $::idle_delays {
