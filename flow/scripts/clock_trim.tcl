@@ -84,7 +84,8 @@ proc insert_delay {cell master index} {
   set block [ord::get_db_block]
   set name clock_trim_$index
   set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  # a Verilog netlist cannot hold an instance and a net of one name
+  set net [odb::dbNet_create $block ${name}_clk]
   $net setSigType CLOCK
   set input [$cell findITerm A]
   set source [$input getNet]
