@@ -192,6 +192,9 @@ build/$(1)/8_final.gds: build/$(1)/8_final.odb flow/scripts/gds.py $(gds_inputs_
 	  -rd lefs="$(image_lefs_$(1))" -rd gds="$(gds_$(1))" -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	  -rd out=build/$(1)/8_final.gds > build/$(1)/logs/gds.log 2>&1 || { tail -20 build/$(1)/logs/gds.log; exit 1; }
 
+runs/$(1)_final.png: build/$(1)/8_final.odb flow/scripts/image.py
+	@$(KLAYOUT) -zz -r flow/scripts/image.py -rd layout=build/$(1)/8_final.def -rd lefs="$(image_lefs_$(1))" -rd out=$$@
+
 runs/$(1)_route.png: build/$(1)/8_final.gds flow/scripts/route_image.py
 	@$(KLAYOUT) -zz -r flow/scripts/route_image.py -rd gds=build/$(1)/8_final.gds \
 	  -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd out=$$@
@@ -200,7 +203,7 @@ cts-$(1): build/$(1)/6_cts.odb
 groute-$(1): build/$(1)/7_1_grt.odb
 route-$(1): build/$(1)/7_2_route.odb
 eco-$(1): build/$(1)/7_3_eco.odb
-final-$(1): build/$(1)/8_final.gds runs/$(1)_route.png
+final-$(1): build/$(1)/8_final.gds runs/$(1)_route.png runs/$(1)_final.png
 
 .PHONY: cts-$(1) groute-$(1) route-$(1) eco-$(1) final-$(1)
 endef
