@@ -268,7 +268,8 @@ def main():
         if not free:
             fail(f"{data['folder']}/sinks.tsv has no core_clk register")
         own_mean = sum(free) / len(free)
-        if count != len(free) or abs(own_mean - mean) > 0.1 or abs(max(free) - min(free) - skew) > 0.1:
+        # each latency and each summary figure is rounded to 0.1 ps, so a difference of two can be 0.15 off
+        if count != len(free) or abs(own_mean - mean) > 0.15 or abs(max(free) - min(free) - skew) > 0.15:
             fail(f"{data['folder']}: {len(free)} registers, mean {own_mean:.1f} ps and skew "
                  f"{max(free) - min(free):.1f} ps, but the check's summary gives {count}, {mean} and {skew}")
         means[corner] = own_mean
