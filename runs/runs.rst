@@ -130,6 +130,26 @@ the macros' typical-only timing view are estimates.
      - not run
      - not run
      - fc6a8e4 (RTL)
+   * - route-r4
+     - ``bonaire_hsm``
+     - routed, trimmed and repaired to GDS (request capture stage)
+     - -33.3 (flow's two-corner view; sign-off met)
+     - -752.3 (flow's view)
+     - sign-off: shift -16.5 at SS, func met
+     - 0
+     - 0
+     - 5,092.3
+     - 00028b6
+   * - signoff-r6
+     - both
+     - whole sign-off: ``hsm_layer`` PASS (and ``--release``), ``bonaire_hsm`` open on slack, electrical and a stale clocks row
+     - met (top +0.5 in the hand-off check)
+     - met
+     - top: -16.5 (shift SS)
+     - 0
+     - see record
+     - 3,022.5 / 5,092.3
+     - e974ade, 00028b6
 
 Records: ``place-r1.rst`` (first placement of both levels), ``bench-r1.rst``
 (the workload against the join's throughput), ``mutants-r1.rst`` (mutants and
@@ -143,8 +163,11 @@ survivors), ``cts-r2.rst`` (the top's tree with the schedule built) and
 ``route-r2.rst`` (the top's macro grid, schedule and routed repair reworked),
 ``signoff-r4.rst`` (the top's first whole sign-off run), ``route-r3.rst``
 (the top rebuilt for the request port, the ``cfg_clk`` branch and the grid),
-``signoff-r5.rst`` (its whole sign-off) and ``release-r1.rst`` (``make
-signoff`` from a clean checkout).
+``signoff-r5.rst`` (its whole sign-off), ``release-r1.rst`` (``make
+signoff`` from a clean checkout), ``mutants-r3.rst`` (the survivors of
+mutants-r2), ``route-r4.rst`` (the top rebuilt for the request capture
+stage, with its clocks trimmed after routing) and ``signoff-r6.rst`` (both
+levels' whole sign-off runs after it).
 
 signoff-r2 ran on a partition database built with commit 4893c7e. Later
 commits changed the partition's SDC (scan output budgets), a speed-only part
