@@ -13,6 +13,10 @@ global_connect
 check_placement -verbose
 check_supplies
 
+# a Verilog netlist cannot hold an instance and a net of one name
+source $::env(FLOW_DIR)/scripts/rename_clock_nets.tcl
+rename_clock_nets
+
 # the database and DEF before extraction, which drops the router's patches
 save_checkpoint $build/8_final.odb
 write_def $build/8_final.def
