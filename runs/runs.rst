@@ -150,6 +150,16 @@ the macros' typical-only timing view are estimates.
      - see record
      - 3,022.5 / 5,092.3
      - e974ade, 00028b6
+   * - signoff-r7
+     - ``bonaire_hsm``
+     - whole sign-off of route-r4 finished again with its netlist names apart
+     - +0.5 (func SS)
+     - met
+     - -16.5 (shift SS, one endpoint); func met
+     - 0
+     - see record
+     - 5,092.3
+     - ecbf32f
 
 Records: ``place-r1.rst`` (first placement of both levels), ``bench-r1.rst``
 (the workload against the join's throughput), ``mutants-r1.rst`` (mutants and
@@ -167,7 +177,8 @@ survivors), ``cts-r2.rst`` (the top's tree with the schedule built) and
 signoff`` from a clean checkout), ``mutants-r3.rst`` (the survivors of
 mutants-r2), ``route-r4.rst`` (the top rebuilt for the request capture
 stage, with its clocks trimmed after routing) and ``signoff-r6.rst`` (both
-levels' whole sign-off runs after it).
+levels' whole sign-off runs after it, and the top's second run,
+signoff-r7).
 
 signoff-r2 ran on a partition database built with commit 4893c7e. Later
 commits changed the partition's SDC (scan output budgets), a speed-only part

@@ -1,18 +1,18 @@
 name,figure,value
 bonaire_hsm,bench_event_cycles,1048
-bonaire_hsm,cell_area_um2,4824.9
+bonaire_hsm,cell_area_um2,5092.34
 bonaire_hsm,core_area_um2,53478.3
 bonaire_hsm,die_area_um2,54602.1
 bonaire_hsm,excepted_endpoints,24
 bonaire_hsm,exceptions,7
-bonaire_hsm,hold_slack_ns,-0.041887
+bonaire_hsm,hold_slack_ns,-0.016541
 bonaire_hsm,max_delays_ns,0.891
 bonaire_hsm,period_ns,0.89107
-bonaire_hsm,power_mw,135.385
-bonaire_hsm,setup_slack_ns,0.002637
-bonaire_hsm,synth_cells,27033
-bonaire_hsm,timed_endpoints,23680
-bonaire_hsm,wire_length_um,261698
+bonaire_hsm,power_mw,135.804
+bonaire_hsm,setup_slack_ns,0.000496
+bonaire_hsm,synth_cells,28360
+bonaire_hsm,timed_endpoints,24703
+bonaire_hsm,wire_length_um,271564
 hsm_layer,bench_event_cycles,1048
 hsm_layer,cell_area_um2,3022.52
 hsm_layer,core_area_um2,4610.2
@@ -22,7 +22,7 @@ hsm_layer,exceptions,12
 hsm_layer,hold_slack_ns,0.004788
 hsm_layer,max_delays_ns,0.891
 hsm_layer,period_ns,0.89107
-hsm_layer,power_mw,2.99253
+hsm_layer,power_mw,2.9865
 hsm_layer,setup_slack_ns,0.008145
 hsm_layer,synth_cells,17922
 hsm_layer,timed_endpoints,14056
