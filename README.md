@@ -84,19 +84,21 @@ Closed:
 Open:
 - `bonaire_hsm` shift hold: -16.5 / -4.3 ps at SS / TT from `scan_in[19]`
   into `u_axi_regs.configuration[5]/SI`, one endpoint that the flow's
-  single-corner SS shift pass read as met (signoff-r6).
+  single-corner SS shift pass read as met (signoff-r7).
 - `bonaire_hsm` slew: 0.334 / 0.348 / 0.378 ns at SS / TT / FF (20 to 35
   pins, limit 0.32) on the skid-register enable of result queue 0, one
-  BUFx24 driving 92 pins from `run_ready[0]` (signoff-r6).
+  BUFx24 driving 92 pins from `run_ready[0]` (signoff-r7).
 - Skew schedule, flat at SS: request FIFO 0 at -39.4 ps, `cfg_clk_out`
   +16.3 ps and result FIFO 2 +15.3 ps against 15; the other 15 scheduled
   pins within 10.8 ps (own `clock_skew`, route-r4; 45.7 ps in route-r3).
   The flow's routed trim read every pin within 12.6 ps before the later
   repairs and its own reroute of the trimmed nets.
-- Own scan shift check at the top: the sign-off netlist does not compile,
-  because the routed trim named a delay cell and its output net alike
-  (`clock_trim_1`). The flow now names the net apart; the database of
-  route-r4 still has the clash.
+- Own scan shift check at the top: on signoff-r6's netlist it could not
+  compile, because the routed trim had named a delay cell and its output net
+  alike (`clock_trim_1`). The final stage now renames such nets, and sign-off
+  reads the netlist (signoff-r7); the scan check's run on that netlist
+  (`build/own_checks/route-r4b`) had not finished at this landing, so the
+  top's chains are unchecked for this database.
 - The flow repairs port budgets in two-corner sessions, whose reference
   register for the port delays sits 60 ps off the register mean at SS: it put
   905 hold buffers on the 132 request-port bits and reads the port paths'
@@ -140,7 +142,7 @@ Open:
 | mutants caught, all / control (top) | 85% / 70% | 29 of 30 / 19 of 20 | mutants-r3 | e974ade |
 | mutants caught, all / control (partition) | 85% / 70% | 30 of 30 / 19 of 20 | mutants-r3 | e974ade |
 | setup and hold at the top, flat timing | no violation | func setup +5.5 ps (SS), hold +4.3 ps (FF); shift hold +26.3 / +9.4 ps (SS / FF) (own script) | route-r4 | 00028b6 |
-| top scan shift, 20 chains | pass | not measured: the netlist does not compile (a net and a delay cell of the clock trim share the name `clock_trim_1`); the partition's four chains pass (own script) | route-r4 | 00028b6 |
+| top scan shift, 20 chains | pass | not measured: signoff-r6's netlist did not compile (a net and a delay cell shared the name `clock_trim_1`), and the run on signoff-r7's netlist had not finished; the partition's four chains pass (own script) | route-r4b | ecbf32f |
 | `core_clk` skew across the hierarchy | 100 ps | 72.0 ps at SS, 63.3 ps at FF, flat (own script) | route-r4 | 00028b6 |
 | insertion delay from the top ports, `core_clk` and `lnk_clk` / `cfg_clk` | 595 / 714 ps | 397.6 ps and 144.1 ps / 370.2 ps at SS, flat (own script) | route-r4 | 00028b6 |
 | static IR drop per rail at the top | 2% | 1.10% VDD, 1.06% VSS (estimate: typical-only macro views) | signoff-r7 | ecbf32f |
