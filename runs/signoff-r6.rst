@@ -87,3 +87,14 @@ The own checks on this run's netlist and parasitics
 (``build/own_checks/route-r4b``) give the figures of route-r4: flat timing
 passes in both modes at SS and FF, and the schedule stays 39.4 ps off at
 request FIFO 0.
+
+Trial of the shift constraints
+------------------------------
+
+Before the rebuild, ``signoff run signoff/bonaire_hsm.toml --only
+sdc,slack,clocks,constrained -j 3`` on route-r3's database with
+``cfg_clk_out`` as a generated clock in shift gave sdc 26 of 26 and
+constrained 19 of 19 passed, and the output hold miss at ``cfg_clk_out``
+(-41.9 ps at FF in signoff-r5) no longer appeared; clocks failed only on the
+leaf slew of route-r3. The same trial showed the AXI4-Lite inputs missing
+hold by 8.3 ps at func FF, which led to the flow's hold pass at FF alone.

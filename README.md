@@ -66,7 +66,8 @@ Closed:
   signed off in every mode and corner, with its own checks passing.
 - Constraints for `func` and `shift` at both levels. `cfg_clk_out` is a
   generated clock at its port in both modes, which sign-off accepts
-  (sdc, constrained and clocks passed on it in a trial on route-r3).
+  (sdc and constrained passed on it in a trial on route-r3, recorded in
+  signoff-r6, and in signoff-r7).
 - The top's long hauls get repeaters every 100 um at placement; its SS view
   at global route shows no slew, capacitance or fanout violation (route-r4).
 - The scheduled clock pins are measured at SS alone on the global route and
@@ -162,8 +163,10 @@ endpoints, constraints that match nothing, illegal macros, unconnected
 supplies), the floorplan and scan target check and its failing demonstration,
 `signoff run --early` on the placed partition and the synthesized top, and
 the four-state reset check. It took about 13 minutes in a clean clone with
-4 to 6 cores, and 24 minutes on commit bbfa392 while sharing the machine
-with two flow runs; it ends with `ci: 10 passed, 0 failed`.
+4 to 6 cores, and 20 minutes on commits e974ade and 1677b3c while sharing
+the machine with a flow run; it ends with `ci: 10 passed, 0 failed`. Later
+commits change only the final stage, records and documents, which CI does
+not run.
 
 `make signoff` rebuilds every level from the committed files to GDS, runs
 `signoff run` whole at both levels and then the project's own checks. From a
