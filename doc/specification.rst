@@ -601,6 +601,35 @@ the two repeaters nearest it resized, one at a time, keeping the size that
 brings it nearest. Only the resized cells move and only their nets are routed
 again, ahead of the mission-mode repair.
 
+The routed trim predicts each pin on the parasitics of the wires before they
+are routed again, and a rerouted chain net can differ from the old one by
+much more than the resize: in route-r4 the wires between request FIFO 0's
+repeaters shrank from 23 to 14 fF once routed again, and the pin that the
+trim read 0.8 ps off its offset was 37.1 ps early. The routed database
+therefore goes through closing passes after the mission-mode repair, each
+in a session of its own on a new extraction and each a stage with its own
+database: the trim twice more, so that each pin is measured on the routing
+of the previous trim; then the electrical limits at FF; then setup at SS and
+hold at SS, TT and FF in each mode, one corner loaded. A pass that finds
+nothing to mend leaves the database as it is. The routed repair's own hold
+pass at FF and its shift passes are not run at the top, since the closing
+passes repair the same paths at every corner after the last trim.
+
+In shift, ``scan_en`` holds the ``cfg_clk`` gate open. OpenSTA passes no rising
+edge through an ICG whose SE or ENA is held at 1, so the flow's shift repair
+and the project's flat timing left the AXI4-Lite registers untimed, while
+sign-off times them (signoff-r7: -16.5 ps from ``scan_in[19]``). The closing
+shift passes and the flat check set the gate's SE to 0 in their own sessions,
+with ENA from its register, so the test clock passes the same CLK to GCLK arc;
+the shift SDC itself is unchanged.
+
+The electrical pass splits the loads of a net whose far loads see more than
+90% of the 320 ps limit among buffers placed at the centre of their share,
+at most 24 loads each, since a larger driver does not help a resistive route:
+signoff-r7 read 378 ps at FF at the far loads of a BUFx24 whose own output
+switched in 17 ps, on a 92-load enable net routed through a region of 8 x
+14 um.
+
 The 15 ps tolerance is judged at SS, the corner at which the offsets are
 planned and built. The tree's LVT buffers lose about 1.7 times their delay
 from SS to FF, and a chain of repeaters, offset buffer and wire scales a

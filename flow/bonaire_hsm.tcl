@@ -230,6 +230,25 @@ set eco(slew_margin) 10
 set eco(scan_in_margin) {{scan_in[3] scan_in[7] scan_in[11] scan_in[15] scan_in[16] scan_in[17] scan_in[18]
   scan_in[19]} 150}
 
+# The routed repair runs its mission pass alone (two corners, after the routed trim). Its hold pass
+# at FF and its shift passes (eco(passes) hold and shift) are left to the closing passes, which
+# repair the same paths one corner a session on a new extraction, and in shift with the clock
+# gates that scan_en holds open passing the test clock, which the routed shift pass did not see.
+set eco(passes) {}
+
+# Closing passes after the routed repair (flow/scripts/close.tcl), each in a session of its own
+# on a new extraction: the scheduled pins trimmed twice more, since the routed trim's figures
+# come from the parasitics before its nets are routed again (request FIFO 0 read 0.8 ps off plan
+# there and 37.1 ps once routed, route-r4); slew at FF, where signoff-r7 read the most; setup at
+# SS and hold at every corner in each mode, one corner loaded.
+set close(passes) {trim trim electrical:FF func:SS func:TT func:FF shift:SS shift:TT shift:FF}
+# the kit's max_transition, in ps, and the share of it kept free
+set close(max_slew) 320
+set close(slew_margin) 10
+# loads a split buffer drives at most: 24, as a leaf of the clock tree
+set close(split_fanout) 24
+set close(split_buffer) BUFx12f_ASAP7_75t_L
+
 # finishing
 set final(fill_cells) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set final(physical_cells) {FILLER* TAPCELL*}

@@ -16,7 +16,7 @@ rtl_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(ope
 
 # environment of one level's stage
 flow_env = FLOW_SETTINGS=flow/$(1).tcl FLOW_BUILD=build/$(1) FLOW_DIR=flow FLOW_THREADS=$(FLOW_THREADS) \
-  FLOW_SDC=constraints/$(1).func.sdc TMPDIR=/tmp
+  FLOW_SDC=constraints/$(1).func.sdc FLOW_FINAL_IN=$(final_in_$(1)) TMPDIR=/tmp
 
 # run one openroad stage and keep its log
 define openroad_stage
@@ -144,6 +144,45 @@ define eco_hold_pass
 	  -exit flow/scripts/eco.tcl > build/$(1)/logs/eco_hold_FF.log 2>&1 || { tail -20 build/$(1)/logs/eco_hold_FF.log; exit 1; }
 endef
 
+# a list from a level's settings, read by tclsh
+settings_list = $(shell echo 'source flow/$(1).tcl; if {[info exists $(2)]} {puts $$$(2)}' | tclsh)
+
+# one closing pass after the routed repair, on a new extraction of its input: trim, or MODE:CORNER
+# with MODE electrical, func or shift; each pass is a stage of its own, with its stamp and database
+define close_pass
+build/$(1)/stamps/close$(2).md5: FORCE build/$(1)/$(4).odb
+	@$(STAMP) $$@ synth,floorplan,place,cts,route,eco,close flow/$(1).tcl build/$(1)/$(4).odb \
+	  constraints/$(1).func.sdc constraints/$(1).shift.sdc $(BACK_SCRIPTS) flow/scripts/eco_extract.tcl \
+	  flow/scripts/close.tcl $(clock_trim_$(1))
+
+build/$(1)/7_4_close$(2).odb: build/$(1)/stamps/close$(2).md5
+	@echo "$(1): close $(2) $(3)"
+	@$(call flow_env,$(1)) FLOW_ECO_IN=$(4) $(OPENROAD) -no_init -no_splash -exit flow/scripts/eco_extract.tcl \
+	  > build/$(1)/logs/close$(2).extract.log 2>&1 || { tail -20 build/$(1)/logs/close$(2).extract.log; exit 1; }
+ifeq ($(3),trim)
+	@$(call flow_env,$(1)) FLOW_TRIM_IN=$(4) FLOW_TRIM_OUT=7_4_close$(2) $(OPENROAD) -no_init -no_splash -exit \
+	  flow/scripts/clock_trim.tcl > build/$(1)/logs/close$(2).log 2>&1 || { tail -20 build/$(1)/logs/close$(2).log; exit 1; }
+	@grep -h "FLW-006[2345]" build/$(1)/logs/close$(2).log || true
+else
+	@$(call flow_env,$(1)) FLOW_SDC=constraints/$(1).$(if $(filter shift:%,$(3)),shift,func).sdc FLOW_CLOSE_IN=$(4) \
+	  FLOW_CLOSE_OUT=7_4_close$(2) FLOW_CLOSE_PASS=$(word 1,$(subst :, ,$(3))) FLOW_CLOSE_CORNER=$(word 2,$(subst :, ,$(3))) \
+	  $(OPENROAD) -no_init -no_splash -exit flow/scripts/close.tcl > build/$(1)/logs/close$(2).log 2>&1 \
+	  || { tail -20 build/$(1)/logs/close$(2).log; exit 1; }
+	@grep -h "FLW-0030\|FLW-007[0-3]" build/$(1)/logs/close$(2).log || true
+endif
+endef
+
+# the closing passes of a level that lists them in close(passes), chained from the routed repair
+define close_stage
+close_passes_$(1) := $(call settings_list,$(1),close(passes))
+close_count_$(1) := $$(words $$(close_passes_$(1)))
+$$(foreach index,$$(shell seq 1 $$(close_count_$(1))),$$(eval $$(call close_pass,$(1),$$(index),$$(word $$(index),$$(close_passes_$(1))),$$(if $$(filter 1,$$(index)),7_3_eco,7_4_close$$(shell expr $$(index) - 1)))))
+final_in_$(1) := 7_4_close$$(close_count_$(1))
+
+close-$(1): build/$(1)/$$(final_in_$(1)).odb
+.PHONY: close-$(1)
+endef
+
 define back_end
 build/$(1)/stamps/cts.md5: FORCE build/$(1)/5_place.odb $(cts_inputs_$(1))
 	@$(STAMP) $$@ synth,floorplan,place,cts flow/$(1).tcl build/$(1)/5_place.odb constraints/$(1).func.sdc \
@@ -179,8 +218,8 @@ build/$(1)/7_3_eco.odb: build/$(1)/stamps/eco.md5
 	$(if $(filter hold,$(eco_passes_$(1))),$(call eco_hold_pass,$(1)))
 	$(if $(filter shift,$(eco_passes_$(1))),$(call eco_shift_pass,$(1)))
 
-build/$(1)/stamps/final.md5: FORCE build/$(1)/7_3_eco.odb
-	@$(STAMP) $$@ synth,floorplan,place,cts,route,final flow/$(1).tcl build/$(1)/7_3_eco.odb \
+build/$(1)/stamps/final.md5: FORCE build/$(1)/$(final_in_$(1)).odb
+	@$(STAMP) $$@ synth,floorplan,place,cts,route,final flow/$(1).tcl build/$(1)/$(final_in_$(1)).odb \
 	  constraints/$(1).func.sdc $(BACK_SCRIPTS) flow/scripts/final.tcl
 
 build/$(1)/8_final.odb: build/$(1)/stamps/final.md5
@@ -216,10 +255,13 @@ gds_bonaire_hsm := $(gds_hsm_layer) \
   build/hsm_layer/8_final.gds
 
 gds_inputs_bonaire_hsm := build/hsm_layer/8_final.gds
-eco_passes_bonaire_hsm := func hold shift
+eco_passes_bonaire_hsm := $(call settings_list,bonaire_hsm,eco(passes))
 eco_inputs_bonaire_hsm := constraints/bonaire_hsm.shift.sdc
 clock_trim_bonaire_hsm := flow/scripts/clock_trim.tcl flow/scripts/schedule.tcl constraints/skew_schedule.tsv
 cts_inputs_bonaire_hsm := flow/scripts/schedule.tcl flow/scripts/rename_clock_nets.tcl constraints/skew_schedule.tsv $(partition_timing_views)
+
+final_in_hsm_layer := 7_3_eco
+$(eval $(call close_stage,bonaire_hsm))
 
 $(foreach level,hsm_layer bonaire_hsm,$(eval $(call back_end,$(level))))
 

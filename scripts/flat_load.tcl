@@ -385,6 +385,19 @@ if {$flat(mode) eq "shift"} {
   }
   puts "$flat(script): shift: [llength $scan_d] scan flop D pins and [llength $unsampled] non-scan flops and\
     macros not timed (scan_shift --poison)"
+  # scan_en holds the cfg_clk gate open in shift, but OpenSTA passes no rising edge through an ICG
+  # whose SE or ENA is held at 1, which left the AXI4-Lite registers untimed here while sign-off
+  # times them (signoff-r7: scan_in[19] into u_axi_regs.configuration[5]/SI). With SE at 0 and
+  # ENA from its register the gate passes the clock on the same CLK to GCLK arc.
+  set opened 0
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set enable [get_pins [get_full_name $cell]/SE]
+    if {[sta::pin_sim_logic_value $enable] eq "1"} {
+      set_case_analysis 0 $enable
+      incr opened
+    }
+  }
+  puts "$flat(script): shift: $opened clock gates held open by scan_en pass the test clock"
 }
 if {$flat(clocks) eq "propagated"} {
   set_propagated_clock [all_clocks]

@@ -2,7 +2,12 @@ source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/scripts/corners.tcl
 source $::env(FLOW_DIR)/scripts/clocks.tcl
 set ::clock_tree_built 1
-load_corners $build/7_3_eco.odb $cts(corners)
+# the routed repair's database, or the closing passes' where the level runs them
+set source 7_3_eco
+if {[info exists ::env(FLOW_FINAL_IN)] && $::env(FLOW_FINAL_IN) ne ""} {
+  set source $::env(FLOW_FINAL_IN)
+}
+load_corners $build/$source.odb $cts(corners)
 set_propagated_clock [all_clocks]
 
 report_vt

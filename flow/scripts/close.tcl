@@ -1,0 +1,182 @@
+source $::env(FLOW_DIR)/scripts/load.tcl
+source $::env(FLOW_DIR)/scripts/corners.tcl
+source $::env(FLOW_DIR)/scripts/clocks.tcl
+source $::env(FLOW_DIR)/scripts/schedule.tcl
+set ::clock_tree_built 1
+
+# Closing passes on the routed and trimmed database, one mode and one corner a session, each
+# timed on the extraction of its input as sign-off times the layout:
+#   electrical  nets whose loads see more slew than the limit less the margin get their loads split
+#               among buffers near them (the routed repair's estimate missed a 92-pin net whose
+#               route reached 378 ps at its far loads in signoff-r7)
+#   func        setup repair at the slow corner, hold repair at every corner
+#   shift       hold repair of the scan paths, with the clock gates that scan_en holds open
+#               passing the test clock (OpenSTA passes no rising edge through an ICG whose SE is
+#               held at 1, which left the AXI4-Lite registers' scan inputs unrepaired)
+# A pass that finds nothing to mend writes its input again unchanged.
+set source $::env(FLOW_CLOSE_IN)
+set target $::env(FLOW_CLOSE_OUT)
+set pass $::env(FLOW_CLOSE_PASS)
+set scene $::env(FLOW_CLOSE_CORNER)
+set tag close_${pass}_$scene
+
+# one corner loaded: the generated clocks' latencies are right, so their paths are repaired too
+set cts(hold_skip_clocks) {}
+load_corners $build/$source.odb $scene
+set_propagated_clock [all_clocks]
+set_layers
+read_spef -corner $scene $build/$source.spef
+
+if {$pass eq "shift"} {
+  set opened 0
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set enable [get_pins [get_full_name $cell]/SE]
+    if {[sta::pin_sim_logic_value $enable] eq "1"} {
+      set_case_analysis 0 $enable
+      incr opened
+    }
+  }
+  utl::info FLW 70 "close: $opened clock gates held open by scan_en pass the test clock"
+  # the chain heads' extra hold, as in the routed shift pass (eco(scan_in_margin))
+  if {[info exists eco(scan_in_margin)]} {
+    lassign $eco(scan_in_margin) pattern margin
+    set period [get_property [get_clocks test_clk] period]
+    create_clock -name scan_in_hold -period $period
+    set_input_delay -add_delay -min [expr {[mean_clock_arrival test_clk] - $margin}] -clock scan_in_hold \
+      [get_ports $pattern]
+  }
+}
+report_corner_slack ${tag}_before
+
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# loads of a net split among buffers, each placed at the centre of its share
+proc split_loads {net count} {
+  global close
+  set block [ord::get_db_block]
+  set driver [driver_iterm $net]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver && [$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set loads [lsort -integer -index [expr {$wide ? 1 : 2}] $loads]
+  set share [expr {int(ceil([llength $loads] / double($count)))}]
+  regexp {_ASAP7_75t_\w+$} [[[$driver getInst] getMaster] getName] flavor
+  set master [[ord::get_db] findMaster [regsub {_ASAP7_75t_\w+$} $close(split_buffer) $flavor]]
+  set made {}
+  for {set first 0} {$first < [llength $loads]} {incr first $share} {
+    set group [lrange $loads $first [expr {$first + $share - 1}]]
+    set name [$net getName]_split[llength $made]
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach supply {VDD VSS} {
+      [$buffer findITerm $supply] connect [$block findNet $supply]
+    }
+    set sx 0
+    set sy 0
+    foreach load $group {
+      lassign $load iterm x y
+      $iterm disconnect
+      $iterm connect $output
+      incr sx $x
+      incr sy $y
+    }
+    $buffer setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    lappend made $name
+  }
+  return $made
+}
+
+global_route -start_incremental
+set changed 0
+if {$pass eq "electrical"} {
+  # every load over the limit less the margin, in this corner's view
+  set limit [expr {$close(max_slew) * (1.0 - $close(slew_margin) / 100.0)}]
+  set_max_transition $limit [current_design]
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set log [utl::teeStringEnd]
+  set nets {}
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $log] {
+    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  dict for {name net} $nets {
+    set fanout [expr {[llength [$net getITerms]] - 1}]
+    if {$fanout < $close(split_fanout)} {
+      utl::warn FLW 71 "close: $name drives $fanout loads over the slew limit less the margin, left to sign-off"
+      continue
+    }
+    set count [expr {max(2, int(ceil($fanout / double($close(split_fanout)))))}]
+    set made [split_loads $net $count]
+    utl::info FLW 72 "close: $name, $fanout loads split among [llength $made] buffers"
+    incr changed
+  }
+} else {
+  set slack(max) [scene_slack $scene max]
+  set slack(min) [scene_slack $scene min]
+  if {$pass eq "func" && $scene eq [lindex $cts(corners) 0] && $slack(max) ne "" && $slack(max) < $eco(slack_margin)} {
+    repair_timing -setup -setup_margin $eco(setup_margin) -sequence $eco(setup_moves) -skip_last_gasp
+    incr changed
+  }
+  if {$slack(min) ne "" && $slack(min) < $eco(hold_margin)} {
+    repair_hold $eco(hold_margin)
+    incr changed
+  }
+}
+
+# only new and resized cells move, and only their nets are routed again
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 73 "close: $tag, $changed repairs, [dict size $touched] nets routed again"
+global_route -end_incremental
+if {[dict size $touched]} {
+  detailed_route -droute_end_iter $route(end_iteration) -output_drc $build/reports/${tag}_drc.rpt -verbose 1
+}
+check_antennas -report_file $build/reports/${tag}_antenna.rpt
+check_placement -verbose
+save_checkpoint $build/$target.odb
