@@ -15,7 +15,8 @@ set synth(parameters) {}
 set synth(vt) {LVT RVT SLVT}
 set synth(corner) SS
 set synth(period) 891.07
-set synth(planned_cells) 13000
+# the top's own cells as planned from the run (specification, section Levels; 13,000 in the first plan)
+set synth(planned_cells) 27000
 set synth(nonscan_sources) {sync_2ff.sv}
 
 # floorplan, derived from the partition's outline (its planned 87 x 58 um until its views exist)
@@ -245,9 +246,10 @@ set close(passes) {trim trim electrical:FF func:SS func:TT func:FF shift:SS shif
 # the kit's max_transition, in ps, and the share of it kept free
 set close(max_slew) 320
 set close(slew_margin) 10
-# loads a split buffer drives at most: 24, as a leaf of the clock tree
+# loads a split buffer drives at most: 24, as a leaf of the clock tree; a share of 24 loads a few
+# um apart needs no larger buffer than BUFx6f, which also finds room among placed cells
 set close(split_fanout) 24
-set close(split_buffer) BUFx12f_ASAP7_75t_L
+set close(split_buffer) BUFx6f_ASAP7_75t_L
 
 # finishing
 set final(fill_cells) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

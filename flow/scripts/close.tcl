@@ -151,7 +151,16 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
-detailed_placement
+# Where the new cells find no room among the held ones, the others may move as well; every cell
+# that moves has its nets routed again below.
+if {[catch {detailed_placement} message]} {
+  utl::warn FLW 74 "close: legalising with the old cells held failed ($message), so they are legalised too"
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  set held {}
+  detailed_placement
+}
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
