@@ -183,8 +183,50 @@ dict for {name net} $touched {
 }
 utl::info FLW 73 "close: $tag, $changed repairs, [dict size $touched] nets routed again"
 global_route -end_incremental
+# The router can stop at its pin access step on a cell that the pass did not touch (DRT-1231, seen
+# after 88 nets' loads were split in a trial on the partition); the nets of that cell lose their
+# wires too, and the router runs again.
+proc route_again {tag} {
+  global route build
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -droute_end_iter $route(end_iteration) \
+      -output_drc $build/reports/${tag}_drc.rpt -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} return
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {![llength $pins] || $attempt > 4} {
+      error "detailed_route: $message"
+    }
+    foreach {line pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {\\ {}} $pin]]
+      }
+      if {$iterm eq "NULL"} {
+        error "detailed_route: $message, and no pin $pin in the database"
+      }
+      foreach other [[$iterm getInst] getITerms] {
+        set net [$other getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      utl::warn FLW 75 "close: $pin had no access point, so its cell's nets are routed again"
+    }
+  }
+}
 if {[dict size $touched]} {
-  detailed_route -droute_end_iter $route(end_iteration) -output_drc $build/reports/${tag}_drc.rpt -verbose 1
+  route_again $tag
+  # a pass leaves no routing violation behind it (a trial that split 88 nets' loads inside the
+  # partition, at a lowered limit, left 145 shorts and spacing misses on the new nets)
+  set handle [open $build/reports/${tag}_drc.rpt]
+  set violations [regexp -all {violation type} [read $handle]]
+  close $handle
+  if {$violations} {
+    utl::error FLW 76 "close: $tag leaves $violations routing violations ($build/reports/${tag}_drc.rpt)"
+  }
 }
 check_antennas -report_file $build/reports/${tag}_antenna.rpt
 check_placement -verbose
