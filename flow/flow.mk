@@ -309,17 +309,24 @@ FORCE:
 
 .DEFAULT_GOAL := $(flow_default_goal)
 
-# every level to GDS, then the whole sign-off of each and the project's own checks
+# every level to GDS, then the whole sign-off of each and the project's own checks; the partition's
+# sign-off runs beside the top's flow, on cores that the flow's FLOW_THREADS leave free
 SIGNOFF_RUNS := build/signoff_runs
+SIGNOFF_JOBS_PARTITION ?= 4
 signoff:
 	@start=$$(date +%s); status=0; \
-	$(MAKE) --no-print-directory final-hsm_layer views-hsm_layer final-bonaire_hsm || exit 1; \
+	$(MAKE) --no-print-directory final-hsm_layer views-hsm_layer || exit 1; \
+	echo "partition built in $$(( ($$(date +%s) - start) / 60 )) min"; \
+	( $(SIGNOFF) run signoff/hsm_layer.toml --out $(SIGNOFF_RUNS)/full_hsm_layer -j $(SIGNOFF_JOBS_PARTITION) \
+	  > build/hsm_layer/logs/signoff.log 2>&1; echo $$? > build/hsm_layer/logs/signoff.status ) & \
+	$(MAKE) --no-print-directory final-bonaire_hsm || { wait; exit 1; }; \
 	echo "layouts built in $$(( ($$(date +%s) - start) / 60 )) min"; \
-	for level in hsm_layer bonaire_hsm; do \
-	  $(SIGNOFF) run signoff/$$level.toml --out $(SIGNOFF_RUNS)/full_$$level > build/$$level/logs/signoff.log 2>&1 \
-	    || status=1; \
-	  tail -1 build/$$level/logs/signoff.log; \
-	done; \
+	wait; tail -1 build/hsm_layer/logs/signoff.log; \
+	test "$$(cat build/hsm_layer/logs/signoff.status)" = 0 || status=1; \
+	$(SIGNOFF) run signoff/bonaire_hsm.toml --out $(SIGNOFF_RUNS)/full_bonaire_hsm > build/bonaire_hsm/logs/signoff.log 2>&1 \
+	  || status=1; \
+	tail -1 build/bonaire_hsm/logs/signoff.log; \
+	echo "sign-off of both levels ended after $$(( ($$(date +%s) - start) / 60 )) min"; \
 	if [ -f scripts/checks.mk ]; then \
 	  $(MAKE) --no-print-directory -f scripts/checks.mk own-checks SIGNOFF_OUT_hsm_layer=$(SIGNOFF_RUNS)/full_hsm_layer \
 	    SIGNOFF_OUT_bonaire_hsm=$(SIGNOFF_RUNS)/full_bonaire_hsm || status=1; \
