@@ -160,6 +160,26 @@ the macros' typical-only timing view are estimates.
      - see record
      - 5,092.3
      - ecbf32f
+   * - signoff-r8
+     - ``hsm_layer``
+     - whole sign-off of the partition rebuilt from an empty build folder: PASS, every figure equal to signoff-r6
+     - +8.1 (func SS)
+     - met
+     - +4.8 (shift FF)
+     - 0
+     - 0
+     - 3,022.5
+     - 86a37bb
+   * - route-r5
+     - ``bonaire_hsm``
+     - rebuilt from an empty build folder, route-r4's figures repeated through the routed repair; closing trims 1 and 2 done (scheduled pins within 14.2 ps at SS, flow's view); the later passes, final and sign-off not run at this landing
+     - not measured at this landing
+     - not measured
+     - not measured
+     - 0
+     - 0 after each stage
+     - not measured
+     - 86a37bb to b290bdf
 
 Records: ``place-r1.rst`` (first placement of both levels), ``bench-r1.rst``
 (the workload against the join's throughput), ``mutants-r1.rst`` (mutants and
@@ -176,9 +196,11 @@ survivors), ``cts-r2.rst`` (the top's tree with the schedule built) and
 ``signoff-r5.rst`` (its whole sign-off), ``release-r1.rst`` (``make
 signoff`` from a clean checkout), ``mutants-r3.rst`` (the survivors of
 mutants-r2), ``route-r4.rst`` (the top rebuilt for the request capture
-stage, with its clocks trimmed after routing) and ``signoff-r6.rst`` (both
+stage, with its clocks trimmed after routing), ``signoff-r6.rst`` (both
 levels' whole sign-off runs after it, and the top's second run,
-signoff-r7).
+signoff-r7), ``signoff-r8.rst`` (the partition rebuilt from an empty build
+folder and signed off again) and ``route-r5.rst`` (the top rebuilt with
+closing passes after the routed repair).
 
 signoff-r2 ran on a partition database built with commit 4893c7e. Later
 commits changed the partition's SDC (scan output budgets), a speed-only part

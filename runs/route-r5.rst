@@ -1,0 +1,262 @@
+route-r5: the top rebuilt from an empty build folder, with closing passes after the routed repair
+=================================================================================================
+
+The machine's build folder was empty at the start of this round, so the top
+was built again from synthesis (flow at 8 threads, commits 86a37bb to
+b290bdf, none of which changes a stage ahead of the routed repair), on the
+partition views rebuilt in signoff-r8. The stages up to the routed repair
+are those of route-r4; what follows it is new:
+
+- The routed repair (``7_3_eco``) runs its mission pass alone at the top.
+  Its hold pass at FF and its shift passes are left to the closing passes.
+- Closing passes (``flow/scripts/close.tcl``, ``7_4_close1`` to
+  ``7_4_close9``), each a stage with its own stamp and database, each on a
+  new extraction of its input, one corner loaded: the scheduled pins trimmed
+  twice, the electrical limits at FF, setup at SS and hold at SS, TT and FF
+  in each mode. The shift passes open the clock gates that ``scan_en`` holds,
+  which OpenSTA otherwise leaves untimed (the cause of signoff-r7's
+  ``scan_in[19]`` miss). The electrical pass splits the loads of a net whose
+  far loads exceed 90% of the slew limit among BUFx6f buffers, at most 24
+  loads each (the cause of signoff-r7's 92-load enable net).
+
+Diagnosis on route-r4's database
+--------------------------------
+
+These were measured on route-r4's database (signoff-r7's netlist and
+parasitics) before the build folder was lost; their logs went with it.
+
+- The own scan shift check on signoff-r7's netlist passed: ``SCAN PASS``,
+  20 chains, 1,999 shift cycles, in 14 minutes (``own_checks/route-r4c``).
+- Shift hold at ``scan_in[19]``: the flow's shift view had no path into
+  ``u_axi_regs.configuration[5]/SI`` at all. In shift ``scan_en`` holds the
+  ``cfg_clk`` gate's SE at 1, and OpenSTA passes no rising edge through an
+  ICG whose SE or ENA is held at 1. With SE set to 0 in the session, the
+  flat check read -41.4 ps at SS (it had read +26.3 ps without the path),
+  the flow's single-corner view -6.1 ps, and sign-off -16.5 ps; the flow
+  counts the port's delay from a reference register 10.5 ps later than
+  sign-off's. With the 150 ps scan-input margin of the shift passes
+  (``eco(scan_in_margin)``) the flow's view reads -139.7 ps, so the closing
+  shift pass adds about 140 ps on that path, inside the shift mode's setup
+  room (period 5,000 ps, input delay 2,000 ps).
+- Slew on ``net9301``: BUFx24 ``place9301`` switches in 17 ps at its
+  output, but its 92 loads are strung through an 8 x 14 um region, so the far
+  loads see 334 ps at SS and 378 ps at FF. The flow's extraction of that net
+  equals sign-off's, so the miss is the route's resistance, which a larger
+  driver does not mend.
+- Skew schedule: the routed trim read request FIFO 0 at -0.8 ps; after the
+  trimmed nets were routed again the chain's wire load fell from 23 to
+  14 fF and the pin was 37.1 ps early in the flow's view and 39.4 ps flat.
+  The flow's and the flat check's offsets agree within about 3 ps, so the
+  remedy is to measure again after each reroute, which the closing trims do.
+
+Repeatability
+-------------
+
+Every figure that the stages print up to the routed trim equals route-r4's:
+33,238 cells placed, 35,929 after the tree and ``cts: wns 2.5 ps``; at global
+route ``grt: wns -17.8 ps`` and 36,930 cells, no slew, capacitance or fanout
+violation at SS; 0 violations after detailed routing; and each scheduled pin
+at the same error before and after the routed trim (for example request
+FIFO 0 at +13.3 ps before and -0.8 ps after, ``cfg_clk_out`` at -22.4 and
+-4.3 ps), with one leaf driver sized and 44 nets routed again. At a fixed
+thread count the top's flow repeats exactly from an empty build folder.
+
+Stage times (8 threads, beside the partition's sign-off at 4 jobs and a
+trial of the closing passes on the partition at 3 to 6 threads): floorplan
+to placement 19 minutes, tree 39, global route and its report 20, the
+global-route trim report 5, detailed route 23, extraction 1, routed trim 24.
+
+Trial of the closing passes on the partition
+--------------------------------------------
+
+``close.tcl`` was first run on the partition's routed database in a scratch
+folder (not a flow stage), with the slew limit lowered so that the electrical
+pass had work to do:
+
+- At a limit of 90 ps (81 ps with the 10% margin) with BUFx12f split buffers, 263 nets were split and
+  the legaliser found no room for one buffer (``DPL-0036``). The split buffer
+  is now BUFx6f, and where new cells find no room among the held ones the
+  legaliser may move the others (their nets are then routed again).
+- At 140 ps (126 ps with the margin), 88 nets were split (394 nets routed again); the router stopped
+  at its pin access step on a flop that the pass had not touched
+  (``DRT-1231``, ``link[7].u_ingress.memory[0][26]/SI``). The pass now
+  removes the wires of that cell's nets and runs the router again, which
+  then went through; it ended with 145 shorts and spacing violations on the
+  new nets in the dense partition. A pass that leaves any routing violation
+  now stops the flow (``FLW-0076``).
+- At the partition's own limits: func at SS found nothing to mend (setup
+  +7.6 ps, hold +26.4 ps in its view); shift at FF repaired one hold
+  endpoint (+3.6 ps against the 5 ps margin) and routed 2 nets again with 0
+  violations.
+
+Closing passes at the top
+-------------------------
+
+The routed repair's mission pass (from the trimmed database, two corners)
+resized 2,024 cells, inserted 5 hold buffers and routed 1,406 nets again,
+ending with 0 routing violations (``RSZ-0062 Unable to repair all setup
+violations`` in its two-corner view, as in route-r4).
+
+Close 1 (trim, 25 minutes) measured the scheduled pins on the extraction of
+the repaired database. Request FIFO 0 was 37.1 ps early, as foreseen from
+route-r4; the trim resized the buffers nearest 10 pins and routed 20 nets
+again. Error against plan, ps, at SS in the flow's view
+(``reports/trim_7_3_eco.tsv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - plan
+     - before close 1
+     - predicted after close 1
+     - measured before close 2
+     - predicted after close 2
+   * - ``u_hit_store0.u_buffer0.u_macro/clk``
+     - -80
+     - 12.2
+     - 2.5
+     - 3.0
+     - 3.0
+   * - ``u_hit_store0.u_buffer1.u_macro/clk``
+     - -80
+     - 11.0
+     - 4.4
+     - 4.8
+     - 4.8
+   * - ``u_hit_store1.u_buffer0.u_macro/clk``
+     - -80
+     - -2.4
+     - -2.4
+     - -2.5
+     - -2.5
+   * - ``u_hit_store1.u_buffer1.u_macro/clk``
+     - -80
+     - -4.1
+     - -4.1
+     - -4.0
+     - -4.0
+   * - ``u_hit_store2.u_buffer0.u_macro/clk``
+     - -80
+     - 6.9
+     - 6.9
+     - 6.9
+     - 6.9
+   * - ``u_hit_store2.u_buffer1.u_macro/clk``
+     - -80
+     - 5.4
+     - 5.4
+     - 5.5
+     - 5.5
+   * - ``u_hit_store3.u_buffer0.u_macro/clk``
+     - -80
+     - -2.3
+     - -2.3
+     - -6.0
+     - 1.3
+   * - ``u_hit_store3.u_buffer1.u_macro/clk``
+     - -80
+     - 17.7
+     - 0.9
+     - -5.1
+     - -2.2
+   * - ``u_request_queue0.u_fifo.u_macro/wclk``
+     - 0
+     - -37.1
+     - 10.0
+     - 9.8
+     - 9.8
+   * - ``u_request_queue1.u_fifo.u_macro/wclk``
+     - 0
+     - 2.7
+     - 2.7
+     - 2.7
+     - 2.7
+   * - ``u_request_queue2.u_fifo.u_macro/wclk``
+     - 0
+     - 5.4
+     - 5.4
+     - 5.4
+     - 5.4
+   * - ``u_request_queue3.u_fifo.u_macro/wclk``
+     - 0
+     - 9.4
+     - 9.4
+     - 9.4
+     - 9.4
+   * - ``u_result_queue0.u_fifo.u_macro/wclk``
+     - 20
+     - 6.5
+     - 6.5
+     - 6.6
+     - 6.6
+   * - ``u_result_queue1.u_fifo.u_macro/wclk``
+     - 20
+     - -3.5
+     - -3.5
+     - -3.6
+     - -3.6
+   * - ``u_result_queue2.u_fifo.u_macro/wclk``
+     - 20
+     - 14.1
+     - 14.1
+     - 14.2
+     - 14.2
+   * - ``u_result_queue3.u_fifo.u_macro/wclk``
+     - 20
+     - 0.7
+     - 0.7
+     - 0.9
+     - 0.9
+   * - ``u_layer0/core_clk``
+     - -120
+     - 6.8
+     - 0.8
+     - -2.9
+     - -2.9
+   * - ``u_layer1/core_clk``
+     - -120
+     - 2.7
+     - 2.7
+     - 2.7
+     - 2.7
+   * - ``u_layer2/core_clk``
+     - -120
+     - 9.7
+     - 0.8
+     - 1.8
+     - 1.8
+   * - ``u_layer3/core_clk``
+     - -120
+     - 9.9
+     - 0.1
+     - 1.6
+     - 1.6
+   * - ``u_clock_reset.u_cfg_gate.u_icg/CLK``
+     - -125
+     - 14.5
+     - 2.3
+     - 1.7
+     - 1.7
+   * - ``cfg_clk_out``
+     - 0
+     - -0.8
+     - -0.8
+     - -1.5
+     - -1.5
+
+Close 2 (trim, about 25 minutes) measured the pins again on the routing of
+close 1: every pin was within 14.2 ps of plan (result FIFO 2 the worst, at
++14.2 ps, which the trim could not bring nearer), and every pin landed
+within 6.0 ps of close 1's prediction (hit store 3's second buffer the
+furthest, request FIFO 0 at 9.8 ps against 10.0 predicted), where the
+routed trim's prediction was missed by up to 36.3 ps once its nets and the
+routed repair's had been routed (request FIFO 0, -0.8 predicted and -37.1
+measured before close 1). Close 2 resized the offset
+buffers of hit store 3 and routed 6 nets again.
+
+The passes after the trims (electrical at FF, func at SS, TT and FF, shift
+at SS, TT and FF), the final stage and the top's sign-off had not run when
+this record was written; the flow resumes at the first pass without its
+database.
+

@@ -23,6 +23,9 @@ The design is not signed off. The partition `hsm_layer` is signed off:
 from commit 7c5fae1, rebuilt identically from a clean checkout of 870bde4 in
 run release-r1), again under the current lock with the die-area goals and the
 new bench cases (run signoff-r6), and with `--release` (run signoff-r6).
+This round began with an empty build folder, and the partition rebuilt from
+it at 8 flow threads gave signoff-r6's figures to the last digit and SIGNOFF
+PASS again (run signoff-r8, commit 86a37bb).
 
 The top `bonaire_hsm` was rebuilt from synthesis for the request capture
 stage and the closure fixes (run route-r4, commit 00028b6; finished again at
@@ -34,8 +37,26 @@ against 0.32). Setup, every func hold path (the request port among them),
 clock slew, `cfg_clk_out` in shift, static drop and every other check
 pass. The first run on it (signoff-r6) could not read the netlist,
 where a net and a delay cell shared a name, and failed the clocks check on
-a pending row written before the run. The project's flat timing passes in
-both modes; its skew check fails on three scheduled pins (see Open).
+a pending row written before the run. The project's flat timing passed in
+both modes, but its shift check did not then time the AXI4-Lite registers;
+corrected, it fails at `scan_in[19]` as sign-off does. Its skew check fails
+on three scheduled pins (see Open).
+
+The route-r4 database was lost with the build folder, so the top is being
+built again (run route-r5) with closing passes after the routed repair
+(`flow/scripts/close.tcl`), which address signoff-r7's two items and the
+skew schedule at their causes: the shift passes open the clock gates that
+`scan_en` holds (OpenSTA passed no test clock through them, so the flow never
+saw the `scan_in[19]` path), the electrical pass splits the loads of a net
+whose far loads exceed 90% of the slew limit, and the scheduled pins are
+trimmed twice more on new extractions. Every stage of route-r5 up to the
+routed repair repeated route-r4's figures exactly. After the two closing
+trims every scheduled pin reads within 14.2 ps of plan at SS in the flow's
+view, and each trim's prediction held within 6.0 ps once routed (route-r5).
+At this landing the later closing passes, the final stage and the top's
+sign-off had not run.
+The route-r4 and signoff-r7 figures in the table below stand as the record
+of those runs until route-r5's sign-off replaces them.
 
 RTL: the freeze at commit 0e45a3d was reopened once, for the request port's
 capture flops and the first group after a core reset (commit fc6a8e4,
@@ -80,55 +101,76 @@ Closed:
   mode and corner (commit ecbf32f).
 - `core_clk` skew across the hierarchy, flat: 72.0 ps at SS and 63.3 ps at FF
   against 100 (own `clock_skew`, route-r4).
-- Flat timing in both modes at SS and FF (own `flat_timing`, route-r4).
 - Hold-buffer area and SLVT share at both levels (own `cell_mix`).
 Open:
 - `bonaire_hsm` shift hold: -16.5 / -4.3 ps at SS / TT from `scan_in[19]`
   into `u_axi_regs.configuration[5]/SI`, one endpoint that the flow's
-  single-corner SS shift pass read as met (signoff-r7).
+  single-corner SS shift pass read as met (signoff-r7). Cause: the
+  `cfg_clk` gate, whose SE `scan_en` holds at 1 in shift, passes no test
+  clock in OpenSTA, so neither the flow nor the own flat check timed the
+  AXI4-Lite registers; with the gate opened, the flat check read -41.4 ps
+  at SS on route-r4's database (its log was lost with the build folder),
+  so the own flat timing, which passed in route-r4 without the path, fails
+  in shift as corrected. The closing shift passes of route-r5 repair it;
+  not yet measured.
 - `bonaire_hsm` slew: 0.334 / 0.348 / 0.378 ns at SS / TT / FF (20 to 35
   pins, limit 0.32) on the skid-register enable of result queue 0, one
-  BUFx24 driving 92 pins from `run_ready[0]` (signoff-r7).
+  BUFx24 driving 92 pins from `run_ready[0]` (signoff-r7). The driver's
+  own output switches in 17 ps; the far loads are slow from the route's
+  resistance, so the closing electrical pass splits the loads among
+  buffers near them (route-r5); not yet measured.
 - Skew schedule, flat at SS: request FIFO 0 at -39.4 ps, `cfg_clk_out`
   +16.3 ps and result FIFO 2 +15.3 ps against 15; the other 15 scheduled
   pins within 10.8 ps (own `clock_skew`, route-r4; 45.7 ps in route-r3).
   The flow's routed trim read every pin within 12.6 ps before the later
-  repairs and its own reroute of the trimmed nets.
+  repairs and its own reroute of the trimmed nets; route-r5 trims twice
+  more after the routed repair, each time on a new extraction.
 - Own scan shift check at the top: on signoff-r6's netlist it could not
   compile, because the routed trim had named a delay cell and its output net
-  alike (`clock_trim_1`). The final stage now renames such nets, and sign-off
-  reads the netlist (signoff-r7); the scan check's run on that netlist
-  (`build/own_checks/route-r4b`) had not finished at this landing, so the
-  top's chains are unchecked for this database.
+  alike (`clock_trim_1`). On signoff-r7's netlist it passed (`SCAN PASS`,
+  20 chains, 1,999 shift cycles, 14 minutes), a run whose log was lost with
+  the build folder before it landed; it runs again on route-r5's netlist.
 - The flow repairs port budgets in two-corner sessions, whose reference
   register for the port delays sits 60 ps off the register mean at SS: it put
   905 hold buffers on the 132 request-port bits and reads the port paths'
   setup 60 ps short (route-r4). Sign-off, one corner at a time, passes them.
 - `make signoff` has been run from a clean checkout only at commit 870bde4
-  (run release-r1), before this round. Release 1.0 is not made: the top is
-  not signed off.
+  (run release-r1), before the closing passes. From route-r5's stage times
+  the whole run, with the partition's sign-off now beside the top's flow,
+  is estimated at about eight hours at 8 flow threads (partition 100
+  minutes, the top to its routed repair 148, closing passes about 145,
+  then the top's final stage, sign-off and the own checks), with no margin
+  left in an eight-hour run; it has to be shortened before the release run. Release 1.0 is not made: the top is not
+  signed off.
 - Partition mutant 105 and top mutants 5 and 106 survive; each changes only
   what the interface leaves free at a link reset (run mutants-r3).
 - The top's own cell count (27,053 at synthesis of the frozen RTL, 28,380
   with the capture stage) stands above its locked synthesis ceiling of
   26,000, which is twice the first estimate; the specification's planned
-  split is corrected from the run (section Levels). The flow's synthesis
-  report still compares against the first plan.
+  split is corrected from the run (section Levels). The top's synthesis
+  report compares against the corrected 27,000; the partition's still
+  against the first plan of 22,000, since changing its settings rebuilds
+  the signed-off partition.
+- The routed repair (`eco.tcl`) and the routed trim (`clock_trim.tcl`) keep
+  their own copies of the legalise-and-reroute step that the closing passes
+  use, without the closing passes' retry on `DRT-1231` and their stop on
+  routing violations; the routed repair's shift pass, which no level runs
+  now, still has the clock-gate blind spot.
 
 ## Targets and measured results
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| sign-off, `hsm_layer` | SIGNOFF PASS | SIGNOFF PASS, and with `--release` | signoff-r6 | e974ade, 00028b6 |
-| setup slack, `hsm_layer`, every mode and corner | 0 | +8.1 ps (func, SS) | signoff-r6 | e974ade |
-| hold slack, `hsm_layer`, every mode and corner | 0 | +4.8 ps (shift, FF); +7.7 ps in func | signoff-r6 | e974ade |
+| sign-off, `hsm_layer` | SIGNOFF PASS | SIGNOFF PASS, and with `--release`; again on the database rebuilt from an empty build folder | signoff-r6, signoff-r8 | e974ade, 00028b6, 86a37bb |
+| setup slack, `hsm_layer`, every mode and corner | 0 | +8.1 ps (func, SS) | signoff-r6, signoff-r8 | e974ade, 86a37bb |
+| hold slack, `hsm_layer`, every mode and corner | 0 | +4.8 ps (shift, FF); +7.7 ps in func | signoff-r6, signoff-r8 | e974ade, 86a37bb |
 | `core_clk` insertion inside `hsm_layer` | plan 250 ps | 121.4 ps at SS, skew 32.5 ps | signoff-r3 | 7c5fae1 |
-| hold-buffer area, `hsm_layer` | 8% | 171.0 um2, 5.66% of 3,022.5 um2 (own script) | signoff-r3 | 7c5fae1 |
-| SLVT share, `hsm_layer` | 32% | 10.15% (own script) | signoff-r3 | 7c5fae1 |
+| hold-buffer area, `hsm_layer` | 8% | 171.0 um2, 5.66% of 3,022.5 um2 (own script) | signoff-r3, signoff-r8 | 7c5fae1, 86a37bb |
+| SLVT share, `hsm_layer` | 32% | 10.15% (own script) | signoff-r3, signoff-r8 | 7c5fae1, 86a37bb |
 | static IR drop inside `hsm_layer` | 1% | 0.24% (VDD), 0.22% (VSS) | signoff-r6 | e974ade |
 | partition outline (goal 4,865 to 4,915 um2) | fixed, 58% | 85.86 x 57.24 um (4,914.6 um2); 58% at the floorplan, 66.0% routed | signoff-r6 | e974ade |
 | partition cells at synthesis | planned 18,000 (22,000 first plan) | 17,922 at depth 8 | signoff-r6 | e974ade |
-| partition scan shift, four chains | pass | 832, 832, 832 and 901 flops pass (own script) | route-r4 | 00028b6 |
+| partition scan shift, four chains | pass | 832, 832, 832 and 901 flops pass (own script) | route-r4, signoff-r8 | 00028b6, 86a37bb |
 | top's own cells at synthesis | planned 27,000 (13,000 first plan); ceiling 26,000 | 28,380 | route-r4 | 00028b6 |
 | sign-off, `bonaire_hsm` | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; open: slack (one shift hold path), electrical (slew on one net) | signoff-r7 | ecbf32f |
 | setup slack, `bonaire_hsm`, every mode and corner | 0 | met in every mode and corner, +0.5 ps at func SS (+2.6 ps in signoff-r5) | signoff-r7 | ecbf32f |
@@ -142,12 +184,12 @@ Open:
 | request to first result, idle layer | no longer than before the capture stage (13 cycles) | 12 cycles | signoff-r6 | e974ade |
 | mutants caught, all / control (top) | 85% / 70% | 29 of 30 / 19 of 20 | mutants-r3 | e974ade |
 | mutants caught, all / control (partition) | 85% / 70% | 30 of 30 / 19 of 20 | mutants-r3 | e974ade |
-| setup and hold at the top, flat timing | no violation | func setup +5.5 ps (SS), hold +4.3 ps (FF); shift hold +26.3 / +9.4 ps (SS / FF) (own script) | route-r4 | 00028b6 |
-| top scan shift, 20 chains | pass | not measured: signoff-r6's netlist did not compile (a net and a delay cell shared the name `clock_trim_1`), and the run on signoff-r7's netlist had not finished; the partition's four chains pass (own script) | route-r4b | ecbf32f |
+| setup and hold at the top, flat timing | no violation | func setup +5.5 ps (SS), hold +4.3 ps (FF); shift hold +26.3 / +9.4 ps (SS / FF) without the AXI4-Lite registers, -41.4 ps at SS from `scan_in[19]` once the corrected check opens the `cfg_clk` gate (own script; that run's log was lost with the build folder) | route-r4 | 00028b6 |
+| top scan shift, 20 chains | pass | SCAN PASS on signoff-r7's netlist, 1,999 shift cycles (own script; its log was lost with the build folder before it landed); signoff-r6's netlist did not compile (a net and a delay cell shared the name `clock_trim_1`) | route-r4c | ecbf32f |
 | `core_clk` skew across the hierarchy | 100 ps | 72.0 ps at SS, 63.3 ps at FF, flat (own script) | route-r4 | 00028b6 |
 | insertion delay from the top ports, `core_clk` and `lnk_clk` / `cfg_clk` | 595 / 714 ps | 397.6 ps and 144.1 ps / 370.2 ps at SS, flat (own script) | route-r4 | 00028b6 |
 | static IR drop per rail at the top | 2% | 1.10% VDD, 1.06% VSS (estimate: typical-only macro views) | signoff-r7 | ecbf32f |
-| CI (`.ci/run`, clean clone, empty HOME) | pass | ci: 10 passed, 0 failed (20 minutes, beside a flow run) | ci | e974ade |
+| CI (`.ci/run`, clean clone, empty HOME) | pass | ci: 10 passed, 0 failed (15 minutes, beside a flow run) | ci | b290bdf |
 
 Figures at the top rest on the macros'
 typical-only view with a 10% derate, so they are estimates.
@@ -163,13 +205,12 @@ endpoints, constraints that match nothing, illegal macros, unconnected
 supplies), the floorplan and scan target check and its failing demonstration,
 `signoff run --early` on the placed partition and the synthesized top, and
 the four-state reset check. It took about 13 minutes in a clean clone with
-4 to 6 cores, and 20 minutes on commits e974ade and 1677b3c while sharing
-the machine with a flow run; it ends with `ci: 10 passed, 0 failed`. Later
-commits change only the final stage, records and documents, which CI does
-not run.
+4 to 6 cores, and 15 minutes on commits 86a37bb and b290bdf while sharing
+the machine with a flow run; it ends with `ci: 10 passed, 0 failed`.
 
 `make signoff` rebuilds every level from the committed files to GDS, runs
-`signoff run` whole at both levels and then the project's own checks. From a
+`signoff run` whole at both levels (the partition's beside the top's flow,
+at 4 jobs) and then the project's own checks. From a
 clean checkout of commit 870bde4 on 8 flow threads, beside a second flow
 run, the layouts took 233 minutes, both sign-off runs another 65 and the
 own checks 37: 335 minutes in all (run release-r1). The rebuilt databases
