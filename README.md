@@ -50,9 +50,10 @@ skew schedule at their causes: the shift passes open the clock gates that
 saw the `scan_in[19]` path), the electrical pass splits the loads of a net
 whose far loads exceed 90% of the slew limit, and the scheduled pins are
 trimmed twice more on new extractions. Every stage of route-r5 up to the
-routed repair repeated route-r4's figures exactly. After the two closing
-trims every scheduled pin reads within 14.2 ps of plan at SS in the flow's
-view, and each trim's prediction held within 6.0 ps once routed (route-r5).
+routed repair repeated route-r4's figures exactly. The second closing trim
+measured every scheduled pin within 14.2 ps of plan at SS in the flow's
+view, on the routing of the first, whose predictions held within 6.0 ps
+(route-r5).
 At this landing the later closing passes, the final stage and the top's
 sign-off had not run.
 The route-r4 and signoff-r7 figures in the table below stand as the record
