@@ -153,7 +153,7 @@ define close_pass
 build/$(1)/stamps/close$(2).md5: FORCE build/$(1)/$(4).odb
 	@$(STAMP) $$@ synth,floorplan,place,cts,route,eco,close flow/$(1).tcl build/$(1)/$(4).odb \
 	  constraints/$(1).func.sdc constraints/$(1).shift.sdc $(BACK_SCRIPTS) flow/scripts/eco_extract.tcl \
-	  flow/scripts/close.tcl $(clock_trim_$(1))
+	  $(if $(filter trim,$(3)),,flow/scripts/close.tcl) $(clock_trim_$(1))
 
 build/$(1)/7_4_close$(2).odb: build/$(1)/stamps/close$(2).md5
 	@echo "$(1): close $(2) $(3)"
