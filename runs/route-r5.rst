@@ -255,8 +255,18 @@ routed repair's had been routed (request FIFO 0, -0.8 predicted and -37.1
 measured before close 1). Close 2 resized the offset
 buffers of hit store 3 and routed 6 nets again.
 
-The passes after the trims (electrical at FF, func at SS, TT and FF, shift
-at SS, TT and FF), the final stage and the top's sign-off had not run when
-this record was written; the flow resumes at the first pass without its
-database.
+Close 3 (electrical at FF) read setup +70.8 ps and hold -1.8 ps in its
+single-corner FF view. Its first run split three nets: ``net9301`` (92
+loads, 4 buffers) and two nets of tie cells, the regfile macros' tied
+write-mask and write-data pins (368 loads on a TIEHIx1 among 16 buffers, 58
+on a TIELOx1 among 3). A tied net never switches, and sign-off had not
+judged it, so that run was stopped during its routing, the pass now leaves
+nets of tie cells alone, and it ran again: ``net9301``, 92 loads split among
+4 buffers, 5 nets routed again. (The trim passes' stamps stopped hashing
+``close.tcl`` in the same change; their databases were kept, since they do
+not run it.)
+
+The passes after it (func at SS, TT and FF, shift at SS, TT and FF), the
+final stage and the top's sign-off had not ended when this record was
+written; the flow resumes at the first pass without its database.
 

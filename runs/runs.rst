@@ -172,7 +172,7 @@ the macros' typical-only timing view are estimates.
      - 86a37bb
    * - route-r5
      - ``bonaire_hsm``
-     - rebuilt from an empty build folder, route-r4's figures repeated through the routed repair; closing trim 2 measured every scheduled pin within 14.2 ps at SS (flow's view); the later passes, final and sign-off not run at this landing
+     - rebuilt from an empty build folder, route-r4's figures repeated through the routed repair; closing trim 2 measured every scheduled pin within 14.2 ps at SS (flow's view); electrical pass split net9301; func and shift passes, final and sign-off not ended at this landing
      - not measured at this landing
      - not measured
      - not measured
