@@ -628,7 +628,9 @@ The electrical pass splits the loads of a net whose far loads see more than
 at most 24 loads each, since a larger driver does not help a resistive route:
 signoff-r7 read 378 ps at FF at the far loads of a BUFx24 whose own output
 switched in 17 ps, on a 92-load enable net routed through a region of 8 x
-14 um.
+14 um. Nets driven by tie cells are left alone: they never switch, so their
+slew times nothing (the regfile macros' tied write-mask pins, 368 on one
+TIEHIx1, are such a net).
 
 The 15 ps tolerance is judged at SS, the corner at which the offsets are
 planned and built. The tree's LVT buffers lose about 1.7 times their delay
