@@ -191,7 +191,7 @@ Open:
 | `core_clk` skew across the hierarchy | 100 ps | 72.0 ps at SS, 63.3 ps at FF, flat (own script) | route-r4 | 00028b6 |
 | insertion delay from the top ports, `core_clk` and `lnk_clk` / `cfg_clk` | 595 / 714 ps | 397.6 ps and 144.1 ps / 370.2 ps at SS, flat (own script) | route-r4 | 00028b6 |
 | static IR drop per rail at the top | 2% | 1.10% VDD, 1.06% VSS (estimate: typical-only macro views) | signoff-r7 | ecbf32f |
-| CI (`.ci/run`, clean clone, empty HOME) | pass | ci: 10 passed, 0 failed (15 minutes, beside a flow run) | ci | b290bdf |
+| CI (`.ci/run`, clean clone, empty HOME) | pass | ci: 10 passed, 0 failed (15 minutes, beside a flow run) | ci | e7b6bc6 |
 
 Figures at the top rest on the macros'
 typical-only view with a 10% derate, so they are estimates.
@@ -207,7 +207,7 @@ endpoints, constraints that match nothing, illegal macros, unconnected
 supplies), the floorplan and scan target check and its failing demonstration,
 `signoff run --early` on the placed partition and the synthesized top, and
 the four-state reset check. It took about 13 minutes in a clean clone with
-4 to 6 cores, and 15 minutes on commits 86a37bb and b290bdf while sharing
+4 to 6 cores, and 15 minutes on commits 86a37bb, b290bdf and e7b6bc6 while sharing
 the machine with a flow run; it ends with `ci: 10 passed, 0 failed`.
 
 `make signoff` rebuilds every level from the committed files to GDS, runs
