@@ -262,7 +262,7 @@ write-mask and write-data pins (368 loads on a TIEHIx1 among 16 buffers, 58
 on a TIELOx1 among 3). A tied net never switches, and sign-off had not
 judged it, so that run was stopped during its routing, the pass now leaves
 nets of tie cells alone, and it ran again: ``net9301``, 92 loads split among
-4 buffers, 5 nets routed again. (The trim passes' stamps stopped hashing
+4 buffers, 5 nets routed again, 0 routing violations. (The trim passes' stamps stopped hashing
 ``close.tcl`` in the same change; their databases were kept, since they do
 not run it.)
 
