@@ -266,7 +266,11 @@ nets of tie cells alone, and it ran again: ``net9301``, 92 loads split among
 ``close.tcl`` in the same change; their databases were kept, since they do
 not run it.)
 
-The passes after it (func at SS, TT and FF, shift at SS, TT and FF), the
-final stage and the top's sign-off had not ended when this record was
-written; the flow resumes at the first pass without its database.
+Close 4 (func at SS) read setup +6.3 ps and hold +8.0 ps in its
+single-corner SS view, so it repaired no setup, inserted 1 hold buffer
+against the 10 ps margin and routed 2 nets again.
+
+The passes after it (func at TT and FF, shift at SS, TT and FF), the final
+stage and the top's sign-off had not ended when this record was written;
+the flow resumes at the first pass without its database.
 

@@ -54,9 +54,10 @@ routed repair repeated route-r4's figures exactly. The second closing trim
 measured every scheduled pin within 14.2 ps of plan at SS in the flow's
 view, on the routing of the first, whose predictions held within 6.0 ps
 (route-r5).
-The electrical pass split `net9301`'s 92 loads among 4 buffers. At this
-landing the func and shift passes, the final stage and the top's sign-off
-had not ended.
+The electrical pass split `net9301`'s 92 loads among 4 buffers, and the
+func pass at SS read setup +6.3 ps in its own view. At this landing the
+func passes at TT and FF, the shift passes, the final stage and the top's
+sign-off had not ended.
 The route-r4 and signoff-r7 figures in the table below stand as the record
 of those runs until route-r5's sign-off replaces them.
 
