@@ -182,7 +182,7 @@ Open:
 | max slew, top | 0.32 ns | 0.334 ns at SS, 0.378 ns at FF, on one enable net of result queue 0 (20 to 35 pins) | signoff-r7 | ecbf32f |
 | hold-buffer area, top, routed | 10% | 283.5 um2, 5.57% of 5,092.3 um2 (own script) | route-r4 | 00028b6 |
 | SLVT share, top, routed | 32% | 10.83% (own script) | route-r4 | 00028b6 |
-| scheduled clock pins against plan, top | 15 ps at SS | flow, SS, routed: 34.4 ps before the trim, 12.6 ps after it; flat: 39.4 ps at SS (request FIFO 0 -39.4, `cfg_clk_out` +16.3, result FIFO 2 +15.3, the other 15 within 10.8), 40.0 ps at FF (own script) | route-r4 | 00028b6 |
+| scheduled clock pins against plan, top | 15 ps at SS | flow, SS, routed: 34.4 ps before the trim, 12.6 ps after it; flat: 39.4 ps at SS (request FIFO 0 -39.4, `cfg_clk_out` +16.3, result FIFO 2 +15.3, the other 15 within 10.8), 40.0 ps at FF (own script); route-r5, flow, SS, before the second closing trim: every pin within 14.2 ps (flat check not run) | route-r4, route-r5 | 00028b6, 51c7829 |
 | join occupancy (`bench_event_cycles`) | 1,122 cycles | 1,048; the first group after a core reset 1,046 to 1,047 | signoff-r6 | e974ade |
 | request to first result, idle layer | no longer than before the capture stage (13 cycles) | 12 cycles | signoff-r6 | e974ade |
 | mutants caught, all / control (top) | 85% / 70% | 29 of 30 / 19 of 20 | mutants-r3 | e974ade |
