@@ -241,8 +241,12 @@ set eco(passes) {}
 # on a new extraction: the scheduled pins trimmed twice more, since the routed trim's figures
 # come from the parasitics before its nets are routed again (request FIFO 0 read 0.8 ps off plan
 # there and 37.1 ps once routed, route-r4); slew at FF, where signoff-r7 read the most; setup at
-# SS and hold at every corner in each mode, one corner loaded.
-set close(passes) {trim trim electrical:FF func:SS func:TT func:FF shift:SS shift:TT shift:FF}
+# SS and hold at every corner in each mode, one corner loaded; and setup at SS once more in
+# mission mode, since the shift passes' hold buffers at the core chains' heads lengthen paths
+# from scan_in into the scan inputs of mission-mode registers, which the mission constraints
+# also time (signoff-r9: -3.7 ps at SS from scan_in[18] through 9 hold buffers, with the mission
+# passes met).
+set close(passes) {trim trim electrical:FF func:SS func:TT func:FF shift:SS shift:TT shift:FF func:SS}
 # the kit's max_transition, in ps, and the share of it kept free
 set close(max_slew) 320
 set close(slew_margin) 10

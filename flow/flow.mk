@@ -309,27 +309,58 @@ FORCE:
 
 .DEFAULT_GOAL := $(flow_default_goal)
 
-# every level to GDS, then the whole sign-off of each and the project's own checks; the partition's
-# sign-off runs beside the top's flow, on cores that the flow's FLOW_THREADS leave free
+# Every level to GDS, then the whole sign-off of each and the project's own checks, with the 15
+# cores shared out: the partition's flow (with the top's synthesis beside it), then the top's flow
+# beside the partition's sign-off, then the top's sign-off beside the own checks, which read the
+# flow's final netlists and extraction. Where sign-off's export of a level differs from the
+# flow's files, the own checks run again on sign-off's. A stage's result does not depend on its
+# thread count (the top's global placement at 6 and 8 threads, and a closing pass with its
+# detailed routing at 6 and 8, gave byte-identical databases). SIGNOFF_FLAGS = --release applies
+# the release bars.
 SIGNOFF_RUNS := build/signoff_runs
+SIGNOFF_THREADS_PARTITION ?= 14
+SIGNOFF_THREADS_TOP ?= 11
 SIGNOFF_JOBS_PARTITION ?= 4
+SIGNOFF_JOBS_TOP ?= 11
+SIGNOFF_FLAGS ?=
+# The recipe calls make through a variable of its own, not $(MAKE), so that 'make -n signoff' only
+# prints it: make runs any recipe line that names $(MAKE) even under -n, and this one starts the
+# sign-off runs.
+signoff_make := $(MAKE) --no-print-directory
+signoff_minutes = $$(( ($$(date +%s) - start) / 60 ))
 signoff:
 	@start=$$(date +%s); status=0; \
-	$(MAKE) --no-print-directory final-hsm_layer views-hsm_layer || exit 1; \
-	echo "partition built in $$(( ($$(date +%s) - start) / 60 )) min"; \
-	( $(SIGNOFF) run signoff/hsm_layer.toml --out $(SIGNOFF_RUNS)/full_hsm_layer -j $(SIGNOFF_JOBS_PARTITION) \
-	  > build/hsm_layer/logs/signoff.log 2>&1; echo $$? > build/hsm_layer/logs/signoff.status ) & \
-	$(MAKE) --no-print-directory final-bonaire_hsm || { wait; exit 1; }; \
-	echo "layouts built in $$(( ($$(date +%s) - start) / 60 )) min"; \
-	wait; tail -1 build/hsm_layer/logs/signoff.log; \
-	test "$$(cat build/hsm_layer/logs/signoff.status)" = 0 || status=1; \
-	$(SIGNOFF) run signoff/bonaire_hsm.toml --out $(SIGNOFF_RUNS)/full_bonaire_hsm > build/bonaire_hsm/logs/signoff.log 2>&1 \
-	  || status=1; \
-	tail -1 build/bonaire_hsm/logs/signoff.log; \
-	echo "sign-off of both levels ended after $$(( ($$(date +%s) - start) / 60 )) min"; \
+	$(signoff_make) -j 2 FLOW_THREADS=$(SIGNOFF_THREADS_PARTITION) final-hsm_layer views-hsm_layer \
+	  build/bonaire_hsm/1_synth.v || exit 1; \
+	echo "partition built in $(signoff_minutes) min"; \
+	( $(SIGNOFF) run signoff/hsm_layer.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/full_hsm_layer \
+	  -j $(SIGNOFF_JOBS_PARTITION) > build/hsm_layer/logs/signoff.log 2>&1; echo $$? > build/hsm_layer/logs/signoff.status; \
+	  echo "hsm_layer sign-off ended after $(signoff_minutes) min" ) & \
+	$(signoff_make) FLOW_THREADS=$(SIGNOFF_THREADS_TOP) final-bonaire_hsm || { wait; exit 1; }; \
+	echo "layouts built in $(signoff_minutes) min"; \
+	( $(SIGNOFF) run signoff/bonaire_hsm.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/full_bonaire_hsm \
+	  -j $(SIGNOFF_JOBS_TOP) > build/bonaire_hsm/logs/signoff.log 2>&1; echo $$? > build/bonaire_hsm/logs/signoff.status; \
+	  echo "bonaire_hsm sign-off ended after $(signoff_minutes) min" ) & \
+	own=0; \
 	if [ -f scripts/checks.mk ]; then \
-	  $(MAKE) --no-print-directory -f scripts/checks.mk own-checks SIGNOFF_OUT_hsm_layer=$(SIGNOFF_RUNS)/full_hsm_layer \
-	    SIGNOFF_OUT_bonaire_hsm=$(SIGNOFF_RUNS)/full_bonaire_hsm || status=1; \
+	  $(signoff_make) -f scripts/checks.mk own-checks OWN_SOURCE=flow || own=1; \
+	  echo "own checks on the flow's files ended after $(signoff_minutes) min"; \
 	fi; \
-	echo "make signoff took $$(( ($$(date +%s) - start) / 60 )) min"; \
+	wait; \
+	for level in hsm_layer bonaire_hsm; do \
+	  tail -1 build/$$level/logs/signoff.log; \
+	  test "$$(cat build/$$level/logs/signoff.status)" = 0 || status=1; \
+	done; \
+	if [ -f scripts/checks.mk ]; then \
+	  if scripts/same_inputs.sh hsm_layer $(SIGNOFF_RUNS)/full_hsm_layer \
+	    && scripts/same_inputs.sh bonaire_hsm $(SIGNOFF_RUNS)/full_bonaire_hsm; then \
+	    test $$own -eq 0 || status=1; \
+	  else \
+	    echo "own checks again, on sign-off's files"; \
+	    $(signoff_make) -f scripts/checks.mk own-checks OWN_SOURCE=signoff \
+	      SIGNOFF_OUT_hsm_layer=$(SIGNOFF_RUNS)/full_hsm_layer SIGNOFF_OUT_bonaire_hsm=$(SIGNOFF_RUNS)/full_bonaire_hsm \
+	      || status=1; \
+	  fi; \
+	fi; \
+	echo "make signoff took $(signoff_minutes) min"; \
 	exit $$status

@@ -1,25 +1,38 @@
+SHELL := /bin/bash
 PYTHON ?= python3
 OWN_OUT ?= build/own_checks
 OWN_STA ?= sta -threads 2 -no_splash -exit
 OWN_OPENROAD ?= openroad -threads 2 -no_init -no_splash -exit
 
-# sign-off run folders (layout/final.v, parasitics/CORNER.spef) and final databases of each level
+# Inputs of the checks: the netlists and parasitics that sign-off exported and extracted from each
+# level's final database (OWN_SOURCE = signoff, from the run folders below), or the flow's own
+# final netlist and extraction of that database (OWN_SOURCE = flow), which exist as soon as the
+# flow ends, so that the checks can run beside the top's sign-off. `make signoff` runs them on
+# the flow's files and then compares those with sign-off's (scripts/same_inputs.sh); where any
+# file differs, it runs them again on sign-off's.
+OWN_SOURCE ?= signoff
 SIGNOFF_OUT_hsm_layer ?= build/signoff/hsm_layer
 SIGNOFF_OUT_bonaire_hsm ?= build/signoff/bonaire_hsm
+ifeq ($(OWN_SOURCE),flow)
+NETLIST_hsm_layer ?= build/hsm_layer/8_final.v
+NETLIST_bonaire_hsm ?= build/bonaire_hsm/8_final.v
+own_spef = build/$(1)/8_final.spef
+else ifeq ($(OWN_SOURCE),signoff)
 NETLIST_hsm_layer ?= $(SIGNOFF_OUT_hsm_layer)/layout/final.v
 NETLIST_bonaire_hsm ?= $(SIGNOFF_OUT_bonaire_hsm)/layout/final.v
+own_spef = $(SIGNOFF_OUT_$(1))/parasitics/$(2).spef
+else
+$(error OWN_SOURCE must be signoff or flow)
+endif
 ODB_hsm_layer ?= build/hsm_layer/8_final.odb
 ODB_bonaire_hsm ?= build/bonaire_hsm/8_final.odb
 SKEW_SCHEDULE ?= constraints/skew_schedule.tsv
 OWN_CLOCKS ?= propagated
+OWN_JOBS ?= 4
 
-own_flat_env = TOP=bonaire_hsm BLOCK=hsm_layer TOP_DIR=$(SIGNOFF_OUT_bonaire_hsm) BLOCK_DIR=$(SIGNOFF_OUT_hsm_layer) \
+own_flat_env = TOP=bonaire_hsm BLOCK=hsm_layer TOP_NETLIST=$(NETLIST_bonaire_hsm) TOP_SPEF=$(call own_spef,bonaire_hsm,$(1)) \
+  BLOCK_NETLIST=$(NETLIST_hsm_layer) BLOCK_SPEF=$(call own_spef,hsm_layer,$(1)) \
   OUT=$(OWN_OUT) CLOCKS=$(OWN_CLOCKS) SCHEDULE=$(SKEW_SCHEDULE)
-
-# one check in the running shell, counted and logged
-own_run = if $(2) > $(OWN_OUT)/logs/$(1).log 2>&1; then echo "PASS $(1)"; passed=$$((passed + 1)); \
-  else echo "FAIL $(1): $(OWN_OUT)/logs/$(1).log"; grep -h "FAIL" $(OWN_OUT)/logs/$(1).log | head -5; \
-  failed=$$((failed + 1)); fi;
 
 # one bad input in the running shell: it must fail, and for the named reason
 own_refuse = $(2) > $(OWN_OUT)/selftest/$(1).log 2>&1; status=$$?; \
@@ -27,34 +40,65 @@ own_refuse = $(2) > $(OWN_OUT)/selftest/$(1).log 2>&1; status=$$?; \
   echo "PASS $(1): refused"; grep -h -m2 -E "$(3)" $(OWN_OUT)/selftest/$(1).log; passed=$$((passed + 1)); \
   else echo "FAIL $(1): exit $$status, no match for '$(3)' in $(OWN_OUT)/selftest/$(1).log"; failed=$$((failed + 1)); fi;
 
+# the checks, each a target of its own that writes its verdict to OWN_OUT/status, so that
+# OWN_JOBS of them run at once
+own_cmd_flat_timing_func_SS = $(call own_flat_env,SS) MODE=func CORNER=SS $(OWN_STA) scripts/flat_timing.tcl
+own_cmd_flat_timing_func_FF = $(call own_flat_env,FF) MODE=func CORNER=FF $(OWN_STA) scripts/flat_timing.tcl
+own_cmd_flat_timing_shift_SS = $(call own_flat_env,SS) MODE=shift CORNER=SS $(OWN_STA) scripts/flat_timing.tcl
+own_cmd_flat_timing_shift_FF = $(call own_flat_env,FF) MODE=shift CORNER=FF $(OWN_STA) scripts/flat_timing.tcl
+own_cmd_clock_skew_SS = $(call own_flat_env,SS) MODE=func CORNER=SS $(OWN_STA) scripts/clock_skew.tcl
+own_cmd_clock_skew_FF = $(call own_flat_env,FF) MODE=func CORNER=FF $(OWN_STA) scripts/clock_skew.tcl
+own_cmd_scan_shift_hsm_layer = $(PYTHON) scripts/scan_shift.py --top hsm_layer \
+  --netlist $(NETLIST_hsm_layer) --out $(OWN_OUT)/scan_shift/hsm_layer
+own_cmd_scan_shift_bonaire_hsm = $(PYTHON) scripts/scan_shift.py --top bonaire_hsm \
+  --netlist $(NETLIST_hsm_layer) --netlist $(NETLIST_bonaire_hsm) --out $(OWN_OUT)/scan_shift/bonaire_hsm
+own_cmd_scan_poison_hsm_layer = $(PYTHON) scripts/scan_shift.py --top hsm_layer --poison \
+  --netlist $(NETLIST_hsm_layer) --out $(OWN_OUT)/scan_poison/hsm_layer
+own_cmd_scan_poison_bonaire_hsm = $(PYTHON) scripts/scan_shift.py --top bonaire_hsm --poison \
+  --netlist $(NETLIST_hsm_layer) --netlist $(NETLIST_bonaire_hsm) --out $(OWN_OUT)/scan_poison/bonaire_hsm
+own_cmd_reset_xcheck = $(PYTHON) scripts/reset_xcheck.py --out $(OWN_OUT)/xcheck
+own_cmd_cell_mix_hsm_layer = ODB=$(ODB_hsm_layer) HOLD_LIMIT_PCT=8 $(OWN_OPENROAD) scripts/cell_mix.tcl
+own_cmd_cell_mix_bonaire_hsm = ODB=$(ODB_bonaire_hsm) HOLD_LIMIT_PCT=10 $(OWN_OPENROAD) scripts/cell_mix.tcl
+# the longest first
+own_checks := scan_shift_bonaire_hsm scan_poison_bonaire_hsm flat_timing_func_SS flat_timing_func_FF \
+  flat_timing_shift_SS flat_timing_shift_FF clock_skew_SS clock_skew_FF scan_shift_hsm_layer \
+  scan_poison_hsm_layer reset_xcheck cell_mix_hsm_layer cell_mix_bonaire_hsm
+
+define own_check
+own-check-$(1):
+	@mkdir -p $(OWN_OUT)/logs $(OWN_OUT)/status
+	@if $(own_cmd_$(1)) > $(OWN_OUT)/logs/$(1).log 2>&1; then echo "PASS $(1)" > $(OWN_OUT)/status/$(1); \
+	else { echo "FAIL $(1): $(OWN_OUT)/logs/$(1).log"; grep -h "FAIL" $(OWN_OUT)/logs/$(1).log | head -5; } \
+	  > $(OWN_OUT)/status/$(1); fi; cat $(OWN_OUT)/status/$(1)
+.PHONY: own-check-$(1)
+endef
+$(foreach check,$(own_checks),$(eval $(call own_check,$(check))))
+
+# every check, OWN_JOBS at a time; a check that left no verdict fails
 own-checks:
-	@mkdir -p $(OWN_OUT)/logs
+	@rm -rf $(OWN_OUT)/status; mkdir -p $(OWN_OUT)/logs $(OWN_OUT)/status
+	@echo "own-checks: inputs from $(OWN_SOURCE) ($(NETLIST_bonaire_hsm), $(call own_spef,bonaire_hsm,SS))"
+	@$(MAKE) --no-print-directory -f scripts/checks.mk -j $(OWN_JOBS) $(addprefix own-check-,$(own_checks)) || true
 	@passed=0; failed=0; \
-	$(foreach mode,func shift,$(foreach corner,SS FF,\
-	  $(call own_run,flat_timing_$(mode)_$(corner),$(own_flat_env) MODE=$(mode) CORNER=$(corner) $(OWN_STA) scripts/flat_timing.tcl))) \
-	$(foreach corner,SS FF,\
-	  $(call own_run,clock_skew_$(corner),$(own_flat_env) MODE=func CORNER=$(corner) $(OWN_STA) scripts/clock_skew.tcl)) \
-	$(call own_run,scan_shift_hsm_layer,$(PYTHON) scripts/scan_shift.py --top hsm_layer \
-	  --netlist $(NETLIST_hsm_layer) --out $(OWN_OUT)/scan_shift/hsm_layer) \
-	$(call own_run,scan_shift_bonaire_hsm,$(PYTHON) scripts/scan_shift.py --top bonaire_hsm \
-	  --netlist $(NETLIST_hsm_layer) --netlist $(NETLIST_bonaire_hsm) --out $(OWN_OUT)/scan_shift/bonaire_hsm) \
-	$(call own_run,scan_poison_hsm_layer,$(PYTHON) scripts/scan_shift.py --top hsm_layer --poison \
-	  --netlist $(NETLIST_hsm_layer) --out $(OWN_OUT)/scan_poison/hsm_layer) \
-	$(call own_run,scan_poison_bonaire_hsm,$(PYTHON) scripts/scan_shift.py --top bonaire_hsm --poison \
-	  --netlist $(NETLIST_hsm_layer) --netlist $(NETLIST_bonaire_hsm) --out $(OWN_OUT)/scan_poison/bonaire_hsm) \
-	$(call own_run,reset_xcheck,$(PYTHON) scripts/reset_xcheck.py --out $(OWN_OUT)/xcheck) \
-	$(call own_run,cell_mix_hsm_layer,ODB=$(ODB_hsm_layer) HOLD_LIMIT_PCT=8 $(OWN_OPENROAD) scripts/cell_mix.tcl) \
-	$(call own_run,cell_mix_bonaire_hsm,ODB=$(ODB_bonaire_hsm) HOLD_LIMIT_PCT=10 $(OWN_OPENROAD) scripts/cell_mix.tcl) \
+	for check in $(own_checks); do \
+	  if grep -q "^PASS" $(OWN_OUT)/status/$$check 2>/dev/null; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); test -f $(OWN_OUT)/status/$$check || echo "FAIL $$check: no verdict"; fi; \
+	done; \
 	echo "own-checks: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 # each check once on a bad input
 own-checks-selftest:
 	@mkdir -p $(OWN_OUT)/selftest
 	@sed -e 's/-period 891.07/-period 445.5/' constraints/bonaire_hsm.func.sdc > $(OWN_OUT)/selftest/short_period.sdc
+	@rm -rf $(OWN_OUT)/selftest/changed_export; mkdir -p $(OWN_OUT)/selftest/changed_export/layout \
+	  $(OWN_OUT)/selftest/changed_export/parasitics
+	@{ echo "// one line more than the flow wrote"; cat build/hsm_layer/8_final.v; } \
+	  > $(OWN_OUT)/selftest/changed_export/layout/final.v
+	@ln -sf $(abspath build/hsm_layer/8_final.spef) $(OWN_OUT)/selftest/changed_export/parasitics/SS.spef
 	@passed=0; failed=0; \
-	$(call own_refuse,flat_timing_short_period,$(own_flat_env) OUT=$(OWN_OUT)/selftest MODE=func CORNER=SS \
+	$(call own_refuse,flat_timing_short_period,$(call own_flat_env,SS) OUT=$(OWN_OUT)/selftest MODE=func CORNER=SS \
 	  SDC=$(OWN_OUT)/selftest/short_period.sdc $(OWN_STA) scripts/flat_timing.tcl,flat_timing: setup .*FAIL) \
-	$(call own_refuse,clock_skew_moved_offset,$(own_flat_env) OUT=$(OWN_OUT)/selftest MODE=func CORNER=SS BAD_SCHEDULE=1 \
+	$(call own_refuse,clock_skew_moved_offset,$(call own_flat_env,SS) OUT=$(OWN_OUT)/selftest MODE=func CORNER=SS BAD_SCHEDULE=1 \
 	  $(OWN_STA) scripts/clock_skew.tcl,scheduled pins off plan .*FAIL) \
 	$(call own_refuse,scan_shift_cut_chain,$(PYTHON) scripts/scan_shift.py --top hsm_layer --cut \
 	  --netlist $(NETLIST_hsm_layer) --out $(OWN_OUT)/selftest/scan_cut,SCAN FAIL) \
@@ -62,6 +106,8 @@ own-checks-selftest:
 	  --netlist $(NETLIST_hsm_layer) --out $(OWN_OUT)/selftest/scan_poison_si,SCAN FAIL) \
 	$(call own_refuse,reset_xcheck_no_core_reset,$(PYTHON) scripts/reset_xcheck.py --no-core-reset \
 	  --out $(OWN_OUT)/selftest/xcheck,XCHECK FAIL) \
+	$(call own_refuse,same_inputs_changed_netlist,scripts/same_inputs.sh hsm_layer $(OWN_OUT)/selftest/changed_export,\
+	  FAIL .*final.v differs) \
 	$(call own_refuse,cell_mix_slvt,ODB=$(ODB_hsm_layer) HOLD_LIMIT_PCT=8 BREAK_SLVT=1 $(OWN_OPENROAD) \
 	  scripts/cell_mix.tcl,FAIL slvt share) \
 	echo "own-checks-selftest: $$passed passed, $$failed failed"; test $$failed -eq 0

@@ -27,6 +27,7 @@ set tag trim_$source
 
 # clock of a scheduled pin: the one that arrives there, or at a forwarded clock's port its own
 proc arriving_clock {pin} {
+  arrivals_to $pin
   set own {}
   foreach clock [all_clocks] {
     foreach clock_source [get_property $clock sources] {
@@ -118,7 +119,6 @@ proc bypass_delay {delay} {
 
 proc pin_error {measured scene clock target} {
   sta::arrivals_invalid
-  sta::worst_slack_cmd max
   set arrival [pin_clock_arrival [sta_pin $measured] $scene $clock]
   if {$arrival eq ""} {
     utl::error FLW 61 "clock trim: no clock arrives at $measured"

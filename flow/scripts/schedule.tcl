@@ -288,7 +288,6 @@ proc place_tap {entry index target {extras 0}} {
   set clock [net_clock $root]
   set inst [$input getInst]
   set destination [inst_center $inst]
-  sta::worst_slack_cmd max
   set ranked {}
   foreach net [tree_nets $root] {
     set driver [driver_iterm $net]
@@ -517,7 +516,6 @@ proc offset_error {measured scene target {clock ""}} {
   if {$::schedule_full_update} {
     sta::arrivals_invalid
   }
-  sta::worst_slack_cmd max
   set arrival [pin_clock_arrival [sta_pin $measured] $scene $clock]
   if {$arrival eq ""} {
     utl::error FLW 37 "schedule: no clock arrives at $measured"
