@@ -230,6 +230,9 @@ set eco(slew_margin) 10
 # the heads of the core_clk chains: the top's chains 16 to 19 and each partition's chain 3
 set eco(scan_in_margin) {{scan_in[3] scan_in[7] scan_in[11] scan_in[15] scan_in[16] scan_in[17] scan_in[18]
   scan_in[19]} 150}
+# the partitions' core_clk chain heads, for setup in the mission passes at SS: ports, margin (ps),
+# the mission constraints' input budget (ps) and its clock (flow/scripts/close.tcl)
+set eco(scan_in_setup_margin) {{scan_in[3] scan_in[7] scan_in[11] scan_in[15]} 15 356 core_clk}
 
 # The routed repair runs its mission pass alone (two corners, after the routed trim). Its hold pass
 # at FF and its shift passes (eco(passes) hold and shift) are left to the closing passes, which
