@@ -270,7 +270,58 @@ Close 4 (func at SS) read setup +6.3 ps and hold +8.0 ps in its
 single-corner SS view, so it repaired no setup, inserted 1 hold buffer
 against the 10 ps margin and routed 2 nets again.
 
-The passes after it (func at TT and FF, shift at SS, TT and FF), the final
-stage and the top's sign-off had not ended when this record was written;
-the flow resumes at the first pass without its database.
+Close 5 (func at TT) found nothing to mend (setup +113.4 ps, hold +11.4 ps)
+and wrote its input again in 4 minutes. Close 6 (func at FF) read hold
++2.8 ps, inserted 5 hold buffers against the 10 ps margin (51 endpoints under
+it) and routed 94 nets again (19 minutes). The shift passes opened the
+``cfg_clk`` gate that ``scan_en`` holds (``FLW-0070``) and repaired hold with
+the chain heads' 150 ps margin: at SS -98.6 ps in that view, 12 hold buffers,
+23 nets (15 minutes); at TT -39.7 ps, 16 buffers, 32 nets (16 minutes); at FF
+-33.8 ps, 3 buffers, 126 nets (14 minutes). Every pass ended with 0 routing
+violations. The final stage and the stream then took 7 minutes.
 
+Sign-off of that database (signoff-r9, 49 minutes at 8 jobs) passed every
+hold path in both modes, the shift path at ``scan_in[19]`` among them, and
+the slew on ``net9301``; it failed setup in mission mode at SS by 3.7 ps on
+two endpoints, from ``scan_in[18]`` and ``scan_in[16]`` into the scan
+inputs of mission-mode registers, each through 9 of the shift passes' hold
+buffers (record ``signoff-r9.rst``). The mission passes had come before the
+shift passes, so nothing had timed those paths in mission mode after them.
+
+Close 10 (func at SS, run by hand with the flow's recipe, since the setting
+that adds it to ``close(passes)`` changed every closing stamp) read -16.1 ps
+in its view, sized or swapped the threshold voltage of 17 cells on the two
+paths and routed 17 nets again (21 minutes at 6 threads). The flow's view of
+a port path is 12.4 ps worse than sign-off's: the constraints pick the
+reference register for the port budgets when they are read, before the
+parasitics, and that register is 12.4 ps later on the extraction than the
+one that sign-off picks.
+
+The own checks on close 9's database (``build/own_checks/route-r5``, run on
+the flow's final netlist and extraction, which equal sign-off's export
+byte for byte, in 14 minutes at 4 jobs) passed 11 of 13: flat timing in
+mission mode at FF and in shift mode at SS and FF, skew at FF, the scan
+shift through all 20 chains at the top and the 4 of the partition, the
+poisoned-input shift at both levels, the four-state reset check and the cell
+mix at both levels. Two failed:
+
+- Flat timing, mission mode, SS: -1.7 ps from ``scan_in[7]`` into the head
+  of the partition's core_clk chain (``u_layer1/link[3].u_ingress.core_hold``),
+  a path that the flow's view read at +7.6 ps. A partition's timing view
+  gives its scan inputs scalar setup constraints, blind to the slew of the
+  top's driver (the last of the top's hold buffers drives the partition pin
+  in 61.7 ps, and the partition's first hold buffer then takes 56.0 ps), and
+  the flat paths from the four partition heads read 7.0 to 9.3 ps worse than
+  the flow's view.
+- Skew schedule, flat, SS: result FIFO 2's read clock 39.4 ps from the
+  register mean against 20 planned, 19.4 ps off against 15; the other 17
+  scheduled pins within it, and skew at FF within it. The pin is late, and
+  the trim can only size the buffers between it and its tap, which is too
+  late by itself: close 2 left it at +14.2 ps in the flow's view.
+
+Close 11 (func at SS, by hand) adds 15 ps to the input budget of the four
+partition heads in the flow's view (``eco(scan_in_setup_margin)``), counted
+from the reference register that the constraints chose, so that their worst
+slack moved from +7.6 to -7.4 ps exactly by the margin (``FLW-0078``); it
+repaired the two endpoints under the 5 ps setup margin with 10 cells sized or
+swapped and routed 10 nets again.
