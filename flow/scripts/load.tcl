@@ -39,11 +39,38 @@ proc read_libraries {corner} {
   }
 }
 
+# While the flow reads the constraints, at_mean_arrival (the clock arrival helper that they
+# source from sign-off) answers each clock as its first call did. Each call measures every
+# register's clock arrival: 182 of the 205 s that reading the top's mission constraints took on a
+# routed database, and 23 s with the answers kept, the same reference registers and the same worst
+# slacks in both modes at both levels (route-r5). No command that moves a clock arrival (clocks,
+# case analysis, latency, derates, loads, drivers) follows the first call in any of the four
+# constraint files. Sign-off reads the constraints as they are.
+proc keep_mean_arrivals {command code result op} {
+  if {[string match *signoff/sdc.tcl* $command] && [info procs ::at_mean_arrival] ne ""
+      && [info procs ::at_mean_arrival_measured] eq ""} {
+    rename ::at_mean_arrival ::at_mean_arrival_measured
+    proc ::at_mean_arrival {clock} {
+      if {![info exists ::kept_mean_arrival($clock)]} {
+        set ::kept_mean_arrival($clock) [::at_mean_arrival_measured $clock]
+      }
+      return $::kept_mean_arrival($clock)
+    }
+  }
+}
+
 # unmatched objects in the constraints stop the stage
 proc read_constraints {file} {
+  array unset ::kept_mean_arrival
+  trace add execution source leave keep_mean_arrivals
   utl::teeStringBegin
   set failed [catch {read_sdc $file} message]
   set log [utl::teeStringEnd]
+  trace remove execution source leave keep_mean_arrivals
+  if {[info procs ::at_mean_arrival_measured] ne ""} {
+    rename ::at_mean_arrival {}
+    rename ::at_mean_arrival_measured ::at_mean_arrival
+  }
   if {$failed} {
     utl::error FLW 1 "$file: $message"
   }
