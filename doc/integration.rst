@@ -10,10 +10,11 @@ what it gets at the pins. Ports, words and registers are specified in the
 Bonaire-HSM interface specification, and the planned clock offsets inside the
 block in the skew schedule.
 
-The top is not signed off. Its open items are listed in the project overview
-(Bonaire-HSM, sections Status and Open); the request port's hold and the
-output hold at ``cfg_clk_out`` in shift, open in signoff-r5, pass in
-signoff-r7. The partition is signed off (runs signoff-r3 and signoff-r6).
+The top's database of run route-r5c passes sign-off (SIGNOFF PASS, run
+signoff-r12), but it was built stage by stage, not by one rebuild from a
+clean checkout, and no release is made; the open items are listed in the
+project overview (Bonaire-HSM, sections Status and Open). The partition is
+signed off (runs signoff-r6, signoff-r8 and signoff-r10).
 
 Tables that end with a source line are generated from the run that they name
 and are written again for each release.

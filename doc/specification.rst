@@ -623,6 +623,36 @@ shift passes and the flat check set the gate's SE to 0 in their own sessions,
 with ENA from its register, so the test clock passes the same CLK to GCLK arc;
 the shift SDC itself is unchanged.
 
+The scan inputs at the heads of the ``core_clk`` chains (the top's chains 16
+to 18 and each partition's chain 3) are timed in both modes, and two views
+of them differ. Flat, the shift mode counts a scan port from a register of
+the whole chip's mean, a partition's link register, which lies 181.7 ps
+before the top's reference at SS (route-r5b); the top's own constraints
+count it from the top's register mean. The closing shift passes therefore
+ask those heads for 150 ps more hold than the top's constraints do. In
+mission mode the same paths end on the scan inputs of mission-mode
+registers, and the shift passes' hold buffers lengthen them: after the shift
+passes, mission setup at SS missed by 3.7 ps from ``scan_in[18]``
+(signoff-r9), so a last mission pass at SS follows the shift passes. A
+partition's timing view gives its scan inputs scalar setup constraints,
+blind to the slew of the top's driver, and flat timing read two partition
+heads 9.3 and 7.0 ps worse than the flow's view; the mission passes at SS
+therefore give the four partition heads 15 ps more input budget, counted
+from the reference register that the constraints chose. One margin for
+three corners is not right: the difference between the two references is
+not the same at each corner, and the 150 ps left ``scan_in[18]`` so slow at
+SS that mission setup missed, while the last mission pass, which moved all
+nine of that path's hold buffers to SLVT, left flat shift hold at SS 7.5 ps
+short (route-r5b). Two of those buffers went back to RVT (route-r5c). The
+margin is to be set per corner from the measured difference between the
+references.
+
+The flow reads the constraints before the parasitics, so its register-mean
+reference for the port budgets is chosen on estimated wires: on route-r5 it
+was a register 12.4 ps later than the one that sign-off, which reads the
+parasitics first, chooses on the extraction. The flow's view of a port path
+is therefore 12.4 ps pessimistic for setup and as optimistic for hold.
+
 The electrical pass splits the loads of a net whose far loads see more than
 90% of the 320 ps limit among buffers placed at the centre of their share,
 at most 24 loads each, since a larger driver does not help a resistive route:

@@ -325,3 +325,57 @@ from the reference register that the constraints chose, so that their worst
 slack moved from +7.6 to -7.4 ps exactly by the margin (``FLW-0078``); it
 repaired the two endpoints under the 5 ps setup margin with 10 cells sized or
 swapped and routed 10 nets again.
+
+The final stage and the stream from close 11 (by hand, with the flow's
+recipes; 10 minutes) left 37,138 cells, 3,284 hold buffers (287.0 um2,
+5.63% of 5,096.7 um2), SLVT 10.9%. The final stage's own two-corner report
+reads setup -15.5 ps and hold -138.0 ps; that session loads both corners,
+which mixes the generated clocks' latencies and moves the port references,
+so it is not the judgement (sign-off and the single-corner passes are).
+
+Sign-off of this database is signoff-r11 (record ``signoff-r11.rst``).
+
+Own checks on it (``build/own_checks/route-r5b``, on the flow's final
+netlist and extraction, 15 minutes at 4 jobs): 11 of 13 pass.
+
+- Flat timing: mission mode setup +8.2 ps and hold +26.3 ps at SS, hold
+  +4.3 ps at FF (``scan_in[7]`` now passes); shift mode hold +9.4 ps at FF,
+  and -7.5 ps at SS from ``scan_in[18]`` into ``run_data[2]/SI``. Close 10
+  met its -16.1 ps by sizing 5 cells and moving 12 to SLVT, every one of the
+  path's 9 hold buffers among them (about 14 ps each at SS where they had
+  been about 28), which took the path well past the setup that it needed and
+  below the hold that flat timing asks of it. Flat, the shift mode counts
+  the scan ports from a register of the whole chip's mean, a partition's
+  link register at 119.8 ps at SS, where the top's constraints count them
+  from the top's register mean; the shift passes' 150 ps margin at the chain
+  heads stands for that difference, and no shift pass followed close 10.
+- Skew schedule at SS: result FIFO 2 19.4 ps off plan, as on close 9.
+- Pass: skew across the hierarchy 72.0 ps at SS and 64.3 ps at FF (limit
+  100), insertion 396.9 ps for ``core_clk`` and 353.1 ps for ``cfg_clk`` at
+  SS (limits 595 and 714), the top's scan shift through all 20 chains (SCAN
+  PASS, 1,999 shift cycles), the partition's 4 chains, both poisoned-input
+  runs, the four-state reset check, and the cell mix at both levels (hold
+  buffers 5.63% at the top and 5.66% in the partition, SLVT 10.9% and
+  10.2%).
+
+The self-tests of the own checks (``make own-checks-selftest``) refused each
+of their 7 bad inputs, the new comparison of sign-off's export with the
+flow's files among them.
+
+route-r5c: two threshold-voltage swaps
+--------------------------------------
+
+Sign-off's view of the ``scan_in[18]`` path after close 11, read in a session
+of the project's own that loads the parasitics before the constraints as
+sign-off does: mission setup at SS +158.6 ps, shift hold +174.2 ps at SS and
++105.6 ps at FF. Flat timing read the same path's shift hold at SS as
+-7.5 ps, since it counts the scan port from a partition's link register
+181.7 ps earlier than the top's reference. So the path had about 150 ps to
+give at SS. ``flow/scripts/vt_swap.tcl`` (a stage that swaps listed
+instances to masters of the same size and pins, with no routing) moved two
+of its hold buffers back from SLVT to RVT (``flow/eco/bonaire_hsm_route-r5c.tsv``,
+``7_4_close12``), and the final stage and the stream ran again (8 minutes).
+
+Own checks (``build/own_checks/route-r5c``): flat timing passes in both
+modes at both corners: mission mode setup +8.2 ps and hold +26.3 ps at SS,
+hold +4.3 ps at FF; shift mode hold +8.6 ps at SS and +9.4 ps at FF.

@@ -172,14 +172,75 @@ the macros' typical-only timing view are estimates.
      - 86a37bb
    * - route-r5
      - ``bonaire_hsm``
-     - rebuilt from an empty build folder, route-r4's figures repeated through the routed repair; closing trim 2 measured every scheduled pin within 14.2 ps at SS (flow's view); electrical pass split net9301; func and shift passes, final and sign-off not ended at this landing
-     - not measured at this landing
-     - not measured
-     - not measured
+     - rebuilt from an empty build folder, route-r4's figures repeated through the routed repair; nine closing passes by the flow (two trims, slew at FF, mission setup at SS and hold at SS, TT and FF, shift hold at SS, TT and FF), final and stream
+     - -3.7 (func SS, sign-off)
+     - -4.0 (sign-off)
+     - +4.3 (func and shift FF, sign-off)
      - 0
      - 0 after each stage
-     - not measured
-     - 86a37bb to b290bdf
+     - 5,096.6
+     - 86a37bb to 135c582
+   * - signoff-r9
+     - ``bonaire_hsm``
+     - whole sign-off of route-r5 after close 9: hold and slew met; setup -3.7 ps from ``scan_in[18]`` and ``[16]``; levels failed on a partition run folder refilled from a scratch checkout
+     - -3.7 (func SS)
+     - -4.0
+     - +4.3 (FF)
+     - 0
+     - see record
+     - 5,096.6
+     - 135c582
+   * - signoff-r10
+     - ``hsm_layer``
+     - whole sign-off of the partition again, from this checkout: PASS, every figure equal to signoff-r8
+     - +8.1 (func SS)
+     - met
+     - +4.8 (shift FF)
+     - 0
+     - 0
+     - 3,022.5
+     - c6b8370
+   * - route-r5b
+     - ``bonaire_hsm``
+     - route-r5 with closes 10 and 11 by hand (mission setup at SS, then the partitions' chain heads with 15 ps more budget), final and stream; own checks 11 of 13
+     - see signoff-r11
+     - see signoff-r11
+     - flat shift SS -7.5 (own)
+     - 0
+     - 0 after each stage
+     - 5,096.7
+     - c6b8370
+   * - signoff-r11
+     - ``bonaire_hsm``
+     - whole sign-off of route-r5b: SIGNOFF PASS, 29 passed
+     - +11.5 (func SS)
+     - 0
+     - +4.3 (func and shift FF)
+     - 0
+     - see record
+     - 5,096.8
+     - c6b8370
+
+   * - route-r5c
+     - ``bonaire_hsm``
+     - route-r5b with two hold buffers at ``scan_in[18]`` swapped back from SLVT to RVT (``flow/scripts/vt_swap.tcl``, no routing), final and stream; own checks 12 of 13
+     - see signoff-r12
+     - see signoff-r12
+     - flat shift SS +8.6 (own)
+     - 0
+     - 0
+     - 5,096.8
+     - 6f23d87
+   * - signoff-r12
+     - ``bonaire_hsm``
+     - whole sign-off of route-r5c: SIGNOFF PASS, 29 passed
+     - +11.5 (func SS)
+     - 0
+     - +4.3 (func and shift FF)
+     - 0
+     - see record
+     - 5,096.8
+     - 6f23d87
 
 Records: ``place-r1.rst`` (first placement of both levels), ``bench-r1.rst``
 (the workload against the join's throughput), ``mutants-r1.rst`` (mutants and
@@ -199,8 +260,11 @@ mutants-r2), ``route-r4.rst`` (the top rebuilt for the request capture
 stage, with its clocks trimmed after routing), ``signoff-r6.rst`` (both
 levels' whole sign-off runs after it, and the top's second run,
 signoff-r7), ``signoff-r8.rst`` (the partition rebuilt from an empty build
-folder and signed off again) and ``route-r5.rst`` (the top rebuilt with
-closing passes after the routed repair).
+folder and signed off again), ``route-r5.rst`` (the top rebuilt with
+closing passes after the routed repair, and route-r5b, its closes 10 and 11),
+``signoff-r9.rst`` (the top's sign-off after close 9) and ``signoff-r11.rst``
+(the top's sign-off of route-r5b and of route-r5c, signoff-r12, with the
+partition's signoff-r10). route-r5c is recorded in ``route-r5.rst``.
 
 signoff-r2 ran on a partition database built with commit 4893c7e. Later
 commits changed the partition's SDC (scan output budgets), a speed-only part
