@@ -154,7 +154,12 @@ Open:
   further. route-r5's closes 10 and 11 were run by hand: the committed flow
   has one more mission pass at SS after the shift passes (10 passes), with
   the chain heads' setup margin in each mission pass at SS, so the next
-  build differs from route-r5 from close 4 on.
+  build differs from route-r5 from close 4 on; route-r5c's two swaps
+  (`flow/eco/bonaire_hsm_route-r5c.tsv`) name instances of that database and
+  are no stage of the flow.
+- Sign-off's power figure rose from 123.9 mW (signoff-r9) to 135.8 mW
+  (signoff-r11 and signoff-r12) on databases 27 resized or swapped cells
+  apart, 122.5 mW of it the macros'; not traced.
 - Partition mutant 105 and top mutants 5 and 106 survive; each changes only
   what the interface leaves free at a link reset (run mutants-r3).
 - The top's own cell count (27,053 at synthesis of the frozen RTL, 28,380
