@@ -188,13 +188,13 @@ Open:
 | static IR drop inside `hsm_layer` | 1% | 0.24% (VDD), 0.22% (VSS) | signoff-r6 | e974ade |
 | partition outline (goal 4,865 to 4,915 um2) | fixed, 58% | 85.86 x 57.24 um (4,914.6 um2); 58% at the floorplan, 66.0% routed | signoff-r6 | e974ade |
 | partition cells at synthesis | planned 18,000 (22,000 first plan) | 17,922 at depth 8 | signoff-r6 | e974ade |
-| partition scan shift, four chains | pass | 832, 832, 832 and 901 flops pass (own script) | route-r4, signoff-r8 | 00028b6, 86a37bb |
+| partition scan shift, four chains | pass | 832, 832, 832 and 901 flops pass (own script) | route-r4, signoff-r8, route-r5c | 00028b6, 86a37bb, 6f23d87 |
 | top's own cells at synthesis | planned 27,000 (13,000 first plan); ceiling 26,000 | 28,380 | route-r4 | 00028b6 |
-| sign-off, `bonaire_hsm` | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, on databases built stage by stage with closing passes by hand (no clean `make signoff` yet) | signoff-r11, signoff-r12 | 1c4ee08, 6f23d87 |
-| setup slack, `bonaire_hsm`, every mode and corner | 0 | +11.5 ps (func SS); -3.7 ps in signoff-r9, before closes 10 and 11 | signoff-r11 | c6b8370 |
-| hold slack, `bonaire_hsm`, every mode and corner | 0 | +4.3 ps (func and shift FF); +26.3 / +16.9 ps at SS / TT; `scan_in[19]` closed (-16.5 ps in signoff-r7) | signoff-r9, signoff-r11 | 135c582, c6b8370 |
-| clock slew at register clock pins, top | 60 ps | 48.4 ps (83.8 ps at TT in signoff-r5) | signoff-r11 | c6b8370 |
-| max slew, top | 0.32 ns | met at every corner (0.378 ns at FF on `net9301` in signoff-r7, split among 4 buffers by the closing electrical pass) | signoff-r9, signoff-r11 | 135c582, c6b8370 |
+| sign-off, `bonaire_hsm` | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, on databases built stage by stage with closing passes by hand (no clean `make signoff` yet) | signoff-r11, signoff-r12 | databases 1c4ee08 (route-r5b) and 6f23d87 (route-r5c), runs at c6b8370 and 6f23d87 |
+| setup slack, `bonaire_hsm`, every mode and corner | 0 | +11.5 ps (func SS); -3.7 ps in signoff-r9, before closes 10 and 11 | signoff-r11, signoff-r12 | c6b8370, 6f23d87 |
+| hold slack, `bonaire_hsm`, every mode and corner | 0 | +4.3 ps (func and shift FF); +26.3 / +16.9 ps at SS / TT; `scan_in[19]` closed (-16.5 ps in signoff-r7) | signoff-r9, signoff-r11, signoff-r12 | 135c582, c6b8370, 6f23d87 |
+| clock slew at register clock pins, top | 60 ps | 48.4 ps (83.8 ps at TT in signoff-r5) | signoff-r11, signoff-r12 | c6b8370, 6f23d87 |
+| max slew, top | 0.32 ns | met at every corner (0.378 ns at FF on `net9301` in signoff-r7, split among 4 buffers by the closing electrical pass) | signoff-r9, signoff-r11, signoff-r12 | 135c582, c6b8370, 6f23d87 |
 | hold-buffer area, top, routed | 10% | 287.0 um2, 5.63% of 5,096.8 um2 (own script) | route-r5c | 6f23d87 |
 | SLVT share, top, routed | 32% | 10.87% (own script) | route-r5c | 6f23d87 |
 | scheduled clock pins against plan, top | 15 ps at SS | flat: 19.4 ps at SS (result FIFO 2 +19.4, the other 17 within 13.6), 37.7 ps at FF reported (own script); flow, SS, second closing trim: every pin within 14.2 ps; 39.4 ps flat in route-r4 | route-r5c | 6f23d87 |
@@ -206,7 +206,7 @@ Open:
 | top scan shift, 20 chains | pass | SCAN PASS, 1,999 shift cycles (own script) | route-r5b, route-r5c | 1c4ee08, 6f23d87 |
 | `core_clk` skew across the hierarchy | 100 ps | 72.0 ps at SS, 64.3 ps at FF, flat (own script) | route-r5c | 6f23d87 |
 | insertion delay from the top ports, `core_clk` and `lnk_clk` / `cfg_clk` | 595 / 714 ps | 396.9 ps and 144.1 ps / 353.1 ps at SS, flat (own script) | route-r5c | 6f23d87 |
-| static IR drop per rail at the top | 2% | 1.10% on the worse rail (estimate: typical-only macro views) | signoff-r11 | c6b8370 |
+| static IR drop per rail at the top | 2% | 1.10% on the worse rail (estimate: typical-only macro views) | signoff-r11, signoff-r12 | c6b8370, 6f23d87 |
 | CI (`.ci/run`, clean clone, empty HOME) | pass | ci: 10 passed, 0 failed (17 minutes, beside a sign-off run) | ci | e7b6bc6, 6f23d87 |
 
 Figures at the top rest on the macros'
