@@ -207,7 +207,7 @@ Open:
 | `core_clk` skew across the hierarchy | 100 ps | 72.0 ps at SS, 64.3 ps at FF, flat (own script) | route-r5c | 6f23d87 |
 | insertion delay from the top ports, `core_clk` and `lnk_clk` / `cfg_clk` | 595 / 714 ps | 396.9 ps and 144.1 ps / 353.1 ps at SS, flat (own script) | route-r5c | 6f23d87 |
 | static IR drop per rail at the top | 2% | 1.10% on the worse rail (estimate: typical-only macro views) | signoff-r11, signoff-r12 | c6b8370, 6f23d87 |
-| CI (`.ci/run`, clean clone, empty HOME) | pass | ci: 10 passed, 0 failed (17 minutes, beside a sign-off run) | ci | e7b6bc6, 6f23d87 |
+| CI (`.ci/run`, clean clone, empty HOME) | pass | ci: 10 passed, 0 failed (17 minutes beside a sign-off run on 6f23d87, 14 minutes on c3f0630) | ci | e7b6bc6, 6f23d87, c3f0630 |
 
 Figures at the top rest on the macros'
 typical-only view with a 10% derate, so they are estimates.
