@@ -227,7 +227,8 @@ set eco(setup_moves) {sizeup,swap,vt_swap}
 # sign-off's own extraction read a shift hold path 2.8 ps worse than the flow's at FF (route-r3)
 set eco(hold_margin) 10
 set eco(slew_margin) 10
-# the heads of the core_clk chains: the top's chains 16 to 19 and each partition's chain 3
+# the heads of the core_clk chains: the top's chains 16 to 19 and each partition's chain 3, for the
+# routed shift pass (eco(passes) shift), which the top does not run; see close(scan_in_margin)
 set eco(scan_in_margin) {{scan_in[3] scan_in[7] scan_in[11] scan_in[15] scan_in[16] scan_in[17] scan_in[18]
   scan_in[19]} 150}
 # the partitions' core_clk chain heads, for setup in the mission passes at SS: ports, margin (ps),
@@ -250,6 +251,15 @@ set eco(passes) {}
 # also time (signoff-r9: -3.7 ps at SS from scan_in[18] through 9 hold buffers, with the mission
 # passes met).
 set close(passes) {trim trim electrical:FF func:SS func:TT func:FF shift:SS shift:TT shift:FF func:SS}
+# More hold at the heads of the core_clk chains in the closing shift passes, per corner (ps). Flat
+# timing counts the scan ports from the register that the constraints choose among all the chip's
+# registers; the top's constraints choose among the top's. On route-r5c the flat reference lay
+# 195.9 ps before the top's at SS, 23.6 at TT and 22.1 at FF (scripts/reference_offset.tcl); each
+# margin is that rounded up to 5 ps. One margin of 150 ps for all three corners asked FF for about
+# 128 ps more than flat timing does, and the buffers that it bought made mission setup at SS miss
+# by 3.7 ps from scan_in[18] (signoff-r9).
+set close(scan_in_margin) {{scan_in[3] scan_in[7] scan_in[11] scan_in[15] scan_in[16] scan_in[17] scan_in[18]
+  scan_in[19]} {SS 200 TT 25 FF 25}}
 # the kit's max_transition, in ps, and the share of it kept free
 set close(max_slew) 320
 set close(slew_margin) 10

@@ -20,9 +20,29 @@ set pass $::env(FLOW_CLOSE_PASS)
 set scene $::env(FLOW_CLOSE_CORNER)
 set tag close_${pass}_$scene
 
-# one corner loaded: the generated clocks' latencies are right, so their paths are repaired too
+# One corner loaded: the generated clocks' latencies are right, so their paths are repaired too.
+# The parasitics are read before the constraints, as sign-off reads them, so that the register-mean
+# reference of the port budgets is chosen on the extraction: read after them, on estimated wires,
+# it was a register 12.4 ps later than sign-off's (route-r5), which made the flow's view of every
+# port path that much pessimistic for setup and optimistic for hold. They are read once more after
+# the constraints, whose set_load is timed right only then.
 set cts(hold_skip_clocks) {}
-load_corners $build/$source.odb $scene
+read_db $build/$source.odb
+define_corners $scene
+foreach vt $synth(vt) {
+  foreach lib [kit_libraries $vt $scene] {
+    read_liberty -corner $scene $lib
+  }
+}
+foreach macro $synth(macros) {
+  read_liberty -corner $scene $libdir/$macro.lib
+}
+foreach {block views} $floorplan(blocks) {
+  read_liberty -corner $scene $views/${block}_$scene.lib
+}
+read_spef -corner $scene $build/$source.spef
+read_constraints $mode_sdc
+source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 set_layers
 read_spef -corner $scene $build/$source.spef
@@ -37,13 +57,20 @@ if {$pass eq "shift"} {
     }
   }
   utl::info FLW 70 "close: $opened clock gates held open by scan_en pass the test clock"
-  # the chain heads' extra hold, as in the routed shift pass (eco(scan_in_margin))
-  if {[info exists eco(scan_in_margin)]} {
-    lassign $eco(scan_in_margin) pattern margin
+  # The heads of the core_clk chains get more hold at this corner (close(scan_in_margin)): flat
+  # timing counts the scan ports from the register mean of the whole chip, which lies before the
+  # top's by a different amount at each corner (scripts/reference_offset.tcl).
+  if {[info exists close(scan_in_margin)]} {
+    lassign $close(scan_in_margin) pattern margins
+    if {![dict exists $margins $scene]} {
+      utl::error FLW 80 "close: close(scan_in_margin) gives no margin at $scene"
+    }
+    set margin [dict get $margins $scene]
     set period [get_property [get_clocks test_clk] period]
     create_clock -name scan_in_hold -period $period
     set_input_delay -add_delay -min [expr {[mean_clock_arrival test_clk] - $margin}] -clock scan_in_hold \
       [get_ports $pattern]
+    utl::info FLW 81 "close: $margin ps more hold at {$pattern} at $scene"
   }
 }
 # The partitions' core_clk chain heads get more setup in the mission passes at the slow corner: a
@@ -53,9 +80,7 @@ if {$pass eq "shift"} {
 # the mission constraints' budget from the register mean, grows by the margin; the worst slack
 # from them must then fall by exactly the margin, or the budget given here is not the constraints'.
 # The delay counts from the register that the constraints chose when they were read (sign-off's
-# sdc.tcl keeps it in ::clock_arrival::chosen); at_mean_arrival asked again here, on this session's
-# extraction, picks a register 12.4 ps earlier (route-r5), since the constraints are read before
-# the parasitics.
+# sdc.tcl keeps it in ::clock_arrival::chosen), on the same extraction as sign-off.
 proc worst_slack_from {ports} {
   set worst ""
   foreach path_end [find_timing_paths -path_delay max -from $ports -group_path_count 1 -endpoint_path_count 1] {
@@ -172,7 +197,27 @@ if {$pass eq "electrical"} {
   set slack(max) [scene_slack $scene max]
   set slack(min) [scene_slack $scene min]
   if {$pass eq "func" && $scene eq [lindex $cts(corners) 0] && $slack(max) ne "" && $slack(max) < $eco(slack_margin)} {
+    # A mission pass after a shift pass leaves the hold buffers (hold<N>) as they are: close 10 of
+    # route-r5b met its -16.1 ps at SS by moving all nine hold buffers of the scan_in[18] path to
+    # SLVT, which took 14 ps each off the shift hold that the shift passes had bought, and flat
+    # shift hold at SS then missed by 7.5 ps with no shift pass after it.
+    set kept {}
+    set index [regsub {^7_4_close} $target {}]
+    if {[lsearch -glob [lrange $close(passes) 0 [expr {$index - 2}]] shift:*] >= 0} {
+      foreach inst [$block getInsts] {
+        if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+          lappend kept [$inst getName]
+        }
+      }
+      if {[llength $kept]} {
+        set_dont_touch [get_cells $kept]
+      }
+      utl::info FLW 82 "close: [llength $kept] hold buffers kept as they are in the setup repair"
+    }
     repair_timing -setup -setup_margin $eco(setup_margin) -sequence $eco(setup_moves) -skip_last_gasp
+    if {[llength $kept]} {
+      unset_dont_touch [get_cells $kept]
+    }
     incr changed
   }
   if {$slack(min) ne "" && $slack(min) < $eco(hold_margin)} {
