@@ -92,8 +92,9 @@ image_lefs_hsm_layer := $(kit_lef)/asap7_tech_1x_201209.lef $(kit_lef)/asap7sc7p
 image_lefs_bonaire_hsm := $(image_lefs_hsm_layer) $(kit_lef)/fakeram7_256x32.lef $(kit_lef)/fakeregfile_32x46.lef \
   build/hsm_layer/views/hsm_layer.lef
 
-# The top is floorplanned and placed on the partition's abstract, and its timing views join at the
-# clock tree, where timing is repaired against them.
+# The top is floorplanned and placed on the partition's abstract and its timing view at SS, which
+# the views stage writes with it, and repaired against the views of every corner from the clock
+# tree on.
 partition_timing_views := build/hsm_layer/views/hsm_layer_SS.lib build/hsm_layer/views/hsm_layer_TT.lib \
   build/hsm_layer/views/hsm_layer_FF.lib
 floorplan_inputs_bonaire_hsm := build/hsm_layer/views/hsm_layer.lef
@@ -311,15 +312,18 @@ FORCE:
 
 # Every level to GDS, then the whole sign-off of each and the project's own checks, with the 15
 # cores shared out: the partition's flow (with the top's synthesis beside it), then the top's flow
-# beside the partition's sign-off, then the top's sign-off beside the own checks, which read the
-# flow's final netlists and extraction. Where sign-off's export of a level differs from the
-# flow's files, the own checks run again on sign-off's. A stage's result does not depend on its
-# thread count (the top's global placement at 6 and 8 threads, and a closing pass with its
-# detailed routing at 6 and 8, gave byte-identical databases). SIGNOFF_FLAGS = --release applies
+# to its clock tree beside the partition's sign-off, the rest of the top's flow on every core once
+# that sign-off has ended, then the top's sign-off beside the own checks, which read the flow's
+# final netlists and extraction. Where sign-off's export of a level differs from the flow's
+# files, the own checks run again on sign-off's. A stage's result does not depend on its
+# thread count (the top's global placement at 6 and 8 threads, a closing pass with its detailed
+# routing at 6 and 8, and the first closing trim at 8 and 11, route-r5 and route-r6, gave
+# byte-identical databases). SIGNOFF_FLAGS = --release applies
 # the release bars.
 SIGNOFF_RUNS := build/signoff_runs
 SIGNOFF_THREADS_PARTITION ?= 14
 SIGNOFF_THREADS_TOP ?= 11
+SIGNOFF_THREADS_ALL ?= 15
 SIGNOFF_JOBS_PARTITION ?= 4
 SIGNOFF_JOBS_TOP ?= 11
 SIGNOFF_FLAGS ?=
@@ -336,7 +340,11 @@ signoff:
 	( $(SIGNOFF) run signoff/hsm_layer.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/full_hsm_layer \
 	  -j $(SIGNOFF_JOBS_PARTITION) > build/hsm_layer/logs/signoff.log 2>&1; echo $$? > build/hsm_layer/logs/signoff.status; \
 	  echo "hsm_layer sign-off ended after $(signoff_minutes) min" ) & \
-	$(signoff_make) FLOW_THREADS=$(SIGNOFF_THREADS_TOP) final-bonaire_hsm || { wait; exit 1; }; \
+	partition=$$!; \
+	$(signoff_make) FLOW_THREADS=$(SIGNOFF_THREADS_TOP) cts-bonaire_hsm || { wait; exit 1; }; \
+	echo "top's clock tree built in $(signoff_minutes) min"; \
+	wait $$partition; \
+	$(signoff_make) FLOW_THREADS=$(SIGNOFF_THREADS_ALL) final-bonaire_hsm || exit 1; \
 	echo "layouts built in $(signoff_minutes) min"; \
 	( $(SIGNOFF) run signoff/bonaire_hsm.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/full_bonaire_hsm \
 	  -j $(SIGNOFF_JOBS_TOP) > build/bonaire_hsm/logs/signoff.log 2>&1; echo $$? > build/bonaire_hsm/logs/signoff.status; \

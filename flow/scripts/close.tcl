@@ -21,31 +21,14 @@ set scene $::env(FLOW_CLOSE_CORNER)
 set tag close_${pass}_$scene
 
 # One corner loaded: the generated clocks' latencies are right, so their paths are repaired too.
-# The parasitics are read before the constraints, as sign-off reads them, so that the register-mean
-# reference of the port budgets is chosen on the extraction: read after them, on estimated wires,
-# it was a register 12.4 ps later than sign-off's (route-r5), which made the flow's view of every
-# port path that much pessimistic for setup and optimistic for hold. They are read once more after
-# the constraints, whose set_load is timed right only then.
+# The extraction is read before the constraints, as sign-off reads it: read after them, on
+# estimated wires, the register-mean reference of the port budgets was a register 12.4 ps later
+# than sign-off's (route-r5), which made the flow's view of every port path that much pessimistic
+# for setup and optimistic for hold.
 set cts(hold_skip_clocks) {}
-read_db $build/$source.odb
-define_corners $scene
-foreach vt $synth(vt) {
-  foreach lib [kit_libraries $vt $scene] {
-    read_liberty -corner $scene $lib
-  }
-}
-foreach macro $synth(macros) {
-  read_liberty -corner $scene $libdir/$macro.lib
-}
-foreach {block views} $floorplan(blocks) {
-  read_liberty -corner $scene $views/${block}_$scene.lib
-}
-read_spef -corner $scene $build/$source.spef
-read_constraints $mode_sdc
-source $platform/setRC.tcl
+load_corners $build/$source.odb $scene $build/$source.spef
 set_propagated_clock [all_clocks]
 set_layers
-read_spef -corner $scene $build/$source.spef
 
 if {$pass eq "shift"} {
   set opened 0
