@@ -245,21 +245,25 @@ set eco(passes) {}
 # on a new extraction: the scheduled pins trimmed twice more, since the routed trim's figures
 # come from the parasitics before its nets are routed again (request FIFO 0 read 0.8 ps off plan
 # there and 37.1 ps once routed, route-r4); slew at FF, where signoff-r7 read the most; setup at
-# SS and hold at every corner in each mode, one corner loaded; and setup at SS once more in
-# mission mode, since the shift passes' hold buffers at the core chains' heads lengthen paths
-# from scan_in into the scan inputs of mission-mode registers, which the mission constraints
-# also time (signoff-r9: -3.7 ps at SS from scan_in[18] through 9 hold buffers, with the mission
-# passes met).
-set close(passes) {trim trim electrical:FF func:SS func:TT func:FF shift:SS shift:TT shift:FF func:SS}
+# SS and hold at every corner in each mode, one corner loaded; hold at SS in shift mode once more,
+# on the routing of the first, since the chain heads' hold repair at SS is the largest and the
+# routing moves it (route-r6: close 7 left +16.0 ps in its view and the routed result read
+# -10.9 ps there); and setup at SS once more in mission mode, since the shift passes' hold buffers
+# at the core chains' heads lengthen paths from scan_in into the scan inputs of mission-mode
+# registers, which the mission constraints also time (signoff-r9: -3.7 ps at SS from scan_in[18]
+# through 9 hold buffers, with the mission passes met).
+set close(passes) {trim trim electrical:FF func:SS func:TT func:FF shift:SS shift:TT shift:FF shift:SS func:SS}
 # More hold at the heads of the core_clk chains in the closing shift passes, per corner (ps). Flat
-# timing counts the scan ports from the register that the constraints choose among all the chip's
-# registers; the top's constraints choose among the top's. On route-r5c the flat reference lay
-# 195.9 ps before the top's at SS, 23.6 at TT and 22.1 at FF (scripts/reference_offset.tcl); each
-# margin is that rounded up to 5 ps. One margin of 150 ps for all three corners asked FF for about
-# 128 ps more than flat timing does, and the buffers that it bought made mission setup at SS miss
-# by 3.7 ps from scan_in[18] (signoff-r9).
+# timing launches the scan ports from the early clock arrival at the register that the
+# constraints choose among all the chip's registers; the closing shift passes launch them from
+# the mean arrival at the top's registers less this margin. On route-r6 the difference was
+# 208.1 ps at SS, 41.0 at TT and 35.6 at FF (scripts/reference_offset.tcl), each rounded up to
+# 5 ps here. route-r5 used 150 ps at every corner, which asked FF for far more than flat timing
+# does, and the buffers that it bought made mission setup at SS miss by 3.7 ps from scan_in[18]
+# (signoff-r9); route-r6 used 200, 25 and 25 ps, from the late arrival at the flat reference,
+# and flat shift hold at SS missed by 19.0 ps at scan_in[16].
 set close(scan_in_margin) {{scan_in[3] scan_in[7] scan_in[11] scan_in[15] scan_in[16] scan_in[17] scan_in[18]
-  scan_in[19]} {SS 200 TT 25 FF 25}}
+  scan_in[19]} {SS 210 TT 45 FF 40}}
 # the kit's max_transition, in ps, and the share of it kept free
 set close(max_slew) 320
 set close(slew_margin) 10

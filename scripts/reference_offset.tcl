@@ -4,6 +4,7 @@
 # partitions as blocks. The difference at each corner sets the closing shift passes' hold margin at
 # the heads of the core_clk chains (eco(scan_in_margin) in flow/bonaire_hsm.tcl).
 # Inputs as for flat_timing.tcl (TOP_NETLIST, TOP_SPEF, BLOCK_NETLIST, BLOCK_SPEF, CORNER); MODE shift.
+# The last line is the hold margin that the closing shift passes need at that corner.
 set flat(script) reference_offset
 source [file join [file dirname [info script]] flat_load.tcl]
 
@@ -73,6 +74,13 @@ dict for {pin corners} $pins {
 if {$flat_time eq ""} {
   flat_stop "the flat reference $flat_label is no register of $clock"
 }
+# A hold check launches a scan port from the early arrival at the flat reference pin; the closing
+# shift passes launch it from the top's mean arrival less the margin (mean_clock_arrival, the mean
+# of the late arrivals, as above), so the margin that makes the two agree is that mean less the
+# flat reference's early arrival.
+if {[catch {get_property [get_pins $flat_label] arrival_min_rise} flat_early] || $flat_early eq ""} {
+  flat_stop "no early arrival at $flat_label"
+}
 flat_result "registers, flat" $count(all) info
 flat_result "registers, top" $count(top) info
 flat_result "mean arrival of $clock, flat" [format "%.1f ps" $mean(all)] info
@@ -81,4 +89,6 @@ flat_result "means, top less flat" [format "%.1f ps" [expr {$mean(top) - $mean(a
 flat_result "reference, flat" [format "%s %.1f ps" $flat_label $flat_time] info
 flat_result "reference, top" [format "%s %.1f ps" $top_label $top_time] info
 flat_result "references, top less flat" [format "%.1f ps" [expr {$top_time - $flat_time}]] info
+flat_result "reference, flat, early" [format "%.1f ps" $flat_early] info
+flat_result "hold margin, top mean less flat early" [format "%.1f ps" [expr {$mean(top) - $flat_early}]] info
 flat_finish
