@@ -610,8 +610,9 @@ therefore goes through closing passes after the mission-mode repair, each
 in a session of its own on a new extraction and each a stage with its own
 database: the trim twice more, so that each pin is measured on the routing
 of the previous trim; then the electrical limits at FF; then setup at SS and
-hold at SS, TT and FF in each mode, one corner loaded. A pass that finds
-nothing to mend leaves the database as it is. The routed repair's own hold
+hold at SS, TT and FF in each mode, one corner loaded; then hold at SS in
+shift mode and setup at SS in mission mode once more (see below). A pass
+that finds nothing to mend leaves the database as it is. The routed repair's own hold
 pass at FF and its shift passes are not run at the top, since the closing
 passes repair the same paths at every corner after the last trim.
 
@@ -624,34 +625,55 @@ with ENA from its register, so the test clock passes the same CLK to GCLK arc;
 the shift SDC itself is unchanged.
 
 The scan inputs at the heads of the ``core_clk`` chains (the top's chains 16
-to 18 and each partition's chain 3) are timed in both modes, and two views
-of them differ. Flat, the shift mode counts a scan port from a register of
-the whole chip's mean, a partition's link register, which lies 181.7 ps
-before the top's reference at SS (route-r5b); the top's own constraints
-count it from the top's register mean. The closing shift passes therefore
-ask those heads for 150 ps more hold than the top's constraints do. In
-mission mode the same paths end on the scan inputs of mission-mode
-registers, and the shift passes' hold buffers lengthen them: after the shift
-passes, mission setup at SS missed by 3.7 ps from ``scan_in[18]``
-(signoff-r9), so a last mission pass at SS follows the shift passes. A
-partition's timing view gives its scan inputs scalar setup constraints,
-blind to the slew of the top's driver, and flat timing read two partition
-heads 9.3 and 7.0 ps worse than the flow's view; the mission passes at SS
-therefore give the four partition heads 15 ps more input budget, counted
-from the reference register that the constraints chose. One margin for
-three corners is not right: the difference between the two references is
-not the same at each corner, and the 150 ps left ``scan_in[18]`` so slow at
-SS that mission setup missed, while the last mission pass, which moved all
-nine of that path's hold buffers to SLVT, left flat shift hold at SS 7.5 ps
-short (route-r5b). Two of those buffers went back to RVT (route-r5c). The
-margin is to be set per corner from the measured difference between the
-references.
+to 19 and each partition's chain 3) are timed in both modes, and two views
+of them differ. Flat, the shift mode launches a scan port from the early
+clock arrival at the register that the constraints choose among all the
+chip's registers; the top's own constraints, and sign-off at the top, choose
+among the top's registers. The closing shift passes launch those ports from
+the top's mean clock arrival less a margin per corner
+(``close(scan_in_margin)``), which is the top's mean less the early arrival
+at the flat reference, rounded up to 5 ps: on route-r6 208.1, 41.0 and
+35.6 ps at SS, TT and FF (``scripts/reference_offset.tcl``, which loads the
+chip flat as the flat timing check does), so 210, 45 and 40 ps. At SS the
+flat constraints choose a partition's link register, at TT and FF a top
+register, which is why the margin at SS is five times the others. Until
+route-r5 one margin of 150 ps served all three corners; it asked FF for
+far more than flat timing does, and the hold buffers that it bought at FF,
+about twice as slow at SS, made mission setup at SS miss by 3.7 ps from
+``scan_in[18]`` (signoff-r9). route-r6 took the margins from the late
+arrival at the flat reference (200, 25 and 25 ps), 8.1 ps short at SS.
 
-The flow reads the constraints before the parasitics, so its register-mean
-reference for the port budgets is chosen on estimated wires: on route-r5 it
-was a register 12.4 ps later than the one that sign-off, which reads the
-parasitics first, chooses on the extraction. The flow's view of a port path
-is therefore 12.4 ps pessimistic for setup and as optimistic for hold.
+The chain heads' hold repair at SS is the largest of any pass (21 buffers
+for -148.6 ps in route-r6), and the routing of the new buffers and of the
+cells that moved for them took 27 ps of it away: close 7 left every head at
++16.0 ps or more in its view, and the same view of the routed result read
+-10.9 ps. The shift pass at SS therefore runs a second time, on the
+routing of the first, after the TT and FF passes.
+
+In mission mode the same paths end on the scan inputs of mission-mode
+registers, and the shift passes' hold buffers lengthen them, so a last
+mission pass at SS follows the shift passes. That pass keeps the hold
+buffers (the cells named ``hold<N>``) out of its setup repair: in route-r5b
+it met its -16.1 ps by moving all nine hold buffers of the ``scan_in[18]``
+path to SLVT, about 14 ps each, and flat shift hold at SS then missed by
+7.5 ps with no shift pass after it (two of the buffers went back to RVT by
+hand in route-r5c). A partition's timing view gives its scan inputs scalar
+setup constraints, blind to the slew of the top's driver, and flat timing
+read two partition heads 9.3 and 7.0 ps worse than the flow's view; the
+mission passes at SS therefore give the four partition heads 15 ps more
+input budget, counted from the reference register that the constraints
+chose.
+
+The closing passes read the parasitics before the constraints, as sign-off
+does, so that the register-mean reference of the port budgets is chosen on
+the extraction, and read them once more after the constraints, whose
+``set_load`` is timed right only then. Read after the constraints, on
+estimated wires, the reference was a register 12.4 ps later than sign-off's
+(route-r5), and the flow's view of every port path was that much
+pessimistic for setup and optimistic for hold. In the new order the flow's
+view of route-r5c's last database reads setup +11.5 ps at SS and hold
++4.3 ps at FF, sign-off's figures (signoff-r12). The earlier routed stages
+(the routed trim and the routed repair) still read the constraints first.
 
 The electrical pass splits the loads of a net whose far loads see more than
 90% of the 320 ps limit among buffers placed at the centre of their share,

@@ -158,8 +158,12 @@ Open:
   (`flow/eco/bonaire_hsm_route-r5c.tsv`) name instances of that database and
   are no stage of the flow.
 - Sign-off's power figure rose from 123.9 mW (signoff-r9) to 135.8 mW
-  (signoff-r11 and signoff-r12) on databases 27 resized or swapped cells
-  apart, 122.5 mW of it the macros'; not traced.
+  (signoff-r11 and signoff-r12). Traced from the three reports: every
+  figure but the macros' is equal to the last digit, and the macros' rose
+  by 11.95 mW, four times the partition's own 2.9865 mW (signoff-r10).
+  signoff-r9 ran while the partition's run folder held the run from a
+  scratch worktree, and counted no power for the four partitions;
+  135.8 mW is the figure with them.
 - Partition mutant 105 and top mutants 5 and 106 survive; each changes only
   what the interface leaves free at a link reset (run mutants-r3).
 - The top's own cell count (27,053 at synthesis of the frozen RTL, 28,380
