@@ -191,3 +191,15 @@ reference and the margin that makes the two launches agree (the top's mean
 less that early arrival): 208.1, 41.0 and 35.6 ps at SS, TT and FF on this
 database. The flow takes 210, 45 and 40 ps, and repeats the shift pass at
 SS on the routing of the first (route-r6b).
+
+route-r6b
+---------
+
+``make final-bonaire_hsm`` at 11 threads, commit 387c6f7, from route-r6's
+routed repair: closes 1 to 6 are those of route-r6 (their inputs unchanged,
+stamps written anew as above), and close 7 (shift, SS) took the chain
+heads from -158.6 ps to +19.9 ps in its view with 23 hold buffers at a margin
+of 210 ps. The run was in close 8 (shift, TT) when the machine was shut
+down; its build folder was lost with the machine, so no database and no
+figure of its later passes remain. The same passes run again, from synthesis,
+in the release build from a clean checkout (release-r2).

@@ -241,6 +241,46 @@ the macros' typical-only timing view are estimates.
      - see record
      - 5,096.8
      - 6f23d87
+   * - route-r6
+     - ``bonaire_hsm``
+     - route-r5's last database with closes 1 to 10 of c98d0bb (chain-head margins per corner, parasitics read before the constraints), final and stream; own checks 11 of 13
+     - see signoff-r13
+     - see signoff-r13
+     - flat shift SS -19.0 (own)
+     - 0
+     - 0
+     - 5,091.7
+     - c98d0bb
+   * - signoff-r13
+     - ``bonaire_hsm``
+     - whole sign-off of route-r6: SIGNOFF PASS, 29 passed
+     - +11.7 (func SS)
+     - 0
+     - +4.3 (func and shift FF)
+     - 0
+     - see record
+     - 5,091.7
+     - c98d0bb
+   * - route-r6b
+     - ``bonaire_hsm``
+     - closes of 387c6f7 from route-r6's routed repair; close 7 (shift SS) left +19.9 in its view; stopped at close 8 when the machine was shut down, and its build folder was lost with it
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 387c6f7
+   * - release-r2
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--release`` and ``make handoff`` from a clean checkout: SIGNOFF PASS at both levels, own checks 12 of 13 (skew schedule 19.5 ps), 140 + 9 minutes
+     - +11.7 (top func SS); +8.1 (partition)
+     - 0
+     - +4.3 (top FF); +4.8 (partition)
+     - 0
+     - 0
+     - 5,092.2 (top); 3,022.5 (partition)
+     - 722e701
 
 Records: ``place-r1.rst`` (first placement of both levels), ``bench-r1.rst``
 (the workload against the join's throughput), ``mutants-r1.rst`` (mutants and
@@ -264,7 +304,10 @@ folder and signed off again), ``route-r5.rst`` (the top rebuilt with
 closing passes after the routed repair, and route-r5b, its closes 10 and 11),
 ``signoff-r9.rst`` (the top's sign-off after close 9) and ``signoff-r11.rst``
 (the top's sign-off of route-r5b and of route-r5c, signoff-r12, with the
-partition's signoff-r10). route-r5c is recorded in ``route-r5.rst``.
+partition's signoff-r10), ``route-r6.rst`` (the closing passes with margins per
+corner, and route-r6b) ``signoff-r13.rst`` (its whole sign-off) and ``release-r2.rst`` (``make
+signoff`` and ``make handoff`` from a clean checkout of 722e701).
+route-r5c is recorded in ``route-r5.rst``.
 
 signoff-r2 ran on a partition database built with commit 4893c7e. Later
 commits changed the partition's SDC (scan output budgets), a speed-only part
