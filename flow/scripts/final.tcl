@@ -27,8 +27,7 @@ save_checkpoint $build/8_final.odb
 write_def $build/8_final.def
 write_verilog -remove_cells $final(physical_cells) $build/8_final.v
 
-extract_routed $build/8_final.spef
-report_stage_timing final
-report_corner_slack final
-report_clock_figures final
+# parasitics of the final database, timed one mode and corner a session by final_report.tcl
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/8_final.spef
 report_hold_buffers final

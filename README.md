@@ -210,6 +210,8 @@ demonstrations; `OWN_SOURCE=flow` reads the flow's final netlists and
 extraction instead of sign-off's export, `OWN_JOBS` runs that many checks at
 once).
 `make handoff` builds the hand-off views of both levels under `build/handoff`.
+The flow draws its layout pictures in `build/<level>/pictures/`, and
+`make pictures` copies them into `runs/`.
 
 ## Tools
 
