@@ -536,7 +536,7 @@ flow builds it after the tree.
    :widths: 30 10 60
 
    * - clock pins
-     - offset
+     - offset at SS
      - path and reason
    * - hit-store macros
      - -80 ps
@@ -684,15 +684,20 @@ switched in 17 ps, on a 92-load enable net routed through a region of 8 x
 slew times nothing (the regfile macros' tied write-mask pins, 368 on one
 TIEHIx1, are such a net).
 
-The 15 ps tolerance is judged at SS, the corner at which the offsets are
-planned and built. The tree's LVT buffers lose about 1.7 times their delay
-from SS to FF, and a chain of repeaters, offset buffer and wire scales a
-little differently, so an offset at FF is about 0.6 times its SS value and its
-error is reported beside it, not judged. Flat, the mean counts every
+The offsets are planned and built at SS. The tree's LVT buffers lose about 1.7
+times their delay from SS to FF, and a chain of repeaters, offset buffer and
+wire scales a little differently, so an offset at FF is about 0.6 times its SS
+value. The plan at FF follows that one rule for every scheduled pin: 0.6 times
+its SS offset, rounded to the nearest picosecond (-80 ps gives -48 ps, and
+-125 ps gives -75 ps). It is not fitted pin by pin. Each scheduled pin must
+land within 15 ps of its plan at SS and at FF. The mean counts every
 unscheduled ``core_clk`` and ``cfg_clk`` register of the chip, the partitions'
-included, while the flow's trim counts the top's registers and places each
-partition pin by its own arrival. The two agree when the partitions' registers
-land at the top's mean.
+included. The flow's clock trims count the same mean: the top's registers in
+its own view, and each partition's 983 registers at the partition pin's
+arrival plus their mean insertion below it (121.4 ps at SS), which the
+partition's flow writes beside its timing views. A partition pin is aimed so
+that its registers land at the mean, and every other pin at its offset, with
+no error allowed for.
 
 The tree's leaves are clustered within 25 um. The limit on clock slew is 60 ps
 at TT. After routing, a BUFx8 leaf with 24 register pins stayed under 40 ps

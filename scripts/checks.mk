@@ -95,11 +95,17 @@ own-checks-selftest:
 	@{ echo "// one line more than the flow wrote"; cat build/hsm_layer/8_final.v; } \
 	  > $(OWN_OUT)/selftest/changed_export/layout/final.v
 	@ln -sf $(abspath build/hsm_layer/8_final.spef) $(OWN_OUT)/selftest/changed_export/parasitics/SS.spef
+	@awk -F '\t' -v OFS='\t' 'NR == 2 { $$3 = $$3 + 1 } { print }' $(SKEW_SCHEDULE) \
+	  > $(OWN_OUT)/selftest/changed_ff_offset.tsv
 	@passed=0; failed=0; \
 	$(call own_refuse,flat_timing_short_period,$(call own_flat_env,SS) OUT=$(OWN_OUT)/selftest MODE=func CORNER=SS \
 	  SDC=$(OWN_OUT)/selftest/short_period.sdc $(OWN_STA) scripts/flat_timing.tcl,flat_timing: setup .*FAIL) \
 	$(call own_refuse,clock_skew_moved_offset,$(call own_flat_env,SS) OUT=$(OWN_OUT)/selftest MODE=func CORNER=SS BAD_SCHEDULE=1 \
 	  $(OWN_STA) scripts/clock_skew.tcl,scheduled pins off plan .*FAIL) \
+	$(call own_refuse,clock_skew_moved_offset_FF,$(call own_flat_env,FF) OUT=$(OWN_OUT)/selftest MODE=func CORNER=FF BAD_SCHEDULE=1 \
+	  $(OWN_STA) scripts/clock_skew.tcl,scheduled pins off plan .*FAIL) \
+	$(call own_refuse,clock_skew_changed_ff_offset,$(call own_flat_env,FF) OUT=$(OWN_OUT)/selftest MODE=func CORNER=FF \
+	  SCHEDULE=$(OWN_OUT)/selftest/changed_ff_offset.tsv $(OWN_STA) scripts/clock_skew.tcl,offset_ff_ps .* departs from the FF rule) \
 	$(call own_refuse,scan_shift_cut_chain,$(PYTHON) scripts/scan_shift.py --top hsm_layer --cut \
 	  --netlist $(NETLIST_hsm_layer) --out $(OWN_OUT)/selftest/scan_cut,SCAN FAIL) \
 	$(call own_refuse,scan_poison_si,$(PYTHON) scripts/scan_shift.py --top hsm_layer --poison --poison-pin SI \

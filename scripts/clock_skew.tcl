@@ -7,6 +7,49 @@ if {$flat(clocks) ne "propagated"} {
   flat_stop "clock latencies need propagated clocks"
 }
 
+# skew schedule: pin pattern, planned offsets at SS and FF from the mean of the unscheduled core_clk registers, reason
+set schedule_file [flat_setting SCHEDULE constraints/skew_schedule.tsv]
+if {![file exists $schedule_file]} {
+  flat_stop "no skew schedule at $schedule_file"
+}
+if {$flat(corner) ni {SS FF}} {
+  flat_stop "the skew schedule plans SS and FF only, so there is no plan to judge at $flat(corner)"
+}
+set column [dict get {SS 1 FF 2} $flat(corner)]
+set schedule {}
+set departures 0
+set handle [open $schedule_file]
+set number 0
+while {[gets $handle line] >= 0} {
+  incr number
+  if {[string trim $line] eq "" || [string match #* $line]} continue
+  set fields [split $line \t]
+  if {[lindex $fields 0] eq "pin"} {
+    if {[lrange $fields 0 3] ne {pin offset_ps offset_ff_ps reason}} {
+      flat_stop "$schedule_file line $number: want the columns pin, offset_ps, offset_ff_ps and reason"
+    }
+    continue
+  }
+  if {[llength $fields] < 4 || ![string is double -strict [lindex $fields 1]] ||
+      ![string is double -strict [lindex $fields 2]] || [string trim [lindex $fields 3]] eq ""} {
+    flat_stop "$schedule_file line $number: want pin, offset_ps, offset_ff_ps and reason, tab-separated"
+  }
+  lassign $fields pattern offset offset_ff
+  # FF plan: 0.6 times the SS offset, rounded to 1 ps
+  set rule [expr {round(0.6 * $offset)}]
+  if {$offset_ff != $rule} {
+    flat_fail "$schedule_file line $number ($pattern): offset_ff_ps $offset_ff departs from the FF rule,\
+      which gives $rule (0.6 x $offset ps, rounded)"
+    incr departures
+  }
+  lappend schedule $pattern [lindex $fields $column]
+}
+close $handle
+if {$departures} {
+  flat_stop "$schedule_file departs from the FF rule"
+}
+puts "clock_skew: [expr {[llength $schedule] / 2}] scheduled pins from $schedule_file, planned at $flat(corner)"
+
 # late arrival of each clock's rising edge at a pin, in ps from the clock's own edge
 proc clock_arrivals {pin} {
   set found {}
@@ -67,29 +110,8 @@ foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
     [expr {$limit eq "" ? $verdict : "$verdict (limit $limit)"}]
 }
 
-# skew schedule: pin pattern, planned offset from the mean of the unscheduled core_clk registers, reason
-set schedule_file [flat_setting SCHEDULE constraints/skew_schedule.tsv]
-set schedule {}
-if {[file exists $schedule_file]} {
-  set handle [open $schedule_file]
-  set number 0
-  while {[gets $handle line] >= 0} {
-    incr number
-    if {[string trim $line] eq "" || [string match #* $line]} continue
-    set fields [split $line \t]
-    if {[lindex $fields 0] eq "pin"} continue
-    if {[llength $fields] < 3 || ![string is double -strict [lindex $fields 1]] || [string trim [lindex $fields 2]] eq ""} {
-      flat_stop "$schedule_file line $number: want pin, offset_ps and reason, tab-separated"
-    }
-    lappend schedule [lindex $fields 0] [lindex $fields 1]
-  }
-  close $handle
-  puts "clock_skew: [expr {[llength $schedule] / 2}] scheduled pins from $schedule_file"
-} else {
-  puts "clock_skew: no skew schedule at $schedule_file, every register counts"
-}
-
-# deliberate bad input: every planned offset moved by 40 ps, or with no schedule the earliest register planned 40 ps off
+# deliberate bad input: every planned offset at this corner moved by 40 ps, or with an empty schedule the earliest
+# register planned 40 ps off
 set bad_schedule [expr {[flat_setting BAD_SCHEDULE 0] eq "1"}]
 if {$bad_schedule} {
   set moved {}
@@ -97,7 +119,7 @@ if {$bad_schedule} {
     lappend moved $pattern [expr {$offset + 40}]
   }
   set schedule $moved
-  puts "clock_skew: bad input, planned offsets moved by 40 ps"
+  puts "clock_skew: bad input, planned offsets at $flat(corner) moved by 40 ps"
 }
 
 # core_clk skew over its own and the cfg_clk registers, which share its tree
@@ -195,20 +217,14 @@ if {[llength [get_clocks -quiet core_clk]]} {
     set error [expr {$offset - $planned}]
     puts $handle [format "%s\t%.1f\t%.1f\t%.1f" $name $planned $offset $error]
     if {abs($error) > 15} {
-      puts [format "clock_skew: %s is %.1f ps from the mean, planned %.1f" $name $offset $planned]
+      puts [format "clock_skew: %s is %.1f ps from the mean, planned %.1f at %s" $name $offset $planned $flat(corner)]
     }
     set worst [expr {max($worst, abs($error))}]
   }
   close $handle
-  # The offsets are planned and judged at SS. At FF the same chains give about 0.6 times the
-  # offset, so the error against the SS plan is reported there, not judged.
   if {[dict size $scheduled]} {
-    if {$flat(corner) eq "SS"} {
-      set verdict "[expr {$worst > 15 ? {FAIL} : {ok}}] (limit 15)"
-    } else {
-      set verdict "info (judged at SS)"
-    }
-    flat_result "scheduled pins off plan ([dict size $scheduled])" [format "%.1f ps" $worst] $verdict
+    flat_result "scheduled pins off plan ([dict size $scheduled])" [format "%.1f ps" $worst] \
+      "[expr {$worst > 15 ? {FAIL} : {ok}}] (limit 15)"
   }
 }
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import fnmatch
+import math
 import pathlib
 import re
 import sys
@@ -9,6 +10,7 @@ import textwrap
 CORNERS = ("SS", "FF")
 TOLERANCE = 15.0
 SKEW_LIMIT = 100.0
+FF_RATIO = 0.6
 
 
 def fail(message):
@@ -46,12 +48,22 @@ def matcher(pattern):
     return re.compile(fnmatch.translate(pattern)).match
 
 
+# rounded half away from zero, as tcl's round() in the clock skew check
+def ff_plan(offset):
+    return math.copysign(math.floor(abs(offset * FF_RATIO) + 0.5), offset)
+
+
 def read_schedule(path):
-    rows = read_tsv(path, ("pin", "offset_ps", "reason"))
+    rows = read_tsv(path, ("pin", "offset_ps", "offset_ff_ps", "reason"))
     if not rows:
         fail(f"{path} schedules no pin")
     for row in rows:
-        row["offset"] = number(row["offset_ps"], f"{path} {row['pin']}")
+        offset = number(row["offset_ps"], f"{path} {row['pin']}")
+        offset_ff = number(row["offset_ff_ps"], f"{path} {row['pin']}")
+        if offset_ff != ff_plan(offset):
+            fail(f"{path} {row['pin']}: offset_ff_ps {row['offset_ff_ps']} departs from the FF rule, which gives "
+                 f"{ff_plan(offset):.0f} ({FF_RATIO} x {offset:g} ps, rounded)")
+        row["plan"] = {"SS": offset, "FF": offset_ff}
         row["match"] = matcher(row["pin"])
     return rows
 
@@ -302,9 +314,9 @@ def main():
                                  for clock, latency in [core_latency(clocks)] if clock is not None]
                 if found:
                     planned, offset = data["measured"][found[0]]
-                    if abs(planned - row["offset"]) > 0.05:
+                    if abs(planned - row["plan"][corner]) > 0.05:
                         fail(f"{found[0]} planned {planned} ps in {data['folder']}/schedule.tsv, "
-                             f"{row['offset']} ps in {args.schedule}: the run used another schedule")
+                             f"{row['plan'][corner]} ps at {corner} in {args.schedule}: the run used another schedule")
                     values[corner] = offset
                     measured_pins[corner].update(found)
                     if abs(offset - planned) > TOLERANCE:
@@ -330,14 +342,14 @@ def main():
                           f"the {SKEW_LIMIT:.0f} ps skew.")
             else:
                 target = f"A port, held within {TOLERANCE:.0f} ps of its offset."
-            planned_text = f"{row['offset']:+.0f}" if row["offset"] else "0"
-            rows_out.append([pin_text, planned_text if first else None, signed(values["SS"]), signed(values["FF"]),
-                             target, label if first else None])
+            planned = {corner: f"{value:+.0f}" if value else "0" for corner, value in row["plan"].items()}
+            rows_out.append([pin_text, planned["SS"] if first else None, signed(values["SS"]),
+                             planned["FF"] if first else None, signed(values["FF"]), target, label if first else None])
             first = False
         # one target text for the group when every pin shares it
-        if len({entry[4] for entry in rows_out}) == 1:
+        if len({entry[5] for entry in rows_out}) == 1:
             for entry in rows_out[1:]:
-                entry[4] = None
+                entry[5] = None
         table.extend(rows_out)
 
     for corner, data in corners.items():
@@ -352,7 +364,8 @@ def main():
                 link_pins[name] = clock
     counted = len(corners["SS"]["sinks"]) - len(link_pins) - len(excepted)
 
-    header = ["clock pin", "planned (ps)", "SS (ps)", "FF (ps)", "skew target", "path and reason"]
+    header = ["clock pin", "planned SS (ps)", "measured SS (ps)", "planned FF (ps)", "measured FF (ps)", "skew target",
+              "path and reason"]
     out = ["Skew schedule", "=============", ""]
     out += textwrap.wrap(
         "The clock pins below are moved from the mean clock arrival of the registers on purpose. "
@@ -361,11 +374,14 @@ def main():
         "Measured offsets are from flat timing of the routed top and its partitions with extracted "
         "parasitics, in ``func`` mode at the SS and FF corners. "
         f"The register mean is {means['SS']:.1f} ps at SS and {means['FF']:.1f} ps at FF. "
-        f"Each scheduled pin must land within {TOLERANCE:.0f} ps of its offset, and the other "
+        "The offsets are planned at SS. The tree's buffers and wires are faster at FF, where an offset "
+        f"shrinks to about {FF_RATIO} times its SS value, and the plan at FF follows that one rule for every "
+        f"pin: the SS offset times {FF_RATIO}, rounded to the nearest picosecond. "
+        f"Each scheduled pin must land within {TOLERANCE:.0f} ps of its plan at each corner, and the other "
         f"``core_clk`` and ``cfg_clk`` registers within {SKEW_LIMIT:.0f} ps of each other.",
         79, break_long_words=False, break_on_hyphens=False)
     out.append("")
-    out += [line for line in grid_table(header, table, [40, 12, 7, 7, 30, 44])]
+    out += [line for line in grid_table(header, table, [40, 8, 8, 8, 8, 30, 44])]
     out.append("")
     notes = []
     notes.append(
@@ -386,12 +402,14 @@ def main():
             "their mean offset.")
     for corner in CORNERS:
         if misses[corner]:
-            worst = max(misses[corner])
+            count = len(misses[corner])
+            worst_first = sorted(misses[corner], reverse=True)
+            named = ", ".join(f"``{name}`` at {error:+.1f} ps" for _, name, error in worst_first)
             notes.append(
-                f"At {corner}, {len(misses[corner])} of {len(measured_pins[corner])} measured pins lie more "
-                f"than {TOLERANCE:.0f} ps from their offset, the worst ``{worst[1]}`` at {worst[2]:+.1f} ps.")
+                f"At {corner}, {count} of {len(measured_pins[corner])} measured pins "
+                f"{'lies' if count == 1 else 'lie'} more than {TOLERANCE:.0f} ps from the plan at {corner}: {named}.")
         else:
-            notes.append(f"At {corner}, every measured pin lies within {TOLERANCE:.0f} ps of its offset.")
+            notes.append(f"At {corner}, every measured pin lies within {TOLERANCE:.0f} ps of the plan at {corner}.")
     for note in notes:
         out += textwrap.wrap(note, 79, break_long_words=False, break_on_hyphens=False) + [""]
     sources = ", ".join(f"``{corners[corner]['folder']}``" for corner in CORNERS)
