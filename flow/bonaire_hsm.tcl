@@ -211,6 +211,11 @@ set cts(trim_depth) 3
 # 60 ps at TT; the leaf that read 83.8 ps at TT read 93.1 ps at SS (route-r3)
 set cts(trim_leaf_slew) 62
 set cts(trim_delay_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+# A chain is moved to another tree net within this radius (um) where sizing cannot reach its
+# offset on the routed database: result FIFO 2's read clock stayed 19.5 ps late with its buffers
+# at their fastest (release-r2).
+set trim(retap_radius) 30
+set trim(retap_trials) 6
 
 # routing, judged at global route before detailed routing starts
 set route(congestion_iterations) 50
@@ -240,6 +245,8 @@ set eco(scan_in_setup_margin) {{scan_in[3] scan_in[7] scan_in[11] scan_in[15]} 1
 # repair the same paths one corner a session on a new extraction, and in shift with the clock
 # gates that scan_en holds open passing the test clock, which the routed shift pass did not see.
 set eco(passes) {}
+# the routed repair's mission pass, one corner a session
+set eco(corners) {SS FF}
 
 # Closing passes after the routed repair (flow/scripts/close.tcl), each in a session of its own
 # on a new extraction: the scheduled pins trimmed twice more, since the routed trim's figures

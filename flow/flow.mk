@@ -69,15 +69,16 @@ build/$(1)/stamps/place.md5: FORCE build/$(1)/4_gplace.odb
 build/$(1)/5_place.odb: build/$(1)/stamps/place.md5
 	$(call openroad_stage,$(1),place)
 
-runs/$(1)_place.png: build/$(1)/5_place.odb flow/scripts/image.py
+build/$(1)/pictures/$(1)_place.png: build/$(1)/5_place.odb flow/scripts/image.py
+	@mkdir -p build/$(1)/pictures
 	@$(KLAYOUT) -zz -r flow/scripts/image.py -rd layout=build/$(1)/5_place.def -rd lefs="$(image_lefs_$(1))" -rd out=$$@
 
 synth-$(1): build/$(1)/1_synth.v
 floorplan-$(1): build/$(1)/2_floorplan.odb
 pdn-$(1): build/$(1)/3_pdn.odb
 gplace-$(1): build/$(1)/4_gplace.odb
-place-$(1): build/$(1)/5_place.odb runs/$(1)_place.png
-image-$(1): runs/$(1)_place.png
+place-$(1): build/$(1)/5_place.odb build/$(1)/pictures/$(1)_place.png
+image-$(1): build/$(1)/pictures/$(1)_place.png
 check-floorplan-$(1): build/$(1)/5_place.odb
 	@$(call flow_env,$(1)) FLOW_CHECK_ODB=build/$(1)/5_place.odb $(OPENROAD) -no_init -no_splash -exit \
 	  scripts/check_floorplan.tcl
@@ -123,17 +124,38 @@ define clock_trim_pass
 	@$(call flow_env,$(1)) FLOW_TRIM_IN=$(2) FLOW_TRIM_OUT=$(3) $(OPENROAD) -no_init -no_splash -exit \
 	  flow/scripts/clock_trim.tcl > build/$(1)/logs/clock_trim_$(2).log 2>&1 \
 	  || { tail -20 build/$(1)/logs/clock_trim_$(2).log; exit 1; }
-	@grep -h "FLW-006[2345]" build/$(1)/logs/clock_trim_$(2).log || true
+	@grep -h "FLW-006[2-8]\|FLW-008[5-7]" build/$(1)/logs/clock_trim_$(2).log || true
 endef
 
-# the mission-mode repair of the routed database, from the trimmed one where the level trims its clocks
+# the mission-mode repair of the routed database, from the trimmed one where the level trims its
+# clocks; a level that lists eco(corners) repairs one corner a session, each on a new extraction
 define eco_func_pass
 	@echo "$(1): eco func from $(2)"
 	@$(call flow_env,$(1)) FLOW_ECO_IN=$(2) $(OPENROAD) -no_init -no_splash -exit flow/scripts/eco_extract.tcl \
 	  > build/$(1)/logs/eco_extract.log 2>&1 || { tail -20 build/$(1)/logs/eco_extract.log; exit 1; }
+	$(if $(eco_corners_$(1)),$(call eco_func_corners,$(1),$(2)),$(call eco_func_session,$(1),$(2)))
+endef
+
+define eco_func_session
 	@$(call flow_env,$(1)) FLOW_ECO_IN=$(2) $(OPENROAD) -no_init -no_splash -exit flow/scripts/eco.tcl \
 	  > build/$(1)/logs/eco.log 2>&1 || { tail -20 build/$(1)/logs/eco.log; exit 1; }
 	@grep -h "FLW-000[4]\|FLW-0011\|FLW-0020" build/$(1)/logs/eco.log || true
+endef
+
+define eco_func_corners
+	@source=$(2); for corner in $(eco_corners_$(1)); do \
+	  echo "$(1): eco func $$$$corner"; \
+	  if [ $$$$source = 7_3_eco ]; then \
+	    $(call flow_env,$(1)) FLOW_ECO_IN=7_3_eco $(OPENROAD) -no_init -no_splash -exit flow/scripts/eco_extract.tcl \
+	      > build/$(1)/logs/eco_extract_func_$$$$corner.log 2>&1 \
+	      || { tail -20 build/$(1)/logs/eco_extract_func_$$$$corner.log; exit 1; }; \
+	  fi; \
+	  $(call flow_env,$(1)) FLOW_ECO_IN=$$$$source FLOW_ECO_CORNERS=$$$$corner $(OPENROAD) -no_init -no_splash -exit \
+	    flow/scripts/eco.tcl > build/$(1)/logs/eco_func_$$$$corner.log 2>&1 \
+	    || { tail -20 build/$(1)/logs/eco_func_$$$$corner.log; exit 1; }; \
+	  grep -h "FLW-0030\|FLW-0073" build/$(1)/logs/eco_func_$$$$corner.log; \
+	  source=7_3_eco; \
+	done
 endef
 
 # hold of the generated clocks' paths in mission mode, at FF alone
@@ -152,9 +174,9 @@ settings_list = $(shell echo 'source flow/$(1).tcl; if {[info exists $(2)]} {put
 # with MODE electrical, func or shift; each pass is a stage of its own, with its stamp and database
 define close_pass
 build/$(1)/stamps/close$(2).md5: FORCE build/$(1)/$(4).odb
-	@$(STAMP) $$@ synth,floorplan,place,cts,route,eco,close flow/$(1).tcl build/$(1)/$(4).odb \
+	@$(STAMP) $$@ synth,floorplan,place,cts,route,trim,eco,close flow/$(1).tcl build/$(1)/$(4).odb \
 	  constraints/$(1).func.sdc constraints/$(1).shift.sdc $(BACK_SCRIPTS) flow/scripts/eco_extract.tcl \
-	  $(if $(filter trim,$(3)),,flow/scripts/close.tcl) $(clock_trim_$(1))
+	  flow/scripts/reroute.tcl $(if $(filter trim,$(3)),,flow/scripts/close.tcl) $(clock_trim_$(1))
 
 build/$(1)/7_4_close$(2).odb: build/$(1)/stamps/close$(2).md5
 	@echo "$(1): close $(2) $(3)"
@@ -163,13 +185,13 @@ build/$(1)/7_4_close$(2).odb: build/$(1)/stamps/close$(2).md5
 ifeq ($(3),trim)
 	@$(call flow_env,$(1)) FLOW_TRIM_IN=$(4) FLOW_TRIM_OUT=7_4_close$(2) $(OPENROAD) -no_init -no_splash -exit \
 	  flow/scripts/clock_trim.tcl > build/$(1)/logs/close$(2).log 2>&1 || { tail -20 build/$(1)/logs/close$(2).log; exit 1; }
-	@grep -h "FLW-006[2345]" build/$(1)/logs/close$(2).log || true
+	@grep -h "FLW-006[2-8]\|FLW-008[5-7]" build/$(1)/logs/close$(2).log || true
 else
 	@$(call flow_env,$(1)) FLOW_SDC=constraints/$(1).$(if $(filter shift:%,$(3)),shift,func).sdc FLOW_CLOSE_IN=$(4) \
 	  FLOW_CLOSE_OUT=7_4_close$(2) FLOW_CLOSE_PASS=$(word 1,$(subst :, ,$(3))) FLOW_CLOSE_CORNER=$(word 2,$(subst :, ,$(3))) \
 	  $(OPENROAD) -no_init -no_splash -exit flow/scripts/close.tcl > build/$(1)/logs/close$(2).log 2>&1 \
 	  || { tail -20 build/$(1)/logs/close$(2).log; exit 1; }
-	@grep -h "FLW-0030\|FLW-007[0-3]" build/$(1)/logs/close$(2).log || true
+	@grep -h "FLW-0030\|FLW-007[0-3]\|FLW-0083" build/$(1)/logs/close$(2).log || true
 endif
 endef
 
@@ -192,8 +214,8 @@ build/$(1)/stamps/cts.md5: FORCE build/$(1)/5_place.odb $(cts_inputs_$(1))
 build/$(1)/6_cts.odb: build/$(1)/stamps/cts.md5
 	$(call openroad_stage,$(1),cts)
 
-build/$(1)/stamps/grt.md5: FORCE build/$(1)/6_cts.odb
-	@$(STAMP) $$@ synth,floorplan,place,cts,route flow/$(1).tcl build/$(1)/6_cts.odb constraints/$(1).func.sdc \
+build/$(1)/stamps/grt.md5: FORCE build/$(1)/6_cts.odb $(grt_inputs_$(1))
+	@$(STAMP) $$@ synth,floorplan,place,cts,route,trim flow/$(1).tcl build/$(1)/6_cts.odb constraints/$(1).func.sdc \
 	  $(BACK_SCRIPTS) flow/scripts/groute.tcl $(clock_trim_$(1))
 
 build/$(1)/7_1_grt.odb: build/$(1)/stamps/grt.md5
@@ -208,8 +230,8 @@ build/$(1)/7_2_route.odb: build/$(1)/stamps/route.md5
 	$(call openroad_stage,$(1),droute)
 
 build/$(1)/stamps/eco.md5: FORCE build/$(1)/7_2_route.odb
-	@$(STAMP) $$@ synth,floorplan,place,cts,route,eco flow/$(1).tcl build/$(1)/7_2_route.odb \
-	  constraints/$(1).func.sdc $(BACK_SCRIPTS) flow/scripts/eco_extract.tcl flow/scripts/eco.tcl $(eco_inputs_$(1)) \
+	@$(STAMP) $$@ synth,floorplan,place,cts,route,trim,eco flow/$(1).tcl build/$(1)/7_2_route.odb \
+	  constraints/$(1).func.sdc $(BACK_SCRIPTS) flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/reroute.tcl $(eco_inputs_$(1)) \
 	  $(clock_trim_$(1))
 
 build/$(1)/7_3_eco.odb: build/$(1)/stamps/eco.md5
@@ -232,10 +254,42 @@ build/$(1)/8_final.gds: build/$(1)/8_final.odb flow/scripts/gds.py $(gds_inputs_
 	  -rd lefs="$(image_lefs_$(1))" -rd gds="$(gds_$(1))" -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	  -rd out=build/$(1)/8_final.gds > build/$(1)/logs/gds.log 2>&1 || { tail -20 build/$(1)/logs/gds.log; exit 1; }
 
-runs/$(1)_final.png: build/$(1)/8_final.odb flow/scripts/image.py
+# The final database timed as sign-off times it, one mode and one corner a session with the
+# extraction read before the constraints. The six sessions run at once and share the threads.
+build/$(1)/stamps/final_report.md5: FORCE build/$(1)/8_final.odb $(final_report_inputs_$(1))
+	@$(STAMP) $$@ synth,floorplan flow/$(1).tcl build/$(1)/8_final.odb build/$(1)/8_final.spef \
+	  constraints/$(1).func.sdc constraints/$(1).shift.sdc $(BACK_SCRIPTS) flow/scripts/final_report.tcl \
+	  $(final_report_inputs_$(1))
+
+build/$(1)/reports/final_summary.txt: build/$(1)/stamps/final_report.md5
+	@echo "$(1): final report"
+	@rm -f $$@; threads=$$$$(( $(FLOW_THREADS) / 6 )); [ $$$$threads -ge 1 ] || threads=1; sessions=""; \
+	for mode in func shift; do \
+	  for corner in SS TT FF; do \
+	    $(call flow_env,$(1)) FLOW_THREADS=$$$$threads FLOW_SDC=constraints/$(1).$$$$mode.sdc FLOW_CORNER=$$$$corner \
+	      $(OPENROAD) -no_init -no_splash -exit flow/scripts/final_report.tcl \
+	      > build/$(1)/logs/final_$$$${mode}_$$$$corner.log 2>&1 & \
+	    sessions="$$$$sessions $$$$!:final_$$$${mode}_$$$$corner"; \
+	  done; \
+	done; \
+	status=0; \
+	for session in $$$$sessions; do \
+	  wait $$$${session%%:*} || { tail -20 build/$(1)/logs/$$$${session#*:}.log; status=1; }; \
+	done; \
+	[ $$$$status -eq 0 ] || exit 1; \
+	for session in $$$$sessions; do grep -h "FLW-0100" build/$(1)/logs/$$$${session#*:}.log; done > $$@.lines; \
+	cat $$@.lines; \
+	count=$$$$(wc -l < $$@.lines); \
+	[ $$$$count -eq 6 ] || { echo "$(1): $$$$count of 6 final report sessions gave figures"; exit 1; }; \
+	sed 's/.*FLW-0100\] final //' $$@.lines > $$@; \
+	rm $$@.lines
+
+build/$(1)/pictures/$(1)_final.png: build/$(1)/8_final.odb flow/scripts/image.py
+	@mkdir -p build/$(1)/pictures
 	@$(KLAYOUT) -zz -r flow/scripts/image.py -rd layout=build/$(1)/8_final.def -rd lefs="$(image_lefs_$(1))" -rd out=$$@
 
-runs/$(1)_route.png: build/$(1)/8_final.gds flow/scripts/route_image.py
+build/$(1)/pictures/$(1)_route.png: build/$(1)/8_final.gds flow/scripts/route_image.py
+	@mkdir -p build/$(1)/pictures
 	@$(KLAYOUT) -zz -r flow/scripts/route_image.py -rd gds=build/$(1)/8_final.gds \
 	  -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd out=$$@
 
@@ -243,7 +297,8 @@ cts-$(1): build/$(1)/6_cts.odb
 groute-$(1): build/$(1)/7_1_grt.odb
 route-$(1): build/$(1)/7_2_route.odb
 eco-$(1): build/$(1)/7_3_eco.odb
-final-$(1): build/$(1)/8_final.gds runs/$(1)_route.png runs/$(1)_final.png
+final-$(1): build/$(1)/8_final.gds build/$(1)/reports/final_summary.txt build/$(1)/pictures/$(1)_route.png \
+  build/$(1)/pictures/$(1)_final.png
 
 .PHONY: cts-$(1) groute-$(1) route-$(1) eco-$(1) final-$(1)
 endef
@@ -257,14 +312,24 @@ gds_bonaire_hsm := $(gds_hsm_layer) \
 
 gds_inputs_bonaire_hsm := build/hsm_layer/8_final.gds
 eco_passes_bonaire_hsm := $(call settings_list,bonaire_hsm,eco(passes))
+eco_corners_bonaire_hsm := $(call settings_list,bonaire_hsm,eco(corners))
 eco_inputs_bonaire_hsm := constraints/bonaire_hsm.shift.sdc
-clock_trim_bonaire_hsm := flow/scripts/clock_trim.tcl flow/scripts/schedule.tcl constraints/skew_schedule.tsv
+clock_trim_bonaire_hsm := flow/scripts/clock_trim.tcl flow/scripts/schedule.tcl flow/scripts/reroute.tcl \
+  constraints/skew_schedule.tsv build/hsm_layer/views/hsm_layer_SS.clock
+grt_inputs_bonaire_hsm := build/hsm_layer/views/hsm_layer_SS.clock build/hsm_layer/views/hsm_layer_FF.clock
 cts_inputs_bonaire_hsm := flow/scripts/schedule.tcl flow/scripts/rename_clock_nets.tcl constraints/skew_schedule.tsv $(partition_timing_views)
+
+final_report_inputs_bonaire_hsm := $(partition_timing_views)
 
 final_in_hsm_layer := 7_3_eco
 $(eval $(call close_stage,bonaire_hsm))
 
 $(foreach level,hsm_layer bonaire_hsm,$(eval $(call back_end,$(level))))
+
+# the pictures of the last build, copied into the checkout only on request
+pictures: $(foreach level,hsm_layer bonaire_hsm,$(foreach stage,place final route, \
+  build/$(level)/pictures/$(level)_$(stage).png))
+	cp $^ runs/
 
 # partition views from the routed database, one corner a session
 build/hsm_layer/stamps/views.md5: FORCE build/hsm_layer/8_final.odb build/hsm_layer/8_final.gds
@@ -280,6 +345,25 @@ $(floorplan_inputs_bonaire_hsm) $(partition_timing_views) &: build/hsm_layer/sta
 	done
 
 views-hsm_layer: $(floorplan_inputs_bonaire_hsm) $(partition_timing_views)
+
+# the partition's register count and mean clock insertion at SS and FF, for the top's clock trims
+partition_clock := build/hsm_layer/views/hsm_layer_SS.clock build/hsm_layer/views/hsm_layer_FF.clock
+
+build/hsm_layer/stamps/partition_clock.md5: FORCE build/hsm_layer/8_final.odb
+	@$(STAMP) $@ synth,final flow/hsm_layer.tcl build/hsm_layer/8_final.odb build/hsm_layer/8_final.spef \
+	  constraints/hsm_layer.func.sdc $(BACK_SCRIPTS) flow/scripts/partition_clock.tcl
+
+$(partition_clock) &: build/hsm_layer/stamps/partition_clock.md5
+	@mkdir -p build/hsm_layer/views build/hsm_layer/logs
+	@for corner in SS FF; do \
+	  echo "hsm_layer: partition clock $$corner"; \
+	  $(call flow_env,hsm_layer) FLOW_CORNER=$$corner $(OPENROAD) -no_init -no_splash -exit flow/scripts/partition_clock.tcl \
+	    > build/hsm_layer/logs/partition_clock_$$corner.log 2>&1 \
+	    || { tail -20 build/hsm_layer/logs/partition_clock_$$corner.log; exit 1; }; \
+	  grep -h "FLW-0093" build/hsm_layer/logs/partition_clock_$$corner.log; \
+	done
+
+partition-clock: $(partition_clock)
 
 # cell counts of the partition at each accepted ingress depth
 cells-hsm_layer:
@@ -305,7 +389,7 @@ check-floorplan-demo: build/hsm_layer/4_gplace.odb
 	  if [ $$status -ne 0 ] && grep -q "FAIL pin lnk_clk" build/hsm_layer/logs/check_demo.log; then \
 	    echo "check_floorplan refuses the misplaced pin"; else echo "check_floorplan missed the misplaced pin"; exit 1; fi
 
-.PHONY: views-hsm_layer cells-hsm_layer ci-flow check-floorplan-demo FORCE
+.PHONY: views-hsm_layer partition-clock cells-hsm_layer ci-flow check-floorplan-demo pictures FORCE
 FORCE:
 
 .DEFAULT_GOAL := $(flow_default_goal)

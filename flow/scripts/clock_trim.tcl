@@ -2,22 +2,28 @@ source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/scripts/corners.tcl
 source $::env(FLOW_DIR)/scripts/clocks.tcl
 source $::env(FLOW_DIR)/scripts/schedule.tcl
+source $::env(FLOW_DIR)/scripts/reroute.tcl
 set ::clock_tree_built 1
 
 # The scheduled pins are measured at the slow corner alone, in a session of its own, because with
-# several corners loaded a generated clock's latency mixes them. On the global route they are only
-# reported, from the guides' parasitics: resizing there re-estimated the chain nets and moved pins
-# by 20 ps that no resize explains. The routed database is trimmed on its extraction.
+# several corners loaded a generated clock's latency mixes them. The routed database is read with
+# its extraction before the constraints, as sign-off reads it, and trimmed. On the global route
+# the pins are only reported: resizing there re-estimates the chain nets, which moved pins by 20
+# to 40 ps that no resize explains, and against the flat mean the pins read 13 to 58 ps early
+# there in route-r7, on the taps that release-r2 routed within 20 ps of plan, so neither sizes
+# nor taps can be chosen on that view.
 set source $::env(FLOW_TRIM_IN)
 set target_db $::env(FLOW_TRIM_OUT)
 set scene [lindex $cts(corners) 0]
 set routed [expr {$source ne "7_1_grt"}]
-load_corners $build/$source.odb $scene
+if {$routed} {
+  load_corners $build/$source.odb $scene $build/$source.spef
+} else {
+  load_corners $build/$source.odb $scene
+}
 set_propagated_clock [all_clocks]
 set_layers
-if {$routed} {
-  read_spef -corner $scene $build/$source.spef
-} else {
+if {!$routed} {
   estimate_parasitics -global_routing
 }
 set ::schedule_full_update 1
@@ -126,6 +132,148 @@ proc pin_error {measured scene clock target} {
   return [expr {$arrival - $target}]
 }
 
+# The offsets count from the mean of the unscheduled core_clk and cfg_clk registers of the flat
+# chip, as the flat check counts them. A partition's registers arrive at its clock pin plus their
+# mean insertion below it, which the partition's flow wrote beside its timing views.
+proc flat_register_mean {scene} {
+  global floorplan
+  sta::worst_slack_cmd max
+  set sum 0.0
+  set count 0
+  set seen {}
+  foreach clock {core_clk cfg_clk} {
+    foreach pin [all_registers -edge_triggered -clock_pins -clock $clock] {
+      set name [get_full_name $pin]
+      if {[is_macro_pin $pin] || [dict exists $seen $name]} continue
+      dict set seen $name 1
+      set arrival [pin_clock_arrival $pin $scene $clock]
+      if {$arrival eq ""} continue
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  set top $count
+  foreach {block views} $floorplan(blocks) {
+    set file $views/${block}_$scene.clock
+    if {![file exists $file]} {
+      utl::error FLW 66 "clock trim: no register figures of $block at $file"
+    }
+    set handle [open $file]
+    set figures [dict create {*}[split [string trim [read $handle]] "\t\n"]]
+    close $handle
+    set clock [dict get $figures clock]
+    set ::block_insertion($block) [dict get $figures mean_insertion_ps]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] ne $block} continue
+      set arrival [pin_clock_arrival [get_pins [$inst getName]/$clock] $scene $clock]
+      if {$arrival eq ""} {
+        utl::error FLW 67 "clock trim: no $clock arrival at [$inst getName]/$clock"
+      }
+      set registers [dict get $figures registers]
+      set sum [expr {$sum + $registers * ($arrival + [dict get $figures mean_insertion_ps])}]
+      incr count $registers
+    }
+  }
+  utl::info FLW 68 [format "clock trim: register mean %.1f ps at %s over %d registers, %d of them at the top" \
+    [expr {$sum / $count}] $scene $count $top]
+  return [expr {$sum / $count}]
+}
+
+# Size the buffers nearest a pin, one at a time, each to the size that brings the pin nearest its
+# target. Returns the error and the sizes chosen.
+proc size_trim_cells {measured scene clock target} {
+  global cts
+  set error [pin_error $measured $scene $clock $target]
+  set changes {}
+  foreach cell [lrange [trim_cells $measured] 0 [expr {$cts(trim_depth) - 1}]] {
+    set master [$cell getMaster]
+    foreach name $cts(offset_masters) {
+      $cell swapMaster [[ord::get_db] findMaster $name]
+      set trial [pin_error $measured $scene $clock $target]
+      if {abs($trial) < abs($error)} {
+        set error $trial
+        set master [$cell getMaster]
+      }
+    }
+    $cell swapMaster $master
+    lappend changes [$cell getName]:[$master getName]
+    if {abs($error) <= $cts(trim_tolerance) / 2.0} break
+  }
+  return [list [pin_error $measured $scene $clock $target] $changes]
+}
+
+# manhattan distance from a point to the nearest pin of a net, in um
+proc net_distance {net x y} {
+  set nearest ""
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] px py
+    set distance [expr {(abs($px - $x) + abs($py - $y)) / 1000.0}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  return $nearest
+}
+
+# Move a chain to another net of its clock's tree: the cell at the chain's tap end is taken off
+# its tap net and hung on a tree net near it whose arrival brings the pin nearest its target.
+# Candidates are ranked by their driver's arrival plus the chain's present delay from its tap,
+# and the best few are measured. The trials keep the nets' parasitics as read, without the stub
+# to the moved cell, because estimating one net again on an extracted database crashed the tool;
+# the closing trims measure the moved chains again on a new extraction. Returns the old and new
+# tap nets, or nothing where no candidate does better.
+proc move_tap {measured scene clock target} {
+  global cts trim
+  set block [ord::get_db_block]
+  set head [lindex [trim_cells $measured] end]
+  set input [$head findITerm A]
+  set old [$input getNet]
+  set tap_arrival [pin_clock_arrival [get_pins [$head getName]/A] $scene $clock]
+  set arrival [pin_clock_arrival [sta_pin $measured] $scene $clock]
+  if {$tap_arrival eq "" || $arrival eq ""} {
+    utl::error FLW 69 "clock trim: no $clock arrival along the chain of $measured"
+  }
+  set wanted [expr {$target - ($arrival - $tap_arrival)}]
+  lassign [$head getLocation] x y
+
+  set ranked {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || $net eq $old || [llength [$net getBTerms]]} continue
+    set driver [driver_iterm $net]
+    if {$driver eq ""} continue
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    if {[regexp {^clock_(chain|offset|trim|shape)_} [$inst getName]]} continue
+    set distance [net_distance $net $x $y]
+    if {$distance > $trim(retap_radius)} continue
+    set driven [pin_clock_arrival [get_pins [$inst getName]/Y] $scene $clock]
+    if {$driven eq ""} continue
+    lappend ranked [list [expr {abs($driven - $wanted)}] $net $driven $distance]
+  }
+  set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$trim(retap_trials) - 1}]]
+
+  set best [list $old [pin_error $measured $scene $clock $target]]
+  foreach candidate $ranked {
+    lassign $candidate -> net
+    $input disconnect
+    $input connect $net
+    set trial [pin_error $measured $scene $clock $target]
+    if {abs($trial) < abs([lindex $best 1])} {
+      set best [list $net $trial]
+    }
+  }
+  $input disconnect
+  $input connect [lindex $best 0]
+  if {[lindex $best 0] eq $old} {
+    utl::info FLW 85 [format "clock trim %s: no tree net within %g um does better than %s" $measured \
+      $trim(retap_radius) [$old getName]]
+    return {}
+  }
+  utl::info FLW 86 [format "clock trim %s: %s moved from %s to %s, %.1f ps off" $measured [$head getName] \
+    [$old getName] [[lindex $best 0] getName] [lindex $best 1]]
+  return [list $old [lindex $best 0]]
+}
+
 # one measured pin an instance or port that the schedule moves
 set block [ord::get_db_block]
 set entries {}
@@ -144,10 +292,7 @@ foreach {pattern offset} [read_schedule $cts(schedule)] {
   }
 }
 
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+set before [placement_snapshot]
 if {$routed} {
   global_route -start_incremental
 }
@@ -182,34 +327,35 @@ foreach net [$block getNets] {
   }
 }
 
-# Size the buffers nearest each pin that is off its offset by more than the tolerance. Every
-# offset counts from the mean of the top's core_clk registers, as the flat check counts them.
+# Size the buffers nearest each pin that is off its offset by more than the tolerance, aiming at
+# no error, and where sizing cannot reach, move its chain to another tap.
 sta::worst_slack_cmd max
-set reference [lindex $cts(delayed_clocks) 0]
-set mean [register_mean $reference $scene]
+set mean [flat_register_mean $scene]
 set rows {}
+set moved_nets {}
 foreach {measured offset} $entries {
   set clock [arriving_clock [sta_pin $measured]]
+  # a partition's clock pin aims its registers at the mean
+  if {[string first / $measured] >= 0} {
+    set master [[[$block findITerm $measured] getInst] getMaster]
+    if {[$master isBlock] && [info exists ::block_insertion([$master getName])]} {
+      set offset [format %.1f [expr {-$::block_insertion([$master getName])}]]
+    }
+  }
   set target [expr {$mean + $offset}]
   set error [pin_error $measured $scene $clock $target]
   set first $error
   set changes {}
   if {$routed && abs($error) > $cts(trim_tolerance)} {
-    foreach cell [lrange [trim_cells $measured] 0 [expr {$cts(trim_depth) - 1}]] {
-      set master [$cell getMaster]
-      foreach name $cts(offset_masters) {
-        $cell swapMaster [[ord::get_db] findMaster $name]
-        set trial [pin_error $measured $scene $clock $target]
-        if {abs($trial) < abs($error)} {
-          set error $trial
-          set master [$cell getMaster]
-        }
+    lassign [size_trim_cells $measured $scene $clock $target] error changes
+    if {abs($error) > $cts(trim_tolerance)} {
+      set moved [move_tap $measured $scene $clock $target]
+      if {[llength $moved]} {
+        lappend moved_nets {*}$moved
+        lassign [size_trim_cells $measured $scene $clock $target] error sizes
+        lappend changes tap:[[lindex $moved 1] getName] {*}$sizes
       }
-      $cell swapMaster $master
-      lappend changes [$cell getName]:[$master getName]
-      if {abs($error) <= $cts(trim_tolerance) / 2.0} break
     }
-    set error [pin_error $measured $scene $clock $target]
 
     # A pin still early gets delay cells ahead of its buffer, since a smaller buffer on a light
     # load is hardly slower: the cfg_clk gate's offset buffer gained 1 ps from BUFx4 to BUFx2.
@@ -235,8 +381,8 @@ foreach {measured offset} $entries {
       set error [pin_error $measured $scene $clock $target]
     }
   }
-  utl::info FLW 62 [format "clock trim %s (%s): %.1f ps off %s%+g before, %.1f after %s" $measured $clock $first \
-    $reference $offset $error [join $changes " "]]
+  utl::info FLW 62 [format "clock trim %s (%s): %.1f ps off %+g before, %.1f after %s" $measured $clock $first \
+    $offset $error [join $changes " "]]
   lappend rows [list $measured $clock $offset $first $error]
 }
 
@@ -262,42 +408,6 @@ foreach {delay net} $::idle_delays {
   odb::dbInst_destroy $delay
   odb::dbNet_destroy $net
 }
-
-# only the resized cells move, and only their nets are routed again
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]
-      && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-utl::info FLW 64 "clock trim: $upsized leaf drivers sized, [dict size $touched] nets routed again"
-global_route -end_incremental
-if {[dict size $touched]} {
-  detailed_route -droute_end_iter $route(end_iteration) -output_drc $build/reports/${tag}_drc.rpt -verbose 1
-}
-check_placement -verbose
+utl::info FLW 64 "clock trim: $upsized leaf drivers sized, [expr {[llength $moved_nets] / 2}] chains moved"
+legalise_and_reroute $before $tag [lsort -unique $moved_nets]
 save_checkpoint $build/$target_db.odb

@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/scripts/corners.tcl
 source $::env(FLOW_DIR)/scripts/clocks.tcl
 source $::env(FLOW_DIR)/scripts/schedule.tcl
+source $::env(FLOW_DIR)/scripts/reroute.tcl
 set ::clock_tree_built 1
 
 # Closing passes on the routed and trimmed database, one mode and one corner a session, each
@@ -93,10 +94,7 @@ if {$pass eq "func" && $scene eq [lindex $cts(corners) 0] && [info exists eco(sc
 report_corner_slack ${tag}_before
 
 set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+set before [placement_snapshot]
 
 # loads of a net split among buffers, each placed at the centre of its share
 proc split_loads {net count} {
@@ -209,93 +207,6 @@ if {$pass eq "electrical"} {
   }
 }
 
-# only new and resized cells move, and only their nets are routed again
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-# Where the new cells find no room among the held ones, the others may move as well; every cell
-# that moves has its nets routed again below.
-if {[catch {detailed_placement} message]} {
-  utl::warn FLW 74 "close: legalising with the old cells held failed ($message), so they are legalised too"
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  set held {}
-  detailed_placement
-}
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]
-      && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-utl::info FLW 73 "close: $tag, $changed repairs, [dict size $touched] nets routed again"
-global_route -end_incremental
-# The router can stop at its pin access step on a cell that the pass did not touch (DRT-1231, seen
-# after 88 nets' loads were split in a trial on the partition); the nets of that cell lose their
-# wires too, and the router runs again.
-proc route_again {tag} {
-  global route build
-  set block [ord::get_db_block]
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -droute_end_iter $route(end_iteration) \
-      -output_drc $build/reports/${tag}_drc.rpt -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} return
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {![llength $pins] || $attempt > 4} {
-      error "detailed_route: $message"
-    }
-    foreach {line pin} $pins {
-      set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL"} {
-        set iterm [$block findITerm [string map {\\ {}} $pin]]
-      }
-      if {$iterm eq "NULL"} {
-        error "detailed_route: $message, and no pin $pin in the database"
-      }
-      foreach other [[$iterm getInst] getITerms] {
-        set net [$other getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-      utl::warn FLW 75 "close: $pin had no access point, so its cell's nets are routed again"
-    }
-  }
-}
-if {[dict size $touched]} {
-  route_again $tag
-  # a pass leaves no routing violation behind it (a trial that split 88 nets' loads inside the
-  # partition, at a lowered limit, left 145 shorts and spacing misses on the new nets)
-  set handle [open $build/reports/${tag}_drc.rpt]
-  set violations [regexp -all {violation type} [read $handle]]
-  close $handle
-  if {$violations} {
-    utl::error FLW 76 "close: $tag leaves $violations routing violations ($build/reports/${tag}_drc.rpt)"
-  }
-}
-check_antennas -report_file $build/reports/${tag}_antenna.rpt
-check_placement -verbose
+utl::info FLW 83 "close: $tag, $changed repairs"
+legalise_and_reroute $before $tag
 save_checkpoint $build/$target.odb

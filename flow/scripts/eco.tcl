@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/scripts/load.tcl
 source $::env(FLOW_DIR)/scripts/corners.tcl
 source $::env(FLOW_DIR)/scripts/clocks.tcl
+source $::env(FLOW_DIR)/scripts/reroute.tcl
 set ::clock_tree_built 1
 
 # A second pass in shift mode repairs the hold of the scan paths, which the mission constraints
@@ -14,27 +15,33 @@ if {[info exists ::env(FLOW_ECO_IN)]} {
 if {[info exists ::env(FLOW_ECO_PASS)]} {
   set pass $::env(FLOW_ECO_PASS)
 }
-# The shift pass loads one corner a session, since with several the register mean that the
-# scan port budgets count from mixes the corners' latencies.
-set corners $cts(corners)
+# A level that names its corners (FLOW_ECO_CORNERS) repairs one corner a session, with the
+# extraction read before the constraints, as the closing passes and sign-off read them: read after
+# them in a session of two corners, the register-mean reference of the port budgets was a register
+# 12.4 ps later than sign-off's (route-r5). With one corner loaded, the generated clocks' latencies
+# are right, so their hold paths are repaired too; the AXI4-Lite inputs missed hold at FF by 8 ps
+# when they were left to sign-off. The partition's mission pass keeps the two-corner session in
+# which its release was built.
 if {[info exists ::env(FLOW_ECO_CORNERS)]} {
   set corners $::env(FLOW_ECO_CORNERS)
-}
-# With one corner loaded, the generated clocks' latencies are right, so their hold paths are
-# repaired too; the AXI4-Lite inputs missed hold at FF by 8 ps when they were left to sign-off.
-if {[llength $corners] == 1} {
+  if {[llength $corners] != 1} {
+    utl::error FLW 51 "eco: FLOW_ECO_CORNERS names [llength $corners] corners, want one"
+  }
   set cts(hold_skip_clocks) {}
+  load_corners $build/$source.odb $corners $build/$source.spef
+} else {
+  set corners $cts(corners)
+  load_corners $build/$source.odb $corners
+  foreach scene [sta::scenes] {
+    read_spef -corner $scene $build/$source.spef
+  }
 }
-load_corners $build/$source.odb $corners
 set tag $pass
 if {[info exists ::env(FLOW_ECO_CORNERS)]} {
   append tag _[join $corners _]
 }
 set_propagated_clock [all_clocks]
 set_layers
-foreach scene [sta::scenes] {
-  read_spef -corner $scene $build/$source.spef
-}
 # A level may ask the shift pass for more hold at chosen scan inputs: a virtual clock at the register
 # mean less the margin launches them again. Flat, the partitions' link registers pull the whole
 # chip's register mean, from which the flat check counts the scan ports, about 100 ps before the
@@ -48,11 +55,7 @@ if {$pass eq "shift" && [info exists eco(scan_in_margin)]} {
 }
 report_corner_slack eco_${tag}_before
 
-set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+set before [placement_snapshot]
 global_route -start_incremental
 
 # timing only while the routed database still misses
@@ -82,44 +85,5 @@ if {$missed} {
   repair_hold $eco(hold_margin)
 }
 
-# only new and resized cells move
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-
-# reroute only the nets whose pins were added, resized or moved
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]
-      && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-utl::info FLW 50 "eco: [dict size $touched] nets rerouted"
-global_route -end_incremental
-if {[dict size $touched]} {
-  detailed_route -droute_end_iter $route(end_iteration) -output_drc $build/reports/eco_${tag}_drc.rpt -verbose 1
-}
-check_antennas -report_file $build/reports/eco_${tag}_antenna.rpt
-check_placement -verbose
+legalise_and_reroute $before eco_$tag
 save_checkpoint $build/7_3_eco.odb
