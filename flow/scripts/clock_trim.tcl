@@ -228,12 +228,13 @@ proc move_tap {measured scene clock target} {
   set head [lindex [trim_cells $measured] end]
   set input [$head findITerm A]
   set old [$input getNet]
-  set tap_arrival [pin_clock_arrival [get_pins [$head getName]/A] $scene $clock]
-  set arrival [pin_clock_arrival [sta_pin $measured] $scene $clock]
-  if {$tap_arrival eq "" || $arrival eq ""} {
-    utl::error FLW 69 "clock trim: no $clock arrival along the chain of $measured"
+  # a forwarded clock's chain carries the clock that it is generated from
+  set tap_clock [arriving_clock [get_pins [$head getName]/A]]
+  set tap_arrival [pin_clock_arrival [get_pins [$head getName]/A] $scene $tap_clock]
+  if {$tap_arrival eq ""} {
+    utl::error FLW 69 "clock trim: no $tap_clock arrival at the tap end of the chain of $measured"
   }
-  set wanted [expr {$target - ($arrival - $tap_arrival)}]
+  set wanted [expr {$tap_arrival - [pin_error $measured $scene $clock $target]}]
   lassign [$head getLocation] x y
 
   set ranked {}
@@ -246,7 +247,7 @@ proc move_tap {measured scene clock target} {
     if {[regexp {^clock_(chain|offset|trim|shape)_} [$inst getName]]} continue
     set distance [net_distance $net $x $y]
     if {$distance > $trim(retap_radius)} continue
-    set driven [pin_clock_arrival [get_pins [$inst getName]/Y] $scene $clock]
+    set driven [pin_clock_arrival [get_pins [$inst getName]/Y] $scene $tap_clock]
     if {$driven eq ""} continue
     lappend ranked [list [expr {abs($driven - $wanted)}] $net $driven $distance]
   }
