@@ -249,19 +249,17 @@ set eco(passes) {}
 set eco(corners) {SS FF}
 
 # Closing passes after the routed repair (flow/scripts/close.tcl), each in a session of its own
-# on a new extraction: the scheduled pins trimmed twice more, since the routed trim's figures
-# come from the parasitics before its nets are routed again (request FIFO 0 read 0.8 ps off plan
-# there and 37.1 ps once routed, route-r4); slew at FF, where signoff-r7 read the most; setup at
-# SS and hold at SS and FF in mission mode, and hold at every corner in shift mode, one corner
-# loaded (mission mode at TT found nothing in release-r2, with hold +14.2 ps against the 10 ps
-# margin, and is left out); hold at SS in shift mode once more,
-# on the routing of the first, since the chain heads' hold repair at SS is the largest and the
-# routing moves it (route-r6: close 7 left +16.0 ps in its view and the routed result read
-# -10.9 ps there); and setup at SS once more in mission mode, since the shift passes' hold buffers
-# at the core chains' heads lengthen paths from scan_in into the scan inputs of mission-mode
-# registers, which the mission constraints also time (signoff-r9: -3.7 ps at SS from scan_in[18]
-# through 9 hold buffers, with the mission passes met).
-set close(passes) {trim trim electrical:FF func:SS func:FF shift:SS shift:TT shift:FF shift:SS func:SS}
+# on a new extraction: the scheduled pins trimmed once more, since the routed trim's figures come
+# from the parasitics before its nets are routed again (request FIFO 0 read 0.8 ps off plan there
+# and 37.1 ps once routed, route-r4); setup at SS and hold at SS and FF in mission mode, and hold
+# at every corner in shift mode, one corner loaded; and hold at SS in shift mode once more, on the
+# routing of the first, since the chain heads' hold repair at SS is the largest and the routing
+# moves it (route-r6: close 7 left +16.0 ps in its view and the routed result read -10.9 ps
+# there). Passes that changed nothing in both route-r7 and release-r3 are left out: a second
+# trim, slew at FF, mission mode at TT, and mission mode at SS after the shift passes (setup
+# +1.6 ps there, with no path under its zero margin). A pass that finds nothing writes its input
+# unchanged, so the database is the same without them.
+set close(passes) {trim func:SS func:FF shift:SS shift:TT shift:FF shift:SS}
 # More hold at the heads of the core_clk chains in the closing shift passes, per corner (ps). Flat
 # timing launches the scan ports from the early clock arrival at the register that the
 # constraints choose among all the chip's registers; the closing shift passes launch them from
