@@ -595,11 +595,17 @@ placement estimates, and routing moved the scheduled pins by up to 45.7 ps
 against the register mean (route-r3), so they are measured twice more. On the
 global route each pin is measured at SS in a session of its own, since with
 two corners loaded a generated clock mixes their latencies, and the figures
-are reported before detailed routing. On the routed database, with its own
-extraction, each pin more than 5 ps off its offset gets its offset buffer and
-the two repeaters nearest it resized, one at a time, keeping the size that
-brings it nearest. Only the resized cells move and only their nets are routed
-again, ahead of the mission-mode repair.
+are reported before detailed routing. Taps are not chosen there: sizing on
+that view re-estimates the chain nets, and once routed the pins landed from
+23 ps earlier to 20 ps later than the global route read them on the same
+taps (route-r7). On the routed database, with its own extraction, each pin
+more than 5 ps off its offset gets its offset buffer and the two repeaters
+nearest it resized, one at a time, keeping the size that brings it nearest.
+A pin that sizing cannot bring within 5 ps has the cell at its chain's tap
+end moved to the tree net within 30 um whose arrival brings it nearest, and
+a pin still early gets delay cells ahead of its buffer as a last resort.
+Only the resized and moved cells' nets are routed again, ahead of the
+mission-mode repair.
 
 The routed trim predicts each pin on the parasitics of the wires before they
 are routed again, and a rerouted chain net can differ from the old one by
@@ -608,11 +614,13 @@ repeaters shrank from 23 to 14 fF once routed again, and the pin that the
 trim read 0.8 ps off its offset was 37.1 ps early. The routed database
 therefore goes through closing passes after the mission-mode repair, each
 in a session of its own on a new extraction and each a stage with its own
-database: the trim twice more, so that each pin is measured on the routing
-of the previous trim; then the electrical limits at FF; then setup at SS and
-hold at SS, TT and FF in each mode, one corner loaded; then hold at SS in
-shift mode and setup at SS in mission mode once more (see below). A pass
-that finds nothing to mend leaves the database as it is. The routed repair's own hold
+database: the trim once more, so that each pin is measured on the routing
+of the routed trim; then setup at SS and hold at SS and FF in mission mode,
+and hold at SS, TT and FF in shift mode, one corner loaded; then hold at SS
+in shift mode once more (see below). A pass that finds nothing to mend
+leaves the database as it is, and the passes that found nothing in route-r7
+and release-r3 (a second trim, the electrical limits at FF, mission mode at
+TT and mission mode at SS after the shift passes) are left out. The routed repair's own hold
 pass at FF and its shift passes are not run at the top, since the closing
 passes repair the same paths at every corner after the last trim.
 
@@ -672,10 +680,13 @@ estimated wires, the reference was a register 12.4 ps later than sign-off's
 (route-r5), and the flow's view of every port path was that much
 pessimistic for setup and optimistic for hold. In the new order the flow's
 view of route-r5c's last database reads setup +11.5 ps at SS and hold
-+4.3 ps at FF, sign-off's figures (signoff-r12). The earlier routed stages
-(the routed trim and the routed repair) still read the constraints first.
++4.3 ps at FF, sign-off's figures (signoff-r12). The routed trim and the
+routed repair read them the same way, the repair one corner a session (SS,
+then FF), and so does the final stage's report, one mode and one corner a
+session, which reads sign-off's slacks (release-r3: setup +1.599 ps, hold
++7.419 ps).
 
-The electrical pass splits the loads of a net whose far loads see more than
+The electrical pass, which the top no longer runs, splits the loads of a net whose far loads see more than
 90% of the 320 ps limit among buffers placed at the centre of their share,
 at most 24 loads each, since a larger driver does not help a resistive route:
 signoff-r7 read 378 ps at FF at the far loads of a BUFx24 whose own output

@@ -281,6 +281,26 @@ the macros' typical-only timing view are estimates.
      - 0
      - 5,092.2 (top); 3,022.5 (partition)
      - 722e701
+   * - route-r7
+     - ``bonaire_hsm``
+     - the top's flow from its global route with the repair sessions and trims of e67bb3a to fe6ac46 (taps on the global route tried first and dropped), 11 closing passes, final report in sign-off's view; own checks on the flow's files: skew schedule 15.7 ps at SS and 18.1 ps at FF
+     - +1.6 (func SS)
+     - 0
+     - +7.4 (func and shift FF)
+     - 0
+     - 0
+     - 5,067.7
+     - fe6ac46
+   * - release-r3
+     - both
+     - release 1.1: ``make signoff SIGNOFF_FLAGS=--release`` and ``make handoff`` from a clean checkout with the lock beside it: SIGNOFF PASS at both levels, own checks 11 of 13 (skew schedule at SS and FF); the top's database equals route-r7's
+     - +1.6 (top func SS); +8.1 (partition)
+     - 0
+     - +7.4 (top FF); +4.8 (partition)
+     - 0
+     - 0
+     - 5,067.7 (top); 3,022.5 (partition)
+     - fe6ac46
 
 Records: ``place-r1.rst`` (first placement of both levels), ``bench-r1.rst``
 (the workload against the join's throughput), ``mutants-r1.rst`` (mutants and
@@ -306,7 +326,10 @@ closing passes after the routed repair, and route-r5b, its closes 10 and 11),
 (the top's sign-off of route-r5b and of route-r5c, signoff-r12, with the
 partition's signoff-r10), ``route-r6.rst`` (the closing passes with margins per
 corner, and route-r6b) ``signoff-r13.rst`` (its whole sign-off) and ``release-r2.rst`` (``make
-signoff`` and ``make handoff`` from a clean checkout of 722e701).
+signoff`` and ``make handoff`` from a clean checkout of 722e701),
+``route-r7.rst`` (the top's repair sessions on sign-off's view and its clock
+chains moved on the routed extraction) and ``release-r3.rst`` (release 1.1
+from a clean checkout of fe6ac46).
 route-r5c is recorded in ``route-r5.rst``.
 
 signoff-r2 ran on a partition database built with commit 4893c7e. Later

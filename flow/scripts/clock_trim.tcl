@@ -8,10 +8,10 @@ set ::clock_tree_built 1
 # The scheduled pins are measured at the slow corner alone, in a session of its own, because with
 # several corners loaded a generated clock's latency mixes them. The routed database is read with
 # its extraction before the constraints, as sign-off reads it, and trimmed. On the global route
-# the pins are only reported: resizing there re-estimates the chain nets, which moved pins by 20
-# to 40 ps that no resize explains, and against the flat mean the pins read 13 to 58 ps early
-# there in route-r7, on the taps that release-r2 routed within 20 ps of plan, so neither sizes
-# nor taps can be chosen on that view.
+# the pins are only reported: resizing there re-estimates the chain nets (a partition pin that
+# read 13.1 ps early read 55 to 85 ps early at every size of its buffers), and once routed the
+# pins landed from 23 ps earlier to 20 ps later than there on the same taps (route-r7), so
+# neither sizes nor taps can be chosen on that view.
 set source $::env(FLOW_TRIM_IN)
 set target_db $::env(FLOW_TRIM_OUT)
 set scene [lindex $cts(corners) 0]
