@@ -52,7 +52,7 @@ stage's log:
      - 161
      - 140
    * - ``make handoff`` (afterwards, on its own)
-     - @HANDOFF@ more
+     - 11 more
      - 9 more
 
 The top's closing passes took 50 minutes for 10 passes, against 39 minutes
@@ -160,6 +160,17 @@ schedule whose FF offset departs from the rule. While the schedule misses at
 both corners anyway, the two moved-offset cases would fail even if the bad
 input did nothing. Open in
 ``signoff/pending``.
+
+Hand-off
+--------
+
+``make handoff`` was started by hand once ``make signoff`` had ended with
+status 1 (the skew schedule), since the script that ran both stopped at
+that status. Every view of both levels was built in 11 minutes, and each of
+the 12 hand-off SDC checks gave the project SDC's slack (top func SS setup
++1.599 ps, FF hold +7.419 ps). The manifest records every file as built at
+fe6ac46 with the tree clean: the flow no longer writes the pictures into
+``runs/``, and ``make pictures`` copied them there afterwards.
 
 CI
 --

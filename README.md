@@ -8,7 +8,7 @@ joins them with the road requests of the pattern-match neighbor into
 road-tagged hits for the track fitter. It is built in ASAP7 at a 1.12224 GHz
 core clock, with 16 memory macros.
 
-![bonaire_hsm as routed in route-r6: the four partitions (green) along the south edge, the hit-store macros above them and the request and result FIFO columns at the west and east edges (orange), standard cells (blue) in the channels](runs/bonaire_hsm_final.png)
+![bonaire_hsm as routed in release-r3: the four partitions (green) along the south edge, the hit-store macros above them and the request and result FIFO columns at the west and east edges (orange), standard cells (blue) in the channels](runs/bonaire_hsm_final.png)
 
 The specification is in `doc/`: the plan with its floorplan, clocking and
 budgets (`doc/specification.rst`), the ports, words and registers
@@ -23,7 +23,8 @@ clean checkout of commit fe6ac46, with an empty build folder and the lock
 beside it, rebuilt both levels to GDS and gave **SIGNOFF PASS** at `hsm_layer` (28 checks) and at `bonaire_hsm` (30
 checks) under the release bars, `lock` judged at both, in every mode and
 corner (161 minutes in all, beside other runs); `make handoff`
-then built every view of both levels (runs/release-r3.rst). The partition's
+then built every view of both levels in 11 minutes, with the tree clean
+in its manifest (runs/release-r3.rst). The partition's
 figures repeat release-r2's exactly. The project's own checks pass 11 of 13.
 The misses are the skew schedule at both corners: request FIFO 3 lands
 15.7 ps off plan at SS, and the `cfg_clk` gate and `cfg_clk_out` 18.1 and
@@ -201,7 +202,7 @@ Open:
 | insertion delay from the top ports, `core_clk` and `lnk_clk` / `cfg_clk` | 595 / 714 ps | 406.4 ps and 144.1 ps / 340.4 ps at SS, flat (own script) | release-r3 | fe6ac46 |
 | static IR drop per rail at the top | 2% | 1.14% (VDD), 1.06% (VSS) (estimate: typical-only macro views) | release-r3 | fe6ac46 |
 | four-state reset check | pass | XCHECK PASS (own script) | release-r3 | fe6ac46 |
-| hand-off views, both levels | every view | @HANDOFF@ | release-r3 | fe6ac46 |
+| hand-off views, both levels | every view | built in 11 minutes, tree clean in the manifest; 12 of 12 hand-off SDC checks equal the project SDC's slack | release-r3 | fe6ac46 |
 | CI (`.ci/run`, clean clone, empty HOME) | pass | ci: 10 passed, 0 failed (6 minutes beside the release build) | ci | fe6ac46 |
 
 Figures at the top rest on the macros'
