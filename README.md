@@ -203,7 +203,7 @@ Open:
 | static IR drop per rail at the top | 2% | 1.14% (VDD), 1.06% (VSS) (estimate: typical-only macro views) | release-r3 | fe6ac46 |
 | four-state reset check | pass | XCHECK PASS (own script) | release-r3 | fe6ac46 |
 | hand-off views, both levels | every view | built in 11 minutes, tree clean in the manifest; 12 of 12 hand-off SDC checks equal the project SDC's slack | release-r3 | fe6ac46 |
-| CI (`.ci/run`, clean clone, empty HOME) | pass | ci: 10 passed, 0 failed (6 minutes beside the release build) | ci | fe6ac46 |
+| CI (`.ci/run`, clean clone, empty HOME) | pass | ci: 10 passed, 0 failed (6 minutes beside the release build; 8 minutes on bb23b0d) | ci | fe6ac46 |
 
 Figures at the top rest on the macros'
 typical-only view with a 10% derate, so they are estimates.
