@@ -123,21 +123,22 @@ Closed:
   final route-r4 and partition databases every hand-off SDC, read with the
   hand-off files alone, gives the project SDC's worst slack at each level,
   mode and corner (commit ecbf32f).
-- `core_clk` skew across the hierarchy, flat: 72.0 ps at SS and 64.3 ps at FF
+- `core_clk` skew across the hierarchy, flat: 73.5 ps at SS and 79.8 ps at FF
   against 100, and insertion within 595 / 714 ps (own `clock_skew`,
-  route-r5c).
+  release-r3).
 - Hold-buffer area and SLVT share at both levels (own `cell_mix`,
-  route-r5c).
+  release-r3).
 - The top's hold in both modes at every corner, the `scan_in[19]` path
   among them, and its slew (sign-off, signoff-r9, signoff-r11 and
   signoff-r12).
 - The top's scan shift through all 20 chains (own `scan_shift`, SCAN PASS,
   1,999 shift cycles) and flat timing in both modes at SS and FF (own
-  `flat_timing`), route-r5c.
+  `flat_timing`), release-r3.
 - The top signed off in every mode and corner on a database built stage by
   stage (signoff-r11 on route-r5b, signoff-r12 on route-r5c, signoff-r13
   on route-r6), and from a clean checkout by `make signoff` with the
-  release bars (release-r2, commit 722e701).
+  release bars (release-r2, commit 722e701; release-r3, commit fe6ac46,
+  with `lock` judged at both levels).
 - `make signoff` and `make handoff` from a clean checkout (release-r2):
   both levels SIGNOFF PASS, every view built, own checks 12 of 13.
 - Sign-off's power figure: 135.8 mW at the top with the four partitions
