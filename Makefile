@@ -22,7 +22,7 @@ help:
 	@echo "make handoff        hand-off views of both levels under build/handoff"
 
 check-tools:
-	@for tool in yosys openroad sta verilator iverilog $(SIGNOFF) $(PYTHON); do \
+	@for tool in yosys openroad sta verilator iverilog tclsh $(SIGNOFF) $(PYTHON); do \
 	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
@@ -58,7 +58,8 @@ early-bonaire_hsm: build/bonaire_hsm/1_synth.v
 xcheck:
 	$(PYTHON) scripts/reset_xcheck.py
 
-CI_STEPS := check-tools model-test bench mutants coverage ci-flow check-floorplan-demo early-hsm_layer early-bonaire_hsm xcheck
+CI_STEPS := check-tools model-test bench mutants coverage ci-flow check-floorplan-demo check-top-plan check-top-plan-demo \
+  early-hsm_layer early-bonaire_hsm xcheck
 
 # make stops at the first failing step, so reaching the end means every step passed
 ci: $(CI_STEPS)

@@ -19,14 +19,16 @@ set synth(period) 891.07
 set synth(planned_cells) 27000
 set synth(nonscan_sources) {sync_2ff.sv}
 
-# floorplan, derived from the partition's outline (its planned 87 x 58 um until its views exist)
+# floorplan, derived from the partition's fixed outline; its views must agree with it
+set partition {85.860 57.240}
 set partition_lef build/hsm_layer/views/hsm_layer.lef
-set partition {87.0 58.0}
 if {[file exists $partition_lef]} {
   set handle [open $partition_lef]
   regexp {SIZE\s+([\d.]+)\s+BY\s+([\d.]+)} [read $handle] -> width height
   close $handle
-  set partition [list $width $height]
+  if {abs($width - [lindex $partition 0]) > 0.001 || abs($height - [lindex $partition 1]) > 0.001} {
+    error "settings: the partition's view is $width x $height um, its outline is fixed at $partition"
+  }
 }
 lassign $partition partition_width partition_height
 
@@ -53,48 +55,79 @@ for {set layer 0} {$layer < 4} {incr layer} {
 }
 set die_width [snap [expr {[lindex $partition_x 3] + $partition_width + $floorplan(macro_halo) + $floorplan(margin)}] 0.432]
 
-# request FIFOs in a column at the west edge, result FIFOs at the east edge, layer 0 lowest
+# Hit stores above each partition, pins facing the join engine between them, in the row that
+# the snap of the partition's top plus 8.64 um to 2.16 um gives (73.44 um). The hit stores set the
+# die's height: their top, halo and margin, and one row to the 0.27 um row grid (117.99 um).
+set ram_width 8.36
+set ram_height 42.0
+set join_width 30.24
+set ram_y [snap [expr {$partition_top + 8.64}] 2.16]
+set die_height [snap [expr {$ram_y + $ram_height + $floorplan(macro_halo) + $floorplan(margin) + 0.27}] 0.27]
+set floorplan(die) [list $die_width $die_height]
+
+# Each edge's four FIFOs stand as a block of two columns by two rows inside the hit-store band,
+# bottom row level with the hit stores: layer 0 outer and layer 1 inner in the bottom row, layers 2
+# and 3 above them. The west block is mirrored (MY), so that both columns' pins face east; the
+# east block is not (R0), pins facing west. The outer column's pins face a channel of their own,
+# which also carries their signals past the inner column (specification, section Top floorplan).
 set fifo_width 6.08
 set fifo_height 16.8
 set fifo_pitch 19.44
-set fifo_y [snap [expr {$partition_top + 4.32}] 2.16]
-set west_x [expr {$floorplan(margin) + $floorplan(macro_halo)}]
-set east_x [format %.3f [expr {$die_width - $floorplan(margin) - $floorplan(macro_halo) - $fifo_width}]]
-set die_height [snap [expr {$fifo_y + 3 * $fifo_pitch + $fifo_height + $floorplan(macro_halo) + $floorplan(margin) + 0.27}] 0.27]
-set floorplan(die) [list $die_width $die_height]
+set fifo_channel 6.016
+set fifo_y $ram_y
+set west_x [list [expr {$floorplan(margin) + $floorplan(macro_halo)}] \
+  [format %.3f [expr {$floorplan(margin) + $floorplan(macro_halo) + $fifo_width + $fifo_channel}]]]
+set east_x [list [format %.3f [expr {$die_width - $floorplan(margin) - $floorplan(macro_halo) - $fifo_width}]] \
+  [format %.3f [expr {$die_width - $floorplan(margin) - $floorplan(macro_halo) - 2 * $fifo_width - $fifo_channel}]]]
+# layer: column (0 outer, 1 inner) and row (0 bottom, 1 top)
+proc fifo_slot {layer} {
+  return [list [expr {$layer % 2}] [expr {$layer / 2}]]
+}
 
-# hit stores above each partition, pins facing the join engine between them
-set ram_width 8.36
-set join_width 30.24
-set ram_y [snap [expr {$partition_top + 8.64}] 2.16]
+# Layer 0's and layer 3's hit-store pairs, and the join engines between them, move inward by this
+# much, staying over their partitions, so that about 13 um of rows lie between the inner FIFO
+# column's pin face and the next hit store (finding A1 of the design review).
+set ram_shift 12.096
 
 set floorplan(macros) {}
 for {set layer 0} {$layer < 4} {incr layer} {
   set x [lindex $partition_x $layer]
   set center [expr {$x + $partition_width / 2}]
+  if {$layer == 0} {
+    set center [expr {$center + $ram_shift}]
+  } elseif {$layer == 3} {
+    set center [expr {$center - $ram_shift}]
+  }
   lappend floorplan(macros) hsm_layer u_layer$layer $x $partition_y R0
   lappend floorplan(macros) fakeram7_256x32 u_hit_store$layer.u_buffer0.* \
     [snap [expr {$center - $join_width / 2 - $ram_width}] 0.432] $ram_y MY
   lappend floorplan(macros) fakeram7_256x32 u_hit_store$layer.u_buffer1.* \
     [snap [expr {$center + $join_width / 2}] 0.432] $ram_y R0
-  set y [format %.3f [expr {$fifo_y + $layer * $fifo_pitch}]]
-  lappend floorplan(macros) fakeregfile_32x46 u_request_queue$layer.* $west_x $y MY
-  lappend floorplan(macros) fakeregfile_32x46 u_result_queue$layer.* $east_x $y R0
+  lassign [fifo_slot $layer] column row
+  set y [format %.3f [expr {$fifo_y + $row * $fifo_pitch}]]
+  lappend floorplan(macros) fakeregfile_32x46 u_request_queue$layer.* [lindex $west_x $column] $y MY
+  lappend floorplan(macros) fakeregfile_32x46 u_result_queue$layer.* [lindex $east_x $column] $y R0
 }
 
-# pin plan: edge, span as fractions of the edge, ports
+# pin plan: edge, span as fractions of the edge, ports. The request and result ports of the two
+# FIFOs of a block row share the span of that row.
 set floorplan(pins) {}
-for {set layer 0} {$layer < 4} {incr layer} {
-  set y [expr {$fifo_y + $layer * $fifo_pitch}]
+for {set row 0} {$row < 2} {incr row} {
+  set y [expr {$fifo_y + $row * $fifo_pitch}]
   set low [expr {$y / $die_height}]
   set high [expr {($y + $fifo_height) / $die_height}]
-  set first [expr {32 * $layer}]
-  lappend floorplan(pins) left $low $high [concat req_valid\[$layer\] req_ready\[$layer\] \
-    [bits req_data $first [expr {$first + 31}]]]
-  set first [expr {46 * $layer}]
-  lappend floorplan(pins) right $low $high [concat run_valid\[$layer\] run_ready\[$layer\] \
-    [bits run_data $first [expr {$first + 45}]]]
-
+  set request {}
+  set result {}
+  for {set layer 0} {$layer < 4} {incr layer} {
+    if {[lindex [fifo_slot $layer] 1] != $row} continue
+    set first [expr {32 * $layer}]
+    lappend request req_valid\[$layer\] req_ready\[$layer\] {*}[bits req_data $first [expr {$first + 31}]]
+    set first [expr {46 * $layer}]
+    lappend result run_valid\[$layer\] run_ready\[$layer\] {*}[bits run_data $first [expr {$first + 45}]]
+  }
+  lappend floorplan(pins) left $low $high $request right $low $high $result
+}
+for {set layer 0} {$layer < 4} {incr layer} {
   # links under their partition, as at the partition's own south edge
   set x [lindex $partition_x $layer]
   for {set link 0} {$link < 8} {incr link} {
@@ -146,10 +179,13 @@ set pdn(connects) {
 # The partitions' and hit stores' grid halo is 0.9 um, inside their 1.08 um placement halo:
 # at 1.08 the core's M5 straps stopped one rail short of the first row beyond the halo, whose
 # outer rail was then fed only along M2 (2.57% static drop at a cell at the die's west edge).
+# The hit stores' top halo reaches past the core's edge: with 0.9 um there, the 0.57 um strip
+# left between the halo and the core's top edge held no M7 strap, and pdngen stopped on it
+# (PDN-0179, first floorplan of release 1.2); the row there takes its supply from the rails.
 set pdn(macro_grids) {
   partitions hsm_layer 0.9 {M6 M7}
   fifos fakeregfile_32x46 0 {M4 M5 M5 M6 M6 M7 M7 M8}
-  rams fakeram7_256x32 0.9 {M4 M5 M5 M6 M6 M7 M7 M8}
+  rams fakeram7_256x32 {0.9 0.9 0.9 1.6} {M4 M5 M5 M6 M6 M7 M7 M8}
 }
 set pdn(macro_straps,fifos) {
   M5 0.12 0.072 1.08 0.6
@@ -205,7 +241,7 @@ set cts(hold_margin) 12
 set cts(hold_buffer_percent) 30
 set cts(hold_skip_clocks) {cfg_clk cfg_clk_out}
 set cts(hold_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-# trims of the scheduled pins on the global route and on the routed database, at SS alone
+# trims of the scheduled pins on the global route and on the routed database, at SS and FF
 set cts(trim_tolerance) 5
 set cts(trim_depth) 3
 # 60 ps at TT; the leaf that read 83.8 ps at TT read 93.1 ps at SS (route-r3)
@@ -216,6 +252,10 @@ set cts(trim_delay_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L BUFx2_ASAP7_7
 # at their fastest (release-r2).
 set trim(retap_radius) 30
 set trim(retap_trials) 6
+# A change to a chain moves its pin at FF by about this share of its move at SS: the ratio of a
+# buffer's delay at FF to its delay at SS, which the plan takes for the pins that carry no wire
+# of their own branch (specification, section Clock tree).
+set trim(ff_ratio) 0.6
 
 # routing, judged at global route before detailed routing starts
 set route(congestion_iterations) 50

@@ -4,6 +4,7 @@ FLOW_THREADS ?= 8
 PYTHON ?= python3
 YOSYS ?= yosys
 OPENROAD ?= openroad
+TCLSH ?= tclsh
 KLAYOUT ?= klayout
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -118,9 +119,13 @@ define eco_shift_pass
 	done
 endef
 
-# the scheduled clock pins measured and trimmed at SS alone, on the global route or the routed database
+# the scheduled clock pins measured at FF, then measured and trimmed at SS for both corners, on
+# the global route or the routed database; a session a corner
 define clock_trim_pass
 	@echo "$(1): clock trim $(2)"
+	@$(call flow_env,$(1)) FLOW_TRIM_IN=$(2) FLOW_TRIM_OUT=$(3) FLOW_TRIM_CORNER=FF $(OPENROAD) -no_init -no_splash \
+	  -exit flow/scripts/clock_trim.tcl > build/$(1)/logs/clock_trim_$(2)_FF.log 2>&1 \
+	  || { tail -20 build/$(1)/logs/clock_trim_$(2)_FF.log; exit 1; }
 	@$(call flow_env,$(1)) FLOW_TRIM_IN=$(2) FLOW_TRIM_OUT=$(3) $(OPENROAD) -no_init -no_splash -exit \
 	  flow/scripts/clock_trim.tcl > build/$(1)/logs/clock_trim_$(2).log 2>&1 \
 	  || { tail -20 build/$(1)/logs/clock_trim_$(2).log; exit 1; }
@@ -183,6 +188,9 @@ build/$(1)/7_4_close$(2).odb: build/$(1)/stamps/close$(2).md5
 	@$(call flow_env,$(1)) FLOW_ECO_IN=$(4) $(OPENROAD) -no_init -no_splash -exit flow/scripts/eco_extract.tcl \
 	  > build/$(1)/logs/close$(2).extract.log 2>&1 || { tail -20 build/$(1)/logs/close$(2).extract.log; exit 1; }
 ifeq ($(3),trim)
+	@$(call flow_env,$(1)) FLOW_TRIM_IN=$(4) FLOW_TRIM_OUT=7_4_close$(2) FLOW_TRIM_CORNER=FF $(OPENROAD) -no_init \
+	  -no_splash -exit flow/scripts/clock_trim.tcl > build/$(1)/logs/close$(2)_FF.log 2>&1 \
+	  || { tail -20 build/$(1)/logs/close$(2)_FF.log; exit 1; }
 	@$(call flow_env,$(1)) FLOW_TRIM_IN=$(4) FLOW_TRIM_OUT=7_4_close$(2) $(OPENROAD) -no_init -no_splash -exit \
 	  flow/scripts/clock_trim.tcl > build/$(1)/logs/close$(2).log 2>&1 || { tail -20 build/$(1)/logs/close$(2).log; exit 1; }
 	@grep -h "FLW-006[2-8]\|FLW-008[5-7]" build/$(1)/logs/close$(2).log || true
@@ -315,7 +323,7 @@ eco_passes_bonaire_hsm := $(call settings_list,bonaire_hsm,eco(passes))
 eco_corners_bonaire_hsm := $(call settings_list,bonaire_hsm,eco(corners))
 eco_inputs_bonaire_hsm := constraints/bonaire_hsm.shift.sdc
 clock_trim_bonaire_hsm := flow/scripts/clock_trim.tcl flow/scripts/schedule.tcl flow/scripts/reroute.tcl \
-  constraints/skew_schedule.tsv build/hsm_layer/views/hsm_layer_SS.clock
+  constraints/skew_schedule.tsv build/hsm_layer/views/hsm_layer_SS.clock build/hsm_layer/views/hsm_layer_FF.clock
 grt_inputs_bonaire_hsm := build/hsm_layer/views/hsm_layer_SS.clock build/hsm_layer/views/hsm_layer_FF.clock
 cts_inputs_bonaire_hsm := flow/scripts/schedule.tcl flow/scripts/rename_clock_nets.tcl constraints/skew_schedule.tsv $(partition_timing_views)
 
@@ -389,7 +397,32 @@ check-floorplan-demo: build/hsm_layer/4_gplace.odb
 	  if [ $$status -ne 0 ] && grep -q "FAIL pin lnk_clk" build/hsm_layer/logs/check_demo.log; then \
 	    echo "check_floorplan refuses the misplaced pin"; else echo "check_floorplan missed the misplaced pin"; exit 1; fi
 
-.PHONY: views-hsm_layer partition-clock cells-hsm_layer ci-flow check-floorplan-demo pictures FORCE
+# worst setup and hold at each memory macro's inputs and outputs on the final top, at SS and FF, one
+# corner a session: the figures from which the skew schedule's macro offsets are derived
+macro-paths: build/bonaire_hsm/8_final.odb
+	@for corner in SS FF; do \
+	  $(call flow_env,bonaire_hsm) FLOW_CORNER=$$corner $(OPENROAD) -no_init -no_splash -exit scripts/macro_paths.tcl \
+	    > build/bonaire_hsm/logs/macro_paths_$$corner.log 2>&1 || { tail -20 build/bonaire_hsm/logs/macro_paths_$$corner.log; exit 1; }; \
+	  echo "macro paths at $$corner: build/bonaire_hsm/reports/macro_paths_$$corner.tsv"; \
+	done
+
+# the top's floorplan rules on its plan (block arrangement, orientations, the gap of finding A1,
+# port rows), which CI can check without the routed partition; and the plan with layer 0's hit
+# stores where release 1.1 placed them, which the check must refuse
+check-top-plan:
+	@$(TCLSH) scripts/check_top_plan.tcl flow/bonaire_hsm.tcl
+
+check-top-plan-demo:
+	@mkdir -p build/bonaire_hsm/logs
+	@$(TCLSH) scripts/check_top_plan.tcl flow/bonaire_hsm.tcl tests/cases/top_plan_a1_gap.tcl \
+	  > build/bonaire_hsm/logs/check_top_plan_demo.log 2>&1; status=$$?; \
+	  grep "FAIL" build/bonaire_hsm/logs/check_top_plan_demo.log; \
+	  if [ $$status -ne 0 ] && grep -q "FAIL request block: the inner pin face" build/bonaire_hsm/logs/check_top_plan_demo.log; \
+	  then echo "check_top_plan refuses the hit stores of layer 0 at release 1.1's place"; \
+	  else echo "check_top_plan missed the hit stores of layer 0 at release 1.1's place"; exit 1; fi
+
+.PHONY: views-hsm_layer partition-clock cells-hsm_layer ci-flow check-floorplan-demo check-top-plan check-top-plan-demo \
+  macro-paths pictures FORCE
 FORCE:
 
 .DEFAULT_GOAL := $(flow_default_goal)

@@ -116,6 +116,28 @@ if {$crowded} {
   pass "no cell inside a macro keep-out"
 }
 
+# the top's block arrangement, orientations, the gap of finding A1 and the port rows
+if {!$partition} {
+  source [file join [file dirname [info script]] top_floorplan_rules.tcl]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macros [list [string map {\\ {}} [$inst getName]] [[$inst getMaster] getName] \
+      [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] [$inst getOrient]]
+  }
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^(req|run)_} [$bterm getName]] || [llength [$bterm getBPins]] == 0} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set edge [lindex [pin_edge $box $die] 0]
+    set along [expr {($edge in {bottom top} ? ([$box xMin] + [$box xMax]) : ([$box yMin] + [$box yMax])) / 2.0 / $dbu}]
+    lappend pins [list [$bterm getName] $edge $along]
+  }
+  top_floorplan_rules [list $die_width $die_height] $macros $pins
+}
+
 # routing and supply layers
 set signal_top [expr {$partition ? "M6" : "M7"}]
 if {$place(max_layer) ne $signal_top} {

@@ -16,10 +16,17 @@ if {$flat(corner) ni {SS FF}} {
   flat_stop "the skew schedule plans SS and FF only, so there is no plan to judge at $flat(corner)"
 }
 set column [dict get {SS 1 FF 2} $flat(corner)]
+# FF plan (specification, section Clock tree): offset_ff_ps is the FF offset of its base (ff_base:
+# the register mean, whose offset is 0, or the pin of an earlier row) plus ff_ratio times its branch
+# at SS (branch_ss_ps, measured once on release 1.1's routed tree; empty for the SS offset less the
+# base's SS offset), rounded to 1 ps
 set schedule {}
 set departures 0
 set handle [open $schedule_file]
 set number 0
+set index {}
+set planned_ff {}
+set planned_ss {}
 while {[gets $handle line] >= 0} {
   incr number
   if {[string trim $line] eq "" || [string match #* $line]} continue
@@ -28,20 +35,53 @@ while {[gets $handle line] >= 0} {
     if {[lrange $fields 0 3] ne {pin offset_ps offset_ff_ps reason}} {
       flat_stop "$schedule_file line $number: want the columns pin, offset_ps, offset_ff_ps and reason"
     }
+    foreach name {ff_ratio ff_base branch_ss_ps} {
+      set position [lsearch -exact $fields $name]
+      if {$position < 0} {
+        flat_stop "$schedule_file line $number: no column $name, which the FF rule needs"
+      }
+      dict set index $name $position
+    }
     continue
   }
-  if {[llength $fields] < 4 || ![string is double -strict [lindex $fields 1]] ||
+  if {![dict size $index]} {
+    flat_stop "$schedule_file line $number: a row before the header"
+  }
+  if {[llength $fields] < 7 || ![string is double -strict [lindex $fields 1]] ||
       ![string is double -strict [lindex $fields 2]] || [string trim [lindex $fields 3]] eq ""} {
-    flat_stop "$schedule_file line $number: want pin, offset_ps, offset_ff_ps and reason, tab-separated"
+    flat_stop "$schedule_file line $number: want pin, offset_ps, offset_ff_ps, reason, ff_ratio, ff_base and\
+      branch_ss_ps, tab-separated"
   }
   lassign $fields pattern offset offset_ff
-  # FF plan: 0.6 times the SS offset, rounded to 1 ps
-  set rule [expr {round(0.6 * $offset)}]
+  set ratio [lindex $fields [dict get $index ff_ratio]]
+  set base [lindex $fields [dict get $index ff_base]]
+  set branch [lindex $fields [dict get $index branch_ss_ps]]
+  if {![string is double -strict $ratio] || $ratio <= 0 || $ratio > 1} {
+    flat_stop "$schedule_file line $number ($pattern): ff_ratio '$ratio' is not a ratio between 0 and 1"
+  }
+  if {$base eq "mean"} {
+    set base_ss 0.0
+    set base_ff 0.0
+  } elseif {[dict exists $planned_ff $base]} {
+    set base_ss [dict get $planned_ss $base]
+    set base_ff [dict get $planned_ff $base]
+  } else {
+    flat_stop "$schedule_file line $number ($pattern): ff_base '$base' is neither mean nor an earlier row's pin"
+  }
+  if {$branch eq ""} {
+    set branch [expr {$offset - $base_ss}]
+  } elseif {![string is double -strict $branch]} {
+    flat_stop "$schedule_file line $number ($pattern): branch_ss_ps '$branch' is not a number"
+  }
+  set value [expr {$base_ff + $ratio * $branch}]
+  set rule [expr {$value < 0 ? -round(-$value) : round($value)}]
   if {$offset_ff != $rule} {
     flat_fail "$schedule_file line $number ($pattern): offset_ff_ps $offset_ff departs from the FF rule,\
-      which gives $rule (0.6 x $offset ps, rounded)"
+      which gives $rule ($base_ff + $ratio x $branch ps, rounded)"
     incr departures
   }
+  dict set planned_ss $pattern $offset
+  dict set planned_ff $pattern $offset_ff
   lappend schedule $pattern [lindex $fields $column]
 }
 close $handle

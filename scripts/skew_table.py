@@ -10,7 +10,6 @@ import textwrap
 CORNERS = ("SS", "FF")
 TOLERANCE = 15.0
 SKEW_LIMIT = 100.0
-FF_RATIO = 0.6
 
 
 def fail(message):
@@ -49,20 +48,34 @@ def matcher(pattern):
 
 
 # rounded half away from zero, as tcl's round() in the clock skew check
-def ff_plan(offset):
-    return math.copysign(math.floor(abs(offset * FF_RATIO) + 0.5), offset)
+def rounded(value):
+    return math.copysign(math.floor(abs(value) + 0.5), value)
 
 
+# FF plan: the FF offset of the row's base (the register mean, or an earlier row's pin) plus its
+# ratio times its branch at SS (the SS offset less the base's SS offset where no branch is given)
 def read_schedule(path):
-    rows = read_tsv(path, ("pin", "offset_ps", "offset_ff_ps", "reason"))
+    rows = read_tsv(path, ("pin", "offset_ps", "offset_ff_ps", "reason", "ff_ratio", "ff_base", "branch_ss_ps"))
     if not rows:
         fail(f"{path} schedules no pin")
+    planned = {}
     for row in rows:
         offset = number(row["offset_ps"], f"{path} {row['pin']}")
         offset_ff = number(row["offset_ff_ps"], f"{path} {row['pin']}")
-        if offset_ff != ff_plan(offset):
+        ratio = number(row["ff_ratio"], f"{path} {row['pin']} ff_ratio")
+        if row["ff_base"] == "mean":
+            base = (0.0, 0.0)
+        elif row["ff_base"] in planned:
+            base = planned[row["ff_base"]]
+        else:
+            fail(f"{path} {row['pin']}: ff_base {row['ff_base']} is neither mean nor an earlier row's pin")
+        branch = offset - base[0] if row["branch_ss_ps"] == "" else number(row["branch_ss_ps"], f"{path} {row['pin']}")
+        rule = rounded(base[1] + ratio * branch)
+        if offset_ff != rule:
             fail(f"{path} {row['pin']}: offset_ff_ps {row['offset_ff_ps']} departs from the FF rule, which gives "
-                 f"{ff_plan(offset):.0f} ({FF_RATIO} x {offset:g} ps, rounded)")
+                 f"{rule:.0f} ({base[1]:g} + {ratio:g} x {branch:g} ps, rounded)")
+        planned[row["pin"]] = (offset, offset_ff)
+        row["rule"] = (row["ff_base"], ratio, branch)
         row["plan"] = {"SS": offset, "FF": offset_ff}
         row["match"] = matcher(row["pin"])
     return rows
@@ -374,9 +387,11 @@ def main():
         "Measured offsets are from flat timing of the routed top and its partitions with extracted "
         "parasitics, in ``func`` mode at the SS and FF corners. "
         f"The register mean is {means['SS']:.1f} ps at SS and {means['FF']:.1f} ps at FF. "
-        "The offsets are planned at SS. The tree's buffers and wires are faster at FF, where an offset "
-        f"shrinks to about {FF_RATIO} times its SS value, and the plan at FF follows that one rule for every "
-        f"pin: the SS offset times {FF_RATIO}, rounded to the nearest picosecond. "
+        "The offsets are planned at SS. The tree is faster at FF, by a ratio that depends on each branch's "
+        "share of wire, so each FF offset is the SS offset scaled by the SS-to-FF ratio of the pin's own "
+        "branch, as measured once on release 1.1's routed tree and written into the schedule as a number: "
+        "the FF offset of the branch's start (the register mean, or the ``cfg_clk`` gate for "
+        "``cfg_clk_out``) plus the ratio times the branch's SS delay, rounded to the nearest picosecond. "
         f"Each scheduled pin must land within {TOLERANCE:.0f} ps of its plan at each corner, and the other "
         f"``core_clk`` and ``cfg_clk`` registers within {SKEW_LIMIT:.0f} ps of each other.",
         79, break_long_words=False, break_on_hyphens=False)

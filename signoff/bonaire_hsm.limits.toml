@@ -83,4 +83,4 @@ max = 1122
 
 [[goal]]
 figure = "die_area_um2"
-max = 54603
+max = 45400

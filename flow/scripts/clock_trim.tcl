@@ -5,16 +5,24 @@ source $::env(FLOW_DIR)/scripts/schedule.tcl
 source $::env(FLOW_DIR)/scripts/reroute.tcl
 set ::clock_tree_built 1
 
-# The scheduled pins are measured at the slow corner alone, in a session of its own, because with
-# several corners loaded a generated clock's latency mixes them. The routed database is read with
-# its extraction before the constraints, as sign-off reads it, and trimmed. On the global route
-# the pins are only reported: resizing there re-estimates the chain nets (a partition pin that
-# read 13.1 ps early read 55 to 85 ps early at every size of its buffers), and once routed the
-# pins landed from 23 ps earlier to 20 ps later than there on the same taps (route-r7), so
-# neither sizes nor taps can be chosen on that view.
+# The scheduled pins are measured one corner a session, because with several corners loaded a
+# generated clock's latency mixes them, and at their late arrival, as the skew check measures
+# them (release-r3's trims took the mid arrival, which read request FIFO 3 at +9.1 ps where the
+# check read +15.7 ps). A session at FF (FLOW_TRIM_CORNER=FF) only measures each pin against its
+# FF offset and writes the errors; the session at SS then sizes or moves each chain for both
+# corners together: a change's effect at FF is taken as trim(ff_ratio) times its effect at SS,
+# measured at SS, and the change kept is the one with the smaller of the two errors' larger
+# magnitude. The routed database is read with its extraction before the constraints, as
+# sign-off reads it. On the global route the pins are only reported: resizing there
+# re-estimates the chain nets (a partition pin that read 13.1 ps early read 55 to 85 ps early at
+# every size of its buffers), and once routed the pins landed from 23 ps earlier to 20 ps later
+# than there on the same taps (route-r7), so neither sizes nor taps can be chosen on that view.
 set source $::env(FLOW_TRIM_IN)
 set target_db $::env(FLOW_TRIM_OUT)
-set scene [lindex $cts(corners) 0]
+set slow [lindex $cts(corners) 0]
+set fast [lindex $cts(corners) 1]
+set scene [expr {[info exists ::env(FLOW_TRIM_CORNER)] ? $::env(FLOW_TRIM_CORNER) : $slow}]
+set measure_only [expr {$scene ne $slow}]
 set routed [expr {$source ne "7_1_grt"}]
 if {$routed} {
   load_corners $build/$source.odb $scene $build/$source.spef
@@ -123,9 +131,31 @@ proc bypass_delay {delay} {
   lappend ::idle_delays $delay $output
 }
 
+# late arrival of a clock's rising edge at a pin in one scene, as the skew check reads it
+proc late_arrival {pin scene clock} {
+  arrivals_to $pin
+  set found ""
+  foreach vertex [$pin vertices] {
+    set iterator [$vertex path_iterator rise max]
+    while {[$iterator has_next]} {
+      set path [$iterator next]
+      if {![regexp {^\S+ (\S+) \S+ (\S+) [v^] \(clock} [$path tag] -> path_scene path_clock]} continue
+      if {$path_scene ne $scene || ($clock ne "" && $path_clock ne $clock)} continue
+      if {$found eq "" || [$path arrival] > $found} {
+        set found [$path arrival]
+      }
+    }
+    $iterator finish
+  }
+  if {$found eq ""} {
+    return ""
+  }
+  return [sta::time_sta_ui $found]
+}
+
 proc pin_error {measured scene clock target} {
   sta::arrivals_invalid
-  set arrival [pin_clock_arrival [sta_pin $measured] $scene $clock]
+  set arrival [late_arrival [sta_pin $measured] $scene $clock]
   if {$arrival eq ""} {
     utl::error FLW 61 "clock trim: no clock arrives at $measured"
   }
@@ -146,7 +176,7 @@ proc flat_register_mean {scene} {
       set name [get_full_name $pin]
       if {[is_macro_pin $pin] || [dict exists $seen $name]} continue
       dict set seen $name 1
-      set arrival [pin_clock_arrival $pin $scene $clock]
+      set arrival [late_arrival $pin $scene $clock]
       if {$arrival eq ""} continue
       set sum [expr {$sum + $arrival}]
       incr count
@@ -162,15 +192,15 @@ proc flat_register_mean {scene} {
     set figures [dict create {*}[split [string trim [read $handle]] "\t\n"]]
     close $handle
     set clock [dict get $figures clock]
-    set ::block_insertion($block) [dict get $figures mean_insertion_ps]
+    set ::block_insertion($block) [dict get $figures mean_late_insertion_ps]
     foreach inst [[ord::get_db_block] getInsts] {
       if {[[$inst getMaster] getName] ne $block} continue
-      set arrival [pin_clock_arrival [get_pins [$inst getName]/$clock] $scene $clock]
+      set arrival [late_arrival [get_pins [$inst getName]/$clock] $scene $clock]
       if {$arrival eq ""} {
         utl::error FLW 67 "clock trim: no $clock arrival at [$inst getName]/$clock"
       }
       set registers [dict get $figures registers]
-      set sum [expr {$sum + $registers * ($arrival + [dict get $figures mean_insertion_ps])}]
+      set sum [expr {$sum + $registers * ($arrival + $::block_insertion($block))}]
       incr count $registers
     }
   }
@@ -179,27 +209,44 @@ proc flat_register_mean {scene} {
   return [expr {$sum / $count}]
 }
 
+# The two corners' errors of the pin being trimmed: at SS as measured, and at FF as measured by
+# the FF session plus trim(ff_ratio) times the change at SS since the pin's first measurement.
+# With no FF figure (the global route's report), the FF error follows the SS one.
+proc joint_errors {measured scene clock target} {
+  global trim
+  set error [pin_error $measured $scene $clock $target]
+  if {$::pin_fast_error eq ""} {
+    return [list $error $error]
+  }
+  return [list $error [expr {$::pin_fast_error + $trim(ff_ratio) * ($error - $::pin_slow_error)}]]
+}
+
+# the larger magnitude of the two corners' errors
+proc joint_cost {errors} {
+  return [expr {max(abs([lindex $errors 0]), abs([lindex $errors 1]))}]
+}
+
 # Size the buffers nearest a pin, one at a time, each to the size that brings the pin nearest its
-# target. Returns the error and the sizes chosen.
+# targets at both corners. Returns the errors and the sizes chosen.
 proc size_trim_cells {measured scene clock target} {
   global cts
-  set error [pin_error $measured $scene $clock $target]
+  set errors [joint_errors $measured $scene $clock $target]
   set changes {}
   foreach cell [lrange [trim_cells $measured] 0 [expr {$cts(trim_depth) - 1}]] {
     set master [$cell getMaster]
     foreach name $cts(offset_masters) {
       $cell swapMaster [[ord::get_db] findMaster $name]
-      set trial [pin_error $measured $scene $clock $target]
-      if {abs($trial) < abs($error)} {
-        set error $trial
+      set trial [joint_errors $measured $scene $clock $target]
+      if {[joint_cost $trial] < [joint_cost $errors]} {
+        set errors $trial
         set master [$cell getMaster]
       }
     }
     $cell swapMaster $master
     lappend changes [$cell getName]:[$master getName]
-    if {abs($error) <= $cts(trim_tolerance) / 2.0} break
+    if {[joint_cost $errors] <= $cts(trim_tolerance) / 2.0} break
   }
-  return [list [pin_error $measured $scene $clock $target] $changes]
+  return [list [joint_errors $measured $scene $clock $target] $changes]
 }
 
 # manhattan distance from a point to the nearest pin of a net, in um
@@ -230,7 +277,7 @@ proc move_tap {measured scene clock target} {
   set old [$input getNet]
   # a forwarded clock's chain carries the clock that it is generated from
   set tap_clock [arriving_clock [get_pins [$head getName]/A]]
-  set tap_arrival [pin_clock_arrival [get_pins [$head getName]/A] $scene $tap_clock]
+  set tap_arrival [late_arrival [get_pins [$head getName]/A] $scene $tap_clock]
   if {$tap_arrival eq ""} {
     utl::error FLW 69 "clock trim: no $tap_clock arrival at the tap end of the chain of $measured"
   }
@@ -247,19 +294,19 @@ proc move_tap {measured scene clock target} {
     if {[regexp {^clock_(chain|offset|trim|shape)_} [$inst getName]]} continue
     set distance [net_distance $net $x $y]
     if {$distance > $trim(retap_radius)} continue
-    set driven [pin_clock_arrival [get_pins [$inst getName]/Y] $scene $tap_clock]
+    set driven [late_arrival [get_pins [$inst getName]/Y] $scene $tap_clock]
     if {$driven eq ""} continue
     lappend ranked [list [expr {abs($driven - $wanted)}] $net $driven $distance]
   }
   set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$trim(retap_trials) - 1}]]
 
-  set best [list $old [pin_error $measured $scene $clock $target]]
+  set best [list $old [joint_errors $measured $scene $clock $target]]
   foreach candidate $ranked {
     lassign $candidate -> net
     $input disconnect
     $input connect $net
-    set trial [pin_error $measured $scene $clock $target]
-    if {abs($trial) < abs([lindex $best 1])} {
+    set trial [joint_errors $measured $scene $clock $target]
+    if {[joint_cost $trial] < [joint_cost [lindex $best 1]]} {
       set best [list $net $trial]
     }
   }
@@ -270,15 +317,33 @@ proc move_tap {measured scene clock target} {
       $trim(retap_radius) [$old getName]]
     return {}
   }
-  utl::info FLW 86 [format "clock trim %s: %s moved from %s to %s, %.1f ps off" $measured [$head getName] \
-    [$old getName] [[lindex $best 0] getName] [lindex $best 1]]
+  utl::info FLW 86 [format "clock trim %s: %s moved from %s to %s, %.1f ps off at %s and %.1f at %s" $measured \
+    [$head getName] [$old getName] [[lindex $best 0] getName] [lindex $best 1 0] $::slow [lindex $best 1 1] $::fast]
   return [list $old [lindex $best 0]]
+}
+
+# the schedule's offsets at this session's corner: offset_ps at SS, offset_ff_ps at FF
+proc corner_schedule {file scene} {
+  set handle [open $file]
+  set header [split [gets $handle] "\t"]
+  set column [lsearch -exact $header [expr {$scene eq $::slow ? "offset_ps" : "offset_ff_ps"}]]
+  if {$column < 0} {
+    utl::error FLW 87 "clock trim: $file has no offset column for $scene"
+  }
+  set rows {}
+  while {[gets $handle line] >= 0} {
+    if {[string trim $line] eq ""} continue
+    set fields [split $line "\t"]
+    lappend rows [lindex $fields 0] [lindex $fields $column]
+  }
+  close $handle
+  return $rows
 }
 
 # one measured pin an instance or port that the schedule moves
 set block [ord::get_db_block]
 set entries {}
-foreach {pattern offset} [read_schedule $cts(schedule)] {
+foreach {pattern offset} [corner_schedule $cts(schedule) $scene] {
   if {[string first / $pattern] < 0} {
     lappend entries $pattern $offset
     continue
@@ -294,7 +359,7 @@ foreach {pattern offset} [read_schedule $cts(schedule)] {
 }
 
 set before [placement_snapshot]
-if {$routed} {
+if {$routed && !$measure_only} {
   global_route -start_incremental
 }
 
@@ -321,15 +386,32 @@ foreach net [$block getNets] {
   }
   if {$worst > $cts(trim_leaf_slew)} {
     utl::info FLW 63 [format "clock trim: %s drives %.1f ps of slew from %s" [$net getName] $worst [$inst getName]]
-    if {$routed} {
+    if {$routed && !$measure_only} {
       $inst swapMaster [[ord::get_db] findMaster $cts(root_buffer)]
       incr upsized
     }
   }
 }
 
-# Size the buffers nearest each pin that is off its offset by more than the tolerance, aiming at
-# no error, and where sizing cannot reach, move its chain to another tap.
+# The FF session's errors, which the SS session trims against as well
+set fast_errors {}
+set fast_file $build/reports/${tag}_$fast.tsv
+if {!$measure_only} {
+  if {![file exists $fast_file]} {
+    utl::error FLW 88 "clock trim: no $fast errors at $fast_file; the $fast session runs first"
+  }
+  set handle [open $fast_file]
+  gets $handle
+  while {[gets $handle line] >= 0} {
+    lassign [split $line "\t"] pin -> -> error
+    dict set fast_errors $pin $error
+  }
+  close $handle
+}
+
+# Size the buffers nearest each pin that is off its offset at either corner by more than the
+# tolerance, aiming at no error at both, and where sizing cannot reach, move its chain to
+# another tap.
 sta::worst_slack_cmd max
 set mean [flat_register_mean $scene]
 set rows {}
@@ -345,54 +427,83 @@ foreach {measured offset} $entries {
   }
   set target [expr {$mean + $offset}]
   set error [pin_error $measured $scene $clock $target]
-  set first $error
+  set ::pin_slow_error $error
+  set ::pin_fast_error ""
+  if {!$measure_only && [dict exists $fast_errors $measured]} {
+    set ::pin_fast_error [dict get $fast_errors $measured]
+  } elseif {!$measure_only && $routed} {
+    utl::error FLW 89 "clock trim: no $fast error of $measured in $fast_file"
+  }
+  set errors [joint_errors $measured $scene $clock $target]
+  set first $errors
   set changes {}
-  if {$routed && abs($error) > $cts(trim_tolerance)} {
-    lassign [size_trim_cells $measured $scene $clock $target] error changes
-    if {abs($error) > $cts(trim_tolerance)} {
+  if {$routed && !$measure_only && [joint_cost $errors] > $cts(trim_tolerance)} {
+    lassign [size_trim_cells $measured $scene $clock $target] errors changes
+    if {[joint_cost $errors] > $cts(trim_tolerance)} {
       set moved [move_tap $measured $scene $clock $target]
       if {[llength $moved]} {
         lappend moved_nets {*}$moved
-        lassign [size_trim_cells $measured $scene $clock $target] error sizes
+        lassign [size_trim_cells $measured $scene $clock $target] errors sizes
         lappend changes tap:[[lindex $moved 1] getName] {*}$sizes
       }
     }
 
-    # A pin still early gets delay cells ahead of its buffer, since a smaller buffer on a light
-    # load is hardly slower: the cfg_clk gate's offset buffer gained 1 ps from BUFx4 to BUFx2.
+    # A pin still early at both corners gets delay cells ahead of its buffer, since a smaller
+    # buffer on a light load is hardly slower: the cfg_clk gate's offset buffer gained 1 ps from
+    # BUFx4 to BUFx2.
     set cell [lindex [trim_cells $measured] 0]
-    while {$error < -$cts(trim_tolerance) && [llength $changes] < 8} {
+    while {[joint_cost $errors] > $cts(trim_tolerance) && max([lindex $errors 0], [lindex $errors 1]) < 0 &&
+        [llength $changes] < 8} {
       set delay [insert_delay $cell [lindex $cts(trim_delay_cells) 0] [incr ::trim_index]]
       set best ""
       foreach master $cts(trim_delay_cells) {
         $delay swapMaster [[ord::get_db] findMaster $master]
-        set trial [pin_error $measured $scene $clock $target]
-        if {$best eq "" || abs($trial) < abs([lindex $best 1])} {
+        set trial [joint_errors $measured $scene $clock $target]
+        if {$best eq "" || [joint_cost $trial] < [joint_cost [lindex $best 1]]} {
           set best [list $master $trial]
         }
       }
-      if {abs([lindex $best 1]) >= abs($error)} {
+      if {[joint_cost [lindex $best 1]] >= [joint_cost $errors]} {
         bypass_delay $delay
-        set error [pin_error $measured $scene $clock $target]
+        set errors [joint_errors $measured $scene $clock $target]
         break
       }
       $delay swapMaster [[ord::get_db] findMaster [lindex $best 0]]
       set cell $delay
       lappend changes [$cell getName]:[lindex $best 0]
-      set error [pin_error $measured $scene $clock $target]
+      set errors [joint_errors $measured $scene $clock $target]
     }
   }
-  utl::info FLW 62 [format "clock trim %s (%s): %.1f ps off %+g before, %.1f after %s" $measured $clock $first \
-    $offset $error [join $changes " "]]
-  lappend rows [list $measured $clock $offset $first $error]
+  if {$measure_only} {
+    utl::info FLW 62 [format "clock trim %s (%s): %.1f ps off %+g at %s" $measured $clock [lindex $first 0] \
+      $offset $scene]
+  } else {
+    utl::info FLW 62 [format "clock trim %s (%s): %.1f ps off %+g at %s and %.1f at %s before, %.1f and %.1f after %s" \
+      $measured $clock [lindex $first 0] $offset $scene [lindex $first 1] $fast [lindex $errors 0] [lindex $errors 1] \
+      [join $changes " "]]
+  }
+  lappend rows [list $measured $clock $offset [lindex $first 0] [lindex $errors 0] [lindex $first 1] [lindex $errors 1]]
 }
 
-set handle [open $build/reports/$tag.tsv w]
-puts $handle "pin\tclock\tplanned_ps\tbefore_ps\tafter_ps"
+# At FF the errors as measured; at SS the errors at SS and those at FF before and after, the
+# ones after predicted from the change at SS.
+set handle [open $build/reports/[expr {$measure_only ? "${tag}_$scene" : $tag}].tsv w]
+if {$measure_only} {
+  puts $handle "pin\tclock\tplanned_ps\terror_ps"
+} else {
+  puts $handle "pin\tclock\tplanned_ps\tbefore_ps\tafter_ps\tbefore_${fast}_ps\tafter_${fast}_predicted_ps"
+}
 foreach row $rows {
-  puts $handle [join [list {*}[lrange $row 0 2] [format %.1f [lindex $row 3]] [format %.1f [lindex $row 4]]] \t]
+  if {$measure_only} {
+    puts $handle [join [list {*}[lrange $row 0 2] [format %.1f [lindex $row 3]]] \t]
+  } else {
+    puts $handle [join [list {*}[lrange $row 0 2] {*}[lmap value [lrange $row 3 end] {format %.1f $value}]] \t]
+  }
 }
 close $handle
+if {$measure_only} {
+  exit
+}
 # before detailed routing, the electrical limits in the same single-corner view
 if {!$routed} {
   utl::teeStringBegin

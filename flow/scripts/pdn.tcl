@@ -38,8 +38,12 @@ proc cut_pitch {lower upper} {
   }
   return ""
 }
+# a grid's halo: one value for every side, or four (left, bottom, right, top)
 foreach {name cells halo layers} $pdn(macro_grids) {
-  define_pdn_grid -name $name -voltage_domains CORE -macro -cells $cells -halo [list $halo $halo $halo $halo]
+  if {[llength $halo] == 1} {
+    set halo [list $halo $halo $halo $halo]
+  }
+  define_pdn_grid -name $name -voltage_domains CORE -macro -cells $cells -halo $halo
   if {[info exists pdn(macro_straps,$name)]} {
     foreach {layer width spacing pitch offset} $pdn(macro_straps,$name) {
       add_pdn_stripe -grid $name -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
