@@ -336,8 +336,35 @@ $(foreach level,hsm_layer bonaire_hsm,$(eval $(call back_end,$(level))))
 
 # the pictures of the last build, copied into the checkout only on request
 pictures: $(foreach level,hsm_layer bonaire_hsm,$(foreach stage,place final route, \
-  build/$(level)/pictures/$(level)_$(stage).png))
+  build/$(level)/pictures/$(level)_$(stage).png)) build/bonaire_hsm/pictures/bonaire_hsm_density_place.png \
+  build/bonaire_hsm/pictures/bonaire_hsm_congestion_grt.png
 	cp $^ runs/
+	cp build/bonaire_hsm/reports/congestion_grt.txt runs/bonaire_hsm_congestion_grt.txt
+
+# the top's floorplan judged before detailed routing: standard-cell density of the placement, and
+# the global router's usage against capacity per bin, as pictures, with a summary of the FIFO
+# blocks, their rows and the hit-store band
+build/bonaire_hsm/pictures/bonaire_hsm_density_place.png: build/bonaire_hsm/5_place.odb flow/scripts/density_image.py
+	@mkdir -p build/bonaire_hsm/pictures
+	@$(KLAYOUT) -zz -r flow/scripts/density_image.py -rd layout=build/bonaire_hsm/5_place.def \
+	  -rd lefs="$(image_lefs_bonaire_hsm)" -rd out=$@
+
+build/bonaire_hsm/reports/congestion_grt.tsv: build/bonaire_hsm/7_1_grt.odb flow/scripts/congestion_map.tcl
+	@$(call flow_env,bonaire_hsm) FLOW_MAP_ODB=build/bonaire_hsm/7_1_grt.odb FLOW_MAP_OUT=$@ $(OPENROAD) -no_init \
+	  -no_splash -exit flow/scripts/congestion_map.tcl > build/bonaire_hsm/logs/congestion_map.log 2>&1 \
+	  || { tail -20 build/bonaire_hsm/logs/congestion_map.log; exit 1; }
+
+build/bonaire_hsm/reports/congestion_grt.txt: build/bonaire_hsm/reports/congestion_grt.tsv flow/scripts/congestion_summary.py
+	@$(PYTHON) flow/scripts/congestion_summary.py $< > $@
+
+build/bonaire_hsm/pictures/bonaire_hsm_congestion_grt.png: build/bonaire_hsm/reports/congestion_grt.txt \
+  flow/scripts/congestion_image.py
+	@mkdir -p build/bonaire_hsm/pictures
+	@$(KLAYOUT) -zz -r flow/scripts/congestion_image.py -rd map=build/bonaire_hsm/reports/congestion_grt.tsv -rd out=$@
+
+congestion-bonaire_hsm: build/bonaire_hsm/pictures/bonaire_hsm_congestion_grt.png \
+  build/bonaire_hsm/pictures/bonaire_hsm_density_place.png
+	@cat build/bonaire_hsm/reports/congestion_grt.txt
 
 # partition views from the routed database, one corner a session
 build/hsm_layer/stamps/views.md5: FORCE build/hsm_layer/8_final.odb build/hsm_layer/8_final.gds
@@ -422,7 +449,7 @@ check-top-plan-demo:
 	  else echo "check_top_plan missed the hit stores of layer 0 at release 1.1's place"; exit 1; fi
 
 .PHONY: views-hsm_layer partition-clock cells-hsm_layer ci-flow check-floorplan-demo check-top-plan check-top-plan-demo \
-  macro-paths pictures FORCE
+  macro-paths congestion-bonaire_hsm pictures FORCE
 FORCE:
 
 .DEFAULT_GOAL := $(flow_default_goal)
