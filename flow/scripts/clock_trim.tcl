@@ -97,6 +97,11 @@ proc trim_cells {measured} {
 # a delay cell ahead of a buffer's input, beside it
 proc insert_delay {cell master index} {
   set block [ord::get_db_block]
+  # names left by an earlier trim of the same database are skipped, since odb creates no second
+  # instance of one name (the first closing trim of route-r8 stopped on clock_trim_1)
+  while {[$block findInst clock_trim_$index] ne "NULL" || [$block findNet clock_trim_${index}_clk] ne "NULL"} {
+    set index [incr ::trim_index]
+  }
   set name clock_trim_$index
   set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   # a Verilog netlist cannot hold an instance and a net of one name
