@@ -295,11 +295,12 @@ set eco(corners) {SS FF}
 # at every corner in shift mode, one corner loaded; and hold at SS in shift mode once more, on the
 # routing of the first, since the chain heads' hold repair at SS is the largest and the routing
 # moves it (route-r6: close 7 left +16.0 ps in its view and the routed result read -10.9 ps
-# there). Passes that changed nothing in both route-r7 and release-r3 are left out: a second
-# trim, slew at FF, mission mode at TT, and mission mode at SS after the shift passes (setup
-# +1.6 ps there, with no path under its zero margin). A pass that finds nothing writes its input
-# unchanged, so the database is the same without them.
-set close(passes) {trim func:SS func:FF shift:SS shift:TT shift:FF shift:SS}
+# there); then mission mode at SS once more, since the shift passes' hold buffers lengthen mission
+# paths at SS (route-r8: +0.6 ps after close 2 and -0.8 ps after close 7, in the final report).
+# Passes that changed nothing in both route-r7 and release-r3 are left out: a second trim, slew
+# at FF and mission mode at TT. A pass that finds nothing writes its input unchanged, so the
+# database is the same without them.
+set close(passes) {trim func:SS func:FF shift:SS shift:TT shift:FF shift:SS func:SS func:SS}
 # More hold at the heads of the core_clk chains in the closing shift passes, per corner (ps). Flat
 # timing launches the scan ports from the early clock arrival at the register that the
 # constraints choose among all the chip's registers; the closing shift passes launch them from

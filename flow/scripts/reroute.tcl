@@ -1,8 +1,19 @@
-# master and location of every instance, before a repair session edits the database
+# master and location of every instance, before a repair session edits the database, and the
+# net on each of its signal pins (::snapshot_nets), so that a pin moved to another net without
+# any change of master or place, as a pin swap does, is routed again
 proc placement_snapshot {} {
   set before {}
+  set ::snapshot_nets {}
   foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend pins [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    dict set ::snapshot_nets [$inst getName] $pins
   }
   return $before
 }
@@ -75,6 +86,28 @@ proc legalise_and_reroute {before tag {nets {}}} {
   foreach net $nets {
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set touched [$net getName] $net
+    }
+  }
+  # A pin that is now on another net, on a cell that kept its master and place (a pin swap),
+  # puts its old and its new net among the touched ones: route-r8's ninth closing pass swapped
+  # the pins of 12 cells and routed no net again, which left their wires on the old pins. Where
+  # a buffer was added, its own pins already touch both nets, so this adds no net there.
+  if {[info exists ::snapshot_nets]} {
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $::snapshot_nets $name]} continue
+      foreach {pin old} [dict get $::snapshot_nets $name] {
+        set iterm [$inst findITerm $pin]
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getName] eq $old} continue
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
+        set old_net [$block findNet $old]
+        if {$old_net ne "NULL" && ![$old_net isSpecial]} {
+          dict set touched $old $old_net
+        }
+      }
     }
   }
   foreach inst [$block getInsts] {
