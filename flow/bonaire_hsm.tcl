@@ -266,8 +266,12 @@ set route(slew_margin) 10
 set route(case_ports) {scan_en}
 
 # Routed repair leaves out the unbuffer move, in which repair_timing crashed on the first routed top.
-set eco(slack_margin) 0
-set eco(setup_margin) 5
+# The routed repair and the mission passes at SS repair setup once it is under 10 ps, to 15 ps:
+# route-r8 read +2.0 ps at SS after routing and +0.6 ps after the first closing trim, which a
+# zero threshold left alone, and the shift passes' hold buffers and the routing of later repairs
+# then took it to -0.8 and -3.6 ps (its last mission passes repairing from below zero).
+set eco(slack_margin) 10
+set eco(setup_margin) 15
 set eco(setup_moves) {sizeup,swap,vt_swap}
 # sign-off's own extraction read a shift hold path 2.8 ps worse than the flow's at FF (route-r3)
 set eco(hold_margin) 10
@@ -301,6 +305,10 @@ set eco(corners) {SS FF}
 # at FF and mission mode at TT. A pass that finds nothing writes its input unchanged, so the
 # database is the same without them.
 set close(passes) {trim func:SS func:FF shift:SS shift:TT shift:FF shift:SS func:SS func:SS}
+# A mission pass at SS repairs setup to this margin (ps) once its slack is below zero: route-r8's
+# last passes met +4.5 and +5.3 ps in their own view at the routed repair's 5 ps, and read -7.8
+# and -0.1 ps once their changes were routed.
+set close(setup_margin) 15
 # More hold at the heads of the core_clk chains in the closing shift passes, per corner (ps). Flat
 # timing launches the scan ports from the early clock arrival at the register that the
 # constraints choose among all the chip's registers; the closing shift passes launch them from

@@ -195,7 +195,10 @@ if {$pass eq "electrical"} {
       }
       utl::info FLW 82 "close: [llength $kept] hold buffers kept as they are in the setup repair"
     }
-    repair_timing -setup -setup_margin $eco(setup_margin) -sequence $eco(setup_moves) -skip_last_gasp
+    # the closing passes aim further above zero than the routed repair (close(setup_margin)),
+    # since the routing of their changes takes some of the gain back
+    set margin [expr {[info exists close(setup_margin)] ? $close(setup_margin) : $eco(setup_margin)}]
+    repair_timing -setup -setup_margin $margin -sequence $eco(setup_moves) -skip_last_gasp
     if {[llength $kept]} {
       unset_dont_touch [get_cells $kept]
     }
