@@ -293,7 +293,10 @@ set eco(passes) {}
 set eco(corners) {SS FF}
 
 # Closing passes after the routed repair (flow/scripts/close.tcl), each in a session of its own
-# on a new extraction: the scheduled pins trimmed once more, since the routed trim's figures come
+# on a new extraction: the scheduled pins trimmed twice more, the second time on the routing of
+# the first, since a trim's figures come from the parasitics before its changed nets are routed
+# again (route-r8: result FIFO 2's read clock, -5.9 ps off plan after the first closing trim in
+# its view, was 39 ps earlier once routed), and since the routed trim's figures come
 # from the parasitics before its nets are routed again (request FIFO 0 read 0.8 ps off plan there
 # and 37.1 ps once routed, route-r4); setup at SS and hold at SS and FF in mission mode, and hold
 # at every corner in shift mode, one corner loaded; and hold at SS in shift mode once more, on the
@@ -301,10 +304,10 @@ set eco(corners) {SS FF}
 # moves it (route-r6: close 7 left +16.0 ps in its view and the routed result read -10.9 ps
 # there); then mission mode at SS once more, since the shift passes' hold buffers lengthen mission
 # paths at SS (route-r8: +0.6 ps after close 2 and -0.8 ps after close 7, in the final report).
-# Passes that changed nothing in both route-r7 and release-r3 are left out: a second trim, slew
+# Passes that changed nothing in both route-r7 and release-r3 are left out: slew
 # at FF and mission mode at TT. A pass that finds nothing writes its input unchanged, so the
 # database is the same without them.
-set close(passes) {trim func:SS func:FF shift:SS shift:TT shift:FF shift:SS func:SS func:SS}
+set close(passes) {trim trim func:SS func:FF shift:SS shift:TT shift:FF shift:SS func:SS func:SS}
 # A mission pass at SS repairs setup to this margin (ps) once its slack is below zero: route-r8's
 # last passes met +4.5 and +5.3 ps in their own view at the routed repair's 5 ps, and read -7.8
 # and -0.1 ps once their changes were routed.

@@ -197,7 +197,12 @@ proc flat_register_mean {scene} {
     set figures [dict create {*}[split [string trim [read $handle]] "\t\n"]]
     close $handle
     set clock [dict get $figures clock]
-    set ::block_insertion($block) [dict get $figures mean_late_insertion_ps]
+    # The partition's registers are counted at the partition pin's late arrival plus their mean
+    # insertion below the pin between early and late, which came nearest the flat check: on
+    # route-r8 the flat late arrival of each partition's registers was its pin's late arrival
+    # plus 118.6 ps at SS, where the partition's own view gives 121.4 ps (mean_insertion_ps) and
+    # 131.4 ps at its late arrival from an ideal clock port (mean_late_insertion_ps).
+    set ::block_insertion($block) [dict get $figures mean_insertion_ps]
     foreach inst [[ord::get_db_block] getInsts] {
       if {[[$inst getMaster] getName] ne $block} continue
       set arrival [late_arrival [get_pins [$inst getName]/$clock] $scene $clock]
