@@ -156,14 +156,18 @@ set scan(chains) {core_clk 3 cfg_clk 1}
 set scan(first_chain) 16
 set scan(after_port_buffer) 1
 
-# power grid: rails on M1 and M2, straps up to M9, joined to the partitions' M6 pins by M7
+# power grid: rails on M1 and M2, straps up to M9, joined to the partitions' M6 pins by M7. M9
+# at the pitch of M8, 10.8 um: at 21.6 um, the inner FIFO columns of release 1.2's blocks stood
+# 9 to 12 um from the nearest M9 strap of their rail, and their current crossed that on M8
+# (0.401 ohm a square in sign-off), 2.43% of drop on VDD and 2.49% on VSS (route-r8). At
+# 10.8 um a VDD and a VSS strap cross every FIFO column.
 set pdn(pins) M9
 set pdn(straps) {
   M5 0.12 0.072 5.4 0.300
   M6 0.288 0.096 5.4 0.513
   M7 0.544 0.096 10.8 2.0
   M8 1.6 0.4 10.8 4.0
-  M9 1.6 0.4 21.6 4.0
+  M9 1.6 0.4 10.8 4.0
 }
 set pdn(connects) {
   M2 M5 {}
@@ -308,7 +312,7 @@ set eco(corners) {SS FF}
 # at FF and mission mode at TT. A pass that finds nothing writes its input unchanged, so the
 # database is the same without them.
 set close(passes) {trim trim func:SS func:FF shift:SS shift:TT shift:FF shift:SS func:SS func:SS}
-# A mission pass at SS repairs setup to this margin (ps) once its slack is below zero: route-r8's
+# A mission pass at SS repairs setup to this margin (ps) once its slack is below eco(slack_margin): route-r8's
 # last passes met +4.5 and +5.3 ps in their own view at the routed repair's 5 ps, and read -7.8
 # and -0.1 ps once their changes were routed.
 set close(setup_margin) 15
