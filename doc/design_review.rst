@@ -246,3 +246,105 @@ requirements, the specification and the interface specification.
        the queue classifies the group against that buffer's record.
      - ``workload``: that event as the first group after a core reset, 1,046
        to 1,047 cycles (1,164 to 1,166 without the fix).
+
+Review of the top outline change
+--------------------------------
+
+Release 1.2 stacks each edge's four FIFOs as a block of two columns by two
+rows inside the hit-store band, so that the top shrinks from 378 x 144.45 um
+to about 378 x 118 um, and it states how the skew schedule is planned and
+trimmed at both corners. The change was reviewed against the requirements,
+the specification and the released implementation, working the floorplan's
+numbers from the floorplan settings and the macros' LEF files before any
+placement. Checks that held when worked: 96 port pins per 16.8 um row span
+against 175 slots, about 290 vertical tracks in the outer channel, about 560
+nets across the worst hit-store cut against about 1,000 tracks, about 105 ps
+used of the 418 ps port budgets, and rows above the partitions 30% full.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 30 32
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - The inner FIFO column's pins faced the back of a hit store. With the
+       west block at 2.16 to 20.32 um and a 6 um channel, the inner pin face
+       stood at 20.32 um and layer 0's first hit store at 21.6 um: a 1.28 um
+       gap, inside the two 1.08 um halos, with M4 obstructed in the macro.
+       The rows within reach of the block were about 420 um\ :sup:`2`
+       against about 545 um\ :sup:`2` of request-queue logic at 0.65
+       density, and the east side alike against 420 um\ :sup:`2` of
+       result-queue logic.
+     - serious
+     - Layer 0's and layer 3's hit-store pairs and join engines move inward
+       by 12.096 um, inside their partitions, keeping 13.36 um (west) and
+       13.64 um (east) between the inner pin face and the next hit store,
+       and about 990 um\ :sup:`2` of rows near each block (specification,
+       section Top).
+     - Placement and global route of route-r8: no overflow on any layer, the
+       rows before each inner pin face at 43% (west) and 45% (east) mean
+       usage of the global router's capacity and 60% and 64% in their worst
+       bin; detailed routing ended with 0 violations and 0 antenna
+       violations, and sign-off's ``drc`` and ``lvs`` passed on it. The own
+       floorplan check holds the gaps, on the plan in CI
+       (``check-top-plan``, which refuses layer 0's hit stores at release
+       1.1's place, 1.26 um from the pin face) and on the placed database.
+       The release run is still to come.
+   * - A2
+     - Under one 0.6 ratio the ``cfg_clk`` gate and ``cfg_clk_out`` cannot
+       both be within 15 ps at SS and FF. Release-r3: gate -131.5 / -93.1 ps
+       against -125 / -75, port +6.3 / -17.7 against 0 / 0. The register
+       branch scales 0.71 and the port branch 0.55 from SS to FF, so trims
+       for both corners keep at best 2 ps of margin, below the trims' own
+       5 ps tolerance, and put the AXI4-Lite registers 3 to 13 ps after the
+       ``core_clk`` mean at FF.
+     - serious
+     - FF offsets from each pin's own branch ratio, measured once on
+       release-r3's routed tree and fixed as numbers in the schedule before
+       the judged build: the gate -89 ps (0.71), ``cfg_clk_out`` -13 ps (the
+       gate's -89 ps plus 0.55 times its branch of 137.8 ps at SS), 0.6 for
+       the rest. The trims measure each pin at its late arrival, as the skew
+       check does, and size or move each chain for SS and FF together.
+     - The own ``clock_skew`` check on route-r8's routed database: the gate
+       at -130.4 ps (SS) and -82.4 ps (FF) against -125 and -89,
+       ``cfg_clk_out`` at +15.8 ps and -12.9 ps against 0 and -13, so both
+       land within 7 ps at FF, where release-r3 missed by 18.1 and 17.7 ps;
+       ``cfg_clk_out`` missed at SS by 0.8 ps. Its failing demonstrations
+       (``own-checks-selftest``, run by hand on route-r8's files): a hit
+       store's FF offset moved by 1 ps, and the gate's FF offset at release
+       1.1's 0.6 ratio (-75 ps), are each refused as departing from the
+       row's rule. The release run is still to come.
+   * - A3
+     - The result FIFOs' +20 ps offset worked against the input hold that it
+       named. A later macro clock shortens the hold of the write data:
+       result queue 2's write data was the top's worst hold at FF in
+       release 1.0 (+4.3 ps), and a move from +3.7 to +12 ps at FF takes
+       8.3 ps off that path.
+     - minor
+     - Each macro offset derived from its own path reports at both corners
+       (``scripts/macro_paths.tcl`` on release-r3): the result FIFOs' inputs
+       kept 7.4 ps of hold at FF and 247.7 ps of setup at SS, so they are
+       planned early, at -20 ps (-12 ps at FF). The request FIFOs stay at
+       the mean (34.6 ps of input setup at SS, 11.8 ps of input hold at FF)
+       and the hit stores at -80 ps (the join loop), with their reasons
+       restated from those figures.
+     - ``scripts/macro_paths.tcl`` on route-r8: the result FIFOs' inputs kept
+       9.8 to 29.0 ps of hold at FF (release-r3: 7.4 to 13.1 ps) and 366.0
+       ps or more of setup at SS; sign-off hold at FF passed there
+       (+9.8 ps, the top's worst). The skew table's reasons restate these
+       figures.
+   * - A4
+     - The die height was counted from the wrong row. The hit stores stand
+       at 73.44 um (72.36 snapped to 2.16 rounds up), so the channel under
+       them is 9.72 um and the die about 117.99 um high, 44,600 um\ :sup:`2`
+       rather than 44,100.
+     - minor
+     - Figures corrected in the specification's die-height table; the
+       45,400 um\ :sup:`2` goal leaves about 2 um for a north channel.
+     - The die of route-r8: 378.00 x 117.99 um, 44,600 um\ :sup:`2` in
+       sign-off's ``placement`` figures; the release's record is still to
+       come.

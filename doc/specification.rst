@@ -546,17 +546,20 @@ flow builds it after the tree.
        hold.
    * - request-FIFO macros
      - 0
-     - The write port takes the capture flops one cycle after the port, so
-       the write clock need no longer be late, and the write data get the
-       macro's 50 ps input hold from hold buffers on a path with most of a
-       cycle of setup room. The clock is not early either, because the read
-       enable and address come through the classifier after the head
-       register: with the clock 40 ps early they missed setup by 101.6 ps
-       before repair and 24.5 ps after it at the tree (route-r4, stopped).
+     - Both sides are tight, so the clock stays at the mean. The write and
+       read inputs come from the capture flops and through the classifier
+       after the head register, and had 34.6 ps of setup at SS on
+       release-r3: an earlier clock would cost them (with the clock 40 ps
+       early they missed setup by 24.5 ps at the tree, route-r4). Their
+       input hold at FF was 11.8 ps, which a later clock would cost. The
+       read data had 383.8 ps of setup at SS.
    * - result-FIFO macros
-     - +20 ps
-     - The 50 ps input hold at FF, while the read data has over 400 ps of
-       setup slack to the ``run_data`` registers.
+     - -20 ps
+     - Early, for the macros' 50 ps input hold at FF: the write data and
+       address kept only 7.4 ps of hold at FF on release-r3, where the clock
+       was planned 12 ps late. An earlier clock lengthens that hold and costs
+       only the inputs' setup at SS, which was 247.7 ps or more, while the
+       read data gain (390.3 ps of setup at SS).
    * - partition ``core_clk`` pins
      - -120 ps
      - Tapped earlier by the partition's internal insertion (its mean at SS),
@@ -572,6 +575,14 @@ flow builds it after the tree.
      - 0
      - Driven from a leaf of the ``cfg_clk`` tree balanced to the AXI4-Lite
        registers.
+
+Each macro offset is derived from the macro's own path reports at SS and FF
+(``scripts/macro_paths.tcl``, worst setup and hold at its input pins and
+from its output pins, one corner a session on the routed top), since an
+earlier macro clock helps the macro's input hold and its read data's setup
+and costs its inputs' setup, and a later one does the opposite. Until
+release 1.1 the result FIFOs were planned 20 ps late for their input hold,
+which a later clock shortens (finding A3 of the design review).
 
 Offsets are against the mean arrival of the top's unscheduled ``core_clk``
 registers, with negative values earlier.
@@ -599,13 +610,17 @@ are reported before detailed routing. Taps are not chosen there: sizing on
 that view re-estimates the chain nets, and once routed the pins landed from
 23 ps earlier to 20 ps later than the global route read them on the same
 taps (route-r7). On the routed database, with its own extraction, each pin
-more than 5 ps off its offset gets its offset buffer and the two repeaters
-nearest it resized, one at a time, keeping the size that brings it nearest.
-A pin that sizing cannot bring within 5 ps has the cell at its chain's tap
-end moved to the tree net within 30 um whose arrival brings it nearest, and
-a pin still early gets delay cells ahead of its buffer as a last resort.
-Only the resized and moved cells' nets are routed again, ahead of the
-mission-mode repair.
+more than 5 ps off its offset at either corner gets its offset buffer and
+the two repeaters nearest it resized, one at a time, keeping the size that
+brings it nearest at both corners. A pin that sizing cannot bring within
+5 ps has the cell at its chain's tap end moved to the tree net within 30 um
+whose arrival brings it nearest, and a pin still early at both corners gets
+delay cells ahead of its buffer as a last resort.
+Only the nets of the resized and moved cells, and of cells with a pin on
+another net (a pin swap), are routed again, ahead of the mission-mode
+repair. Until route-r8 a swapped pin's nets were not routed again: its last
+mission pass swapped the pins of 12 cells and routed no net, which left
+their wires on the old pins.
 
 The routed trim predicts each pin on the parasitics of the wires before they
 are routed again, and a rerouted chain net can differ from the old one by
@@ -614,13 +629,22 @@ repeaters shrank from 23 to 14 fF once routed again, and the pin that the
 trim read 0.8 ps off its offset was 37.1 ps early. The routed database
 therefore goes through closing passes after the mission-mode repair, each
 in a session of its own on a new extraction and each a stage with its own
-database: the trim once more, so that each pin is measured on the routing
-of the routed trim; then setup at SS and hold at SS and FF in mission mode,
+database: the trim twice more, so that each pin is measured on the routing
+of the routed trim and then on the routing of the first closing trim (in
+route-r8 result FIFO 2's read clock, 5.9 ps off plan after the first
+closing trim in its own view, landed 39 ps earlier once that trim's nets
+were routed again); then setup at SS and hold at SS and FF in mission mode,
 and hold at SS, TT and FF in shift mode, one corner loaded; then hold at SS
-in shift mode once more (see below). A pass that finds nothing to mend
-leaves the database as it is, and the passes that found nothing in route-r7
-and release-r3 (a second trim, the electrical limits at FF, mission mode at
-TT and mission mode at SS after the shift passes) are left out. The routed repair's own hold
+in shift mode once more (see below); then mission mode at SS twice. A pass
+that finds nothing to mend leaves the database as it is, and the passes that
+found nothing in route-r7 and release-r3 (the electrical limits at FF and
+mission mode at TT) are left out. The mission passes at SS repair setup once
+it is under 10 ps, to 15 ps (``eco(slack_margin)``, ``eco(setup_margin)``,
+``close(setup_margin)``): route-r8 read +2.0 ps at SS after routing and
++0.6 ps after the first closing trim, which a zero threshold left alone; the
+shift passes' hold buffers then took it to -0.8 ps, and the last mission
+passes, repairing to 5 ps in their own view, read -7.8, -0.1 and -3.6 ps
+once their changes were routed. The routed repair's own hold
 pass at FF and its shift passes are not run at the top, since the closing
 passes repair the same paths at every corner after the last trim.
 
@@ -695,20 +719,45 @@ switched in 17 ps, on a 92-load enable net routed through a region of 8 x
 slew times nothing (the regfile macros' tied write-mask pins, 368 on one
 TIEHIx1, are such a net).
 
-The offsets are planned and built at SS. The tree's LVT buffers lose about 1.7
-times their delay from SS to FF, and a chain of repeaters, offset buffer and
-wire scales a little differently, so an offset at FF is about 0.6 times its SS
-value. The plan at FF follows that one rule for every scheduled pin: 0.6 times
-its SS offset, rounded to the nearest picosecond (-80 ps gives -48 ps, and
--125 ps gives -75 ps). It is not fitted pin by pin. Each scheduled pin must
-land within 15 ps of its plan at SS and at FF. The mean counts every
-unscheduled ``core_clk`` and ``cfg_clk`` register of the chip, the partitions'
-included. The flow's clock trims count the same mean: the top's registers in
-its own view, and each partition's 983 registers at the partition pin's
-arrival plus their mean insertion below it (121.4 ps at SS), which the
-partition's flow writes beside its timing views. A partition pin is aimed so
-that its registers land at the mean, and every other pin at its offset, with
-no error allowed for.
+The offsets are planned and built at SS, and each scheduled pin has an offset
+at FF as well. The tree is faster at FF by a ratio that depends on each
+branch's share of wire: the tree's LVT buffers lose about 1.7 times their
+delay from SS to FF, and a chain of repeaters, offset buffer and wire about
+0.6 times. On release 1.1's routed tree the branch from the mean to the
+``cfg_clk`` gate scaled 0.71 (gate -131.5 ps at SS and -93.1 ps at FF), and
+the branch from the gate to ``cfg_clk_out`` 0.55 (137.8 ps at SS and 75.4 ps
+at FF), so one ratio cannot hold both within 15 ps at both corners (finding
+A2). From release 1.2 the rule is: the FF offset is the FF offset of the
+branch's start (the register mean, or the gate for ``cfg_clk_out``) plus the
+SS-to-FF ratio of the pin's own branch times that branch's SS delay, rounded
+to the nearest picosecond. The ratios were measured once on release 1.1's
+routed tree and are written into ``constraints/skew_schedule.tsv`` as numbers
+(columns ``ff_ratio``, ``ff_base`` and ``branch_ss_ps``), never refitted to a
+later build: 0.71 for the gate (-125 ps gives -89 ps), 0.55 from the gate for
+``cfg_clk_out`` (-89 + 0.55 x 137.8 gives -13 ps), and 0.6 from the mean for
+the other pins (-80 ps gives -48 ps). The skew check refuses a schedule whose
+FF offset departs from its row's rule. Each scheduled pin must land within
+15 ps of its plan at SS and at FF. The mean counts every unscheduled
+``core_clk`` and ``cfg_clk`` register of the chip, the partitions' included.
+
+The flow's clock trims measure each pin as the skew check does, at its late
+arrival, and count the same mean: the top's registers at their late arrival
+in its own view, and each partition's 983 registers at the partition pin's
+late arrival plus their mean insertion below it, which the partition's flow
+writes beside its timing views. That insertion is taken between early and
+late (121.4 ps at SS): on route-r8 the flat late arrival of a partition's
+registers was its pin's late arrival plus 118.6 ps, and the partition's own
+late figure, 131.4 ps from an ideal clock port, was 12.8 ps high. Release 1.1's trims took the mid
+arrival, which left request FIFO 3 at +9.1 ps in their view and +15.7 ps in
+the check's. A trim pass runs two sessions, one corner each, because with
+both corners loaded a generated clock mixes their latencies: the first, at
+FF, measures each pin against its FF offset; the second, at SS, measures
+each pin and sizes or moves its chain for both corners together. It takes a
+change's effect at FF as 0.6 times its effect at SS (``trim(ff_ratio)``,
+the ratio of a buffer's delay), and keeps, of the sizes and taps that it
+tries, the one with the smaller of the two errors' larger magnitude. A
+partition pin is aimed so that its registers land at the mean, and every
+other pin at its offset, with no error allowed for.
 
 The tree's leaves are clustered within 25 um. The limit on clock slew is 60 ps
 at TT. After routing, a BUFx8 leaf with 24 register pins stayed under 40 ps
@@ -753,12 +802,98 @@ The four partitions stand in a row along the south edge in layer order, west
 to east, with plain channels of 10 um between them. A strip of rows about
 4 um high under them holds the link and ``lnk_clk`` port buffers. Above each
 partition stand its two hit-store macros (8.36 x 42 um), side by side with
-their pins (M4, left edge) facing its join engine. The four request FIFOs
-(6.08 x 16.8 um) form a column at the west edge, and the four result FIFOs a
-column at the east edge. ``axi_regs``, ``clock_reset`` and the ``core_clk``
-and ``cfg_clk_out`` pins are at the north edge center. With partitions near
-87 x 58 um the die is near 390 x 135 um. The top routes signals up to M7 and
-carries power on M8 and M9.
+their pins (M4, left edge) facing its join engine. ``axi_regs``,
+``clock_reset`` and the ``core_clk`` and ``cfg_clk_out`` pins are at the north
+edge center, between the hit stores of layers 1 and 2. The top routes signals
+up to M7 and carries power on M8 and M9.
+
+Releases 1.0 and 1.1 stacked the four request FIFOs (6.08 x 16.8 um, 152
+signal pins on M4 along one long edge) in one column at the west edge and the
+four result FIFOs in one at the east edge. Those columns, about 75 um tall,
+set the die at 378.00 x 144.45 um (54,602 um\ :sup:`2`), and the top's own
+cells (5,068 um\ :sup:`2`, release-r3) filled about 18% of the rows above the
+partitions.
+
+From release 1.2 each edge's four FIFOs stand as a block of two columns by two
+rows inside the height of the hit-store band, so that the hit stores set the
+die's height. Layer 0's FIFO stands in the outer column of the bottom row,
+layer 1's beside it in the inner column, and layers 2 and 3 above them at the
+pitch of 19.44 um that the columns used, which keeps one row with core straps
+between two FIFOs. The bottom row is level with the hit stores. The west block
+is mirrored (MY) and the east block is not (R0), so that the pins of both
+columns face the band.
+
+The height, from the partitions' row and the hit stores' row:
+
+.. list-table:: Die height of release 1.2
+   :header-rows: 1
+   :widths: 50 20
+
+   * - item
+     - um
+   * - margin, port-buffer strip and partition halo (1.08 + 4.32 + 1.08)
+     - 6.48
+   * - partition
+     - 57.24
+   * - channel under the hit stores: the partition's top (63.72 um) plus
+       8.64 um, snapped to the 2.16 um grid of the macro rows, puts the
+       hit stores at 73.44 um
+     - 9.72
+   * - hit store
+     - 42.00
+   * - halo, margin and the rest of the 0.27 um row grid (1.08 + 1.08 + 0.39)
+     - 2.55
+   * - die height
+     - 117.99
+
+With the width of the row of partitions, 378.00 um, the die is
+44,600.2 um\ :sup:`2`, within the goal of 45,400 um\ :sup:`2`; the goal
+leaves 2.1 um of height, seven rows, for a north channel, which the first
+routed run did not need. The FIFO blocks span 73.44 to 109.68 um, inside the
+band of 73.44 to 115.44 um, with 8.64 um of rows under them above the
+partitions' halo and 7.23 um over them.
+
+The outer column's pins face a channel of their own, 6.016 um wide (the
+inner column at a multiple of 0.432 um). Each of its FIFOs has 152 signal
+pins on M4, two tracks apart, along its 16.8 um edge. Every net leaves its
+pin on M4 and turns in the channel, either to run along it to the rows under
+and over the block, or up to M6 to cross the inner column, which blocks M1
+to M4. A channel of w um holds w / 0.036 M3 tracks and w / 0.048 M5 tracks:
+6 um gives 166 + 125 = 291 vertical tracks, about twice the 152 nets of
+the FIFO whose pins face it along a given stretch (the two FIFOs of the
+column turn away from each other, the lower one down and the upper one up),
+which leaves about half the tracks for the straps, the vias to M6 and
+detours. 4 um would give 194 tracks, near the 152 nets at the share of
+tracks that a routed ASAP7 channel can use.
+
+At the stated shift the inner column's pin face would stand 1.26 um from
+layer 0's first hit store, inside both macros' 1.08 um halos, with M4
+obstructed in the macro (finding A1 of the design review). Layer 0's and
+layer 3's hit-store pairs, and so their join engines, move inward by
+12.096 um (28 steps of the 0.432 um macro grid) and stay over their
+partitions, so that 13.36 um (west) and 13.64 um (east) lie between the
+inner pin face and the next hit store, about 12.3 um of rows beyond the
+halo, as the single column had. Those rows, the outer channel and the rows
+under and over a block hold its four queues' logic: about 545 um\ :sup:`2`
+for the request queues and 420 um\ :sup:`2` for the result queues, against
+about 990 um\ :sup:`2` of rows near each block.
+
+The request and result port pins stay at the west and east edges beside
+their blocks, each FIFO's ports spread over the span of its own row: the
+34 request ports of two layers share 16.8 um of the west edge, 68 pins on
+175 M4 slots, and the 48 result ports of two layers 96 pins on the east
+edge. The long hauls keep their registers at both ends (the request capture
+flops and head register, and the join engine's result register and the
+result queue's receive register), so the shorter band changes no cycle.
+
+The rules of this paragraph and the three before it are checked twice: on
+the plan alone in CI (``scripts/check_top_plan.tcl``: die area, the
+2 x 2 arrangement with layer 0 in the bottom row of the outer column, the
+orientations, the outer channel of at least 6 um, at least 13 um from the
+inner pin face to the next hit store, hit stores over their partitions, and
+the ports' rows), which refuses a plan with layer 0's hit stores where
+release 1.1 placed them; and on the placed database
+(``scripts/check_floorplan.tcl``), with the positions that the layout holds.
 
 The top's grid has straps on M5 to M9, with its supply pins on M9 and M7
 straps over the partitions' M6 pins. A FIFO draws about 8.8 mA from a
@@ -767,6 +902,32 @@ dropped 7%. Each macro therefore has straps of its own on M5 to M7 over it,
 at 1.08 um (M5) and 2.16 um (M6, M7) over the FIFOs and at twice that pitch
 over the hit stores, where the top routes across them. The FIFOs' grid has
 no halo, so the single row between two stacked FIFOs keeps its core straps.
+The hit stores' grid halo is 0.9 um on three sides and 1.6 um on the top,
+past the core's edge: with 0.9 um there, the 0.57 um strip between the halo
+and the core's top edge held no M7 strap and the grid generator stopped on
+it. The row there takes its supply from its rails.
+
+In a block the four FIFOs draw about 35 mA (8.8 mA each: 6.2 mW in the power
+run of route-r2) from about 20 x 36 um, where the column drew the same from
+6 x 75 um. Each FIFO still reaches M8 through its own M5 to M7 straps, the
+path that gave a single FIFO about 1.1% of static drop (route-r2). What the
+block adds is the path above M7: sign-off feeds each rail over its M9 straps
+and counts M8 and M9 at 0.401 ohm a square, so a FIFO's current that crosses
+d um of 1.6 um M8 strap to the nearest M9 strap of its rail meets about
+0.25 d ohm. With M9 at 21.6 um, as until release 1.1, the outer column lies
+under an M9 pair but the inner column stands 9 to 12 um from the nearest M9
+strap of each rail, so the two FIFOs of a row send about 17.6 mA over
+roughly 10 um of M8 (about 2.5 ohm, shared among the two or three M8 straps
+that cross a FIFO): about 10 mV, 1.4% of the 0.7 V supply, on top of the
+FIFO's own 1.1%. The first estimate had taken M8 at the extraction rules'
+8.4 mohm a square and found 0.14%; route-r8's sign-off read 2.43% on VDD (at
+request FIFO 1) and 2.49% on VSS (at result FIFO 1), both inner-column FIFOs
+of the bottom row, against the top's 2% share. M9 is therefore at 10.8 um,
+the pitch of M8, with VDD straps at 4.28 um plus multiples of 10.8 um and
+VSS straps 2 um east of them, so that a strap of each rail crosses every
+FIFO column and the M8 path shrinks to the FIFO's own width. The top routes
+no signal above M7, so the denser M9 takes no track. The IR figure of the
+first run on that grid is in route-r10's record.
 
 Scan
 ----

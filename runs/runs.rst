@@ -301,6 +301,16 @@ the macros' typical-only timing view are estimates.
      - 0
      - 5,067.7 (top); 3,022.5 (partition)
      - fe6ac46
+   * - route-r8
+     - ``bonaire_hsm``
+     - release 1.2's outline (378.00 x 117.99 um): placed, globally routed (no overflow), routed with 0 violations, closed and signed off as a development run: SIGNOFF FAIL (setup, IR drop on the inner FIFO columns, one clock leaf's slew)
+     - -3.6
+     - -3.6
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 5,004.4
+     - 1ec483c to 68d8729
 
 Records: ``place-r1.rst`` (first placement of both levels), ``bench-r1.rst``
 (the workload against the join's throughput), ``mutants-r1.rst`` (mutants and
@@ -328,8 +338,11 @@ partition's signoff-r10), ``route-r6.rst`` (the closing passes with margins per
 corner, and route-r6b) ``signoff-r13.rst`` (its whole sign-off) and ``release-r2.rst`` (``make
 signoff`` and ``make handoff`` from a clean checkout of 722e701),
 ``route-r7.rst`` (the top's repair sessions on sign-off's view and its clock
-chains moved on the routed extraction) and ``release-r3.rst`` (release 1.1
-from a clean checkout of fe6ac46).
+chains moved on the routed extraction), ``release-r3.rst`` (release 1.1
+from a clean checkout of fe6ac46), ``route-r8.rst`` (the top on release
+1.2's outline, judged at placement and global route, routed and signed off
+as a development run) and ``route-r10.rst`` (the top on that outline with
+the denser M9 grid, the setup headroom and the second closing trim).
 route-r5c is recorded in ``route-r5.rst``.
 
 signoff-r2 ran on a partition database built with commit 4893c7e. Later

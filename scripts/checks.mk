@@ -97,6 +97,8 @@ own-checks-selftest:
 	@ln -sf $(abspath build/hsm_layer/8_final.spef) $(OWN_OUT)/selftest/changed_export/parasitics/SS.spef
 	@awk -F '\t' -v OFS='\t' 'NR == 2 { $$3 = $$3 + 1 } { print }' $(SKEW_SCHEDULE) \
 	  > $(OWN_OUT)/selftest/changed_ff_offset.tsv
+	@awk -F '\t' -v OFS='\t' '$$1 ~ /u_cfg_gate/ { $$3 = -75 } { print }' $(SKEW_SCHEDULE) \
+	  > $(OWN_OUT)/selftest/gate_at_old_ratio.tsv
 	@passed=0; failed=0; \
 	$(call own_refuse,flat_timing_short_period,$(call own_flat_env,SS) OUT=$(OWN_OUT)/selftest MODE=func CORNER=SS \
 	  SDC=$(OWN_OUT)/selftest/short_period.sdc $(OWN_STA) scripts/flat_timing.tcl,flat_timing: setup .*FAIL) \
@@ -106,6 +108,8 @@ own-checks-selftest:
 	  $(OWN_STA) scripts/clock_skew.tcl,scheduled pins off plan .*FAIL) \
 	$(call own_refuse,clock_skew_changed_ff_offset,$(call own_flat_env,FF) OUT=$(OWN_OUT)/selftest MODE=func CORNER=FF \
 	  SCHEDULE=$(OWN_OUT)/selftest/changed_ff_offset.tsv $(OWN_STA) scripts/clock_skew.tcl,offset_ff_ps .* departs from the FF rule) \
+	$(call own_refuse,clock_skew_gate_at_old_ratio,$(call own_flat_env,FF) OUT=$(OWN_OUT)/selftest MODE=func CORNER=FF \
+	  SCHEDULE=$(OWN_OUT)/selftest/gate_at_old_ratio.tsv $(OWN_STA) scripts/clock_skew.tcl,u_cfg_gate.*offset_ff_ps -75 departs from the FF rule) \
 	$(call own_refuse,scan_shift_cut_chain,$(PYTHON) scripts/scan_shift.py --top hsm_layer --cut \
 	  --netlist $(NETLIST_hsm_layer) --out $(OWN_OUT)/selftest/scan_cut,SCAN FAIL) \
 	$(call own_refuse,scan_poison_si,$(PYTHON) scripts/scan_shift.py --top hsm_layer --poison --poison-pin SI \
