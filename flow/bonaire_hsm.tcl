@@ -256,6 +256,10 @@ set cts(trim_delay_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L BUFx2_ASAP7_7
 # at their fastest (release-r2).
 set trim(retap_radius) 30
 set trim(retap_trials) 6
+# A leaf over the slew limit whose pins spread over more than this (um of half perimeter) is split
+# rather than given a larger driver: a BUFx8 leaf within 50 um stayed under 40 ps at TT, one over
+# 69 um reached 84 ps (route-r3), and a BUFx16f leaf over 96 um read 78.0 ps (route-r8).
+set trim(split_span) 60
 # A change to a chain moves its pin at FF by about this share of its move at SS: the ratio of a
 # buffer's delay at FF to its delay at SS, which the plan takes for the pins that carry no wire
 # of their own branch (specification, section Clock tree).

@@ -375,18 +375,74 @@ if {$routed && !$measure_only} {
 
 # Tree buffers whose register or macro clock pins see more slew than the tree allows are sized
 # first, so that the scheduled pins are trimmed against the final tree; the schedule's own chains
-# are left to the trim, and slew at buffer inputs inside the tree is not limited.
+# are left to the trim, and slew at buffer inputs inside the tree is not limited. A leaf whose
+# pins spread over more than trim(split_span) um of half perimeter is split instead: the half of
+# its pins farther along its longer side gets a buffer of the leaf driver's size of its own, at
+# that half's centre and fed from the driver's input net, since a larger driver does not help a
+# long wire (route-r8: a leaf of 24 pins over 92 x 4 um read 78.0 ps at TT as a BUFx16f).
+proc split_leaf {inst net sinks} {
+  global trim
+  set block [ord::get_db_block]
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set ordered {}
+  foreach iterm $sinks {
+    lappend ordered [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
+  }
+  set ordered [lsort -integer -index 0 $ordered]
+  set moved [lrange $ordered [expr {[llength $ordered] / 2}] end]
+  set index 1
+  while {[$block findInst clock_split_$index] ne "NULL" || [$block findNet clock_split_${index}_clk] ne "NULL"} {
+    incr index
+  }
+  set buffer [odb::dbInst_create $block [$inst getMaster] clock_split_$index]
+  set output [odb::dbNet_create $block clock_split_${index}_clk]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+  [$buffer findITerm Y] connect $output
+  foreach supply {VDD VSS} {
+    [$buffer findITerm $supply] connect [$block findNet $supply]
+  }
+  set sx 0
+  set sy 0
+  foreach entry $moved {
+    set iterm [lindex $entry 1]
+    lassign [[$iterm getInst] getLocation] x y
+    incr sx $x
+    incr sy $y
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $buffer setLocation [expr {$sx / [llength $moved]}] [expr {$sy / [llength $moved]}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 84 [format "clock trim: %s split, %d of its %d pins over %.1f x %.1f um to %s" [$net getName] \
+    [llength $moved] [llength $sinks] [expr {$width / 1000.0}] [expr {$height / 1000.0}] [$buffer getName]]
+  return [list [$inst findITerm A] $net $output]
+}
+
 set upsized 0
+set splits {}
+set split_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [driver_iterm $net]
   if {$driver eq ""} continue
   set inst [$driver getInst]
-  if {[lsearch -exact $cts(buffers) [[$inst getMaster] getName]] < 0} continue
+  if {[lsearch -exact [concat $cts(buffers) $cts(root_buffer)] [[$inst getMaster] getName]] < 0} continue
   if {[regexp {^clock_(chain|offset|trim|shape)_} [$inst getName]]} continue
   set worst 0.0
+  set sinks {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal] || [string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+    lappend sinks $iterm
     set pin [get_pins -quiet [$iterm getName]]
     if {![llength $pin]} continue
     set slew [get_property $pin slew_max]
@@ -394,15 +450,30 @@ foreach net [$block getNets] {
       set worst $slew
     }
   }
-  if {$worst > $cts(trim_leaf_slew)} {
-    utl::info FLW 63 [format "clock trim: %s drives %.1f ps of slew from %s" [$net getName] $worst [$inst getName]]
-    if {$routed && !$measure_only} {
-      $inst swapMaster [[ord::get_db] findMaster $cts(root_buffer)]
-      incr upsized
-    }
+  if {$worst <= $cts(trim_leaf_slew)} continue
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] -
+    [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+  utl::info FLW 63 [format "clock trim: %s drives %.1f ps of slew from %s, pins over %.1f um of half perimeter" \
+    [$net getName] $worst [$inst getName] $span]
+  if {!$routed || $measure_only} continue
+  if {$span > $trim(split_span) && [llength $sinks] >= 4} {
+    lappend splits [list $inst $net $sinks]
+  } elseif {[[$inst getMaster] getName] ne $cts(root_buffer)} {
+    $inst swapMaster [[ord::get_db] findMaster $cts(root_buffer)]
+    incr upsized
   }
 }
-
+foreach split $splits {
+  lassign [split_leaf {*}$split] -> old new
+  lappend split_nets $old $new
+}
 # The FF session's errors, which the SS session trims against as well
 set fast_errors {}
 set fast_file $build/reports/${tag}_$fast.tsv
@@ -530,6 +601,7 @@ foreach {delay net} $::idle_delays {
   odb::dbInst_destroy $delay
   odb::dbNet_destroy $net
 }
-utl::info FLW 64 "clock trim: $upsized leaf drivers sized, [expr {[llength $moved_nets] / 2}] chains moved"
-legalise_and_reroute $before $tag [lsort -unique $moved_nets]
+utl::info FLW 64 "clock trim: $upsized leaf drivers sized, [llength $splits] leaves split,\
+  [expr {[llength $moved_nets] / 2}] chains moved"
+legalise_and_reroute $before $tag [lsort -unique [concat $moved_nets $split_nets]]
 save_checkpoint $build/$target_db.odb
