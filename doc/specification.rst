@@ -765,7 +765,13 @@ while its pins lay within 50 um of half perimeter, driver included, and one
 spread over 69 um reached 84 ps (route-r3). A cluster diameter of 25 um keeps
 a leaf's half perimeter near 50 um with the driver placed beside it. The
 routed trim also resizes to BUFx16f any tree buffer whose register pins see
-more than 62 ps at SS, which is about 56 ps at TT.
+more than 62 ps at SS, which is about 56 ps at TT. A leaf over that limit
+whose pins spread over more than 60 um of half perimeter is split instead:
+the farther half of its pins along its longer side gets a buffer of the
+driver's size of its own, at that half's centre and fed from the driver's
+input net, since a larger driver does not help a long wire (route-r8: a
+BUFx16f leaf of 24 pins over 92 x 4 um, in the rows over layer 1's hit
+stores, read 78.0 ps at TT).
 
 Power and other caps
 ~~~~~~~~~~~~~~~~~~~~

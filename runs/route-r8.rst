@@ -137,8 +137,16 @@ Skew schedule, own check on route-r8's last database
 (limit 595), ``cfg_clk`` 381.8 ps (714), link clocks 144.0 ps at SS. The
 scheduled pins missed: at SS hit stores 0 and 3 up to 30.1 ps late of their
 plan, result FIFOs 2 and 3 25.8 and 36.4 ps early, ``cfg_clk_out`` 15.8 ps
-late; at FF result FIFOs 2 and 3 16.8 and 25.1 ps early. Two causes were
-found:
+late; at FF result FIFOs 2 and 3 16.8 and 25.1 ps early. The ``cfg_clk``
+gate was at -130.4 ps (SS) and -82.4 ps (FF) against -125 and -89, and
+``cfg_clk_out`` at +15.8 and -12.9 ps against 0 and -13: under the branch
+ratios both are within 7 ps at FF, where release-r3 missed by 18.1 and 17.7
+ps under the single 0.6 ratio (finding A2). The own check refused both
+failing demonstrations by hand on these files: a hit store's FF offset moved
+by 1 ps, and the gate's FF offset at the old ratio (-75 ps). The result
+FIFOs' inputs kept 9.8 to 29.0 ps of hold at FF and 366.0 ps or more of
+setup at SS (``scripts/macro_paths.tcl``; release-r3: 7.4 to 13.1 ps and
+247.7 ps, finding A3). Two causes of the misses were found:
 
 - The trims counted each partition's registers at the pin's late arrival
   plus the partition's late insertion from an ideal clock port (131.4 ps at

@@ -18,6 +18,39 @@ protocol models (`doc/protocol_models.rst`) and the integration notes
 
 ## Status
 
+**Release 1.2 is not built yet.** Its top outline is in place: each edge's
+four FIFOs stand as a block of two columns by two rows inside the hit-store
+band, layer 0's and layer 3's hit stores move 12.096 um inward (finding A1),
+and the die is 378.00 x 117.99 um, 44,600 um2 against the new goal of at
+most 45,400 um2 (54,602 um2 in release 1.1). The floorplan rules are checked
+on the plan in CI and on the placed database. The skew schedule plans each
+FF offset from its pin's own branch ratio (finding A2), the result FIFOs are
+planned early (finding A3), and the trims measure each pin at its late
+arrival and size its chain for SS and FF together. Development runs on that
+outline, with the partition and the top's synthesis of release 1.1:
+
+- route-r8 (commits 1ec483c to 68d8729): no overflow at the global route,
+  setup there within 0.3 ps of release-r3's, 0 routing violations, and
+  sign-off's `drc`, `lvs`, `routing`, `electrical` and 20 other checks
+  passed; it failed setup at func SS (-3.6 ps, a request queue 2 path that
+  crosses the tree's two halves), static IR drop (2.43% VDD, 2.49% VSS at
+  the inner FIFO columns, against 2%) and clock slew (78.0 ps at TT on one
+  leaf spread over 92 um, against 60). The schedule missed at result FIFOs
+  2 and 3, the hit stores of layers 0 and 3 and `cfg_clk_out` at SS (the
+  `cfg_clk` gate and `cfg_clk_out` are within 7 ps at FF now).
+- Fixes since, each from route-r8's reports: M9 straps at 10.8 um over
+  every FIFO column (60e8bee); setup repaired from under 10 ps to 15 ps
+  from the routed repair on (68d8729); a second closing trim and the
+  partitions' registers counted at their measured insertion (b575703);
+  swapped pins' nets routed again (f268b6a).
+- ROUTE_R10_STATUS
+
+The release run (`make signoff SIGNOFF_FLAGS=--release; make handoff` from a
+clean checkout) has not been started: it takes about 170 minutes, and it
+waits on a top that meets setup, IR drop and clock slew. Until then
+release 1.1 below is the signed-off design; it stays buildable from its own
+commit, as does release 1.0.
+
 Release build release-r3: `make signoff SIGNOFF_FLAGS=--release` from a
 clean checkout of commit fe6ac46, with an empty build folder and the lock
 beside it, rebuilt both levels to GDS and gave **SIGNOFF PASS** at `hsm_layer` (28 checks) and at `bonaire_hsm` (30
@@ -84,7 +117,8 @@ Die outlines, as built:
 | level | die (um) | area (um2) | goal | run |
 |---|---|---|---|---|
 | `hsm_layer` | 85.86 x 57.24 (fixed) | 4,914.6 | 4,865 to 4,915 | release-r3 |
-| `bonaire_hsm` | 378.00 x 144.45 | 54,602.1 | at most 54,603 | release-r3 |
+| `bonaire_hsm` | 378.00 x 144.45 | 54,602.1 | at most 54,603 (release 1.1's lock) | release-r3 |
+| `bonaire_hsm`, release 1.2's outline | 378.00 x 117.99 | 44,600.2 | at most 45,400 | route-r8 (not signed off) |
 
 Closed:
 - RTL of every unit at full size (4 partitions of 8 links, 16 macros), with
@@ -202,6 +236,10 @@ Open:
 | `core_clk` skew across the hierarchy | 100 ps | 73.5 ps at SS, 79.8 ps at FF, flat (own script) | release-r3 | fe6ac46 |
 | insertion delay from the top ports, `core_clk` and `lnk_clk` / `cfg_clk` | 595 / 714 ps | 406.4 ps and 144.1 ps / 340.4 ps at SS, flat (own script) | release-r3 | fe6ac46 |
 | static IR drop per rail at the top | 2% | 1.14% (VDD), 1.06% (VSS) (estimate: typical-only macro views) | release-r3 | fe6ac46 |
+| top die area, release 1.2 | at most 45,400 um2 | 44,600.2 um2 (378.00 x 117.99 um), not signed off | route-r8 | 1ec483c |
+| static IR drop per rail at the top, release 1.2's outline | 2% | **missed** on route-r8: 2.43% (VDD), 2.49% (VSS) at the inner FIFO columns (estimate); ROUTE_R10_IR | route-r8 | 68d8729 |
+| setup slack, top, release 1.2's outline | 0 | **missed** on route-r8: -3.6 ps (func SS); ROUTE_R10_SETUP | route-r8 | 68d8729 |
+| clock slew, top, release 1.2's outline | 60 ps | **missed** on route-r8: 78.0 ps at TT (one leaf); ROUTE_R10_SLEW | route-r8 | 68d8729 |
 | four-state reset check | pass | XCHECK PASS (own script) | release-r3 | fe6ac46 |
 | hand-off views, both levels | every view | built in 11 minutes, tree clean in the manifest; 12 of 12 hand-off SDC checks equal the project SDC's slack | release-r3 | fe6ac46 |
 | CI (`.ci/run`, clean clone, empty HOME) | pass | ci: 10 passed, 0 failed (6 minutes beside the release build; 8 minutes on bb23b0d) | ci | fe6ac46 |
