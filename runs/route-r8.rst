@@ -156,6 +156,8 @@ setup at SS (``scripts/macro_paths.tcl``; release-r3: 7.4 to 13.1 ps and
   own view and 39 ps earlier once that trim's resized chain was routed again.
   A second closing trim on the routing of the first now follows (b575703).
 
+The routed top (the closing passes' last database): ``runs/bonaire_hsm_final_route-r8.png``.
+
 Sign-off of route-r8's last database
 ------------------------------------
 

@@ -181,7 +181,19 @@ Closed:
   and counted no power for the partitions; every other figure of the three
   reports agrees to the last digit.
 Open:
-- Skew schedule, flat: request FIFO 3 at 15.7 ps off plan at SS, and the
+- Release 1.2 (the new outline): not built from a clean checkout yet, so
+  the lock's die-area goal of 45,400 um2 is met only on development runs.
+  ROUTE_R10_OPEN
+- The A1 and A2 review rows name route-r8's figures; their release figures
+  are still to come.
+- Release 1.1 (release-r3) ran routed repairs whose pin swaps may have left
+  wires on the old pins, since until f268b6a the reroute step counted only
+  cells that changed master or place (route-r8 found it; release-r3 swapped
+  pins on 37 cells in its routed repair and 7 in a closing pass, alongside
+  800 and 133 nets routed again). Sign-off's `lvs`, `drc` and `rebuilt`
+  passed on it; whether every swapped pin's nets were among those routed
+  again was not checked.
+- Skew schedule (release 1.1), flat: request FIFO 3 at 15.7 ps off plan at SS, and the
   `cfg_clk` gate and `cfg_clk_out` at 18.1 and 17.7 ps off the 0.6 rule's
   plan at FF, against 15 ps; every other pin within 12.4 ps at SS and 11.3 ps
   at FF (own `clock_skew`, release-r3). At SS the trims stop at +9.1 ps in
@@ -242,7 +254,7 @@ Open:
 | clock slew, top, release 1.2's outline | 60 ps | **missed** on route-r8: 78.0 ps at TT (one leaf); ROUTE_R10_SLEW | route-r8 | 68d8729 |
 | four-state reset check | pass | XCHECK PASS (own script) | release-r3 | fe6ac46 |
 | hand-off views, both levels | every view | built in 11 minutes, tree clean in the manifest; 12 of 12 hand-off SDC checks equal the project SDC's slack | release-r3 | fe6ac46 |
-| CI (`.ci/run`, clean clone, empty HOME) | pass | ci: 10 passed, 0 failed (6 minutes beside the release build; 8 minutes on bb23b0d) | ci | fe6ac46 |
+| CI (`.ci/run`, clean clone, empty HOME) | pass | ci: 12 passed, 0 failed (about 14 minutes beside a layout run) | ci | 4241e18 |
 
 Figures at the top rest on the macros'
 typical-only view with a 10% derate, so they are estimates.
@@ -256,10 +268,13 @@ its mutants at both levels, the reference model's tests, the flow of
 `hsm_layer` through global placement with its checks (unconstrained
 endpoints, constraints that match nothing, illegal macros, unconnected
 supplies), the floorplan and scan target check and its failing demonstration,
+the top's floorplan rules on its plan (`check-top-plan`: die area, the FIFO
+blocks' arrangement and orientations, the outer channel, the gap of finding
+A1, the port rows) and their failing demonstration (layer 0's hit stores at
+release 1.1's place, `tests/cases/top_plan_a1_gap.tcl`),
 `signoff run --early` on the placed partition and the synthesized top, and
-the four-state reset check. It took about 13 minutes in a clean clone with
-4 to 6 cores, and 6 minutes on commit fe6ac46 beside the release build; it
-ends with `ci: 10 passed, 0 failed`.
+the four-state reset check. It took about 14 minutes in a clean clone on
+commit 4241e18, beside a layout run; it ends with `ci: 12 passed, 0 failed`.
 
 `make signoff` rebuilds every level from the committed files to GDS and runs
 `signoff run` whole at both levels and the project's own checks: the
