@@ -932,8 +932,9 @@ of the bottom row, against the top's 2% share. M9 is therefore at 10.8 um,
 the pitch of M8, with VDD straps at 4.28 um plus multiples of 10.8 um and
 VSS straps 2 um east of them, so that a strap of each rail crosses every
 FIFO column and the M8 path shrinks to the FIFO's own width. The top routes
-no signal above M7, so the denser M9 takes no track. The IR figure of the
-first run on that grid is in route-r10's record.
+no signal above M7, so the denser M9 takes no track. On that grid sign-off
+read 1.175% on VDD (at result FIFO 1) and 1.069% on VSS (route-r10, its
+second closing trim's database), against release-r3's 1.144% and 1.06%.
 
 Scan
 ----

@@ -28,4 +28,30 @@ Routed trim: ``clknet_leaf_56_core_clk`` (99.2 ps of slew at SS, pins over
 96.6 um) was split 12 and 12; register mean 375.0 ps at SS over 9,161
 registers.
 
-ROUTE_R10_BODY
+Static IR drop
+--------------
+
+``signoff run --only ir`` on the second closing trim's database (supplies of
+the cells that the repairs had added connected by ``global_connect`` in a
+copy, ``build/irtest/close2.odb``, since the intermediate databases leave that
+to the final stage): PASS, 1.175% on VDD (8.2 mV at result FIFO 1, the east
+block's inner column) and 1.069% on VSS (7.5 mV at a clock leaf buffer),
+against 2%, with 35 M9 straps of each rail feeding it. Route-r8 read 2.425%
+and 2.490% on the 21.6 um M9 pitch, release-r3 1.144% and 1.06% (estimates:
+the macros' power is their Liberty and budget). The block therefore adds
+about 0.03 percentage points over release 1.1's columns once an M9 strap of
+each rail crosses every FIFO column.
+
+Routed repair and closing passes
+--------------------------------
+
+- Routed repair at SS: -1.7 ps before; repaired to +12.6 ps in its view with
+  20 pin swaps (42 nets routed again). At FF: hold -18.0 ps, repaired (303
+  nets).
+- The routed trim split ``clknet_leaf_56_core_clk``; the closing trims moved
+  no chain and sized no leaf.
+- After the two closing trims, setup at SS read -17.1 ps; the mission pass
+  at SS repaired it (71 nets routed again). At FF hold -4.5 ps, repaired
+  (398 nets).
+
+ROUTE_R10_FINAL

@@ -249,7 +249,7 @@ Open:
 | insertion delay from the top ports, `core_clk` and `lnk_clk` / `cfg_clk` | 595 / 714 ps | 406.4 ps and 144.1 ps / 340.4 ps at SS, flat (own script) | release-r3 | fe6ac46 |
 | static IR drop per rail at the top | 2% | 1.14% (VDD), 1.06% (VSS) (estimate: typical-only macro views) | release-r3 | fe6ac46 |
 | top die area, release 1.2 | at most 45,400 um2 | 44,600.2 um2 (378.00 x 117.99 um), not signed off | route-r8 | 1ec483c |
-| static IR drop per rail at the top, release 1.2's outline | 2% | **missed** on route-r8: 2.43% (VDD), 2.49% (VSS) at the inner FIFO columns (estimate); ROUTE_R10_IR | route-r8 | 68d8729 |
+| static IR drop per rail at the top, release 1.2's outline | 2% | route-r8 missed: 2.43% (VDD), 2.49% (VSS) at the inner FIFO columns (estimate); met with M9 at 10.8 um: 1.17% (VDD), 1.07% (VSS) on route-r10's second closing trim (estimate; sign-off's `ir` alone) | route-r8, route-r10 | 68d8729, ad4ab4e |
 | setup slack, top, release 1.2's outline | 0 | **missed** on route-r8: -3.6 ps (func SS); ROUTE_R10_SETUP | route-r8 | 68d8729 |
 | clock slew, top, release 1.2's outline | 60 ps | **missed** on route-r8: 78.0 ps at TT (one leaf); ROUTE_R10_SLEW | route-r8 | 68d8729 |
 | four-state reset check | pass | XCHECK PASS (own script) | release-r3 | fe6ac46 |
