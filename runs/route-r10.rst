@@ -54,4 +54,18 @@ Routed repair and closing passes
   at SS repaired it (71 nets routed again). At FF hold -4.5 ps, repaired
   (398 nets).
 
-ROUTE_R10_FINAL
+- The shift passes at SS, TT, FF and SS repaired hold; after them setup at
+  SS read -15.0 ps.
+- The first mission pass at SS repaired to -6.6 ps in its own view (3 cells
+  sized, 40 pin swaps) and read -23.7 ps once its 84 nets were routed again;
+  the second repaired to -7.6 ps in its view (25 pin swaps, 48 nets). The
+  worst path is request queue 2's ``group_tag`` to ``read_pointer[4]``, as
+  in route-r8. The passes do not converge: the swaps' gains in the repair's
+  view are lost, and more, once routed. Next: closing repairs by sizing and
+  Vt only, and the path's clock halves or registers brought together.
+
+Final report (sign-off's view of timing, one mode and corner a session):
+setup -14.570 ps at func SS (TNS -77.3 ps), +97.3 ps at TT and +134.5 ps at
+FF; hold +27.0 ps at SS, +17.5 ps at TT and +9.95 ps at FF in func, +10.0 ps
+at FF in shift; 36,509 cells (LVT 30.7%, RVT 58.2%, SLVT 11.1%). Sign-off
+was not run whole on it, since setup misses.

@@ -43,7 +43,14 @@ outline, with the partition and the top's synthesis of release 1.1:
   from the routed repair on (68d8729); a second closing trim and the
   partitions' registers counted at their measured insertion (b575703);
   swapped pins' nets routed again (f268b6a).
-- ROUTE_R10_STATUS
+- route-r10 (commit ad4ab4e, from the power grid): IR drop met (1.17% VDD,
+  1.07% VSS, sign-off's `ir` on its second closing trim's database) and the
+  long clock leaf split in the routed trim. Setup at func SS did not
+  converge: after the two closing trims and the shift passes it read
+  -15.0 ps, and each mission pass at SS, repairing mostly by pin swaps on
+  the request queue 2 paths, read worse once its changes were routed
+  (-23.7 ps after the first); its final report reads -14.6 ps at func SS, with
+  hold met (+10.0 ps at FF). Its record is runs/route-r10.rst.
 
 The release run (`make signoff SIGNOFF_FLAGS=--release; make handoff` from a
 clean checkout) has not been started: it takes about 170 minutes, and it
@@ -183,7 +190,13 @@ Closed:
 Open:
 - Release 1.2 (the new outline): not built from a clean checkout yet, so
   the lock's die-area goal of 45,400 um2 is met only on development runs.
-  ROUTE_R10_OPEN
+  Setup at func SS on that outline is the blocking item: the request queue 2
+  paths (`group_tag` to `read_pointer`, `req_ready`) are launched in the
+  clock tree's east half and captured in its west half, about 60 ps apart,
+  over a long haul, and the closing repairs' pin swaps lose more than they
+  gain once routed. Next: closing repairs by sizing and Vt only, and the
+  path's registers or the tree's halves brought together; then the
+  release run, which must also re-record `runs/signoff.csv`.
 - The A1 and A2 review rows name route-r8's figures; their release figures
   are still to come.
 - Release 1.1 (release-r3) ran routed repairs whose pin swaps may have left
@@ -250,8 +263,8 @@ Open:
 | static IR drop per rail at the top | 2% | 1.14% (VDD), 1.06% (VSS) (estimate: typical-only macro views) | release-r3 | fe6ac46 |
 | top die area, release 1.2 | at most 45,400 um2 | 44,600.2 um2 (378.00 x 117.99 um), not signed off | route-r8 | 1ec483c |
 | static IR drop per rail at the top, release 1.2's outline | 2% | route-r8 missed: 2.43% (VDD), 2.49% (VSS) at the inner FIFO columns (estimate); met with M9 at 10.8 um: 1.17% (VDD), 1.07% (VSS) on route-r10's second closing trim (estimate; sign-off's `ir` alone) | route-r8, route-r10 | 68d8729, ad4ab4e |
-| setup slack, top, release 1.2's outline | 0 | **missed** on route-r8: -3.6 ps (func SS); ROUTE_R10_SETUP | route-r8 | 68d8729 |
-| clock slew, top, release 1.2's outline | 60 ps | **missed** on route-r8: 78.0 ps at TT (one leaf); ROUTE_R10_SLEW | route-r8 | 68d8729 |
+| setup slack, top, release 1.2's outline | 0 | **missed**: -3.6 ps on route-r8 (func SS); route-r10 did not converge: -14.6 ps in its final report | route-r8 | 68d8729 |
+| clock slew, top, release 1.2's outline | 60 ps | **missed** on route-r8: 78.0 ps at TT (one leaf 92 um long); that leaf is split by the routed trim in route-r10, not yet measured by sign-off | route-r8 | 68d8729 |
 | four-state reset check | pass | XCHECK PASS (own script) | release-r3 | fe6ac46 |
 | hand-off views, both levels | every view | built in 11 minutes, tree clean in the manifest; 12 of 12 hand-off SDC checks equal the project SDC's slack | release-r3 | fe6ac46 |
 | CI (`.ci/run`, clean clone, empty HOME) | pass | ci: 12 passed, 0 failed (about 14 minutes beside a layout run) | ci | 4241e18 |
