@@ -69,3 +69,9 @@ setup -14.570 ps at func SS (TNS -77.3 ps), +97.3 ps at TT and +134.5 ps at
 FF; hold +27.0 ps at SS, +17.5 ps at TT and +9.95 ps at FF in func, +10.0 ps
 at FF in shift; 36,509 cells (LVT 30.7%, RVT 58.2%, SLVT 11.1%). Sign-off
 was not run whole on it, since setup misses.
+
+Own ``clock_skew`` on the flow's final netlist and extraction: at FF every
+scheduled pin within 7.5 ps of its plan (PASS, skew 58.7 ps); at SS 16 of
+18 within 15 ps, with hit store 3's first buffer 25.6 ps and result FIFO 3
+21.2 ps late (FAIL), skew 66.8 ps, ``core_clk`` insertion 404.9 ps at SS.
+Route-r8 missed by 36.4 ps at SS and 25.1 ps at FF.

@@ -50,7 +50,9 @@ outline, with the partition and the top's synthesis of release 1.1:
   -15.0 ps, and each mission pass at SS, repairing mostly by pin swaps on
   the request queue 2 paths, read worse once its changes were routed
   (-23.7 ps after the first); its final report reads -14.6 ps at func SS, with
-  hold met (+10.0 ps at FF). Its record is runs/route-r10.rst.
+  hold met (+10.0 ps at FF). The skew schedule met at FF (every pin within
+  7.5 ps) and missed at SS at two pins (hit store 3, 25.6 ps; result FIFO 3,
+  21.2 ps). Its record is runs/route-r10.rst.
 
 The release run (`make signoff SIGNOFF_FLAGS=--release; make handoff` from a
 clean checkout) has not been started: it takes about 170 minutes, and it
