@@ -19,10 +19,12 @@ route-r9 was the same build without the M9 change and the leaf split; it was
 stopped in its routed trim, once route-r8's sign-off had read the IR drop.
 The placement (33,094 cells, WNS -7.7 ps) and the clock tree (WNS -15.5 ps)
 came out as in route-r8, since the grid changed only M9. Flow at 14 threads,
-beside CI for its first 15 minutes. The global route's stamp was written
-again by hand after the leaf split and its setting were added during the
-run: the global route's trim only reports, and the split acts only on the
-routed database.
+beside CI for its first 15 minutes. The leaf split and its setting were
+committed while the run was in its global route, and the routed trim and
+every later stage used them. The global route's stamp predates them, so the
+next ``make`` runs the top again from its global route; that stage's trim
+only reports, and the split acts only on the routed database, so its
+database would be the same.
 
 Routed trim: ``clknet_leaf_56_core_clk`` (99.2 ps of slew at SS, pins over
 96.6 um) was split 12 and 12; register mean 375.0 ps at SS over 9,161
@@ -75,3 +77,5 @@ scheduled pin within 7.5 ps of its plan (PASS, skew 58.7 ps); at SS 16 of
 18 within 15 ps, with hit store 3's first buffer 25.6 ps and result FIFO 3
 21.2 ps late (FAIL), skew 66.8 ps, ``core_clk`` insertion 404.9 ps at SS.
 Route-r8 missed by 36.4 ps at SS and 25.1 ps at FF.
+
+The routed top (its final database): ``runs/bonaire_hsm_final_route-r10.png``.

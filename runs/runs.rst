@@ -311,6 +311,16 @@ the macros' typical-only timing view are estimates.
      - 0
      - 5,004.4
      - 1ec483c to 68d8729
+   * - route-r10
+     - ``bonaire_hsm``
+     - release 1.2's outline with M9 at 10.8 um, setup repaired to 15 ps, a second closing trim and long clock leaves split: IR drop met (1.17% VDD, 1.07% VSS, sign-off's ``ir`` alone); setup did not converge in the closing passes; schedule met at FF, two misses at SS; sign-off not run whole
+     - -14.6
+     - -77.3
+     - +9.95 (FF)
+     - 0
+     - 0 (router; sign-off's drc not run)
+     - not measured
+     - ad4ab4e
 
 Records: ``place-r1.rst`` (first placement of both levels), ``bench-r1.rst``
 (the workload against the join's throughput), ``mutants-r1.rst`` (mutants and

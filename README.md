@@ -199,14 +199,24 @@ Open:
   gain once routed. Next: closing repairs by sizing and Vt only, and the
   path's registers or the tree's halves brought together; then the
   release run, which must also re-record `runs/signoff.csv`.
+- `signoff/pending` lists each miss of the current head with its figure:
+  `bonaire_hsm:slack` (-14.6 ps, route-r10), `bonaire_hsm:clocks` (78.0 ps,
+  route-r8), `bonaire_hsm:record` (the new outline's figures, not yet
+  recorded) and the own `clock_skew` row.
 - The A1 and A2 review rows name route-r8's figures; their release figures
   are still to come.
+- Skew schedule on release 1.2's outline: route-r10 misses at SS at two
+  pins (hit store 3's first buffer 25.6 ps, result FIFO 3 21.2 ps), every pin
+  within 7.5 ps at FF; the fifth attempt, in `signoff/pending`.
+- Clock slew on release 1.2's outline: route-r8's long leaf (78.0 ps at TT)
+  is split by the routed trim since ad4ab4e; sign-off's `clocks` check has
+  not been run on route-r10, nor has sign-off whole, since its setup misses.
 - Release 1.1 (release-r3) ran routed repairs whose pin swaps may have left
   wires on the old pins, since until f268b6a the reroute step counted only
   cells that changed master or place (route-r8 found it; release-r3 swapped
   pins on 37 cells in its routed repair and 7 in a closing pass, alongside
-  800 and 133 nets routed again). Sign-off's `lvs`, `drc` and `rebuilt`
-  passed on it; whether every swapped pin's nets were among those routed
+  800 and 133 nets routed again). Sign-off's `lvs` and `drc` passed on it
+  (`rebuilt` was not applicable); whether every swapped pin's nets were among those routed
   again was not checked.
 - Skew schedule (release 1.1), flat: request FIFO 3 at 15.7 ps off plan at SS, and the
   `cfg_clk` gate and `cfg_clk_out` at 18.1 and 17.7 ps off the 0.6 rule's
@@ -265,8 +275,9 @@ Open:
 | static IR drop per rail at the top | 2% | 1.14% (VDD), 1.06% (VSS) (estimate: typical-only macro views) | release-r3 | fe6ac46 |
 | top die area, release 1.2 | at most 45,400 um2 | 44,600.2 um2 (378.00 x 117.99 um), not signed off | route-r8 | 1ec483c |
 | static IR drop per rail at the top, release 1.2's outline | 2% | route-r8 missed: 2.43% (VDD), 2.49% (VSS) at the inner FIFO columns (estimate); met with M9 at 10.8 um: 1.17% (VDD), 1.07% (VSS) on route-r10's second closing trim (estimate; sign-off's `ir` alone) | route-r8, route-r10 | 68d8729, ad4ab4e |
-| setup slack, top, release 1.2's outline | 0 | **missed**: -3.6 ps on route-r8 (func SS); route-r10 did not converge: -14.6 ps in its final report | route-r8 | 68d8729 |
+| setup slack, top, release 1.2's outline | 0 | **missed**: -3.6 ps on route-r8 (func SS); route-r10 did not converge: -14.6 ps in its final report (sign-off's view of timing; hold met, +10.0 ps at FF) | route-r8, route-r10 | 68d8729, ad4ab4e |
 | clock slew, top, release 1.2's outline | 60 ps | **missed** on route-r8: 78.0 ps at TT (one leaf 92 um long); that leaf is split by the routed trim in route-r10, not yet measured by sign-off | route-r8 | 68d8729 |
+| scheduled clock pins, release 1.2's outline | 15 ps at SS and FF (FF offsets from each branch's ratio) | **missed** at SS: hit store 3's first buffer 25.6 ps, result FIFO 3 21.2 ps, the other 16 within 15 ps; FF: all 18 within 7.5 ps (own script, flow's files) | route-r10 | ad4ab4e |
 | four-state reset check | pass | XCHECK PASS (own script) | release-r3 | fe6ac46 |
 | hand-off views, both levels | every view | built in 11 minutes, tree clean in the manifest; 12 of 12 hand-off SDC checks equal the project SDC's slack | release-r3 | fe6ac46 |
 | CI (`.ci/run`, clean clone, empty HOME) | pass | ci: 12 passed, 0 failed (about 14 minutes beside a layout run) | ci | 4241e18 |
