@@ -280,7 +280,7 @@ Open:
 | scheduled clock pins, release 1.2's outline | 15 ps at SS and FF (FF offsets from each branch's ratio) | **missed** at SS: hit store 3's first buffer 25.6 ps, result FIFO 3 21.2 ps, the other 16 within 15 ps; FF: all 18 within 7.5 ps (own script, flow's files) | route-r10 | ad4ab4e |
 | four-state reset check | pass | XCHECK PASS (own script) | release-r3 | fe6ac46 |
 | hand-off views, both levels | every view | built in 11 minutes, tree clean in the manifest; 12 of 12 hand-off SDC checks equal the project SDC's slack | release-r3 | fe6ac46 |
-| CI (`.ci/run`, clean clone, empty HOME) | pass | ci: 12 passed, 0 failed (about 14 minutes beside a layout run) | ci | 4241e18 |
+| CI (`.ci/run`, clean clone, empty HOME) | pass | ci: 12 passed, 0 failed, about 11 minutes on an idle machine (14 minutes on 4241e18 beside a layout run) | ci | 6d6c47b |
 
 Figures at the top rest on the macros'
 typical-only view with a 10% derate, so they are estimates.
@@ -299,8 +299,9 @@ blocks' arrangement and orientations, the outer channel, the gap of finding
 A1, the port rows) and their failing demonstration (layer 0's hit stores at
 release 1.1's place, `tests/cases/top_plan_a1_gap.tcl`),
 `signoff run --early` on the placed partition and the synthesized top, and
-the four-state reset check. It took about 14 minutes in a clean clone on
-commit 4241e18, beside a layout run; it ends with `ci: 12 passed, 0 failed`.
+the four-state reset check. It took about 11 minutes in a clean clone of
+commit 6d6c47b with an empty HOME (14 minutes on 4241e18 beside a layout
+run); it ends with `ci: 12 passed, 0 failed`.
 
 `make signoff` rebuilds every level from the committed files to GDS and runs
 `signoff run` whole at both levels and the project's own checks: the
