@@ -696,6 +696,39 @@ mission passes at SS therefore give the four partition heads 15 ps more
 input budget, counted from the reference register that the constraints
 chose.
 
+Clock skew between the tree's leaves costs the top's longest paths. In
+route-r10 the worst path at SS, request queue 2's group tag to its read
+pointer, was launched from a leaf near the middle of the die that arrives at
+376 ps and captured by a west-edge leaf that arrives at 298 ps; the path's
+own logic and its 190 um haul left it at -14.6 ps in the final report, and
+the mission passes at SS, which size and swap pins, could not recover it.
+The first pass after the two closing trims therefore clocks such registers
+later (useful skew, ``flow/scripts/useful_skew.tcl``): each register whose
+data input is under 15 ps of setup slack at SS (``close(skew_target)``),
+whose own output paths keep at least 20 ps (``close(skew_launch_margin)``)
+and whose hold at SS keeps at least 45 ps (``close(skew_hold_floor)``) moves
+from its leaf net to a buffer of its own, fed from that leaf and placed at
+the centre of the registers of that leaf that it clocks. The registers of
+one leaf share the buffer; each of three masters (BUFx4, BUFx3 and BUFx2)
+is tried and timed, and the one kept raises the group's worst data slack
+most while both floors hold and the clock slew at its pins stays within
+62 ps. Hold counts at the scan input as well as the data input, since
+mission mode times both. A trial times the buffer without its output wire:
+in the first trial an HB1xp67, chosen for six queue heads, read 76.2 ps once
+routed where the trial had gained 32.2 ps of data slack with it, and the
+heads' scan inputs then missed hold by up to 29.6 ps at SS, so the weak
+delay cells are not among the masters. The floor at SS stands for hold at FF, which this session does
+not time: on route-r10 the registers concerned had 39 to 41 ps less hold at
+FF than at SS, and a buffer's delay at FF is about 0.6 of its delay at SS,
+so 45 ps at SS leaves about 16 ps at FF for the least of them, above the
+10 ps hold margin, and the hold passes at FF and in shift mode follow. The
+registers concerned are read pointers and heads of the request queues and
+the tag error flags, on leaves that arrive early. The pass does not bound
+the registers' new clock arrival itself; the ``core_clk`` skew and insertion
+stay the own flat check's to measure. The scheduled pins are untouched, and
+the register mean that their offsets count from moves by a few dozen
+registers' delay over some 5,400 registers.
+
 The closing passes read the parasitics before the constraints, as sign-off
 does, so that the register-mean reference of the port budgets is chosen on
 the extraction, and read them once more after the constraints, whose

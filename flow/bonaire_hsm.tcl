@@ -312,10 +312,32 @@ set eco(corners) {SS FF}
 # moves it (route-r6: close 7 left +16.0 ps in its view and the routed result read -10.9 ps
 # there); then mission mode at SS once more, since the shift passes' hold buffers lengthen mission
 # paths at SS (route-r8: +0.6 ps after close 2 and -0.8 ps after close 7, in the final report).
+# After the trims, a skew pass clocks later the registers that miss setup at SS where their own
+# output paths have slack to give (close(skew_*) below), ahead of every hold pass. In route-r10
+# the worst path, request queue 2's group tag to its read pointer, was captured by a west-edge
+# leaf about 80 ps before the leaf that launched it; the mission passes at SS took it from -17.1
+# to -5.1 ps in their own view, and the final report read -14.6 ps.
 # Passes that changed nothing in both route-r7 and release-r3 are left out: slew
 # at FF and mission mode at TT. A pass that finds nothing writes its input unchanged, so the
 # database is the same without them.
-set close(passes) {trim trim func:SS func:FF shift:SS shift:TT shift:FF shift:SS func:SS func:SS}
+set close(passes) {trim trim skew:SS func:SS func:FF shift:SS shift:TT shift:FF shift:SS func:SS func:SS}
+# Useful skew at the registers (flow/scripts/useful_skew.tcl), in the skew passes at SS: a register
+# under this setup slack (ps) at its data input is clocked later by a buffer of its own where its
+# output paths keep close(skew_launch_margin) and its hold at SS keeps close(skew_hold_floor). On
+# route-r10 the 11 registers under +5 ps at SS were read pointers of request queues 2 and 3, the
+# tag error flags and two queue heads, clocked by west-edge leaves that arrive up to 80 ps before
+# the leaves that launch their paths; their output paths had 44 to 473 ps of slack and their hold
+# was 72.9 to 118.7 ps at SS and 32.4 to 57.6 ps at FF. Hold at FF lay 39 to 41 ps under hold at SS
+# for the read pointers and flags, and a buffer's delay at FF is about trim(ff_ratio) of its
+# delay at SS, so a floor of 45 ps at SS leaves about 16 ps at FF for the least of them
+# (0.4 x 72.9 - 13), above eco(hold_margin), before the hold passes that follow.
+set close(skew_target) 15
+set close(skew_launch_margin) 20
+set close(skew_hold_floor) 45
+# Buffers only: a trial times the new buffer without its output wire, and the HB1xp67 that the
+# first trial chose for six queue heads read 76.2 ps once routed, where the trial had gained
+# 32.2 ps of data slack with it.
+set close(skew_cells) {BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 # A mission pass at SS repairs setup to this margin (ps) once its slack is below eco(slack_margin): route-r8's
 # last passes met +4.5 and +5.3 ps in their own view at the routed repair's 5 ps, and read -7.8
 # and -0.1 ps once their changes were routed.

@@ -181,7 +181,7 @@ define close_pass
 build/$(1)/stamps/close$(2).md5: FORCE build/$(1)/$(4).odb
 	@$(STAMP) $$@ synth,floorplan,place,cts,route,trim,eco,close flow/$(1).tcl build/$(1)/$(4).odb \
 	  constraints/$(1).func.sdc constraints/$(1).shift.sdc $(BACK_SCRIPTS) flow/scripts/eco_extract.tcl \
-	  flow/scripts/reroute.tcl $(if $(filter trim,$(3)),,flow/scripts/close.tcl) $(clock_trim_$(1))
+	  flow/scripts/reroute.tcl $(if $(filter trim,$(3)),,flow/scripts/close.tcl flow/scripts/useful_skew.tcl) $(clock_trim_$(1))
 
 build/$(1)/7_4_close$(2).odb: build/$(1)/stamps/close$(2).md5
 	@echo "$(1): close $(2) $(3)"

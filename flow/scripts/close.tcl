@@ -3,6 +3,7 @@ source $::env(FLOW_DIR)/scripts/corners.tcl
 source $::env(FLOW_DIR)/scripts/clocks.tcl
 source $::env(FLOW_DIR)/scripts/schedule.tcl
 source $::env(FLOW_DIR)/scripts/reroute.tcl
+source $::env(FLOW_DIR)/scripts/useful_skew.tcl
 set ::clock_tree_built 1
 
 # Closing passes on the routed and trimmed database, one mode and one corner a session, each
@@ -11,6 +12,8 @@ set ::clock_tree_built 1
 #               among buffers near them (the routed repair's estimate missed a 92-pin net whose
 #               route reached 378 ps at its far loads in signoff-r7)
 #   func        setup repair at the slow corner, hold repair at every corner
+#   skew        registers that miss setup clocked later where their own output paths have slack
+#               to give (flow/scripts/useful_skew.tcl)
 #   shift       hold repair of the scan paths, with the clock gates that scan_en holds open
 #               passing the test clock (OpenSTA passes no rising edge through an ICG whose SE is
 #               held at 1, which left the AXI4-Lite registers' scan inputs unrepaired)
@@ -145,7 +148,13 @@ proc split_loads {net count} {
 
 global_route -start_incremental
 set changed 0
-if {$pass eq "electrical"} {
+set skew_nets {}
+if {$pass eq "skew"} {
+  set skew_nets [useful_skew $tag]
+  if {[llength $skew_nets]} {
+    incr changed
+  }
+} elseif {$pass eq "electrical"} {
   # every load over the limit less the margin, in this corner's view
   set limit [expr {$close(max_slew) * (1.0 - $close(slew_margin) / 100.0)}]
   set_max_transition $limit [current_design]
@@ -211,5 +220,5 @@ if {$pass eq "electrical"} {
 }
 
 utl::info FLW 83 "close: $tag, $changed repairs"
-legalise_and_reroute $before $tag
+legalise_and_reroute $before $tag $skew_nets
 save_checkpoint $build/$target.odb
