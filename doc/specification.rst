@@ -712,12 +712,14 @@ the centre of the registers of that leaf that it clocks. The registers of
 one leaf share the buffer; each of three masters (BUFx4, BUFx3 and BUFx2)
 is tried and timed, and the one kept raises the group's worst data slack
 most while both floors hold and the clock slew at its pins stays within
-62 ps. Hold counts at the scan input as well as the data input, since
-mission mode times both. A trial times the buffer without its output wire:
-in the first trial an HB1xp67, chosen for six queue heads, read 76.2 ps once
-routed where the trial had gained 32.2 ps of data slack with it, and the
-heads' scan inputs then missed hold by up to 29.6 ps at SS, so the weak
-delay cells are not among the masters. The floor at SS stands for hold at FF, which this session does
+62 ps. The floor counts at the data input. Mission mode also times the
+scan input's hold, which is 29 to 50 ps at SS behind a chain neighbour; a
+hold buffer there lengthens no mission path, so the hold passes that follow
+mend it. A trial times the buffer without its output wire: in the first
+trial an HB1xp67, chosen for six queue heads, read 76.2 ps once routed where
+the trial had gained 32.2 ps of data slack with it, and the heads' scan
+inputs then missed hold by up to 29.6 ps at SS, so the weak delay cells are
+not among the masters. The floor at SS stands for hold at FF, which this session does
 not time: on route-r10 the registers concerned had 39 to 41 ps less hold at
 FF than at SS, and a buffer's delay at FF is about 0.6 of its delay at SS,
 so 45 ps at SS leaves about 16 ps at FF for the least of them, above the

@@ -338,6 +338,9 @@ set close(skew_hold_floor) 45
 # first trial chose for six queue heads read 76.2 ps once routed, where the trial had gained
 # 32.2 ps of data slack with it.
 set close(skew_cells) {BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+# a second round gives a group that still misses a second buffer behind the first: one buffer
+# gained 11.5 to 23.3 ps of data slack in the trials on route-r10's second closing trim
+set close(skew_rounds) 2
 # A mission pass at SS repairs setup to this margin (ps) once its slack is below eco(slack_margin): route-r8's
 # last passes met +4.5 and +5.3 ps in their own view at the routed repair's 5 ps, and read -7.8
 # and -0.1 ps once their changes were routed.

@@ -7,8 +7,10 @@
 # registers of one leaf net share one buffer. Each buffer master in close(skew_cells) is tried in
 # turn and timed; the one kept brings the group's worst data slack highest while the group's
 # worst output slack stays at close(skew_launch_margin) or more and its worst hold slack at this
-# corner, at the data and scan inputs, at close(skew_hold_floor) or more, with the clock slew at
+# corner at its data inputs at close(skew_hold_floor) or more, with the clock slew at
 # its pins within cts(trim_leaf_slew). A group that no master improves by 2 ps is left as it was.
+# The search runs close(skew_rounds) times: in a later round a group that still misses is found
+# on its own buffer's net and gets a second buffer behind the first.
 #
 # The trials keep the extraction as read: the new buffer's input has no wire on the leaf net and
 # its output net has none, so a trial reads the buffer slightly fast; the next pass times the
@@ -53,20 +55,13 @@ proc skew_group_slacks {names} {
   return [list $data $output $hold]
 }
 
-# Hold of a register at its data and scan inputs: mission mode times the scan input's hold as
-# well (the first trial, on route-r10's second closing trim, kept hold at D and read -29.6 ps at
-# a queue head's scan input once routed).
+# Hold of a register at its data input. Mission mode times the scan input's hold as well, but a
+# hold buffer there lengthens no mission path, so that is left to the hold passes that follow:
+# counted here, the scan inputs, with 29 to 50 ps of hold at SS behind their chain neighbours,
+# left 12 registers without room and 8 of 13 leaf groups unchanged on route-r10's second closing
+# trim, read pointers missing by up to 26.9 ps among them, while their data inputs had 72 to 80.
 proc skew_hold_slack {name} {
-  set worst ""
-  foreach pin_name {D SI} {
-    set pin [get_pins -quiet $name/$pin_name]
-    if {$pin eq ""} continue
-    set slack [skew_pin_slack $pin min]
-    if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
-      set worst $slack
-    }
-  }
-  return $worst
+  return [skew_pin_slack [get_pins $name/D] min]
 }
 
 proc skew_output_pin {name} {
@@ -170,56 +165,63 @@ proc useful_skew {tag} {
   set block [ord::get_db_block]
   set ::skew_index 0
   set ::skew_idle {}
-  set groups [skew_candidates]
-  # worst group first
-  set order {}
-  dict for {net names} $groups {
-    lappend order [list [lindex [skew_group_slacks $names] 0] $net]
-  }
   set changed {}
   set rows {}
-  foreach entry [lsort -real -index 0 $order] {
-    set net_name [lindex $entry 1]
-    set names [dict get $groups $net_name]
-    set net [$block findNet $net_name]
-    lassign [skew_group_slacks $names] data output hold
-    set best ""
-    set best_data $data
-    foreach master $close(skew_cells) {
-      set buffer [skew_insert $net $names $master]
-      lassign [skew_group_slacks $names] trial_data trial_output trial_hold
-      set trial_slew [skew_group_slew $names]
-      skew_remove $buffer $net $names
-      if {$trial_output < $close(skew_launch_margin) || $trial_hold < $close(skew_hold_floor)
-          || $trial_slew > $cts(trim_leaf_slew)} continue
-      if {$trial_data > $best_data + 2.0} {
-        set best $master
-        set best_data $trial_data
+  set groups_seen 0
+  for {set round 1} {$round <= $close(skew_rounds)} {incr round} {
+    set groups [skew_candidates]
+    incr groups_seen [dict size $groups]
+    # worst group first
+    set order {}
+    dict for {net names} $groups {
+      lappend order [list [lindex [skew_group_slacks $names] 0] $net]
+    }
+    set moved 0
+    foreach entry [lsort -real -index 0 $order] {
+      set net_name [lindex $entry 1]
+      set names [dict get $groups $net_name]
+      set net [$block findNet $net_name]
+      lassign [skew_group_slacks $names] data output hold
+      set best ""
+      set best_data $data
+      foreach master $close(skew_cells) {
+        set buffer [skew_insert $net $names $master]
+        lassign [skew_group_slacks $names] trial_data trial_output trial_hold
+        set trial_slew [skew_group_slew $names]
+        skew_remove $buffer $net $names
+        if {$trial_output < $close(skew_launch_margin) || $trial_hold < $close(skew_hold_floor)
+            || $trial_slew > $cts(trim_leaf_slew)} continue
+        if {$trial_data > $best_data + 2.0} {
+          set best $master
+          set best_data $trial_data
+        }
       }
+      if {$best eq ""} {
+        utl::info FLW 92 [format "useful skew, round %d: %s, %d registers at %.1f ps, left as they were" \
+          $round $net_name [llength $names] $data]
+        lappend rows [list $round $net_name [llength $names] none $data $data $output $output $hold $hold]
+        continue
+      }
+      set buffer [skew_insert $net $names $best]
+      lassign [skew_group_slacks $names] after_data after_output after_hold
+      utl::info FLW 93 [format "useful skew, round %d: %s, %d registers behind %s (%s): data %.1f to %.1f ps, output %.1f to %.1f, hold %.1f to %.1f" \
+        $round $net_name [llength $names] [$buffer getName] $best $data $after_data $output $after_output $hold $after_hold]
+      lappend rows [list $round $net_name [llength $names] $best $data $after_data $output $after_output $hold $after_hold]
+      lappend changed $net [[$buffer findITerm Y] getNet]
+      incr moved
     }
-    if {$best eq ""} {
-      utl::info FLW 92 [format "useful skew: %s, %d registers at %.1f ps, left as they were" \
-        $net_name [llength $names] $data]
-      lappend rows [list $net_name [llength $names] none $data $data $output $output $hold $hold]
-      continue
-    }
-    set buffer [skew_insert $net $names $best]
-    lassign [skew_group_slacks $names] after_data after_output after_hold
-    utl::info FLW 93 [format "useful skew: %s, %d registers behind %s (%s): data %.1f to %.1f ps, output %.1f to %.1f, hold %.1f to %.1f" \
-      $net_name [llength $names] [$buffer getName] $best $data $after_data $output $after_output $hold $after_hold]
-    lappend rows [list $net_name [llength $names] $best $data $after_data $output $after_output $hold $after_hold]
-    lappend changed $net [[$buffer findITerm Y] getNet]
+    if {!$moved} break
   }
   foreach {buffer output} $::skew_idle {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $output
   }
   set handle [open $build/reports/$tag.skew.tsv w]
-  puts $handle "leaf_net\tregisters\tbuffer\tdata_before_ps\tdata_after_ps\toutput_before_ps\toutput_after_ps\thold_before_ps\thold_after_ps"
+  puts $handle "round\tleaf_net\tregisters\tbuffer\tdata_before_ps\tdata_after_ps\toutput_before_ps\toutput_after_ps\thold_before_ps\thold_after_ps"
   foreach row $rows {
-    puts $handle [join [list {*}[lrange $row 0 2] {*}[lmap value [lrange $row 3 end] {format %.1f $value}]] \t]
+    puts $handle [join [list {*}[lrange $row 0 3] {*}[lmap value [lrange $row 4 end] {format %.1f $value}]] \t]
   }
   close $handle
-  utl::info FLW 94 "useful skew: [expr {[llength $changed] / 2}] of [dict size $groups] leaf groups clocked later"
+  utl::info FLW 94 "useful skew: [expr {[llength $changed] / 2}] buffers for $groups_seen leaf groups in $close(skew_rounds) rounds at most"
   return $changed
 }
