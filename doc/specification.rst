@@ -719,8 +719,13 @@ mend it. A trial times the buffer without its output wire: in the first
 trial an HB1xp67, chosen for six queue heads, read 76.2 ps once routed where
 the trial had gained 32.2 ps of data slack with it, and the heads' scan
 inputs then missed hold by up to 29.6 ps at SS, so the weak delay cells are
-not among the masters. The floor at SS stands for hold at FF, which this session does
-not time: on route-r10 the registers concerned had 39 to 41 ps less hold at
+not among the masters. The search then runs once more, and a group that
+still misses gets a second buffer behind its first: on route-r10's second
+closing trim (route-r11) the two rounds placed 22 buffers (14 in the
+first), and setup
+at SS went from -17.1 to +15.3 ps once they were routed, with the scan
+inputs' hold at -18.7 ps at SS left to the hold passes. The floor at SS
+stands for hold at FF, which this session does not time: on route-r10 the registers concerned had 39 to 41 ps less hold at
 FF than at SS, and a buffer's delay at FF is about 0.6 of its delay at SS,
 so 45 ps at SS leaves about 16 ps at FF for the least of them, above the
 10 ps hold margin, and the hold passes at FF and in shift mode follow. The
@@ -728,8 +733,8 @@ registers concerned are read pointers and heads of the request queues and
 the tag error flags, on leaves that arrive early. The pass does not bound
 the registers' new clock arrival itself; the ``core_clk`` skew and insertion
 stay the own flat check's to measure. The scheduled pins are untouched, and
-the register mean that their offsets count from moves by a few dozen
-registers' delay over some 5,400 registers.
+the register mean that their offsets count from moves by about 0.1 ps
+(40 of its 9,161 registers, each some 20 to 45 ps later).
 
 The closing passes read the parasitics before the constraints, as sign-off
 does, so that the register-mean reference of the port budgets is chosen on

@@ -1,18 +1,18 @@
 name,figure,value
 bonaire_hsm,bench_event_cycles,1048
-bonaire_hsm,cell_area_um2,5091.82
-bonaire_hsm,core_area_um2,53478.3
-bonaire_hsm,die_area_um2,54602.1
+bonaire_hsm,cell_area_um2,5000.4
+bonaire_hsm,core_area_um2,43533.5
+bonaire_hsm,die_area_um2,44600.2
 bonaire_hsm,excepted_endpoints,24
 bonaire_hsm,exceptions,7
-bonaire_hsm,hold_slack_ns,0.004341
+bonaire_hsm,hold_slack_ns,0.010013
 bonaire_hsm,max_delays_ns,0.891
 bonaire_hsm,period_ns,0.89107
-bonaire_hsm,power_mw,135.814
-bonaire_hsm,setup_slack_ns,0.011695
+bonaire_hsm,power_mw,123.903
+bonaire_hsm,setup_slack_ns,0.015221
 bonaire_hsm,synth_cells,28360
 bonaire_hsm,timed_endpoints,24703
-bonaire_hsm,wire_length_um,271594
+bonaire_hsm,wire_length_um,278932
 hsm_layer,bench_event_cycles,1048
 hsm_layer,cell_area_um2,3022.52
 hsm_layer,core_area_um2,4610.2
