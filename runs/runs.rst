@@ -321,6 +321,16 @@ the macros' typical-only timing view are estimates.
      - 0 (router; sign-off's drc not run)
      - not measured
      - ad4ab4e
+   * - route-r11
+     - ``bonaire_hsm``
+     - route-r10 from its second closing trim with useful skew at the registers (22 buffers) ahead of the hold passes: setup met; sign-off as a development run with ``--record``: 26 checks passed (drc, lvs, ir 1.18% VDD and 1.23% VSS, clock slew 46.0 ps at TT), the rest failing only on pending rows that it emptied and on ``levels``; own checks 12 of 13 (skew schedule at SS)
+     - +15.2
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 5,000.4
+     - f6f13c8
 
 Records: ``place-r1.rst`` (first placement of both levels), ``bench-r1.rst``
 (the workload against the join's throughput), ``mutants-r1.rst`` (mutants and
@@ -352,7 +362,8 @@ chains moved on the routed extraction), ``release-r3.rst`` (release 1.1
 from a clean checkout of fe6ac46), ``route-r8.rst`` (the top on release
 1.2's outline, judged at placement and global route, routed and signed off
 as a development run) and ``route-r10.rst`` (the top on that outline with
-the denser M9 grid, the setup headroom and the second closing trim).
+the denser M9 grid, the setup headroom and the second closing trim) and
+``route-r11.rst`` (useful skew at the registers in the closing passes).
 route-r5c is recorded in ``route-r5.rst``.
 
 signoff-r2 ran on a partition database built with commit 4893c7e. Later
