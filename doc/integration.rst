@@ -30,8 +30,17 @@ own integration and for checking its abstract.
    :start-after: .. begin pins
    :end-before: .. end pins
 
+The block is 378.00 x 117.99 um (44,600 um\ :sup:`2`) from release 1.2 on;
+release 1.1 was 378.00 x 144.45 um. The four partitions stand in a row along
+the south edge, the eight hit-store macros above them, and each edge's four
+FIFOs as a block of two columns by two rows in the same band: at the west
+edge the request FIFOs of layers 0 (outer) and 1 (inner) in the bottom row
+and of layers 2 and 3 above them, and the result FIFOs so at the east edge.
 The road requests enter at the west edge beside the four request queues, and
-the results leave at the east edge beside the four result queues. Each
+the results leave at the east edge beside the four result queues; each
+FIFO's request or result pins lie within the height of its own row of the
+block (73.44 to 90.24 um from the south edge for layers 0 and 1, 92.88 to
+109.68 um for layers 2 and 3). Each
 layer's links enter at the south edge under its partition, in link order from
 west to east, so the receiver of layer ``K`` sits south of partition ``K``.
 The AXI4-Lite, clock, reset and scan pins are at the north edge center.

@@ -42,6 +42,17 @@ if {[info exists ::env(BREAK_HOLD_NAMES)]} {
   }
 }
 
+# deliberate bad input: every buffer renamed in memory as a hold buffer, as if hold repair had
+# bought them all
+if {[info exists ::env(BREAK_HOLD_SHARE)]} {
+  set index 0
+  foreach inst [$block getInsts] {
+    if {[string match BUF* [[$inst getMaster] getName]] && ![regexp {^hold[0-9]+} [$inst getName]]} {
+      $inst rename hold[expr {90000000 + [incr index]}]
+    }
+  }
+}
+
 # buffers by the name their origin gives them; synthesis names its cells _N_
 proc buffer_origin {name} {
   foreach {pattern origin} {

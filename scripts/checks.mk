@@ -110,6 +110,10 @@ own-checks-selftest:
 	  SCHEDULE=$(OWN_OUT)/selftest/changed_ff_offset.tsv $(OWN_STA) scripts/clock_skew.tcl,offset_ff_ps .* departs from the FF rule) \
 	$(call own_refuse,clock_skew_gate_at_old_ratio,$(call own_flat_env,FF) OUT=$(OWN_OUT)/selftest MODE=func CORNER=FF \
 	  SCHEDULE=$(OWN_OUT)/selftest/gate_at_old_ratio.tsv $(OWN_STA) scripts/clock_skew.tcl,u_cfg_gate.*offset_ff_ps -75 departs from the FF rule) \
+	$(call own_refuse,clock_skew_late_register,$(call own_flat_env,SS) OUT=$(OWN_OUT)/selftest MODE=func CORNER=SS \
+	  BAD_LATE_REGISTER=1 $(OWN_STA) scripts/clock_skew.tcl,core_clk skew .*FAIL) \
+	$(call own_refuse,clock_insertion_late_register,$(call own_flat_env,SS) OUT=$(OWN_OUT)/selftest MODE=func CORNER=SS \
+	  BAD_LATE_REGISTER=1 $(OWN_STA) scripts/clock_skew.tcl,insertion core_clk .*FAIL) \
 	$(call own_refuse,scan_shift_cut_chain,$(PYTHON) scripts/scan_shift.py --top hsm_layer --cut \
 	  --netlist $(NETLIST_hsm_layer) --out $(OWN_OUT)/selftest/scan_cut,SCAN FAIL) \
 	$(call own_refuse,scan_poison_si,$(PYTHON) scripts/scan_shift.py --top hsm_layer --poison --poison-pin SI \
@@ -120,6 +124,8 @@ own-checks-selftest:
 	  FAIL .*final.v differs) \
 	$(call own_refuse,cell_mix_slvt,ODB=$(ODB_hsm_layer) HOLD_LIMIT_PCT=8 BREAK_SLVT=1 $(OWN_OPENROAD) \
 	  scripts/cell_mix.tcl,FAIL slvt share) \
+	$(call own_refuse,cell_mix_hold_share,ODB=$(ODB_hsm_layer) HOLD_LIMIT_PCT=8 BREAK_HOLD_SHARE=1 $(OWN_OPENROAD) \
+	  scripts/cell_mix.tcl,FAIL hold-buffer share) \
 	echo "own-checks-selftest: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 .PHONY: own-checks own-checks-selftest

@@ -124,6 +124,21 @@ dict for {name clocks} $sinks {
 close $handle
 puts "clock_skew: [dict size $sinks] register clock pins"
 
+# deliberate bad input: one core_clk register taken 300 ps later, as if on a leaf far behind the
+# others, which the skew and the insertion limits must both refuse (at 200 ps, route-r11's first
+# register by name reached 591.9 ps, inside the 595 ps insertion limit)
+if {[flat_setting BAD_LATE_REGISTER 0] eq "1"} {
+  foreach name [lsort [dict keys $sinks]] {
+    set clocks [dict get $sinks $name]
+    if {[dict exists $clocks core_clk] && ![dict exists $clocks cfg_clk]} {
+      dict set clocks core_clk [expr {[dict get $clocks core_clk] + 300.0}]
+      dict set sinks $name $clocks
+      puts "clock_skew: bad input, $name taken 300 ps later"
+      break
+    }
+  }
+}
+
 # insertion delay from the top ports
 set limits {core_clk 595 lnk_clk* 595 cfg_clk 714}
 foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
