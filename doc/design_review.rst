@@ -293,7 +293,10 @@ used of the 418 ps port budgets, and rows above the partitions 30% full.
        floorplan check holds the gaps, on the plan in CI
        (``check-top-plan``, which refuses layer 0's hit stores at release
        1.1's place, 1.26 um from the pin face) and on the placed database.
-       The release run is still to come.
+       Release-r4, the release build: no overflow at the global route,
+       0 routing violations, sign-off's ``drc`` and ``lvs`` passed, and the
+       rows above the partitions at 33.4% standard-cell utilization
+       (``scripts/rows_above.tcl``; release-r3 20.2%).
    * - A2
      - Under one 0.6 ratio the ``cfg_clk`` gate and ``cfg_clk_out`` cannot
        both be within 15 ps at SS and FF. Release-r3: gate -131.5 / -93.1 ps
@@ -317,7 +320,10 @@ used of the 418 ps port budgets, and rows above the partitions 30% full.
        (``own-checks-selftest``, run by hand on route-r8's files): a hit
        store's FF offset moved by 1 ps, and the gate's FF offset at release
        1.1's 0.6 ratio (-75 ps), are each refused as departing from the
-       row's rule. The release run is still to come.
+       row's rule. Release-r4 (the release build's own ``clock_skew``):
+       the gate at -130.5 ps (SS) and -82.8 ps (FF) against -125 and -89,
+       ``cfg_clk_out`` at +10.7 ps and -14.9 ps against 0 and -13, so
+       both pins within 11 ps at both corners.
    * - A3
      - The result FIFOs' +20 ps offset worked against the input hold that it
        named. A later macro clock shortens the hold of the write data:
@@ -346,5 +352,6 @@ used of the 418 ps port budgets, and rows above the partitions 30% full.
      - Figures corrected in the specification's die-height table; the
        45,400 um\ :sup:`2` goal leaves about 2 um for a north channel.
      - The die of route-r8: 378.00 x 117.99 um, 44,600 um\ :sup:`2` in
-       sign-off's ``placement`` figures; the release's record is still to
-       come.
+       sign-off's ``placement`` figures; release-r4, the release build,
+       reads 44,600.2 um\ :sup:`2` (die) and 43,533.5 um\ :sup:`2` (core),
+       and sign-off's ``goals`` check passes on them.

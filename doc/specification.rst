@@ -633,7 +633,8 @@ database: the trim twice more, so that each pin is measured on the routing
 of the routed trim and then on the routing of the first closing trim (in
 route-r8 result FIFO 2's read clock, 5.9 ps off plan after the first
 closing trim in its own view, landed 39 ps earlier once that trim's nets
-were routed again); then setup at SS and hold at SS and FF in mission mode,
+were routed again); then useful skew at the registers at SS (below); then
+setup at SS and hold at SS and FF in mission mode,
 and hold at SS, TT and FF in shift mode, one corner loaded; then hold at SS
 in shift mode once more (see below); then mission mode at SS twice. A pass
 that finds nothing to mend leaves the database as it is, and the passes that

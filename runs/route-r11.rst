@@ -111,7 +111,15 @@ Sign-off (development run, ``--record``, 9 jobs, about 18 minutes)
   (8.61 mV at a clock leaf buffer), against 2% (estimates: the macros' power
   is their Liberty and budget);
 - power 123.9 mW at TT on the workload; die 44,600.2 um2, core 43,533.5 um2,
-  cell area 5,000.4 um2, wire 278,932 um; these are now ``runs/signoff.csv``.
+  cell area 5,000.4 um2, wire 278,932 um. These were committed as
+  ``runs/signoff.csv`` for the release (c0eacf0), and the power figure was
+  wrong for it: this development run had no sign-off run of the partition
+  beside it, so the four partitions counted only by their Liberty views,
+  which carry no power (sign-off's note names ``hsm_layer`` among the
+  macros whose power is only what Liberty states). The same cause gave
+  signoff-r9 its 123.9 mW. With the partition's run beside it, release-r4
+  read 135.85 mW on the same database, and its ``record`` check failed on
+  that figure alone.
 
 It failed ``slack``, ``clocks`` and ``record`` only because nothing failed
 under their pending rows any more (the rows were then removed), and

@@ -8,7 +8,7 @@ bonaire_hsm,exceptions,7
 bonaire_hsm,hold_slack_ns,0.010013
 bonaire_hsm,max_delays_ns,0.891
 bonaire_hsm,period_ns,0.89107
-bonaire_hsm,power_mw,123.903
+bonaire_hsm,power_mw,135.849
 bonaire_hsm,setup_slack_ns,0.015221
 bonaire_hsm,synth_cells,28360
 bonaire_hsm,timed_endpoints,24703
