@@ -1,0 +1,153 @@
+release-r4 and release-r5: release 1.2
+=======================================
+
+release-r4
+----------
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of commit
+c0eacf0 beside the lock folder, with an empty build folder under
+/var/cache, started at 07:20. CI ran beside it for its first 9 minutes (on
+the same commit, ``ci: 12 passed, 0 failed`` in 554 s) and the own checks'
+failing demonstrations of the development tree for 25 minutes.
+
+Stage times, minutes from the start of ``make signoff``, from the end time
+of each stage's log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - release-r4
+     - release-r3
+   * - partition built, with its timing views
+     - 32
+     - 43
+   * - ``hsm_layer`` sign-off (``--release``, 4 jobs)
+     - 43
+     - 56
+   * - top: clock tree
+     - 48
+     - 59
+   * - top: global route and its trim report
+     - 57
+     - 67
+   * - top: detailed route
+     - 62
+     - 73
+   * - top: routed trim and the routed repair at SS and FF
+     - 76
+     - 85
+   * - top: closing passes (11; 10 in release-r3)
+     - 114
+     - 135
+   * - top: final, final report in six sessions, GDS (all layouts built)
+     - 117
+     - 139
+   * - own checks on the flow's final files
+     - 125
+     - 153
+   * - ``bonaire_hsm`` sign-off (``--release``, 11 jobs)
+     - 130
+     - 161
+
+Results:
+
+- ``hsm_layer``: SIGNOFF PASS, 28 passed, ``lock`` judged. Its final
+  netlist and DEF have release-r3's MD5 sums; its GDS is the same size and
+  differs in 1,136 bytes, those read at the first structures lying in the
+  header date fields. Its figures equal release-r3's (21,292 cells, 3,022.5
+  um2, setup +8.145 ps, hold +4.788 ps, 2.9865 mW).
+- ``bonaire_hsm``: SIGNOFF FAIL, 29 passed, failed ``record`` alone:
+  ``power_mw`` read 135.85 against the 123.9 recorded in
+  ``runs/signoff.csv``. That figure came from route-r11's development
+  sign-off, which had no sign-off run of the partition beside it and so
+  counted the four partitions by their Liberty views, which carry no power;
+  release 1.1 read 135.8 mW. Every other check passed, among them ``lock``,
+  ``goals``, ``slack``, ``clocks``, ``ir``, ``drc`` and ``lvs``.
+- The top's final netlist and DEF have route-r11's MD5 sums: the
+  development run repeats the release build exactly.
+- Own checks: 12 of 13 passed; the miss is the skew schedule at SS (the
+  ``clock_skew`` row of ``signoff/pending``). ``make signoff`` therefore
+  ended with status 1, and the script that ran it stopped there, so
+  ``make handoff`` did not run.
+
+The power figure was then written again by sign-off itself on release-r4's
+database (``signoff run --only power --record``, with the partition's run
+beside it: 135.849 mW), and committed (451745f) with documents only.
+
+release-r5
+----------
+
+@@R5@@
+
+Release 1.2 against release 1.1
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (top)
+     - release-r3 (release 1.1)
+     - release-r4 (release 1.2)
+   * - die (um)
+     - 378.00 x 144.45
+     - 378.00 x 117.99
+   * - die area (um2; goal of release 1.2 at most 45,400)
+     - 54,602.1
+     - 44,600.2
+   * - core area (um2)
+     - 53,478.3
+     - 43,533.5
+   * - standard-cell utilization of the rows above the partitions (``scripts/rows_above.tcl``)
+     - 20.2%
+     - 33.4%
+   * - wire (um)
+     - 271,014
+     - 278,932
+   * - placed cells (flow's count)
+     - 37,007
+     - 36,555
+   * - standard-cell area (um2, sign-off's figure)
+     - 5,067.7
+     - 5,000.4
+   * - setup, every mode and corner (ps)
+     - +1.599 (func SS)
+     - +15.221 (func SS)
+   * - hold, every mode and corner (ps)
+     - +7.419 (func and shift FF)
+     - +10.013 (func and shift FF)
+   * - power (mW, TT, workload; estimate)
+     - 135.8
+     - 135.85
+   * - static drop VDD / VSS (limit 2%; estimate)
+     - 1.14% / 1.06%
+     - 1.17% / 1.23%
+   * - clock slew at TT (ps, limit 60)
+     - 48.4
+     - 46.0
+   * - ``core_clk`` skew, flat, SS / FF (ps, limit 100)
+     - 73.5 / 79.8
+     - 98.0 / 70.3
+   * - ``core_clk`` insertion at SS, flat (ps, limit 595)
+     - 406.4
+     - 436.1
+   * - scheduled pins, worst error SS / FF (ps, limit 15)
+     - 15.7 (request FIFO 3) / 18.1 (``cfg_clk`` gate)
+     - 25.5 (hit store 3, first buffer) / 7.5
+   * - hold buffers (own ``cell_mix``, limit 10%)
+     - 258.5 um2, 5.10%
+     - 208.0 um2, 4.16%
+   * - SLVT share (limit 32%)
+     - 10.08%
+     - 11.07%
+   * - ``make signoff`` (minutes)
+     - 161
+     - 130
+
+The partition's figures are the same in both. Release-r3's figures are from
+its record; release 1.2's from release-r4's sign-off report and own checks,
+and from ``scripts/rows_above.tcl`` on both final databases. The skew and
+the insertion rose because the useful-skew pass put ``tag_errors[61]``
+behind two buffers of its own, which made it the latest ``core_clk``
+register (436.1 ps at SS). Figures at the top rest
+on the macros' typical-only views, so they are estimates.
