@@ -10,11 +10,12 @@ what it gets at the pins. Ports, words and registers are specified in the
 Bonaire-HSM interface specification, and the planned clock offsets inside the
 block in the skew schedule.
 
-The top's database of run route-r5c passes sign-off (SIGNOFF PASS, run
-signoff-r12), but it was built stage by stage, not by one rebuild from a
-clean checkout, and no release is made; the open items are listed in the
-project overview (Bonaire-HSM, sections Status and Open). The partition is
-signed off (runs signoff-r6, signoff-r8 and signoff-r10).
+These notes describe release 1.2 (commit 451745f). Its top and its four
+partitions are signed off under the release bars in every mode and corner
+(run release-r5, on the databases that run release-r4 rebuilt from an empty
+build folder); the open items are listed in the project overview
+(Bonaire-HSM, sections Status and Open). Release 1.1 (commit fe6ac46) had
+the same partition and interfaces in a taller outline.
 
 Tables that end with a source line are generated from the run that they name
 and are written again for each release.

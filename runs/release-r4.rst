@@ -78,7 +78,37 @@ beside it: 135.849 mW), and committed (451745f) with documents only.
 release-r5
 ----------
 
-@@R5@@
+``make signoff SIGNOFF_FLAGS=--release; make handoff`` in a clean clone of
+commit 451745f beside the lock folder, on a copy of release-r4's build
+folder (/var/cache, copied with its dates), started at 09:36. 451745f
+differs from c0eacf0 only in the recorded power figure and in documents, so
+no flow stage's inputs changed: every stage was found up to date by content,
+and only the two GDS files were written again, since their rule also follows
+the date of ``flow/scripts/gds.py``. This run is not a rebuild from an
+empty build folder; that rebuild of 451745f is still to be run.
+
+::
+
+    SIGNOFF PASS hsm_layer: 28 passed; not applicable: frozen, macros,
+    antenna, rebuilt, levels, faults
+    SIGNOFF PASS bonaire_hsm: 30 passed; not applicable: frozen, antenna,
+    rebuilt, faults
+
+``lock`` passed at both levels and ``record`` at both against
+``runs/signoff.csv`` as committed. The top's figures are release-r4's:
+setup +15.221 ps (func SS), hold +10.013 ps (func and shift FF), 135.85 mW,
+44,600.2 um2, 278,932 um of wire, clock slew 46.0 ps at TT, static drop
+1.17% VDD and 1.23% VSS (estimates). Own checks 12 of 13, as in release-r4:
+the skew schedule misses at SS (hit store 3's first buffer 25.5 ps, result
+FIFO 3 21.0 ps); at FF every pin is within 7.5 ps. Sign-off and own checks
+took 27 minutes. ``make signoff`` ended with status 2 on that own check,
+and ``make handoff`` then built every view of both levels in 9 minutes; its
+manifest records commit 451745f with the tree clean, and each hand-off SDC
+gives the project SDC's slack at every mode and corner of both levels (12
+of 12; top func SS setup +15.221 ps, FF hold +10.013 ps).
+
+CI: ``.ci/run`` with an empty HOME in a clean clone passed on c0eacf0
+(``ci: 12 passed, 0 failed``, 554 s, beside release-r4).
 
 Release 1.2 against release 1.1
 -------------------------------
