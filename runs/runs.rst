@@ -363,7 +363,9 @@ from a clean checkout of fe6ac46), ``route-r8.rst`` (the top on release
 1.2's outline, judged at placement and global route, routed and signed off
 as a development run) and ``route-r10.rst`` (the top on that outline with
 the denser M9 grid, the setup headroom and the second closing trim) and
-``route-r11.rst`` (useful skew at the registers in the closing passes).
+``route-r11.rst`` (useful skew at the registers in the closing passes) and
+``release-r4.rst`` (release 1.2: the rebuild of c0eacf0, and release-r5,
+the sign-off of 451745f on its build).
 route-r5c is recorded in ``route-r5.rst``.
 
 signoff-r2 ran on a partition database built with commit 4893c7e. Later
