@@ -204,7 +204,7 @@ Open:
 | static IR drop per rail at the top | 2% | 1.17% (VDD), 1.23% (VSS) (estimate: typical-only macro views) | release-r4 | c0eacf0 |
 | four-state reset check | pass | XCHECK PASS (own script) | release-r4 | c0eacf0 |
 | hand-off views, both levels | every view | built in 9 minutes, tree clean in the manifest; 12 of 12 hand-off SDC checks equal the project SDC's slack | release-r5 | 451745f |
-| CI (`.ci/run`, clean clone, empty HOME) | pass | ci: 12 passed, 0 failed, 479 s on 451745f (554 s on c0eacf0 beside release-r4) | ci | 451745f |
+| CI (`.ci/run`, clean clone, empty HOME) | pass | ci: 12 passed, 0 failed, 479 s on 451745f and 501 s on 5ec14d3 (554 s on c0eacf0 beside release-r4) | ci | 451745f, 5ec14d3 |
 
 Figures at the top rest on the macros'
 typical-only view with a 10% derate, so they are estimates.
