@@ -162,3 +162,24 @@ integration-tables:
 handoff-docs: hold-area skew-table integration-tables
 
 .PHONY: skew-table hold-area integration-tables handoff-docs
+
+# Routed wires against pins on each level's final database (scripts/pin_wires.py), and its failing
+# demonstration: one NAND2's inputs swapped in memory without routing must fail.
+OWN_OPENROAD_PY ?= openroad -python -no_splash -exit
+
+pin-wires:
+	@mkdir -p $(OWN_OUT)/logs; status=0; \
+	for level in hsm_layer bonaire_hsm; do \
+	  odb=$(ODB_hsm_layer); test $$level = bonaire_hsm && odb=$(ODB_bonaire_hsm); \
+	  $(OWN_OPENROAD_PY) scripts/pin_wires.py $$odb > $(OWN_OUT)/logs/pin_wires_$$level.log 2>&1 || status=1; \
+	  grep -h -E '^(pin_wires|PIN WIRES|open|foreign|unrouted)' $(OWN_OUT)/logs/pin_wires_$$level.log | tail -12; \
+	  grep -q '^PIN WIRES PASS' $(OWN_OUT)/logs/pin_wires_$$level.log || status=1; \
+	done; exit $$status
+
+pin-wires-selftest:
+	@mkdir -p $(OWN_OUT)/selftest; passed=0; failed=0; \
+	$(call own_refuse,pin_wires_swapped_inputs,PIN_WIRES_SWAP_DEMO=1 $(OWN_OPENROAD_PY) scripts/pin_wires.py \
+	  $(ODB_hsm_layer),PIN WIRES FAIL) \
+	test $$failed -eq 0
+
+.PHONY: pin-wires pin-wires-selftest
