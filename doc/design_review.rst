@@ -296,7 +296,10 @@ used of the 418 ps port budgets, and rows above the partitions 30% full.
        Release-r4, the release build: no overflow at the global route,
        0 routing violations, sign-off's ``drc`` and ``lvs`` passed, and the
        rows above the partitions at 33.4% standard-cell utilization
-       (``scripts/rows_above.tcl``; release-r3 20.2%).
+       (``scripts/rows_above.tcl``; release-r3 20.2%). Release-r6, the
+       rebuild of release 1.2 from an empty build folder, gives the same
+       databases byte for byte, and sign-off's ``drc`` and ``lvs`` passed
+       on it.
    * - A2
      - Under one 0.6 ratio the ``cfg_clk`` gate and ``cfg_clk_out`` cannot
        both be within 15 ps at SS and FF. Release-r3: gate -131.5 / -93.1 ps
@@ -323,7 +326,9 @@ used of the 418 ps port budgets, and rows above the partitions 30% full.
        row's rule. Release-r4 (the release build's own ``clock_skew``):
        the gate at -130.5 ps (SS) and -82.8 ps (FF) against -125 and -89,
        ``cfg_clk_out`` at +10.7 ps and -14.9 ps against 0 and -13, so
-       both pins within 11 ps at both corners.
+       both pins within 11 ps at both corners; release-r6 repeats these
+       figures, and its ``own-checks-selftest`` refused both demonstrations
+       again.
    * - A3
      - The result FIFOs' +20 ps offset worked against the input hold that it
        named. A later macro clock shortens the hold of the write data:
@@ -352,6 +357,6 @@ used of the 418 ps port budgets, and rows above the partitions 30% full.
      - Figures corrected in the specification's die-height table; the
        45,400 um\ :sup:`2` goal leaves about 2 um for a north channel.
      - The die of route-r8: 378.00 x 117.99 um, 44,600 um\ :sup:`2` in
-       sign-off's ``placement`` figures; release-r4, the release build,
-       reads 44,600.2 um\ :sup:`2` (die) and 43,533.5 um\ :sup:`2` (core),
+       sign-off's ``placement`` figures; release-r4 and release-r6, the
+       release builds, read 44,600.2 um\ :sup:`2` (die) and 43,533.5 um\ :sup:`2` (core),
        and sign-off's ``goals`` check passes on them.

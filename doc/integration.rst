@@ -10,10 +10,10 @@ what it gets at the pins. Ports, words and registers are specified in the
 Bonaire-HSM interface specification, and the planned clock offsets inside the
 block in the skew schedule.
 
-These notes describe release 1.2 (commit 451745f). Its top and its four
-partitions are signed off under the release bars in every mode and corner
-(run release-r5, on the databases that run release-r4 rebuilt from an empty
-build folder); the open items are listed in the project overview
+These notes describe release 1.2 (commit 7f356bb). Its top and its four
+partitions are rebuilt from an empty build folder and signed off under the
+release bars in every mode and corner (run release-r6, whose databases are
+byte for byte those of release-r4 and release-r5); the open items are listed in the project overview
 (Bonaire-HSM, sections Status and Open). Release 1.1 (commit fe6ac46) had
 the same partition and interfaces in a taller outline.
 

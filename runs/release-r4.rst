@@ -1,5 +1,5 @@
-release-r4 and release-r5: release 1.2
-=======================================
+release-r4 to release-r6: release 1.2
+======================================
 
 release-r4
 ----------
@@ -110,6 +110,100 @@ of 12; top func SS setup +15.221 ps, FF hold +10.013 ps).
 CI: ``.ci/run`` with an empty HOME in a clean clone passed on c0eacf0
 (``ci: 12 passed, 0 failed``, 554 s, beside release-r4).
 
+release-r6
+----------
+
+``make signoff SIGNOFF_FLAGS=--release; make handoff`` from a clean clone of
+commit 7f356bb beside the lock folder, with an empty build folder under
+/var/cache, started at 12:15 with nothing else running on the machine.
+7f356bb differs from 451745f only in documents and in the own checks'
+failing demonstrations (``scripts/checks.mk``, ``scripts/clock_skew.tcl``,
+``scripts/cell_mix.tcl``); its flow, constraints, settings and
+``runs/signoff.csv`` are 451745f's. The single-threaded script
+``scripts/pin_wires.py`` ran beside it (record pinwires-r1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (minutes from the start, end time of each stage's log)
+     - release-r6
+     - release-r4
+   * - partition built, with its timing views
+     - 26
+     - 32
+   * - ``hsm_layer`` sign-off (``--release``, 4 jobs)
+     - 37
+     - 43
+   * - top: clock tree
+     - 41
+     - 48
+   * - top: global route and its trim report
+     - 49
+     - 57
+   * - top: detailed route
+     - 55
+     - 62
+   * - top: routed trim and the routed repair at SS and FF
+     - 68
+     - 76
+   * - top: closing passes (11)
+     - 105
+     - 114
+   * - top: final, final report in six sessions, GDS (all layouts built)
+     - 108
+     - 117
+   * - own checks on the flow's final files
+     - 116
+     - 125
+   * - ``bonaire_hsm`` sign-off (``--release``, 11 jobs)
+     - 120
+     - 130
+   * - ``make handoff``
+     - 7 more
+     - not run (9 in release-r5)
+
+::
+
+    SIGNOFF PASS hsm_layer: 28 passed; not applicable: frozen, macros,
+    antenna, rebuilt, levels, faults
+    SIGNOFF PASS bonaire_hsm: 30 passed; not applicable: frozen, antenna,
+    rebuilt, faults
+
+- ``lock`` and ``record`` passed at both levels; ``record`` judged the
+  committed ``runs/signoff.csv``.
+- ``hsm_layer``: its final netlist and DEF have release-r3's and
+  release-r4's MD5 sums, and its figures are release-r3's: 21,292 cells,
+  3,022.5 um2, setup +8.145 ps (func SS), hold +4.788 ps (shift FF),
+  2.9865 mW, static drop 0.24%.
+- ``bonaire_hsm``: its final netlist and DEF have release-r4's MD5 sums.
+  Sign-off's figures: die 378.00 x 117.99 um (44,600.22 um2), core 43,533.5
+  um2, 36,555 placed cells, 5,000.4 um2, 278,932 um of wire, setup +15.221 ps
+  (func SS), hold +10.013 ps (func and shift FF), 135.85 mW, static drop
+  1.23% on the worse rail, clock slew 46.0 ps at TT; the macros' views are
+  typical only, so power and drop are estimates.
+- ``scripts/same_inputs.sh``: sign-off's exported netlists and extractions
+  equal the flow's final files at both levels, so the own checks' inputs
+  were sign-off's.
+- Own checks: 12 of 13 passed, as in release-r4. Flat timing in both modes
+  at SS and FF, scan shift and its poisoned-input runs at both levels, the
+  four-state reset check and the cell mix at both levels passed. The skew
+  schedule passed at FF (all 18 pins within 7.5 ps; ``core_clk`` skew 70.3
+  ps, insertion 270.6 ps) and missed at SS (scheduled pins off plan by
+  25.5 ps at worst, limit 15), the ``clock_skew`` row of
+  ``signoff/pending``. ``make signoff`` ended with status 2 on that miss.
+- ``make handoff``: every view of both levels in 7 minutes; the manifest
+  records commit 7f356bb with the tree clean, and each hand-off SDC gives
+  the project SDC's slack at every mode and corner of both levels (12 of
+  12; top func SS setup +15.221 ps, FF hold +10.013 ps; partition func SS
+  setup +8.145 ps, shift FF hold +4.788 ps).
+- ``make -f scripts/checks.mk own-checks-selftest OWN_SOURCE=flow`` in the
+  same clone after the hand-off, on release-r6's final files: 13 of 13 bad
+  inputs refused in 9 minutes (a halved clock period, scheduled offsets
+  moved at SS and FF, an FF offset off its rule, the ``cfg_clk`` gate at the
+  old 0.6 ratio, a register taken 300 ps late for skew and for insertion, a
+  cut scan chain, a poisoned scan input, no core reset, a changed export,
+  and the SLVT and hold-buffer shares).
+
 Release 1.2 against release 1.1
 -------------------------------
 
@@ -118,7 +212,7 @@ Release 1.2 against release 1.1
 
    * - figure (top)
      - release-r3 (release 1.1)
-     - release-r4 (release 1.2)
+     - release-r4 and release-r6 (release 1.2)
    * - die (um)
      - 378.00 x 144.45
      - 378.00 x 117.99

@@ -331,6 +331,46 @@ the macros' typical-only timing view are estimates.
      - 0
      - 5,000.4
      - f6f13c8
+   * - release-r4
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout with an empty build folder: ``hsm_layer`` SIGNOFF PASS; ``bonaire_hsm`` SIGNOFF FAIL on ``record`` alone (the committed power figure left the partitions out), 29 passed; own checks 12 of 13 (skew schedule at SS); the top's database equals route-r11's; 130 minutes
+     - +15.2 (top func SS); +8.1 (partition)
+     - 0
+     - +10.0 (top FF); +4.8 (partition)
+     - 0
+     - 0
+     - 5,000.4 (top); 3,022.5 (partition)
+     - c0eacf0
+   * - release-r5
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--release; make handoff`` in a clean clone of 451745f on a copy of release-r4's build folder: SIGNOFF PASS at both levels (28, 30), ``lock`` and ``record`` judged; hand-off built, tree clean
+     - +15.2 (top func SS); +8.1 (partition)
+     - 0
+     - +10.0 (top FF); +4.8 (partition)
+     - 0
+     - 0
+     - 5,000.4 (top); 3,022.5 (partition)
+     - 451745f
+   * - release-r6
+     - both
+     - release 1.2: ``make signoff SIGNOFF_FLAGS=--release; make handoff`` from a clean checkout with an empty build folder and the lock beside it: SIGNOFF PASS at both levels (28, 30), ``lock`` and ``record`` judged; own checks 12 of 13 (skew schedule at SS); both levels' netlists and DEFs equal release-r4's; 120 + 7 minutes
+     - +15.2 (top func SS); +8.1 (partition)
+     - 0
+     - +10.0 (top FF); +4.8 (partition)
+     - 0
+     - 0
+     - 5,000.4 (top); 3,022.5 (partition)
+     - 7f356bb
+   * - pinwires-r1
+     - both
+     - ``scripts/pin_wires.py`` on the final databases of release-r3, release-r4 and release-r6: every signal net's wire reaches its own pins and covers no other net's pin (PIN WIRES PASS at both levels of each); its failing demonstration refused
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+     - b9e4fdf
 
 Records: ``place-r1.rst`` (first placement of both levels), ``bench-r1.rst``
 (the workload against the join's throughput), ``mutants-r1.rst`` (mutants and
@@ -364,8 +404,10 @@ from a clean checkout of fe6ac46), ``route-r8.rst`` (the top on release
 as a development run) and ``route-r10.rst`` (the top on that outline with
 the denser M9 grid, the setup headroom and the second closing trim) and
 ``route-r11.rst`` (useful skew at the registers in the closing passes) and
-``release-r4.rst`` (release 1.2: the rebuild of c0eacf0, and release-r5,
-the sign-off of 451745f on its build).
+``release-r4.rst`` (release 1.2: the rebuild of c0eacf0, release-r5,
+the sign-off of 451745f on its build, and release-r6, the rebuild of
+7f356bb from an empty build folder) and ``pinwires-r1.rst`` (routed wires
+against pins on release 1.1's and 1.2's databases).
 route-r5c is recorded in ``route-r5.rst``.
 
 signoff-r2 ran on a partition database built with commit 4893c7e. Later

@@ -8,7 +8,7 @@ joins them with the road requests of the pattern-match neighbor into
 road-tagged hits for the track fitter. It is built in ASAP7 at a 1.12224 GHz
 core clock, with 16 memory macros.
 
-![bonaire_hsm as routed in release-r4 (release 1.2): the four partitions (green) along the south edge, the hit-store macros above them, and at each edge the four FIFOs as a block of two columns by two rows in the hit-store band (orange); standard cells (blue) in the rows between](runs/bonaire_hsm_final.png)
+![bonaire_hsm as routed in release-r6 (release 1.2; the picture is byte for byte release-r4's): the four partitions (green) along the south edge, the hit-store macros above them, and at each edge the four FIFOs as a block of two columns by two rows in the hit-store band (orange); standard cells (blue) in the rows between](runs/bonaire_hsm_final.png)
 
 The specification is in `doc/`: the plan with its floorplan, clocking and
 budgets (`doc/specification.rst`), the ports, words and registers
@@ -18,39 +18,36 @@ protocol models (`doc/protocol_models.rst`) and the integration notes
 
 ## Status
 
-**Release 1.2 is commit 451745f**, signed off under the release bars at
-both levels by run release-r5; its rebuild from an empty build folder has
-not been run yet. The rebuild command is
+**Release 1.2 is commit 7f356bb**, rebuilt from an empty build folder and
+signed off under the release bars at both levels by run release-r6. The
+rebuild command is
 
     make signoff SIGNOFF_FLAGS=--release; make handoff
 
 from a clean checkout of that commit with an empty build folder and the lock
-beside it. What ran:
-- release-r4: that command on commit c0eacf0, whose flow, constraints and
-  settings are 451745f's (451745f changes one figure of `runs/signoff.csv`
-  and documents). `hsm_layer` SIGNOFF PASS (28 passed), its netlist and DEF
-  byte for byte release-r3's; `bonaire_hsm` SIGNOFF FAIL on `record` alone:
-  the committed power figure (123.9 mW) came from a development sign-off
-  that counted no power for the partitions, and the release read 135.85 mW.
-  Every other check passed (29), among them `lock`, `goals`, `slack`,
-  `clocks`, `ir`, `drc` and `lvs`. The top's netlist and DEF equal
-  route-r11's, the development run that it repeats.
-- The power figure was written again by sign-off (`--only power --record`)
-  on release-r4's database and committed as 451745f.
-- release-r5: `make signoff SIGNOFF_FLAGS=--release; make handoff` in a
-  clean clone of 451745f beside the lock, on a copy of release-r4's build
-  folder (the flow found every stage up to date by content and wrote the
-  GDS again): **SIGNOFF PASS at `hsm_layer` (28 passed) and `bonaire_hsm`
-  (30 passed)**, `lock` and `record` judged at both; `make handoff` built
-  every view of both levels in 9 minutes, the manifest records 451745f with
-  the tree clean, and 12 of 12 hand-off SDC checks give the project SDC's
-  slack.
+beside it. release-r6 ran it in 120 + 7 minutes: **SIGNOFF PASS at
+`hsm_layer` (28 passed) and `bonaire_hsm` (30 passed)**, `lock` and `record`
+judged at both; both levels' final netlists and DEFs are byte for byte
+release-r4's, and the partition's are release-r3's; `make handoff` built
+every view of both levels in 7 minutes, its manifest records 7f356bb with
+the tree clean, and 12 of 12 hand-off SDC checks give the project SDC's
+slack. 7f356bb has the flow, constraints, settings and recorded figures of
+451745f, and adds documents and the own checks' failing demonstrations.
+Earlier runs of release 1.2:
+- release-r4: `make signoff SIGNOFF_FLAGS=--release` on commit c0eacf0 from
+  an empty build folder. `bonaire_hsm` failed `record` alone: the committed
+  power figure (123.9 mW) came from a development sign-off that counted no
+  power for the partitions, and the release read 135.85 mW. Sign-off wrote
+  the figure again (`--only power --record`, 135.849 mW) in 451745f.
+- release-r5: the rebuild command in a clean clone of 451745f on a copy of
+  release-r4's build folder: SIGNOFF PASS at both levels, hand-off built.
 
 The project's own checks pass 12 of 13; the miss is the skew schedule at SS
 (hit store 3's first buffer 25.5 ps and result FIFO 3 21.0 ps late, against
-15 ps), in `signoff/pending` with its five attempts. The records are
-runs/release-r4.rst (both runs, with a table against release-r3) and
-runs/route-r11.rst.
+15 ps), in `signoff/pending` with its five attempts. Their 13 failing
+demonstrations were all refused on release-r6's files. The records are
+runs/release-r4.rst (release-r4 to release-r6, with a table against
+release-r3), runs/route-r11.rst and runs/pinwires-r1.rst.
 
 Release 1.2 changes only the top's floorplan, its skew schedule's plan and
 its closing passes; the RTL and the partition are release 1.1's.
@@ -81,8 +78,8 @@ Die outlines, as built:
 
 | level | die (um) | area (um2) | goal | run |
 |---|---|---|---|---|
-| `hsm_layer` | 85.86 x 57.24 (fixed) | 4,914.6 | 4,865 to 4,915 | release-r4 |
-| `bonaire_hsm` | 378.00 x 117.99 | 44,600.2 | at most 45,400 | release-r4 |
+| `hsm_layer` | 85.86 x 57.24 (fixed) | 4,914.6 | 4,865 to 4,915 | release-r6 |
+| `bonaire_hsm` | 378.00 x 117.99 | 44,600.2 | at most 45,400 | release-r6 |
 | `bonaire_hsm`, release 1.1 | 378.00 x 144.45 | 54,602.1 | at most 54,603 (release 1.1's lock) | release-r3 |
 
 **Release 1.1 is commit fe6ac46** (run release-r3) and **release 1.0 is
@@ -111,22 +108,30 @@ Closed:
   is caught by a run that carries every merged-hit counter past 16,384.
 - Both levels through clock tree, routing, GDS and their views, signed off
   in every mode and corner under the release bars, with `lock` and `record`
-  judged (release-r5, on release-r4's rebuild from an empty build folder).
+  judged, rebuilt from an empty build folder (release-r6).
 - Release 1.2's outline within its goal, with the floorplan rules of the
   review's findings A1 to A4 checked in CI and on the placed database.
 - Setup and hold of the top in both modes at every corner, by sign-off and
   flat (own `flat_timing`), and its clock slew, static IR drop, hold-buffer
-  area and SLVT share (release-r4).
+  area and SLVT share (release-r4, release-r6).
 - `core_clk` skew across the hierarchy, flat: 98.0 ps at SS and 70.3 ps at
   FF against 100, and insertion within 595 / 714 ps (own `clock_skew`,
-  release-r4).
+  release-r4, release-r6).
 - The top's scan shift through all 20 chains (own `scan_shift`, SCAN PASS,
   1,999 shift cycles) and the four-state reset check (XCHECK PASS),
-  release-r4.
+  release-r4, release-r6.
 - The own checks' failing demonstrations: `make own-checks-selftest`
-  refused all 13 bad inputs on route-r11's files (which equal release-r4's),
-  among them a register taken 300 ps late (skew and insertion) and every
-  buffer counted as a hold buffer.
+  refused all 13 bad inputs on release-r6's files (and on route-r11's, which
+  are the same), among them a register taken 300 ps late (skew and
+  insertion) and every buffer counted as a hold buffer.
+- Routed wires against pins: on the final databases of release 1.1
+  (release-r3) and release 1.2 (release-r4, release-r6), every signal net's
+  wire reaches all of its pins and covers no pin of another net, at both
+  levels (`scripts/pin_wires.py`, `make -f scripts/checks.mk pin-wires`,
+  run pinwires-r1; 38,821 top nets in release 1.1). So release 1.1's pin
+  swaps, made before f268b6a, were routed again. Its failing demonstration
+  (`pin-wires-selftest`, two inputs of one NAND2 swapped without routing)
+  is refused.
 - Constraints for `func` and `shift` at both levels. `cfg_clk_out` is a
   generated clock at its port in both modes, which sign-off accepts.
 - The top's repair sessions in sign-off's view: the routed repair, the trims
@@ -139,26 +144,15 @@ Closed:
   and `make pictures` copies them into `runs/`.
 
 Open:
-- Release 1.2's own rebuild: `make signoff SIGNOFF_FLAGS=--release; make
-  handoff` from a clean checkout of 451745f with an empty build folder
-  (about 130 minutes). release-r4 rebuilt c0eacf0 so, which differs only in
-  the recorded power figure and documents, and failed `record` on that
-  figure alone.
 - Skew schedule on release 1.2's outline, flat: at SS hit store 3's first
   buffer 25.5 ps and result FIFO 3 21.0 ps late against 15 ps, the other 16
   pins within 12.8 ps; at FF all 18 within 7.5 ps (own `clock_skew`,
-  release-r4). Five attempts, listed in `signoff/pending`.
+  release-r4 and release-r6). Five attempts, listed in `signoff/pending`.
 - The useful-skew pass does not bound the clock arrival it gives: the
   latest `core_clk` register at SS is now a tag error flag behind two skew
   buffers (436.1 ps), and the skew rose from route-r10's 66.8 ps to 98.0 ps,
   2 ps inside the limit. A bound at the tree's latest register is the next
   change to the pass.
-- Release 1.1 (release-r3) ran routed repairs whose pin swaps may have left
-  wires on the old pins, since until f268b6a the reroute step counted only
-  cells that changed master or place (route-r8 found it; release-r3 swapped
-  pins on 37 cells in its routed repair and 7 in a closing pass). Sign-off's
-  `lvs` and `drc` passed on it; whether every swapped pin's nets were routed
-  again was not checked.
 - The partition's routed repair keeps its two-corner session with the
   constraints read before the parasitics, in which its release was built,
   so that its figures repeat; only the top's repair sessions moved to
@@ -173,37 +167,37 @@ Open:
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| sign-off, `hsm_layer` | SIGNOFF PASS | SIGNOFF PASS with `--release`, 28 passed, `lock` judged, from a clean checkout with an empty build folder (release-r4); again in release-r5 | release-r4, release-r5 | c0eacf0, 451745f |
-| setup slack, `hsm_layer`, every mode and corner | 0 | +8.1 ps (func, SS) | release-r4 | c0eacf0 |
-| hold slack, `hsm_layer`, every mode and corner | 0 | +4.8 ps (shift, FF); +7.7 ps in func | release-r4 | c0eacf0 |
-| `core_clk` insertion inside `hsm_layer` | plan 250 ps | 121.4 ps mean at SS (flow/scripts/partition_clock.tcl) | release-r4 | c0eacf0 |
-| hold-buffer area, `hsm_layer` | 8% | 171.0 um2, 5.66% of 3,022.5 um2 (own script) | release-r4 | c0eacf0 |
-| SLVT share, `hsm_layer` | 32% | 10.15% (own script) | release-r4 | c0eacf0 |
-| static IR drop inside `hsm_layer` | 1% | 0.24% | release-r4 | c0eacf0 |
-| partition outline (goal 4,865 to 4,915 um2) | fixed, 58% | 85.86 x 57.24 um (4,914.6 um2); 66.0% routed | release-r4 | c0eacf0 |
-| partition cells at synthesis | planned 18,000 (22,000 first plan) | 17,922 at depth 8 | release-r4 | c0eacf0 |
-| partition scan shift, four chains | pass | SCAN PASS, 3,397 flops, 1,157 shift cycles (own script) | release-r4 | c0eacf0 |
-| top's own cells at synthesis | locked plan 26,000; sign-off's `size` allows 1.5 times (39,000) | 28,380 (`size` passed) | release-r4 | c0eacf0 |
-| sign-off, `bonaire_hsm` | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 passed, `lock` and `record` judged (release-r5, on release-r4's build); release-r4 from an empty build folder: 29 passed, `record` failed on the power figure then committed | release-r5 | 451745f |
-| top die area | at most 45,400 um2 | 44,600.2 um2 (378.00 x 117.99 um) | release-r4 | c0eacf0 |
-| setup slack, `bonaire_hsm`, every mode and corner | 0 | +15.2 ps (func SS); the final stage's report reads the same | release-r4 | c0eacf0 |
-| hold slack, `bonaire_hsm`, every mode and corner | 0 | +10.0 ps (func and shift FF); +24.6 / +17.5 ps at SS / TT | release-r4 | c0eacf0 |
-| clock slew at register clock pins, top | 60 ps | 46.0 ps at TT | release-r4 | c0eacf0 |
-| max slew, top | 0.32 ns | 0.283 ns at SS, met at every corner | release-r4 | c0eacf0 |
-| hold-buffer area, top, routed | 10% | 208.0 um2, 4.16% of 5,000.4 um2 (own script) | release-r4 | c0eacf0 |
-| SLVT share, top, routed | 32% | 11.07% (own script) | release-r4 | c0eacf0 |
-| scheduled clock pins against plan, top | 15 ps at SS and at FF (FF offsets from each branch's ratio) | **missed** at SS: hit store 3's first buffer 25.5 ps, result FIFO 3 21.0 ps, the other 16 within 12.8 ps; FF: all 18 within 7.5 ps (own script) | release-r4 | c0eacf0 |
-| join occupancy (`bench_event_cycles`) | 1,122 cycles | 1,048 | release-r4 | c0eacf0 |
+| sign-off, `hsm_layer` | SIGNOFF PASS | SIGNOFF PASS with `--release`, 28 passed, `lock` and `record` judged, from a clean checkout with an empty build folder; netlist and DEF equal release-r3's | release-r6 | 7f356bb |
+| setup slack, `hsm_layer`, every mode and corner | 0 | +8.1 ps (func, SS) | release-r6 | 7f356bb |
+| hold slack, `hsm_layer`, every mode and corner | 0 | +4.8 ps (shift, FF); +7.7 ps in func | release-r6 | 7f356bb |
+| `core_clk` insertion inside `hsm_layer` | plan 250 ps | 121.4 ps mean at SS (flow/scripts/partition_clock.tcl) | release-r6 | 7f356bb |
+| hold-buffer area, `hsm_layer` | 8% | 171.0 um2, 5.66% of 3,022.5 um2 (own script) | release-r6 | 7f356bb |
+| SLVT share, `hsm_layer` | 32% | 10.15% (own script) | release-r6 | 7f356bb |
+| static IR drop inside `hsm_layer` | 1% | 0.24% | release-r6 | 7f356bb |
+| partition outline (goal 4,865 to 4,915 um2) | fixed, 58% | 85.86 x 57.24 um (4,914.6 um2); 66.0% routed | release-r6 | 7f356bb |
+| partition cells at synthesis | planned 18,000 (22,000 first plan) | 17,922 at depth 8 | release-r6 | 7f356bb |
+| partition scan shift, four chains | pass | SCAN PASS, 3,397 flops, 1,157 shift cycles (own script) | release-r6 | 7f356bb |
+| top's own cells at synthesis | locked plan 26,000; sign-off's `size` allows 1.5 times (39,000) | 28,380 (`size` passed) | release-r6 | 7f356bb |
+| sign-off, `bonaire_hsm` | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 passed, `lock` and `record` judged, from a clean checkout with an empty build folder (release-r4 on c0eacf0 failed only `record`, on a power figure then re-recorded) | release-r6 | 7f356bb |
+| top die area | at most 45,400 um2 | 44,600.2 um2 (378.00 x 117.99 um) | release-r6 | 7f356bb |
+| setup slack, `bonaire_hsm`, every mode and corner | 0 | +15.2 ps (func SS); the final stage's report reads the same | release-r6 | 7f356bb |
+| hold slack, `bonaire_hsm`, every mode and corner | 0 | +10.0 ps (func and shift FF); +24.6 / +17.5 ps at SS / TT | release-r6 | 7f356bb |
+| clock slew at register clock pins, top | 60 ps | 46.0 ps at TT | release-r6 | 7f356bb |
+| max slew, top | 0.32 ns | 0.283 ns at SS, met at every corner | release-r6 | 7f356bb |
+| hold-buffer area, top, routed | 10% | 208.0 um2, 4.16% of 5,000.4 um2 (own script) | release-r6 | 7f356bb |
+| SLVT share, top, routed | 32% | 11.07% (own script) | release-r6 | 7f356bb |
+| scheduled clock pins against plan, top | 15 ps at SS and at FF (FF offsets from each branch's ratio) | **missed** at SS: hit store 3's first buffer 25.5 ps, result FIFO 3 21.0 ps, the other 16 within 12.8 ps; FF: all 18 within 7.5 ps (own script) | release-r6 | 7f356bb |
+| join occupancy (`bench_event_cycles`) | 1,122 cycles | 1,048 | release-r6 | 7f356bb |
 | request to first result, idle layer | no longer than before the capture stage (13 cycles) | 12 cycles | signoff-r6 | e974ade |
 | mutants caught, all / control (top) | 85% / 70% | 29 of 30 / 19 of 20 | mutants-r3 | e974ade |
 | mutants caught, all / control (partition) | 85% / 70% | 30 of 30 / 19 of 20 | mutants-r3 | e974ade |
-| setup and hold at the top, flat timing | no violation | func setup +8.1 ps and hold +24.6 ps at SS, hold +7.7 ps at FF; shift hold +24.6 ps at SS and +9.4 ps at FF (own script) | release-r4 | c0eacf0 |
-| top scan shift, 20 chains | pass | SCAN PASS, 18,988 flops, 1,999 shift cycles (own script) | release-r4 | c0eacf0 |
-| `core_clk` skew across the hierarchy | 100 ps | 98.0 ps at SS, 70.3 ps at FF, flat (own script) | release-r4 | c0eacf0 |
-| insertion delay from the top ports, `core_clk` and `lnk_clk` / `cfg_clk` | 595 / 714 ps | 436.1 ps and 144.0 ps / 385.5 ps at SS, flat (own script) | release-r4 | c0eacf0 |
-| static IR drop per rail at the top | 2% | 1.17% (VDD), 1.23% (VSS) (estimate: typical-only macro views) | release-r4 | c0eacf0 |
-| four-state reset check | pass | XCHECK PASS (own script) | release-r4 | c0eacf0 |
-| hand-off views, both levels | every view | built in 9 minutes, tree clean in the manifest; 12 of 12 hand-off SDC checks equal the project SDC's slack | release-r5 | 451745f |
+| setup and hold at the top, flat timing | no violation | func setup +8.1 ps and hold +24.6 ps at SS, hold +7.7 ps at FF; shift hold +24.6 ps at SS and +9.4 ps at FF (own script) | release-r6 | 7f356bb |
+| top scan shift, 20 chains | pass | SCAN PASS, 18,988 flops, 1,999 shift cycles (own script) | release-r6 | 7f356bb |
+| `core_clk` skew across the hierarchy | 100 ps | 98.0 ps at SS, 70.3 ps at FF, flat (own script) | release-r6 | 7f356bb |
+| insertion delay from the top ports, `core_clk` and `lnk_clk` / `cfg_clk` | 595 / 714 ps | 436.1 ps and 144.0 ps / 385.5 ps at SS, flat (own script) | release-r6 | 7f356bb |
+| static IR drop per rail at the top | 2% | 1.17% (VDD), 1.23% (VSS) (estimate: typical-only macro views) | release-r6 | 7f356bb |
+| four-state reset check | pass | XCHECK PASS (own script) | release-r6 | 7f356bb |
+| hand-off views, both levels | every view | built in 7 minutes, tree clean in the manifest; 12 of 12 hand-off SDC checks equal the project SDC's slack | release-r6 | 7f356bb |
 | CI (`.ci/run`, clean clone, empty HOME) | pass | ci: 12 passed, 0 failed, 479 s on 451745f and 501 s on 5ec14d3 (554 s on c0eacf0 beside release-r4) | ci | 451745f, 5ec14d3 |
 
 Figures at the top rest on the macros'
@@ -234,9 +228,11 @@ its clock tree at 11 beside the partition's sign-off (4 jobs), the rest of the
 top's flow at 15, then the top's sign-off (11 jobs) beside the own checks on
 the flow's final files, which are compared with sign-off's export afterwards
 (`scripts/same_inputs.sh`). `SIGNOFF_FLAGS=--release` applies the release
-bars. From a clean checkout of commit c0eacf0 it took 130 minutes on
-this machine, with the layouts built after 117 (run release-r4). It ends with status 1 while the skew schedule misses, so the release
-build is rebuilt with
+bars. From a clean checkout of commit 7f356bb with an empty build folder it
+took 120 minutes on this machine, with the layouts built after 108 (run
+release-r6; 130 and 117 for c0eacf0 in release-r4). It ends with a
+non-zero status (2 in release-r6) while the skew schedule misses, so the
+release build is rebuilt with
 
     make signoff SIGNOFF_FLAGS=--release; make handoff
 
@@ -246,6 +242,9 @@ Other targets: `make place-hsm_layer place-bonaire_hsm` (the flow by stage),
 demonstrations; `OWN_SOURCE=flow` reads the flow's final netlists and
 extraction instead of sign-off's export, `OWN_JOBS` runs that many checks at
 once).
+`make -f scripts/checks.mk pin-wires` checks each level's routed wires
+against its pins on the final databases, and `pin-wires-selftest` shows it
+failing on one swapped pin pair.
 `make handoff` builds the hand-off views of both levels under `build/handoff`.
 The flow draws its layout pictures in `build/<level>/pictures/`, and
 `make pictures` copies them into `runs/`.
