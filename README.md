@@ -198,7 +198,7 @@ Open:
 | static IR drop per rail at the top | 2% | 1.17% (VDD), 1.23% (VSS) (estimate: typical-only macro views) | release-r6 | 7f356bb |
 | four-state reset check | pass | XCHECK PASS (own script) | release-r6 | 7f356bb |
 | hand-off views, both levels | every view | built in 7 minutes, tree clean in the manifest; 12 of 12 hand-off SDC checks equal the project SDC's slack | release-r6 | 7f356bb |
-| CI (`.ci/run`, clean clone, empty HOME) | pass | ci: 12 passed, 0 failed, 479 s on 451745f and 501 s on 5ec14d3 (554 s on c0eacf0 beside release-r4) | ci | 451745f, 5ec14d3 |
+| CI (`.ci/run`, clean clone, empty HOME) | pass | ci: 12 passed, 0 failed: 425 s on 7f356bb (release 1.2), 432 s on 474e1dc (its records), 479 s on 451745f | ci | 7f356bb, 474e1dc |
 
 Figures at the top rest on the macros'
 typical-only view with a 10% derate, so they are estimates.
@@ -217,9 +217,9 @@ blocks' arrangement and orientations, the outer channel, the gap of finding
 A1, the port rows) and their failing demonstration (layer 0's hit stores at
 release 1.1's place, `tests/cases/top_plan_a1_gap.tcl`),
 `signoff run --early` on the placed partition and the synthesized top, and
-the four-state reset check. It took about 11 minutes in a clean clone of
-commit 451745f with an empty HOME (8 minutes; 9 on c0eacf0 beside a
-layout run); it ends with `ci: 12 passed, 0 failed`.
+the four-state reset check. It took 7 minutes in a clean clone of commit
+474e1dc with an empty HOME (432 s; 425 s on 7f356bb); it ends with
+`ci: 12 passed, 0 failed`.
 
 `make signoff` rebuilds every level from the committed files to GDS and runs
 `signoff run` whole at both levels and the project's own checks: the
