@@ -162,6 +162,9 @@ Open:
 - The partition's synthesis report still compares against the first plan
   of 22,000 cells, since changing its settings rebuilds the signed-off
   partition.
+- The GDS rule of each level follows the date of `flow/scripts/gds.py`
+  as well as the content of its inputs, so a fresh checkout on a kept build
+  folder writes both GDS files again (release-r5); the results are the same.
 
 ## Targets and measured results
 
