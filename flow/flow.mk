@@ -256,7 +256,13 @@ build/$(1)/stamps/final.md5: FORCE build/$(1)/$(final_in_$(1)).odb
 build/$(1)/8_final.odb: build/$(1)/stamps/final.md5
 	$(call openroad_stage,$(1),final)
 
-build/$(1)/8_final.gds: build/$(1)/8_final.odb flow/scripts/gds.py $(gds_inputs_$(1))
+# The layout follows the content of what the stream reads, as the stages do. The stamp runs under
+# make -n too (+), since -n would otherwise count it as rewritten and show the layout written again.
+build/$(1)/stamps/gds.md5: FORCE build/$(1)/8_final.odb $(gds_inputs_$(1))
+	+@$(STAMP) $$@ final flow/$(1).tcl build/$(1)/8_final.def flow/scripts/gds.py $(gds_inputs_$(1)) \
+	  $(image_lefs_$(1)) $(gds_$(1)) $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+
+build/$(1)/8_final.gds: build/$(1)/stamps/gds.md5
 	@echo "$(1): gds"
 	@$(KLAYOUT) -zz -r flow/scripts/gds.py -rd design=$(1) -rd layout_def=build/$(1)/8_final.def \
 	  -rd lefs="$(image_lefs_$(1))" -rd gds="$(gds_$(1))" -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \

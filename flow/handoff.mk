@@ -89,6 +89,18 @@ endef
 
 $(foreach corner,$(handoff_corners),$(eval $(call handoff_top_view,$(corner))))
 
+# the skew schedule: the clock pins' and the scheduled registers' data, and the document made from them
+handoff_skew := $(addprefix $(HANDOFF)/bonaire_hsm/bonaire_hsm.,skew_schedule.tsv skew_registers.tsv skew_schedule.rst)
+$(HANDOFF)/bonaire_hsm/bonaire_hsm.skew_schedule.tsv: constraints/skew_schedule.tsv
+$(HANDOFF)/bonaire_hsm/bonaire_hsm.skew_registers.tsv: flow/skew_registers.tsv
+$(HANDOFF)/bonaire_hsm/bonaire_hsm.skew_schedule.rst: doc/skew_schedule.rst
+$(handoff_skew):
+	@mkdir -p $(@D)
+	cp $< $@
+	@$(handoff_record) $@
+
+handoff_files_bonaire_hsm += $(handoff_skew)
+
 # The layouts come first, so a stage that is out of date is rebuilt before any view is taken from it.
 handoff: final-hsm_layer views-hsm_layer final-bonaire_hsm $(handoff_files_hsm_layer) $(handoff_files_bonaire_hsm) \
   $(handoff_checks)

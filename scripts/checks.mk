@@ -27,12 +27,13 @@ endif
 ODB_hsm_layer ?= build/hsm_layer/8_final.odb
 ODB_bonaire_hsm ?= build/bonaire_hsm/8_final.odb
 SKEW_SCHEDULE ?= constraints/skew_schedule.tsv
+SKEW_REGISTERS ?= flow/skew_registers.tsv
 OWN_CLOCKS ?= propagated
 OWN_JOBS ?= 4
 
 own_flat_env = TOP=bonaire_hsm BLOCK=hsm_layer TOP_NETLIST=$(NETLIST_bonaire_hsm) TOP_SPEF=$(call own_spef,bonaire_hsm,$(1)) \
   BLOCK_NETLIST=$(NETLIST_hsm_layer) BLOCK_SPEF=$(call own_spef,hsm_layer,$(1)) \
-  OUT=$(OWN_OUT) CLOCKS=$(OWN_CLOCKS) SCHEDULE=$(SKEW_SCHEDULE)
+  OUT=$(OWN_OUT) CLOCKS=$(OWN_CLOCKS) SCHEDULE=$(SKEW_SCHEDULE) REGISTERS=$(SKEW_REGISTERS)
 
 # one bad input in the running shell: it must fail, and for the named reason
 own_refuse = $(2) > $(OWN_OUT)/selftest/$(1).log 2>&1; status=$$?; \
@@ -99,6 +100,10 @@ own-checks-selftest:
 	  > $(OWN_OUT)/selftest/changed_ff_offset.tsv
 	@awk -F '\t' -v OFS='\t' '$$1 ~ /u_cfg_gate/ { $$3 = -75 } { print }' $(SKEW_SCHEDULE) \
 	  > $(OWN_OUT)/selftest/gate_at_old_ratio.tsv
+	@awk -F '\t' -v OFS='\t' '$$1 != "register" && $$1 !~ /^#/ && !done { $$5 = $$5 + 20; done = 1 } { print }' \
+	  $(SKEW_REGISTERS) > $(OWN_OUT)/selftest/register_off_plan.tsv
+	@awk -F '\t' -v OFS='\t' '$$1 != "register" && $$1 !~ /^#/ && !done { $$3 = "useful_skew_88"; done = 1 } { print }' \
+	  $(SKEW_REGISTERS) > $(OWN_OUT)/selftest/register_other_buffer.tsv
 	@passed=0; failed=0; \
 	$(call own_refuse,flat_timing_short_period,$(call own_flat_env,SS) OUT=$(OWN_OUT)/selftest MODE=func CORNER=SS \
 	  SDC=$(OWN_OUT)/selftest/short_period.sdc $(OWN_STA) scripts/flat_timing.tcl,flat_timing: setup .*FAIL) \
@@ -110,6 +115,10 @@ own-checks-selftest:
 	  SCHEDULE=$(OWN_OUT)/selftest/changed_ff_offset.tsv $(OWN_STA) scripts/clock_skew.tcl,offset_ff_ps .* departs from the FF rule) \
 	$(call own_refuse,clock_skew_gate_at_old_ratio,$(call own_flat_env,FF) OUT=$(OWN_OUT)/selftest MODE=func CORNER=FF \
 	  SCHEDULE=$(OWN_OUT)/selftest/gate_at_old_ratio.tsv $(OWN_STA) scripts/clock_skew.tcl,u_cfg_gate.*offset_ff_ps -75 departs from the FF rule) \
+	$(call own_refuse,clock_skew_register_off_plan,$(call own_flat_env,FF) OUT=$(OWN_OUT)/selftest MODE=func CORNER=FF \
+	  REGISTERS=$(OWN_OUT)/selftest/register_off_plan.tsv $(OWN_STA) scripts/clock_skew.tcl,scheduled registers off plan .*FAIL) \
+	$(call own_refuse,clock_skew_register_other_buffer,$(call own_flat_env,FF) OUT=$(OWN_OUT)/selftest MODE=func CORNER=FF \
+	  REGISTERS=$(OWN_OUT)/selftest/register_other_buffer.tsv $(OWN_STA) scripts/clock_skew.tcl,clock path changed) \
 	$(call own_refuse,clock_skew_late_register,$(call own_flat_env,SS) OUT=$(OWN_OUT)/selftest MODE=func CORNER=SS \
 	  BAD_LATE_REGISTER=1 $(OWN_STA) scripts/clock_skew.tcl,core_clk skew .*FAIL) \
 	$(call own_refuse,clock_insertion_late_register,$(call own_flat_env,SS) OUT=$(OWN_OUT)/selftest MODE=func CORNER=SS \
@@ -130,6 +139,62 @@ own-checks-selftest:
 
 .PHONY: own-checks own-checks-selftest
 
+# The clock skew check at SS and FF on one top database (SKEW_DB; the ECO's is
+# build/bonaire_hsm_eco1/8_final.odb) and the partition's, each read as the netlist and extraction
+# that the flow wrote beside it, which must not be older than the database.
+SKEW_DB ?= build/bonaire_hsm/8_final.odb
+SKEW_BLOCK_DB ?= build/hsm_layer/8_final.odb
+skew_db_env = TOP=bonaire_hsm BLOCK=hsm_layer TOP_NETLIST=$(SKEW_DB:.odb=.v) TOP_SPEF=$(SKEW_DB:.odb=.spef) \
+  BLOCK_NETLIST=$(SKEW_BLOCK_DB:.odb=.v) BLOCK_SPEF=$(SKEW_BLOCK_DB:.odb=.spef) OUT=$(OWN_OUT) CLOCKS=propagated \
+  SCHEDULE=$(SKEW_SCHEDULE) REGISTERS=$(SKEW_REGISTERS) MODE=func
+
+clock-skew:
+	@mkdir -p $(OWN_OUT)/logs; \
+	for database in $(SKEW_DB) $(SKEW_BLOCK_DB); do \
+	  test -f $$database || { echo "FAIL clock_skew: missing $$database"; exit 1; }; \
+	  for file in $${database%.odb}.v $${database%.odb}.spef; do \
+	    test -f $$file || { echo "FAIL clock_skew: missing $$file"; exit 1; }; \
+	    test ! $$database -nt $$file || { echo "FAIL clock_skew: $$file is older than $$database"; exit 1; }; \
+	  done; \
+	done; \
+	echo "clock_skew: $(SKEW_DB) and $(SKEW_BLOCK_DB)"; \
+	sessions=""; \
+	for corner in SS FF; do \
+	  $(skew_db_env) CORNER=$$corner $(OWN_STA) scripts/clock_skew.tcl > $(OWN_OUT)/logs/clock_skew_$$corner.log 2>&1 & \
+	  sessions="$$sessions $$!"; \
+	done; \
+	status=0; for session in $$sessions; do wait $$session || status=1; done; \
+	for corner in SS FF; do \
+	  grep -h -E "^clock_skew: (insertion core_clk|core_clk|scheduled|cfg_clk_out minus|.* is .* planned|.*FAIL|PASS)" \
+	    $(OWN_OUT)/logs/clock_skew_$$corner.log; \
+	done; \
+	exit $$status
+
+# The scheduled registers' figures from one top build: the buffers' delay at FF on its final
+# database, then the useful-skew pass again on its input at SS, held to the pass's report. The
+# rows go to OWN_OUT/skew_registers/registers.tsv, and from there into SKEW_REGISTERS by hand.
+SKEW_BUILD ?= build/bonaire_hsm
+SKEW_PASS_INPUT ?= 7_4_close2
+SKEW_PASS_REPORT ?= $(SKEW_BUILD)/reports/close_skew_SS.skew.tsv
+SKEW_THREADS ?= 4
+skew_registers_run = FLOW_SETTINGS=flow/bonaire_hsm.tcl FLOW_BUILD=$(SKEW_BUILD) FLOW_DIR=flow \
+  FLOW_THREADS=$(SKEW_THREADS) FLOW_SDC=constraints/bonaire_hsm.func.sdc FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow} TMPDIR=/tmp \
+  openroad -no_init -no_splash -exit scripts/skew_registers.tcl
+
+skew-registers:
+	@mkdir -p $(OWN_OUT)/skew_registers $(OWN_OUT)/logs
+	@SKEW_STEP=measure SKEW_CORNER=FF SKEW_DB=$(SKEW_BUILD)/8_final.odb SKEW_SPEF=$(SKEW_BUILD)/8_final.spef \
+	  SKEW_OUT=$(OWN_OUT)/skew_registers/final_FF.tsv $(skew_registers_run) > $(OWN_OUT)/logs/skew_registers_FF.log 2>&1 \
+	  || { tail -5 $(OWN_OUT)/logs/skew_registers_FF.log; exit 1; }
+	@grep -h "^skew_registers" $(OWN_OUT)/logs/skew_registers_FF.log
+	@SKEW_STEP=replay SKEW_CORNER=SS SKEW_DB=$(SKEW_BUILD)/$(SKEW_PASS_INPUT).odb \
+	  SKEW_SPEF=$(SKEW_BUILD)/$(SKEW_PASS_INPUT).spef SKEW_CHAINS=$(OWN_OUT)/skew_registers/final_FF.tsv \
+	  SKEW_PASS=$(SKEW_PASS_REPORT) SKEW_OUT=$(OWN_OUT)/skew_registers/registers.tsv $(skew_registers_run) \
+	  > $(OWN_OUT)/logs/skew_registers_replay.log 2>&1 || { tail -5 $(OWN_OUT)/logs/skew_registers_replay.log; exit 1; }
+	@grep -h "^skew_registers" $(OWN_OUT)/logs/skew_registers_replay.log
+
+.PHONY: clock-skew skew-registers
+
 # hand-off documents, from the own-checks folder of one named run (build/own_checks/route-r3)
 HANDOFF_DOCS_RUN ?=
 HANDOFF_DOCS_RUN_NAME ?= $(notdir $(abspath $(HANDOFF_DOCS_RUN)))
@@ -143,7 +208,7 @@ handoff_docs_run_set = test -n "$(HANDOFF_DOCS_RUN)" || { echo "$@: set HANDOFF_
 
 skew-table:
 	@$(handoff_docs_run_set)
-	$(PYTHON) scripts/skew_table.py --schedule $(SKEW_SCHEDULE) --run $(HANDOFF_DOCS_RUN) \
+	$(PYTHON) scripts/skew_table.py --schedule $(SKEW_SCHEDULE) --registers $(SKEW_REGISTERS) --run $(HANDOFF_DOCS_RUN) \
 	  --run-name $(HANDOFF_DOCS_RUN_NAME) --def $(DEF_bonaire_hsm) --out doc/skew_schedule.rst
 
 hold_area_run = ODB=$(ODB_$(1)) HOLD_LIMIT_PCT=$(HOLD_LIMIT_$(1)) REPORT=$(HANDOFF_DOCS_OUT)/cell_mix_$(1).tsv \

@@ -90,6 +90,52 @@ if {$departures} {
 }
 puts "clock_skew: [expr {[llength $schedule] / 2}] scheduled pins from $schedule_file, planned at $flat(corner)"
 
+# Scheduled registers: clocked later on purpose behind buffers of their own, so each offset counts
+# from the input of its first buffer on the leaf, not from the register mean. The offsets at SS
+# and FF are written in as numbers, and the buffers named in each row must still clock it.
+set registers_file [flat_setting REGISTERS flow/skew_registers.tsv]
+if {![file exists $registers_file]} {
+  flat_stop "no register schedule at $registers_file"
+}
+set offset_column [dict get {SS offset_ps FF offset_ff_ps} $flat(corner)]
+set registers {}
+set index {}
+set handle [open $registers_file]
+set number 0
+while {[gets $handle line] >= 0} {
+  incr number
+  if {[string trim $line] eq "" || [string match #* $line]} continue
+  set fields [split $line \t]
+  if {[lindex $fields 0] eq "register"} {
+    foreach name {register leaf buffers offset_ps offset_ff_ps} {
+      set position [lsearch -exact $fields $name]
+      if {$position < 0} {
+        flat_stop "$registers_file line $number: no column $name"
+      }
+      dict set index $name $position
+    }
+    continue
+  }
+  if {![dict size $index]} {
+    flat_stop "$registers_file line $number: a row before the header"
+  }
+  set row {}
+  dict for {name position} $index {
+    dict set row $name [lindex $fields $position]
+  }
+  if {![string is double -strict [dict get $row offset_ps]] || ![string is double -strict [dict get $row offset_ff_ps]]
+      || ![llength [dict get $row buffers]] || [dict get $row leaf] eq ""} {
+    flat_stop "$registers_file line $number: want a register, its leaf, its buffers and its offsets at SS and FF"
+  }
+  if {[dict exists $registers [dict get $row register]]} {
+    flat_stop "$registers_file line $number: [dict get $row register] is scheduled twice"
+  }
+  dict set registers [dict get $row register] [list [dict get $row leaf] [dict get $row buffers] \
+    [dict get $row $offset_column]]
+}
+close $handle
+puts "clock_skew: [dict size $registers] scheduled registers from $registers_file, planned at $flat(corner)"
+
 # late arrival of each clock's rising edge at a pin, in ps from the clock's own edge
 proc clock_arrivals {pin} {
   set found {}
@@ -130,7 +176,8 @@ puts "clock_skew: [dict size $sinks] register clock pins"
 if {[flat_setting BAD_LATE_REGISTER 0] eq "1"} {
   foreach name [lsort [dict keys $sinks]] {
     set clocks [dict get $sinks $name]
-    if {[dict exists $clocks core_clk] && ![dict exists $clocks cfg_clk]} {
+    if {[dict exists $clocks core_clk] && ![dict exists $clocks cfg_clk]
+        && ![dict exists $registers [file dirname $name]]} {
       dict set clocks core_clk [expr {[dict get $clocks core_clk] + 300.0}]
       dict set sinks $name $clocks
       puts "clock_skew: bad input, $name taken 300 ps later"
@@ -182,6 +229,7 @@ if {[llength [get_clocks -quiet core_clk]]} {
   set free {}
   set scheduled {}
   set matched {}
+  set held {}
   dict for {name clocks} $sinks {
     set latency ""
     foreach clock {core_clk cfg_clk} {
@@ -191,6 +239,10 @@ if {[llength [get_clocks -quiet core_clk]]} {
       }
     }
     if {$latency eq ""} continue
+    if {[dict exists $registers [file dirname $name]]} {
+      dict set held [file dirname $name] $latency
+      continue
+    }
     # a schedule entry names a pin exactly or as a glob pattern
     set planned ""
     foreach {pattern offset} $schedule {
@@ -246,8 +298,11 @@ if {[llength [get_clocks -quiet core_clk]]} {
     set free [dict remove $free $earliest]
     puts "clock_skew: bad input, $earliest planned 40 ps off its offset"
   }
+  # The scheduled registers count in the mean, as they do in the clock trims' mean, which knows only
+  # the pins of the skew schedule; the macro offsets are trimmed against that.
   set values [dict values $free]
-  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set every [concat $values [dict values $held]]
+  set mean [expr {[tcl::mathop::+ {*}$every] / [llength $every]}]
   set earliest [tcl::mathfunc::min {*}$values]
   set latest [tcl::mathfunc::max {*}$values]
   set skew [expr {$latest - $earliest}]
@@ -262,6 +317,62 @@ if {[llength [get_clocks -quiet core_clk]]} {
   flat_result "core_clk skew ([llength $values] pins)" [format "%.1f ps" $skew] \
     "[expr {$skew > 100 ? {FAIL} : {ok}}] (limit 100)"
   flat_result "core_clk mean latency" [format "%.1f ps" $mean] info
+  if {[dict size $held]} {
+    flat_result "core_clk skew, scheduled registers in ([llength $every] pins)" \
+      [format "%.1f ps" [expr {[tcl::mathfunc::max {*}$every] - [tcl::mathfunc::min {*}$every]}]] info
+  }
+
+  # each scheduled register against its leaf
+  set handle [open $report_dir/registers.tsv w]
+  puts $handle "register\tleaf\tbuffers\tplanned_ps\tmeasured_ps\terror_ps\tlatency_ps\tfrom_mean_ps"
+  set worst_register 0.0
+  set judged 0
+  dict for {name entry} $registers {
+    lassign $entry leaf buffers planned
+    if {![dict exists $held $name]} {
+      flat_fail "scheduled register $name has no core_clk clock pin"
+      continue
+    }
+    # the clock path as planned: leaf, then each buffer, then the register
+    set pin [get_pins $name/CLK]
+    set path_error ""
+    foreach buffer [lreverse $buffers] {
+      set net [get_nets -quiet -of_objects $pin]
+      set drivers [get_pins -quiet -of_objects $net -filter "direction == output && is_hierarchical == 0"]
+      if {[llength $drivers] != 1 || [get_full_name $drivers] ne "$buffer/Y"} {
+        set path_error "[get_full_name $pin] is not driven by $buffer"
+        break
+      }
+      set pin [get_pins $buffer/A]
+    }
+    if {$path_error eq "" && [get_full_name [get_nets -quiet -of_objects $pin]] ne $leaf} {
+      set path_error "[lindex $buffers 0]/A is not on $leaf"
+    }
+    if {$path_error ne ""} {
+      flat_fail "scheduled register $name: clock path changed, $path_error"
+      continue
+    }
+    set arrivals [clock_arrivals $pin]
+    if {![dict exists $arrivals core_clk]} {
+      flat_fail "scheduled register $name: no core_clk arrival at [get_full_name $pin]"
+      continue
+    }
+    set latency [dict get $held $name]
+    set offset [expr {$latency - [dict get $arrivals core_clk]}]
+    set error [expr {$offset - $planned}]
+    puts $handle [format "%s\t%s\t%s\t%.1f\t%.1f\t%.1f\t%.1f\t%.1f" $name $leaf $buffers $planned $offset $error \
+      $latency [expr {$latency - $mean}]]
+    if {abs($error) > 15} {
+      puts [format "clock_skew: %s is %.1f ps after its leaf, planned %.1f at %s" $name $offset $planned $flat(corner)]
+    }
+    set worst_register [expr {max($worst_register, abs($error))}]
+    incr judged
+  }
+  close $handle
+  if {[dict size $registers]} {
+    flat_result "scheduled registers off plan ($judged)" [format "%.1f ps" $worst_register] \
+      "[expr {$worst_register > 15 || $judged < [dict size $registers] ? {FAIL} : {ok}}] (limit 15)"
+  }
 
   set handle [open $report_dir/schedule.tsv w]
   puts $handle "pin\tplanned_ps\tmeasured_ps\terror_ps"

@@ -81,6 +81,31 @@ def read_schedule(path):
     return rows
 
 
+# registers clocked later behind buffers of their own, each offset counted from its leaf
+def read_registers(path):
+    if not path.is_file():
+        fail(f"missing file {path}")
+    lines = [line for line in path.read_text().splitlines() if line.strip() and not line.startswith("#")]
+    columns = ("register", "leaf", "buffers", "offset_ps", "offset_ff_ps", "start", "slack_before_ps",
+               "slack_after_ps", "output_slack_ps", "reason")
+    header = lines[0].split("\t") if lines else []
+    for column in columns:
+        if column not in header:
+            fail(f"{path} has no column {column}")
+    rows = {}
+    for line in lines[1:]:
+        row = dict(zip(header, line.split("\t")))
+        if len(row) != len(header) or row["register"] in rows:
+            fail(f"{path}: bad or repeated row for {row.get('register')}")
+        for column in ("offset_ps", "offset_ff_ps", "slack_before_ps", "slack_after_ps", "output_slack_ps"):
+            row[column] = number(row[column], f"{path} {row['register']} {column}")
+        row["plan"] = {"SS": row["offset_ps"], "FF": row["offset_ff_ps"]}
+        rows[row["register"]] = row
+    if not rows:
+        fail(f"{path} schedules no register")
+    return rows
+
+
 # ports and instance pins of the top's DEF, with the net of each
 def read_def(path, schedule):
     if not path.is_file():
@@ -135,7 +160,11 @@ def read_corner(run, corner):
     summary = {}
     for row in read_tsv(folder / "summary.tsv", ("item", "value", "verdict")):
         summary[row["item"]] = row["value"]
-    return {"measured": measured, "sinks": sinks, "summary": summary, "folder": folder}
+    registers = {}
+    for row in read_tsv(folder / "registers.tsv", ("register", "planned_ps", "measured_ps", "from_mean_ps")):
+        registers[row["register"]] = {column: number(row[column], row["register"])
+                                      for column in ("planned_ps", "measured_ps", "from_mean_ps")}
+    return {"measured": measured, "sinks": sinks, "summary": summary, "registers": registers, "folder": folder}
 
 
 def summary_figure(data, prefix):
@@ -255,6 +284,7 @@ def grid_table(header, rows, widths):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--schedule", default="constraints/skew_schedule.tsv")
+    parser.add_argument("--registers", default="flow/skew_registers.tsv")
     parser.add_argument("--run", required=True, help="own checks folder holding clock_skew/func/{SS,FF}")
     parser.add_argument("--run-name", help="run name as recorded in runs/ (default: the folder's name)")
     parser.add_argument("--def", dest="def_file", default="build/bonaire_hsm/8_final.def")
@@ -264,6 +294,7 @@ def main():
     run = pathlib.Path(args.run)
     run_name = args.run_name or run.resolve().name
     schedule = read_schedule(pathlib.Path(args.schedule))
+    registers = read_registers(pathlib.Path(args.registers))
     def_pins = read_def(pathlib.Path(args.def_file), schedule)
     corners = {corner: read_corner(run, corner) for corner in CORNERS}
 
@@ -275,29 +306,45 @@ def main():
             fail(f"schedule pattern {row['pin']} matches no pin or port of {args.def_file}")
         groups.append((row, names))
 
-    # the registers that the check leaves out of the skew, and its register mean, found again
+    # the registers that the check leaves out of the skew, and its register mean, found again; the
+    # scheduled registers count in the mean but not in the skew
     means = {}
+    skews = {}
     excepted = {}
+    held = {}
     for corner, data in corners.items():
         free = []
+        scheduled = []
         for name, clocks in data["sinks"].items():
             clock, latency = core_latency(clocks)
             if clock is None:
                 continue
             if any(row["match"](name) for row in schedule):
                 excepted[name] = clock
+            elif name.endswith("/CLK") and name[:-4] in registers:
+                held[name[:-4]] = clock
+                scheduled.append(latency)
             else:
                 free.append(latency)
         mean, _ = summary_figure(data, "core_clk mean latency")
-        skew, count = summary_figure(data, "core_clk skew")
+        skew, count = summary_figure(data, "core_clk skew (")
+        every, every_count = summary_figure(data, "core_clk skew, scheduled registers in")
         if not free:
             fail(f"{data['folder']}/sinks.tsv has no core_clk register")
-        own_mean = sum(free) / len(free)
+        own_mean = sum(free + scheduled) / len(free + scheduled)
         # each latency and each summary figure is rounded to 0.1 ps, so a difference of two can be 0.15 off
         if count != len(free) or abs(own_mean - mean) > 0.15 or abs(max(free) - min(free) - skew) > 0.15:
             fail(f"{data['folder']}: {len(free)} registers, mean {own_mean:.1f} ps and skew "
                  f"{max(free) - min(free):.1f} ps, but the check's summary gives {count}, {mean} and {skew}")
+        if len(scheduled) != len(registers) or set(data["registers"]) != set(registers):
+            fail(f"{data['folder']}: {len(scheduled)} scheduled registers in sinks.tsv and {len(data['registers'])} "
+                 f"in registers.tsv, {len(registers)} in {args.registers}")
+        for name, row in registers.items():
+            if abs(data["registers"][name]["planned_ps"] - row["plan"][corner]) > 0.05:
+                fail(f"{name} planned {data['registers'][name]['planned_ps']} ps in {data['folder']}/registers.tsv, "
+                     f"{row['plan'][corner]} ps at {corner} in {args.registers}: the run used another schedule")
         means[corner] = own_mean
+        skews[corner] = (skew, count, every, every_count)
 
     table = []
     proxies = []
@@ -318,13 +365,13 @@ def main():
             role = None
             for corner, data in corners.items():
                 found = [name for name in members if name in data["measured"]]
-                registers = []
+                partition_latencies = []
                 # a partition's registers lie one level below its instance
                 if instance is not None:
-                    registers = [latency for pin, clocks in data["sinks"].items()
-                                 if pin.startswith(instance + "/") and "/" in pin[len(instance) + 1:]
-                                 and pin not in excepted
-                                 for clock, latency in [core_latency(clocks)] if clock is not None]
+                    partition_latencies = [latency for pin, clocks in data["sinks"].items()
+                                           if pin.startswith(instance + "/") and "/" in pin[len(instance) + 1:]
+                                           and pin not in excepted
+                                           for clock, latency in [core_latency(clocks)] if clock is not None]
                 if found:
                     planned, offset = data["measured"][found[0]]
                     if abs(planned - row["plan"][corner]) > 0.05:
@@ -338,9 +385,9 @@ def main():
                         proxies.append((members, found[0]))
                     role = "excepted" if any(name in excepted for name in members) else (
                         "port" if instance is None else "tree")
-                elif registers:
-                    values[corner] = sum(registers) / len(registers) - means[corner]
-                    partition_registers[instance] = len(registers)
+                elif partition_latencies:
+                    values[corner] = sum(partition_latencies) / len(partition_latencies) - means[corner]
+                    partition_registers[instance] = len(partition_latencies)
                     role = "partition"
                 else:
                     fail(f"scheduled pin {members[0]} has no measurement in {data['folder']}")
@@ -375,15 +422,16 @@ def main():
         for clock in clocks:
             if clock.startswith("lnk_clk"):
                 link_pins[name] = clock
-    counted = len(corners["SS"]["sinks"]) - len(link_pins) - len(excepted)
+    counted = len(corners["SS"]["sinks"]) - len(link_pins) - len(excepted) - len(held)
 
     header = ["clock pin", "planned SS (ps)", "measured SS (ps)", "planned FF (ps)", "measured FF (ps)", "skew target",
               "path and reason"]
     out = ["Skew schedule", "=============", ""]
     out += textwrap.wrap(
         "The clock pins below are moved from the mean clock arrival of the registers on purpose. "
-        "Offsets are against the mean arrival of the unscheduled ``core_clk`` and ``cfg_clk`` register "
-        "clock pins over the whole hierarchy, the partitions' included, with negative values earlier. "
+        "Offsets are against the mean arrival of the ``core_clk`` and ``cfg_clk`` register "
+        "clock pins over the whole hierarchy, the partitions' and the scheduled registers included, "
+        "with negative values earlier. "
         "Measured offsets are from flat timing of the routed top and its partitions with extracted "
         "parasitics, in ``func`` mode at the SS and FF corners. "
         f"The register mean is {means['SS']:.1f} ps at SS and {means['FF']:.1f} ps at FF. "
@@ -401,8 +449,9 @@ def main():
     notes = []
     notes.append(
         f"The {SKEW_LIMIT:.0f} ps skew is taken over {counted:,} ``core_clk`` and ``cfg_clk`` register clock "
-        f"pins. The {len(excepted)} macro clock pins that the schedule moves are excepted from it, because "
-        f"their offsets are intended, and each is held to its offset instead. The {len(link_pins):,} link clock "
+        f"pins. The {len(excepted)} macro clock pins that the schedule moves and the {len(held)} scheduled "
+        "registers below are excepted from it, because their offsets are intended, and each is held to its "
+        f"offset instead. The {len(link_pins):,} link clock "
         "registers are outside it, because each link clock is asynchronous to ``core_clk``. They are held "
         "only to the insertion limit.")
     if proxies:
@@ -427,16 +476,90 @@ def main():
             notes.append(f"At {corner}, every measured pin lies within {TOLERANCE:.0f} ps of the plan at {corner}.")
     for note in notes:
         out += textwrap.wrap(note, 79, break_long_words=False, break_on_hyphens=False) + [""]
+
+    # registers, one group of rows for each chain of buffers
+    def chain_key(name):
+        row = registers[name]
+        return [natural(buffer) for buffer in row["buffers"].split()], natural(name)
+
+    register_table = []
+    previous = None
+    register_misses = {corner: [] for corner in CORNERS}
+    for name in sorted(registers, key=chain_key):
+        row = registers[name]
+        chain = (row["leaf"], row["buffers"])
+        same = chain == previous
+        measured = {corner: corners[corner]["registers"][name]["measured_ps"] for corner in CORNERS}
+        for corner in CORNERS:
+            error = measured[corner] - row["plan"][corner]
+            if abs(error) > TOLERANCE:
+                register_misses[corner].append((abs(error), name, error))
+        path = (f"``{row['start']}``, {signed(row['slack_before_ps'])} to {signed(row['slack_after_ps'])}"
+                if row["start"] else f"{signed(row['slack_before_ps'])} to {signed(row['slack_after_ps'])}")
+        register_table.append([
+            f"``{name}``",
+            None if same else ", ".join(f"``{part}``" for part in [row["leaf"]] + row["buffers"].split()),
+            f"{row['plan']['SS']:+.1f}", signed(measured["SS"]), f"{row['plan']['FF']:+.1f}", signed(measured["FF"]),
+            path, signed(row["output_slack_ps"])])
+        previous = chain
+    out += ["Scheduled registers", "-------------------", ""]
+    out += textwrap.wrap(
+        "The closing passes of the top include a useful-skew pass, which clocks later the registers whose "
+        f"data input misses {TOLERANCE:.0f} ps of setup at SS where their own output paths and their hold "
+        "leave room. Each such register is clocked through one or two buffers of its own, fed from the leaf "
+        "net that clocked it before, so its offset is counted from the input of its first buffer rather than "
+        "from the register mean. The offset planned at SS is the buffers' delay as the pass saw it when it "
+        "placed them, in its own view and without the buffers' wires. The offset at FF is the delay of the "
+        "same buffers measured on the routed database of the build that ran the pass. Both are written into "
+        f"the schedule as numbers (``{args.registers}``). Each register must land within "
+        f"{TOLERANCE:.0f} ps of its offset at both corners, behind the leaf and buffers listed. The path "
+        "that a register serves ends at its own data input (pin ``D``, clock pin ``CLK``). The table gives "
+        "the path's worst startpoint with its setup slack at SS before and after the pass, and the worst "
+        "setup slack at SS of the paths that the register launches after the pass, both in the pass's view.",
+        79, break_long_words=False, break_on_hyphens=False)
+    out.append("")
+    register_header = ["register", "leaf and buffers", "planned SS (ps)", "measured SS (ps)", "planned FF (ps)",
+                       "measured FF (ps)", "path: startpoint, setup slack at SS before and after (ps)",
+                       "output slack (ps)"]
+    out += grid_table(register_header, register_table, [57, 28, 8, 8, 8, 8, 47, 8])
+    out.append("")
+    register_notes = []
+    skew_ss, count_ss, every_ss, every_count = skews["SS"]
+    skew_ff, _, every_ff, _ = skews["FF"]
+    register_notes.append(
+        f"Without the scheduled registers the ``core_clk`` skew over {count_ss:,} register clock pins is "
+        f"{skew_ss:.1f} ps at SS and {skew_ff:.1f} ps at FF. With the {len(registers)} registers counted it "
+        f"would be {every_ss:.1f} ps and {every_ff:.1f} ps.")
+    latest = max(registers, key=lambda name: corners["SS"]["registers"][name]["from_mean_ps"])
+    register_notes.append(
+        f"The latest of them at SS, ``{latest}``, is "
+        f"{corners['SS']['registers'][latest]['from_mean_ps']:.1f} ps after the register mean.")
+    for corner in CORNERS:
+        if register_misses[corner]:
+            named = ", ".join(f"``{name}`` at {error:+.1f} ps" for _, name, error in sorted(register_misses[corner],
+                                                                                              reverse=True))
+            register_notes.append(
+                f"At {corner}, {len(register_misses[corner])} of {len(registers)} scheduled registers lie more "
+                f"than {TOLERANCE:.0f} ps from their offsets: {named}.")
+        else:
+            worst = max(abs(corners[corner]["registers"][name]["measured_ps"] - registers[name]["plan"][corner])
+                        for name in registers)
+            register_notes.append(
+                f"At {corner}, every scheduled register lies within {TOLERANCE:.0f} ps of its offset, the "
+                f"farthest {worst:.1f} ps from it.")
+    for note in register_notes:
+        out += textwrap.wrap(note, 79, break_long_words=False, break_on_hyphens=False) + [""]
     sources = ", ".join(f"``{corners[corner]['folder']}``" for corner in CORNERS)
     provenance = (
-        f"This document is generated by ``scripts/skew_table.py`` from ``{args.schedule}``, from the "
+        f"This document is generated by ``scripts/skew_table.py`` from ``{args.schedule}`` and "
+        f"``{args.registers}``, from the "
         f"clock skew check of run {run_name} ({sources}) and from the top's database "
         f"(``{args.def_file}``), which expands the schedule's patterns into pins. "
         "It is written again by ``make skew-table`` and is not edited by hand.")
     out += textwrap.wrap(provenance, 79, break_long_words=False, break_on_hyphens=False)
     pathlib.Path(args.out).write_text("\n".join(out) + "\n")
     print(f"skew_table: {len(table)} rows, {sum(len(names) for _, names in groups)} pins from "
-          f"{len(schedule)} schedule rows, run {run_name}, written to {args.out}")
+          f"{len(schedule)} schedule rows, {len(registers)} scheduled registers, run {run_name}, written to {args.out}")
 
 
 if __name__ == "__main__":

@@ -41,6 +41,14 @@ def describe(level, name):
     if name == f"{level}.spef":
         return ("routed parasitics, one extraction with the kit's OpenRCX rules (a single RC corner), "
                 "used at SS, TT and FF")
+    if name == f"{level}.skew_schedule.tsv":
+        return "skew schedule of the clock pins, offsets at SS and FF with reasons, copy of constraints/skew_schedule.tsv"
+    if name == f"{level}.skew_registers.tsv":
+        return ("skew schedule of the registers clocked later: leaf, buffers, offsets at SS and FF, path and "
+                "slacks, copy of flow/skew_registers.tsv")
+    if name == f"{level}.skew_schedule.rst":
+        return ("skew schedule document, every planned offset with its path, reason and measured offset, "
+                "copy of doc/skew_schedule.rst")
     match = re.fullmatch(rf"{level}_(\w+)\.lib", name)
     if match:
         return f"timing model, mode func, {match.group(1)}"
@@ -72,6 +80,7 @@ def manifest(handoff):
     lines.append("Each file is copied or derived from build/LEVEL/8_final.odb, .gds and .spef and from the partition's")
     lines.append("views in build/hsm_layer/views. Beside each file stands the commit checked out when it was built, and")
     lines.append("whether the tree had changed or untracked files. The flow records no commit for a layout itself.")
+    lines.append("The skew schedule's three files are copies of the checkout's data and generated document.")
     lines.append("")
     lines.append(f"commit at this manifest: {commit}, tree {'dirty' if changed else 'clean'}")
     for path in changed:
