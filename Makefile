@@ -10,6 +10,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include model/model.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 .PHONY: help check-tools model-test cases bench bench-% early-% ci signoff
 
@@ -58,7 +59,8 @@ early-bonaire_hsm: build/bonaire_hsm/1_synth.v
 xcheck:
 	$(PYTHON) scripts/reset_xcheck.py
 
-CI_STEPS := check-tools model-test bench mutants coverage ci-flow check-floorplan-demo check-top-plan check-top-plan-demo \
+CI_STEPS := check-tools model-test bench mutants coverage eco-sources bench-eco1 mutants-eco1 coverage-eco1 \
+  ci-flow check-floorplan-demo check-top-plan check-top-plan-demo \
   early-hsm_layer early-bonaire_hsm xcheck
 
 # make stops at the first failing step, so reaching the end means every step passed

@@ -513,6 +513,11 @@ all ones, and a write with another strobe is ignored and answered with SLVERR.
 Unmapped addresses, and writes to read-only registers, are answered with SLVERR
 and read data 0.
 
+Release 1.3 lets a write clear the top's counters (access RC below) and reads
+a new ``ID``. Nothing else changes at the ports. Release 1.2 is built from the
+same sources without that change. In release 1.2 the four RC counters are
+read-only, and a write to them is answered with SLVERR.
+
 .. list-table::
    :header-rows: 1
    :widths: 15 15 10 15 45
@@ -525,8 +530,8 @@ and read data 0.
    * - 0x000
      - ``ID``
      - RO
-     - 0x48534D01
-     - design identifier
+     - 0x48534D02
+     - design identifier, 0x48534D01 in release 1.2
    * - 0x004
      - ``LINK_MASK``
      - RW
@@ -544,24 +549,25 @@ and read data 0.
      - bit 0: core in reset
    * - 0x040 + 0x10k
      - ``EVENTS_k``
-     - RO, core
+     - RC, core
      - 0
      - result end words sent by layer ``k``, discarded groups' included,
-       counted at the ``run_`` handshake
+       each counted on the ``core_clk`` edge after the ``run_`` handshake
+       that takes it
    * - 0x044 + 0x10k
      - ``HITS_LOST_k``
-     - RO, core
+     - RC, core
      - 0
      - hits dropped past 256, hits of lost events, and hits of events
        released without a join
    * - 0x048 + 0x10k
      - ``CUTS_k``
-     - RO, core
+     - RC, core
      - 0
      - joins stopped at the read limit
    * - 0x04C + 0x10k
      - ``TAG_ERRORS_k``
-     - RO, core
+     - RC, core
      - 0
      - request groups whose tag differed, discarded older groups, events
        released without a join, and events lost at the hit store
@@ -570,6 +576,15 @@ and read data 0.
      - RO, core
      - 0
      - counter ``s`` of partition ``k`` (``stat_sel`` = ``s``)
+
+A write with all strobes to an RC counter clears it and is answered with OKAY.
+The write data is ignored. The clear is registered on the ``cfg_clk_out`` edge
+that completes the write (edge W) and acts on the next two ``core_clk`` edges,
+W + 1 and W + 2, where it wins over a count. The counter therefore reads 0
+from edge W + 1, loses every count made up to and including edge W + 2, and
+counts again from edge W + 3. A write to an RC counter is answered with SLVERR
+and clears nothing when its strobe is not all ones, or when the core is in
+reset at edge W. ``LAYER_k_s`` stay read-only.
 
 Counters are 16 bits, read as bits 15:0, and wrap. ``stat_data`` shows the
 selected counter as it stood at the end of the previous cycle. A read of ``LAYER_k_s``
@@ -598,37 +613,44 @@ Shared resources
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 30 10 60
 
    * - requests that meet
+     - release
      - outcome
    * - AXI4-Lite write and read of one configuration register
+     - 1.2, 1.3
      - A read accepted on or before the edge at which the write completes
        (the edge that accepts the later of its address and data) returns the
        value from before the write. A read accepted on a later edge returns
        the new value. The two channels are independent, so either order is
        allowed.
    * - a counter read while it counts
+     - 1.2, 1.3
      - ``EVENTS_k``, ``HITS_LOST_k``, ``CUTS_k`` and ``TAG_ERRORS_k`` return
        every count made up to and including the ``core_clk`` edge after the
        accepting edge. ``LAYER_k_s`` returns every count made up to and
        including the accepting edge, because ``stat_data`` is registered in
        the partition. A later count is seen by the next read.
    * - a read of a core-side counter, or of ``STATUS``, and a core reset
+     - 1.2, 1.3
      - The value is taken at the second ``core_clk`` edge after the accepting
        edge. If the core is in reset at that edge, a counter read returns
        SLVERR with data 0, and ``STATUS`` bit 0 reads 1, also when the read
        was accepted before the reset began.
    * - configuration write while the core is in reset
+     - 1.2, 1.3
      - Accepted and answered with OKAY, because the AXI4-Lite slave is reset
        by ``cfg_rst_n`` only. ``LINK_MASK`` and ``READ_LIMIT`` take the new
        value and read it back at once, and the layers use it from the first
        cycle after the core leaves reset.
    * - configuration write while a layer is in link reset
+     - 1.2, 1.3
      - Accepted as at any other time. The layer's core side keeps running and
        uses the new value as described in the next two rows, and the link
        reset neither delays nor undoes it.
    * - ``LINK_MASK`` write while a link is inside an event
+     - 1.2, 1.3
      - The partition applies the new mask one ``core_clk`` cycle after it
        reaches the partition. A link masked inside an event leaves it at
        once: its remaining words are dropped, and the event ends without it
@@ -636,17 +658,77 @@ Shared resources
        takes part from its next header. A header with the expected tag opens
        its part, and a newer header closes the event as truncated.
    * - ``READ_LIMIT`` write during a join
+     - 1.2, 1.3
      - The join compares its reads with the register on every cycle, so the
        new limit applies to the join in progress, to reads issued from the
        second ``core_clk`` edge after the write completes. A join that has
        already made as many reads as the new limit stops before its next
        read, and its end word has the cut flag set.
    * - configuration write and ``cfg_rst_n``
+     - 1.2, 1.3
      - No write is accepted in the reset, because ``axi_awready`` and
        ``axi_wready`` are low. A write of which only the address or only the
        data had been accepted when the reset is taken is dropped without a
        response.
+   * - write to a core-side counter
+     - 1.2
+     - Answered with SLVERR, and the counter is unchanged.
+   * - counter clear and a count of the same counter
+     - 1.3
+     - The clear completed on edge W wins over a count on edge W + 1 or
+       W + 2, so counts made on either edge are lost, as is every earlier
+       count. The first count kept is one made on edge W + 3. For
+       ``EVENTS_k``, an end word taken at the ``run_`` port on edge W + 1 or
+       earlier is lost, and one taken on edge W + 2 reads as 1.
+   * - counter clear and a read of the same counter
+     - 1.3
+     - A read accepted on edge R returns the counter after edge R + 1. A read
+       accepted one ``cfg_clk_out`` cycle before the clear (R = W - 2) returns
+       the value from before it. A read accepted on the clear's own edge
+       (R = W) returns 0, unlike a read of a configuration register on the
+       edge of its write. A read accepted one cycle after the clear (R = W + 2)
+       returns the counts of edge W + 3. The two channels are independent, so
+       either order is allowed.
+   * - counter clear while the core is in reset
+     - 1.3
+     - Answered with SLVERR when the core is in reset at edge W, as a counter
+       read is, and nothing is cleared. The counter reads 0 after the reset.
+   * - counter clear on the first edge after a core reset
+     - 1.3
+     - The first ``cfg_clk_out`` edge after a core reset is the ``core_clk``
+       edge after the one at which ``req_ready`` rises, and the core has left
+       reset by then. A clear completed on it is answered with OKAY and acts.
+   * - counter clear and ``cfg_rst_n``
+     - 1.3
+     - No clear is accepted in the reset, because ``axi_awready`` and
+       ``axi_wready`` are low, and a clear offered in the reset and withdrawn
+       before its end changes no counter. A clear still offered when the
+       reset ends is accepted on the first edge at which both ready signals
+       are high, answered with OKAY, and acts. A clear of which only the
+       address or only the data had been accepted is dropped as any write.
+   * - counter clear with a strobe other than all ones
+     - 1.3
+     - Answered with SLVERR, and the counter is unchanged.
+   * - counter clears written back to back
+     - 1.3
+     - A write is accepted at most on every second ``cfg_clk_out`` edge, four
+       ``core_clk`` edges apart, because the ready signals are low while its
+       response is pending. Each clear acts on its own counter alone, for
+       different counters of one layer and for the same counter of
+       different layers alike.
+   * - counter clear while a layer is in link reset
+     - 1.3
+     - Accepted and answered with OKAY as at any other time, and the clear
+       acts, since the layer's core side keeps running. A link reset held
+       across event boundaries still leaves one result end word for each
+       request group. The events that it skipped are emitted as empty,
+       truncated events by the rules of section Event alignment, each joined
+       with its own group.
+   * - write to ``LAYER_k_s``
+     - 1.2, 1.3
+     - Answered with SLVERR, and the counter is unchanged.
    * - hit-store fill and join
+     - 1.2, 1.3
      - Always on different buffers. An end marker that completes a fill while
        the other buffer still holds an unreleased event waits, and the
        buffers swap on the edge at which the join releases that event, also
@@ -656,6 +738,7 @@ Shared resources
        edge itself, because the freed buffer takes words from the next cycle
        on.
    * - a request group offered while its event is still filling
+     - 1.2, 1.3
      - The join pairs an event with a group only once the event's end marker
        is stored and the join has released the event before it. Until then
        the group's requests wait in the request queue, which may remove some
@@ -663,16 +746,20 @@ Shared resources
        changes no result, so the results and the flags of the group do not
        depend on how far the event had filled when the group arrived.
    * - request queue push when full
+     - 1.2, 1.3
      - Impossible, since ``req_ready`` is low. From empty queues, while the
        join takes no request, a layer accepts 42 words offered in a row, and
        ``req_ready`` is low from the edge that accepts the 42nd.
    * - request queue pop when empty
+     - 1.2, 1.3
      - The join waits. A request can leave the queue toward the join from the
        edge after the one that accepts it. In a layer whose queues are empty
        and whose join waits with its event stored, the first result of a
        request on the first stored hit is taken at the run port 12 cycles
        after the edge that accepts the request, with ``run_ready`` high.
    * - result queue push when full
+     - 1.2, 1.3
      - the join waits
    * - result queue pop when empty
+     - 1.2, 1.3
      - ``run_valid`` stays low
