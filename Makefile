@@ -11,6 +11,7 @@ include flow/handoff.mk
 include model/model.mk
 include scripts/checks.mk
 include eco/eco.mk
+include flow/eco1.mk
 
 .PHONY: help check-tools model-test cases bench bench-% early-% ci signoff
 

@@ -996,3 +996,94 @@ The end-of-event and tag rules of the merge tree and the ownership of the
 double-buffered hit store are model-checked in Murphi. The models, what they
 cover and what they found are described in the Bonaire-HSM protocol models
 reference.
+
+Release 1.3 engineering change
+------------------------------
+
+Release 1.3 lets a full-strobe write clear each of the top's 16 core-side
+counters and reads ``ID`` as 0x48534D02. The register and timing rules are
+in the Bonaire-HSM interface specification, section AXI4-Lite registers. The
+change is made as a functional ECO on the routed top of release 1.2, so that
+the partition and every existing cell, wire on M8 and M9, pin and clock path
+of the top keep their signed-off state.
+
+What is frozen and what may change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - rule
+   * - ``rtl/``, ``tb/``, ``constraints/`` and the flow of release 1.2
+     - unchanged, so that ``make`` rebuilds release 1.2's databases byte for
+       byte. The RTL and testbench changes are patches in ``eco/`` applied to
+       copies under ``build/bonaire_hsm_eco1/src``.
+   * - partition ``hsm_layer``
+     - untouched
+   * - existing cells of the top
+     - don't-touch: none is moved, resized or removed
+   * - ports, pins, pin order, outline, clock tree, M8 and M9
+     - unchanged. The five new registers are new sinks of the ``cfg_clk``
+       tree.
+   * - fillers
+     - removed before placement and placed again after the last route
+   * - new cells
+     - placed in free sites beside the logic they serve, sized and buffered
+       by the repair
+   * - wires on M1 to M7
+     - routed again for the changed nets only, and where the router moves a
+       neighbour's wire to keep the rules
+
+The stage runs after release 1.2's own stages (``flow/eco1.mk``), one script
+a step, each saving its database under ``build/bonaire_hsm_eco1``:
+
+#. The patched RTL is synthesized with release 1.2's settings. This netlist is
+   the reference of the equivalence check.
+#. The new netlist and release 1.2's final netlist are simulated on the same
+   random values of their registers, inputs and macro outputs
+   (``flow/scripts/eco1_compare.py``), in segments with different chances of
+   a 1 so that address decodes and full strobes are met. A register whose next
+   state differs is changed. Where the new next state is the frozen one gated
+   by one net of the new synthesis, the frozen cone stays and one AND2 takes
+   the gate. Otherwise the cone is copied, cut at every net that has the
+   patterns of a frozen net. New registers enter as the flow's scan flop
+   (``SDFHx1``), and gates that drive nothing are swept.
+#. Fillers are removed and the new cells are legalised with every other cell
+   locked.
+#. Each new register is clocked from its nearest ``cfg_clk`` leaf, and the new
+   registers join chain 19 before its register nearest to them, behind a
+   buffer of their own.
+#. Before the route the new nets are buffered for slew, capacitance and
+   length, and hold is repaired at SS and FF in ``func`` and ``shift``, with
+   every frozen cell and net held don't-touch.
+#. The changed nets are routed incrementally, with signal routing up to M7.
+   A second round repairs the new cells on the extraction of the routed
+   database (setup by choosing faster masters of the new cells, hold by
+   buffering new nets) and routes again. The final step fills and extracts,
+   and nothing changes after the last route.
+
+The ECO's goals are set before the run from the plan and the register
+comparison, and are written with the sign-off configuration
+``signoff/bonaire_hsm_eco1.toml``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - figure
+     - goal
+     - derivation
+   * - cells added
+     - at most 367
+     - 320 cells of the new synthesis, 5 registers and 1 inverter for the
+       patch, 1 scan-link buffer, and at most 40 for the clear buffers and the
+       repair
+   * - cells removed, moved, resized
+     - 0
+     - every counter keeps its frozen cone behind its clear gate
+   * - nets routed again
+     - at most 750
+     - the 637 nets whose pins the patch changes, 5 for the clock taps and the
+       scan link, 40 for the repair, and 10% for neighbours that the router
+       moves

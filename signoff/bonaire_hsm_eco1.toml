@@ -83,3 +83,36 @@ names = ["axi_bresp[0]", "axi_rresp[0]"]
 reason = "every response is OKAY or SLVERR, whose low bit is 0"
 
 # frozen layout and the ECO's own goals
+
+[frozen]
+start = "build/bonaire_hsm/8_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["M8", "M9"]
+except = ["counter_clear*", "clear_select*"]
+reason = "the five new registers, counter_clear and clear_select[3:0], are new sinks of the cfg_clk tree, each tapped from its nearest leaf buffer"
+
+# Goals set from the plan before the run. Cells added: the patch (320 cells of the new
+# synthesis, 5 registers and 1 inverter, from the register comparison), 1 scan-link buffer, and at
+# most 40 for buffering the clears and the setup and hold repair. Nets routed again: the 637 nets
+# whose pins the patch changes (the new nets, the frozen next-state nets that each gain a clear
+# gate, the frozen nets that the copied logic reads), 5 of the clock taps and the scan link, 40
+# for the repair, and up to 10% more for the wires that the router moves beside them.
+[[goal]]
+figure = "cells_added"
+max = 367
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 750

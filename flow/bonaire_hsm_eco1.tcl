@@ -1,0 +1,4 @@
+source flow/bonaire_hsm.tcl
+
+# counter clear by write, on the routed top of release 1.2
+set eco1(passes) {func:SS func:FF shift:SS shift:FF}
