@@ -506,11 +506,11 @@ signoff:
 	  -j $(SIGNOFF_JOBS_ECO1) > build/bonaire_hsm_eco1/logs/signoff.log 2>&1; \
 	  echo $$? > build/bonaire_hsm_eco1/logs/signoff.status; \
 	  echo "bonaire_hsm-eco1 sign-off ended after $(signoff_minutes) min" ) & \
-	own=0; \
+	own=0; own_eco1=0; \
 	if [ -f scripts/checks.mk ]; then \
 	  $(signoff_make) -f scripts/checks.mk own-checks OWN_SOURCE=flow || own=1; \
 	  echo "own checks on the flow's files ended after $(signoff_minutes) min"; \
-	  $(signoff_make) -f scripts/checks.mk own-checks-eco1 OWN_SOURCE=flow || own=1; \
+	  $(signoff_make) -f scripts/checks.mk own-checks-eco1 OWN_SOURCE=flow || own_eco1=1; \
 	  echo "own checks on the ECO's files ended after $(signoff_minutes) min"; \
 	fi; \
 	wait; \
@@ -527,6 +527,14 @@ signoff:
 	    $(signoff_make) -f scripts/checks.mk own-checks OWN_SOURCE=signoff \
 	      SIGNOFF_OUT_hsm_layer=$(SIGNOFF_RUNS)/full_hsm_layer SIGNOFF_OUT_bonaire_hsm=$(SIGNOFF_RUNS)/full_bonaire_hsm \
 	      || status=1; \
+	  fi; \
+	  if scripts/same_inputs.sh bonaire_hsm_eco1 $(SIGNOFF_RUNS)/full_bonaire_hsm_eco1; then \
+	    test $$own_eco1 -eq 0 || status=1; \
+	  else \
+	    echo "own checks of the ECO again, on sign-off's files"; \
+	    $(signoff_make) -f scripts/checks.mk own-checks-eco1 OWN_SOURCE=signoff \
+	      SIGNOFF_OUT_hsm_layer=$(SIGNOFF_RUNS)/full_hsm_layer \
+	      SIGNOFF_OUT_bonaire_hsm_eco1=$(SIGNOFF_RUNS)/full_bonaire_hsm_eco1 || status=1; \
 	  fi; \
 	fi; \
 	echo "make signoff took $(signoff_minutes) min"; \

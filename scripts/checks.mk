@@ -3,6 +3,7 @@ PYTHON ?= python3
 OWN_OUT ?= build/own_checks
 OWN_STA ?= sta -threads 2 -no_splash -exit
 OWN_OPENROAD ?= openroad -threads 2 -no_init -no_splash -exit
+OWN_OPENROAD_PY ?= openroad -python -no_splash -exit
 
 # Inputs of the checks: the netlists and parasitics that sign-off exported and extracted from each
 # level's final database (OWN_SOURCE = signoff, from the run folders below), or the flow's own
@@ -13,26 +14,38 @@ OWN_OPENROAD ?= openroad -threads 2 -no_init -no_splash -exit
 OWN_SOURCE ?= signoff
 SIGNOFF_OUT_hsm_layer ?= build/signoff/hsm_layer
 SIGNOFF_OUT_bonaire_hsm ?= build/signoff/bonaire_hsm
+SIGNOFF_OUT_bonaire_hsm_eco1 ?= build/signoff/bonaire_hsm_eco1
+BUILD_hsm_layer ?= build/hsm_layer
+BUILD_bonaire_hsm ?= build/bonaire_hsm
+BUILD_bonaire_hsm_eco1 ?= build/bonaire_hsm_eco1
 ifeq ($(OWN_SOURCE),flow)
-NETLIST_hsm_layer ?= build/hsm_layer/8_final.v
-NETLIST_bonaire_hsm ?= build/bonaire_hsm/8_final.v
-own_spef = build/$(1)/8_final.spef
+NETLIST_hsm_layer ?= $(BUILD_hsm_layer)/8_final.v
+NETLIST_bonaire_hsm ?= $(BUILD_bonaire_hsm)/8_final.v
+NETLIST_bonaire_hsm_eco1 ?= $(BUILD_bonaire_hsm_eco1)/8_final.v
+own_spef = $(BUILD_$(1))/8_final.spef
 else ifeq ($(OWN_SOURCE),signoff)
 NETLIST_hsm_layer ?= $(SIGNOFF_OUT_hsm_layer)/layout/final.v
 NETLIST_bonaire_hsm ?= $(SIGNOFF_OUT_bonaire_hsm)/layout/final.v
+NETLIST_bonaire_hsm_eco1 ?= $(SIGNOFF_OUT_bonaire_hsm_eco1)/layout/final.v
 own_spef = $(SIGNOFF_OUT_$(1))/parasitics/$(2).spef
 else
 $(error OWN_SOURCE must be signoff or flow)
 endif
-ODB_hsm_layer ?= build/hsm_layer/8_final.odb
-ODB_bonaire_hsm ?= build/bonaire_hsm/8_final.odb
+ODB_hsm_layer ?= $(BUILD_hsm_layer)/8_final.odb
+ODB_bonaire_hsm ?= $(BUILD_bonaire_hsm)/8_final.odb
+ODB_bonaire_hsm_eco1 ?= $(BUILD_bonaire_hsm_eco1)/8_final.odb
+
+# parasitics by level and corner
+$(foreach level,hsm_layer bonaire_hsm bonaire_hsm_eco1,$(foreach corner,SS FF,\
+  $(eval SPEF_$(level)_$(corner) ?= $$(call own_spef,$(level),$(corner)))))
+
 SKEW_SCHEDULE ?= constraints/skew_schedule.tsv
 SKEW_REGISTERS ?= flow/skew_registers.tsv
 OWN_CLOCKS ?= propagated
 OWN_JOBS ?= 4
 
-own_flat_env = TOP=bonaire_hsm BLOCK=hsm_layer TOP_NETLIST=$(NETLIST_bonaire_hsm) TOP_SPEF=$(call own_spef,bonaire_hsm,$(1)) \
-  BLOCK_NETLIST=$(NETLIST_hsm_layer) BLOCK_SPEF=$(call own_spef,hsm_layer,$(1)) \
+own_flat_env = TOP=bonaire_hsm BLOCK=hsm_layer TOP_NETLIST=$(NETLIST_bonaire_hsm) TOP_SPEF=$(SPEF_bonaire_hsm_$(1)) \
+  BLOCK_NETLIST=$(NETLIST_hsm_layer) BLOCK_SPEF=$(SPEF_hsm_layer_$(1)) \
   OUT=$(OWN_OUT) CLOCKS=$(OWN_CLOCKS) SCHEDULE=$(SKEW_SCHEDULE) REGISTERS=$(SKEW_REGISTERS)
 
 # one bad input in the running shell: it must fail, and for the named reason
@@ -49,21 +62,32 @@ own_cmd_flat_timing_shift_SS = $(call own_flat_env,SS) MODE=shift CORNER=SS $(OW
 own_cmd_flat_timing_shift_FF = $(call own_flat_env,FF) MODE=shift CORNER=FF $(OWN_STA) scripts/flat_timing.tcl
 own_cmd_clock_skew_SS = $(call own_flat_env,SS) MODE=func CORNER=SS $(OWN_STA) scripts/clock_skew.tcl
 own_cmd_clock_skew_FF = $(call own_flat_env,FF) MODE=func CORNER=FF $(OWN_STA) scripts/clock_skew.tcl
+own_scan_netlists_hsm_layer = --netlist $(NETLIST_hsm_layer)
+own_scan_netlists_bonaire_hsm = --netlist $(NETLIST_hsm_layer) --netlist $(NETLIST_bonaire_hsm)
 own_cmd_scan_shift_hsm_layer = $(PYTHON) scripts/scan_shift.py --top hsm_layer \
-  --netlist $(NETLIST_hsm_layer) --out $(OWN_OUT)/scan_shift/hsm_layer
+  $(own_scan_netlists_hsm_layer) --out $(OWN_OUT)/scan_shift/hsm_layer
 own_cmd_scan_shift_bonaire_hsm = $(PYTHON) scripts/scan_shift.py --top bonaire_hsm \
-  --netlist $(NETLIST_hsm_layer) --netlist $(NETLIST_bonaire_hsm) --out $(OWN_OUT)/scan_shift/bonaire_hsm
+  $(own_scan_netlists_bonaire_hsm) --out $(OWN_OUT)/scan_shift/bonaire_hsm
 own_cmd_scan_poison_hsm_layer = $(PYTHON) scripts/scan_shift.py --top hsm_layer --poison \
-  --netlist $(NETLIST_hsm_layer) --out $(OWN_OUT)/scan_poison/hsm_layer
+  $(own_scan_netlists_hsm_layer) --out $(OWN_OUT)/scan_poison/hsm_layer
 own_cmd_scan_poison_bonaire_hsm = $(PYTHON) scripts/scan_shift.py --top bonaire_hsm --poison \
-  --netlist $(NETLIST_hsm_layer) --netlist $(NETLIST_bonaire_hsm) --out $(OWN_OUT)/scan_poison/bonaire_hsm
-own_cmd_reset_xcheck = $(PYTHON) scripts/reset_xcheck.py --out $(OWN_OUT)/xcheck
+  $(own_scan_netlists_bonaire_hsm) --out $(OWN_OUT)/scan_poison/bonaire_hsm
+XCHECK_DESIGN ?=
+own_xcheck = $(PYTHON) scripts/reset_xcheck.py$(if $(XCHECK_DESIGN), --design $(XCHECK_DESIGN))
+own_cmd_reset_xcheck = $(own_xcheck) --out $(OWN_OUT)/xcheck
 own_cmd_cell_mix_hsm_layer = ODB=$(ODB_hsm_layer) HOLD_LIMIT_PCT=8 $(OWN_OPENROAD) scripts/cell_mix.tcl
 own_cmd_cell_mix_bonaire_hsm = ODB=$(ODB_bonaire_hsm) HOLD_LIMIT_PCT=10 $(OWN_OPENROAD) scripts/cell_mix.tcl
+own_cmd_pin_wires_bonaire_hsm = $(OWN_OPENROAD_PY) scripts/pin_wires.py $(ODB_bonaire_hsm)
 # the longest first
 own_checks := scan_shift_bonaire_hsm scan_poison_bonaire_hsm flat_timing_func_SS flat_timing_func_FF \
   flat_timing_shift_SS flat_timing_shift_FF clock_skew_SS clock_skew_FF scan_shift_hsm_layer \
   scan_poison_hsm_layer reset_xcheck cell_mix_hsm_layer cell_mix_bonaire_hsm
+# release 1.3 changes the top only
+own_checks_eco1 := scan_shift_bonaire_hsm scan_poison_bonaire_hsm flat_timing_func_SS flat_timing_func_FF \
+  flat_timing_shift_SS flat_timing_shift_FF clock_skew_SS clock_skew_FF reset_xcheck cell_mix_bonaire_hsm \
+  pin_wires_bonaire_hsm
+OWN_CHECKS ?= $(own_checks)
+OWN_LABEL ?= own-checks
 
 define own_check
 own-check-$(1):
@@ -73,29 +97,32 @@ own-check-$(1):
 	  > $(OWN_OUT)/status/$(1); fi; cat $(OWN_OUT)/status/$(1)
 .PHONY: own-check-$(1)
 endef
-$(foreach check,$(own_checks),$(eval $(call own_check,$(check))))
+$(foreach check,$(sort $(own_checks) $(own_checks_eco1)),$(eval $(call own_check,$(check))))
 
 # every check, OWN_JOBS at a time; a check that left no verdict fails
 own-checks:
 	@rm -rf $(OWN_OUT)/status; mkdir -p $(OWN_OUT)/logs $(OWN_OUT)/status
-	@echo "own-checks: inputs from $(OWN_SOURCE) ($(NETLIST_bonaire_hsm), $(call own_spef,bonaire_hsm,SS))"
-	@$(MAKE) --no-print-directory -f scripts/checks.mk -j $(OWN_JOBS) $(addprefix own-check-,$(own_checks)) || true
+	@echo "$(OWN_LABEL): inputs from $(OWN_SOURCE) ($(NETLIST_bonaire_hsm), $(SPEF_bonaire_hsm_SS))"
+	@$(MAKE) --no-print-directory -f scripts/checks.mk -j $(OWN_JOBS) $(addprefix own-check-,$(OWN_CHECKS)) || true
 	@passed=0; failed=0; \
-	for check in $(own_checks); do \
+	for check in $(OWN_CHECKS); do \
 	  if grep -q "^PASS" $(OWN_OUT)/status/$$check 2>/dev/null; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); test -f $(OWN_OUT)/status/$$check || echo "FAIL $$check: no verdict"; fi; \
 	done; \
-	echo "own-checks: $$passed passed, $$failed failed"; test $$failed -eq 0
+	echo "$(OWN_LABEL): $$passed passed, $$failed failed"; test $$failed -eq 0
 
 # each check once on a bad input
+SELFTEST_LEVEL ?= hsm_layer
+SELFTEST_CUT_CHAIN ?= 0
+
 own-checks-selftest:
 	@mkdir -p $(OWN_OUT)/selftest
 	@sed -e 's/-period 891.07/-period 445.5/' constraints/bonaire_hsm.func.sdc > $(OWN_OUT)/selftest/short_period.sdc
 	@rm -rf $(OWN_OUT)/selftest/changed_export; mkdir -p $(OWN_OUT)/selftest/changed_export/layout \
 	  $(OWN_OUT)/selftest/changed_export/parasitics
-	@{ echo "// one line more than the flow wrote"; cat build/hsm_layer/8_final.v; } \
+	@{ echo "// one line more than the flow wrote"; cat $(BUILD_$(SELFTEST_LEVEL))/8_final.v; } \
 	  > $(OWN_OUT)/selftest/changed_export/layout/final.v
-	@ln -sf $(abspath build/hsm_layer/8_final.spef) $(OWN_OUT)/selftest/changed_export/parasitics/SS.spef
+	@ln -sf $(abspath $(BUILD_$(SELFTEST_LEVEL))/8_final.spef) $(OWN_OUT)/selftest/changed_export/parasitics/SS.spef
 	@awk -F '\t' -v OFS='\t' 'NR == 2 { $$3 = $$3 + 1 } { print }' $(SKEW_SCHEDULE) \
 	  > $(OWN_OUT)/selftest/changed_ff_offset.tsv
 	@awk -F '\t' -v OFS='\t' '$$1 ~ /u_cfg_gate/ { $$3 = -75 } { print }' $(SKEW_SCHEDULE) \
@@ -123,18 +150,18 @@ own-checks-selftest:
 	  BAD_LATE_REGISTER=1 $(OWN_STA) scripts/clock_skew.tcl,core_clk skew .*FAIL) \
 	$(call own_refuse,clock_insertion_late_register,$(call own_flat_env,SS) OUT=$(OWN_OUT)/selftest MODE=func CORNER=SS \
 	  BAD_LATE_REGISTER=1 $(OWN_STA) scripts/clock_skew.tcl,insertion core_clk .*FAIL) \
-	$(call own_refuse,scan_shift_cut_chain,$(PYTHON) scripts/scan_shift.py --top hsm_layer --cut \
-	  --netlist $(NETLIST_hsm_layer) --out $(OWN_OUT)/selftest/scan_cut,SCAN FAIL) \
-	$(call own_refuse,scan_poison_si,$(PYTHON) scripts/scan_shift.py --top hsm_layer --poison --poison-pin SI \
-	  --netlist $(NETLIST_hsm_layer) --out $(OWN_OUT)/selftest/scan_poison_si,SCAN FAIL) \
-	$(call own_refuse,reset_xcheck_no_core_reset,$(PYTHON) scripts/reset_xcheck.py --no-core-reset \
+	$(call own_refuse,scan_shift_cut_chain,$(PYTHON) scripts/scan_shift.py --top $(SELFTEST_LEVEL) --cut \
+	  --cut-chain $(SELFTEST_CUT_CHAIN) $(own_scan_netlists_$(SELFTEST_LEVEL)) --out $(OWN_OUT)/selftest/scan_cut,SCAN FAIL) \
+	$(call own_refuse,scan_poison_si,$(PYTHON) scripts/scan_shift.py --top $(SELFTEST_LEVEL) --poison --poison-pin SI \
+	  $(own_scan_netlists_$(SELFTEST_LEVEL)) --out $(OWN_OUT)/selftest/scan_poison_si,SCAN FAIL) \
+	$(call own_refuse,reset_xcheck_no_core_reset,$(own_xcheck) --no-core-reset \
 	  --out $(OWN_OUT)/selftest/xcheck,XCHECK FAIL) \
-	$(call own_refuse,same_inputs_changed_netlist,scripts/same_inputs.sh hsm_layer $(OWN_OUT)/selftest/changed_export,\
-	  FAIL .*final.v differs) \
-	$(call own_refuse,cell_mix_slvt,ODB=$(ODB_hsm_layer) HOLD_LIMIT_PCT=8 BREAK_SLVT=1 $(OWN_OPENROAD) \
-	  scripts/cell_mix.tcl,FAIL slvt share) \
-	$(call own_refuse,cell_mix_hold_share,ODB=$(ODB_hsm_layer) HOLD_LIMIT_PCT=8 BREAK_HOLD_SHARE=1 $(OWN_OPENROAD) \
-	  scripts/cell_mix.tcl,FAIL hold-buffer share) \
+	$(call own_refuse,same_inputs_changed_netlist,scripts/same_inputs.sh $(SELFTEST_LEVEL) \
+	  $(OWN_OUT)/selftest/changed_export $(BUILD_$(SELFTEST_LEVEL)),FAIL .*final.v differs) \
+	$(call own_refuse,cell_mix_slvt,ODB=$(ODB_$(SELFTEST_LEVEL)) HOLD_LIMIT_PCT=$(HOLD_LIMIT_$(SELFTEST_LEVEL)) \
+	  BREAK_SLVT=1 $(OWN_OPENROAD) scripts/cell_mix.tcl,FAIL slvt share) \
+	$(call own_refuse,cell_mix_hold_share,ODB=$(ODB_$(SELFTEST_LEVEL)) HOLD_LIMIT_PCT=$(HOLD_LIMIT_$(SELFTEST_LEVEL)) \
+	  BREAK_HOLD_SHARE=1 $(OWN_OPENROAD) scripts/cell_mix.tcl,FAIL hold-buffer share) \
 	echo "own-checks-selftest: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 .PHONY: own-checks own-checks-selftest
@@ -230,8 +257,6 @@ handoff-docs: hold-area skew-table integration-tables
 
 # Routed wires against pins on each level's final database (scripts/pin_wires.py), and its failing
 # demonstration: one NAND2's inputs swapped in memory without routing must fail.
-OWN_OPENROAD_PY ?= openroad -python -no_splash -exit
-
 pin-wires:
 	@mkdir -p $(OWN_OUT)/logs; status=0; \
 	for level in hsm_layer bonaire_hsm; do \
@@ -244,7 +269,37 @@ pin-wires:
 pin-wires-selftest:
 	@mkdir -p $(OWN_OUT)/selftest; passed=0; failed=0; \
 	$(call own_refuse,pin_wires_swapped_inputs,PIN_WIRES_SWAP_DEMO=1 $(OWN_OPENROAD_PY) scripts/pin_wires.py \
-	  $(ODB_hsm_layer),PIN WIRES FAIL) \
+	  $(ODB_$(SELFTEST_LEVEL)),PIN WIRES FAIL) \
 	test $$failed -eq 0
 
 .PHONY: pin-wires pin-wires-selftest
+
+# Release 1.3: the checks of the top on the ECO's final database, with the partition's files as
+# they are. A sub-make reads the ECO's files under the top's names, and the reset check reads the
+# patched RTL, so make eco-sources runs first.
+XCHECK_DESIGN_bonaire_hsm_eco1 ?= eco/design.json
+own_eco1 = OWN_OUT=$(OWN_OUT) OWN_LABEL=$@ BUILD_bonaire_hsm=$(BUILD_bonaire_hsm_eco1) \
+  NETLIST_bonaire_hsm=$(NETLIST_bonaire_hsm_eco1) SPEF_bonaire_hsm_SS=$(SPEF_bonaire_hsm_eco1_SS) \
+  SPEF_bonaire_hsm_FF=$(SPEF_bonaire_hsm_eco1_FF) ODB_bonaire_hsm=$(ODB_bonaire_hsm_eco1) \
+  XCHECK_DESIGN=$(XCHECK_DESIGN_bonaire_hsm_eco1)
+own_eco1_sources = mkdir -p $(OWN_OUT)/logs; \
+  $(MAKE) --no-print-directory -f Makefile eco-sources > $(OWN_OUT)/logs/eco_sources.log 2>&1 \
+  || { echo "FAIL $@: make eco-sources, $(OWN_OUT)/logs/eco_sources.log"; tail -5 $(OWN_OUT)/logs/eco_sources.log; exit 1; }
+
+own-checks-eco1 own-checks-selftest-eco1: OWN_OUT = build/own_checks_eco1
+
+own-checks-eco1:
+	@$(own_eco1_sources)
+	@$(MAKE) --no-print-directory -f scripts/checks.mk own-checks OWN_CHECKS="$(own_checks_eco1)" $(own_eco1)
+
+# the single-level demonstrations on the top, the scan cut on the ECO's chain
+own-checks-selftest-eco1:
+	@$(own_eco1_sources)
+	@status=0; \
+	$(MAKE) --no-print-directory -f scripts/checks.mk own-checks-selftest SELFTEST_LEVEL=bonaire_hsm \
+	  SELFTEST_CUT_CHAIN=19 $(own_eco1) || status=1; \
+	$(MAKE) --no-print-directory -f scripts/checks.mk pin-wires-selftest SELFTEST_LEVEL=bonaire_hsm $(own_eco1) \
+	  || status=1; \
+	exit $$status
+
+.PHONY: own-checks-eco1 own-checks-selftest-eco1

@@ -83,8 +83,11 @@ def swap_demo(block):
 
 
 def main():
-    if len(sys.argv) != 2 or not os.path.isfile(sys.argv[1]):
-        print("pin_wires: usage: pin_wires.py DATABASE.odb (a readable file)")
+    if len(sys.argv) != 2:
+        print("pin_wires: usage: pin_wires.py DATABASE.odb")
+        sys.exit(1)
+    if not os.path.isfile(sys.argv[1]):
+        print("pin_wires: FAIL missing database %s" % sys.argv[1])
         sys.exit(1)
     db = odb.dbDatabase.create()
     odb.read_db(db, sys.argv[1])

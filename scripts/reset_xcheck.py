@@ -39,6 +39,8 @@ def strip_assertions(text):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="build/own_checks/xcheck")
+    parser.add_argument("--design", default="design.json",
+                        help="design description whose files are simulated, such as eco/design.json for release 1.3")
     parser.add_argument("--no-core-reset", action="store_true",
                         help="bad input: never assert core_rst_n; the check must then fail")
     args = parser.parse_args()
@@ -46,7 +48,10 @@ def main():
     out = ROOT / args.out
     source_dir = out / "src"
     source_dir.mkdir(parents=True, exist_ok=True)
-    files = json.loads((ROOT / "design.json").read_text())["files"] + MODELS
+    design = ROOT / args.design
+    if not design.exists():
+        sys.exit(f"reset_xcheck: missing design description {args.design}")
+    files = json.loads(design.read_text())["files"] + MODELS
     copies = []
     for name in files:
         path = ROOT / name

@@ -1,12 +1,13 @@
 #!/bin/bash
-# same_inputs.sh LEVEL SIGNOFF_OUT: whether sign-off's export of a level's final database equals the
-# flow's own files, so that the own checks, run on the flow's files beside sign-off, judged what
-# sign-off judged. Compares layout/final.v with build/LEVEL/8_final.v and each
-# parasitics/CORNER.spef with build/LEVEL/8_final.spef, the SPEF's *DATE line left out. Exits 0
-# only if every file is there and equal.
+# same_inputs.sh LEVEL SIGNOFF_OUT [BUILD]: whether sign-off's export of a level's final database
+# equals the flow's own files, so that the own checks, run on the flow's files beside sign-off,
+# judged what sign-off judged. Compares layout/final.v with BUILD/8_final.v and each
+# parasitics/CORNER.spef with BUILD/8_final.spef (BUILD is build/LEVEL unless given), the SPEF's
+# *DATE line left out. Exits 0 only if every file is there and equal.
 set -u
 level=$1
 out=$2
+build=${3:-build/$level}
 status=0
 compare() {
   if [ ! -f "$1" ] || [ ! -f "$2" ]; then
@@ -19,12 +20,12 @@ compare() {
     status=1
   fi
 }
-compare "$out/layout/final.v" "build/$level/8_final.v"
+compare "$out/layout/final.v" "$build/8_final.v"
 count=0
 for spef in "$out"/parasitics/*.spef; do
   [ -f "$spef" ] || continue
   count=$((count + 1))
-  compare "$spef" "build/$level/8_final.spef"
+  compare "$spef" "$build/8_final.spef"
 done
 if [ $count -eq 0 ]; then
   echo "same_inputs: $level: FAIL no parasitics in $out"

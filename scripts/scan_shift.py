@@ -314,7 +314,10 @@ def cut_chain(args, out):
     chains = Tracer(modules).chains(args.top)
     table = out / "intact_chains.tsv"
     write_table(chains, table)
-    start, (_, _, _, names) = sorted(chains.items(), key=lambda item: int(item[0][8:-1]))[0]
+    start = f"scan_in[{args.cut_chain}]"
+    if start not in chains:
+        fail(f"{args.top} has no chain from {start}")
+    names = chains[start][3]
     names = [name for name in names if "/" not in name]
     if not names:
         fail(f"no flop of {args.top}'s own on the chain from {start}")
@@ -356,8 +359,9 @@ def main():
                         help="the scan flop input that --poison drives X; SI is the bad input, on which every chain "
                              "must fail")
     parser.add_argument("--cut", action="store_true",
-                        help="bad input: tie low the scan input of the middle flop of the first chain in a copy of the "
-                             "last netlist, and shift that copy against the intact chains; the check must then fail")
+                        help="bad input: tie low the scan input of the middle flop of one chain in a copy of the last "
+                             "netlist, and shift that copy against the intact chains; the check must then fail")
+    parser.add_argument("--cut-chain", type=int, default=0, help="the scan_in bit of the chain that --cut cuts")
     args = parser.parse_args()
 
     out = ROOT / args.out
