@@ -1,7 +1,8 @@
+import argparse
 import pathlib
 import re
 import subprocess
-import sys
+import textwrap
 
 LEVELS = ["hsm_layer", "bonaire_hsm"]
 CORNERS = ["SS", "TT", "FF"]
@@ -25,11 +26,11 @@ def record(handoff, files):
             handle.write(f"{pathlib.Path(name).relative_to(handoff)}\t{commit[:12]}\t{state}\n")
 
 
-def describe(level, name):
+def describe(level, name, build, skew_run):
     if name == f"{level}.odb":
-        return f"routed database, copy of build/{level}/8_final.odb"
+        return f"routed database, copy of {build}/8_final.odb"
     if name == f"{level}.gds":
-        return f"layout, copy of build/{level}/8_final.gds"
+        return f"layout, copy of {build}/8_final.gds"
     if name == f"{level}.lef":
         if level == "hsm_layer":
             return "abstract (outline, pins on their layers, obstructions), the view the top was built on"
@@ -47,8 +48,13 @@ def describe(level, name):
         return ("skew schedule of the registers clocked later: leaf, buffers, offsets at SS and FF, path and "
                 "slacks, copy of flow/skew_registers.tsv")
     if name == f"{level}.skew_schedule.rst":
+        if skew_run:
+            return ("skew schedule document, every planned offset with its path, reason and measured offset, "
+                    f"written by scripts/skew_table.py from the clock skew check in {skew_run}")
         return ("skew schedule document, every planned offset with its path, reason and measured offset, "
                 "copy of doc/skew_schedule.rst")
+    if name == f"{level}.hold_buffers.tsv":
+        return f"hold-buffer area on {build}/8_final.odb, written by scripts/cell_mix.tcl"
     match = re.fullmatch(rf"{level}_(\w+)\.lib", name)
     if match:
         return f"timing model, mode func, {match.group(1)}"
@@ -67,20 +73,76 @@ def figures(path):
     return found
 
 
-def manifest(handoff):
-    commit, changed = source_state()
+def read_built(handoff):
     built = {}
     log = handoff / "logs" / "built.tsv"
     if log.exists():
         for line in log.read_text().splitlines():
             name, file_commit, state = line.split("\t")
             built[name] = f"{file_commit} {state}"
+    return built
 
-    lines = ["Bonaire-HSM hand-off", ""]
-    lines.append("Each file is copied or derived from build/LEVEL/8_final.odb, .gds and .spef and from the partition's")
-    lines.append("views in build/hsm_layer/views. Beside each file stands the commit checked out when it was built, and")
-    lines.append("whether the tree had changed or untracked files. The flow records no commit for a layout itself.")
-    lines.append("The skew schedule's three files are copies of the checkout's data and generated document.")
+
+def wrapped(text):
+    return textwrap.wrap(text, 108, break_long_words=False, break_on_hyphens=False)
+
+
+# a hand-off with levels from other build folders, or copied from another hand-off
+def introduction(builds, copied, skew_run):
+    lines = []
+    for level in LEVELS:
+        if level in copied:
+            lines.append(f"The views of {level} are copies of {copied[level] / level}, and their build records and "
+                         f"SDC checks are read from {copied[level] / 'logs'}.")
+        else:
+            lines.append(f"The views of {level} are copied or derived from {builds[level]}/8_final.odb, .gds and "
+                         ".spef.")
+    lines.append("The top's views are taken with the partition's views in build/hsm_layer/views, and each level's "
+                 "hold-buffer area is measured on its final database. Beside each file stands the commit checked out "
+                 "when it was built, and whether the tree had changed or untracked files. The flow records no commit "
+                 "for a layout itself.")
+    if skew_run:
+        lines.append("The skew schedule's two tables are copies of the checkout's data. Its document is written from "
+                     f"the clock skew check in {skew_run} on the top's database, at SS and FF in mode func.")
+    return wrapped(" ".join(lines))
+
+
+def hold_table(handoff, levels):
+    rows = []
+    for level in levels:
+        path = handoff / level / f"{level}.hold_buffers.tsv"
+        if path.exists():
+            header, values = path.read_text().splitlines()[:2]
+            rows.append(dict(zip(header.split("\t"), values.split("\t"))))
+    if not rows:
+        return []
+    lines = ["Hold buffers: cells named hold<N> on each level's final database, against its standard-cell area"]
+    lines.append(f"  {'level':<12} {'buffers':>8} {'area (um2)':>11} {'cells (um2)':>12} {'share':>7} {'limit':>6}  result")
+    for row in rows:
+        lines.append(f"  {row['level']:<12} {int(row['hold_buffers']):>8,} {float(row['hold_area_um2']):>11,.1f} "
+                     f"{float(row['standard_cell_area_um2']):>12,.1f} {row['hold_share_pct'] + '%':>7} "
+                     f"{row['hold_limit_pct'] + '%':>6}  {row['verdict']}")
+    lines.append("")
+    return lines
+
+
+def manifest(handoff, title, builds, copied, skew_run):
+    commit, changed = source_state()
+    built = read_built(handoff)
+    sources = {level: copied.get(level, handoff) for level in LEVELS}
+    for level, source in copied.items():
+        for name, record in read_built(source).items():
+            if name.startswith(f"{level}/"):
+                built.setdefault(name, record)
+
+    lines = [title, ""]
+    if builds or copied or skew_run:
+        lines += introduction({level: builds.get(level, f"build/{level}") for level in LEVELS}, copied, skew_run)
+    else:
+        lines.append("Each file is copied or derived from build/LEVEL/8_final.odb, .gds and .spef and from the partition's")
+        lines.append("views in build/hsm_layer/views. Beside each file stands the commit checked out when it was built, and")
+        lines.append("whether the tree had changed or untracked files. The flow records no commit for a layout itself.")
+        lines.append("The skew schedule's three files are copies of the checkout's data and generated document.")
     lines.append("")
     lines.append(f"commit at this manifest: {commit}, tree {'dirty' if changed else 'clean'}")
     for path in changed:
@@ -93,7 +155,7 @@ def manifest(handoff):
             name = path.name
             relative = str(path.relative_to(handoff))
             lines.append(f"  {name:<30} {path.stat().st_size:>12,} bytes  built at {built.get(relative, 'unrecorded')}")
-            text = describe(level, name)
+            text = describe(level, name, builds.get(level, f"build/{level}"), skew_run if level == "bonaire_hsm" else "")
             if text:
                 lines.append(f"  {'':<30} {text}")
         lines.append("")
@@ -105,9 +167,10 @@ def manifest(handoff):
         for mode in MODES:
             for corner in CORNERS:
                 name = f"{level}.{mode}.{corner}"
-                project_file = handoff / "logs" / f"{name}.project.txt"
-                handoff_file = handoff / "logs" / f"{name}.handoff.txt"
-                check = handoff / "logs" / f"{name}.check.txt"
+                logs = sources[level] / "logs"
+                project_file = logs / f"{name}.project.txt"
+                handoff_file = logs / f"{name}.handoff.txt"
+                check = logs / f"{name}.check.txt"
                 if not (project_file.exists() and handoff_file.exists()):
                     lines.append(f"  {level:<12} {mode:<6} {corner:<6} not run")
                     continue
@@ -118,17 +181,39 @@ def manifest(handoff):
                 result = "pass" if check.exists() else "FAIL"
                 lines.append(f"  {level:<12} {mode:<6} {corner:<6} {setup:>17} {hold:>17}  {result}")
 
-    text = "\n".join(lines) + "\n"
+    lines.append("")
+    lines += hold_table(handoff, LEVELS)
+    text = "\n".join(lines).rstrip("\n") + "\n"
     (handoff / "MANIFEST.txt").write_text(text)
     print(text, end="")
 
 
+def level_folders(pairs):
+    folders = {}
+    for pair in pairs:
+        level, _, folder = pair.partition("=")
+        if level not in LEVELS or not folder:
+            raise SystemExit(f"handoff_manifest: '{pair}' is not LEVEL=FOLDER for a level of {', '.join(LEVELS)}")
+        folders[level] = folder
+    return folders
+
+
 def main():
-    handoff = pathlib.Path(sys.argv[1])
-    if len(sys.argv) > 2 and sys.argv[2] == "--record":
-        record(handoff, sys.argv[3:])
+    parser = argparse.ArgumentParser()
+    parser.add_argument("handoff", type=pathlib.Path)
+    parser.add_argument("--record", nargs="+", metavar="FILE", help="note the checkout of files just built")
+    parser.add_argument("--title", default="Bonaire-HSM hand-off")
+    parser.add_argument("--build", action="append", default=[], metavar="LEVEL=FOLDER",
+                        help="build folder of a level's final database, if not build/LEVEL")
+    parser.add_argument("--copied", action="append", default=[], metavar="LEVEL=HANDOFF",
+                        help="a level whose files are copies of another hand-off's")
+    parser.add_argument("--skew-run", default="", help="clock skew check that the skew schedule document is written from")
+    args = parser.parse_args()
+    if args.record:
+        record(args.handoff, args.record)
     else:
-        manifest(handoff)
+        copied = {level: pathlib.Path(folder) for level, folder in level_folders(args.copied).items()}
+        manifest(args.handoff, args.title, level_folders(args.build), copied, args.skew_run)
 
 
 if __name__ == "__main__":

@@ -6,6 +6,7 @@ set mode $::env(HANDOFF_MODE)
 set handoff $::env(HANDOFF_DIR)/$synth(top)
 set logs $::env(HANDOFF_DIR)/logs
 set name $synth(top).$mode.$corner
+file mkdir $handoff
 
 # one corner a session, since the register mean differs between corners
 read_db $build/8_final.odb
