@@ -70,7 +70,7 @@ $(ECO1)/stamps/netlist.md5: FORCE $(ECO1)/2_patch.txt build/bonaire_hsm/8_final.
 	  flow/scripts/eco1_netlist.tcl
 
 $(ECO1)/3_netlist.odb: $(ECO1)/stamps/netlist.md5
-	@rm -rf $(ECO1)/reports; mkdir -p $(ECO1)/reports
+	@mkdir -p $(ECO1)/reports; rm -f $(ECO1)/reports/eco1_netlist.* $(ECO1)/reports/eco1_frozen.nets
 	$(call eco1_step,eco1_netlist,netlist,FLOW_ECO1_START=$(ECO1_START))
 
 $(ECO1)/stamps/place.md5: FORCE $(ECO1)/3_netlist.odb
@@ -164,6 +164,15 @@ $(ECO1)/reports/final_summary.txt: $(ECO1)/stamps/final_report.md5
 	sed 's/.*FLW-0100\] final //' $@.lines > $@; \
 	rm $@.lines
 
-final-bonaire_hsm_eco1: $(ECO1)/8_final.gds $(ECO1)/reports/final_summary.txt $(ECO1)/pictures/bonaire_hsm_eco1_final.png
+# the ECO's cells as marks over the blocks
+$(ECO1)/pictures/bonaire_hsm_eco1_cells.png: $(ECO1)/8_final.odb flow/scripts/eco1_image.py
+	@mkdir -p $(ECO1)/pictures
+	@cat $(ECO1)/reports/eco1_*.added > $(ECO1)/reports/eco1_cells.txt
+	@$(KLAYOUT) -zz -r flow/scripts/eco1_image.py -rd layout=$(ECO1)/8_final.def -rd lefs="$(image_lefs_bonaire_hsm)" \
+	  -rd cells=$(ECO1)/reports/eco1_cells.txt -rd out=$@ > $(ECO1)/logs/eco1_image.log 2>&1 \
+	  || { tail -5 $(ECO1)/logs/eco1_image.log; exit 1; }
+
+final-bonaire_hsm_eco1: $(ECO1)/8_final.gds $(ECO1)/reports/final_summary.txt $(ECO1)/pictures/bonaire_hsm_eco1_final.png \
+  $(ECO1)/pictures/bonaire_hsm_eco1_cells.png
 
 .PHONY: final-bonaire_hsm_eco1

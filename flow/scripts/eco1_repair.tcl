@@ -174,7 +174,7 @@ if {$pass eq "func" && $scene eq [lindex $cts(corners) 0] && [info exists ::env(
     lappend moves [list $register $best [get_property $endpoint slack_max] $best_slack]
   }
   foreach move $moves {
-    lassign $move register pin before input_slack
+    lassign $move register pin register_slack input_slack
     set flop [$block findInst $register]
     set data [$flop findITerm D]
     set gated [$data getNet]
@@ -195,7 +195,7 @@ if {$pass eq "func" && $scene eq [lindex $cts(corners) 0] && [info exists ::env(
     }
     incr moved_gates
     utl::info FLW 138 [format "eco repair: the clear gate of %s moves to %s (%.1f ps there, %.1f ps at the register)" \
-      $register $pin $input_slack $before]
+      $register $pin $input_slack $register_slack]
   }
 }
 
