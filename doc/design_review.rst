@@ -360,3 +360,108 @@ used of the 418 ps port budgets, and rows above the partitions 30% full.
        sign-off's ``placement`` figures; release-r4 and release-r6, the
        release builds, read 44,600.2 um\ :sup:`2` (die) and 43,533.5 um\ :sup:`2` (core),
        and sign-off's ``goals`` check passes on them.
+
+Review of the counter-clear ECO
+-------------------------------
+
+Release 1.3 lets a write clear each of the top's 16 core-side counters and is
+made as an ECO on release 1.2's routed top. The review worked the cases by
+reading. The ECO's figures are from run eco-r3, an ECO build and sign-off on a
+copy of release-r6's build folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 30 32
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The plan said that a layer's expected tag keeps running through a link
+       reset, which nothing can do, since the eight links of a partition
+       share one reset and only the links carry tags. Read literally, a link
+       reset held from event n to n+3 would leave the layer three events
+       behind the request groups.
+     - minor
+     - Plan wording corrected. The interface specification's event-alignment
+       rule stands: the tag stays at n+1, header n+4 after the release closes
+       the event as truncated, and the layer emits empty, truncated events
+       n+1 to n+3 before n+4.
+     - ``axi`` on the ECO's RTL (``make bench-eco1``, and the sign-off bench
+       of eco-r3): layer 2's link reset is held from inside event N past the
+       trailers of N+2 while its four counters are cleared, and each request
+       group gets one end word, flagged truncated for N, N+1 and N+2.
+   * - E2
+     - The ECO stage as first written had no free site and changed cells
+       after its last route. The final database is filled, a repair after
+       extraction would leave its buffers unrouted and out of the SPEF, an
+       upsized driver would move, a flop made a scan flop after placement
+       would overlap its neighbour, and shift hold on the new scan nets was
+       not repaired.
+     - serious
+     - Existing cells don't-touch. New registers enter as scan flops before
+       placement. Fillers are removed first. Repair of the new nets at SS and
+       FF in ``func`` and ``shift`` before the route, a second round on the
+       extraction that routes again before the fill, and nothing changed
+       after the last route.
+     - eco-r3 sign-off: ``frozen`` 9 of 9 (ports, pins, pin order, outline,
+       placement and clock tree unchanged but for the 5 new sinks, M8 and M9
+       unchanged), ``drc``, ``lvs``, ``routing`` and ``equiv`` (6 of 6
+       against the patched RTL's synthesis) pass, ``slack`` 36 of 36 with
+       +0.287 ps setup (func SS) and +8.98 ps hold. The own scan check shifts
+       all 20 chains with chain 19 at 178 flops (173 before).
+   * - E3
+     - Goals taken from the patch alone would fail or be refitted to the
+       run. The clears travel up to about 170 um, so the repair adds cells
+       the patch lacks, and the nets routed again include the ``cfg_clk``
+       leaves, the resets, the AXI4-Lite inputs of the new decode and the
+       stitched chain.
+     - minor
+     - Goals set before the run from the plan and the register comparison,
+       counting the patch, the clear buffers, the repair, the clock taps and
+       the scan link; cells moved, resized and removed 0.
+     - eco-r3 sign-off ``goals`` 7 of 7 with ``frozen``'s figures (see the
+       eco-r1 record).
+
+Review of release 1.2
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 30 32
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The useful-skew pass clocks top registers later on purpose, but the
+       skew schedule listed none of them, while the hand-off asks for every
+       intended offset with its path and reason. They sat inside the 100 ps
+       ``core_clk`` skew and took it from 66.8 to 98.0 ps at SS.
+     - serious
+     - The 47 registers behind the pass's 22 buffers are scheduled registers
+       (``flow/skew_registers.tsv``), each with the offset that the pass
+       meant at SS (a replay of the pass that equals its log), the same
+       buffers' delay at FF on release-r6's database, the path it serves and
+       the slack of its own outputs. The own skew check holds each within
+       15 ps of its offset, excepts them from the 100 ps and reports the
+       unscheduled skew.
+     - Own ``clock_skew`` on release-r6: unscheduled skew 66.8 ps (SS) and
+       59.6 ps (FF), the scheduled registers within 6.8 ps and 0.0 ps of
+       their offsets. On eco-r3: 67.0 ps and 59.7 ps, within 6.8 ps and
+       0.4 ps. Two new failing demonstrations (an offset moved by 20 ps, a
+       register given another buffer) are refused, 15 of 15 in all.
+   * - G2
+     - The GDS rule of each level followed the date of
+       ``flow/scripts/gds.py``, so a fresh checkout on a kept build folder
+       wrote both layouts again.
+     - minor
+     - The rule follows a content stamp of its inputs, as the other stages
+       do.
+     - ``make -n`` after touching ``gds.py`` prints no stream-out, after a
+       content change it prints both; the layouts written equal release-r6's
+       but for their date records.

@@ -371,6 +371,36 @@ the macros' typical-only timing view are estimates.
      - not run
      - not measured
      - b9e4fdf
+   * - eco-r1
+     - ``bonaire_hsm-eco1``
+     - release 1.3's ECO steps one by one in the development build: 327 of 641 changed nets left unrouted (incremental global route), the resizer's setup repair stopped with a segmentation fault; extracted after the first route: setup -11.9 ps at SS
+     - -11.9
+     - not measured
+     - +9.9
+     - not measured
+     - 0
+     - not measured
+     - 8b42d6d
+   * - eco-r2
+     - ``bonaire_hsm-eco1``
+     - ``make final-bonaire_hsm_eco1`` on a copy of release-r6's build folder: the second round's sizing stopped on a timer assertion, and after sizing 23 cells ``tag_errors[59]`` missed by 2.3 ps
+     - -2.3
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - not measured
+     - 8b42d6d
+   * - eco-r3
+     - ``bonaire_hsm-eco1``
+     - ECO built and signed off (development): SIGNOFF PASS, 30 passed; ``frozen`` 9 of 9; 327 cells added, 0 removed, resized or moved, 695 nets routed again; own checks 10 of 11 (skew schedule at SS, pending)
+     - +0.287
+     - 0
+     - +8.98
+     - not measured
+     - 0
+     - 5,030.9
+     - 8828fd4
 
 Records: ``place-r1.rst`` (first placement of both levels), ``bench-r1.rst``
 (the workload against the join's throughput), ``mutants-r1.rst`` (mutants and
@@ -407,7 +437,8 @@ the denser M9 grid, the setup headroom and the second closing trim) and
 ``release-r4.rst`` (release 1.2: the rebuild of c0eacf0, release-r5,
 the sign-off of 451745f on its build, and release-r6, the rebuild of
 7f356bb from an empty build folder) and ``pinwires-r1.rst`` (routed wires
-against pins on release 1.1's and 1.2's databases).
+against pins on release 1.1's and 1.2's databases) and ``eco-r1.rst``
+(release 1.3's ECO, eco-r1 to eco-r3).
 route-r5c is recorded in ``route-r5.rst``.
 
 signoff-r2 ran on a partition database built with commit 4893c7e. Later

@@ -13,6 +13,20 @@ bonaire_hsm,setup_slack_ns,0.015221
 bonaire_hsm,synth_cells,28360
 bonaire_hsm,timed_endpoints,24703
 bonaire_hsm,wire_length_um,278932
+bonaire_hsm-eco1,bench_event_cycles,1048
+bonaire_hsm-eco1,cell_area_um2,5030.86
+bonaire_hsm-eco1,core_area_um2,43533.5
+bonaire_hsm-eco1,die_area_um2,44600.2
+bonaire_hsm-eco1,excepted_endpoints,24
+bonaire_hsm-eco1,exceptions,7
+bonaire_hsm-eco1,hold_slack_ns,0.008983
+bonaire_hsm-eco1,max_delays_ns,0.891
+bonaire_hsm-eco1,period_ns,0.89107
+bonaire_hsm-eco1,power_mw,135.858
+bonaire_hsm-eco1,setup_slack_ns,0.000287
+bonaire_hsm-eco1,synth_cells,28399
+bonaire_hsm-eco1,timed_endpoints,24723
+bonaire_hsm-eco1,wire_length_um,282881
 hsm_layer,bench_event_cycles,1048
 hsm_layer,cell_area_um2,3022.52
 hsm_layer,core_area_um2,4610.2

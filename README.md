@@ -10,6 +10,8 @@ core clock, with 16 memory macros.
 
 ![bonaire_hsm as routed in release-r6 (release 1.2; the picture is byte for byte release-r4's): the four partitions (green) along the south edge, the hit-store macros above them, and at each edge the four FIFOs as a block of two columns by two rows in the hit-store band (orange); standard cells (blue) in the rows between](runs/bonaire_hsm_final.png)
 
+![release 1.3's ECO in development run eco-r3: the 327 new cells (red) beside the AXI4-Lite registers at north center, where release 1.2's placement put the counters, over the partitions (green) and the macros (orange)](runs/bonaire_hsm_eco1_cells.png)
+
 The specification is in `doc/`: the plan with its floorplan, clocking and
 budgets (`doc/specification.rst`), the ports, words and registers
 (`doc/interface.rst`), the review table (`doc/design_review.rst`), the
@@ -17,6 +19,41 @@ protocol models (`doc/protocol_models.rst`) and the integration notes
 (`doc/integration.rst`).
 
 ## Status
+
+**Release 1.3 is built and signed off in development, not yet released.**
+It lets a full-strobe write clear each of the top's 16 core-side counters
+(`EVENTS_k`, `HITS_LOST_k`, `CUTS_k`, `TAG_ERRORS_k`), answered OKAY, and
+reads `ID` as 0x48534D02 (interface specification, AXI4-Lite registers). It
+is made as a functional ECO on release 1.2's routed top: `rtl/`, `tb/`,
+`constraints/` and release 1.2's flow are unchanged, the RTL, testbench and
+case-generator changes are patches in `eco/` that `make` applies to copies
+under `build/bonaire_hsm_eco1/src`, and the ECO stage (`flow/eco1.mk`, the
+specification's section on the release 1.3 engineering change) starts from
+release 1.2's final top database. Its sign-off configuration is
+`signoff/bonaire_hsm_eco1.toml` (name `bonaire_hsm-eco1`), with a `[frozen]`
+table and the ECO's goals written before the run. Development run eco-r3
+(flow of commit 8828fd4, on a copy of release-r6's build folder, record
+runs/eco-r1.rst) gives:
+- **SIGNOFF PASS at `bonaire_hsm-eco1`, 30 passed** (without the release
+  bars), with `frozen` passing: ports, pins, pin order, outline, placement
+  and clock tree unchanged but for the 5 new registers' clock taps, M8 and M9
+  untouched. 327 cells added, 0 removed, resized or moved, 695 nets routed
+  again, against goals of at most 367, 0, 0, 0 and 750. `equiv` proves the
+  final netlist against the patched RTL's synthesis.
+- Setup +0.287 ps (func SS, a result queue's event counter behind its clear
+  gate) and hold +8.98 ps; power 135.86 mW and IR drop 1.17% / 1.23%
+  (estimates).
+- Own checks 10 of 11 on the ECO database (`own-checks-eco1`): flat timing
+  in both modes at SS and FF, scan shift through 20 chains with chain 19 at
+  178 flops, the reset X-check on the patched RTL, cell mix and routed wires
+  against pins pass, and the skew schedule misses at SS by release 1.2's
+  same two pins (pending). The 47 registers of the useful-skew pass are
+  within 6.8 ps of their offsets.
+
+The release run of 1.3 (`make signoff SIGNOFF_FLAGS=--release; make handoff
+handoff-eco1` from a clean checkout with an empty build folder, beside the
+lock) has not been made; it is estimated at 160 minutes, over the time left
+in this session.
 
 **Release 1.2 is commit 7f356bb**, rebuilt from an empty build folder and
 signed off under the release bars at both levels by run release-r6. The
@@ -114,15 +151,20 @@ Closed:
 - Setup and hold of the top in both modes at every corner, by sign-off and
   flat (own `flat_timing`), and its clock slew, static IR drop, hold-buffer
   area and SLVT share (release-r4, release-r6).
-- `core_clk` skew across the hierarchy, flat: 98.0 ps at SS and 70.3 ps at
-  FF against 100, and insertion within 595 / 714 ps (own `clock_skew`,
-  release-r4, release-r6).
+- `core_clk` skew across the hierarchy, flat: 66.8 ps at SS and 59.6 ps at
+  FF against 100 for the unscheduled registers, and insertion within
+  595 / 714 ps (own `clock_skew` on release-r6's files). The 47 registers
+  that the useful-skew pass clocks later are scheduled registers, each with
+  its offset, path and reason in `flow/skew_registers.tsv` and
+  `doc/skew_schedule.rst` (finding G1), within 6.8 ps (SS) and 0.0 ps (FF)
+  of their offsets; counted with them the skew is 98.0 and 70.3 ps.
 - The top's scan shift through all 20 chains (own `scan_shift`, SCAN PASS,
   1,999 shift cycles) and the four-state reset check (XCHECK PASS),
   release-r4, release-r6.
 - The own checks' failing demonstrations: `make own-checks-selftest`
-  refused all 13 bad inputs on release-r6's files (and on route-r11's, which
-  are the same), among them a register taken 300 ps late (skew and
+  refused all 15 bad inputs on release-r6's files, the two new ones for the
+  scheduled registers among them (release-r6's own run refused its 13, and
+  so did route-r11's files, which are the same), among them a register taken 300 ps late (skew and
   insertion) and every buffer counted as a hold buffer.
 - Routed wires against pins: on the final databases of release 1.1
   (release-r3) and release 1.2 (release-r4, release-r6), every signal net's
@@ -162,9 +204,25 @@ Open:
 - The partition's synthesis report still compares against the first plan
   of 22,000 cells, since changing its settings rebuilds the signed-off
   partition.
-- The GDS rule of each level follows the date of `flow/scripts/gds.py`
-  as well as the content of its inputs, so a fresh checkout on a kept build
-  folder writes both GDS files again (release-r5); the results are the same.
+- Release 1.3's release run (above). Its setup margin at SS is 0.287 ps at
+  `events[47]`, whose frozen driver has no input at which the clear gate
+  could stand; a gate with an inverted clear at an input that forces the
+  output low is not written. The ECO's wires run beside the `core_clk` root
+  nets near the north center and raise their extracted capacitance by 22% to
+  60%, and the `core_clk` insertion by 8.6 ps at SS (eco-r3); keeping new
+  wires off the clock roots was not tried.
+- OpenROAD's `repair_timing` and `repair_design` stopped with a
+  segmentation fault on the extracted ECO database with the frozen cells
+  held don't-touch, so the ECO sizes its new cells with a script of its own.
+- The hand-off Liberty views are not reproducible: `write_timing_model`
+  orders the arcs differently from run to run, and the `cfg_clk_out`
+  falling-edge arc's cell rise at SS reads -441.9 ps in release-r6's file
+  and +655,928 ps in a later run. Left as it is, since a fix changes release
+  1.2's views.
+- Mutants of the ECO's RTL under the release draw: 29 of 30 and 19 of 20
+  (survivors 5 and 106, release 1.2's own). A second draw (`--seed 2`,
+  outside CI) reaches only 13 of 20 control mutants, all survivors in
+  release 1.2's logic; no test was added for them.
 
 ## Targets and measured results
 
@@ -196,11 +254,17 @@ Open:
 | mutants caught, all / control (partition) | 85% / 70% | 30 of 30 / 19 of 20 | mutants-r3 | e974ade |
 | setup and hold at the top, flat timing | no violation | func setup +8.1 ps and hold +24.6 ps at SS, hold +7.7 ps at FF; shift hold +24.6 ps at SS and +9.4 ps at FF (own script) | release-r6 | 7f356bb |
 | top scan shift, 20 chains | pass | SCAN PASS, 18,988 flops, 1,999 shift cycles (own script) | release-r6 | 7f356bb |
-| `core_clk` skew across the hierarchy | 100 ps | 98.0 ps at SS, 70.3 ps at FF, flat (own script) | release-r6 | 7f356bb |
+| `core_clk` skew across the hierarchy | 100 ps | unscheduled registers 66.8 ps at SS, 59.6 ps at FF, flat, the 47 scheduled registers within 6.8 / 0.0 ps of their offsets (98.0 / 70.3 ps counted with them); own script of d8032a2 on release-r6's files | release-r6 | 7f356bb, d8032a2 |
 | insertion delay from the top ports, `core_clk` and `lnk_clk` / `cfg_clk` | 595 / 714 ps | 436.1 ps and 144.0 ps / 385.5 ps at SS, flat (own script) | release-r6 | 7f356bb |
 | static IR drop per rail at the top | 2% | 1.17% (VDD), 1.23% (VSS) (estimate: typical-only macro views) | release-r6 | 7f356bb |
 | four-state reset check | pass | XCHECK PASS (own script) | release-r6 | 7f356bb |
 | hand-off views, both levels | every view | built in 7 minutes, tree clean in the manifest; 12 of 12 hand-off SDC checks equal the project SDC's slack | release-r6 | 7f356bb |
+| sign-off, `bonaire_hsm-eco1` (release 1.3) | SIGNOFF PASS under `--release` | SIGNOFF PASS, 30 passed, without the release bars, on a copy of release-r6's build folder; the release run is not made | eco-r3 | 8828fd4 |
+| ECO frozen comparison against release 1.2's final top | ports, pins, pin order, outline, placement, clock tree, M8, M9 | 9 of 9 unchanged, the 5 new sinks of the `cfg_clk` tree excepted by name | eco-r3 | 8828fd4 |
+| ECO cells added / removed / resized / moved | goals at most 367 / 0 / 0 / 0 | 327 / 0 / 0 / 0 | eco-r3 | 8828fd4 |
+| ECO nets routed again | goal at most 750 | 695 | eco-r3 | 8828fd4 |
+| setup / hold slack, `bonaire_hsm-eco1`, every mode and corner | 0 | +0.287 ps (func SS) / +8.98 ps | eco-r3 | 8828fd4 |
+| own checks on the ECO database | pass | 10 of 11; the skew schedule misses at SS by release 1.2's two pins (pending); chain 19 at 178 flops, SCAN PASS | eco-r3 | 8828fd4 |
 | CI (`.ci/run`, clean clone, empty HOME) | pass | ci: 12 passed, 0 failed: 425 s on 7f356bb (release 1.2), 432 s on 474e1dc (its records), 479 s on 451745f | ci | 7f356bb, 474e1dc |
 
 Figures at the top rest on the macros'
@@ -225,12 +289,14 @@ the four-state reset check. It took 7 minutes in a clean clone of commit
 `ci: 12 passed, 0 failed`.
 
 `make signoff` rebuilds every level from the committed files to GDS and runs
-`signoff run` whole at both levels and the project's own checks: the
-partition's flow at 14 threads beside the top's synthesis, the top's flow to
-its clock tree at 11 beside the partition's sign-off (4 jobs), the rest of the
-top's flow at 15, then the top's sign-off (11 jobs) beside the own checks on
-the flow's final files, which are compared with sign-off's export afterwards
-(`scripts/same_inputs.sh`). `SIGNOFF_FLAGS=--release` applies the release
+`signoff run` whole at both levels and on release 1.3's ECO, and the
+project's own checks: the partition's flow at 14 threads beside the top's
+synthesis, the top's flow to its clock tree at 11 beside the partition's
+sign-off (4 jobs), the rest of the top's flow at 15, the ECO stage at 15,
+then the top's and the ECO's sign-off (6 jobs each) beside the own checks on
+the flow's final files of both, which are compared with sign-off's export
+afterwards (`scripts/same_inputs.sh`). This recipe, with the ECO, has not been
+run whole yet. `SIGNOFF_FLAGS=--release` applies the release
 bars. From a clean checkout of commit 7f356bb with an empty build folder it
 took 120 minutes on this machine, with the layouts built after 108 (run
 release-r6; 130 and 117 for c0eacf0 in release-r4). It ends with a
@@ -248,7 +314,11 @@ once).
 `make -f scripts/checks.mk pin-wires` checks each level's routed wires
 against its pins on the final databases, and `pin-wires-selftest` shows it
 failing on one swapped pin pair.
-`make handoff` builds the hand-off views of both levels under `build/handoff`.
+`make handoff` builds the hand-off views of both levels under `build/handoff`,
+and `make handoff-eco1` release 1.3's under `build/handoff_eco1`, the top's
+from the ECO database. `make final-bonaire_hsm_eco1` builds the ECO alone,
+`make bench-eco1 mutants-eco1 coverage-eco1` check its RTL, and
+`make -f scripts/checks.mk own-checks-eco1` runs the own checks on it.
 The flow draws its layout pictures in `build/<level>/pictures/`, and
 `make pictures` copies them into `runs/`.
 
