@@ -473,8 +473,9 @@ def main():
         data[name] = output
 
         # The gate may instead stand at one input of the frozen gate that drives the register,
-        # where that gate drives nothing else and gating the input gates its output; the repair
-        # moves it there when the register misses setup.
+        # where that gate drives nothing else and gating the input gates its output: an AND with
+        # the gating net, or an OR with its complement at an input that forces the output low.
+        # The repair moves it there when the register lacks setup.
         driver = frozen_run.driver.get(frozen_data)
         if driver and len(frozen_run.loads.get(frozen_data, [])) == 1:
             cell, pin = driver
@@ -485,11 +486,16 @@ def main():
                 mask = new_run.net(original_net[name])
                 if kind.endswith('not'):
                     mask = MASK ^ mask
+                new_state = new_run.next_state(new_registers[name])
                 for input_pin in sorted(inputs):
                     trial = dict(inputs)
                     trial[input_pin] = inputs[input_pin] & mask
-                    if FUNCTIONS[master, pin](trial) == new_run.next_state(new_registers[name]):
+                    if FUNCTIONS[master, pin](trial) == new_state:
                         alternatives.setdefault(name, []).append(f'{cell}/{input_pin}')
+                    # or at an input that forces the output low, with the clear itself
+                    trial[input_pin] = inputs[input_pin] | (MASK ^ mask)
+                    if FUNCTIONS[master, pin](trial) == new_state:
+                        alternatives.setdefault(name, []).append(f'{cell}/{input_pin}/or')
     for name in changed:
         if name not in data:
             data[name] = new.cells[new_registers[name]][1]['D']

@@ -146,10 +146,13 @@ foreach object $held {
 
 report_corner_slack ${tag}_after
 
-# A gated register that still misses setup takes its gate at the input of its frozen driver with
-# the most slack, where the comparison found that gating the input gates the output (the
-# 'alternative' lines of the patch). Only the three nets around the gate change.
+# A gated register with less setup than eco1(move_margin) takes its gate at the input of its
+# frozen driver with the most slack, where the comparison found that gating the input gates the
+# output (the 'alternative' lines of the patch): an AND with the gating net, or an OR with its
+# complement through a new inverter. It moves only where that input has at least
+# eco1(move_gain) more slack than the register, since the gate's own delay then lands on it.
 set moved_gates 0
+set clear_inverters 0
 set touched [dict create]
 if {$pass eq "func" && $scene eq [lindex $cts(corners) 0] && [info exists ::env(FLOW_ECO1_SPEF)]} {
   set alternatives [dict create]
@@ -159,19 +162,26 @@ if {$pass eq "func" && $scene eq [lindex $cts(corners) 0] && [info exists ::env(
     }
   }
   set moves {}
-  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay max -slack_max $eco1(move_margin) -group_path_count 200 \
+                  -endpoint_path_count 1] {
     set endpoint [get_property $path endpoint]
-    set register [[sta::sta_to_db_inst [get_cells -of_objects $endpoint]] getName]
+    set cell [get_cells -quiet -of_objects $endpoint]
+    if {$cell eq ""} continue
+    set register [[sta::sta_to_db_inst $cell] getName]
     if {![dict exists $alternatives $register]} continue
     set best ""
-    foreach pin [dict get $alternatives $register] {
-      set slack [get_property [get_pins $pin] slack_max]
+    foreach alternative [dict get $alternatives $register] {
+      lassign [split $alternative /] cell input
+      set slack [get_property [get_pins [db_name $cell]/$input] slack_max]
       if {$best eq "" || $slack > $best_slack} {
-        set best $pin
+        set best $alternative
         set best_slack $slack
       }
     }
-    lappend moves [list $register $best [get_property $endpoint slack_max] $best_slack]
+    set register_slack [get_property $endpoint slack_max]
+    if {$best ne "" && $best_slack > $register_slack + $eco1(move_gain)} {
+      lappend moves [list $register $best $register_slack $best_slack]
+    }
   }
   foreach move $moves {
     lassign $move register pin register_slack input_slack
@@ -181,9 +191,26 @@ if {$pass eq "func" && $scene eq [lindex $cts(corners) 0] && [info exists ::env(
     set gate [[$gated getFirstOutput] getInst]
     if {![dict exists $new [$gate getName]] || ![string match AND2* [[$gate getMaster] getName]]} continue
     set frozen_output [[$gate findITerm A] getNet]
-    lassign [split $pin /] cell input
+    lassign [split $pin /] cell input kind
     set input_iterm [[$block findInst [db_name $cell]] findITerm $input]
     set input_net [$input_iterm getNet]
+    if {$kind eq "or"} {
+      set gating [[$gate findITerm B] getNet]
+      set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx1_ASAP7_75t_SL] \
+        eco1_clear_inverter[incr clear_inverters]]
+      lassign [$gate getLocation] x y
+      $inverter setLocation $x $y
+      $inverter setPlacementStatus PLACED
+      [$inverter findITerm A] connect $gating
+      set clear [odb::dbNet_create $block eco1_clear$clear_inverters]
+      [$inverter findITerm Y] connect $clear
+      [$gate findITerm B] disconnect
+      [$gate findITerm B] connect $clear
+      $gate swapMaster [[ord::get_db] findMaster OR2x2_ASAP7_75t_SL]
+      foreach net [list $gating $clear] {
+        dict set touched [$net getName] 1
+      }
+    }
     $data disconnect
     $data connect $frozen_output
     $input_iterm disconnect

@@ -48,7 +48,9 @@ runs/eco-r1.rst) gives:
   178 flops, the reset X-check on the patched RTL, cell mix and routed wires
   against pins pass, and the skew schedule misses at SS by release 1.2's
   same two pins (pending). The 47 registers of the useful-skew pass are
-  within 6.8 ps of their offsets.
+  within 6.8 ps of their offsets. Their failing demonstrations
+  (`own-checks-selftest-eco1`) were all refused on the ECO's files: 15 of
+  15, and the swapped pin pair of `pin-wires-selftest`.
 
 The release run of 1.3 (`make signoff SIGNOFF_FLAGS=--release; make handoff
 handoff-eco1` from a clean checkout with an empty build folder, beside the
@@ -265,7 +267,7 @@ Open:
 | ECO nets routed again | goal at most 750 | 695 | eco-r3 | 8828fd4 |
 | setup / hold slack, `bonaire_hsm-eco1`, every mode and corner | 0 | +0.287 ps (func SS) / +8.98 ps | eco-r3 | 8828fd4 |
 | own checks on the ECO database | pass | 10 of 11; the skew schedule misses at SS by release 1.2's two pins (pending); chain 19 at 178 flops, SCAN PASS | eco-r3 | 8828fd4 |
-| CI (`.ci/run`, clean clone, empty HOME) | pass | ci: 12 passed, 0 failed: 425 s on 7f356bb (release 1.2), 432 s on 474e1dc (its records), 479 s on 451745f | ci | 7f356bb, 474e1dc |
+| CI (`.ci/run`, clean clone, empty HOME) | pass | ci: 16 passed, 0 failed, 900 s on 8828fd4 (with the ECO's checks); ci: 12 passed, 0 failed: 425 s on 7f356bb (release 1.2), 432 s on 474e1dc | ci | 8828fd4, 7f356bb |
 
 Figures at the top rest on the macros'
 typical-only view with a 10% derate, so they are estimates.
@@ -284,9 +286,14 @@ blocks' arrangement and orientations, the outer channel, the gap of finding
 A1, the port rows) and their failing demonstration (layer 0's hit stores at
 release 1.1's place, `tests/cases/top_plan_a1_gap.tcl`),
 `signoff run --early` on the placed partition and the synthesized top, and
-the four-state reset check. It took 7 minutes in a clean clone of commit
-474e1dc with an empty HOME (432 s; 425 s on 7f356bb); it ends with
-`ci: 12 passed, 0 failed`.
+the four-state reset check. For release 1.3 it also makes the patched
+sources (`eco-sources`) and runs the ECO configuration's lock, design and
+testbench checks, its mutants and its coverage on the patched RTL. It took
+15 minutes in a clean clone of commit 8828fd4 with an empty HOME (900 s;
+release 1.2's steps alone took 7 minutes, 432 s on 474e1dc); it ends with
+`ci: 16 passed, 0 failed`. `signoff run --early` on the ECO's synthesized
+netlist is not in CI; it takes about 25 s once the ECO is synthesized, and
+the synthesis needs the patched sources and about a minute more.
 
 `make signoff` rebuilds every level from the committed files to GDS and runs
 `signoff run` whole at both levels and on release 1.3's ECO, and the
