@@ -87,7 +87,7 @@ $(ECO1)/5_scan.odb: $(ECO1)/stamps/scan.md5
 	$(call eco1_step,eco1_scan,scan)
 
 $(ECO1)/stamps/repair.md5: FORCE $(ECO1)/5_scan.odb
-	@$(STAMP) $@ synth,cts,eco,eco1,final flow/bonaire_hsm_eco1.tcl $(ECO1)/5_scan.odb $(ECO1_SCRIPTS) \
+	@$(STAMP) $@ synth,cts,eco,eco1,final flow/bonaire_hsm_eco1.tcl $(ECO1)/5_scan.odb $(ECO1)/2_patch.txt $(ECO1_SCRIPTS) \
 	  flow/scripts/eco1_repair.tcl flow/scripts/corners.tcl flow/scripts/clocks.tcl \
 	  constraints/bonaire_hsm.func.sdc constraints/bonaire_hsm.shift.sdc $(partition_timing_views)
 
@@ -103,8 +103,8 @@ $(ECO1)/7_route.odb: $(ECO1)/stamps/route.md5
 	$(call eco1_step,eco1_route,route,FLOW_ECO1_IN=6_repair FLOW_ECO1_OUT=7_route)
 
 # the second round on the extracted timing, and its route; nothing changes after it
-$(ECO1)/stamps/close.md5: FORCE $(ECO1)/7_route.odb
-	@$(STAMP) $@ synth,place,cts,eco,eco1,route,final flow/bonaire_hsm_eco1.tcl $(ECO1)/7_route.odb $(ECO1_SCRIPTS) \
+$(ECO1)/stamps/close.md5: FORCE $(ECO1)/7_route.odb $(ECO1)/2_patch.txt
+	@$(STAMP) $@ synth,place,cts,eco,eco1,route,final flow/bonaire_hsm_eco1.tcl $(ECO1)/7_route.odb $(ECO1)/2_patch.txt $(ECO1_SCRIPTS) \
 	  flow/scripts/eco1_repair.tcl flow/scripts/eco1_route.tcl flow/scripts/eco_extract.tcl flow/scripts/corners.tcl \
 	  flow/scripts/clocks.tcl flow/scripts/reroute.tcl constraints/bonaire_hsm.func.sdc constraints/bonaire_hsm.shift.sdc \
 	  $(partition_timing_views)

@@ -73,6 +73,18 @@ Failures and their fixes
        frozen driver where gating the input gates the output. The gate of a
        register that still misses moves to the one with the most slack
        (``_41595_/A``, 370.5 ps).
+   * - eco-r4
+     - With gates also moved for registers under 10 ps and OR gates at
+       inputs that force the output low, setup at SS rose to +10.9 ps, but
+       sign-off's ``equiv`` failed (1,646 registers' next states differed
+       from the synthesis, from ``events[47]`` on).
+     - ``events[47]``'s gate went to input A1 of its AOI21 as an OR, which
+       matched on all 32,768 patterns but is wrong where the AOI21's A2 and
+       B are both 0 while the counter is cleared. The patterns never met
+       that case.
+     - An alternative is listed only where it holds for every value of the
+       frozen gate's inputs and the gating net, checked exhaustively on the
+       gate's Liberty function. ``events[47]`` keeps input B alone.
 
 eco-r3
 ------

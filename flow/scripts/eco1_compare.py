@@ -246,6 +246,23 @@ class Simulation:
 FUNCTIONS = {}
 
 
+def local_identity(master, pin, inputs, gated, kind):
+    """Whether f(.., x AND m, ..) (kind and) or f(.., x OR NOT m, ..) (kind or) equals f AND m."""
+    function = FUNCTIONS[master, pin]
+    for values in range(1 << (len(inputs) + 1)):
+        gate = (values >> len(inputs)) & 1
+        plain = {name: MASK if (values >> index) & 1 else 0 for index, name in enumerate(inputs)}
+        trial = dict(plain)
+        if kind == 'and':
+            trial[gated] = plain[gated] if gate else 0
+        else:
+            trial[gated] = plain[gated] if gate else MASK
+        expected = function(plain) if gate else 0
+        if function(trial) != expected:
+            return False
+    return True
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--frozen', required=True, help='final netlist of the frozen database')
@@ -486,16 +503,13 @@ def main():
                 mask = new_run.net(original_net[name])
                 if kind.endswith('not'):
                     mask = MASK ^ mask
-                new_state = new_run.next_state(new_registers[name])
+                # each kind must hold for every value of the gate's inputs and the gating net,
+                # not only on the patterns, which can miss a case that the logic never meets
                 for input_pin in sorted(inputs):
-                    trial = dict(inputs)
-                    trial[input_pin] = inputs[input_pin] & mask
-                    if FUNCTIONS[master, pin](trial) == new_state:
-                        alternatives.setdefault(name, []).append(f'{cell}/{input_pin}')
-                    # or at an input that forces the output low, with the clear itself
-                    trial[input_pin] = inputs[input_pin] | (MASK ^ mask)
-                    if FUNCTIONS[master, pin](trial) == new_state:
-                        alternatives.setdefault(name, []).append(f'{cell}/{input_pin}/or')
+                    for kind in ('and', 'or'):
+                        if local_identity(master, pin, sorted(inputs), input_pin, kind):
+                            suffix = '' if kind == 'and' else '/or'
+                            alternatives.setdefault(name, []).append(f'{cell}/{input_pin}{suffix}')
     for name in changed:
         if name not in data:
             data[name] = new.cells[new_registers[name]][1]['D']
