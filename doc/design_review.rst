@@ -366,7 +366,7 @@ Review of the counter-clear ECO
 
 Release 1.3 lets a write clear each of the top's 16 core-side counters and is
 made as an ECO on release 1.2's routed top. The review worked the cases by
-reading. The ECO's figures are from run eco-r3, an ECO build and sign-off on a
+reading. The ECO's figures are from run eco-r5, an ECO build and sign-off on a
 copy of release-r6's build folder.
 
 .. list-table::
@@ -390,7 +390,7 @@ copy of release-r6's build folder.
        the event as truncated, and the layer emits empty, truncated events
        n+1 to n+3 before n+4.
      - ``axi`` on the ECO's RTL (``make bench-eco1``, and the sign-off bench
-       of eco-r3): layer 2's link reset is held from inside event N past the
+       of eco-r5): layer 2's link reset is held from inside event N past the
        trailers of N+2 while its four counters are cleared, and each request
        group gets one end word, flagged truncated for N, N+1 and N+2.
    * - E2
@@ -406,11 +406,11 @@ copy of release-r6's build folder.
        FF in ``func`` and ``shift`` before the route, a second round on the
        extraction that routes again before the fill, and nothing changed
        after the last route.
-     - eco-r3 sign-off: ``frozen`` 9 of 9 (ports, pins, pin order, outline,
+     - eco-r5 sign-off: ``frozen`` 9 of 9 (ports, pins, pin order, outline,
        placement and clock tree unchanged but for the 5 new sinks, M8 and M9
        unchanged), ``drc``, ``lvs``, ``routing`` and ``equiv`` (6 of 6
        against the patched RTL's synthesis) pass, ``slack`` 36 of 36 with
-       +0.287 ps setup (func SS) and +8.98 ps hold. The own scan check shifts
+       +0.656 ps setup (func SS) and +8.98 ps hold. The own scan check shifts
        all 20 chains with chain 19 at 178 flops (173 before).
    * - E3
      - Goals taken from the patch alone would fail or be refitted to the
@@ -422,8 +422,9 @@ copy of release-r6's build folder.
      - Goals set before the run from the plan and the register comparison,
        counting the patch, the clear buffers, the repair, the clock taps and
        the scan link; cells moved, resized and removed 0.
-     - eco-r3 sign-off ``goals`` 7 of 7 with ``frozen``'s figures (see the
-       eco-r1 record).
+     - eco-r5 sign-off ``goals`` 7 of 7 with ``frozen``'s figures: 327 cells
+       added (at most 367), 0 removed, resized or moved, 695 nets routed
+       again (at most 750).
 
 Review of release 1.2
 ---------------------
@@ -452,7 +453,7 @@ Review of release 1.2
        unscheduled skew.
      - Own ``clock_skew`` on release-r6: unscheduled skew 66.8 ps (SS) and
        59.6 ps (FF), the scheduled registers within 6.8 ps and 0.0 ps of
-       their offsets. On eco-r3: 67.0 ps and 59.7 ps, within 6.8 ps and
+       their offsets. On eco-r5: 67.0 ps and 59.7 ps, within 6.8 ps and
        0.4 ps. Two new failing demonstrations (an offset moved by 20 ps, a
        register given another buffer) are refused, 15 of 15 in all.
    * - G2

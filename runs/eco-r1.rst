@@ -1,13 +1,13 @@
-eco-r1 to eco-r3: the counter-clear ECO on release 1.2's routed top
+eco-r1 to eco-r5: the counter-clear ECO on release 1.2's routed top
 ====================================================================
 
 Release 1.3's ECO stage (``flow/eco1.mk``) on release 1.2's final top. eco-r1
-ran the steps one by one in the development build, eco-r2 and eco-r3 ran
-``make final-bonaire_hsm_eco1`` at 8 threads in a copy of release-r6's build
-folder (release 1.2, 7f356bb), so the start database is release-r6's. eco-r3
-is the flow of commit 8828fd4. Its sign-off (``signoff run
-signoff/bonaire_hsm_eco1.toml``, 10 jobs) and the own checks
-(``own-checks-eco1``) ran on the same folder. This is a development build: the
+ran the steps one by one in the development build, eco-r2 to eco-r5 ran
+``make final-bonaire_hsm_eco1`` (8 threads, 12 for eco-r5) in a copy of
+release-r6's build folder (release 1.2, 7f356bb), so the start database is
+release-r6's. eco-r3 is the flow of commit 8828fd4, eco-r5 that of 08b4849.
+Their sign-off (``signoff run signoff/bonaire_hsm_eco1.toml``, 10 and 14
+jobs) and the own checks (``own-checks-eco1``) ran on the same folder. This is a development build: the
 release run of release 1.3 from a clean checkout has not been made.
 
 Register comparison
@@ -86,10 +86,10 @@ Failures and their fixes
        frozen gate's inputs and the gating net, checked exhaustively on the
        gate's Liberty function. ``events[47]`` keeps input B alone.
 
-eco-r3
-------
+eco-r3 and eco-r5
+-----------------
 
-The stage's own lines::
+eco-r3's own lines::
 
     eco netlist: 326 cells added (325 copied, 1 inverters), 0 removed, 259 registers take a new next state, 637 nets changed
     eco place: 433781 fillers removed, 326 new cells placed, 0.51 um from their places on average, at most 1.92 um (eco1_34038)
@@ -101,6 +101,21 @@ The stage's own lines::
     final func SS: setup 0.287 ps, hold 24.569 ps, tns 0.000 ps
     final func FF: setup 133.908 ps, hold 9.911 ps, tns 0.000 ps
     final shift FF: setup 869.625 ps, hold 9.060 ps, tns 0.000 ps
+
+eco-r5 differs only in the second round, where the clear gates of three
+registers under 10 ps moved to an input of their frozen drivers::
+
+    eco repair: the clear gate of events\[46\]$_SDFFE_PP0P_ moves to _41221_/A (411.0 ps there, 6.7 ps at the register)
+    eco repair: the clear gate of tag_errors\[59\]$_SDFF_PP0_ moves to _41595_/A (370.5 ps there, -2.3 ps at the register)
+    eco repair: the clear gate of tag_errors\[63\]$_SDFF_PP0_ moves to _48680_/A (417.3 ps there, 4.3 ps at the register)
+    eco route: 57 nets routed again
+    final func SS: setup 0.656 ps, hold 24.569 ps, tns 0.000 ps
+
+``events[47]`` stays the worst endpoint: its one proven place (input B of its
+AOI21, as an OR with the inverted clear) had less than 25 ps more slack than
+the register. Both runs signed off: SIGNOFF PASS, 30 passed, with ``frozen``
+9 of 9 and ``goals`` 7 of 7. eco-r5's figures were recorded
+(``--record``).
 
 The first repair round (estimates) changed nothing: no new net needed a buffer
 for slew, capacitance or length, and the hold misses that it saw were on
@@ -120,7 +135,7 @@ Against release-r6
 
    * - figure
      - release-r6
-     - eco-r3
+     - eco-r5 (eco-r3 where it differs)
    * - cells added / removed / resized / moved (sign-off ``frozen``, goals)
      - (start)
      - 327 / 0 / 0 / 0 (goals at most 367 / 0 / 0 / 0)
@@ -133,7 +148,7 @@ Against release-r6
      - 5,030.9 um2
    * - setup, func SS / TT / FF (final report)
      - +15.221 / +97.189 / +134.303 ps
-     - +0.287 / +96.792 / +133.908 ps
+     - +0.656 (+0.287) / +96.792 / +133.908 ps
    * - hold, func SS / TT / FF (final report)
      - +24.569 / +17.543 / +10.013 ps
      - +24.569 / +17.547 / +9.911 ps
@@ -142,10 +157,10 @@ Against release-r6
      - +849.263 ps
    * - hold, shift FF (final report)
      - +10.013 ps
-     - +9.060 ps
+     - +9.059 (+9.060) ps
    * - sign-off worst setup / hold
      - +15.221 / +10.013 ps
-     - +0.287 / +8.983 ps
+     - +0.656 (+0.287) / +8.983 ps
    * - power (estimate)
      - 135.85 mW
      - 135.86 mW
@@ -154,7 +169,7 @@ Against release-r6
      - 1.17% / 1.23%
    * - sign-off verdict
      - SIGNOFF PASS (release bars)
-     - SIGNOFF PASS, 30 passed (development run, no release bars)
+     - SIGNOFF PASS, 30 passed, both runs (development, no release bars)
    * - ``core_clk`` skew SS / FF, unscheduled registers
      - 66.8 / 59.6 ps
      - 67.0 / 59.7 ps
@@ -183,10 +198,8 @@ Against release-r6
 Worth noting
 ------------
 
-- The setup margin at SS is 0.287 ps, at a result queue's event counter
-  (``events[47]``), whose frozen driver has no input at which the clear could
-  stand. A gate with an inverted clear on an input that forces the output
-  low would serve it, and is not written.
+- The setup margin at SS is 0.656 ps, at a result queue's event counter
+  (``events[47]``).
 - The ECO's wires run beside the ``core_clk`` root nets near the north
   center. Their extracted capacitance rose by 22% to 60%
   (``clknet_0_core_clk`` 44%), although no ``core_clk`` wire changed, and

@@ -401,6 +401,26 @@ the macros' typical-only timing view are estimates.
      - 0
      - 5,030.9
      - 8828fd4
+   * - eco-r4
+     - ``bonaire_hsm-eco1``
+     - clear gates moved for registers under 10 ps, OR gates at inputs that force the output low: setup +10.9 ps at SS, but sign-off's ``equiv`` failed on ``events[47]``, whose gate stood at an input where the patterns matched and the logic does not
+     - +10.9
+     - 0
+     - +8.98
+     - not measured
+     - 0
+     - 5,030.9
+     - 737c346
+   * - eco-r5
+     - ``bonaire_hsm-eco1``
+     - places for a gate checked exhaustively on the frozen gate; three gates moved; SIGNOFF PASS, 30 passed (development), ``frozen`` 9 of 9, goals met, own checks 10 of 11 (skew schedule at SS, pending); figures recorded
+     - +0.656
+     - 0
+     - +8.98
+     - not measured
+     - 0
+     - 5,030.9
+     - 08b4849
 
 Records: ``place-r1.rst`` (first placement of both levels), ``bench-r1.rst``
 (the workload against the join's throughput), ``mutants-r1.rst`` (mutants and
@@ -438,7 +458,7 @@ the denser M9 grid, the setup headroom and the second closing trim) and
 the sign-off of 451745f on its build, and release-r6, the rebuild of
 7f356bb from an empty build folder) and ``pinwires-r1.rst`` (routed wires
 against pins on release 1.1's and 1.2's databases) and ``eco-r1.rst``
-(release 1.3's ECO, eco-r1 to eco-r3).
+(release 1.3's ECO, eco-r1 to eco-r5).
 route-r5c is recorded in ``route-r5.rst``.
 
 signoff-r2 ran on a partition database built with commit 4893c7e. Later

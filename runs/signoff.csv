@@ -23,10 +23,10 @@ bonaire_hsm-eco1,hold_slack_ns,0.008983
 bonaire_hsm-eco1,max_delays_ns,0.891
 bonaire_hsm-eco1,period_ns,0.89107
 bonaire_hsm-eco1,power_mw,135.858
-bonaire_hsm-eco1,setup_slack_ns,0.000287
+bonaire_hsm-eco1,setup_slack_ns,0.000656
 bonaire_hsm-eco1,synth_cells,28399
 bonaire_hsm-eco1,timed_endpoints,24723
-bonaire_hsm-eco1,wire_length_um,282881
+bonaire_hsm-eco1,wire_length_um,282883
 hsm_layer,bench_event_cycles,1048
 hsm_layer,cell_area_um2,3022.52
 hsm_layer,core_area_um2,4610.2

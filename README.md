@@ -10,7 +10,7 @@ core clock, with 16 memory macros.
 
 ![bonaire_hsm as routed in release-r6 (release 1.2; the picture is byte for byte release-r4's): the four partitions (green) along the south edge, the hit-store macros above them, and at each edge the four FIFOs as a block of two columns by two rows in the hit-store band (orange); standard cells (blue) in the rows between](runs/bonaire_hsm_final.png)
 
-![release 1.3's ECO in development run eco-r3: the 327 new cells (red) beside the AXI4-Lite registers at north center, where release 1.2's placement put the counters, over the partitions (green) and the macros (orange)](runs/bonaire_hsm_eco1_cells.png)
+![release 1.3's ECO in development run eco-r5: the 327 new cells (red) beside the AXI4-Lite registers at north center, where release 1.2's placement put the counters, over the partitions (green) and the macros (orange)](runs/bonaire_hsm_eco1_cells.png)
 
 The specification is in `doc/`: the plan with its floorplan, clocking and
 budgets (`doc/specification.rst`), the ports, words and registers
@@ -31,8 +31,8 @@ under `build/bonaire_hsm_eco1/src`, and the ECO stage (`flow/eco1.mk`, the
 specification's section on the release 1.3 engineering change) starts from
 release 1.2's final top database. Its sign-off configuration is
 `signoff/bonaire_hsm_eco1.toml` (name `bonaire_hsm-eco1`), with a `[frozen]`
-table and the ECO's goals written before the run. Development run eco-r3
-(flow of commit 8828fd4, on a copy of release-r6's build folder, record
+table and the ECO's goals written before the run. Development run eco-r5
+(flow of commit 08b4849, on a copy of release-r6's build folder, record
 runs/eco-r1.rst) gives:
 - **SIGNOFF PASS at `bonaire_hsm-eco1`, 30 passed** (without the release
   bars), with `frozen` passing: ports, pins, pin order, outline, placement
@@ -40,7 +40,7 @@ runs/eco-r1.rst) gives:
   untouched. 327 cells added, 0 removed, resized or moved, 695 nets routed
   again, against goals of at most 367, 0, 0, 0 and 750. `equiv` proves the
   final netlist against the patched RTL's synthesis.
-- Setup +0.287 ps (func SS, a result queue's event counter behind its clear
+- Setup +0.656 ps (func SS, a result queue's event counter behind its clear
   gate) and hold +8.98 ps; power 135.86 mW and IR drop 1.17% / 1.23%
   (estimates).
 - Own checks 10 of 11 on the ECO database (`own-checks-eco1`): flat timing
@@ -206,12 +206,14 @@ Open:
 - The partition's synthesis report still compares against the first plan
   of 22,000 cells, since changing its settings rebuilds the signed-off
   partition.
-- Release 1.3's release run (above). Its setup margin at SS is 0.287 ps at
-  `events[47]`, whose frozen driver has no input at which the clear gate
-  could stand; a gate with an inverted clear at an input that forces the
-  output low is not written. The ECO's wires run beside the `core_clk` root
+- Release 1.3's release run (above). Its setup margin at SS is 0.656 ps at
+  `events[47]`. The only input of its frozen driver at which the clear gate
+  provably can stand (B of its AOI21, as an OR with the inverted clear) has
+  less than the 25 ps more slack that a move asks, so the gate stays at the
+  register. A move tried at another input (eco-r4) passed the patterns and
+  failed `equiv`; moves now need an exhaustive check on the gate. The ECO's wires run beside the `core_clk` root
   nets near the north center and raise their extracted capacitance by 22% to
-  60%, and the `core_clk` insertion by 8.6 ps at SS (eco-r3); keeping new
+  60%, and the `core_clk` insertion by 8.6 ps at SS (eco-r3, eco-r5); keeping new
   wires off the clock roots was not tried.
 - OpenROAD's `repair_timing` and `repair_design` stopped with a
   segmentation fault on the extracted ECO database with the frozen cells
@@ -261,12 +263,12 @@ Open:
 | static IR drop per rail at the top | 2% | 1.17% (VDD), 1.23% (VSS) (estimate: typical-only macro views) | release-r6 | 7f356bb |
 | four-state reset check | pass | XCHECK PASS (own script) | release-r6 | 7f356bb |
 | hand-off views, both levels | every view | built in 7 minutes, tree clean in the manifest; 12 of 12 hand-off SDC checks equal the project SDC's slack | release-r6 | 7f356bb |
-| sign-off, `bonaire_hsm-eco1` (release 1.3) | SIGNOFF PASS under `--release` | SIGNOFF PASS, 30 passed, without the release bars, on a copy of release-r6's build folder; the release run is not made | eco-r3 | 8828fd4 |
-| ECO frozen comparison against release 1.2's final top | ports, pins, pin order, outline, placement, clock tree, M8, M9 | 9 of 9 unchanged, the 5 new sinks of the `cfg_clk` tree excepted by name | eco-r3 | 8828fd4 |
-| ECO cells added / removed / resized / moved | goals at most 367 / 0 / 0 / 0 | 327 / 0 / 0 / 0 | eco-r3 | 8828fd4 |
-| ECO nets routed again | goal at most 750 | 695 | eco-r3 | 8828fd4 |
-| setup / hold slack, `bonaire_hsm-eco1`, every mode and corner | 0 | +0.287 ps (func SS) / +8.98 ps | eco-r3 | 8828fd4 |
-| own checks on the ECO database | pass | 10 of 11; the skew schedule misses at SS by release 1.2's two pins (pending); chain 19 at 178 flops, SCAN PASS | eco-r3 | 8828fd4 |
+| sign-off, `bonaire_hsm-eco1` (release 1.3) | SIGNOFF PASS under `--release` | SIGNOFF PASS, 30 passed, without the release bars, on a copy of release-r6's build folder; the release run is not made | eco-r5 | 08b4849 |
+| ECO frozen comparison against release 1.2's final top | ports, pins, pin order, outline, placement, clock tree, M8, M9 | 9 of 9 unchanged, the 5 new sinks of the `cfg_clk` tree excepted by name | eco-r5 | 08b4849 |
+| ECO cells added / removed / resized / moved | goals at most 367 / 0 / 0 / 0 | 327 / 0 / 0 / 0 | eco-r5 | 08b4849 |
+| ECO nets routed again | goal at most 750 | 695 | eco-r5 | 08b4849 |
+| setup / hold slack, `bonaire_hsm-eco1`, every mode and corner | 0 | +0.656 ps (func SS) / +8.98 ps | eco-r5 | 08b4849 |
+| own checks on the ECO database | pass | 10 of 11; the skew schedule misses at SS by release 1.2's two pins (pending); chain 19 at 178 flops, SCAN PASS | eco-r5 | 08b4849 |
 | CI (`.ci/run`, clean clone, empty HOME) | pass | ci: 16 passed, 0 failed, 900 s on 8828fd4 (with the ECO's checks); ci: 12 passed, 0 failed: 425 s on 7f356bb (release 1.2), 432 s on 474e1dc | ci | 8828fd4, 7f356bb |
 
 Figures at the top rest on the macros'
