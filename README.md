@@ -269,7 +269,7 @@ Open:
 | ECO nets routed again | goal at most 750 | 695 | eco-r5 | 08b4849 |
 | setup / hold slack, `bonaire_hsm-eco1`, every mode and corner | 0 | +0.656 ps (func SS) / +8.98 ps | eco-r5 | 08b4849 |
 | own checks on the ECO database | pass | 10 of 11; the skew schedule misses at SS by release 1.2's two pins (pending); chain 19 at 178 flops, SCAN PASS | eco-r5 | 08b4849 |
-| CI (`.ci/run`, clean clone, empty HOME) | pass | ci: 16 passed, 0 failed, 900 s on 8828fd4 (with the ECO's checks); ci: 12 passed, 0 failed: 425 s on 7f356bb (release 1.2), 432 s on 474e1dc | ci | 8828fd4, 7f356bb |
+| CI (`.ci/run`, clean clone, empty HOME) | pass | ci: 16 passed, 0 failed, 755 s on 7c62746 and 900 s on 8828fd4 (with the ECO's checks); ci: 12 passed, 0 failed: 425 s on 7f356bb (release 1.2), 432 s on 474e1dc | ci | 7c62746, 8828fd4, 7f356bb |
 
 Figures at the top rest on the macros'
 typical-only view with a 10% derate, so they are estimates.
