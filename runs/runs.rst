@@ -458,7 +458,8 @@ the denser M9 grid, the setup headroom and the second closing trim) and
 the sign-off of 451745f on its build, and release-r6, the rebuild of
 7f356bb from an empty build folder) and ``pinwires-r1.rst`` (routed wires
 against pins on release 1.1's and 1.2's databases) and ``eco-r1.rst``
-(release 1.3's ECO, eco-r1 to eco-r5).
+(release 1.3's ECO, eco-r1 to eco-r5) and ``skewreg-r1.rst`` (the useful-skew
+registers in the skew schedule, on release-r6's files).
 route-r5c is recorded in ``route-r5.rst``.
 
 signoff-r2 ran on a partition database built with commit 4893c7e. Later

@@ -258,7 +258,7 @@ Open:
 | mutants caught, all / control (partition) | 85% / 70% | 30 of 30 / 19 of 20 | mutants-r3 | e974ade |
 | setup and hold at the top, flat timing | no violation | func setup +8.1 ps and hold +24.6 ps at SS, hold +7.7 ps at FF; shift hold +24.6 ps at SS and +9.4 ps at FF (own script) | release-r6 | 7f356bb |
 | top scan shift, 20 chains | pass | SCAN PASS, 18,988 flops, 1,999 shift cycles (own script) | release-r6 | 7f356bb |
-| `core_clk` skew across the hierarchy | 100 ps | unscheduled registers 66.8 ps at SS, 59.6 ps at FF, flat, the 47 scheduled registers within 6.8 / 0.0 ps of their offsets (98.0 / 70.3 ps counted with them); own script of d8032a2 on release-r6's files | release-r6 | 7f356bb, d8032a2 |
+| `core_clk` skew across the hierarchy | 100 ps | unscheduled registers 66.8 ps at SS, 59.6 ps at FF, flat, the 47 scheduled registers within 6.8 / 0.0 ps of their offsets (98.0 / 70.3 ps counted with them); own script of d8032a2 on release-r6's files | release-r6, skewreg-r1 | 7f356bb, d8032a2 |
 | insertion delay from the top ports, `core_clk` and `lnk_clk` / `cfg_clk` | 595 / 714 ps | 436.1 ps and 144.0 ps / 385.5 ps at SS, flat (own script) | release-r6 | 7f356bb |
 | static IR drop per rail at the top | 2% | 1.17% (VDD), 1.23% (VSS) (estimate: typical-only macro views) | release-r6 | 7f356bb |
 | four-state reset check | pass | XCHECK PASS (own script) | release-r6 | 7f356bb |
