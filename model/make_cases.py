@@ -5,6 +5,7 @@ import math
 import os
 import random
 import sys
+from dataclasses import replace
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -50,6 +51,11 @@ OP_AXI_SPLIT_WRITE = 13
 OP_REQUEST_COUNT = 14
 OP_END = 15
 OP_REQUEST_LATENCY = 16
+OP_CLEAR_READ = 17
+OP_CLEAR_COUNT = 18
+OP_CLEAR_BURST = 19
+OP_CLEAR_AFTER_CORE_RESET = 20
+OP_CFG_RESET_CLEAR = 21
 
 OKAY = 0
 SLVERR = 2
@@ -59,6 +65,10 @@ ADDR_ID = 0x000
 ADDR_LINK_MASK = 0x004
 ADDR_READ_LIMIT = 0x008
 ADDR_STATUS = 0x00C
+
+# ID of release 1.3
+IDENTIFIER = 0x48534D02
+COUNTERS = ('events', 'hits_lost', 'cuts', 'tag_errors')
 
 
 def addr_events(k):
@@ -75,6 +85,10 @@ def addr_cuts(k):
 
 def addr_tag_errors(k):
     return 0x04C + 0x10 * k
+
+
+def addr_counter(k, counter):
+    return 0x040 + 0x10 * k + 4 * COUNTERS.index(counter)
 
 
 def addr_layer(k, s):
@@ -121,6 +135,13 @@ class Layer:
         self.trailer_cycle = {}
         self.resume = []
         self.partitions = {}
+        self.points = []
+
+    def point(self, time_ps, key, clear=(), group=None):
+        """The top's counters under ``key`` at time_ps, once the groups before index ``group``
+        (all so far by default) are joined. The counters named in ``clear`` are cleared there."""
+        index = len(self.groups) if group is None else group
+        self.points.append((index, cycle_at(self.k, time_ps), key, tuple(clear)))
 
     def put(self, cycle, link, word):
         words = self.schedule.setdefault(cycle, {})
@@ -213,21 +234,71 @@ class Layer:
         cuts = [0] + [index for index, _ in self.resume] + [len(self.groups)]
         results = []
         top = None
+        snapshots = {}
         for era, era_events in enumerate(eras):
             top = LayerTop()
-            for event in era_events:
+
+            def store(target, event):
                 lost = event.tag in self.lost.get(era, ()) or (era == 0 and event.tag in lost_now)
-                top.store(event, lost=lost)
-            for index in range(cuts[era], cuts[era + 1]):
-                top.read_limit = self.groups[index].read_limit
-                top.request(self.groups[index].group)
+                target.store(event, lost=lost)
+
+            def request(target, index):
+                target.read_limit = self.groups[index].read_limit
+                target.request(self.groups[index].group)
+
+            # events that end before a point and the groups before it are taken first, so that
+            # counts made after a clear start from 0
+            points = sorted((p for p in self.points
+                             if sum(p[1] >= b for b in boundaries) == era), key=lambda p: p[:2])
+            stored = 0
+            index = cuts[era]
+            for group, cycle, key, clear in points:
+                while stored < len(era_events) and era_events[stored].cycle < cycle:
+                    store(top, era_events[stored])
+                    stored += 1
+                while index < group:
+                    request(top, index)
+                    index += 1
+                snapshots[key] = replace(top.counters)
+                for name in clear:
+                    setattr(top.counters, name, 0)
+            for event in era_events[stored:]:
+                store(top, event)
+            for index in range(index, cuts[era + 1]):
+                request(top, index)
+
+            # the order of stores and joins changes no result
+            if points:
+                plain = LayerTop()
+                for event in era_events:
+                    store(plain, event)
+                for index in range(cuts[era], cuts[era + 1]):
+                    request(plain, index)
+                assert (plain.results, plain.ends) == (top.results, top.ends), (self.case.name,
+                                                                                self.k)
             alternatives = [[words[:-1] + [end] for end in ends]
                             for words, ends in zip(top.results, top.ends)]
             for index in range(cuts[era], cuts[era + 1]):
                 if self.groups[index].discard_after is not None:
                     assert index - cuts[era] in top.discarded, (self.case.name, self.k, index)
             results.append(alternatives)
+        top.snapshots = snapshots
         return results, partition, top
+
+
+class Counted:
+    """A top counter's value at a point of its layer, known once the model has run."""
+
+    def __init__(self, key, addr):
+        self.key = key
+        self.addr = addr
+
+    def value(self, runs):
+        k = (self.addr - 0x040) >> 4
+        name = COUNTERS[(self.addr >> 2) & 3]
+        values = {getattr(run[k][2].snapshots[self.key], name) & 0xFFFF for run in runs}
+        assert len(values) == 1, (self.key, hex(self.addr), values)
+        return values.pop()
 
 
 class Case:
@@ -252,11 +323,19 @@ class Case:
     def axi_write(self, time_ps, addr, value, strobe=0xF, resp=OKAY):
         self.op(time_ps, OP_AXI_WRITE, 0, addr, value, strobe, resp)
 
+    def counted(self, k, counter, key):
+        return Counted(key, addr_counter(k, counter))
+
+    def counter_read(self, time_ps, k, counter, key):
+        self.axi_read(time_ps, addr_counter(k, counter), self.counted(k, counter, key))
+
     def write(self):
         lost_bits = max(len(layer.maybe_lost) for layer in self.layers)
         if lost_bits:
             self.variants = [dict(v, lost=m) for v in self.variants for m in range(1 << lost_bits)]
         runs = [[layer.outcomes(v) for layer in self.layers] for v in self.variants]
+        self.ops = [tuple(f.value(runs) if isinstance(f, Counted) else f for f in op)
+                    for op in self.ops]
         os.makedirs(CASES, exist_ok=True)
         self._write_links()
         self._write_requests()
@@ -420,7 +499,7 @@ def run_slots(rng, runs, per_run, start, links=range(LINKS)):
 
 
 def prologue(case, link_mask=0, read_limit=None):
-    case.axi_read(300_000, ADDR_ID, 0x48534D01)
+    case.axi_read(300_000, ADDR_ID, IDENTIFIER)
     if link_mask:
         case.axi_write(310_000, ADDR_LINK_MASK, link_mask)
     if read_limit is not None:
@@ -801,7 +880,7 @@ def case_cfg_reset():
     case.axi_read(release_ps, ADDR_READ_LIMIT, READ_LIMIT_RESET)
     case.axi_write(release_ps + 1, ADDR_LINK_MASK, 0)
     case.axi_read(release_ps + 2, ADDR_LINK_MASK, 0)
-    case.axi_read(release_ps + 3, ADDR_ID, 0x48534D01)
+    case.axi_read(release_ps + 3, ADDR_ID, IDENTIFIER)
     finish(case, events)
     return case
 
@@ -1213,7 +1292,7 @@ def case_axi():
     case = Case('axi', 9)
     mask = 1 << (8 * 1 + 2)
     time_ps = 300_000
-    case.axi_read(time_ps, ADDR_ID, 0x48534D01)
+    case.axi_read(time_ps, ADDR_ID, IDENTIFIER)
     case.axi_read(time_ps, ADDR_LINK_MASK, 0)
     case.axi_read(time_ps, ADDR_READ_LIMIT, READ_LIMIT_RESET)
     case.axi_read(time_ps, ADDR_STATUS, 0)
@@ -1236,14 +1315,15 @@ def case_axi():
     # read-only, unmapped and strobe errors
     case.axi_write(time_ps, ADDR_ID, 0, resp=SLVERR)
     case.axi_write(time_ps, ADDR_STATUS, 1, resp=SLVERR)
-    case.axi_write(time_ps, addr_events(2), 5, resp=SLVERR)
+    case.axi_write(time_ps, addr_events(2), 5)
+    case.axi_read(time_ps, addr_events(2), 0)
     case.axi_write(time_ps, addr_layer(3, 7), 5, resp=SLVERR)
     case.axi_write(time_ps, 0x010, 5, resp=SLVERR)
     case.axi_write(time_ps, ADDR_READ_LIMIT, 0x001, strobe=0x7, resp=SLVERR)
     case.axi_write(time_ps, ADDR_LINK_MASK, 0, strobe=0x0, resp=SLVERR)
     case.axi_read(time_ps, ADDR_READ_LIMIT, 0x3FF)
     case.axi_read(time_ps, ADDR_LINK_MASK, 0xA5C3_0F96)
-    case.axi_read(time_ps, ADDR_ID, 0x48534D01)
+    case.axi_read(time_ps, ADDR_ID, IDENTIFIER)
     for addr in (0x010, 0x014, 0x03C, 0x080, 0x0FC, 0x300, 0x7FC, 0xFFC):
         case.axi_read(time_ps, addr, 0, resp=SLVERR)
     for k in range(4):
@@ -1254,9 +1334,11 @@ def case_axi():
     case.axi_read(time_ps, ADDR_LINK_MASK, mask)
     case.op(time_ps, OP_AXI_WRITE_READ, 0, ADDR_READ_LIMIT, 50, 0x3FF)
     case.axi_read(time_ps, ADDR_READ_LIMIT, 50)
+    following = {}
     for layer in case.layers:
         layer.mask = (mask >> (8 * layer.k)) & 0xFF
         tag = layer.rng.randint(0, 255)
+        following[layer.k] = (tag + 6) % 256
         for n in range(6):
             current = (tag + n) % 256
             start = trigger_cycle(layer.k, n)
@@ -1272,8 +1354,174 @@ def case_axi():
     for n in range(2, 6):
         for k in range(4):
             case.op(TRAFFIC_PS + n * TRIGGER_PS + k * 97_000, OP_EVENTS_LIVE, k)
-    finish(case, 6)
+    clear_by_write(case, mask, following)
     return case
+
+
+def small_event(layer, slot, tag):
+    strips = random_event(layer, slot, tag, size=3)
+    layer.cover(tag, strips, misses=3, limit=40, read_limit=50)
+
+
+def overflow_event(layer, slot, tag, extra):
+    """256 + extra hits on the unmasked links, one superstrip a link cycle, so the last extra are
+    dropped."""
+    base = layer.rng.randint(0x100, 0x800)
+    links = [j for j in range(LINKS) if not (layer.mask >> j) & 1]
+    count = 256 + extra
+    event_slots = [{j: base + m for j in links[:count - len(links) * m]}
+                   for m in range(math.ceil(count / len(links)))]
+    layer.event(trigger_cycle(layer.k, slot), tag, event_slots)
+    layer.request(tag, [Request(base, layer.road())], read_limit=50)
+
+
+def cut_event(layer, slot, tag):
+    """80 reads on one run, cut at 50, then the group again, which is joined with the next event
+    and flagged."""
+    layer.event(trigger_cycle(layer.k, slot), tag, [{j: 77 for j in range(LINKS)}])
+    layer.request(tag, [Request(77, layer.road()) for _ in range(10)], read_limit=50)
+    layer.request(tag, [], read_limit=50)
+
+
+def clear_by_write(case, mask, following):
+    """The top's counters cleared by write (release 1.3), after the traffic of release 1.2's
+    checks."""
+    for layer in case.layers:
+        layer.point(TRAFFIC_PS + 8 * TRIGGER_PS, 'before reset')
+    for k in range(4):
+        for counter in COUNTERS:
+            case.counter_read(TRAFFIC_PS + 8 * TRIGGER_PS, k, counter, 'before reset')
+
+    # a clear in a core reset, and one on the first edge after it
+    start_ps = TRAFFIC_PS + 9 * TRIGGER_PS
+    release_ps = start_ps + 100 * CORE_PS
+    case.op(start_ps, OP_CORE_RESET, 0, int(100 * CORE_PS))
+    for layer in case.layers:
+        layer.resets.append(('core', start_ps, release_ps + 3 * LINK_PS))
+        layer.resume.append((len(layer.groups), start_ps))
+    case.axi_write(start_ps + 20_000, addr_events(1), 0xFFFF_FFFF, resp=SLVERR)
+    case.axi_read(start_ps + 30_000, addr_events(1), 0, 0, SLVERR)
+    case.op(start_ps + 40_000, OP_CLEAR_AFTER_CORE_RESET, 0, addr_cuts(0))
+    case.axi_read(start_ps + 40_000, addr_cuts(0), 0)
+    case.axi_read(start_ps + 40_000, addr_events(1), 0)
+    case.axi_read(start_ps + 40_000, ADDR_STATUS, 0)
+
+    # every counter of every layer counts
+    for layer in case.layers:
+        tag = following[layer.k]
+        small_event(layer, 11, tag)
+        overflow_event(layer, 12, (tag + 1) % 256, 3 + layer.k)
+        cut_event(layer, 13, (tag + 2) % 256)
+        small_event(layer, 14, (tag + 3) % 256)
+        small_event(layer, 15, (tag + 4) % 256)
+        following[layer.k] = (tag + 5) % 256
+
+    # each counter cleared once from a count
+    clear_ps = TRAFFIC_PS + 17.5 * TRIGGER_PS
+    for layer in case.layers:
+        layer.point(clear_ps, 'cleared', clear=COUNTERS)
+    for k in range(4):
+        for counter in COUNTERS:
+            case.counter_read(clear_ps, k, counter, 'cleared')
+    for k, counter, strobe in ((2, 'events', 0x7), (3, 'hits_lost', 0x0), (1, 'tag_errors', 0x8),
+                               (0, 'cuts', 0xE)):
+        case.axi_write(clear_ps, addr_counter(k, counter), 0, strobe=strobe, resp=SLVERR)
+        case.counter_read(clear_ps, k, counter, 'cleared')
+    # a read one cfg_clk cycle before the clear (0), on its edge (1) and one cycle after (2)
+    for k, counter, order in ((1, 'events', 0), (2, 'events', 1), (3, 'events', 2), (1, 'cuts', 1),
+                              (2, 'cuts', 0), (3, 'cuts', 2), (1, 'tag_errors', 1)):
+        case.op(clear_ps, OP_CLEAR_READ, k, addr_counter(k, counter),
+                case.counted(k, counter, 'cleared'), order)
+        if order == 0 and counter == 'events':
+            # the others keep their counts
+            for other in range(4):
+                for name in COUNTERS:
+                    if (other, name) != (k, counter):
+                        case.counter_read(clear_ps, other, name, 'cleared')
+    case.op(clear_ps, OP_CLEAR_BURST, 0, addr_events(0), 4, 4)
+    case.op(clear_ps, OP_CLEAR_BURST, 0, addr_hits_lost(1), 0x10, 3)
+    # a clear offered in a cfg reset and withdrawn, and one held across its end
+    case.op(clear_ps, OP_CFG_RESET_CLEAR, 0, 40_000, addr_tag_errors(3),
+            case.counted(3, 'tag_errors', 'cleared'), 0)
+    case.op(clear_ps, OP_CLEAR_READ, 3, addr_tag_errors(3),
+            case.counted(3, 'tag_errors', 'cleared'), 0)
+    case.op(clear_ps, OP_CFG_RESET_CLEAR, 0, 40_000, addr_tag_errors(2),
+            case.counted(2, 'tag_errors', 'cleared'), 1)
+    case.axi_write(clear_ps, ADDR_LINK_MASK, mask)
+    case.axi_write(clear_ps, ADDR_READ_LIMIT, 50)
+    case.axi_read(clear_ps, ADDR_LINK_MASK, mask)
+    case.axi_read(clear_ps, ADDR_READ_LIMIT, 50)
+    for k in range(4):
+        for counter in COUNTERS:
+            case.axi_read(clear_ps, addr_counter(k, counter), 0)
+
+    # they count again
+    for layer in case.layers:
+        if layer.k == 2:
+            continue
+        tag = following[layer.k]
+        overflow_event(layer, 19, tag, 5 + layer.k)
+        cut_event(layer, 20, (tag + 1) % 256)
+        small_event(layer, 21, (tag + 2) % 256)
+        small_event(layer, 22, (tag + 3) % 256)
+        following[layer.k] = (tag + 4) % 256
+
+    # layer 2 counts, then holds its link reset from inside event N to after the trailers of
+    # N + 2 while its counters are cleared. N + 1 and N + 2 leave empty, truncated events.
+    layer = case.layers[2]
+    tag = following[2]
+    overflow_event(layer, 19, tag, 4)
+    cut_event(layer, 20, (tag + 1) % 256)
+    tag = (tag + 2) % 256
+    start = trigger_cycle(2, 21)
+    layer.event(start, tag, slots(layer.rng, 20, start=layer.rng.randint(0, 99)))
+    layer.request(tag, [], read_limit=50)
+    for n in (1, 2):
+        small_event(layer, 21 + n, (tag + n) % 256)
+    reset_ps = edge_ps(2, start + 10) + 1111
+    release_ps = edge_ps(2, trigger_cycle(2, 23) + 40)
+    case.op(reset_ps, OP_LINK_RESET, 2, release_ps - reset_ps)
+    layer.resets.append(('link', reset_ps, release_ps))
+    held_ps = TRAFFIC_PS + 22.5 * TRIGGER_PS
+    layer.point(held_ps, 'link reset', clear=COUNTERS, group=len(layer.groups) - 2)
+    for counter in COUNTERS:
+        case.counter_read(held_ps, 2, counter, 'link reset')
+    case.op(held_ps, OP_CLEAR_BURST, 0, addr_events(2), 4, 4)
+    for k in range(4):
+        if k != 2:
+            case.layers[k].point(held_ps, 'link reset')
+        for counter in COUNTERS:
+            if k == 2:
+                case.axi_read(held_ps, addr_counter(2, counter), 0)
+            else:
+                case.counter_read(held_ps, k, counter, 'link reset')
+    following_tag = (tag + 3) % 256
+    lanes = layer.slotted(following_tag, slots(layer.rng, 6, start=layer.rng.randint(0, 99)))
+    lanes = {j: [(o + 30 * (o > 0), w) for o, w in words] for j, words in lanes.items()}
+    strips = layer.place(trigger_cycle(2, 24), lanes)
+    layer.cover(following_tag, strips, misses=3, limit=40, read_limit=50)
+    overflow_event(layer, 25, (tag + 4) % 256, 6)
+    cut_event(layer, 26, (tag + 5) % 256)
+    small_event(layer, 27, (tag + 6) % 256)
+
+    # clears around the edge of an EVENTS count of layer 0, whose end words wait at the port
+    layer = case.layers[0]
+    tag = following[0]
+    case.op(TRAFFIC_PS + 23.5 * TRIGGER_PS, OP_RUN_READY, 0, 1, 0)
+    align_ps = TRAFFIC_PS + 24 * TRIGGER_PS
+    for n in range(4):
+        current = (tag + n) % 256
+        random_event(layer, 24 + n, current, size=3)
+        group = layer.request(current, [], read_limit=50)
+        layer.point(align_ps + (n + 0.5) * TRIGGER_PS, f'count {n}', clear=('events',),
+                    group=group + (n < 3))
+        case.op(align_ps, OP_CLEAR_COUNT, 0, n)
+    case.op(TRAFFIC_PS + 28.5 * TRIGGER_PS, OP_RUN_READY, 0, 1, 256)
+
+    case.variants = [{'assert': a, 'release': r} for a in (-2, 0, 1) for r in (0, 2, 4)]
+    finish(case, 28)
+    case.axi_write(case.end_ps - 500, addr_layer(0, 0), 0, resp=SLVERR)
+    case.axi_write(case.end_ps - 400, addr_layer(2, 24), 0, resp=SLVERR)
 
 
 def case_tag_align():

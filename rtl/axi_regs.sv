@@ -31,10 +31,12 @@ module axi_regs (
   input  logic [63:0] events,
   input  logic [63:0] hits_lost,
   input  logic [63:0] cuts,
-  input  logic [63:0] tag_errors
+  input  logic [63:0] tag_errors,
+  output logic        counter_clear,
+  output logic [3:0]  clear_select
 );
 
-  localparam logic [31:0] Identifier = 32'h48534D01;
+  localparam logic [31:0] Identifier = 32'h48534D02;
   localparam logic [9:0]  ReadLimitReset = 10'd540;
   localparam logic [1:0]  Okay = 2'b00;
   localparam logic [1:0]  SlaveError = 2'b10;
@@ -56,6 +58,8 @@ module axi_regs (
   logic        write_full;
   logic        write_mask;
   logic        write_limit;
+  logic        write_counter;
+  logic        clear_now;
   logic        address_held_next;
   logic        data_held_next;
   logic        bvalid_next;
@@ -71,6 +75,10 @@ module axi_regs (
   assign write_full = write_strobe == 4'hF;
   assign write_mask = write_address == 10'h001;
   assign write_limit = write_address == 10'h002;
+  // a full-strobe write to a core-side counter (0x040 to 0x07C) clears it,
+  // except while the core is in reset, when it is answered SLVERR as a read is
+  assign write_counter = write_address[11:6] == 6'h01;
+  assign clear_now = write_now && write_full && write_counter && !core_reset;
   assign address_held_next = have_address && !write_now;
   assign data_held_next = have_data && !write_now;
   assign bvalid_next = write_now || (axi_bvalid && !axi_bready);
@@ -80,12 +88,14 @@ module axi_regs (
       address_held <= 1'b0;
       data_held <= 1'b0;
       axi_bvalid <= 1'b0;
+      counter_clear <= 1'b0;
       link_mask <= '0;
       read_limit <= ReadLimitReset;
     end else begin
       address_held <= address_held_next;
       data_held <= data_held_next;
       axi_bvalid <= bvalid_next;
+      counter_clear <= clear_now;
       if (write_now && write_full && write_mask) begin
         link_mask <= write_data;
       end
@@ -105,8 +115,10 @@ module axi_regs (
       held_data <= axi_wdata;
       held_strobe <= axi_wstrb;
     end
+    // the counter and layer of a clear, {layer, counter}; read only with counter_clear
+    clear_select <= write_address[5:2];
     if (write_now) begin
-      axi_bresp <= write_full && (write_mask || write_limit) ? Okay : SlaveError;
+      axi_bresp <= write_full && (write_mask || write_limit) || clear_now ? Okay : SlaveError;
     end
   end
 

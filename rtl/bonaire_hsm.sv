@@ -68,6 +68,9 @@ module bonaire_hsm (
   logic [63:0] hits_lost;
   logic [63:0] cuts;
   logic [63:0] tag_errors;
+  logic        counter_clear;
+  logic [3:0]  clear_select;
+  logic [15:0] counter_clears;
 
   logic [3:0]  hit_valid;
   logic [3:0]  hit_end;
@@ -144,8 +147,18 @@ module bonaire_hsm (
     .events          (events),
     .hits_lost       (hits_lost),
     .cuts            (cuts),
-    .tag_errors      (tag_errors)
+    .tag_errors      (tag_errors),
+    .counter_clear   (counter_clear),
+    .clear_select    (clear_select)
   );
+
+  // clear by write: one line per counter, {layer, counter} with counters in
+  // address order EVENTS, HITS_LOST, CUTS, TAG_ERRORS
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      counter_clears[k] = counter_clear && clear_select == 4'(k);
+    end
+  end
 
   // layer 0
   hsm_layer u_layer0 (
@@ -237,7 +250,10 @@ module bonaire_hsm (
     .result_credit  (result_credit[0]),
     .hits_lost      (hits_lost[15:0]),
     .cuts           (cuts[15:0]),
-    .tag_errors     (tag_errors[15:0])
+    .tag_errors     (tag_errors[15:0]),
+    .clear_hits_lost  (counter_clears[1]),
+    .clear_cuts       (counter_clears[2]),
+    .clear_tag_errors (counter_clears[3])
   );
 
   result_queue u_result_queue0 (
@@ -250,7 +266,8 @@ module bonaire_hsm (
     .run_valid     (run_valid[0]),
     .run_ready     (run_ready[0]),
     .run_data      (run_data[45:0]),
-    .events        (events[15:0])
+    .events        (events[15:0]),
+    .clear_events  (counter_clears[0])
   );
 
   // layer 1
@@ -343,7 +360,10 @@ module bonaire_hsm (
     .result_credit  (result_credit[1]),
     .hits_lost      (hits_lost[31:16]),
     .cuts           (cuts[31:16]),
-    .tag_errors     (tag_errors[31:16])
+    .tag_errors     (tag_errors[31:16]),
+    .clear_hits_lost  (counter_clears[5]),
+    .clear_cuts       (counter_clears[6]),
+    .clear_tag_errors (counter_clears[7])
   );
 
   result_queue u_result_queue1 (
@@ -356,7 +376,8 @@ module bonaire_hsm (
     .run_valid     (run_valid[1]),
     .run_ready     (run_ready[1]),
     .run_data      (run_data[91:46]),
-    .events        (events[31:16])
+    .events        (events[31:16]),
+    .clear_events  (counter_clears[4])
   );
 
   // layer 2
@@ -449,7 +470,10 @@ module bonaire_hsm (
     .result_credit  (result_credit[2]),
     .hits_lost      (hits_lost[47:32]),
     .cuts           (cuts[47:32]),
-    .tag_errors     (tag_errors[47:32])
+    .tag_errors     (tag_errors[47:32]),
+    .clear_hits_lost  (counter_clears[9]),
+    .clear_cuts       (counter_clears[10]),
+    .clear_tag_errors (counter_clears[11])
   );
 
   result_queue u_result_queue2 (
@@ -462,7 +486,8 @@ module bonaire_hsm (
     .run_valid     (run_valid[2]),
     .run_ready     (run_ready[2]),
     .run_data      (run_data[137:92]),
-    .events        (events[47:32])
+    .events        (events[47:32]),
+    .clear_events  (counter_clears[8])
   );
 
   // layer 3
@@ -555,7 +580,10 @@ module bonaire_hsm (
     .result_credit  (result_credit[3]),
     .hits_lost      (hits_lost[63:48]),
     .cuts           (cuts[63:48]),
-    .tag_errors     (tag_errors[63:48])
+    .tag_errors     (tag_errors[63:48]),
+    .clear_hits_lost  (counter_clears[13]),
+    .clear_cuts       (counter_clears[14]),
+    .clear_tag_errors (counter_clears[15])
   );
 
   result_queue u_result_queue3 (
@@ -568,7 +596,8 @@ module bonaire_hsm (
     .run_valid     (run_valid[3]),
     .run_ready     (run_ready[3]),
     .run_data      (run_data[183:138]),
-    .events        (events[63:48])
+    .events        (events[63:48]),
+    .clear_events  (counter_clears[12])
   );
 
 endmodule

@@ -22,7 +22,10 @@ module join_engine (
   input  logic        result_credit,
   output logic [15:0] hits_lost,
   output logic [15:0] cuts,
-  output logic [15:0] tag_errors
+  output logic [15:0] tag_errors,
+  input  logic        clear_hits_lost,
+  input  logic        clear_cuts,
+  input  logic        clear_tag_errors
 );
 
   localparam int QueueDepth = 8;
@@ -761,14 +764,21 @@ module join_engine (
   assign lost_group = (end_ready && !tag_equal) || discard_end;
   assign lost_hits = release_event ? event_count : 9'd0;
 
+  // a clear by write wins over a count on the same edge
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || clear_hits_lost) begin
       hits_lost <= '0;
-      cuts <= '0;
-      tag_errors <= '0;
     end else begin
       hits_lost <= hits_lost + {15'd0, hit_lost} + {7'd0, lost_hits};
+    end
+    if (reset || clear_cuts) begin
+      cuts <= '0;
+    end else begin
       cuts <= cuts + {15'd0, end_ready && cut};
+    end
+    if (reset || clear_tag_errors) begin
+      tag_errors <= '0;
+    end else begin
       tag_errors <= tag_errors + {15'd0, lost_group} + {15'd0, release_event} + {15'd0, event_lost};
     end
   end

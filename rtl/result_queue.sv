@@ -8,7 +8,8 @@ module result_queue (
   output logic        run_valid,
   input  logic        run_ready,
   output logic [45:0] run_data,
-  output logic [15:0] events
+  output logic [15:0] events,
+  input  logic        clear_events
 );
 
   localparam int Depth = 32;
@@ -102,12 +103,14 @@ module result_queue (
   always_ff @(posedge clk) begin
     if (reset) begin
       delivered <= 1'b0;
-      events <= '0;
     end else begin
       delivered <= take && run_data[45];
-      if (delivered) begin
-        events <= events + 16'd1;
-      end
+    end
+    // a clear by write wins over a count on the same edge
+    if (reset || clear_events) begin
+      events <= '0;
+    end else if (delivered) begin
+      events <= events + 16'd1;
     end
   end
 
