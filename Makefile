@@ -10,8 +10,6 @@ include flow/flow.mk
 include flow/handoff.mk
 include model/model.mk
 include scripts/checks.mk
-include eco/eco.mk
-include flow/eco1.mk
 
 .PHONY: help check-tools model-test cases bench bench-% early-% ci signoff
 
@@ -60,7 +58,7 @@ early-bonaire_hsm: build/bonaire_hsm/1_synth.v
 xcheck:
 	$(PYTHON) scripts/reset_xcheck.py
 
-CI_STEPS := check-tools model-test bench mutants coverage eco-sources bench-eco1 mutants-eco1 coverage-eco1 \
+CI_STEPS := check-tools model-test bench mutants coverage \
   ci-flow check-floorplan-demo check-top-plan check-top-plan-demo \
   early-hsm_layer early-bonaire_hsm xcheck
 

@@ -44,7 +44,7 @@ build/$(1)/1_synth.v: build/$(1)/stamps/synth.md5
 build/$(1)/stamps/floorplan.md5: FORCE build/$(1)/1_synth.v $(floorplan_inputs_$(1))
 	@$(STAMP) $$@ synth,floorplan,scan flow/$(1).tcl build/$(1)/1_synth.v build/$(1)/1_synth.nonscan \
 	  constraints/$(1).func.sdc $(FLOW_SCRIPTS) flow/scripts/floorplan.tcl flow/scripts/scan.tcl \
-	  flow/scripts/pins.tcl flow/scripts/macros.tcl $(floorplan_inputs_$(1))
+	  flow/scripts/pins.tcl flow/scripts/macros.tcl flow/scripts/ties.tcl $(floorplan_inputs_$(1))
 
 build/$(1)/2_floorplan.odb: build/$(1)/stamps/floorplan.md5
 	$(call openroad_stage,$(1),floorplan)
@@ -476,7 +476,6 @@ SIGNOFF_THREADS_TOP ?= 11
 SIGNOFF_THREADS_ALL ?= 15
 SIGNOFF_JOBS_PARTITION ?= 4
 SIGNOFF_JOBS_TOP ?= 6
-SIGNOFF_JOBS_ECO1 ?= 6
 SIGNOFF_FLAGS ?=
 # The recipe calls make through a variable of its own, not $(MAKE), so that 'make -n signoff' only
 # prints it: make runs any recipe line that names $(MAKE) even under -n, and this one starts the
@@ -497,24 +496,16 @@ signoff:
 	wait $$partition; \
 	$(signoff_make) FLOW_THREADS=$(SIGNOFF_THREADS_ALL) final-bonaire_hsm || exit 1; \
 	echo "layouts built in $(signoff_minutes) min"; \
-	$(signoff_make) FLOW_THREADS=$(SIGNOFF_THREADS_ALL) final-bonaire_hsm_eco1 || exit 1; \
-	echo "release 1.3's ECO built in $(signoff_minutes) min"; \
 	( $(SIGNOFF) run signoff/bonaire_hsm.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/full_bonaire_hsm \
 	  -j $(SIGNOFF_JOBS_TOP) > build/bonaire_hsm/logs/signoff.log 2>&1; echo $$? > build/bonaire_hsm/logs/signoff.status; \
 	  echo "bonaire_hsm sign-off ended after $(signoff_minutes) min" ) & \
-	( $(SIGNOFF) run signoff/bonaire_hsm_eco1.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/full_bonaire_hsm_eco1 \
-	  -j $(SIGNOFF_JOBS_ECO1) > build/bonaire_hsm_eco1/logs/signoff.log 2>&1; \
-	  echo $$? > build/bonaire_hsm_eco1/logs/signoff.status; \
-	  echo "bonaire_hsm-eco1 sign-off ended after $(signoff_minutes) min" ) & \
-	own=0; own_eco1=0; \
+	own=0; \
 	if [ -f scripts/checks.mk ]; then \
 	  $(signoff_make) -f scripts/checks.mk own-checks OWN_SOURCE=flow || own=1; \
 	  echo "own checks on the flow's files ended after $(signoff_minutes) min"; \
-	  $(signoff_make) -f scripts/checks.mk own-checks-eco1 OWN_SOURCE=flow || own_eco1=1; \
-	  echo "own checks on the ECO's files ended after $(signoff_minutes) min"; \
 	fi; \
 	wait; \
-	for level in hsm_layer bonaire_hsm bonaire_hsm_eco1; do \
+	for level in hsm_layer bonaire_hsm; do \
 	  tail -1 build/$$level/logs/signoff.log; \
 	  test "$$(cat build/$$level/logs/signoff.status)" = 0 || status=1; \
 	done; \
@@ -527,14 +518,6 @@ signoff:
 	    $(signoff_make) -f scripts/checks.mk own-checks OWN_SOURCE=signoff \
 	      SIGNOFF_OUT_hsm_layer=$(SIGNOFF_RUNS)/full_hsm_layer SIGNOFF_OUT_bonaire_hsm=$(SIGNOFF_RUNS)/full_bonaire_hsm \
 	      || status=1; \
-	  fi; \
-	  if scripts/same_inputs.sh bonaire_hsm_eco1 $(SIGNOFF_RUNS)/full_bonaire_hsm_eco1; then \
-	    test $$own_eco1 -eq 0 || status=1; \
-	  else \
-	    echo "own checks of the ECO again, on sign-off's files"; \
-	    $(signoff_make) -f scripts/checks.mk own-checks-eco1 OWN_SOURCE=signoff \
-	      SIGNOFF_OUT_hsm_layer=$(SIGNOFF_RUNS)/full_hsm_layer \
-	      SIGNOFF_OUT_bonaire_hsm_eco1=$(SIGNOFF_RUNS)/full_bonaire_hsm_eco1 || status=1; \
 	  fi; \
 	fi; \
 	echo "make signoff took $(signoff_minutes) min"; \

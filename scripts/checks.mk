@@ -14,29 +14,24 @@ OWN_OPENROAD_PY ?= openroad -python -no_splash -exit
 OWN_SOURCE ?= signoff
 SIGNOFF_OUT_hsm_layer ?= build/signoff/hsm_layer
 SIGNOFF_OUT_bonaire_hsm ?= build/signoff/bonaire_hsm
-SIGNOFF_OUT_bonaire_hsm_eco1 ?= build/signoff/bonaire_hsm_eco1
 BUILD_hsm_layer ?= build/hsm_layer
 BUILD_bonaire_hsm ?= build/bonaire_hsm
-BUILD_bonaire_hsm_eco1 ?= build/bonaire_hsm_eco1
 ifeq ($(OWN_SOURCE),flow)
 NETLIST_hsm_layer ?= $(BUILD_hsm_layer)/8_final.v
 NETLIST_bonaire_hsm ?= $(BUILD_bonaire_hsm)/8_final.v
-NETLIST_bonaire_hsm_eco1 ?= $(BUILD_bonaire_hsm_eco1)/8_final.v
 own_spef = $(BUILD_$(1))/8_final.spef
 else ifeq ($(OWN_SOURCE),signoff)
 NETLIST_hsm_layer ?= $(SIGNOFF_OUT_hsm_layer)/layout/final.v
 NETLIST_bonaire_hsm ?= $(SIGNOFF_OUT_bonaire_hsm)/layout/final.v
-NETLIST_bonaire_hsm_eco1 ?= $(SIGNOFF_OUT_bonaire_hsm_eco1)/layout/final.v
 own_spef = $(SIGNOFF_OUT_$(1))/parasitics/$(2).spef
 else
 $(error OWN_SOURCE must be signoff or flow)
 endif
 ODB_hsm_layer ?= $(BUILD_hsm_layer)/8_final.odb
 ODB_bonaire_hsm ?= $(BUILD_bonaire_hsm)/8_final.odb
-ODB_bonaire_hsm_eco1 ?= $(BUILD_bonaire_hsm_eco1)/8_final.odb
 
 # parasitics by level and corner
-$(foreach level,hsm_layer bonaire_hsm bonaire_hsm_eco1,$(foreach corner,SS FF,\
+$(foreach level,hsm_layer bonaire_hsm,$(foreach corner,SS FF,\
   $(eval SPEF_$(level)_$(corner) ?= $$(call own_spef,$(level),$(corner)))))
 
 SKEW_SCHEDULE ?= constraints/skew_schedule.tsv
@@ -81,11 +76,7 @@ own_cmd_pin_wires_bonaire_hsm = $(OWN_OPENROAD_PY) scripts/pin_wires.py $(ODB_bo
 # the longest first
 own_checks := scan_shift_bonaire_hsm scan_poison_bonaire_hsm flat_timing_func_SS flat_timing_func_FF \
   flat_timing_shift_SS flat_timing_shift_FF clock_skew_SS clock_skew_FF scan_shift_hsm_layer \
-  scan_poison_hsm_layer reset_xcheck cell_mix_hsm_layer cell_mix_bonaire_hsm
-# release 1.3 changes the top only
-own_checks_eco1 := scan_shift_bonaire_hsm scan_poison_bonaire_hsm flat_timing_func_SS flat_timing_func_FF \
-  flat_timing_shift_SS flat_timing_shift_FF clock_skew_SS clock_skew_FF reset_xcheck cell_mix_bonaire_hsm \
-  pin_wires_bonaire_hsm
+  scan_poison_hsm_layer reset_xcheck cell_mix_hsm_layer cell_mix_bonaire_hsm pin_wires_bonaire_hsm
 OWN_CHECKS ?= $(own_checks)
 OWN_LABEL ?= own-checks
 
@@ -97,7 +88,7 @@ own-check-$(1):
 	  > $(OWN_OUT)/status/$(1); fi; cat $(OWN_OUT)/status/$(1)
 .PHONY: own-check-$(1)
 endef
-$(foreach check,$(sort $(own_checks) $(own_checks_eco1)),$(eval $(call own_check,$(check))))
+$(foreach check,$(own_checks),$(eval $(call own_check,$(check))))
 
 # every check, OWN_JOBS at a time; a check that left no verdict fails
 own-checks:
@@ -166,8 +157,8 @@ own-checks-selftest:
 
 .PHONY: own-checks own-checks-selftest
 
-# The clock skew check at SS and FF on one top database (SKEW_DB; the ECO's is
-# build/bonaire_hsm_eco1/8_final.odb) and the partition's, each read as the netlist and extraction
+# The clock skew check at SS and FF on one top database (SKEW_DB) and the partition's, each read
+# as the netlist and extraction
 # that the flow wrote beside it, which must not be older than the database.
 SKEW_DB ?= build/bonaire_hsm/8_final.odb
 SKEW_BLOCK_DB ?= build/hsm_layer/8_final.odb
@@ -274,32 +265,3 @@ pin-wires-selftest:
 
 .PHONY: pin-wires pin-wires-selftest
 
-# Release 1.3: the checks of the top on the ECO's final database, with the partition's files as
-# they are. A sub-make reads the ECO's files under the top's names, and the reset check reads the
-# patched RTL, so make eco-sources runs first.
-XCHECK_DESIGN_bonaire_hsm_eco1 ?= eco/design.json
-own_eco1 = OWN_OUT=$(OWN_OUT) OWN_LABEL=$@ BUILD_bonaire_hsm=$(BUILD_bonaire_hsm_eco1) \
-  NETLIST_bonaire_hsm=$(NETLIST_bonaire_hsm_eco1) SPEF_bonaire_hsm_SS=$(SPEF_bonaire_hsm_eco1_SS) \
-  SPEF_bonaire_hsm_FF=$(SPEF_bonaire_hsm_eco1_FF) ODB_bonaire_hsm=$(ODB_bonaire_hsm_eco1) \
-  XCHECK_DESIGN=$(XCHECK_DESIGN_bonaire_hsm_eco1)
-own_eco1_sources = mkdir -p $(OWN_OUT)/logs; \
-  $(MAKE) --no-print-directory -f Makefile eco-sources > $(OWN_OUT)/logs/eco_sources.log 2>&1 \
-  || { echo "FAIL $@: make eco-sources, $(OWN_OUT)/logs/eco_sources.log"; tail -5 $(OWN_OUT)/logs/eco_sources.log; exit 1; }
-
-own-checks-eco1 own-checks-selftest-eco1: OWN_OUT = build/own_checks_eco1
-
-own-checks-eco1:
-	@$(own_eco1_sources)
-	@$(MAKE) --no-print-directory -f scripts/checks.mk own-checks OWN_CHECKS="$(own_checks_eco1)" $(own_eco1)
-
-# the single-level demonstrations on the top, the scan cut on the ECO's chain
-own-checks-selftest-eco1:
-	@$(own_eco1_sources)
-	@status=0; \
-	$(MAKE) --no-print-directory -f scripts/checks.mk own-checks-selftest SELFTEST_LEVEL=bonaire_hsm \
-	  SELFTEST_CUT_CHAIN=19 $(own_eco1) || status=1; \
-	$(MAKE) --no-print-directory -f scripts/checks.mk pin-wires-selftest SELFTEST_LEVEL=bonaire_hsm $(own_eco1) \
-	  || status=1; \
-	exit $$status
-
-.PHONY: own-checks-eco1 own-checks-selftest-eco1

@@ -165,9 +165,8 @@ if {$pass eq "skew"} {
   foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $log] {
     set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]]
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-    # A tie cell's net never switches, so its slew times nothing; sign-off did not judge the
-    # regfile macros' tied write-mask and data pins (368 and 58 loads), and buffers there only
-    # add cells.
+    # A tie cell's net never switches, so its slew times nothing. Each macro's tied pins have a
+    # tie cell of their own from the floorplan, and buffers there would only add cells.
     set driver [driver_iterm $net]
     if {$driver ne "" && [string match TIE* [[[$driver getInst] getMaster] getName]]} continue
     dict set nets [$net getName] $net

@@ -53,6 +53,9 @@ tapcell -distance $floorplan(tap_distance) \
   -endcap_master TAPCELL_ASAP7_75t_[vt_tag [lindex $synth(vt) 0]] \
   -halo_width_x $floorplan(macro_halo) -halo_width_y $floorplan(macro_halo)
 
+# ties
+source $::env(FLOW_DIR)/scripts/ties.tcl
+
 check_constraints
 report_stage_timing floorplan
 save_checkpoint $build/2_floorplan.odb
