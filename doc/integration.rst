@@ -106,9 +106,9 @@ the top. Both were measured by sign-off's static analysis:
      - signoff-r3
    * - ``bonaire_hsm``
      - 2%
-     - 1.11% (7.8 mV)
-     - 1.04% (7.3 mV)
-     - signoff-r5, on the database of route-r3
+     - 1.17% (8.2 mV)
+     - 1.23% (8.6 mV)
+     - release-r6
 
 The top's figures use the budgeted macro power of 3 mW for each 256 x 32 and
 1.5 mW for each 32 x 46 macro, so they are estimates.
@@ -253,10 +253,13 @@ In ``shift`` mode one test clock of 5000 ps drives ``core_clk`` and every
      - 2000 ps outside, from the mean test clock arrival at the registers
    * - functional inputs (``req_``, ``run_ready``, ``rxK_``, ``axi_`` inputs)
      - held low for the whole shift, so they launch no transition
-   * - functional outputs and ``cfg_clk_out``
+   * - functional outputs
      - 2000 ps outside, from the mean test clock arrival
    * - resets
      - held inactive (high), bounded at 891 ps and never timed for hold
+
+``cfg_clk_out`` is the test clock through the open ``cfg_clk`` gate in
+``shift`` mode, and never a data output.
 
 Resets
 ------

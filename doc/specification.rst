@@ -384,16 +384,22 @@ Links and ingress FIFOs
 The eight links of a layer deliver at most 8 x 120.24 / 1,122.24 = 0.857 words
 a core cycle, and the merge root drains one a cycle, so the tree keeps up with
 the links on average. A link whose head key is high waits while the other
-links deliver lower keys, and keeps receiving. A FIFO of 8 entries covers 8
-link words, about 75 core cycles, of such skew. Hits are refused while fewer
+links deliver lower keys, and keeps receiving. Hits are refused while fewer
 than two entries are free, so a trailer and the next header always find room.
+The link side sees the read pointer through a two-flop synchronizer on
+``lnk_clk``, and the lagging link's word reaches the merge through the FIFO's
+own synchronizer and the tree, so a leading link counts up to three words that
+the merge has already taken as stored, the third in some clock phases only.
+A FIFO of ``INGRESS_DEPTH`` entries therefore covers ``INGRESS_DEPTH`` - 5 link
+words of skew in every phase: 3 link words, about 28 core cycles, at depth 8,
+and 11 at depth 16.
 
 ``INGRESS_DEPTH`` sets the partition's size more than anything else. The
 flow's synthesis of the partition gave 12,339, 17,840 and 27,788 cells at
 depths 4, 8 and 16, against the planned 22,000 (run ``place-r1`` in the runs
 table), so ``INGRESS_DEPTH`` is 8, the nearest. Depth 8 refuses hits on
-legal traffic whose keys are skewed between links by more than about 8 link
-words: in a trial of the partition with random keys at the full link rate,
+legal traffic whose keys are skewed between links by more than 3 link words
+(``INGRESS_DEPTH`` - 5): in a trial of the partition with random keys at the full link rate,
 10 to 15 of 40 events were flagged as dropped at depth 8 and none at depth 16.
 Such events are flagged and counted, and the workload of envelope-maximum
 events at the trigger rate drops nothing at depth 8.
