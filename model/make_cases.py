@@ -926,9 +926,8 @@ def case_link_reset():
     following = {0: tag}
 
     # layer 1: R16, a reset of about 10 us from inside event 3; the header of event 13
-    # closes events 4 to 12 as empty and truncated in one burst, of which the loss rule
-    # allows every one after the first two to be lost at the hit store; event 13's hits
-    # follow its header by 30 link cycles, so the burst has passed the hit store by then
+    # closes events 4 to 12 as empty and truncated in one burst, each joined with its own
+    # group; event 13's hits follow its header by 30 link cycles
     layer = case.layers[1]
     tag = layer.rng.randint(0, 255)
     for n in range(16):
@@ -947,8 +946,6 @@ def case_link_reset():
     release_ps = edge_ps(1, trigger_cycle(1, 12) + 60)
     case.op(reset_ps, OP_LINK_RESET, 1, release_ps - reset_ps)
     layer.resets.append(('link', reset_ps, release_ps))
-    layer.maybe_lost = [(tag + n) % 256 for n in range(6, 13)]
-    layer.flagged_weight = 2
     following[1] = (tag + 16) % 256
 
     # layer 2: short pulses inside event bodies
@@ -997,10 +994,61 @@ def case_link_reset():
     offsets = [38_000 + 100 * n for n in range(121)]
     for layer in case.layers:
         reset_at_release(case, layer, 29, following[layer.k], 6_000, offsets)
+        following[layer.k] = (following[layer.k] + 2 * len(offsets)) % 256
+    slot = 29 + math.ceil(len(offsets) * 28 * LINK_PS / TRIGGER_PS) + 1
+
+    # every layer: rounds of 2, 3 or 4 events sent in a held link reset, each with its group,
+    # then two events after the release; the skipped events leave the partition back to back
+    rounds = 3
+    for layer in case.layers:
+        tag = following[layer.k]
+        for trial in range(rounds):
+            skipped = 2 + (layer.k + trial) % 3
+            reset_burst(case, layer, slot + 5 * trial, tag, skipped)
+            tag = (tag + skipped + 2) % 256
+        following[layer.k] = tag
 
     case.variants = [{'assert': a, 'release': r} for a in (-2, 0, 1) for r in (0, 2, 4)]
-    finish(case, 29 + math.ceil(len(offsets) * 28 * LINK_PS / TRIGGER_PS))
+    finish(case, slot + 5 * rounds)
     return case
+
+
+def dense_slots(rng, count, start):
+    """count hits, eight a link cycle, on rising superstrips."""
+    strips = sorted(start + rng.randint(0, 4 * count) for _ in range(count))
+    out = []
+    for m in range(0, count, LINKS):
+        chosen = list(range(LINKS))
+        rng.shuffle(chosen)
+        out.append(dict(zip(chosen, strips[m:m + LINKS])))
+    return out
+
+
+def reset_burst(case, layer, slot, tag, skipped):
+    """A link reset of an idle layer; 20 link cycles in, ``skipped`` events of 1 to 30 hits
+    with their groups, which the reset drops. The reset ends 100 link cycles after the last
+    trailer, event tag + skipped follows 100 link cycles later and tag + skipped + 1 another
+    300 link cycles later, each with its group. The header of tag + skipped closes the skipped
+    events as empty and truncated, one after the other."""
+    rng = layer.rng
+    start = trigger_cycle(layer.k, slot)
+    reset_ps = edge_ps(layer.k, start) + 2500
+    cycle = start + 20
+    for n in range(skipped):
+        current = (tag + n) % 256
+        strips = layer.event(cycle, current, dense_slots(rng, rng.randint(1, 30),
+                                                          rng.randint(0, 500)))
+        layer.cover(current, strips, misses=2, limit=40)
+        cycle = layer.trailer_cycle[current] + 1
+    release = cycle + 100
+    width_ps = edge_ps(layer.k, release) + 2500 - reset_ps
+    case.op(reset_ps, OP_LINK_RESET, layer.k, width_ps)
+    layer.resets.append(('link', reset_ps, reset_ps + width_ps))
+    for n, at in ((skipped, release + 100), (skipped + 1, release + 400)):
+        current = (tag + n) % 256
+        strips = layer.event(at, current, dense_slots(rng, rng.randint(10, 50),
+                                                      rng.randint(0, 500)))
+        layer.cover(current, strips, misses=3)
 
 
 def reset_pairs(case, layer, slot, old_tag, width_ps, offsets_ps, period=26):
