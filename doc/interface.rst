@@ -447,9 +447,16 @@ Each layer has two 256-word hit buffers. One fills from the merged stream
 while the other is joined. A hit past the 256th of its event is dropped and
 sets the overflow flag. At an end marker the filled buffer is complete. The
 buffers swap as soon as the join has released its buffer. An event whose first
-word, hit or end marker, arrives while no buffer is free is lost whole, an
-empty event too, and is counted as lost. An event that has started filling is
-never lost. Releasing older stored events (section Join) releases only
+hit arrives while no buffer is free is lost whole and is counted as lost. An
+event that has started filling is never lost.
+
+An event without hits takes no buffer. Its end marker is kept as a record in a
+queue of four entries that holds the complete events in tag order, the two
+buffers and up to two records. Consecutive events without hits that carry the
+same flags share the last record, so a burst of skipped events (section Event
+alignment) needs one. An event without hits that finds no record to share and
+no free one is lost and counted as lost. The join takes the events in the
+queue's order. Releasing older stored events (section Join) releases only
 complete ones.
 
 Resets
@@ -722,8 +729,9 @@ Shared resources
        acts, since the layer's core side keeps running. A link reset held
        across event boundaries still leaves one result end word for each
        request group. The events that it skipped are emitted as empty,
-       truncated events by the rules of section Event alignment, each joined
-       with its own group.
+       truncated events by the rules of section Event alignment and stored
+       without a hit buffer (section Hit store), each joined with its own
+       group.
    * - write to ``LAYER_k_s``
      - 1.2, 1.3
      - Answered with SLVERR, and the counter is unchanged.
@@ -733,10 +741,10 @@ Shared resources
        the other buffer still holds an unreleased event waits, and the
        buffers swap on the edge at which the join releases that event, also
        when the end marker arrives on that edge. While a completed event
-       waits, the first word of the next event is lost with its whole event.
-       This includes a first word that the hit store takes on the release
+       waits, the first hit of the next event is lost with its whole event.
+       This includes a first hit that the hit store takes on the release
        edge itself, because the freed buffer takes words from the next cycle
-       on.
+       on. An event without hits needs no buffer (section Hit store).
    * - a request group offered while its event is still filling
      - 1.2, 1.3
      - The join pairs an event with a group only once the event's end marker

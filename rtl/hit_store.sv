@@ -35,7 +35,6 @@ module hit_store (
   logic        losing;
   logic [1:0]  complete;
   logic [7:0]  record_tag [2];
-  logic [2:0]  record_flags [2];
   logic [1:0]  record_overflow;
   logic [8:0]  record_count [2];
   logic [15:0] record_last [2];
@@ -44,6 +43,28 @@ module hit_store (
   logic [1:0]  record_shown;
   logic [1:0]  record_empty;
   logic [7:0]  marker_tag;
+
+  // complete events in tag order, each a buffer or a run of events without hits
+  localparam int Depth = 4;
+  localparam int Runs = Depth - 2;
+  logic [2:0]  order_count;
+  logic [1:0]  order_runs;
+  logic        order_empty [Depth];
+  logic [7:0]  order_tag [Depth];
+  logic [2:0]  order_flags [Depth];
+  logic [7:0]  order_more [Depth];
+  logic        tail_open;
+  logic [2:0]  tail;
+  logic [1:0]  last;
+  logic        end_kept;
+  logic        end_empty;
+  logic        end_buffer;
+  logic        run_merge;
+  logic        run_push;
+  logic        order_push;
+  logic        order_pop;
+  logic        order_step;
+  logic        release_buffer;
 
   logic        fill_hit;
   logic        fill_end;
@@ -76,11 +97,18 @@ module hit_store (
   assign fill_address = record_count[fill_select][7:0];
   assign fill_write = fill_hit && !losing && !waiting && !fill_full;
   assign fill_overflow = fill_hit && !losing && !waiting && fill_full;
-  assign other_free = !complete[!fill_select] || (join_release && join_select != fill_select);
-  assign swap = (fill_end && !losing && !waiting && other_free) || (waiting && other_free);
+  assign other_free = !complete[!fill_select] || (release_buffer && join_select != fill_select);
+  assign swap = (end_buffer && other_free) || (waiting && other_free);
+
+  // An event without hits takes no buffer, only a record in the order queue.
+  // A hit that finds no buffer sets losing, so an end marker while waiting
+  // always closes an event without hits.
+  assign end_kept = fill_end && !losing;
+  assign end_empty = end_kept && (waiting || record_empty[fill_select]);
+  assign end_buffer = end_kept && !end_empty;
 
   assign hit_lost = fill_hit && (losing || waiting || fill_full);
-  assign event_lost = fill_end && (losing || waiting);
+  assign event_lost = fill_end && (losing || (end_empty && !run_merge && !run_push));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -107,12 +135,12 @@ module hit_store (
         losing <= 1'b0;
       end
 
-      if (join_release) begin
+      if (release_buffer) begin
         complete[join_select] <= 1'b0;
         join_select <= !join_select;
       end
 
-      if (fill_end && !losing && !waiting) begin
+      if (end_buffer) begin
         complete[fill_select] <= 1'b1;
       end
 
@@ -121,8 +149,61 @@ module hit_store (
         record_count[!fill_select] <= '0;
         record_overflow[!fill_select] <= 1'b0;
         waiting <= 1'b0;
-      end else if (fill_end && !losing && !waiting) begin
+      end else if (end_buffer) begin
         waiting <= 1'b1;
+      end
+    end
+  end
+
+  // order queue
+  assign tail = order_count - 3'd1 - {2'd0, order_pop};
+  assign last = 2'(order_count - 3'd1);
+  assign release_buffer = join_release && !order_empty[0];
+  assign order_pop = join_release && (!order_empty[0] || order_more[0] == 8'd0);
+  assign order_step = join_release && order_empty[0] && order_more[0] != 8'd0;
+
+  // Events without hits come with consecutive tags, so one that follows the
+  // tail run with the same flags extends it.
+  assign run_merge = end_empty && tail_open && order_count != {2'd0, order_pop}
+                     && order_flags[last] == input_data[10:8] && order_more[last] != 8'hFF;
+  assign run_push = end_empty && !run_merge && order_runs != 2'(Runs);
+  assign order_push = end_buffer || run_push;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      order_count <= '0;
+      order_runs <= '0;
+      tail_open <= 1'b0;
+    end else begin
+      order_count <= order_count + {2'd0, order_push} - {2'd0, order_pop};
+      order_runs <= order_runs + {1'd0, run_push} - {1'd0, order_pop && order_empty[0]};
+      if (fill_end) begin
+        tail_open <= run_merge || run_push;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < Depth; index++) begin
+      if (order_pop && index < Depth - 1) begin
+        order_empty[index] <= order_empty[index + 1];
+        order_tag[index] <= order_tag[index + 1];
+        order_flags[index] <= order_flags[index + 1];
+        order_more[index] <= order_more[index + 1] + {7'd0, run_merge && tail == 3'(index)};
+      end else if (index == 0 && order_step) begin
+        order_tag[index] <= order_tag[index] + 8'd1;
+        order_more[index] <= order_more[index] - 8'd1 + {7'd0, run_merge && tail == 3'd0};
+      end else if (!order_pop && run_merge && tail == 3'(index)) begin
+        order_more[index] <= order_more[index] + 8'd1;
+      end
+      if (order_push && order_count - {2'd0, order_pop} == 3'(index)) begin
+        order_empty[index] <= end_empty;
+        order_tag[index] <= input_data[7:0];
+        order_flags[index] <= input_data[10:8];
+        order_more[index] <= '0;
+      end
+      if (reset) begin
+        order_empty[index] <= 1'b1;
       end
     end
   end
@@ -136,9 +217,8 @@ module hit_store (
       record_first[fill_select] <= input_data[31:16];
       record_tag[fill_select] <= marker_tag + 8'd1;
     end
-    if (fill_end && !losing && !waiting) begin
+    if (end_buffer) begin
       record_tag[fill_select] <= input_data[7:0];
-      record_flags[fill_select] <= input_data[10:8];
     end
   end
 
@@ -168,10 +248,10 @@ module hit_store (
         record_shown[fill_select] <= marker_known;
         record_empty[fill_select] <= 1'b0;
       end
-      if (fill_end && !losing && !waiting) begin
+      if (end_buffer) begin
         record_shown[fill_select] <= 1'b1;
       end
-      if (join_release) begin
+      if (release_buffer) begin
         record_shown[join_select] <= 1'b0;
       end
       if (swap) begin
@@ -188,11 +268,11 @@ module hit_store (
   assign stored_last = {record_last[1], record_last[0]};
   assign stored_oldest = join_select;
 
-  assign event_ready = complete[join_select];
-  assign event_tag = record_tag[join_select];
-  assign event_flags = record_flags[join_select];
-  assign event_overflow = record_overflow[join_select];
-  assign event_count = record_count[join_select];
+  assign event_ready = order_count != 3'd0;
+  assign event_tag = order_tag[0];
+  assign event_flags = order_flags[0];
+  assign event_overflow = record_overflow[join_select] && !order_empty[0];
+  assign event_count = order_empty[0] ? 9'd0 : record_count[join_select];
   assign event_last = record_last[join_select];
 
   // buffers
@@ -241,6 +321,12 @@ module hit_store (
 
   assert property (@(posedge clk) disable iff (reset || reset_cycles != 3'd4)
     !(join_read && join_select == fill_select && fill_write));
+
+  assert property (@(posedge clk) disable iff (reset || reset_cycles != 3'd4)
+    event_ready && !order_empty[0] |-> complete[join_select]);
+
+  assert property (@(posedge clk) disable iff (reset || reset_cycles != 3'd4)
+    !(order_push && order_count == 3'(Depth) && !order_pop));
 
   // the request queue relies on the tag shown for a filling buffer
   assert property (@(posedge clk) disable iff (reset || reset_cycles != 3'd4)
