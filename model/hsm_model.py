@@ -129,6 +129,7 @@ class LayerPartition:
         self._open_event()
 
     def _open_event(self):
+        self.begun = False
         self.hits = []
         self.truncated = False
         self.dropped = False
@@ -147,6 +148,21 @@ class LayerPartition:
         self._core_clear()
         self.clear_counters()
         self.core_reset_until = until
+
+    def set_mask(self, mask):
+        """A new link mask from the current cycle. A masked link leaves the event at once. A link
+        unmasked after a link has opened or closed its part of the expected event is late: it
+        shows its end and drops words up to a newer header until the end marker."""
+        for j in range(LINKS):
+            now = (mask >> j) & 1
+            before = (self.mask >> j) & 1
+            if now and not before:
+                self.fifo[j].clear()
+                self.state[j] = 'wait'
+            elif before and not now:
+                self.state[j] = 'late' if self.begun else 'wait'
+        self.mask = mask
+        self.settle()
 
     def link_reset(self, until):
         """Link reset from the current cycle until link cycle ``until``."""
@@ -243,14 +259,23 @@ class LayerPartition:
                         if tag == self.expected:
                             self._pop(j)
                             self.state[j] = 'open'
+                            self.begun = True
                             progressed = True
                         elif is_older(tag, self.expected):
                             self._pop(j)
                             continue
                         else:
                             self._close(j, truncated=True)
+                            self.begun = True
                             progressed = True
                         break
+                elif self.state[j] == 'late':
+                    while fifo:
+                        entry = fifo[0]
+                        if (word_kind(entry.word) == KIND_HEADER
+                                and is_newer(word_tag(entry.word), self.expected)):
+                            break
+                        self._pop(j)
                 elif self.state[j] == 'open' and fifo:
                     entry = fifo[0]
                     kind = word_kind(entry.word)
@@ -267,8 +292,10 @@ class LayerPartition:
                         self._close(j, truncated=False)
                         progressed = True
 
-            # end marker
-            if all(self.state[j] == 'closed' for j in links):
+            # end marker; none while every link is masked
+            if not links:
+                return
+            if all(self.state[j] in ('closed', 'late') for j in links):
                 self.events.append(MergedEvent(self.expected, self.hits, self.truncated,
                                                self.dropped, self.mismatch, self.cycle))
                 self.markers += 1
@@ -278,7 +305,7 @@ class LayerPartition:
                 continue
 
             # merge pop: every link shows a hit or has closed
-            ready = all(self.state[j] == 'closed'
+            ready = all(self.state[j] in ('closed', 'late')
                         or (self.state[j] == 'open' and self.fifo[j]
                             and word_kind(self.fifo[j][0].word) == KIND_HIT)
                         for j in links)

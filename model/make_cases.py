@@ -128,6 +128,7 @@ class Layer:
         self.groups = []
         self.sequence = 0
         self.mask = 0
+        self.mask_writes = []
         self.resets = []
         self.lost = {}
         self.maybe_lost = []
@@ -219,6 +220,9 @@ class Layer:
             else:
                 actions.setdefault(start, []).append(lambda p, u=until: p.core_reset(u))
                 boundaries.append(start)
+        for time_ps, mask in self.mask_writes:
+            cycle = cycle_at(self.k, time_ps) + variant.get('mask', 0)
+            actions.setdefault(cycle, []).append(lambda p, m=mask: p.set_mask(m))
         end = max(self.schedule) + 40
         events = partition.run(self.schedule, actions, end)
         self.partitions[timing] = (events, boundaries, partition)
@@ -433,7 +437,7 @@ class Case:
                          addr_layer(layer.k, 24): partition.markers,
                          addr_layer(layer.k, 25): partition.tag_differs}
                 for j in range(LINKS):
-                    if (layer.mask >> j) & 1:
+                    if (partition.mask >> j) & 1:
                         continue
                     found[addr_layer(layer.k, 3 * j)] = partition.merged[j]
                     found[addr_layer(layer.k, 3 * j + 1)] = partition.refused[j]
@@ -858,8 +862,10 @@ def case_cfg_reset():
     prologue(case, read_limit=100)
     events = 8
     reset_slot = 3
+    following = {}
     for layer in case.layers:
         base = layer.rng.randint(0, 255)
+        following[layer.k] = (base + events) % 256
         for n in range(events):
             tag = (base + n) % 256
             start = trigger_cycle(layer.k, n)
@@ -881,8 +887,99 @@ def case_cfg_reset():
     case.axi_write(release_ps + 1, ADDR_LINK_MASK, 0)
     case.axi_read(release_ps + 2, ADDR_LINK_MASK, 0)
     case.axi_read(release_ps + 3, ADDR_ID, IDENTIFIER)
-    finish(case, events)
+
+    # links unmasked inside an event, by a write of 0 and by a cfg_rst_n pulse of 12 cycles
+    unmask_round(case, events + 1, following, by_reset=False)
+    unmask_round(case, events + 4, following, by_reset=True)
+    case.axi_read(TRAFFIC_PS + (events + 6) * TRIGGER_PS, ADDR_LINK_MASK, 0)
+    case.variants = [{'mask': m} for m in (0, 1, 2)]
+    finish(case, events + 6)
     return case
+
+
+# links that each layer masks before an unmask round
+UNMASKED = (3, 5, 6)
+
+
+def unmask_round(case, slot, following, by_reset):
+    """One link of layers 0 to 2 is masked before an event and unmasked inside it, and every
+    link of layer 3 is masked inside the event and unmasked with the others. Layer 0's link 3
+    is unmasked while its words of the event arrive, layer 1's link 5 before its header of the
+    event, and layer 2's link 6, which lags, while its trailer of the previous event and its
+    header are still on the wire. Each unmasked link takes part from the next event."""
+    mask = sum(1 << (8 * k + j) for k, j in enumerate(UNMASKED))
+    mask_ps = TRAFFIC_PS + (slot - 0.4) * TRIGGER_PS
+    unmask_ps = edge_ps(0, trigger_cycle(0, slot) + 16) + 2000
+    all_masked_ps = unmask_ps - 7 * LINK_PS
+    case.axi_write(mask_ps, ADDR_LINK_MASK, mask)
+    case.axi_write(all_masked_ps, ADDR_LINK_MASK, mask | 0xFF << 24)
+    if by_reset:
+        case.op(unmask_ps, OP_CFG_RESET, 0, int(12 * CORE_PS))
+    else:
+        case.axi_write(unmask_ps, ADDR_LINK_MASK, 0)
+    for layer in case.layers:
+        own = (mask >> (8 * layer.k)) & 0xFF
+        layer.mask_writes += [(mask_ps, own), (all_masked_ps, own | (0xFF if layer.k == 3 else 0)),
+                              (unmask_ps, 0)]
+
+    def lane(layer, words):
+        return [(offset, word if word[0] else layer.hit(word[1])) for offset, word in words]
+
+    for layer in case.layers:
+        k = layer.k
+        tag = following[k]
+        unmask = cycle_at(k, unmask_ps)
+        strips = []
+        if k == 0:
+            # every link sends a hit in each of 30 link cycles, superstrip base + 16c + j
+            base = 16 * layer.rng.randint(0x10, 0x800)
+            lanes = {j: lane(layer, [(0, header_word(tag))] + [(1 + c, (0, base + 16 * c + j))
+                                                        for c in range(30)]
+                             + [(31, trailer_word(tag))]) for j in range(LINKS)}
+            strips = layer.place(unmask - 16, lanes)
+        elif k == 1:
+            # link 5 sends header, hits and trailer 20 core cycles after the unmask
+            start = unmask - 13
+            lanes = {j: lane(layer, [(0, header_word(tag))] + [(1 + c, (0, 1000 + 16 * c + j))
+                                                        for c in range(30)]
+                             + [(31, trailer_word(tag))]) for j in range(LINKS) if j != 5}
+            lanes[5] = lane(layer, [(15, header_word(tag))] + [(16 + c, (0, 1000 + 16 * c + 5))
+                                                         for c in range(30)]
+                            + [(46, trailer_word(tag))])
+            strips = layer.place(start, lanes)
+        elif k == 2:
+            # event E - 1 of three hits a link, lagging by 17 link cycles on link 6
+            previous = tag
+            tag = (tag + 1) % 256
+            start = unmask - 14
+            lanes = {j: lane(layer, [(-8, header_word(previous)), (-7, (0, 0x80 + j)),
+                              (-6, (0, 0x88 + j)), (-5, (0, 0x90 + j)),
+                              (-4, trailer_word(previous)), (0, header_word(tag))]
+                             + [(1 + c, (0, 1000 + 16 * c + j)) for c in range(30)]
+                             + [(31, trailer_word(tag))]) for j in range(LINKS) if j != 6}
+            lanes[6] = lane(layer, [(9, header_word(previous)), (10, (0, 0x86)), (11, (0, 0x8E)),
+                             (12, (0, 0x96)), (17, trailer_word(previous)),
+                             (18, header_word(tag))]
+                            + [(19 + c, (0, 1000 + 16 * c + 6)) for c in range(30)]
+                            + [(49, trailer_word(tag))])
+            sent = layer.place(start, lanes)
+            layer.cover(previous, [s for s in sent if s < 1000], misses=1, repeats=0.0)
+            strips = [s for s in sent if s >= 1000]
+        else:
+            # hits in link cycles 1 and 2, masked from about 9, hits at 12 and 14, unmasked
+            # at 16, hits at 18 and 20 and the trailer at 22
+            lanes = {j: lane(layer, [(0, header_word(tag))]
+                             + [(c, (0, 0x100 + 16 * c + j)) for c in (1, 2, 12, 14, 18, 20)]
+                             + [(22, trailer_word(tag))]) for j in range(LINKS)}
+            strips = layer.place(unmask - 16, lanes)
+        layer.cover(tag, strips, misses=2, repeats=0.0, limit=256)
+
+        # the next event on every link
+        tag = (tag + 1) % 256
+        strips = layer.event(trigger_cycle(k, slot + 1), tag,
+                             slots(layer.rng, 5, start=layer.rng.randint(0, 200)))
+        layer.cover(tag, strips, misses=2)
+        following[k] = (tag + 1) % 256
 
 
 def case_link_reset():

@@ -232,6 +232,64 @@ class MergeTest(unittest.TestCase):
         self.assertEqual(events[0].tag, 29)
         self.assertTrue(events[0].truncated)
 
+    def test_unmask_inside_event_takes_part_from_next(self):
+        # link 3 masked; every link sends 30 hits, superstrip 1000 + 16c + j in link cycle c
+        links = {j: [1000 + 16 * c + j for c in range(30)] for j in range(8)}
+        late_links = {3: [1000 + 16 * c + 3 for c in range(30)]}
+        early = {j: strips for j, strips in links.items() if j != 3}
+        following = {j: [2000 + j, 2008 + j] for j in range(8)}
+        cases = (
+            # unmasked while its words of the event arrive
+            merge(event_schedule(0, 50, links), event_schedule(60, 51, following)),
+            # its header arrives after the unmask
+            merge(event_schedule(0, 50, early), event_schedule(18, 50, late_links),
+                  event_schedule(60, 51, following)),
+            # lagging: its trailer of 49 and header of 50 are still on the wire
+            merge(event_schedule(0, 50, early), event_schedule(14, 49, {3: [900, 901]}),
+                  event_schedule(18, 50, late_links), event_schedule(60, 51, following)),
+        )
+        for schedule in cases:
+            for unmask_at in (15, 16, 17):
+                partition = LayerPartition(mask=1 << 3)
+                events = partition.run(schedule, {unmask_at: [lambda p: p.set_mask(0)]})
+                self.assertEqual([e.marker() for e in events], [50, 51])
+                expected = sorted((ss, j) for j, strips in early.items() for ss in strips)
+                self.assertEqual(keys(events[0]), expected)
+                self.assertEqual(keys(events[1]),
+                                 sorted((ss, j) for j, strips in following.items()
+                                        for ss in strips))
+                self.assertEqual(partition.merged[3], 2)
+                self.assertEqual(partition.truncations, [0] * 8)
+
+    def test_unmask_before_event_begins_takes_part(self):
+        links = {j: [j] for j in range(8)}
+        schedule = merge(event_schedule(0, 4, links), event_schedule(20, 5, links))
+        partition = LayerPartition(mask=1 << 6)
+        events = partition.run(schedule, {10: [lambda p: p.set_mask(0)]})
+        self.assertEqual([len(e.hits) for e in events], [7, 8])
+
+    def test_all_links_masked_inside_event_end_it_at_unmask(self):
+        # hits at link cycles 1 and 2, masked at 8, hits at 12 and 16, unmasked at 14
+        schedule = {}
+        for j in range(8):
+            for cycle, word in ((0, header_word(70)), (1, hit_word(0x10 + j, j << 12)),
+                                (2, hit_word(0x20 + j, j << 12)), (12, hit_word(0x30 + j, j << 12)),
+                                (16, hit_word(0x40 + j, j << 12)), (18, trailer_word(70))):
+                schedule.setdefault(cycle, {})[j] = word
+        schedule = merge(schedule, event_schedule(40, 71, {j: [0x50 + j] for j in range(8)}))
+        partition = LayerPartition()
+        actions = {8: [lambda p: p.set_mask(0xFF)], 14: [lambda p: p.set_mask(0)]}
+        events = partition.run(schedule, actions)
+        self.assertEqual([e.marker() for e in events], [70, 71])
+        # the second hits wait for a word behind them on every link, so one leaves
+        self.assertEqual(keys(events[0]), [(0x10 + j, j) for j in range(8)] + [(0x20, 0)])
+        self.assertEqual(events[0].cycle, 14)
+        self.assertEqual(len(events[1].hits), 8)
+        # no marker while every link stays masked
+        partition = LayerPartition()
+        events = partition.run(schedule, {8: [lambda p: p.set_mask(0xFF)]})
+        self.assertEqual(events, [])
+
 
 class JoinTest(unittest.TestCase):
 
