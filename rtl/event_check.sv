@@ -24,6 +24,10 @@ module event_check (
   logic [7:0] link_open;
   logic [7:0] link_closed;
   logic [7:0] link_done;
+  logic [7:0] link_late;
+  logic [7:0] mask_before;
+  logic       event_begun;
+  logic [7:0] opening;
   logic [7:0] done_dropped;
   logic [7:0] done_mismatch;
   logic [7:0] first_header;
@@ -37,6 +41,7 @@ module event_check (
     logic [7:0]  count;
     logic [7:0]  tag;
     logic        active;
+    logic        late;
     logic        waiting;
     logic        is_hit;
     logic        is_header;
@@ -47,13 +52,18 @@ module event_check (
     logic        drop;
     logic        accept;
     logic        close_late;
+    logic        skip;
 
     assign control = head_control[j];
     assign trailer = head_trailer[j];
     assign count = head_count[8*j +: 8];
     assign tag = head_tag[8*j +: 8];
     assign active = ~link_mask[j];
-    assign waiting = ~link_open[j] & ~link_closed[j] & ~link_done[j];
+
+    // a link unmasked after the event has begun shows an end and drops its words until the
+    // end marker, because its hits could follow higher keys that have already left
+    assign late = active & (link_late[j] | (mask_before[j] & event_begun));
+    assign waiting = ~link_open[j] & ~link_closed[j] & ~link_done[j] & ~late;
     assign is_hit = head_valid[j] & ~control;
     assign is_header = head_valid[j] & control & ~trailer;
     assign is_trailer = head_valid[j] & control & trailer;
@@ -67,14 +77,20 @@ module event_check (
     assign drop = is_hit | is_trailer | (is_header & tag_known & ~same & ~newer);
     assign accept = is_header & tag_known & same & ~head_reset[j];
     assign close_late = is_header & tag_known & newer & ~head_reset[j];
+    assign opening[j] = active & waiting & (accept | close_late);
 
-    // a masked or closed link shows an end, an open link its head
-    assign leaf_valid[j] = ~active | link_closed[j] | link_done[j] | (link_open[j] & head_valid[j]);
-    assign leaf_end[j] = ~active | link_closed[j] | link_done[j] | (link_open[j] & head_valid[j] & control);
+    // late link, up to a newer header
+    assign skip = is_hit | is_trailer | (is_header & ~newer);
+
+    // a masked, late or closed link shows an end, an open link its head
+    assign leaf_valid[j] = ~active | late | link_closed[j] | link_done[j] | (link_open[j] & head_valid[j]);
+    assign leaf_end[j] = ~active | late | link_closed[j] | link_done[j] | (link_open[j] & head_valid[j] & control);
 
     always_comb begin
       if (~active) begin
         check_pop[j] = head_valid[j];
+      end else if (late) begin
+        check_pop[j] = skip;
       end else if (waiting) begin
         check_pop[j] = drop | accept;
       end else begin
@@ -95,6 +111,14 @@ module event_check (
         link_closed[j] <= 1'b1;
       end else if (waiting & (accept | close_late)) begin
         link_open[j] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (~core_rst_n | event_end) begin
+        link_late[j] <= 1'b0;
+      end else begin
+        link_late[j] <= late;
       end
     end
 
@@ -129,6 +153,19 @@ module event_check (
     mismatch_count = '0;
     for (int j = 0; j < 8; j++) begin
       mismatch_count = mismatch_count + {3'd0, mismatch[j]};
+    end
+  end
+
+  // event begun at the heads
+  always_ff @(posedge core_clk) begin
+    mask_before <= link_mask;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (~core_rst_n | event_end) begin
+      event_begun <= 1'b0;
+    end else if (|opening) begin
+      event_begun <= 1'b1;
     end
   end
 
