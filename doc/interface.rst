@@ -652,11 +652,18 @@ Shared resources
    * - ``LINK_MASK`` write while a link is inside an event
      - 1.2, 1.3
      - The partition applies the new mask one ``core_clk`` cycle after it
-       reaches the partition. A link masked inside an event leaves it at
+       reaches the partition. A ``cfg_rst_n``, which returns ``LINK_MASK``
+       to 0, acts as a write of 0. A link masked inside an event leaves it at
        once: its remaining words are dropped, and the event ends without it
-       and without a truncated flag for it. A link unmasked inside an event
-       takes part from its next header. A header with the expected tag opens
-       its part, and a newer header closes the event as truncated.
+       and without a truncated flag for it. An event has begun once an
+       unmasked link has opened or closed its part. A link unmasked after
+       that takes part from the next event. Until the end marker it shows
+       its end as a masked link does, without a flag, and drops its words up
+       to a header newer than the expected tag. The other links and the
+       merge order are not affected. A link unmasked before the event has
+       begun takes part in it. When every link was masked inside an event,
+       the event ends at the first unmask with the hits that had left,
+       without a flag, and the unmasked links take part from the next event.
    * - ``READ_LIMIT`` write during a join
      - 1.2, 1.3
      - The join compares its reads with the register on every cycle, so the
