@@ -892,8 +892,9 @@ def case_cfg_reset():
     unmask_round(case, events + 1, following, by_reset=False)
     unmask_round(case, events + 4, following, by_reset=True)
     case.axi_read(TRAFFIC_PS + (events + 6) * TRIGGER_PS, ADDR_LINK_MASK, 0)
+    unmask_after_one_link(case, case.layers[1], events + 7, following[1])
     case.variants = [{'mask': m} for m in (0, 1, 2)]
-    finish(case, events + 6)
+    finish(case, events + 8)
     return case
 
 
@@ -925,44 +926,43 @@ def unmask_round(case, slot, following, by_reset):
     def lane(layer, words):
         return [(offset, word if word[0] else layer.hit(word[1])) for offset, word in words]
 
+    def hits(first, strips):
+        return [(first + c, (0, strip)) for c, strip in enumerate(strips)]
+
     for layer in case.layers:
         k = layer.k
         tag = following[k]
         unmask = cycle_at(k, unmask_ps)
-        strips = []
         if k == 0:
             # every link sends a hit in each of 30 link cycles, superstrip base + 16c + j
             base = 16 * layer.rng.randint(0x10, 0x800)
-            lanes = {j: lane(layer, [(0, header_word(tag))] + [(1 + c, (0, base + 16 * c + j))
-                                                        for c in range(30)]
+            lanes = {j: lane(layer, [(0, header_word(tag))]
+                             + hits(1, [base + 16 * c + j for c in range(30)])
                              + [(31, trailer_word(tag))]) for j in range(LINKS)}
             strips = layer.place(unmask - 16, lanes)
         elif k == 1:
             # link 5 sends header, hits and trailer 20 core cycles after the unmask
-            start = unmask - 13
-            lanes = {j: lane(layer, [(0, header_word(tag))] + [(1 + c, (0, 1000 + 16 * c + j))
-                                                        for c in range(30)]
+            lanes = {j: lane(layer, [(0, header_word(tag))]
+                             + hits(1, [1000 + 16 * c + j for c in range(30)])
                              + [(31, trailer_word(tag))]) for j in range(LINKS) if j != 5}
-            lanes[5] = lane(layer, [(15, header_word(tag))] + [(16 + c, (0, 1000 + 16 * c + 5))
-                                                         for c in range(30)]
+            lanes[5] = lane(layer, [(15, header_word(tag))]
+                            + hits(16, [1000 + 16 * c + 5 for c in range(30)])
                             + [(46, trailer_word(tag))])
-            strips = layer.place(start, lanes)
+            strips = layer.place(unmask - 13, lanes)
         elif k == 2:
             # event E - 1 of three hits a link, lagging by 17 link cycles on link 6
             previous = tag
             tag = (tag + 1) % 256
-            start = unmask - 14
-            lanes = {j: lane(layer, [(-8, header_word(previous)), (-7, (0, 0x80 + j)),
-                              (-6, (0, 0x88 + j)), (-5, (0, 0x90 + j)),
-                              (-4, trailer_word(previous)), (0, header_word(tag))]
-                             + [(1 + c, (0, 1000 + 16 * c + j)) for c in range(30)]
+            lanes = {j: lane(layer, [(-8, header_word(previous))]
+                             + hits(-7, [0x80 + j, 0x88 + j, 0x90 + j])
+                             + [(-4, trailer_word(previous)), (0, header_word(tag))]
+                             + hits(1, [1000 + 16 * c + j for c in range(30)])
                              + [(31, trailer_word(tag))]) for j in range(LINKS) if j != 6}
-            lanes[6] = lane(layer, [(9, header_word(previous)), (10, (0, 0x86)), (11, (0, 0x8E)),
-                             (12, (0, 0x96)), (17, trailer_word(previous)),
-                             (18, header_word(tag))]
-                            + [(19 + c, (0, 1000 + 16 * c + 6)) for c in range(30)]
+            lanes[6] = lane(layer, [(9, header_word(previous))] + hits(10, [0x86, 0x8E, 0x96])
+                            + [(17, trailer_word(previous)), (18, header_word(tag))]
+                            + hits(19, [1000 + 16 * c + 6 for c in range(30)])
                             + [(49, trailer_word(tag))])
-            sent = layer.place(start, lanes)
+            sent = layer.place(unmask - 14, lanes)
             layer.cover(previous, [s for s in sent if s < 1000], misses=1, repeats=0.0)
             strips = [s for s in sent if s >= 1000]
         else:
@@ -980,6 +980,36 @@ def unmask_round(case, slot, following, by_reset):
                              slots(layer.rng, 5, start=layer.rng.randint(0, 200)))
         layer.cover(tag, strips, misses=2)
         following[k] = (tag + 1) % 256
+
+
+def unmask_after_one_link(case, layer, slot, tag):
+    """Link 6 alone has opened the event when links 3 and 7 are unmasked. Their header of the
+    event arrives after the unmask, and their header of the next event before the others'
+    trailers, so they keep that header at the end marker and take part from it."""
+    k = layer.k
+    mask_ps = TRAFFIC_PS + (slot - 0.4) * TRIGGER_PS
+    unmask_ps = edge_ps(k, trigger_cycle(k, slot) + 13) + 2000
+    case.axi_write(mask_ps, ADDR_LINK_MASK, 0x88 << (8 * k))
+    case.axi_write(unmask_ps, ADDR_LINK_MASK, 0)
+    layer.mask_writes += [(mask_ps, 0x88), (unmask_ps, 0)]
+    following = (tag + 1) % 256
+    lanes = {}
+    for j in range(LINKS):
+        opening = 0 if j == 6 else 16
+        if j in (3, 7):
+            words = [(16, header_word(tag))]
+            words += [(17 + c, layer.hit(0x200 + 16 * c + j)) for c in range(3)]
+            words += [(20, trailer_word(tag)), (22, header_word(following))]
+        else:
+            words = [(opening, header_word(tag))]
+            words += [(20 + c, layer.hit(0x180 + 16 * c + j)) for c in range(5)]
+            words += [(26, trailer_word(tag)), (40, header_word(following))]
+        words += [(41 + c, layer.hit(0x300 + 16 * c + j)) for c in range(5)]
+        words.append((46, trailer_word(following)))
+        lanes[j] = words
+    sent = layer.place(cycle_at(k, unmask_ps) - 13, lanes)
+    layer.cover(tag, [s for s in sent if s < 0x300], misses=2, repeats=0.0)
+    layer.cover(following, [s for s in sent if s >= 0x300], misses=2, repeats=0.0)
 
 
 def case_link_reset():
