@@ -320,6 +320,12 @@ class RequestGroup:
     requests: list
     tag: int
     spare: int = 0
+    # READ_LIMIT writes during the join, as (request index, limit): the limit is in force from
+    # the request of that index on
+    limits: tuple = ()
+    # a timing parameter: with a limit raised after a cut was certain, the requests from this
+    # index on had been discarded already
+    taken: int = None
 
     def words(self):
         out = []
@@ -344,8 +350,12 @@ class JoinResult:
     cut: bool
 
 
-def join(hits, requests, read_limit=READ_LIMIT_RESET):
-    """Join stored hits with one request group, counting reads as the interface does."""
+def join(hits, requests, read_limit=READ_LIMIT_RESET, limits=(), taken=None):
+    """Join stored hits with one request group, counting reads as the interface does.
+
+    ``limits`` holds READ_LIMIT writes as (request index, limit). ``taken`` stops the join before
+    that request with the cut flag, as a discard on a cut that was certain before a raise."""
+    changes = dict(limits)
     words = []
     reads = 0
     position = 0
@@ -355,7 +365,10 @@ def join(hits, requests, read_limit=READ_LIMIT_RESET):
     count = len(hits)
     last = superstrip(hits[-1]) if hits else None
 
-    for request in requests:
+    for number, request in enumerate(requests):
+        read_limit = changes.get(number, read_limit)
+        if number == taken:
+            return JoinResult(words, reads, True)
         target = request.superstrip
         if highest is not None and target < highest:
             continue
@@ -501,7 +514,14 @@ class LayerTop:
             # the request queue removes what cannot match, which changes no result
             removed = removable(event.hits, group.requests)
             kept = [r for index, r in enumerate(group.requests) if index not in removed]
-            outcome = join(event.hits, kept, self.read_limit)
+
+            # indices of the kept requests
+            def renumber(index):
+                return sum(1 for n in range(index) if n not in removed)
+
+            limits = [(renumber(index), limit) for index, limit in group.limits]
+            taken = None if group.taken is None else renumber(group.taken)
+            outcome = join(event.hits, kept, self.read_limit, limits, taken)
             self.counters.cuts += outcome.cut
             self.next_tag = (group.tag + 1) % 256
             if group.tag == event.tag:

@@ -110,9 +110,11 @@ def trigger_cycle(k, slot):
 
 class Group:
     def __init__(self, group, gate_ps=0, measure=False, read_limit=READ_LIMIT_RESET,
-                 discard_after=None):
+                 discard_after=None, gates=None):
         self.group = group
         self.gate_ps = gate_ps
+        # later words held back until a time, by word index
+        self.gates = gates or {}
         self.measure = measure
         self.read_limit = read_limit
         self.discard_after = discard_after
@@ -179,9 +181,10 @@ class Layer:
     def event(self, start, tag, slots, **options):
         return self.place(start, self.slotted(tag, slots, **options))
 
-    def request(self, tag, requests, **options):
+    def request(self, tag, requests, limits=(), taken=None, **options):
         spare = self.rng.getrandbits(21)
-        self.groups.append(Group(RequestGroup(requests, tag, spare), **options))
+        self.groups.append(Group(RequestGroup(requests, tag, spare, tuple(limits), taken),
+                                 **options))
         return len(self.groups) - 1
 
     def road(self):
@@ -369,7 +372,7 @@ class Case:
                 for index, group in enumerate(layer.groups):
                     words = group.group.words()
                     for n, word in enumerate(words):
-                        gate = group.gate_ps if n == 0 else 0
+                        gate = group.gate_ps if n == 0 else group.gates.get(n, 0)
                         if n < len(words) - 1:
                             word |= self.rng.getrandbits(2) << 30
                         out.write(f'{layer.k:02x}{int(n == 0):02x}{gate:012x}{word:08x}\n')
@@ -649,10 +652,11 @@ def trailer_without_header(layer, slot, tag, link=3):
     return strips
 
 
-def stacked_runs(layer, slot, tag, strips):
-    """Up to 256 sorted hits, 32 to a link and link after link, so no FIFO fills."""
+def stacked_runs(layer, slot, tag, strips, per_link=32):
+    """Up to 256 sorted hits, per_link to a link and link after link, so no FIFO fills. Every
+    link needs a hit, or the merge waits for its trailer."""
     start = trigger_cycle(layer.k, slot)
-    chunks = [strips[32 * j:32 * j + 32] for j in range(LINKS)]
+    chunks = [strips[per_link * j:per_link * (j + 1)] for j in range(LINKS)]
     lanes = {j: [(0, header_word(tag))] + ([(1, layer.hit(chunks[j][0]))] if chunks[j] else [])
              for j in range(LINKS)}
     trailer = 1
@@ -1213,8 +1217,135 @@ def case_repeats():
                     requests.append(Request(strip + 1, layer.road()))
             gate_ps = edge_ps(layer.k, layer.trailer_cycle[current]) + 4 * LINK_PS
             layer.request(current, requests[:128], gate_ps=gate_ps)
-    finish(case, first + 6)
+    following = {k: (bases[k] + 16) % 256 for k in bases}
+    last_slot = limit_writes(case, following, first + 7)
+    finish(case, last_slot)
     return case
+
+
+def stored_ps(case, tags):
+    """A time at which every layer holds its event of tags[k]."""
+    return max(edge_ps(layer.k, layer.trailer_cycle[tags[layer.k]]) for layer in case.layers) \
+        + 4 * LINK_PS + 40 * CORE_PS
+
+
+def limit_writes(case, tags, slot):
+    """READ_LIMIT lowered, reset and raised during joins, and cuts that meet a held hit after a
+    repeat while run_ready is low. READ_LIMIT is shared, so every layer runs each case at once.
+    Returns the slot after the last case."""
+    case.op(TRAFFIC_PS + (slot - 0.5) * TRIGGER_PS, OP_REQUEST_GAPS, 0, 0b1111, 0)
+
+    def next_tags():
+        current = dict(tags)
+        for k in tags:
+            tags[k] = (tags[k] + 1) % 256
+        return current
+
+    # one run a hit, 40 requests joined, then the limit written below the 41 reads made while
+    # the join waits. The 41st request's hit is held and needs no read, so it comes before the cut.
+    for lowered, restored in ((10, None), (0, None), (10, 6)):
+        current = next_tags()
+        for layer in case.layers:
+            base = 2000 + 400 * layer.k
+            stacked_runs(layer, slot, current[layer.k], [base + 3 * n for n in range(100)], 13)
+        write_ps = stored_ps(case, current) + 450 * CORE_PS
+        rest_ps = write_ps + 30 * CORE_PS
+        case.axi_write(write_ps, ADDR_READ_LIMIT, lowered)
+        limits = [(40, lowered)]
+        gates = {40: rest_ps}
+        if restored is None:
+            case.axi_write(rest_ps + 300 * CORE_PS, ADDR_READ_LIMIT, READ_LIMIT_RESET)
+        else:
+            # six more requests, then the limit written back before the rest
+            case.axi_write(rest_ps + 100 * CORE_PS, ADDR_READ_LIMIT, READ_LIMIT_RESET)
+            gates[40 + restored] = rest_ps + 130 * CORE_PS
+            limits.append((40 + restored, READ_LIMIT_RESET))
+        for layer in case.layers:
+            base = 2000 + 400 * layer.k
+            requests = [Request(base + 3 * n, layer.road()) for n in range(100)]
+            layer.request(current[layer.k], requests, gate_ps=int(stored_ps(case, current)),
+                          gates={n: int(t) for n, t in gates.items()}, limits=limits)
+        slot += 3
+
+    # each superstrip named three times, 600 requests (601 reads) joined under a limit of
+    # 1023, then a cfg_rst_n returns the limit to 540 before the rest
+    current = next_tags()
+    case.axi_write(TRAFFIC_PS + (slot - 0.5) * TRIGGER_PS, ADDR_READ_LIMIT, 1023)
+    for layer in case.layers:
+        base = 0x1000 * (layer.k + 1)
+        layer.event(trigger_cycle(layer.k, slot), current[layer.k],
+                    [{j: base + 8 * m + j for j in range(LINKS)} for m in range(32)])
+    gate_ps = stored_ps(case, current)
+    reset_ps = gate_ps + 1600 * CORE_PS
+    case.op(reset_ps, OP_CFG_RESET, 0, int(15 * CORE_PS))
+    for layer in case.layers:
+        base = 0x1000 * (layer.k + 1)
+        requests = [Request(base + n, layer.road()) for n in range(256) for _ in range(3)]
+        layer.request(current[layer.k], requests, gate_ps=int(gate_ps), read_limit=1023,
+                      gates={600: int(reset_ps + 50 * CORE_PS)}, limits=[(600, READ_LIMIT_RESET)])
+    case.axi_read(reset_ps + 60 * CORE_PS, ADDR_READ_LIMIT, READ_LIMIT_RESET)
+    slot += 3
+
+    # a run of 100 hits named four times under a limit of 250, so the cut is certain once the
+    # run is scanned and the later requests are discarded at once. The limit is raised to 1000
+    # while the repeats are read: the four runs are joined whole, and the end word has the cut
+    # flag, since the discarded requests are not taken back.
+    current = next_tags()
+    case.axi_write(TRAFFIC_PS + (slot - 0.5) * TRIGGER_PS, ADDR_READ_LIMIT, 250)
+    for layer in case.layers:
+        strip = 5000 + 100 * layer.k
+        stacked_runs(layer, slot, current[layer.k], [strip] * 100 + [strip + 1 + n for n in range(20)],
+                     15)
+    gate_ps = stored_ps(case, current)
+    case.axi_write(gate_ps + 300 * CORE_PS, ADDR_READ_LIMIT, 1000)
+    case.axi_write(gate_ps + 1000 * CORE_PS, ADDR_READ_LIMIT, READ_LIMIT_RESET)
+    for layer in case.layers:
+        strip = 5000 + 100 * layer.k
+        requests = [Request(strip, layer.road()) for _ in range(4)]
+        requests += [Request(strip + 1 + n, layer.road()) for n in range(20)]
+        layer.request(current[layer.k], requests, gate_ps=int(gate_ps), read_limit=250,
+                      limits=[(1, 1000)], taken=4)
+    slot += 3
+
+    # the cut meets a held hit right after a repeat while run_ready is low: READ_LIMIT 41,
+    # superstrip 176 named twice, then 178 is held from the end of run 176. The second time
+    # run_ready stays low until the result queue is full, so credits are short at the cut.
+    for chances, full in (((38, 64, 90, 128), False), ((38, 64, 90, 128), True)):
+        current = next_tags()
+        case.axi_write(TRAFFIC_PS + (slot - 0.5) * TRIGGER_PS, ADDR_READ_LIMIT, 41)
+        for layer in case.layers:
+            strips = [100 + 2 * n for n in range(70)]
+            stacked_runs(layer, slot, current[layer.k], strips, 9)
+            requests = [Request(strip, layer.road()) for strip in strips]
+            requests.insert(39, Request(176, layer.road()))
+            layer.request(current[layer.k], requests, read_limit=41)
+        ready_ps = TRAFFIC_PS + (slot - 0.5) * TRIGGER_PS
+        if full:
+            case.op(ready_ps, OP_RUN_READY, 0, 0b1111, 0)
+            ready_ps = stored_ps(case, current) + 150 * CORE_PS
+        for k, chance in enumerate(chances):
+            case.op(ready_ps, OP_RUN_READY, 0, 1 << k, chance)
+        slot += 3
+
+    # the same at READ_LIMIT 150 on 216 hits and 172 requests with repeats, the 149th a repeat
+    current = next_tags()
+    case.axi_write(TRAFFIC_PS + (slot - 0.5) * TRIGGER_PS, ADDR_READ_LIMIT, 150)
+    case.op(TRAFFIC_PS + (slot - 0.5) * TRIGGER_PS, OP_RUN_READY, 0, 0b1111, 38)
+    for layer in case.layers:
+        strips = [300 + 2 * n for n in range(216)]
+        layer.event(trigger_cycle(layer.k, slot), current[layer.k],
+                    [{j: strips[8 * m + j] for j in range(LINKS)} for m in range(27)])
+        requests = []
+        for strip in strips:
+            requests.append(Request(strip, layer.road()))
+            if len(requests) == 148 or (len(requests) < 146 and layer.rng.random() < 0.15):
+                requests.append(Request(strip, layer.road()))
+        layer.request(current[layer.k], requests[:172], read_limit=150)
+    slot += 3
+    case.axi_write(TRAFFIC_PS + (slot - 0.5) * TRIGGER_PS, ADDR_READ_LIMIT, READ_LIMIT_RESET)
+    case.op(TRAFFIC_PS + (slot - 0.5) * TRIGGER_PS, OP_RUN_READY, 0, 0b1111, 256)
+    return slot
+
 
 
 def case_over_envelope():

@@ -329,6 +329,38 @@ class JoinTest(unittest.TestCase):
         self.assertEqual(outcome.reads, 4)
         self.assertEqual(outcome.words, [])
 
+    def test_limit_lowered_while_waiting(self):
+        hits = self.hits([2000 + 3 * n for n in range(100)])
+        requests = [Request(2000 + 3 * n, n) for n in range(100)]
+        for limit in (0, 10):
+            outcome = join(hits, requests, limits=[(40, limit)])
+            self.assertTrue(outcome.cut)
+            self.assertEqual(outcome.reads, 41)
+            self.assertEqual(len(outcome.words), 41)
+        outcome = join(hits, requests, limits=[(40, 10), (46, 540)])
+        self.assertTrue(outcome.cut)
+        self.assertEqual(len(outcome.words), 41)
+
+    def test_limit_raised_after_certain_cut(self):
+        hits = self.hits([5000] * 100 + [5001 + n for n in range(20)])
+        requests = [Request(5000, n) for n in range(4)] + [Request(5001 + n, 9) for n in range(20)]
+        outcome = join(hits, requests, read_limit=250, limits=[(2, 1000)])
+        self.assertFalse(outcome.cut)
+        self.assertEqual(outcome.reads, 420)
+        outcome = join(hits, requests, read_limit=250, limits=[(2, 1000)], taken=4)
+        self.assertTrue(outcome.cut)
+        self.assertEqual(len(outcome.words), 400)
+
+    def test_held_hit_before_cut_after_repeat(self):
+        strips = [100 + 2 * n for n in range(70)]
+        requests = [Request(s, n) for n, s in enumerate(strips)]
+        requests.insert(39, Request(176, 99))
+        outcome = join(self.hits(strips), requests, read_limit=41)
+        self.assertTrue(outcome.cut)
+        self.assertEqual(outcome.reads, 41)
+        self.assertEqual(len(outcome.words), 41)
+        self.assertEqual(outcome.words[-1] & 0xFFFFFFFF, self.hits(strips)[39])
+
     def test_overflow_and_cut_in_end_word(self):
         top = LayerTop(read_limit=20)
         from hsm_model import MergedEvent
