@@ -663,7 +663,12 @@ Shared resources
        new limit applies to the join in progress, to reads issued from the
        second ``core_clk`` edge after the write completes. A join that has
        already made as many reads as the new limit stops before its next
-       read, and its end word has the cut flag set.
+       read, and its end word has the cut flag set. Once the requests that
+       the join holds (the current one, the next one and up to four repeats)
+       need more reads than the limit allows, it discards the later requests
+       of the group at once. A limit raised after such a discard takes none
+       of them back. The requests held are then joined under the new limit,
+       and the end word has the cut flag set.
    * - configuration write and ``cfg_rst_n``
      - 1.2, 1.3
      - No write is accepted in the reset, because ``axi_awready`` and

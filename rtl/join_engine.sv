@@ -172,9 +172,12 @@ module join_engine (
   logic        bound_next;
   logic [2:0]  bound_backlog;
   logic        sum_valid;
+  logic        sum_pending;
   logic [10:0] sum_known;
   logic [10:0] sum_backlog;
   logic        budget_spent;
+  logic        spent_discard;
+  logic        stop;
 
   logic        launch_ready;
   logic        launch_drop;
@@ -278,7 +281,9 @@ module join_engine (
   // reads that are certain to follow. Once they pass the limit the cut is
   // certain, so the rest of the group is discarded now rather than after the
   // last read, which keeps a cut join inside its time budget. The sum is
-  // pipelined over whole snapshots: a cut that is certain stays certain.
+  // pipelined over whole snapshots: a cut that is certain stays certain
+  // while the limit holds. A limit lowered below the reads made is no cut
+  // while no read is pending, since a held hit may still be sent.
   assign current_remaining = current_active && !current_scan ? run_end - (read_phase ? read_increment : address) : 9'd0;
   // while the run is still being scanned, its hits so far bound its length
   always_comb begin
@@ -299,10 +304,11 @@ module join_engine (
     bound_backlog <= backlog_count;
 
     sum_valid <= bound_valid && state == StateJoin;
+    sum_pending <= bound_current != 9'd0 || ((bound_next || bound_backlog != 3'd0) && bound_length != 9'd0);
     sum_known <= {1'd0, bound_reads} + {2'd0, bound_current} + (bound_next ? {2'd0, bound_length} : 11'd0);
     sum_backlog <= 11'(bound_backlog) * {2'd0, bound_length};
 
-    budget_spent <= sum_valid && state == StateJoin && {1'd0, sum_known} + {1'd0, sum_backlog} > {2'd0, read_limit};
+    budget_spent <= sum_valid && sum_pending && state == StateJoin && {1'd0, sum_known} + {1'd0, sum_backlog} > {2'd0, read_limit};
   end
 
   // classify the head request
@@ -325,7 +331,7 @@ module join_engine (
     accept_start = 1'b0;
     accept_pending = 1'b0;
     if (state == StateJoin && head_valid && !head_end) begin
-      if (cut || budget_spent || is_lower) begin
+      if (cut || budget_spent || spent_discard || is_lower) begin
         discard = 1'b1;
       end else if (is_repeat) begin
         if (highest_empty || (position_known && !run_matched)) begin
@@ -371,6 +377,8 @@ module join_engine (
   assign held_emit = step && start_held && credit_one && (issue || limit_now || start_exhausted);
   assign launch = !current_active && (issue || held_emit);
   assign exhausted = step && current_active && !current_held && start_exhausted;
+  // the cut waits for the credit of a held hit, which is sent first
+  assign stop = want_read && limit_now && (!start_held || credit_one);
 
   always_comb begin
     if (current_active) begin
@@ -474,6 +482,7 @@ module join_engine (
       expected_known <= 1'b0;
       read_phase <= 1'b0;
       cut <= 1'b0;
+      spent_discard <= 1'b0;
       reads <= '0;
       backlog_count <= '0;
       backlog_write <= '0;
@@ -501,6 +510,7 @@ module join_engine (
             backlog_read <= '0;
             read_phase <= 1'b0;
             cut <= 1'b0;
+            spent_discard <= 1'b0;
             reads <= '0;
           end
         end
@@ -552,9 +562,15 @@ module join_engine (
         end
 
         // read limit: drop the requests in hand and the rest of the group
-        if (want_read && limit_now) begin
+        if (stop) begin
           cut <= 1'b1;
           backlog_count <= '0;
+        end
+
+        // A request discarded on a certain cut is not taken back if the
+        // limit rises later, so the group ends as cut.
+        if (discard && budget_spent) begin
+          spent_discard <= 1'b1;
         end
       end
     end
@@ -635,7 +651,7 @@ module join_engine (
       if (next_load) begin
         next_valid_other = 1'b1;
       end
-      if (want_read && limit_now) begin
+      if (stop) begin
         current_active_other = 1'b0;
         next_valid_other = 1'b0;
       end
@@ -746,7 +762,7 @@ module join_engine (
     if (discard_end) begin
       send_data <= {1'b1, 13'd0, 18'd0, 1'b1, 5'd0, group_tag};
     end else if (end_ready) begin
-      send_data <= {1'b1, 13'd0, 18'd0, !tag_equal, cut, event_overflow, event_flags, event_tag};
+      send_data <= {1'b1, 13'd0, 18'd0, !tag_equal, cut || spent_discard, event_overflow, event_flags, event_tag};
     end else if (held_emit) begin
       send_data <= {1'b0, current_active ? current_road : next_road, held_data};
     end else begin
@@ -774,7 +790,7 @@ module join_engine (
     if (reset || clear_cuts) begin
       cuts <= '0;
     end else begin
-      cuts <= cuts + {15'd0, end_ready && cut};
+      cuts <= cuts + {15'd0, end_ready && (cut || spent_discard)};
     end
     if (reset || clear_tag_errors) begin
       tag_errors <= '0;
