@@ -22,6 +22,7 @@ CORE_PS = 891.07
 PHASE_PS = (1500, 3700, 5900, 7300)
 TRIGGER_PS = 1122 * CORE_PS
 TRAFFIC_PS = 1_000_000
+BENCH_CORE_PS = 892
 
 # a link holds its INGRESS_DEPTH entries and one word in the show-ahead head register
 INGRESS_DEPTH = 8
@@ -51,11 +52,6 @@ OP_AXI_SPLIT_WRITE = 13
 OP_REQUEST_COUNT = 14
 OP_END = 15
 OP_REQUEST_LATENCY = 16
-OP_CLEAR_READ = 17
-OP_CLEAR_COUNT = 18
-OP_CLEAR_BURST = 19
-OP_CLEAR_AFTER_CORE_RESET = 20
-OP_CFG_RESET_CLEAR = 21
 
 OKAY = 0
 SLVERR = 2
@@ -1383,6 +1379,30 @@ def cut_event(layer, slot, tag):
     layer.request(tag, [], read_limit=50)
 
 
+def bench_edge(index):
+    """Time of the bench's core_clk rising edge ``index``. The bench rounds the period to
+    the nearest ps and starts with a low half of 446 ps."""
+    return 446 + BENCH_CORE_PS * index
+
+
+def edge_after(time_ps):
+    """Index of the first bench core_clk rising edge after time_ps."""
+    return (int(time_ps) - 446) // BENCH_CORE_PS + 1
+
+
+def timed_clear(case, edge, addr, take=False):
+    """A clear offered in the cfg_clk_out slot before ``edge`` or the one after. With
+    ``take``, layer 0's run_ready rises in the same step, so a waiting end word is taken on
+    the clear's edge W or on W - 1."""
+    time_ps = bench_edge(edge - 2) - 446 + 100
+    if take:
+        case.op(time_ps, OP_RUN_READY, 0, 1, 256)
+    case.axi_write(time_ps, addr, 0xFFFF_FFFF)
+    if take:
+        case.op(time_ps + 40_000, OP_RUN_READY, 0, 1, 0)
+    return time_ps
+
+
 def clear_by_write(case, mask, following):
     """The top's counters cleared by write (release 1.3), after the traffic of release 1.2's
     checks."""
@@ -1392,7 +1412,7 @@ def clear_by_write(case, mask, following):
         for counter in COUNTERS:
             case.counter_read(TRAFFIC_PS + 8 * TRIGGER_PS, k, counter, 'before reset')
 
-    # a clear in a core reset, and one on the first edge after it
+    # a clear in a core reset, and one soon after it
     start_ps = TRAFFIC_PS + 9 * TRIGGER_PS
     release_ps = start_ps + 100 * CORE_PS
     case.op(start_ps, OP_CORE_RESET, 0, int(100 * CORE_PS))
@@ -1401,10 +1421,10 @@ def clear_by_write(case, mask, following):
         layer.resume.append((len(layer.groups), start_ps))
     case.axi_write(start_ps + 20_000, addr_events(1), 0xFFFF_FFFF, resp=SLVERR)
     case.axi_read(start_ps + 30_000, addr_events(1), 0, 0, SLVERR)
-    case.op(start_ps + 40_000, OP_CLEAR_AFTER_CORE_RESET, 0, addr_cuts(0))
-    case.axi_read(start_ps + 40_000, addr_cuts(0), 0)
-    case.axi_read(start_ps + 40_000, addr_events(1), 0)
-    case.axi_read(start_ps + 40_000, ADDR_STATUS, 0)
+    case.axi_write(release_ps + 20 * CORE_PS, addr_cuts(0), 0xFFFF_FFFF)
+    case.axi_read(release_ps + 20 * CORE_PS, addr_cuts(0), 0)
+    case.axi_read(release_ps + 20 * CORE_PS, addr_events(1), 0)
+    case.axi_read(release_ps + 20 * CORE_PS, ADDR_STATUS, 0)
 
     # every counter of every layer counts
     for layer in case.layers:
@@ -1416,44 +1436,46 @@ def clear_by_write(case, mask, following):
         small_event(layer, 15, (tag + 4) % 256)
         following[layer.k] = (tag + 5) % 256
 
-    # each counter cleared once from a count
+    # each counter cleared once from a count, while the layers are idle
     clear_ps = TRAFFIC_PS + 17.5 * TRIGGER_PS
     for layer in case.layers:
         layer.point(clear_ps, 'cleared', clear=COUNTERS)
-    for k in range(4):
-        for counter in COUNTERS:
-            case.counter_read(clear_ps, k, counter, 'cleared')
+
+    # a clear offered inside a cfg reset and held across its end, which leaves the other
+    # counters and resets LINK_MASK and READ_LIMIT
+    case.op(clear_ps, OP_CFG_RESET, 0, 40_000)
+    case.axi_write(clear_ps + 10_000, addr_tag_errors(2), 0xFFFF_FFFF)
+    time_ps = clear_ps + 10_001
+    case.axi_read(time_ps, addr_tag_errors(2), 0)
+    case.counter_read(time_ps, 3, 'tag_errors', 'cleared')
+    case.counter_read(time_ps, 2, 'events', 'cleared')
+    case.axi_read(time_ps, ADDR_LINK_MASK, 0)
+    case.axi_write(time_ps, ADDR_LINK_MASK, mask)
+    case.axi_write(time_ps, ADDR_READ_LIMIT, 50)
+    case.axi_read(time_ps, ADDR_LINK_MASK, mask)
+    case.axi_read(time_ps, ADDR_READ_LIMIT, 50)
+
     for k, counter, strobe in ((2, 'events', 0x7), (3, 'hits_lost', 0x0), (1, 'tag_errors', 0x8),
                                (0, 'cuts', 0xE)):
-        case.axi_write(clear_ps, addr_counter(k, counter), 0, strobe=strobe, resp=SLVERR)
-        case.counter_read(clear_ps, k, counter, 'cleared')
-    # a read one cfg_clk cycle before the clear (0), on its edge (1) and one cycle after (2)
-    for k, counter, order in ((1, 'events', 0), (2, 'events', 1), (3, 'events', 2), (1, 'cuts', 1),
-                              (2, 'cuts', 0), (3, 'cuts', 2), (1, 'tag_errors', 1)):
-        case.op(clear_ps, OP_CLEAR_READ, k, addr_counter(k, counter),
-                case.counted(k, counter, 'cleared'), order)
-        if order == 0 and counter == 'events':
-            # the others keep their counts
-            for other in range(4):
-                for name in COUNTERS:
-                    if (other, name) != (k, counter):
-                        case.counter_read(clear_ps, other, name, 'cleared')
-    case.op(clear_ps, OP_CLEAR_BURST, 0, addr_events(0), 4, 4)
-    case.op(clear_ps, OP_CLEAR_BURST, 0, addr_hits_lost(1), 0x10, 3)
-    # a clear offered in a cfg reset and withdrawn, and one held across its end
-    case.op(clear_ps, OP_CFG_RESET_CLEAR, 0, 40_000, addr_tag_errors(3),
-            case.counted(3, 'tag_errors', 'cleared'), 0)
-    case.op(clear_ps, OP_CLEAR_READ, 3, addr_tag_errors(3),
-            case.counted(3, 'tag_errors', 'cleared'), 0)
-    case.op(clear_ps, OP_CFG_RESET_CLEAR, 0, 40_000, addr_tag_errors(2),
-            case.counted(2, 'tag_errors', 'cleared'), 1)
-    case.axi_write(clear_ps, ADDR_LINK_MASK, mask)
-    case.axi_write(clear_ps, ADDR_READ_LIMIT, 50)
-    case.axi_read(clear_ps, ADDR_LINK_MASK, mask)
-    case.axi_read(clear_ps, ADDR_READ_LIMIT, 50)
-    for k in range(4):
-        for counter in COUNTERS:
-            case.axi_read(clear_ps, addr_counter(k, counter), 0)
+        case.axi_write(time_ps, addr_counter(k, counter), 0, strobe=strobe, resp=SLVERR)
+        case.counter_read(time_ps, k, counter, 'cleared')
+
+    # one counter at a time, the counters of a layer in turn for layers 0 and 1, then one
+    # counter across layers 2 and 3. Each is read before its clear, so a clear that reached
+    # another counter shows there. A write and a read of a counter accepted on one edge
+    # return 0.
+    order = [(k, counter) for k in (0, 1) for counter in COUNTERS]
+    order += [(k, counter) for counter in COUNTERS for k in (2, 3)]
+    order.remove((2, 'tag_errors'))
+    for n, (k, counter) in enumerate(order):
+        addr = addr_counter(k, counter)
+        case.counter_read(time_ps, k, counter, 'cleared')
+        data = 0xFFFF_FFFF if n % 4 < 2 else 0
+        if n % 2:
+            case.op(time_ps, OP_AXI_WRITE_READ, 0, addr, data, 0)
+        else:
+            case.axi_write(time_ps, addr, data)
+        case.axi_read(time_ps, addr, 0)
 
     # they count again
     for layer in case.layers:
@@ -1486,7 +1508,8 @@ def clear_by_write(case, mask, following):
     layer.point(held_ps, 'link reset', clear=COUNTERS, group=len(layer.groups) - 2)
     for counter in COUNTERS:
         case.counter_read(held_ps, 2, counter, 'link reset')
-    case.op(held_ps, OP_CLEAR_BURST, 0, addr_events(2), 4, 4)
+    for counter in COUNTERS:
+        case.axi_write(held_ps, addr_counter(2, counter), 0)
     for k in range(4):
         if k != 2:
             case.layers[k].point(held_ps, 'link reset')
@@ -1504,19 +1527,32 @@ def clear_by_write(case, mask, following):
     cut_event(layer, 26, (tag + 5) % 256)
     small_event(layer, 27, (tag + 6) % 256)
 
-    # clears around the edge of an EVENTS count of layer 0, whose end words wait at the port
+    # clears of EVENTS_0 around the count of an end word held at the port. Taken on the
+    # clear's edge W or on W - 1 (event 24), it is counted by W + 1 and lost. Taken long after
+    # a clear (event 25), it reads as 1.
     layer = case.layers[0]
     tag = following[0]
     case.op(TRAFFIC_PS + 23.5 * TRIGGER_PS, OP_RUN_READY, 0, 1, 0)
-    align_ps = TRAFFIC_PS + 24 * TRIGGER_PS
     for n in range(4):
         current = (tag + n) % 256
         random_event(layer, 24 + n, current, size=3)
         group = layer.request(current, [], read_limit=50)
-        layer.point(align_ps + (n + 0.5) * TRIGGER_PS, f'count {n}', clear=('events',),
-                    group=group + (n < 3))
-        case.op(align_ps, OP_CLEAR_COUNT, 0, n)
-    case.op(TRAFFIC_PS + 28.5 * TRIGGER_PS, OP_RUN_READY, 0, 1, 256)
+        edge = edge_after(TRAFFIC_PS + (24.6 + n) * TRIGGER_PS)
+        if n == 0:
+            time_ps = timed_clear(case, edge, addr_events(0), take=True)
+            layer.point(time_ps, f'count {n}', clear=('events',), group=group + 1)
+        elif n == 1:
+            time_ps = timed_clear(case, edge, addr_events(0))
+            layer.point(time_ps, f'count {n}', clear=('events',), group=group)
+            case.op(time_ps + 50_000, OP_RUN_READY, 0, 1, 256)
+            case.op(time_ps + 90_000, OP_RUN_READY, 0, 1, 0)
+        elif n == 2:
+            time_ps = bench_edge(edge)
+            case.op(time_ps, OP_RUN_READY, 0, 1, 256)
+        else:
+            continue
+        layer.point(time_ps + 100_000, f'count {n} taken', group=group + 1)
+        case.counter_read(time_ps + 100_000, 0, 'events', f'count {n} taken')
 
     case.variants = [{'assert': a, 'release': r} for a in (-2, 0, 1) for r in (0, 2, 4)]
     finish(case, 28)
