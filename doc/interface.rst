@@ -350,12 +350,12 @@ as follows.
   group's tag with the tag flag set and bits 12:8 clear, and the stored event
   is kept.
 - The next group's tag is known and newer than the stored event's: the stored
-  event's group was lost, so the event is released without a join and
-  counted as lost.
+  event's group was lost, so the event is released without a join as soon as
+  it is stored, without waiting for that group, and counted as lost.
 - Otherwise the event is joined with the group, and the group's end-word tag
   is compared with the event's. Equal: the result end word carries the
-  event's tag and flags. Different: the end word carries the event's tag with
-  the tag flag set. A group older than the event keeps the event for the next
+  event's tag and flags. Different: the end word carries the event's tag and
+  flags, with the tag flag set. A group older than the event keeps the event for the next
   group, and a group newer than the event releases it.
 
 A group is paired, and so also discarded, only once an event is stored.
@@ -390,9 +390,9 @@ request. A discarded group takes one cycle a request.
 Once the event that a group will be paired with has stored its first hit, and
 the group's tag is known, every request of the group but its first that lies
 below that hit is removed in the request queue, without a join cycle. Once the
-event is complete, so is a request above its last hit, every later request of
-that group, and every request paired with an empty event. Removing a request
-changes no result, read count or cut. The links can deliver at most 0.857 words per core cycle,
+event is complete, so is a request above its last hit and every later request
+of that group. Requests paired with an event without hits take one join cycle
+each. Removing a request changes no result, read count or cut. The links can deliver at most 0.857 words per core cycle,
 and the merged stream carries one word per cycle. A hit reaches the hit store
 within 10 core cycles of leaving its ingress FIFO.
 
@@ -434,8 +434,9 @@ every link is masked, or before the expected tag is known.
 A link's refused-hit count is added to its counter when a trailer of that
 link leaves the FIFO, whether the trailer closes the link's part or is
 dropped as old. Only a closing trailer with the expected tag sets the dropped
-flag. A trailer that reaches a waiting link is dropped. A trailer
-dropped at a full FIFO leaves the count on the link side for the next trailer.
+flag. A trailer that reaches a waiting link is dropped. After a control word
+is dropped at a full FIFO, every word is refused until a header can be
+written, and that header clears the count before any later trailer.
 Counter 25 counts every closing trailer whose tag differs, so one event can
 count several times. A change of ``cfg_link_mask`` takes effect one cycle
 after it reaches the partition.
@@ -466,7 +467,9 @@ Every reset input is asynchronous and is synchronized on both edges before any
 logic uses it, so a reset that falls or rises between two clock edges takes
 effect at a later edge. A port's ready signal falls one edge before the logic
 behind it enters reset and rises one edge after the logic has left it, so no
-transfer completes on an edge at which its logic is in reset.
+transfer completes on an edge at which its logic is in reset. The core is in
+reset at the ``core_clk`` edges from the one after ``req_ready`` falls to the
+one before it rises.
 
 .. list-table::
    :header-rows: 1
@@ -506,24 +509,27 @@ count to counter ``3j + 1`` or not, and after a core reset a header at the
 head may set the expected tag or not. A header that arrives in the link cycles
 after the release may open its link's part of the event, or be dropped, which
 leaves that part truncated. The links of one layer may differ in each of
-these.
+these. A link whose header was dropped waits for its next header and holds its
+layer's merge until then, so the other links of the layer refuse hits, and can
+drop control words, meanwhile. The events affected carry the dropped or
+truncated flag.
 
 AXI4-Lite registers
 -------------------
 
 One write and one read are handled at a time. Address bits 1:0 are ignored.
 The write address and data may arrive in different cycles, and each is held
-until the other has arrived. ``axi_bvalid`` rises in the cycle after the write
-is complete. A read returns ``axi_rvalid`` two cycles after it is accepted,
-from the counter value of the cycle after acceptance. ``axi_wstrb`` must be
+until the other has arrived. The master first samples ``axi_bvalid`` high at
+the ``cfg_clk_out`` edge after the one that completes the write, and
+``axi_rvalid`` at the second edge after the one that accepts the read. The
+read returns the counter value of the cycle after acceptance. ``axi_wstrb`` must be
 all ones, and a write with another strobe is ignored and answered with SLVERR.
 Unmapped addresses, and writes to read-only registers, are answered with SLVERR
 and read data 0.
 
 Release 1.3 lets a write clear the top's counters (access RC below) and reads
-a new ``ID``. Nothing else changes at the ports. Release 1.2 is built from the
-same sources without that change. In release 1.2 the four RC counters are
-read-only, and a write to them is answered with SLVERR.
+a new ``ID``. Nothing else changes at the ports. In release 1.2 the four RC
+counters are read-only, and a write to them is answered with SLVERR.
 
 .. list-table::
    :header-rows: 1
@@ -548,7 +554,7 @@ read-only, and a write to them is answered with SLVERR.
      - ``READ_LIMIT``
      - RW
      - 540
-     - bits 9:0, reads per event before the join stops
+     - bits 9:0, reads per event before the join stops, bits 31:10 read 0
    * - 0x00C
      - ``STATUS``
      - RO
@@ -658,8 +664,10 @@ Shared resources
        reset neither delays nor undoes it.
    * - ``LINK_MASK`` write while a link is inside an event
      - 1.2, 1.3
-     - The partition applies the new mask one ``core_clk`` cycle after it
-       reaches the partition. A ``cfg_rst_n``, which returns ``LINK_MASK``
+     - The new mask acts from the second ``core_clk`` edge after the write
+       completes. Which mask a header or trailer meets that reaches its FIFO
+       head near that edge is free, as for a link reset (section Resets).
+       A ``cfg_rst_n``, which returns ``LINK_MASK``
        to 0, acts as a write of 0. A link masked inside an event leaves it at
        once: its remaining words are dropped, and the event ends without it
        and without a truncated flag for it. An event has begun once an
@@ -782,4 +790,5 @@ Shared resources
      - the join waits
    * - result queue pop when empty
      - 1.2, 1.3
-     - ``run_valid`` stays low
+     - ``run_valid`` stays low. A result is held, with ``run_valid`` high and
+       ``run_data`` unchanged, until ``run_ready`` takes it.
