@@ -246,8 +246,10 @@ or where a finding above calls for a change of its text.
      - The read count belongs to one pairing. An event kept for the next group
        starts again from zero reads.
    * - empty event without a free buffer
-     - An end marker that arrives while no buffer is free loses its event, as
-       a hit does, and the event is counted as lost.
+     - The model loses an end marker that arrives while no buffer is free, as
+       a hit is lost, and counts the event as lost. The design keeps such an
+       event as a record without a buffer (interface specification, section
+       Hit store), which the model does not yet describe.
    * - swap timing
      - A buffer released by the join can be filled from the next cycle, and a
        completed buffer can be joined from the cycle after its end marker.
