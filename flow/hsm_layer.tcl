@@ -102,6 +102,9 @@ set route(case_ports) {scan_en}
 set eco(slack_margin) 0
 set eco(setup_margin) 5
 set eco(hold_margin) 5
+# Routed repair leaves out the unbuffer move, as at the top: on the partition with the unmask
+# repair it stopped with RSZ-0074 (a placement buffer's global route reached 2 of its 4 loads).
+set eco(setup_moves) {sizeup,swap,vt_swap}
 
 # finishing
 set final(fill_cells) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
