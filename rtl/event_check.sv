@@ -2,6 +2,7 @@ module event_check (
   input  logic         core_clk,
   input  logic         core_rst_n,
   input  logic [7:0]   link_mask,
+  input  logic [7:0]   link_mask_next,
   input  logic [7:0]   head_valid,
   input  logic [7:0]   head_control,
   input  logic [7:0]   head_trailer,
@@ -25,7 +26,6 @@ module event_check (
   logic [7:0] link_closed;
   logic [7:0] link_done;
   logic [7:0] link_late;
-  logic [7:0] mask_before;
   logic       event_begun;
   logic [7:0] opening;
   logic [7:0] done_dropped;
@@ -62,7 +62,7 @@ module event_check (
 
     // a link unmasked after the event has begun shows an end and drops its words until the
     // end marker, because its hits could follow higher keys that have already left
-    assign late = active & (link_late[j] | (mask_before[j] & event_begun));
+    assign late = link_late[j];
     assign waiting = ~link_open[j] & ~link_closed[j] & ~link_done[j] & ~late;
     assign is_hit = head_valid[j] & ~control;
     assign is_header = head_valid[j] & control & ~trailer;
@@ -114,11 +114,13 @@ module event_check (
       end
     end
 
+    // late is a register, set from the mask that the link takes at the same edge, so that the
+    // end marker does not wait for event_begun's fanout
     always_ff @(posedge core_clk) begin
-      if (~core_rst_n | event_end) begin
+      if (~core_rst_n | event_end | link_mask_next[j]) begin
         link_late[j] <= 1'b0;
       end else begin
-        link_late[j] <= late;
+        link_late[j] <= link_late[j] | (link_mask[j] & (event_begun | (|opening)));
       end
     end
 
@@ -157,10 +159,6 @@ module event_check (
   end
 
   // event begun at the heads
-  always_ff @(posedge core_clk) begin
-    mask_before <= link_mask;
-  end
-
   always_ff @(posedge core_clk) begin
     if (~core_rst_n | event_end) begin
       event_begun <= 1'b0;

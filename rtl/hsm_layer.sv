@@ -101,6 +101,7 @@ module hsm_layer #(
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .link_mask      (link_mask),
+    .link_mask_next (cfg_link_mask),
     .head_valid     (head_valid),
     .head_control   (head_control),
     .head_trailer   (head_trailer),
