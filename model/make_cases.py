@@ -1390,6 +1390,7 @@ def case_repeats():
             layer.request(current, requests[:128], gate_ps=gate_ps)
     following = {k: (bases[k] + 16) % 256 for k in bases}
     last_slot = limit_writes(case, following, first + 7)
+    last_slot = join_predictions(case, following, last_slot)
     finish(case, last_slot)
     return case
 
@@ -1517,6 +1518,59 @@ def limit_writes(case, tags, slot):
     case.op(TRAFFIC_PS + (slot - 0.5) * TRIGGER_PS, OP_RUN_READY, 0, 0b1111, 256)
     return slot
 
+
+
+def join_predictions(case, tags, slot):
+    """A cut made certain by four held repeats of a long run, and an envelope event whose
+    requests mostly reach the join while the run before them is still read. Returns the slot
+    after the last case."""
+    def next_tags():
+        current = dict(tags)
+        for k in tags:
+            tags[k] = (tags[k] + 1) % 256
+        return current
+
+    # a run of 100 hits named six times under a limit of 400: the current request, the next one
+    # and four held repeats need 601 reads, so the cut is certain once about 67 hits of the run
+    # are read, and the requests after them are discarded. The limit is raised to 1000 before
+    # the first repeat is read through, and the six are joined whole with the cut flag.
+    current = next_tags()
+    case.axi_write(TRAFFIC_PS + (slot - 0.5) * TRIGGER_PS, ADDR_READ_LIMIT, 400)
+    for layer in case.layers:
+        strip = 7000 + 100 * layer.k
+        stacked_runs(layer, slot, current[layer.k], [strip] * 100 + [strip + 1 + n for n in range(20)],
+                     15)
+    gate_ps = stored_ps(case, current)
+    case.axi_write(gate_ps + 270 * CORE_PS, ADDR_READ_LIMIT, 1000)
+    case.axi_write(gate_ps + 1500 * CORE_PS, ADDR_READ_LIMIT, READ_LIMIT_RESET)
+    for layer in case.layers:
+        strip = 7000 + 100 * layer.k
+        requests = [Request(strip, layer.road()) for _ in range(6)]
+        requests += [Request(strip + 1 + n, layer.road()) for n in range(20)]
+        layer.request(current[layer.k], requests, gate_ps=int(gate_ps), read_limit=400,
+                      limits=[(1, 1000)], taken=6)
+    slot += 3
+
+    # 256 hits: a run of 64 named five times, then 123 runs of one or two hits named once each,
+    # 512 reads in all. Every one of the 123 requests but the first is taken while the run
+    # before it is read, so the read goes on into its run without a pause, and the join fits
+    # the trigger period.
+    current = next_tags()
+    for layer in case.layers:
+        strip = layer.rng.randint(0x100, 0xE000)
+        strips = [strip] * 64
+        lengths = [2] * 69 + [1] * 54
+        layer.rng.shuffle(lengths)
+        for length in lengths:
+            strip += layer.rng.randint(1, 3)
+            strips += [strip] * length
+        stacked_runs(layer, slot, current[layer.k], strips)
+        present = sorted(set(strips))
+        requests = [Request(present[0], layer.road()) for _ in range(5)]
+        requests += [Request(value, layer.road()) for value in present[1:]]
+        layer.request(current[layer.k], requests, measure=True)
+    slot += 3
+    return slot
 
 
 def case_over_envelope():
