@@ -893,8 +893,13 @@ def case_cfg_reset():
     unmask_round(case, events + 4, following, by_reset=True)
     case.axi_read(TRAFFIC_PS + (events + 6) * TRIGGER_PS, ADDR_LINK_MASK, 0)
     unmask_after_one_link(case, case.layers[1], events + 7, following[1])
+    following[1] = (following[1] + 2) % 256
+
+    # every link but one unmasked after the event has begun, on every layer
+    unmask_all_but_one(case, events + 9, following, opener=0)
+    unmask_all_but_one(case, events + 10, following, opener=7)
     case.variants = [{'mask': m} for m in (0, 1, 2)]
-    finish(case, events + 8)
+    finish(case, events + 11)
     return case
 
 
@@ -1010,6 +1015,40 @@ def unmask_after_one_link(case, layer, slot, tag):
     sent = layer.place(cycle_at(k, unmask_ps) - 13, lanes)
     layer.cover(tag, [s for s in sent if s < 0x300], misses=2, repeats=0.0)
     layer.cover(following, [s for s in sent if s >= 0x300], misses=2, repeats=0.0)
+
+
+def unmask_all_but_one(case, slot, tags, opener):
+    """On every layer, link ``opener`` alone opens the event while the others are masked, and
+    then the others are unmasked. Their header of the event arrives three link cycles after the
+    unmask and is dropped with their hits, and their header of the next event arrives before
+    the opener's trailer and is kept for the next event."""
+    mask_ps = TRAFFIC_PS + (slot - 0.4) * TRIGGER_PS
+    unmask_ps = edge_ps(0, trigger_cycle(0, slot) + 13) + 2000
+    own = 0xFF & ~(1 << opener)
+    case.axi_write(mask_ps, ADDR_LINK_MASK, sum(own << (8 * k) for k in range(4)))
+    case.axi_write(unmask_ps, ADDR_LINK_MASK, 0)
+    for layer in case.layers:
+        k = layer.k
+        layer.mask_writes += [(mask_ps, own), (unmask_ps, 0)]
+        tag = tags[k]
+        following = (tag + 1) % 256
+        lanes = {}
+        for j in range(LINKS):
+            if j == opener:
+                words = [(0, header_word(tag))]
+                words += [(20 + c, layer.hit(0x180 + 16 * c + j)) for c in range(5)]
+                words += [(26, trailer_word(tag)), (40, header_word(following))]
+            else:
+                words = [(16, header_word(tag))]
+                words += [(17 + c, layer.hit(0x200 + 16 * c + j)) for c in range(3)]
+                words += [(20, trailer_word(tag)), (22, header_word(following))]
+            words += [(41 + c, layer.hit(0x300 + 16 * c + j)) for c in range(5)]
+            words.append((46, trailer_word(following)))
+            lanes[j] = words
+        sent = layer.place(cycle_at(k, unmask_ps) - 13, lanes)
+        layer.cover(tag, [s for s in sent if s < 0x300], misses=2, repeats=0.0)
+        layer.cover(following, [s for s in sent if s >= 0x300], misses=2, repeats=0.0)
+        tags[k] = (following + 1) % 256
 
 
 def case_link_reset():
