@@ -371,7 +371,11 @@ The read limit stops a join that would hold its buffer past the arrival of the
 next event. Its reset value, 540 reads, is the largest for which
 ``2 x 540 + 42`` cycles of swap, prefetch and drain still fit in 1,122. An
 event beyond the envelope is cut at the limit, flagged and counted, and never
-delays the next (finding R5).
+delays the next (finding R5). The join discards the rest of a group as soon as
+the reads that its held requests still need pass the limit, with at least one
+read pending, so a cut join ends early. A limit raised after such a discard
+takes none of the group back, since following it could let a cut join of the
+over-envelope run overrun 1,122 cycles.
 
 The testbench's workload run offers envelope-maximum events on every layer at
 the trigger rate and prints ``event_cycles``, the largest join occupancy of any
@@ -762,9 +766,15 @@ The electrical pass, which the top no longer runs, splits the loads of a net who
 at most 24 loads each, since a larger driver does not help a resistive route:
 signoff-r7 read 378 ps at FF at the far loads of a BUFx24 whose own output
 switched in 17 ps, on a 92-load enable net routed through a region of 8 x
-14 um. Nets driven by tie cells are left alone: they never switch, so their
-slew times nothing (the regfile macros' tied write-mask pins, 368 on one
-TIEHIx1, are such a net).
+14 um. Nets driven by tie cells are left alone, because they never switch
+and their slew times nothing.
+
+Synthesis maps constants to one tie cell of each value. At the floorplan each
+macro's tied pins get a tie cell of their own, placed beside the macro by the
+global placer (``flow/scripts/ties.tcl``): the 46 write-mask pins of a register
+file and its tied data pins, so that no constant runs across the die to
+several macros. The kit's tie cells have no timing arc or capacitance limit,
+so neither the repair nor sign-off sees a tie net's length or load.
 
 The offsets are planned and built at SS, and each scheduled pin has an offset
 at FF as well. The tree is faster at FF by a ratio that depends on each
