@@ -502,9 +502,9 @@ synchronizer, and link words reach a FIFO head through the FIFO's own pointer
 synchronizers. The ports therefore define neither the ``core_clk`` edge at
 which a link reset acts on the words already in a FIFO, nor how many link
 words the FIFO's reset drops after ``lnk_rst_n_K`` rises. A word that stands
-at a FIFO head in the first cycle of the reset is either emptied with the FIFO
-or taken as if the reset had acted one edge later, and both outcomes are
-allowed. A trailer at the head of a waiting link may thus add its refused-hit
+at a FIFO head in the first cycle of the FIFO's reset, after a link reset or a
+core reset, is either emptied with the FIFO or taken as if the reset had acted
+one edge later, and both outcomes are allowed. A trailer at the head of a waiting link may thus add its refused-hit
 count to counter ``3j + 1`` or not, and after a core reset a header at the
 head may set the expected tag or not. A header that arrives in the link cycles
 after the release may open its link's part of the event, or be dropped, which
