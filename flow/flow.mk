@@ -325,6 +325,8 @@ gds_bonaire_hsm := $(gds_hsm_layer) \
   build/hsm_layer/8_final.gds
 
 gds_inputs_bonaire_hsm := build/hsm_layer/8_final.gds
+eco_passes_hsm_layer := $(call settings_list,hsm_layer,eco(passes))
+eco_inputs_hsm_layer := constraints/hsm_layer.shift.sdc
 eco_passes_bonaire_hsm := $(call settings_list,bonaire_hsm,eco(passes))
 eco_corners_bonaire_hsm := $(call settings_list,bonaire_hsm,eco(corners))
 eco_inputs_bonaire_hsm := constraints/bonaire_hsm.shift.sdc

@@ -105,6 +105,9 @@ set eco(hold_margin) 5
 # Routed repair leaves out the unbuffer move, as at the top: on the partition with the unmask
 # repair it stopped with RSZ-0074 (a placement buffer's global route reached 2 of its 4 loads).
 set eco(setup_moves) {sizeup,swap,vt_swap}
+# A routed shift pass repairs the scan paths' hold at SS and FF: with the unmask repair, a write
+# pointer's synchronizer, which one test clock times in shift, read -0.198 ps of hold at FF.
+set eco(passes) {shift}
 
 # finishing
 set final(fill_cells) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
