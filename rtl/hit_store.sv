@@ -66,6 +66,7 @@ module hit_store (
   logic        order_step;
   logic        release_buffer;
 
+  logic        fill_lost;
   logic        fill_hit;
   logic        fill_end;
   logic        fill_full;
@@ -108,7 +109,17 @@ module hit_store (
   assign end_buffer = end_kept && !end_empty;
 
   assign hit_lost = fill_hit && (losing || waiting || fill_full);
-  assign event_lost = fill_end && (losing || (end_empty && !run_merge && !run_push));
+  assign fill_lost = fill_end && (losing || (end_empty && !run_merge && !run_push));
+
+  // a lost event is counted one cycle later, since the record queue's choice is too late
+  // for the counter's adder
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      event_lost <= 1'b0;
+    end else begin
+      event_lost <= fill_lost;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
