@@ -1,18 +1,18 @@
 name,figure,value
 bonaire_hsm,bench_event_cycles,1048
-bonaire_hsm,cell_area_um2,5000.4
+bonaire_hsm,cell_area_um2,5332.93
 bonaire_hsm,core_area_um2,43533.5
 bonaire_hsm,die_area_um2,44600.2
 bonaire_hsm,excepted_endpoints,24
 bonaire_hsm,exceptions,7
-bonaire_hsm,hold_slack_ns,0.010013
+bonaire_hsm,hold_slack_ns,0.009963
 bonaire_hsm,max_delays_ns,0.891
 bonaire_hsm,period_ns,0.89107
-bonaire_hsm,power_mw,135.849
-bonaire_hsm,setup_slack_ns,0.015221
-bonaire_hsm,synth_cells,28360
-bonaire_hsm,timed_endpoints,24703
-bonaire_hsm,wire_length_um,278932
+bonaire_hsm,power_mw,136.831
+bonaire_hsm,setup_slack_ns,0.009578
+bonaire_hsm,synth_cells,30609
+bonaire_hsm,timed_endpoints,26051
+bonaire_hsm,wire_length_um,289047
 bonaire_hsm-eco1,bench_event_cycles,1048
 bonaire_hsm-eco1,cell_area_um2,5030.86
 bonaire_hsm-eco1,core_area_um2,43533.5
@@ -28,16 +28,16 @@ bonaire_hsm-eco1,synth_cells,28399
 bonaire_hsm-eco1,timed_endpoints,24723
 bonaire_hsm-eco1,wire_length_um,282883
 hsm_layer,bench_event_cycles,1048
-hsm_layer,cell_area_um2,3022.52
+hsm_layer,cell_area_um2,3030.34
 hsm_layer,core_area_um2,4610.2
 hsm_layer,die_area_um2,4914.63
 hsm_layer,excepted_endpoints,712
 hsm_layer,exceptions,12
-hsm_layer,hold_slack_ns,0.004788
+hsm_layer,hold_slack_ns,0.005811
 hsm_layer,max_delays_ns,0.891
 hsm_layer,period_ns,0.89107
-hsm_layer,power_mw,2.9865
-hsm_layer,setup_slack_ns,0.008145
-hsm_layer,synth_cells,17922
-hsm_layer,timed_endpoints,14056
-hsm_layer,wire_length_um,128425
+hsm_layer,power_mw,2.9937
+hsm_layer,setup_slack_ns,0.005409
+hsm_layer,synth_cells,17974
+hsm_layer,timed_endpoints,14092
+hsm_layer,wire_length_um,130624

@@ -106,7 +106,11 @@ set steps {}
 set handle [open $::env(SKEW_PASS)]
 gets $handle
 while {[gets $handle line] >= 0} {
-  lappend steps [split $line \t]
+  # a step that found no buffer worth keeping left the database as it was
+  set step [split $line \t]
+  if {[lindex $step 3] ne "none"} {
+    lappend steps $step
+  }
 }
 close $handle
 
