@@ -82,3 +82,20 @@ Result
 On commit 9d1b905 all twelve runs pass at both levels (``signoff run
 --only lock,design,bench``: 19 of 19 bench items at the top, 16 of 16 in the
 partition), and ``bench_event_cycles`` stays 1,048.
+
+mutants-r4
+----------
+
+On the final RTL (commit c3b3e3e, after the cases above and those added for
+the survivors of the first draw), ``signoff run --only mutants``: top 29 of 30
+(all) and 19 of 20 (control), survivors 5 and 108, which set
+``~head_reset[j]`` in ``event_check`` to 1 and change only what the interface
+specification leaves free for a word at a FIFO head in the first cycle of the
+FIFO's reset (section Resets). The partition's sign-off in repair-r5: 30 of 30
+and 19 of 20, survivor 106 (``write_gray == '0`` in ``link_ingress``), which
+matters only if the read side's reset pointer lags by more than a link cycle,
+more than 4 core cycles at the stated clock rates. Coverage 100% of lines and
+branches. The first draw's survivors in the join (the prediction's backlog
+term, and the request taken while a run is read) are caught by two cases of
+``repeats``, and those in the unmask logic by a round of ``cfg_reset`` with
+every link but one unmasked late.

@@ -421,6 +421,56 @@ the macros' typical-only timing view are estimates.
      - 0
      - 5,030.9
      - 08b4849
+   * - repair-r1
+     - ``hsm_layer``
+     - the partition with the repairs: routed repair stopped (RSZ-0074 in the unbuffer move)
+     - -28.4 (routed, before repair)
+     - not recorded
+     - not run
+     - 0
+     - not run
+     - not recorded
+     - d4b2af4
+   * - repair-r2
+     - ``hsm_layer``
+     - routed repair without the unbuffer move: setup missed through ``event_begun`` to counter 25, shift hold missed
+     - -42.9
+     - -107.3
+     - -0.6 (shift FF)
+     - 0
+     - not run
+     - not recorded
+     - dda0539
+   * - repair-r3
+     - ``hsm_layer``
+     - late-link state as a register: setup met, shift hold missed by 0.198 ps
+     - +5.4
+     - 0
+     - -0.2 (shift FF)
+     - 0
+     - not run
+     - not recorded
+     - 985bae1
+   * - repair-r4
+     - ``bonaire_hsm``
+     - the top on repair-r3's partition with its shift pass: placement missed by 123.9 ps on the tag-error counters; stopped
+     - -123.9 (placement)
+     - -1,758
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - 9f1ad96
+   * - repair-r5
+     - both
+     - both levels from an empty build folder: ``hsm_layer`` SIGNOFF PASS (27); ``bonaire_hsm`` SIGNOFF FAIL on ``rtl`` and ``clocks`` (pending), 27 passed; own checks 13 of 14 (skew schedule at SS); figures recorded
+     - +9.6 (top func SS); +5.4 (partition)
+     - 0
+     - +10.0 (top FF); +5.8 (partition)
+     - 0
+     - 0
+     - 5,332.9 (top); 3,030.3 (partition)
+     - c3b3e3e
 
 Records: ``place-r1.rst`` (first placement of both levels), ``bench-r1.rst``
 (the workload against the join's throughput), ``mutants-r1.rst`` (mutants and
@@ -459,7 +509,9 @@ the sign-off of 451745f on its build, and release-r6, the rebuild of
 7f356bb from an empty build folder) and ``pinwires-r1.rst`` (routed wires
 against pins on release 1.1's and 1.2's databases) and ``eco-r1.rst``
 (release 1.3's ECO, eco-r1 to eco-r5) and ``skewreg-r1.rst`` (the useful-skew
-registers in the skew schedule, on release-r6's files).
+registers in the skew schedule, on release-r6's files) and ``bench-r2.rst``
+(the repairs' cases and mutants-r4) and ``repair-r1.rst`` (both levels laid
+out with the repairs, repair-r1 to repair-r5).
 route-r5c is recorded in ``route-r5.rst``.
 
 signoff-r2 ran on a partition database built with commit 4893c7e. Later

@@ -8,9 +8,7 @@ joins them with the road requests of the pattern-match neighbor into
 road-tagged hits for the track fitter. It is built in ASAP7 at a 1.12224 GHz
 core clock, with 16 memory macros.
 
-![bonaire_hsm as routed in release-r6 (release 1.2; the picture is byte for byte release-r4's): the four partitions (green) along the south edge, the hit-store macros above them, and at each edge the four FIFOs as a block of two columns by two rows in the hit-store band (orange); standard cells (blue) in the rows between](runs/bonaire_hsm_final.png)
-
-![release 1.3's ECO in development run eco-r5: the 327 new cells (red) beside the AXI4-Lite registers at north center, where release 1.2's placement put the counters, over the partitions (green) and the macros (orange)](runs/bonaire_hsm_eco1_cells.png)
+![bonaire_hsm as routed in repair-r5: the four partitions along the south edge, the hit-store macros above them, and at each edge the four FIFOs as a block of two columns by two rows in the hit-store band](runs/bonaire_hsm_final.png)
 
 The specification is in `doc/`: the plan with its floorplan, clocking and
 budgets (`doc/specification.rst`), the ports, words and registers
@@ -20,42 +18,65 @@ protocol models (`doc/protocol_models.rst`) and the integration notes
 
 ## Status
 
-**Release 1.3 is built and signed off in development, not yet released.**
-It lets a full-strobe write clear each of the top's 16 core-side counters
-(`EVENTS_k`, `HITS_LOST_k`, `CUTS_k`, `TAG_ERRORS_k`), answered OKAY, and
-reads `ID` as 0x48534D02 (interface specification, AXI4-Lite registers). It
-is made as a functional ECO on release 1.2's routed top: `rtl/`, `tb/`,
-`constraints/` and release 1.2's flow are unchanged, the RTL, testbench and
-case-generator changes are patches in `eco/` that `make` applies to copies
-under `build/bonaire_hsm_eco1/src`, and the ECO stage (`flow/eco1.mk`, the
-specification's section on the release 1.3 engineering change) starts from
-release 1.2's final top database. Its sign-off configuration is
-`signoff/bonaire_hsm_eco1.toml` (name `bonaire_hsm-eco1`), with a `[frozen]`
-table and the ECO's goals written before the run. Development run eco-r5
-(flow of commit 08b4849, on a copy of release-r6's build folder, record
-runs/eco-r1.rst) gives:
-- **SIGNOFF PASS at `bonaire_hsm-eco1`, 30 passed** (without the release
-  bars), with `frozen` passing: ports, pins, pin order, outline, placement
-  and clock tree unchanged but for the 5 new registers' clock taps, M8 and M9
-  untouched. 327 cells added, 0 removed, resized or moved, 695 nets routed
-  again, against goals of at most 367, 0, 0, 0 and 750. `equiv` proves the
-  final netlist against the patched RTL's synthesis.
-- Setup +0.656 ps (func SS, a result queue's event counter behind its clear
-  gate) and hold +8.98 ps; power 135.86 mW and IR drop 1.17% / 1.23%
-  (estimates).
-- Own checks 10 of 11 on the ECO database (`own-checks-eco1`): flat timing
-  in both modes at SS and FF, scan shift through 20 chains with chain 19 at
-  178 flops, the reset X-check on the patched RTL, cell mix and routed wires
-  against pins pass, and the skew schedule misses at SS by release 1.2's
-  same two pins (pending). The 47 registers of the useful-skew pass are
-  within 6.8 ps of their offsets. Their failing demonstrations
-  (`own-checks-selftest-eco1`) were all refused on the ECO's files: 15 of
-  15, and the swapped pin pair of `pin-wires-selftest`.
+**Both levels are laid out again with release 1.3's counter clear in the RTL
+and four repairs: run repair-r5, commit c3b3e3e. The partition is signed
+off; the top is not, with two sign-off checks pending.** The
+sources build one design: the top's 16 core-side counters clear on a
+full-strobe write and `ID` reads 0x48534D02 (interface specification,
+AXI4-Lite registers), and the repairs below hold. repair-r5 laid out both
+levels from an empty build folder with the flow's own stages, in a clean
+clone, and gives:
+- **`hsm_layer`: SIGNOFF PASS, 27 passed** (`lock` judged, `--record`):
+  setup +5.4 ps (func SS), hold +5.8 ps (shift FF), 3,030.3 um2 of cells,
+  IR drop 0.20%, power 2.99 mW.
+- **`bonaire_hsm`: SIGNOFF FAIL, 27 passed**, `rtl` and `clocks` failed
+  (both in `signoff/pending`, so the verdict with the pending list is
+  open). Setup +9.6 ps (func SS), hold +10.0 ps (FF), 5,332.9 um2 of cells,
+  power 136.83 mW and IR drop 1.17% / 1.04% (estimates), DRC and LVS clean.
+  - `clocks`: `core_clk` port skew 65.4 ps at SS and 47.8 ps at TT against
+    44.6 ps, because the useful-skew pass clocked result FIFO 1's skid
+    registers, which are `run_data` port registers, later.
+  - `rtl`: 175 flops of the synthesized netlist carry generated names, so
+    232 RTL registers find no partner and 2,073 registers' next states are
+    not proved. `equiv` and `gatesim` pass. The cause is not yet found.
+- Own checks 13 of 14 on the flow's final files (equal to sign-off's
+  export): flat timing, scan shift of both levels, reset X-check, cell mix,
+  routed wires against pins pass; the skew schedule misses at SS (result
+  FIFO 3 20.7 ps, FIFO 1 17.5 ps, request FIFO 3 15.1 ps against 15).
 
-The release run of 1.3 (`make signoff SIGNOFF_FLAGS=--release; make handoff
-handoff-eco1` from a clean checkout with an empty build folder, beside the
-lock) has not been made; it is estimated at 160 minutes, over the time left
-in this session.
+What changed since release 1.2, each with a case that fails before and
+passes after it (run record bench-r2):
+- The join's read-limit prediction no longer discards requests while no
+  read is pending, and a discard made on it is final: the end word carries
+  the cut flag and `CUTS_k` counts it, also when `READ_LIMIT` rises later
+  (interface specification, Shared resources). Before, a lowered, reset or
+  raised limit lost results without the cut flag.
+- A cut right after a repeat waits for the result credit of the held hit,
+  which is sent first. Before, the held hit's result was lost while the
+  result port stalled.
+- A link unmasked after an event has begun takes part from the next event,
+  shows its end until the end marker and drops its words of the open event.
+  Before, it stalled the merge or broke its order.
+- An event without hits takes a record beside the two hit buffers instead of
+  a buffer, so a burst of events skipped by a long link reset is joined with
+  its groups, and the next event is stored. A lost event is counted in
+  `TAG_ERRORS_k` one cycle after its end marker.
+- Each register file's constant pins have a tie cell of their own, placed
+  beside the macro (`flow/scripts/ties.tcl`, fanout 46 for the write mask,
+  14 for the tied data pins), where one TIEHIx1 held all 368 write-mask pins
+  across the die. The longest tie net is now 12.9 um
+  routed (run record repair-r1).
+- Flow: the partition's routed repair leaves out the unbuffer move
+  (RSZ-0074, as at the top) and runs a shift pass at SS and FF, and the
+  partition's late-link state is a register, equal to the combinational term
+  in every cycle (run record repair-r1).
+
+Release 1.3's ECO on release 1.2's routed top is no longer used; its
+scripts, patches and configuration stay in the tree outside the build and
+CI, and run at commit 40695fb (section Test command). Its development run
+eco-r5 gave SIGNOFF PASS at `bonaire_hsm-eco1` without the release bars; its
+release run was never made. The integration notes and the hand-off tables
+in `doc/` still give release 1.2's figures (release-r6).
 
 **Release 1.2 is commit 7f356bb**, rebuilt from an empty build folder and
 signed off under the release bars at both levels by run release-r6. The
@@ -117,8 +138,8 @@ Die outlines, as built:
 
 | level | die (um) | area (um2) | goal | run |
 |---|---|---|---|---|
-| `hsm_layer` | 85.86 x 57.24 (fixed) | 4,914.6 | 4,865 to 4,915 | release-r6 |
-| `bonaire_hsm` | 378.00 x 117.99 | 44,600.2 | at most 45,400 | release-r6 |
+| `hsm_layer` | 85.86 x 57.24 (fixed) | 4,914.6 | 4,865 to 4,915 | release-r6, repair-r5 |
+| `bonaire_hsm` | 378.00 x 117.99 | 44,600.2 | at most 45,400 | release-r6, repair-r5 |
 | `bonaire_hsm`, release 1.1 | 378.00 x 144.45 | 54,602.1 | at most 54,603 (release 1.1's lock) | release-r3 |
 
 **Release 1.1 is commit fe6ac46** (run release-r3) and **release 1.0 is
@@ -130,9 +151,11 @@ and misses the skew schedule at three pins (request FIFO 3 at SS, the
 RTL: the freeze at commit 0e45a3d was reopened once, for the request port's
 capture flops and the first group after a core reset (commit fc6a8e4,
 findings Q1 to Q3 in the review table), on signoff-r5's hold report and
-bench-r1's miss. The partition's RTL is unchanged since the freeze.
+bench-r1's miss, and again for release 1.3's counter clear and the repairs
+of the join, the unmask, the hit store and the lost-event count (repair-r5),
+which change the partition's `event_check` too.
 
-Closed:
+Closed in release 1.2 (release-r6):
 - RTL of every unit at full size (4 partitions of 8 links, 16 macros), with
   `INGRESS_DEPTH` 8, the depth nearest the planned partition size. The
   request port is captured in flops at the west edge, with two counts, a
@@ -188,99 +211,94 @@ Closed:
   and `make pictures` copies them into `runs/`.
 
 Open:
-- Skew schedule on release 1.2's outline, flat: at SS hit store 3's first
-  buffer 25.5 ps and result FIFO 3 21.0 ps late against 15 ps, the other 16
-  pins within 12.8 ps; at FF all 18 within 7.5 ps (own `clock_skew`,
-  release-r4 and release-r6). Five attempts, listed in `signoff/pending`.
-- The useful-skew pass does not bound the clock arrival it gives: the
-  latest `core_clk` register at SS is now a tag error flag behind two skew
-  buffers (436.1 ps), and the skew rose from route-r10's 66.8 ps to 98.0 ps,
-  2 ps inside the limit. A bound at the tree's latest register is the next
-  change to the pass.
+- The top of repair-r5 is not signed off: `clocks` (port skew of the
+  useful-skew pass's result FIFO 1 registers) and `rtl` (flops with generated
+  names after synthesis), both pending with their figures. The fix of the
+  first is to keep port registers out of the useful-skew pass; the second
+  needs the cause of the lost names in synthesis. Either change lays the top
+  out again.
+- Skew schedule at SS on repair-r5: result FIFO 3 20.7 ps, FIFO 1 17.5 ps and
+  request FIFO 3 15.1 ps off plan against 15 (release 1.2 missed by 25.5
+  and 21.0 ps). Pending with its attempts.
+- The useful-skew pass does not bound the arrival it gives, and now moved
+  port registers (above); with its 78 scheduled registers the `core_clk`
+  skew is 89.8 ps at SS, inside 100.
+- No release run of repair-r5's commit has been made, and `make handoff`
+  has not been run on it; the integration notes and hand-off tables in
+  `doc/` give release 1.2's figures (release-r6).
+- The locked bench cannot check the counter clear's cycle-exact rows (a
+  clear and a count on one edge, a read one `cfg_clk_out` cycle before or
+  after, back-to-back clears, a clear on the first edge after a core reset,
+  a clear withdrawn in `cfg_rst_n`); they are checked loosely or not at all
+  (run record bench-r2). They were checked at commit 40695fb by the ECO's
+  bench patch.
+- Mutants: top 29 of 30 and 19 of 20, partition 30 of 30 and 19 of 20. Top
+  survivors 5 and 108 change only what the interface leaves free at a FIFO
+  reset; partition survivor 106 cannot be reached at the stated clock rates.
+- The Murphi model of the hit store still loses an event without hits that
+  finds no buffer (`doc/protocol_models.rst`); it was not changed or run.
+- A repeated superstrip sent on all eight links in one link cycle made the
+  RTL refuse 16 hits a link where the reference model refuses fewer; seen in
+  a trial case while writing the read-limit tests, not investigated, and no
+  case in the bench sends it.
+- Throughput margins: the workload's 1,048 cycles and the new 512-read case's
+  1,041 leave 74 and 81 cycles under 1,122.
 - The partition's routed repair keeps its two-corner session with the
-  constraints read before the parasitics, in which its release was built,
-  so that its figures repeat; only the top's repair sessions moved to
-  sign-off's view.
-- Partition mutant 105 and top mutants 5 and 106 survive; each changes only
-  what the interface leaves free at a link reset (run mutants-r3).
-- The partition's synthesis report still compares against the first plan
-  of 22,000 cells, since changing its settings rebuilds the signed-off
-  partition.
-- Release 1.3's release run (above). Its setup margin at SS is 0.656 ps at
-  `events[47]`. The only input of its frozen driver at which the clear gate
-  provably can stand (B of its AOI21, as an OR with the inverted clear) has
-  less than the 25 ps more slack that a move asks, so the gate stays at the
-  register. A move tried at another input (eco-r4) passed the patterns and
-  failed `equiv`; moves now need an exhaustive check on the gate. The ECO's wires run beside the `core_clk` root
-  nets near the north center and raise their extracted capacitance by 22% to
-  60%, and the `core_clk` insertion by 8.6 ps at SS (eco-r3, eco-r5); keeping new
-  wires off the clock roots was not tried.
-- OpenROAD's `repair_timing` and `repair_design` stopped with a
-  segmentation fault on the extracted ECO database with the frozen cells
-  held don't-touch, so the ECO sizes its new cells with a script of its own.
-- The hand-off Liberty views are not reproducible: `write_timing_model`
-  orders the arcs differently from run to run, and the `cfg_clk_out`
-  falling-edge arc's cell rise at SS reads -441.9 ps in release-r6's file
-  and +655,928 ps in a later run. Left as it is, since a fix changes release
-  1.2's views.
-- Mutants of the ECO's RTL under the release draw: 29 of 30 and 19 of 20
-  (survivors 5 and 106, release 1.2's own). A second draw (`--seed 2`,
-  outside CI) reaches only 13 of 20 control mutants, all survivors in
-  release 1.2's logic; no test was added for them.
+  constraints read before the parasitics.
+- The hand-off Liberty views are not reproducible (`write_timing_model`
+  orders arcs differently from run to run, and one `cfg_clk_out` arc at SS
+  read nonsense in release 1.2's files).
 
 ## Targets and measured results
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| sign-off, `hsm_layer` | SIGNOFF PASS | SIGNOFF PASS with `--release`, 28 passed, `lock` and `record` judged, from a clean checkout with an empty build folder; netlist and DEF equal release-r3's | release-r6 | 7f356bb |
-| setup slack, `hsm_layer`, every mode and corner | 0 | +8.1 ps (func, SS) | release-r6 | 7f356bb |
-| hold slack, `hsm_layer`, every mode and corner | 0 | +4.8 ps (shift, FF); +7.7 ps in func | release-r6 | 7f356bb |
-| `core_clk` insertion inside `hsm_layer` | plan 250 ps | 121.4 ps mean at SS (flow/scripts/partition_clock.tcl) | release-r6 | 7f356bb |
-| hold-buffer area, `hsm_layer` | 8% | 171.0 um2, 5.66% of 3,022.5 um2 (own script) | release-r6 | 7f356bb |
-| SLVT share, `hsm_layer` | 32% | 10.15% (own script) | release-r6 | 7f356bb |
-| static IR drop inside `hsm_layer` | 1% | 0.24% | release-r6 | 7f356bb |
-| partition outline (goal 4,865 to 4,915 um2) | fixed, 58% | 85.86 x 57.24 um (4,914.6 um2); 66.0% routed | release-r6 | 7f356bb |
-| partition cells at synthesis | planned 18,000 (22,000 first plan) | 17,922 at depth 8 | release-r6 | 7f356bb |
-| partition scan shift, four chains | pass | SCAN PASS, 3,397 flops, 1,157 shift cycles (own script) | release-r6 | 7f356bb |
-| top's own cells at synthesis | locked plan 26,000; sign-off's `size` allows 1.5 times (39,000) | 28,380 (`size` passed) | release-r6 | 7f356bb |
-| sign-off, `bonaire_hsm` | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 passed, `lock` and `record` judged, from a clean checkout with an empty build folder (release-r4 on c0eacf0 failed only `record`, on a power figure then re-recorded) | release-r6 | 7f356bb |
-| top die area | at most 45,400 um2 | 44,600.2 um2 (378.00 x 117.99 um) | release-r6 | 7f356bb |
-| setup slack, `bonaire_hsm`, every mode and corner | 0 | +15.2 ps (func SS); the final stage's report reads the same | release-r6 | 7f356bb |
-| hold slack, `bonaire_hsm`, every mode and corner | 0 | +10.0 ps (func and shift FF); +24.6 / +17.5 ps at SS / TT | release-r6 | 7f356bb |
-| clock slew at register clock pins, top | 60 ps | 46.0 ps at TT | release-r6 | 7f356bb |
-| max slew, top | 0.32 ns | 0.283 ns at SS, met at every corner | release-r6 | 7f356bb |
-| hold-buffer area, top, routed | 10% | 208.0 um2, 4.16% of 5,000.4 um2 (own script) | release-r6 | 7f356bb |
-| SLVT share, top, routed | 32% | 11.07% (own script) | release-r6 | 7f356bb |
-| scheduled clock pins against plan, top | 15 ps at SS and at FF (FF offsets from each branch's ratio) | **missed** at SS: hit store 3's first buffer 25.5 ps, result FIFO 3 21.0 ps, the other 16 within 12.8 ps; FF: all 18 within 7.5 ps (own script) | release-r6 | 7f356bb |
-| join occupancy (`bench_event_cycles`) | 1,122 cycles | 1,048 | release-r6 | 7f356bb |
-| request to first result, idle layer | no longer than before the capture stage (13 cycles) | 12 cycles | signoff-r6 | e974ade |
-| mutants caught, all / control (top) | 85% / 70% | 29 of 30 / 19 of 20 | mutants-r3 | e974ade |
-| mutants caught, all / control (partition) | 85% / 70% | 30 of 30 / 19 of 20 | mutants-r3 | e974ade |
-| setup and hold at the top, flat timing | no violation | func setup +8.1 ps and hold +24.6 ps at SS, hold +7.7 ps at FF; shift hold +24.6 ps at SS and +9.4 ps at FF (own script) | release-r6 | 7f356bb |
-| top scan shift, 20 chains | pass | SCAN PASS, 18,988 flops, 1,999 shift cycles (own script) | release-r6 | 7f356bb |
-| `core_clk` skew across the hierarchy | 100 ps | unscheduled registers 66.8 ps at SS, 59.6 ps at FF, flat, the 47 scheduled registers within 6.8 / 0.0 ps of their offsets (98.0 / 70.3 ps counted with them); own script of d8032a2 on release-r6's files | release-r6, skewreg-r1 | 7f356bb, d8032a2 |
-| insertion delay from the top ports, `core_clk` and `lnk_clk` / `cfg_clk` | 595 / 714 ps | 436.1 ps and 144.0 ps / 385.5 ps at SS, flat (own script) | release-r6 | 7f356bb |
-| static IR drop per rail at the top | 2% | 1.17% (VDD), 1.23% (VSS) (estimate: typical-only macro views) | release-r6 | 7f356bb |
-| four-state reset check | pass | XCHECK PASS (own script) | release-r6 | 7f356bb |
-| hand-off views, both levels | every view | built in 7 minutes, tree clean in the manifest; 12 of 12 hand-off SDC checks equal the project SDC's slack | release-r6 | 7f356bb |
-| sign-off, `bonaire_hsm-eco1` (release 1.3) | SIGNOFF PASS under `--release` | SIGNOFF PASS, 30 passed, without the release bars, on a copy of release-r6's build folder; the release run is not made | eco-r5 | 08b4849 |
-| ECO frozen comparison against release 1.2's final top | ports, pins, pin order, outline, placement, clock tree, M8, M9 | 9 of 9 unchanged, the 5 new sinks of the `cfg_clk` tree excepted by name | eco-r5 | 08b4849 |
-| ECO cells added / removed / resized / moved | goals at most 367 / 0 / 0 / 0 | 327 / 0 / 0 / 0 | eco-r5 | 08b4849 |
-| ECO nets routed again | goal at most 750 | 695 | eco-r5 | 08b4849 |
-| setup / hold slack, `bonaire_hsm-eco1`, every mode and corner | 0 | +0.656 ps (func SS) / +8.98 ps | eco-r5 | 08b4849 |
-| own checks on the ECO database | pass | 10 of 11; the skew schedule misses at SS by release 1.2's two pins (pending); chain 19 at 178 flops, SCAN PASS | eco-r5 | 08b4849 |
-| CI (`.ci/run`, clean clone, empty HOME) | pass | ci: 16 passed, 0 failed, 755 s on 7c62746 and 900 s on 8828fd4 (with the ECO's checks); ci: 12 passed, 0 failed: 425 s on 7f356bb (release 1.2), 432 s on 474e1dc | ci | 7c62746, 8828fd4, 7f356bb |
+| sign-off, `hsm_layer` | SIGNOFF PASS | SIGNOFF PASS, 27 passed, `lock` judged, figures recorded | repair-r5 | c3b3e3e |
+| setup slack, `hsm_layer`, every mode and corner | 0 | +5.4 ps (func SS) | repair-r5 | c3b3e3e |
+| hold slack, `hsm_layer`, every mode and corner | 0 | +5.8 ps (shift FF); +8.2 ps in func | repair-r5 | c3b3e3e |
+| `core_clk` insertion inside `hsm_layer` | plan 250 ps | 121.4 ps mean at SS (flow/scripts/partition_clock.tcl) | repair-r5 | c3b3e3e |
+| hold-buffer area, `hsm_layer` | 8% | 170.3 um2, 5.62% (own script) | repair-r5 | c3b3e3e |
+| SLVT share, `hsm_layer` | 32% | 8.83% (own script) | repair-r5 | c3b3e3e |
+| static IR drop inside `hsm_layer` | 1% | 0.20% | repair-r5 | c3b3e3e |
+| partition outline | fixed, 58% | 85.86 x 57.24 um (4,914.6 um2); 66.2% routed | repair-r5 | c3b3e3e |
+| partition cells at synthesis | planned 18,000 | 17,974 | repair-r5 | c3b3e3e |
+| partition scan shift, four chains | pass | SCAN PASS, 3,406 flops, 1,166 shift cycles (own script) | repair-r5 | c3b3e3e |
+| top's own cells at synthesis | locked plan 26,000; `size` allows 39,000 | 30,609 (`size` passed) | repair-r5 | c3b3e3e |
+| sign-off, `bonaire_hsm` | SIGNOFF PASS | **SIGNOFF FAIL**, 27 passed; `rtl` and `clocks` failed, both pending | repair-r5 | c3b3e3e |
+| top die area | at most 45,400 um2 | 44,600.2 um2 (378.00 x 117.99 um) | repair-r5 | c3b3e3e |
+| setup slack, `bonaire_hsm`, every mode and corner | 0 | +9.6 ps (func SS) | repair-r5 | c3b3e3e |
+| hold slack, `bonaire_hsm`, every mode and corner | 0 | +10.0 ps (func and shift FF); +22.9 / +15.1 ps at SS / TT | repair-r5 | c3b3e3e |
+| `core_clk` port skew, top | 44.6 ps | **missed**: 65.4 ps at SS, 47.8 ps at TT (sign-off `clocks`) | repair-r5 | c3b3e3e |
+| clock slew at register clock pins, top | 60 ps | 49.0 ps at TT | repair-r5 | c3b3e3e |
+| max slew, top | 0.32 ns | 0.285 ns at SS | repair-r5 | c3b3e3e |
+| hold-buffer area, top, routed | 10% | 176.5 um2, 3.31% (own script) | repair-r5 | c3b3e3e |
+| SLVT share, top, routed | 32% | 12.20% (own script) | repair-r5 | c3b3e3e |
+| scheduled clock pins against plan, top | 15 ps at SS and FF | **missed** at SS: result FIFO 3 20.7 ps, FIFO 1 17.5 ps, request FIFO 3 15.1 ps; FF all 18 within 8.9 ps (own script) | repair-r5 | c3b3e3e |
+| join occupancy (`bench_event_cycles`) | 1,122 cycles | 1,048 (1,098 at most in `over_envelope`) | repair-r5 | c3b3e3e |
+| mutants caught, all / control (top) | 85% / 70% | 29 of 30 / 19 of 20 | mutants-r4 | c3b3e3e |
+| mutants caught, all / control (partition) | 85% / 70% | 30 of 30 / 19 of 20 | repair-r5 | c3b3e3e |
+| line and branch coverage | 100% | 100% / 100% at both levels | repair-r5 | c3b3e3e |
+| setup and hold at the top, flat timing | no violation | func setup +5.4 ps and hold +22.0 ps at SS, hold +8.1 ps at FF; shift hold +22.0 / +8.1 ps (own script) | repair-r5 | c3b3e3e |
+| top scan shift, 20 chains | pass | SCAN PASS, 19,361 flops, 2,109 shift cycles (own script) | repair-r5 | c3b3e3e |
+| `core_clk` skew across the hierarchy | 100 ps | unscheduled registers 54.3 ps at SS and 49.5 ps at FF; the 78 scheduled registers within 11.8 / 0.0 ps of their offsets (89.8 / 62.4 ps counted with them) | repair-r5 | c3b3e3e |
+| insertion from the top ports, `core_clk` / `cfg_clk` | 595 / 714 ps | 431.9 / 349.9 ps at SS (own script) | repair-r5 | c3b3e3e |
+| static IR drop per rail at the top | 2% | 1.17% (VDD), 1.04% (VSS) (estimate: typical-only macro views) | repair-r5 | c3b3e3e |
+| four-state reset check | pass | XCHECK PASS (own script) | repair-r5 | c3b3e3e |
+| routed wires against pins, top | pass | PASS (own script) | repair-r5 | c3b3e3e |
+| longest tie net, top | one tie cell a macro | 12.9 um routed, fanout 46 (request FIFO 1 write mask) | repair-r5 | c3b3e3e |
+| CI (`.ci/run`, clean clone, empty HOME) | pass | ci: 12 passed, 0 failed, 532 s on fe7272d (655 s on 3f8687a); later commits change records, documents, the scheduled-register list and the skew replay script, none of them in CI | ci | fe7272d |
 
-Figures at the top rest on the macros'
-typical-only view with a 10% derate, so they are estimates.
+Figures at the top rest on the macros' typical-only view with a 10%
+derate, so they are estimates. Release 1.2's figures (release-r6, 7f356bb)
+are in runs/release-r4.rst, and the ECO's (eco-r5) in runs/eco-r1.rst.
 
 ## Test command
 
     bash .ci/run        # runs: make ci
 
 `make ci` runs the sign-off command's lock, design and testbench checks and
-its mutants at both levels, the reference model's tests, the flow of
-`hsm_layer` through global placement with its checks (unconstrained
+its mutants and coverage at both levels, the reference model's tests, the
+flow of `hsm_layer` through global placement with its checks (unconstrained
 endpoints, constraints that match nothing, illegal macros, unconnected
 supplies), the floorplan and scan target check and its failing demonstration,
 the top's floorplan rules on its plan (`check-top-plan`: die area, the FIFO
@@ -288,29 +306,20 @@ blocks' arrangement and orientations, the outer channel, the gap of finding
 A1, the port rows) and their failing demonstration (layer 0's hit stores at
 release 1.1's place, `tests/cases/top_plan_a1_gap.tcl`),
 `signoff run --early` on the placed partition and the synthesized top, and
-the four-state reset check. For release 1.3 it also makes the patched
-sources (`eco-sources`) and runs the ECO configuration's lock, design and
-testbench checks, its mutants and its coverage on the patched RTL. It took
-15 minutes in a clean clone of commit 8828fd4 with an empty HOME (900 s;
-release 1.2's steps alone took 7 minutes, 432 s on 474e1dc); it ends with
-`ci: 16 passed, 0 failed`. `signoff run --early` on the ECO's synthesized
-netlist is not in CI; it takes about 25 s once the ECO is synthesized, and
-the synthesis needs the patched sources and about a minute more.
+the four-state reset check. It took 655 s in a clean clone of commit 3f8687a
+with an empty HOME, beside a layout run, and ends with `ci: 12 passed, 0
+failed`.
 
 `make signoff` rebuilds every level from the committed files to GDS and runs
-`signoff run` whole at both levels and on release 1.3's ECO, and the
-project's own checks: the partition's flow at 14 threads beside the top's
-synthesis, the top's flow to its clock tree at 11 beside the partition's
-sign-off (4 jobs), the rest of the top's flow at 15, the ECO stage at 15,
-then the top's and the ECO's sign-off (6 jobs each) beside the own checks on
-the flow's final files of both, which are compared with sign-off's export
-afterwards (`scripts/same_inputs.sh`). This recipe, with the ECO, has not been
-run whole yet. `SIGNOFF_FLAGS=--release` applies the release
-bars. From a clean checkout of commit 7f356bb with an empty build folder it
-took 120 minutes on this machine, with the layouts built after 108 (run
-release-r6; 130 and 117 for c0eacf0 in release-r4). It ends with a
-non-zero status (2 in release-r6) while the skew schedule misses, so the
-release build is rebuilt with
+`signoff run` whole at both levels, and the project's own checks: the
+partition's flow at 14 threads beside the top's synthesis, the top's flow to
+its clock tree at 11 beside the partition's sign-off (4 jobs), the rest of the
+top's flow at 15, then the top's sign-off (6 jobs) beside the own checks on
+the flow's final files, which are compared with sign-off's export afterwards
+(`scripts/same_inputs.sh`). `SIGNOFF_FLAGS=--release` applies the release
+bars, and `SIGNOFF_FLAGS=--record` writes the sign-off figures into
+`runs/signoff.csv`. The command ends with a non-zero status while a
+sign-off or an own check misses. A release is rebuilt with
 
     make signoff SIGNOFF_FLAGS=--release; make handoff
 
@@ -322,14 +331,20 @@ extraction instead of sign-off's export, `OWN_JOBS` runs that many checks at
 once).
 `make -f scripts/checks.mk pin-wires` checks each level's routed wires
 against its pins on the final databases, and `pin-wires-selftest` shows it
-failing on one swapped pin pair.
-`make handoff` builds the hand-off views of both levels under `build/handoff`,
-and `make handoff-eco1` release 1.3's under `build/handoff_eco1`, the top's
-from the ECO database. `make final-bonaire_hsm_eco1` builds the ECO alone,
-`make bench-eco1 mutants-eco1 coverage-eco1` check its RTL, and
-`make -f scripts/checks.mk own-checks-eco1` runs the own checks on it.
+failing on one swapped pin pair. `make -f scripts/checks.mk skew-registers`
+measures the registers behind the useful-skew pass's buffers, whose rows go
+into `flow/skew_registers.tsv`.
+`make handoff` builds the hand-off views of both levels under `build/handoff`.
 The flow draws its layout pictures in `build/<level>/pictures/`, and
 `make pictures` copies them into `runs/`.
+
+Release 1.3's ECO on release 1.2's routed top (`eco/`, `flow/eco1.mk`,
+`flow/bonaire_hsm_eco1.tcl`, `flow/scripts/eco1_*`,
+`signoff/bonaire_hsm_eco1.toml`) is outside the build and CI, since the
+layout now carries the counter clear. It runs at commit 40695fb, on release
+1.2's build folder: `make final-bonaire_hsm_eco1`, `make bench-eco1
+mutants-eco1 coverage-eco1`, `make -f scripts/checks.mk own-checks-eco1` and
+`make handoff-eco1`.
 
 ## Tools
 
