@@ -30,8 +30,8 @@ clone, and gives:
   setup +5.4 ps (func SS), hold +5.8 ps (shift FF), 3,030.3 um2 of cells,
   IR drop 0.20%, power 2.99 mW.
 - **`bonaire_hsm`: SIGNOFF FAIL, 27 passed**, `rtl` and `clocks` failed
-  (both in `signoff/pending`, so the verdict with the pending list is
-  open). Setup +9.6 ps (func SS), hold +10.0 ps (FF), 5,332.9 um2 of cells,
+  (both now rows of `signoff/pending`, added after the run, which printed
+  SIGNOFF FAIL). Setup +9.6 ps (func SS), hold +10.0 ps (FF), 5,332.9 um2 of cells,
   power 136.83 mW and IR drop 1.17% / 1.04% (estimates), DRC and LVS clean.
   - `clocks`: `core_clk` port skew 65.4 ps at SS and 47.8 ps at TT against
     44.6 ps, because the useful-skew pass clocked result FIFO 1's skid
@@ -43,6 +43,14 @@ clone, and gives:
   export): flat timing, scan shift of both levels, reset X-check, cell mix,
   routed wires against pins pass; the skew schedule misses at SS (result
   FIFO 3 20.7 ps, FIFO 1 17.5 ps, request FIFO 3 15.1 ps against 15).
+  Their failing demonstrations on repair-r5's files: `make -f
+  scripts/checks.mk own-checks-selftest` refused 15 of 15 at the partition
+  level; with `SELFTEST_LEVEL=bonaire_hsm` 14 of 15 were refused as
+  expected, and the cut-chain demonstration, which cuts chain 0 (a
+  partition's chain, with no flop of the top's own), was refused with "no
+  flop of bonaire_hsm's own on the chain" rather than SCAN FAIL, so it is
+  counted as failed; `SELFTEST_CUT_CHAIN=19` was not run. The swapped pin
+  pair of `pin-wires-selftest` was refused.
 
 What changed since release 1.2, each with a case that fails before and
 passes after it (run record bench-r2):
