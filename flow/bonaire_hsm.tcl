@@ -18,6 +18,14 @@ set synth(period) 891.07
 # the top's own cells as planned from the run (specification, section Levels; 13,000 in the first plan)
 set synth(planned_cells) 27000
 set synth(nonscan_sources) {sync_2ff.sv}
+# Arrays are mapped to one register per element before generic synthesis (flow/scripts/synth.tcl),
+# so that each flop keeps its element's name. Left to synthesis, the hit stores' 4-entry order
+# queues and the request queues' tag records became memories whose words were merged into wide
+# ports, and their flops came out as order_tag[0][15] for order_tag[3][7]; with 20 flops that
+# kept no name at all, sign-off's register comparison found no partner for 232 registers of the
+# RTL on repair-r5. The partition's synthesis gives the same flop names either way and is left
+# as laid out.
+set synth(arrays_as_flops) 1
 
 # floorplan, derived from the partition's fixed outline; its views must agree with it
 set partition {85.860 57.240}
@@ -341,6 +349,12 @@ set close(skew_cells) {BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 # a second round gives a group that still misses a second buffer behind the first: one buffer
 # gained 11.5 to 23.3 ps of data slack in the trials on route-r10's second closing trim
 set close(skew_rounds) 2
+# A register on a port path is clocked at most this much (ps) after the mean of its clock's port
+# registers: sign-off's port skew bar is 5% of the period, 44.6 ps, and the window leaves 14.6 ps
+# for the routing of the new buffers and the passes after this one. On repair-r5 result FIFO 1's
+# skid registers, which launch run_data, sat 27 ps before sign-off's mean at SS and missed up
+# to 20.1 ps of setup from run_ready; the pass without a window put them 65.4 ps after it.
+set close(skew_port_window) 30
 # A mission pass at SS repairs setup to this margin (ps) once its slack is below eco(slack_margin): route-r8's
 # last passes met +4.5 and +5.3 ps in their own view at the routed repair's 5 ps, and read -7.8
 # and -0.1 ps once their changes were routed.

@@ -48,6 +48,17 @@ read_slang {*}$slang_args {*}$sources
 setattr -unset init
 hierarchy -check -top $synth(top)
 
+# arrays as one register per element, named by it, before synthesis can merge words into wide
+# memory ports (synth(arrays_as_flops); off where the setting is absent)
+if {[info exists synth(arrays_as_flops)] && $synth(arrays_as_flops)} {
+  yosys proc
+  flatten
+  opt_clean
+  memory_collect
+  memory_map
+  opt_clean
+}
+
 # generic synthesis
 synth -flatten -top $synth(top) -noabc -nofsm
 opt -purge

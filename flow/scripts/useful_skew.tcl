@@ -8,7 +8,9 @@
 # turn and timed; the one kept brings the group's worst data slack highest while the group's
 # worst output slack stays at close(skew_launch_margin) or more and its worst hold slack at this
 # corner at its data inputs at close(skew_hold_floor) or more, with the clock slew at
-# its pins within cts(trim_leaf_slew). A group that no master improves by 2 ps is left as it was.
+# its pins within cts(trim_leaf_slew), and with the clock of each register on a port path within
+# close(skew_port_window) of the mean of its clock's port registers. A group that no master
+# improves by 2 ps is left as it was.
 # The search runs close(skew_rounds) times: in a later round a group that still misses is found
 # on its own buffer's net and gets a second buffer behind the first.
 #
@@ -70,6 +72,71 @@ proc skew_output_pin {name} {
     set pin [get_pins -quiet $name/Q]
   }
   return $pin
+}
+
+# Registers on port paths: those that capture from an input port or launch to an output port,
+# through logic only. Sign-off holds their clock pins within 5% of the period of their mean
+# arrival (the port skew bar of the clocks check), so the pass may clock one later only while its
+# pin stays within close(skew_port_window) of the mean of this clock's port registers. On
+# repair-r5's top the pass, without this bound, clocked result FIFO 1's skid registers, which
+# launch run_data, 65.4 ps after the mean at SS. Gives ::skew_port_limit(register), the latest
+# clock arrival (ps) that the pass may give it.
+proc skew_port_registers {} {
+  global close
+  array unset ::skew_port_limit
+  set sources {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend sources [get_full_name $source]
+    }
+  }
+  set port_registers {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] in $sources} continue
+    foreach cell [get_fanout -from $port -flat -endpoints_only -only_cells] {
+      dict set port_registers [get_full_name $cell] 1
+    }
+  }
+  foreach port [all_outputs] {
+    foreach cell [get_fanin -to $port -flat -startpoints_only -only_cells] {
+      dict set port_registers [get_full_name $cell] 1
+    }
+  }
+  set scene [lindex [sta::scenes] 0]
+  foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    set arrivals {}
+    foreach pin [all_registers -clock_pins -clock $clock_name] {
+      if {[is_macro_pin $pin]} continue
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if {![dict exists $port_registers $name]} continue
+      set arrival [pin_clock_arrival $pin $scene $clock_name]
+      if {$arrival ne ""} {
+        dict set arrivals $name $arrival
+      }
+    }
+    if {![dict size $arrivals]} continue
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    dict for {name arrival} $arrivals {
+      set ::skew_port_limit($name) [list $clock_name [expr {$mean + $close(skew_port_window)}]]
+    }
+    utl::info FLW 95 [format "useful skew: %d port registers of %s, mean %.1f ps, clocked at most %.1f ps" \
+      [dict size $arrivals] $clock_name $mean [expr {$mean + $close(skew_port_window)}]]
+  }
+}
+
+# whether every port register of a group keeps its clock arrival within its bound
+proc skew_ports_within {names} {
+  set scene [lindex [sta::scenes] 0]
+  foreach name $names {
+    if {![info exists ::skew_port_limit($name)]} continue
+    lassign $::skew_port_limit($name) clock_name limit
+    set arrival [pin_clock_arrival [get_pins $name/CLK] $scene $clock_name]
+    if {$arrival eq "" || $arrival > $limit} {
+      return 0
+    }
+  }
+  return 1
 }
 
 # the registers that may be clocked later, grouped by their clock net: {net {name ...} ...}
@@ -168,6 +235,7 @@ proc useful_skew {tag} {
   set changed {}
   set rows {}
   set groups_seen 0
+  skew_port_registers
   for {set round 1} {$round <= $close(skew_rounds)} {incr round} {
     set groups [skew_candidates]
     incr groups_seen [dict size $groups]
@@ -188,9 +256,10 @@ proc useful_skew {tag} {
         set buffer [skew_insert $net $names $master]
         lassign [skew_group_slacks $names] trial_data trial_output trial_hold
         set trial_slew [skew_group_slew $names]
+        set trial_ports [skew_ports_within $names]
         skew_remove $buffer $net $names
         if {$trial_output < $close(skew_launch_margin) || $trial_hold < $close(skew_hold_floor)
-            || $trial_slew > $cts(trim_leaf_slew)} continue
+            || $trial_slew > $cts(trim_leaf_slew) || !$trial_ports} continue
         if {$trial_data > $best_data + 2.0} {
           set best $master
           set best_data $trial_data
