@@ -741,9 +741,15 @@ FF than at SS, and a buffer's delay at FF is about 0.6 of its delay at SS,
 so 45 ps at SS leaves about 16 ps at FF for the least of them, above the
 10 ps hold margin, and the hold passes at FF and in shift mode follow. The
 registers concerned are read pointers and heads of the request queues and
-the tag error flags, on leaves that arrive early. The pass does not bound
-the registers' new clock arrival itself; the ``core_clk`` skew and insertion
-stay the own flat check's to measure. The scheduled pins are untouched, and
+the tag error flags, on leaves that arrive early. A register on a port path
+(one that captures from an input port or launches to an output port through
+logic only) is clocked at most 30 ps after the mean arrival of its clock's
+port registers (``close(skew_port_window)``), measured in the pass's view,
+since sign-off holds those registers within 44.6 ps (5% of the period) of
+their mean; without that bound the pass clocked result FIFO 1's skid
+registers, which launch ``run_data``, 65.4 ps after the mean at SS on
+repair-r5. Other registers' new arrival is not bounded by the pass; the
+``core_clk`` skew and insertion stay the own flat check's to measure. The scheduled pins are untouched, and
 the register mean that their offsets count from moves by about 0.1 ps
 (40 of its 9,161 registers, each some 20 to 45 ps later).
 
@@ -768,6 +774,16 @@ signoff-r7 read 378 ps at FF at the far loads of a BUFx24 whose own output
 switched in 17 ps, on a 92-load enable net routed through a region of 8 x
 14 um. Nets driven by tie cells are left alone, because they never switch
 and their slew times nothing.
+
+At the top, synthesis maps each array to one flop per element before its
+generic optimisation (``synth(arrays_as_flops)``), so that every flop keeps
+the name of its RTL register. Left to the optimisation, the hit stores'
+order queues and the request queues' tag records became memories whose words
+were merged into wide ports: on repair-r5 their flops came out as
+``order_tag[0][15]`` for ``order_tag[3][7]``, 20 flops kept no name, and
+sign-off's register comparison found no partner for 232 RTL registers. The
+partition gives the same flop names either way, and its synthesis is left
+unchanged.
 
 Synthesis maps constants to one tie cell of each value. At the floorplan each
 macro's tied pins get a tie cell of their own, placed beside the macro by the
