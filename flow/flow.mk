@@ -340,6 +340,29 @@ final_report_inputs_bonaire_hsm := $(partition_timing_views)
 final_in_hsm_layer := 7_3_eco
 $(eval $(call close_stage,bonaire_hsm))
 
+# The top's heads pass: one more shift pass at FF on the last closing pass's database, with the
+# hold margin at the heads of the core_clk chains that flat timing needs at FF
+# (flow/bonaire_hsm_heads.tcl), since the flat reference moves between layouts by more than the
+# closing passes' margin allows for. It changes only the scan inputs' hold buffers and adds none
+# to a mission path.
+heads_in_bonaire_hsm := $(final_in_bonaire_hsm)
+build/bonaire_hsm/stamps/heads.md5: FORCE build/bonaire_hsm/$(heads_in_bonaire_hsm).odb
+	@$(STAMP) $@ synth,floorplan,place,cts,route,trim,eco,close flow/bonaire_hsm_heads.tcl \
+	  build/bonaire_hsm/$(heads_in_bonaire_hsm).odb constraints/bonaire_hsm.shift.sdc $(BACK_SCRIPTS) \
+	  flow/scripts/eco_extract.tcl flow/scripts/reroute.tcl flow/scripts/close.tcl flow/scripts/useful_skew.tcl
+
+build/bonaire_hsm/7_5_heads.odb: build/bonaire_hsm/stamps/heads.md5
+	@echo "bonaire_hsm: heads shift:FF"
+	@$(call flow_env,bonaire_hsm) FLOW_ECO_IN=$(heads_in_bonaire_hsm) $(OPENROAD) -no_init -no_splash -exit \
+	  flow/scripts/eco_extract.tcl > build/bonaire_hsm/logs/heads.extract.log 2>&1 \
+	  || { tail -20 build/bonaire_hsm/logs/heads.extract.log; exit 1; }
+	@$(call flow_env,bonaire_hsm) FLOW_SETTINGS=flow/bonaire_hsm_heads.tcl FLOW_SDC=constraints/bonaire_hsm.shift.sdc \
+	  FLOW_CLOSE_IN=$(heads_in_bonaire_hsm) FLOW_CLOSE_OUT=7_5_heads FLOW_CLOSE_PASS=shift FLOW_CLOSE_CORNER=FF \
+	  $(OPENROAD) -no_init -no_splash -exit flow/scripts/close.tcl > build/bonaire_hsm/logs/heads.log 2>&1 \
+	  || { tail -20 build/bonaire_hsm/logs/heads.log; exit 1; }
+	@grep -h "FLW-0030\|FLW-007[0-3]\|FLW-008[13]" build/bonaire_hsm/logs/heads.log || true
+final_in_bonaire_hsm := 7_5_heads
+
 $(foreach level,hsm_layer bonaire_hsm,$(eval $(call back_end,$(level))))
 
 # the pictures of the last build, copied into the checkout only on request
