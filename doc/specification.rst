@@ -686,6 +686,19 @@ about twice as slow at SS, made mission setup at SS miss by 3.7 ps from
 ``scan_in[18]`` (signoff-r9). route-r6 took the margins from the late
 arrival at the flat reference (200, 25 and 25 ps), 8.1 ps short at SS.
 
+The flat reference moves between layouts. On repair-r6 the flat constraints
+chose a link register of layer 3 at FF, 79.4 ps against a flat mean of
+138.7 ps, and a top register at SS, so the margin needed was 52.5 ps at SS
+and 138.5 ps at FF, and flat shift hold at FF missed by 38.3 ps at
+``scan_in[11]`` behind the closing passes' 40 ps. A heads pass after the
+closing passes therefore repairs the shift hold at FF once more with 140 ps
+at the chain heads (``flow/bonaire_hsm_heads.tcl``, stage ``7_5_heads``). On
+repair-r7 it found 8 endpoints under the margin (-36.1 ps at worst in its
+view), inserted 28 hold buffers and routed 56 nets again; flat shift hold at
+FF then reads +4.7 ps, and the top's setup at SS, which also times the scan
+inputs' paths, went from +10.7 to +10.2 ps. The margin at SS stays at
+210 ps.
+
 The chain heads' hold repair at SS is the largest of any pass (21 buffers
 for -148.6 ps in route-r6), and the routing of the new buffers and of the
 cells that moved for them took 27 ps of it away: close 7 left every head at

@@ -1,4 +1,4 @@
-repair-r1 to repair-r5: both levels laid out with the repairs
+repair-r1 to repair-r7: both levels laid out with the repairs
 ============================================================
 
 The sources carry release 1.3's counter clear in ``rtl/``, the repairs of
@@ -158,3 +158,141 @@ across the 378 um die to 368 pins.
 The useful-skew pass's report lists a step that kept no buffer (round 2 on
 ``useful_skew_36``, buffer ``none``); ``scripts/skew_registers.tcl`` now
 skips such a step, and its replay then equals the report (78 registers).
+
+repair-r6: the top with its flops named and its port registers bounded
+-----------------------------------------------------------------------
+
+Commit 485042b, in a clean clone (/work/run2) with the partition's build
+folder and sign-off run of repair-r5 copied beside it: the partition's
+synthesis ran again and wrote the same netlist byte for byte, so no later
+partition stage ran. Two changes to the top's flow, each from a repair-r5
+failure:
+
+- Synthesis maps the top's arrays to one flop per element before its
+  generic optimisation (``synth(arrays_as_flops)``). The register
+  comparison had found no partner for 232 RTL registers: the hit stores'
+  order queues and the request queues' tag records had become memories
+  whose words were merged into wide ports (``order_tag[0][15]`` for
+  ``order_tag[3][7]``), and 20 flops kept no name. Synthesis now gives
+  5,721 flops, all named (repair-r5: 5,741, 20 unnamed), and ``signoff run
+  --only rtl`` on the floorplan's netlist passed in 46 s before the layout
+  went on (repair-r5's failing ``rtl`` took 1,280 s).
+- The useful-skew pass clocks a register on a port path at most 30 ps after
+  the mean of its clock's port registers (``close(skew_port_window)``). A
+  trial of the bounded pass on repair-r5's input (``7_4_close2``) kept result
+  FIFO 1's skid registers inside the bound with smaller buffers.
+
+The flow ran from synthesis at 11 threads: placement -5.8 ps, clock tree
+-22.9 ps, global route -48.4 ps after repair (no overflow), routed repair
+from -43.3 ps at SS, eleven closing passes (the skew pass placed 21 buffers
+for 24 leaf groups, 522 ``core_clk`` port registers with their mean at
+345.4 ps in its view), final report setup +10.7 ps and hold +10.0 ps.
+
+``bonaire_hsm``: **SIGNOFF PASS, 29 passed** (``--record``): ``rtl`` 6 of
+6 (5,795 registers' clocks proved) and ``clocks`` 13 of 13, ``core_clk``
+port skew 29.2 ps at SS against 44.6. Setup +10.7 ps (func SS), hold
++10.0 ps (FF), 5,368.3 um2, power 136.71 mW.
+
+The own checks on the flow's files missed twice. Flat shift hold at FF read
+-38.3 ps at ``scan_in[11]`` into layer 2's chain head: the flat reference at
+FF was a link register of layer 3 at 79.4 ps, and
+``scripts/reference_offset.tcl`` gave a hold margin of 138.5 ps at FF and
+52.5 ps at SS, against the closing passes' 40 and 210 ps. The skew check
+read the scheduled registers of repair-r5 (``clock path changed``), since
+``flow/skew_registers.tsv`` is regenerated from each build.
+
+repair-r7: the heads pass
+-------------------------
+
+Commit 8f6db50 adds the heads pass (stage ``7_5_heads``, settings
+``flow/bonaire_hsm_heads.tcl``): the shift pass at FF once more, on the last
+closing pass's database, with 140 ps at the chain heads. Only that stage and
+the final stage ran on repair-r6's build (14 threads): it found 8 endpoints
+under the margin (-36.1 ps at worst in its view), inserted 28 hold buffers
+and routed 56 nets again. The top's sign-off ran with ``--record`` beside
+the own checks on the flow's final files, which ``scripts/same_inputs.sh``
+found equal to sign-off's export at both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - repair-r5
+     - repair-r7
+   * - ``bonaire_hsm`` sign-off
+     - SIGNOFF FAIL, 27 passed, ``rtl`` and ``clocks`` failed
+     - SIGNOFF PASS, 29 passed (``record`` written)
+   * - ``hsm_layer`` sign-off
+     - SIGNOFF PASS, 27 passed
+     - the same layout (repair-r5's run)
+   * - top cells at synthesis (sign-off's count), flops
+     - 30,609, 5,741
+     - 30,685, 5,721
+   * - top placed cells, cell area
+     - 38,641, 5,332.9 um2
+     - 38,854, 5,370.3 um2, 66.2% of the core
+   * - top setup (func SS, TT, FF)
+     - +9.6, +79.4, +117.6 ps
+     - +10.2, +95.3, +139.0 ps
+   * - top hold (func SS, TT, FF)
+     - +22.9, +15.1, +10.0 ps
+     - +26.3, +16.2, +10.0 ps
+   * - ``core_clk`` port skew SS / TT / FF (limit 44.6)
+     - 65.4 / 47.8 / 37.6 ps
+     - 29.2 / 20.5 / 15.5 ps
+   * - register comparison (``rtl``)
+     - 2,073 of 5,592 next states not proved
+     - 6 of 6 items passed
+   * - top power, IR drop VDD / VSS (estimates)
+     - 136.83 mW, 1.17% / 1.04%
+     - 136.71 mW, 1.17% / 1.04%
+   * - clock slew at TT, max slew at SS
+     - 49.0 ps, 0.285 ns
+     - 50.7 ps, 0.299 ns
+   * - flat timing, func SS setup / FF hold, shift hold SS / FF
+     - +5.4 / +8.1, +22.0 / +8.1 ps
+     - +4.5 / +8.1, +22.0 / +4.7 ps (repair-r6: shift FF -38.3 ps)
+   * - unscheduled ``core_clk`` skew SS / FF, insertion SS
+     - 54.3 / 49.5 ps, 431.9 ps
+     - 65.7 / 44.1 ps, 432.6 ps
+   * - scheduled registers, off their offsets SS / FF
+     - 78, 11.8 / 0.0 ps
+     - 52, 10.0 / 0.0 ps
+   * - scheduled clock pins off plan SS / FF (limit 15)
+     - 20.7 / 8.9 ps
+     - 38.1 / 17.5 ps
+   * - hold buffers, top
+     - 176.5 um2, 3.31%
+     - 185.1 um2, 3.45%
+   * - SLVT share, top
+     - 12.20%
+     - 12.44%
+   * - scan shift, top
+     - 19,361 flops, 2,109 cycles
+     - 19,341 flops, 2,103 cycles, SCAN PASS
+   * - DRC (router violations)
+     - 0
+     - 0
+   * - mutants caught, all / control (top, sign-off)
+     - 29 of 30 / 19 of 20
+     - 29 of 30 / 19 of 20
+
+Own checks: 12 of 14 on the flow's files; the skew schedule misses at both
+corners. At SS hit store 0's second buffer is 98.3 ps before the mean
+(planned -80), hit store 1's second buffer -48.1 and hit store 2's first
+-41.9, result FIFO 0 +15.6 (planned -20); at FF hit store 2's first buffer is
+-30.5 against -48. The flow's last trim (close pass 2) read every scheduled
+pin within 6.1 ps of its plan at SS and 12.0 ps at FF in its own view, so the
+pins moved after it or the two views differ by up to 38 ps; which of the two
+was not looked into in this run. The 52 scheduled registers are within
+10.0 ps (SS) and 0.0 ps (FF) of their offsets; ``flow/skew_registers.tsv``
+was regenerated from this build (``make -f scripts/checks.mk
+skew-registers``, whose replay equals the pass's report).
+
+Tie cells on repair-r7: 13, as on repair-r5; the longest tie net is request
+FIFO 2's write mask, 14.3 um routed with fanout 46, summed from the final
+DEF's routed segments of the nets that a tie cell drives.
+
+The setup of result FIFO 1's skid registers, which the unbounded pass had
+mended by clocking them late, is met without it: the bounded pass's groups
+and the mission passes after it left the top at +10.2 ps.

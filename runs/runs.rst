@@ -471,6 +471,26 @@ the macros' typical-only timing view are estimates.
      - 0
      - 5,332.9 (top); 3,030.3 (partition)
      - c3b3e3e
+   * - repair-r6
+     - ``bonaire_hsm``
+     - the top with every flop named by its RTL register and the useful-skew pass bounded at port registers, on repair-r5's partition: SIGNOFF PASS (29); own flat shift hold at FF missed by 38.3 ps at ``scan_in[11]``
+     - +10.7
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 5,368.3
+     - 485042b
+   * - repair-r7
+     - ``bonaire_hsm``
+     - repair-r6's build with the heads pass (shift hold at FF with 140 ps at the chain heads) and the final stage again: SIGNOFF PASS (29), figures recorded; own checks 12 of 14 (skew schedule at SS and FF)
+     - +10.2
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 5,370.3
+     - 8f6db50
 
 Records: ``place-r1.rst`` (first placement of both levels), ``bench-r1.rst``
 (the workload against the join's throughput), ``mutants-r1.rst`` (mutants and
@@ -511,7 +531,7 @@ against pins on release 1.1's and 1.2's databases) and ``eco-r1.rst``
 (release 1.3's ECO, eco-r1 to eco-r5) and ``skewreg-r1.rst`` (the useful-skew
 registers in the skew schedule, on release-r6's files) and ``bench-r2.rst``
 (the repairs' cases and mutants-r4) and ``repair-r1.rst`` (both levels laid
-out with the repairs, repair-r1 to repair-r5).
+out with the repairs, repair-r1 to repair-r7).
 route-r5c is recorded in ``route-r5.rst``.
 
 signoff-r2 ran on a partition database built with commit 4893c7e. Later

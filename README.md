@@ -8,7 +8,7 @@ joins them with the road requests of the pattern-match neighbor into
 road-tagged hits for the track fitter. It is built in ASAP7 at a 1.12224 GHz
 core clock, with 16 memory macros.
 
-![bonaire_hsm as routed in repair-r5: the four partitions along the south edge, the hit-store macros above them, and at each edge the four FIFOs as a block of two columns by two rows in the hit-store band](runs/bonaire_hsm_final.png)
+![bonaire_hsm as routed in repair-r7: the four partitions along the south edge, the hit-store macros above them, and at each edge the four FIFOs as a block of two columns by two rows in the hit-store band](runs/bonaire_hsm_final.png)
 
 The specification is in `doc/`: the plan with its floorplan, clocking and
 budgets (`doc/specification.rst`), the ports, words and registers
@@ -19,38 +19,46 @@ protocol models (`doc/protocol_models.rst`) and the integration notes
 ## Status
 
 **Both levels are laid out again with release 1.3's counter clear in the RTL
-and four repairs: run repair-r5, commit c3b3e3e. The partition is signed
-off; the top is not, with two sign-off checks pending.** The
-sources build one design: the top's 16 core-side counters clear on a
-full-strobe write and `ID` reads 0x48534D02 (interface specification,
-AXI4-Lite registers), and the repairs below hold. repair-r5 laid out both
-levels from an empty build folder with the flow's own stages, in a clean
-clone, and gives:
-- **`hsm_layer`: SIGNOFF PASS, 27 passed** (`lock` judged, `--record`):
-  setup +5.4 ps (func SS), hold +5.8 ps (shift FF), 3,030.3 um2 of cells,
-  IR drop 0.20%, power 2.99 mW.
-- **`bonaire_hsm`: SIGNOFF FAIL, 27 passed**, `rtl` and `clocks` failed
-  (both now rows of `signoff/pending`, added after the run, which printed
-  SIGNOFF FAIL). Setup +9.6 ps (func SS), hold +10.0 ps (FF), 5,332.9 um2 of cells,
-  power 136.83 mW and IR drop 1.17% / 1.04% (estimates), DRC and LVS clean.
-  - `clocks`: `core_clk` port skew 65.4 ps at SS and 47.8 ps at TT against
-    44.6 ps, because the useful-skew pass clocked result FIFO 1's skid
-    registers, which are `run_data` port registers, later.
-  - `rtl`: 175 flops of the synthesized netlist carry generated names, so
-    232 RTL registers find no partner and 2,073 registers' next states are
-    not proved. `equiv` and `gatesim` pass. The cause is not yet found.
-- Own checks 13 of 14 on the flow's final files (equal to sign-off's
-  export): flat timing, scan shift of both levels, reset X-check, cell mix,
-  routed wires against pins pass; the skew schedule misses at SS (result
-  FIFO 3 20.7 ps, FIFO 1 17.5 ps, request FIFO 3 15.1 ps against 15).
-  Their failing demonstrations on repair-r5's files: `make -f
-  scripts/checks.mk own-checks-selftest` refused 15 of 15 at the partition
-  level; with `SELFTEST_LEVEL=bonaire_hsm` 14 of 15 were refused as
-  expected, and the cut-chain demonstration, which cuts chain 0 (a
-  partition's chain, with no flop of the top's own), was refused with "no
-  flop of bonaire_hsm's own on the chain" rather than SCAN FAIL, so it is
-  counted as failed; `SELFTEST_CUT_CHAIN=19` was not run. The swapped pin
-  pair of `pin-wires-selftest` was refused.
+and four repairs, and both are signed off: the partition by run repair-r5
+(commit c3b3e3e), the top by run repair-r7 (commit 8f6db50), on repair-r5's
+partition.** The sources build one design: the top's 16 core-side counters
+clear on a full-strobe write and `ID` reads 0x48534D02 (interface
+specification, AXI4-Lite registers), and the repairs below hold. repair-r5
+laid out both levels from an empty build folder with the flow's own stages,
+in a clean clone; repair-r6 and repair-r7 laid out the top again in a clean
+clone beside repair-r5's partition, whose synthesis ran again and wrote the
+same netlist, so no later partition stage ran:
+- **`hsm_layer`: SIGNOFF PASS, 27 passed** (`lock` judged, `--record`,
+  repair-r5): setup +5.4 ps (func SS), hold +5.8 ps (shift FF), 3,030.3 um2
+  of cells, IR drop 0.20%, power 2.99 mW.
+- **`bonaire_hsm`: SIGNOFF PASS, 29 passed** (`lock` judged, `--record`,
+  repair-r7): setup +10.2 ps (func SS), hold +10.0 ps (FF), 5,370.3 um2 of
+  cells, power 136.71 mW and IR drop 1.17% / 1.04% (estimates), `core_clk`
+  port skew 29.2 ps at SS against 44.6, DRC and LVS clean, and the register
+  comparison against the RTL (`rtl`) proved whole.
+- Own checks 12 of 14 on the flow's final files of repair-r7 (equal to
+  sign-off's export at both levels): flat timing in both modes (shift hold
+  at FF +4.7 ps), scan shift of both levels, reset X-check, cell mix and
+  routed wires against pins pass; the skew schedule misses at SS (38.1 ps,
+  hit store 0's second buffer) and at FF (17.5 ps, hit store 2's first
+  buffer) against 15, and is pending.
+- Failing demonstrations on repair-r7's files: see the line below the
+  target table.
+
+Three changes to the top's flow since repair-r5, each from one of its
+misses (run record repair-r1, sections repair-r6 and repair-r7):
+- Synthesis maps the top's arrays to one flop per element before its
+  generic optimisation, so every flop keeps its RTL register's name. The hit
+  stores' order queues and the request queues' tag records had become
+  memories with words merged into wide ports, and 20 flops had no name, so
+  `rtl` found no partner for 232 RTL registers.
+- The useful-skew pass clocks a port register at most 30 ps after its
+  clock's port-register mean (`close(skew_port_window)`); it had clocked
+  result FIFO 1's skid registers 65.4 ps late, which failed `clocks`.
+- A heads pass after the closing passes repairs the shift hold at FF once
+  more with 140 ps at the heads of the `core_clk` chains, since flat timing's
+  reference moved between layouts: repair-r6 signed off but missed flat
+  shift hold at FF by 38.3 ps.
 
 What changed since release 1.2, each with a case that fails before and
 passes after it (run record bench-r2):
@@ -72,8 +80,8 @@ passes after it (run record bench-r2):
 - Each register file's constant pins have a tie cell of their own, placed
   beside the macro (`flow/scripts/ties.tcl`, fanout 46 for the write mask,
   14 for the tied data pins), where one TIEHIx1 held all 368 write-mask pins
-  across the die. The longest tie net is now 12.9 um
-  routed (run record repair-r1).
+  across the die. The longest tie net is now 14.3 um
+  routed on repair-r7 (12.9 um on repair-r5; run record repair-r1).
 - Flow: the partition's routed repair leaves out the unbuffer move
   (RSZ-0074, as at the top) and runs a shift pass at SS and FF, and the
   partition's late-link state is a register, equal to the combinational term
@@ -219,19 +227,21 @@ Closed in release 1.2 (release-r6):
   and `make pictures` copies them into `runs/`.
 
 Open:
-- The top of repair-r5 is not signed off: `clocks` (port skew of the
-  useful-skew pass's result FIFO 1 registers) and `rtl` (flops with generated
-  names after synthesis), both pending with their figures. The fix of the
-  first is to keep port registers out of the useful-skew pass; the second
-  needs the cause of the lost names in synthesis. Either change lays the top
-  out again.
-- Skew schedule at SS on repair-r5: result FIFO 3 20.7 ps, FIFO 1 17.5 ps and
-  request FIFO 3 15.1 ps off plan against 15 (release 1.2 missed by 25.5
-  and 21.0 ps). Pending with its attempts.
-- The useful-skew pass does not bound the arrival it gives, and now moved
-  port registers (above); with its 78 scheduled registers the `core_clk`
-  skew is 89.8 ps at SS, inside 100.
-- No release run of repair-r5's commit has been made, and `make handoff`
+- Skew schedule on repair-r7: at SS hit store 0's second buffer 98.3 ps
+  before the mean (planned -80), hit stores 1 and 2 at -48.1 and -41.9, and
+  result FIFO 0 at +15.6 (planned -20), 38.1 ps off plan at worst; at FF
+  17.5 ps (hit store 2's first buffer), against 15. The flow's last trim
+  read every pin within 6.1 ps (SS) and 12.0 ps (FF) of plan in its own
+  view; whether the pins moved after it or the views differ was not looked
+  into. Pending with its attempts (repair-r5 missed by 20.7 ps, release 1.2
+  by 25.5 ps).
+- The closing shift passes' margins at the chain heads are fixed numbers per
+  corner, while flat timing's reference moves between layouts (route-r6:
+  35.6 ps needed at FF; repair-r6: 138.5 ps); the heads pass now gives FF
+  140 ps, and a layout whose reference moves further would miss again.
+- The useful-skew pass bounds only port registers; with its 52 scheduled
+  registers the `core_clk` skew is 93.7 ps at SS, inside 100.
+- No release run of the repaired layout has been made, and `make handoff`
   has not been run on it; the integration notes and hand-off tables in
   `doc/` give release 1.2's figures (release-r6).
 - The locked bench cannot check the counter clear's cycle-exact rows (a
@@ -271,30 +281,30 @@ Open:
 | partition outline | fixed, 58% | 85.86 x 57.24 um (4,914.6 um2); 66.2% routed | repair-r5 | c3b3e3e |
 | partition cells at synthesis | planned 18,000 | 17,974 | repair-r5 | c3b3e3e |
 | partition scan shift, four chains | pass | SCAN PASS, 3,406 flops, 1,166 shift cycles (own script) | repair-r5 | c3b3e3e |
-| top's own cells at synthesis | locked plan 26,000; `size` allows 39,000 | 30,609 (`size` passed) | repair-r5 | c3b3e3e |
-| sign-off, `bonaire_hsm` | SIGNOFF PASS | **SIGNOFF FAIL**, 27 passed; `rtl` and `clocks` failed, both pending | repair-r5 | c3b3e3e |
-| top die area | at most 45,400 um2 | 44,600.2 um2 (378.00 x 117.99 um) | repair-r5 | c3b3e3e |
-| setup slack, `bonaire_hsm`, every mode and corner | 0 | +9.6 ps (func SS) | repair-r5 | c3b3e3e |
-| hold slack, `bonaire_hsm`, every mode and corner | 0 | +10.0 ps (func and shift FF); +22.9 / +15.1 ps at SS / TT | repair-r5 | c3b3e3e |
-| `core_clk` port skew, top | 44.6 ps | **missed**: 65.4 ps at SS, 47.8 ps at TT (sign-off `clocks`) | repair-r5 | c3b3e3e |
-| clock slew at register clock pins, top | 60 ps | 49.0 ps at TT | repair-r5 | c3b3e3e |
-| max slew, top | 0.32 ns | 0.285 ns at SS | repair-r5 | c3b3e3e |
-| hold-buffer area, top, routed | 10% | 176.5 um2, 3.31% (own script) | repair-r5 | c3b3e3e |
-| SLVT share, top, routed | 32% | 12.20% (own script) | repair-r5 | c3b3e3e |
-| scheduled clock pins against plan, top | 15 ps at SS and FF | **missed** at SS: result FIFO 3 20.7 ps, FIFO 1 17.5 ps, request FIFO 3 15.1 ps; FF all 18 within 8.9 ps (own script) | repair-r5 | c3b3e3e |
-| join occupancy (`bench_event_cycles`) | 1,122 cycles | 1,048 (1,098 at most in `over_envelope`) | repair-r5 | c3b3e3e |
-| mutants caught, all / control (top) | 85% / 70% | 29 of 30 / 19 of 20 | mutants-r4 | c3b3e3e |
+| top's own cells at synthesis | locked plan 26,000; `size` allows 39,000 | 30,685 (`size` passed) | repair-r7 | 8f6db50 |
+| sign-off, `bonaire_hsm` | SIGNOFF PASS | SIGNOFF PASS, 29 passed, `lock` judged, figures recorded | repair-r7 | 8f6db50 |
+| top die area | at most 45,400 um2 | 44,600.2 um2 (378.00 x 117.99 um) | repair-r7 | 8f6db50 |
+| setup slack, `bonaire_hsm`, every mode and corner | 0 | +10.2 ps (func SS) | repair-r7 | 8f6db50 |
+| hold slack, `bonaire_hsm`, every mode and corner | 0 | +10.0 ps (func and shift FF); +26.3 / +16.2 ps at SS / TT | repair-r7 | 8f6db50 |
+| `core_clk` port skew, top | 44.6 ps | 29.2 ps at SS, 20.5 at TT, 15.5 at FF (sign-off `clocks`) | repair-r7 | 8f6db50 |
+| clock slew at register clock pins, top | 60 ps | 50.7 ps at TT | repair-r7 | 8f6db50 |
+| max slew, top | 0.32 ns | 0.299 ns at SS | repair-r7 | 8f6db50 |
+| hold-buffer area, top, routed | 10% | 185.1 um2, 3.45% (own script) | repair-r7 | 8f6db50 |
+| SLVT share, top, routed | 32% | 12.44% (own script) | repair-r7 | 8f6db50 |
+| scheduled clock pins against plan, top | 15 ps at SS and FF | **missed**: 38.1 ps at SS (hit store 0's second buffer), 17.5 ps at FF (hit store 2's first buffer) (own script) | repair-r7 | 8f6db50 |
+| join occupancy (`bench_event_cycles`) | 1,122 cycles | 1,048 (1,098 at most in `over_envelope`) | repair-r7 | 8f6db50 |
+| mutants caught, all / control (top) | 85% / 70% | 29 of 30 / 19 of 20 | repair-r7 | 8f6db50 |
 | mutants caught, all / control (partition) | 85% / 70% | 30 of 30 / 19 of 20 | repair-r5 | c3b3e3e |
 | line and branch coverage | 100% | 100% / 100% at both levels | repair-r5 | c3b3e3e |
-| setup and hold at the top, flat timing | no violation | func setup +5.4 ps and hold +22.0 ps at SS, hold +8.1 ps at FF; shift hold +22.0 / +8.1 ps (own script) | repair-r5 | c3b3e3e |
-| top scan shift, 20 chains | pass | SCAN PASS, 19,361 flops, 2,109 shift cycles (own script) | repair-r5 | c3b3e3e |
-| `core_clk` skew across the hierarchy | 100 ps | unscheduled registers 54.3 ps at SS and 49.5 ps at FF; the 78 scheduled registers within 11.8 / 0.0 ps of their offsets (89.8 / 62.4 ps counted with them) | repair-r5 | c3b3e3e |
-| insertion from the top ports, `core_clk` / `cfg_clk` | 595 / 714 ps | 431.9 / 349.9 ps at SS (own script) | repair-r5 | c3b3e3e |
-| static IR drop per rail at the top | 2% | 1.17% (VDD), 1.04% (VSS) (estimate: typical-only macro views) | repair-r5 | c3b3e3e |
-| four-state reset check | pass | XCHECK PASS (own script) | repair-r5 | c3b3e3e |
-| routed wires against pins, top | pass | PASS (own script) | repair-r5 | c3b3e3e |
-| longest tie net, top | one tie cell a macro | 12.9 um routed, fanout 46 (request FIFO 1 write mask) | repair-r5 | c3b3e3e |
-| CI (`.ci/run`, clean clone, empty HOME) | pass | ci: 12 passed, 0 failed, 532 s on fe7272d (655 s on 3f8687a); later commits change records, documents, the scheduled-register list and the skew replay script, none of them in CI | ci | fe7272d |
+| setup and hold at the top, flat timing | no violation | func setup +4.5 ps and hold +22.0 ps at SS, hold +8.1 ps at FF; shift hold +22.0 / +4.7 ps at SS / FF (own script) | repair-r7 | 8f6db50 |
+| top scan shift, 20 chains | pass | SCAN PASS, 19,341 flops, 2,103 shift cycles (own script) | repair-r7 | 8f6db50 |
+| `core_clk` skew across the hierarchy | 100 ps | unscheduled registers 65.7 ps at SS and 44.1 ps at FF; the 52 scheduled registers within 10.0 / 0.0 ps of their offsets (93.7 / 57.7 ps counted with them) | repair-r7 | 8f6db50 |
+| insertion from the top ports, `core_clk` / `cfg_clk` | 595 / 714 ps | 432.6 / 361.9 ps at SS (own script) | repair-r7 | 8f6db50 |
+| static IR drop per rail at the top | 2% | 1.17% (VDD), 1.04% (VSS) (estimate: typical-only macro views) | repair-r7 | 8f6db50 |
+| four-state reset check | pass | XCHECK PASS (own script) | repair-r7 | 8f6db50 |
+| routed wires against pins, top | pass | PASS (own script) | repair-r7 | 8f6db50 |
+| longest tie net, top | one tie cell a macro | 14.3 um routed, fanout 46 (request FIFO 2 write mask; 13 tie cells) | repair-r7 | 8f6db50 |
+| CI (`.ci/run`, clean clone, empty HOME) | pass | ci: 12 passed, 0 failed, about 530 s on 8f6db50; later commits change records, documents and the scheduled-register list, none of them in CI | ci | 8f6db50 |
 
 Figures at the top rest on the macros' typical-only view with a 10%
 derate, so they are estimates. Release 1.2's figures (release-r6, 7f356bb)
