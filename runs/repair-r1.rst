@@ -282,9 +282,16 @@ corners. At SS hit store 0's second buffer is 98.3 ps before the mean
 (planned -80), hit store 1's second buffer -48.1 and hit store 2's first
 -41.9, result FIFO 0 +15.6 (planned -20); at FF hit store 2's first buffer is
 -30.5 against -48. The flow's last trim (close pass 2) read every scheduled
-pin within 6.1 ps of its plan at SS and 12.0 ps at FF in its own view, so the
-pins moved after it or the two views differ by up to 38 ps; which of the two
-was not looked into in this run. The 52 scheduled registers are within
+pin within 6.1 ps of its plan at SS and 12.0 ps at FF in its own view, and
+the chains of the hit stores' second and first buffers are the same cells in
+the same places in close pass 2's database and in the final one. The four
+pins whose chains got a kit delay cell in close pass 2 (``clock_trim_1`` to
+``clock_trim_4``, HB2xp67 for hit stores 1 and 2, HB1xp67 for result FIFOs
+0 and 3) land 24.8 to 38.1 ps late at SS, where the trim read them within
+5.3 ps; result FIFO 1, without one, is 20.9 ps late, and hit store 0's
+second buffer 18.3 ps early. The trim times a new cell without its wires, as
+the useful-skew pass's trial did for an HB1xp67 that read 76.2 ps once
+routed; that is the likely cause, and it was not tested in this run. The 52 scheduled registers are within
 10.0 ps (SS) and 0.0 ps (FF) of their offsets; ``flow/skew_registers.tsv``
 was regenerated from this build (``make -f scripts/checks.mk
 skew-registers``, whose replay equals the pass's report).

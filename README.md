@@ -232,8 +232,10 @@ Open:
   result FIFO 0 at +15.6 (planned -20), 38.1 ps off plan at worst; at FF
   17.5 ps (hit store 2's first buffer), against 15. The flow's last trim
   read every pin within 6.1 ps (SS) and 12.0 ps (FF) of plan in its own
-  view; whether the pins moved after it or the views differ was not looked
-  into. Pending with its attempts (repair-r5 missed by 20.7 ps, release 1.2
+  view. The four pins whose chains got a kit delay cell (HB1xp67, HB2xp67)
+  in that trim land 24.8 to 38.1 ps late at SS; the trim times a new cell
+  without its wires, which is the likely cause, not yet tested. Pending
+  with its attempts (repair-r5 missed by 20.7 ps, release 1.2
   by 25.5 ps).
 - The closing shift passes' margins at the chain heads are fixed numbers per
   corner, while flat timing's reference moves between layouts (route-r6:
