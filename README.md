@@ -306,7 +306,7 @@ Open:
 | four-state reset check | pass | XCHECK PASS (own script) | repair-r7 | 8f6db50 |
 | routed wires against pins, top | pass | PASS (own script) | repair-r7 | 8f6db50 |
 | longest tie net, top | one tie cell a macro | 14.3 um routed, fanout 46 (request FIFO 2 write mask; 13 tie cells) | repair-r7 | 8f6db50 |
-| CI (`.ci/run`, clean clone, empty HOME) | pass | ci: 12 passed, 0 failed, about 530 s on 8f6db50; later commits change records, documents and the scheduled-register list, none of them in CI | ci | 8f6db50 |
+| CI (`.ci/run`, clean clone, empty HOME) | pass | ci: 12 passed, 0 failed, 647 s on 8f6db50 beside the top's heads pass and final stage; later commits change records, documents and the scheduled-register list, none of them in CI | ci | 8f6db50 |
 
 Figures at the top rest on the macros' typical-only view with a 10%
 derate, so they are estimates. Release 1.2's figures (release-r6, 7f356bb)
@@ -326,7 +326,7 @@ blocks' arrangement and orientations, the outer channel, the gap of finding
 A1, the port rows) and their failing demonstration (layer 0's hit stores at
 release 1.1's place, `tests/cases/top_plan_a1_gap.tcl`),
 `signoff run --early` on the placed partition and the synthesized top, and
-the four-state reset check. It took 655 s in a clean clone of commit 3f8687a
+the four-state reset check. It took 647 s in a clean clone of commit 8f6db50
 with an empty HOME, beside a layout run, and ends with `ci: 12 passed, 0
 failed`.
 
