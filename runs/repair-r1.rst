@@ -296,6 +296,14 @@ routed; that is the likely cause, and it was not tested in this run. The 52 sche
 was regenerated from this build (``make -f scripts/checks.mk
 skew-registers``, whose replay equals the pass's report).
 
+Failing demonstrations on repair-r7's files (the flow's final files of both
+levels, with ``flow/skew_registers.tsv`` of this build): ``make -f
+scripts/checks.mk own-checks-selftest OWN_SOURCE=flow`` refused 15 of 15 at
+the partition level, and with ``SELFTEST_LEVEL=bonaire_hsm
+SELFTEST_CUT_CHAIN=19`` 15 of 15 at the top, the cut of the top's chain 19
+giving ``SCAN FAIL 1 chains``; ``pin-wires-selftest`` refused its swapped pin
+pair.
+
 Tie cells on repair-r7: 13, as on repair-r5; the longest tie net is request
 FIFO 2's write mask, 14.3 um routed with fanout 46, summed from the final
 DEF's routed segments of the nets that a tie cell drives.

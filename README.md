@@ -42,8 +42,11 @@ same netlist, so no later partition stage ran:
   routed wires against pins pass; the skew schedule misses at SS (38.1 ps,
   hit store 0's second buffer) and at FF (17.5 ps, hit store 2's first
   buffer) against 15, and is pending.
-- Failing demonstrations on repair-r7's files: see the line below the
-  target table.
+- Failing demonstrations on repair-r7's files (with repair-r5's
+  partition): `make -f scripts/checks.mk own-checks-selftest` refused 15 of
+  15 at the partition level, and 15 of 15 with `SELFTEST_LEVEL=bonaire_hsm
+  SELFTEST_CUT_CHAIN=19`, whose cut of the top's own chain 19 gave SCAN
+  FAIL; the swapped pin pair of `pin-wires-selftest` was refused.
 
 Three changes to the top's flow since repair-r5, each from one of its
 misses (run record repair-r1, sections repair-r6 and repair-r7):
@@ -307,6 +310,10 @@ Open:
 | routed wires against pins, top | pass | PASS (own script) | repair-r7 | 8f6db50 |
 | longest tie net, top | one tie cell a macro | 14.3 um routed, fanout 46 (request FIFO 2 write mask; 13 tie cells) | repair-r7 | 8f6db50 |
 | CI (`.ci/run`, clean clone, empty HOME) | pass | ci: 12 passed, 0 failed, 647 s on 8f6db50 beside the top's heads pass and final stage; later commits change records, documents and the scheduled-register list, none of them in CI | ci | 8f6db50 |
+
+The own checks' failing demonstrations on repair-r7's files: 15 of 15
+refused at each level, and `pin-wires-selftest` refused (repair-r7, 69f9999
+with the build of 8f6db50).
 
 Figures at the top rest on the macros' typical-only view with a 10%
 derate, so they are estimates. Release 1.2's figures (release-r6, 7f356bb)
