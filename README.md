@@ -158,7 +158,7 @@ Die outlines, as built:
 | level | die (um) | area (um2) | goal | run |
 |---|---|---|---|---|
 | `hsm_layer` | 85.86 x 57.24 (fixed) | 4,914.6 | 4,865 to 4,915 | release-r6, repair-r5 |
-| `bonaire_hsm` | 378.00 x 117.99 | 44,600.2 | at most 45,400 | release-r6, repair-r5 |
+| `bonaire_hsm` | 378.00 x 117.99 | 44,600.2 | at most 45,400 | release-r6, repair-r5, repair-r7 |
 | `bonaire_hsm`, release 1.1 | 378.00 x 144.45 | 54,602.1 | at most 54,603 (release 1.1's lock) | release-r3 |
 
 **Release 1.1 is commit fe6ac46** (run release-r3) and **release 1.0 is
@@ -312,8 +312,8 @@ Open:
 | CI (`.ci/run`, clean clone, empty HOME) | pass | ci: 12 passed, 0 failed, 647 s on 8f6db50 beside the top's heads pass and final stage; later commits change records, documents and the scheduled-register list, none of them in CI | ci | 8f6db50 |
 
 The own checks' failing demonstrations on repair-r7's files: 15 of 15
-refused at each level, and `pin-wires-selftest` refused (repair-r7, 69f9999
-with the build of 8f6db50).
+refused at each level, and `pin-wires-selftest` refused (repair-r7's build
+of 8f6db50, with the scheduled-register list committed in 2aa09b0).
 
 Figures at the top rest on the macros' typical-only view with a 10%
 derate, so they are estimates. Release 1.2's figures (release-r6, 7f356bb)
