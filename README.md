@@ -25,9 +25,10 @@ partition.** The sources build one design: the top's 16 core-side counters
 clear on a full-strobe write and `ID` reads 0x48534D02 (interface
 specification, AXI4-Lite registers), and the repairs below hold. repair-r5
 laid out both levels from an empty build folder with the flow's own stages,
-in a clean clone; repair-r6 and repair-r7 laid out the top again in a clean
-clone beside repair-r5's partition, whose synthesis ran again and wrote the
-same netlist, so no later partition stage ran:
+in a clean clone; repair-r6 laid out the top again from its synthesis in a
+clean clone beside repair-r5's partition, whose synthesis ran again and
+wrote the same netlist, so no later partition stage ran; and repair-r7 ran
+the new heads pass and the final stage on repair-r6's build:
 - **`hsm_layer`: SIGNOFF PASS, 27 passed** (`lock` judged, `--record`,
   repair-r5): setup +5.4 ps (func SS), hold +5.8 ps (shift FF), 3,030.3 um2
   of cells, IR drop 0.20%, power 2.99 mW.
