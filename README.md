@@ -310,7 +310,7 @@ Open:
 | four-state reset check | pass | XCHECK PASS (own script) | repair-r7 | 8f6db50 |
 | routed wires against pins, top | pass | PASS (own script) | repair-r7 | 8f6db50 |
 | longest tie net, top | one tie cell a macro | 14.3 um routed, fanout 46 (request FIFO 2 write mask; 13 tie cells) | repair-r7 | 8f6db50 |
-| CI (`.ci/run`, clean clone, empty HOME) | pass | ci: 12 passed, 0 failed, 647 s on 8f6db50 beside the top's heads pass and final stage; later commits change records, documents and the scheduled-register list, none of them in CI | ci | 8f6db50 |
+| CI (`.ci/run`, clean clone, empty HOME) | pass | ci: 12 passed, 0 failed, 552 s on 78ce33c (647 s on 8f6db50 beside the top's heads pass and final stage); later commits change only the README | ci | 78ce33c |
 
 The own checks' failing demonstrations on repair-r7's files: 15 of 15
 refused at each level, and `pin-wires-selftest` refused (repair-r7's build
