@@ -528,8 +528,12 @@ Unmapped addresses, and writes to read-only registers, are answered with SLVERR
 and read data 0.
 
 Release 1.3 lets a write clear the top's counters (access RC below) and reads
-a new ``ID``. Nothing else changes at the ports. In release 1.2 the four RC
-counters are read-only, and a write to them is answered with SLVERR.
+a new ``ID``. It also changes the rules of the ``READ_LIMIT`` and
+``LINK_MASK`` rows of section Shared resources, of events without hits
+(section Hit store and the hit-store fill and join row) and of the requests
+paired with such an event (section Join). Release 1.2's rules are in the
+documents of its commit, 7f356bb. In release 1.2 the four RC counters are
+read-only, and a write to them is answered with SLVERR.
 
 .. list-table::
    :header-rows: 1
@@ -663,7 +667,7 @@ Shared resources
        uses the new value as described in the next two rows, and the link
        reset neither delays nor undoes it.
    * - ``LINK_MASK`` write while a link is inside an event
-     - 1.2, 1.3
+     - 1.3
      - The new mask acts from the second ``core_clk`` edge after the write
        completes. Which mask a header or trailer meets that reaches its FIFO
        head near that edge is free, as for a link reset (section Resets).
@@ -680,7 +684,7 @@ Shared resources
        the event ends at the first unmask with the hits that had left,
        without a flag, and the unmasked links take part from the next event.
    * - ``READ_LIMIT`` write during a join
-     - 1.2, 1.3
+     - 1.3
      - The join compares its reads with the register on every cycle, so the
        new limit applies to the join in progress, to reads issued from the
        second ``core_clk`` edge after the write completes. A join that has
@@ -756,7 +760,7 @@ Shared resources
      - 1.2, 1.3
      - Answered with SLVERR, and the counter is unchanged.
    * - hit-store fill and join
-     - 1.2, 1.3
+     - 1.3
      - Always on different buffers. An end marker that completes a fill while
        the other buffer still holds an unreleased event waits, and the
        buffers swap on the edge at which the join releases that event, also

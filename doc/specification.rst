@@ -1047,12 +1047,13 @@ Release 1.3 engineering change
 
 Release 1.3 lets a full-strobe write clear each of the top's 16 core-side
 counters and reads ``ID`` as 0x48534D02. The register and timing rules are
-in the Bonaire-HSM interface specification, section AXI4-Lite registers. The
-change is made as a functional ECO on the routed top of release 1.2, so that
-the partition and every existing cell, wire on M8 and M9, pin and clock path
-of the top keep their signed-off state.
+in the Bonaire-HSM interface specification, section AXI4-Lite registers.
+Release 1.3 is built from ``rtl/`` like every level, and both levels are
+laid out with the clear. The functional ECO on the routed top of release 1.2
+described below is kept outside the build and CI, and runs at commit
+40695fb.
 
-What is frozen and what may change:
+What the ECO froze and what it could change:
 
 .. list-table::
    :header-rows: 1
@@ -1061,9 +1062,10 @@ What is frozen and what may change:
    * - item
      - rule
    * - ``rtl/``, ``tb/``, ``constraints/`` and the flow of release 1.2
-     - unchanged, so that ``make`` rebuilds release 1.2's databases byte for
-       byte. The RTL and testbench changes are patches in ``eco/`` applied to
-       copies under ``build/bonaire_hsm_eco1/src``.
+     - unchanged at commit 40695fb, so that ``make`` rebuilt release 1.2's
+       databases byte for byte there. The ECO's RTL and testbench changes are
+       patches in ``eco/`` applied to copies under
+       ``build/bonaire_hsm_eco1/src``.
    * - partition ``hsm_layer``
      - untouched
    * - existing cells of the top
