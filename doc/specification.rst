@@ -639,11 +639,8 @@ repeaters shrank from 23 to 14 fF once routed again, and the pin that the
 trim read 0.8 ps off its offset was 37.1 ps early. The routed database
 therefore goes through closing passes after the mission-mode repair, each
 in a session of its own on a new extraction and each a stage with its own
-database: the trim twice more, so that each pin is measured on the routing
-of the routed trim and then on the routing of the first closing trim (in
-route-r8 result FIFO 2's read clock, 5.9 ps off plan after the first
-closing trim in its own view, landed 39 ps earlier once that trim's nets
-were routed again); then useful skew at the registers at SS (below); then
+database: the trim twice more, each in rounds (``flow/scripts/trim_rounds.sh``);
+then useful skew at the registers at SS (below); then
 setup at SS and hold at SS and FF in mission mode,
 and hold at SS, TT and FF in shift mode, one corner loaded; then hold at SS
 in shift mode once more (see below); then mission mode at SS twice. A pass
@@ -658,6 +655,21 @@ passes, repairing to 5 ps in their own view, read -7.8, -0.1 and -3.6 ps
 once their changes were routed. The routed repair's own hold
 pass at FF and its shift passes are not run at the top, since the closing
 passes repair the same paths at every corner after the last trim.
+
+A closing trim's round measures every scheduled pin at SS and FF on the
+extraction of its input. Where no pin is more than ``trim(accept)`` (10 ps)
+off, it changes nothing; otherwise it sizes the chains of the pins further
+off, an earlier trim's delay cells among them, and the next round measures
+the result on its own extraction. After at most ``trim(rounds)`` (4) rounds,
+and a measurement of the last one's output, the database that measured best
+goes on. A closing round neither moves a chain to another tap nor adds a
+delay cell, because the extracted nets have no node for the new pin: the
+stub and the new cell's input are timed without their wires. repair-r7's
+second closing trim, a single pass that did both, read every pin within 6.1
+ps in its own view; on the extraction of its output the pins were up to 36.6
+ps off. The four that had got a delay cell were 24.8 to 38.1 ps late. Chains
+that were only resized were up to 18.6 ps off, where a chain net routed
+again moved from M6 (19.8 fF) to M4 (9.6 fF).
 
 In shift, ``scan_en`` holds the ``cfg_clk`` gate open. OpenSTA passes no rising
 edge through an ICG whose SE or ENA is held at 1, so the flow's shift repair

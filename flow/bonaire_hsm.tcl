@@ -272,6 +272,13 @@ set trim(split_span) 60
 # buffer's delay at FF to its delay at SS, which the plan takes for the pins that carry no wire
 # of their own branch (specification, section Clock tree).
 set trim(ff_ratio) 0.6
+# A closing trim runs in rounds (flow/scripts/trim_rounds.sh), each measured at SS and FF on the
+# extraction of its input. A round changes nothing once no pin is further off than trim(accept)
+# ps, which leaves 5 ps of the 15 ps target to the passes after the trims (repair-r7: 1.5 to
+# 1.9 ps at SS from the second closing trim to the final files), and otherwise sizes the chains of
+# the pins further off. The best-measured database after at most trim(rounds) rounds goes on.
+set trim(accept) 10
+set trim(rounds) 4
 
 # routing, judged at global route before detailed routing starts
 set route(congestion_iterations) 50

@@ -175,7 +175,8 @@ endef
 # a list from a level's settings, read by tclsh
 settings_list = $(shell echo 'source flow/$(1).tcl; if {[info exists $(2)]} {puts $$$(2)}' | tclsh)
 
-# one closing pass after the routed repair, on a new extraction of its input: trim, or MODE:CORNER
+# one closing pass after the routed repair, on a new extraction of its input: trim (in rounds, each
+# on a new extraction: flow/scripts/trim_rounds.sh), or MODE:CORNER
 # with MODE electrical, func or shift; each pass is a stage of its own, with its stamp and database
 define close_pass
 build/$(1)/stamps/close$(2).md5: FORCE build/$(1)/$(4).odb
@@ -188,12 +189,9 @@ build/$(1)/7_4_close$(2).odb: build/$(1)/stamps/close$(2).md5
 	@$(call flow_env,$(1)) FLOW_ECO_IN=$(4) $(OPENROAD) -no_init -no_splash -exit flow/scripts/eco_extract.tcl \
 	  > build/$(1)/logs/close$(2).extract.log 2>&1 || { tail -20 build/$(1)/logs/close$(2).extract.log; exit 1; }
 ifeq ($(3),trim)
-	@$(call flow_env,$(1)) FLOW_TRIM_IN=$(4) FLOW_TRIM_OUT=7_4_close$(2) FLOW_TRIM_CORNER=FF $(OPENROAD) -no_init \
-	  -no_splash -exit flow/scripts/clock_trim.tcl > build/$(1)/logs/close$(2)_FF.log 2>&1 \
-	  || { tail -20 build/$(1)/logs/close$(2)_FF.log; exit 1; }
-	@$(call flow_env,$(1)) FLOW_TRIM_IN=$(4) FLOW_TRIM_OUT=7_4_close$(2) $(OPENROAD) -no_init -no_splash -exit \
-	  flow/scripts/clock_trim.tcl > build/$(1)/logs/close$(2).log 2>&1 || { tail -20 build/$(1)/logs/close$(2).log; exit 1; }
-	@grep -h "FLW-006[2-8]\|FLW-008[5-7]" build/$(1)/logs/close$(2).log || true
+	@$(call flow_env,$(1)) OPENROAD=$(OPENROAD) flow/scripts/trim_rounds.sh $(4) 7_4_close$(2) close$(2) \
+	  > build/$(1)/logs/close$(2).log 2>&1 || { tail -20 build/$(1)/logs/close$(2).log; exit 1; }
+	@grep -h "FLW-0144\|trim rounds" build/$(1)/logs/close$(2).log || true
 else
 	@$(call flow_env,$(1)) FLOW_SDC=constraints/$(1).$(if $(filter shift:%,$(3)),shift,func).sdc FLOW_CLOSE_IN=$(4) \
 	  FLOW_CLOSE_OUT=7_4_close$(2) FLOW_CLOSE_PASS=$(word 1,$(subst :, ,$(3))) FLOW_CLOSE_CORNER=$(word 2,$(subst :, ,$(3))) \
@@ -330,7 +328,7 @@ eco_inputs_hsm_layer := constraints/hsm_layer.shift.sdc
 eco_passes_bonaire_hsm := $(call settings_list,bonaire_hsm,eco(passes))
 eco_corners_bonaire_hsm := $(call settings_list,bonaire_hsm,eco(corners))
 eco_inputs_bonaire_hsm := constraints/bonaire_hsm.shift.sdc
-clock_trim_bonaire_hsm := flow/scripts/clock_trim.tcl flow/scripts/schedule.tcl flow/scripts/reroute.tcl \
+clock_trim_bonaire_hsm := flow/scripts/clock_trim.tcl flow/scripts/trim_rounds.sh flow/scripts/schedule.tcl flow/scripts/reroute.tcl \
   constraints/skew_schedule.tsv build/hsm_layer/views/hsm_layer_SS.clock build/hsm_layer/views/hsm_layer_FF.clock
 grt_inputs_bonaire_hsm := build/hsm_layer/views/hsm_layer_SS.clock build/hsm_layer/views/hsm_layer_FF.clock
 cts_inputs_bonaire_hsm := flow/scripts/schedule.tcl flow/scripts/rename_clock_nets.tcl constraints/skew_schedule.tsv $(partition_timing_views)

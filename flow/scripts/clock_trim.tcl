@@ -38,6 +38,16 @@ set ::schedule_full_update 1
 set ::trim_index 0
 set ::idle_delays {}
 set tag trim_$source
+# A closing trim round (flow/scripts/trim_rounds.sh) gives FLOW_TRIM_ACCEPT in ps: the session
+# first measures every pin at both corners on the extraction of its input, changes nothing where
+# no pin is further off than that, and otherwise trims only the pins further off, since every
+# chain that a trim changes is routed again and may land on other layers than the ones it was
+# timed on. FLOW_TRIM_MEASURE=1 measures at SS in the same way and changes nothing.
+set accept [expr {[info exists ::env(FLOW_TRIM_ACCEPT)] ? $::env(FLOW_TRIM_ACCEPT) : ""}]
+set measure_ss [expr {[info exists ::env(FLOW_TRIM_MEASURE)] && $::env(FLOW_TRIM_MEASURE) eq "1"}]
+if {($accept ne "" || $measure_ss) && ($measure_only || !$routed)} {
+  utl::error FLW 143 "clock trim: a closing round measures at $slow on a routed database, not at $scene on $source"
+}
 
 # clock of a scheduled pin: the one that arrives there, or at a forwarded clock's port its own
 proc arriving_clock {pin} {
@@ -71,6 +81,7 @@ proc arriving_clock {pin} {
 }
 
 # buffers from a scheduled pin back to its tap: the offset buffer or port buffer, then the chain
+# with the delay cells of earlier trims
 proc trim_cells {measured} {
   set block [ord::get_db_block]
   if {[string first / $measured] < 0} {
@@ -84,7 +95,7 @@ proc trim_cells {measured} {
     if {$driver eq ""} break
     set inst [$driver getInst]
     set name [$inst getName]
-    if {[llength $cells] && ![string match clock_chain_* $name]} break
+    if {[llength $cells] && ![regexp {^clock_(chain|trim)_} $name]} break
     if {![string match clock_shape_* $name]} {
       lappend cells $inst
     }
@@ -244,7 +255,17 @@ proc size_trim_cells {measured scene clock target} {
   set changes {}
   foreach cell [lrange [trim_cells $measured] 0 [expr {$cts(trim_depth) - 1}]] {
     set master [$cell getMaster]
-    foreach name $cts(offset_masters) {
+    # an earlier trim's delay cell may also become a buffer
+    set masters $cts(offset_masters)
+    if {[string match clock_trim_* [$cell getName]]} {
+      set masters $cts(trim_delay_cells)
+      foreach name $cts(offset_masters) {
+        if {$name ni $masters} {
+          lappend masters $name
+        }
+      }
+    }
+    foreach name $masters {
       $cell swapMaster [[ord::get_db] findMaster $name]
       set trial [joint_errors $measured $scene $clock $target]
       if {[joint_cost $trial] < [joint_cost $errors]} {
@@ -368,6 +389,66 @@ foreach {pattern offset} [corner_schedule $cts(schedule) $scene] {
   }
 }
 
+# The FF session's errors, which the SS session trims against as well
+set fast_errors {}
+set fast_file $build/reports/${tag}_$fast.tsv
+if {!$measure_only} {
+  if {![file exists $fast_file]} {
+    utl::error FLW 88 "clock trim: no $fast errors at $fast_file; the $fast session runs first"
+  }
+  set handle [open $fast_file]
+  gets $handle
+  while {[gets $handle line] >= 0} {
+    lassign [split $line "\t"] pin -> -> error
+    dict set fast_errors $pin $error
+  }
+  close $handle
+}
+
+# target arrival of a scheduled pin: the mean plus its offset, where a partition's clock pin aims
+# its registers at the mean; returns the target and the offset
+proc pin_target {measured offset mean} {
+  if {[string first / $measured] >= 0} {
+    set master [[[[ord::get_db_block] findITerm $measured] getInst] getMaster]
+    if {[$master isBlock] && [info exists ::block_insertion([$master getName])]} {
+      set offset [format %.1f [expr {-$::block_insertion([$master getName])}]]
+    }
+  }
+  return [list [expr {$mean + $offset}] $offset]
+}
+
+# A closing round's measurement of every pin before any change: the larger magnitude of its SS
+# error and of its FF error as the FF session measured it on the same extraction.
+if {$accept ne "" || $measure_ss} {
+  sta::worst_slack_cmd max
+  set mean [flat_register_mean $scene]
+  set worst 0.0
+  set worst_pin ""
+  foreach {measured offset} $entries {
+    lassign [pin_target $measured $offset $mean] target
+    set clock [arriving_clock [sta_pin $measured]]
+    set error [pin_error $measured $scene $clock $target]
+    if {![dict exists $fast_errors $measured]} {
+      utl::error FLW 89 "clock trim: no $fast error of $measured in $fast_file"
+    }
+    set cost [joint_cost [list $error [dict get $fast_errors $measured]]]
+    if {$cost > $worst} {
+      set worst $cost
+      set worst_pin $measured
+    }
+  }
+  set accepted [expr {$measure_ss || $worst <= $accept}]
+  set handle [open $build/reports/$tag.worst w]
+  puts $handle "worst_ps\tpin\taccepted"
+  puts $handle [format "%.1f\t%s\t%d" $worst $worst_pin $accepted]
+  close $handle
+  utl::info FLW 144 [format "clock trim round on %s: worst pin %s %.1f ps off at %s or %s on its extraction%s" \
+    $source $worst_pin $worst $slow $fast [expr {$accepted ? ", no change" : ", trimmed beyond $accept ps"}]]
+  if {$accepted} {
+    exit
+  }
+}
+
 set before [placement_snapshot]
 if {$routed && !$measure_only} {
   global_route -start_incremental
@@ -474,22 +555,6 @@ foreach split $splits {
   lassign [split_leaf {*}$split] -> old new
   lappend split_nets $old $new
 }
-# The FF session's errors, which the SS session trims against as well
-set fast_errors {}
-set fast_file $build/reports/${tag}_$fast.tsv
-if {!$measure_only} {
-  if {![file exists $fast_file]} {
-    utl::error FLW 88 "clock trim: no $fast errors at $fast_file; the $fast session runs first"
-  }
-  set handle [open $fast_file]
-  gets $handle
-  while {[gets $handle line] >= 0} {
-    lassign [split $line "\t"] pin -> -> error
-    dict set fast_errors $pin $error
-  }
-  close $handle
-}
-
 # Size the buffers nearest each pin that is off its offset at either corner by more than the
 # tolerance, aiming at no error at both, and where sizing cannot reach, move its chain to
 # another tap.
@@ -499,14 +564,7 @@ set rows {}
 set moved_nets {}
 foreach {measured offset} $entries {
   set clock [arriving_clock [sta_pin $measured]]
-  # a partition's clock pin aims its registers at the mean
-  if {[string first / $measured] >= 0} {
-    set master [[[$block findITerm $measured] getInst] getMaster]
-    if {[$master isBlock] && [info exists ::block_insertion([$master getName])]} {
-      set offset [format %.1f [expr {-$::block_insertion([$master getName])}]]
-    }
-  }
-  set target [expr {$mean + $offset}]
+  lassign [pin_target $measured $offset $mean] target offset
   set error [pin_error $measured $scene $clock $target]
   set ::pin_slow_error $error
   set ::pin_fast_error ""
@@ -518,9 +576,12 @@ foreach {measured offset} $entries {
   set errors [joint_errors $measured $scene $clock $target]
   set first $errors
   set changes {}
-  if {$routed && !$measure_only && [joint_cost $errors] > $cts(trim_tolerance)} {
+  if {$routed && !$measure_only && [joint_cost $errors] > ($accept ne "" ? $accept : $cts(trim_tolerance))} {
     lassign [size_trim_cells $measured $scene $clock $target] errors changes
-    if {[joint_cost $errors] > $cts(trim_tolerance)} {
+    # A closing round only sizes: a moved chain's new stub and a new delay cell's input are timed
+    # without their wires (the extracted nets have no node for the new pin), and in repair-r7's
+    # second closing trim the four pins that got a delay cell landed 24.8 to 38.1 ps late.
+    if {$accept eq "" && [joint_cost $errors] > $cts(trim_tolerance)} {
       set moved [move_tap $measured $scene $clock $target]
       if {[llength $moved]} {
         lappend moved_nets {*}$moved
@@ -533,7 +594,7 @@ foreach {measured offset} $entries {
     # buffer on a light load is hardly slower: the cfg_clk gate's offset buffer gained 1 ps from
     # BUFx4 to BUFx2.
     set cell [lindex [trim_cells $measured] 0]
-    while {[joint_cost $errors] > $cts(trim_tolerance) && max([lindex $errors 0], [lindex $errors 1]) < 0 &&
+    while {$accept eq "" && [joint_cost $errors] > $cts(trim_tolerance) && max([lindex $errors 0], [lindex $errors 1]) < 0 &&
         [llength $changes] < 8} {
       set delay [insert_delay $cell [lindex $cts(trim_delay_cells) 0] [incr ::trim_index]]
       set best ""
