@@ -667,9 +667,10 @@ delay cell, because the extracted nets have no node for the new pin: the
 stub and the new cell's input are timed without their wires. repair-r7's
 second closing trim, a single pass that did both, read every pin within 6.1
 ps in its own view; on the extraction of its output the pins were up to 36.6
-ps off. The four that had got a delay cell were 24.8 to 38.1 ps late. Chains
+ps off. The four that had got a delay cell were 23.0 to 36.6 ps late. Chains
 that were only resized were up to 18.6 ps off, where a chain net routed
-again moved from M6 (19.8 fF) to M4 (9.6 fF).
+again moved from M6 (19.8 fF) to M4 (9.6 fF). With the rounds, release-r7's
+final files put every scheduled pin within 10.5 ps at SS and 12.9 ps at FF.
 
 In shift, ``scan_en`` holds the ``cfg_clk`` gate open. OpenSTA passes no rising
 edge through an ICG whose SE or ENA is held at 1, so the flow's shift repair

@@ -491,6 +491,26 @@ the macros' typical-only timing view are estimates.
      - 0
      - 5,370.3
      - 8f6db50
+   * - trim-r1
+     - ``bonaire_hsm``
+     - the closing trim in rounds as close pass 2 on repair-r7's close pass 1: the best round's output 13.7 ps off plan at worst in the trim's measurement (36.6 ps for repair-r7's close pass 2 measured the same way); no later stage
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0
+     - not recorded
+     - 9797285
+   * - release-r7
+     - both
+     - both levels from an empty build folder under the release bars, and the hand-off: ``hsm_layer`` SIGNOFF PASS (28); ``bonaire_hsm`` SIGNOFF FAIL (29 passed, ``slack``); own checks 13 of 14 with release-r7's scheduled registers (flat func setup at SS -12.8 ps), the skew schedule met
+     - -3.4
+     - -3.4
+     - +10.0
+     - 0
+     - 0
+     - 5,363.7 (top); 3,030.3 (partition)
+     - 9797285
 
 Records: ``place-r1.rst`` (first placement of both levels), ``bench-r1.rst``
 (the workload against the join's throughput), ``mutants-r1.rst`` (mutants and
@@ -531,7 +551,9 @@ against pins on release 1.1's and 1.2's databases) and ``eco-r1.rst``
 (release 1.3's ECO, eco-r1 to eco-r5) and ``skewreg-r1.rst`` (the useful-skew
 registers in the skew schedule, on release-r6's files) and ``bench-r2.rst``
 (the repairs' cases and mutants-r4) and ``repair-r1.rst`` (both levels laid
-out with the repairs, repair-r1 to repair-r7).
+out with the repairs, repair-r1 to repair-r7) and ``release-r7.rst`` (the
+cause of repair-r7's skew-schedule miss, trim-r1 and release-r7, release
+1.3 from an empty build folder).
 route-r5c is recorded in ``route-r5.rst``.
 
 signoff-r2 ran on a partition database built with commit 4893c7e. Later

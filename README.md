@@ -8,7 +8,7 @@ joins them with the road requests of the pattern-match neighbor into
 road-tagged hits for the track fitter. It is built in ASAP7 at a 1.12224 GHz
 core clock, with 16 memory macros.
 
-![bonaire_hsm as routed in repair-r7: the four partitions along the south edge, the hit-store macros above them, and at each edge the four FIFOs as a block of two columns by two rows in the hit-store band](runs/bonaire_hsm_final.png)
+![bonaire_hsm as routed in release-r7: the four partitions along the south edge, the hit-store macros above them, and at each edge the four FIFOs as a block of two columns by two rows in the hit-store band](runs/bonaire_hsm_final.png)
 
 The specification is in `doc/`: the plan with its floorplan, clocking and
 budgets (`doc/specification.rst`), the ports, words and registers
@@ -18,36 +18,58 @@ protocol models (`doc/protocol_models.rst`) and the integration notes
 
 ## Status
 
-**Both levels are laid out again with release 1.3's counter clear in the RTL
-and four repairs, and both are signed off: the partition by run repair-r5
-(commit c3b3e3e), the top by run repair-r7 (commit 8f6db50), on repair-r5's
-partition.** The sources build one design: the top's 16 core-side counters
-clear on a full-strobe write and `ID` reads 0x48534D02 (interface
-specification, AXI4-Lite registers), and the repairs below hold. repair-r5
-laid out both levels from an empty build folder with the flow's own stages,
-in a clean clone; repair-r6 laid out the top again from its synthesis in a
-clean clone beside repair-r5's partition, whose synthesis ran again and
-wrote the same netlist, so no later partition stage ran; and repair-r7 ran
-the new heads pass and the final stage on repair-r6's build:
-- **`hsm_layer`: SIGNOFF PASS, 27 passed** (`lock` judged, `--record`,
-  repair-r5): setup +5.4 ps (func SS), hold +5.8 ps (shift FF), 3,030.3 um2
-  of cells, IR drop 0.20%, power 2.99 mW.
-- **`bonaire_hsm`: SIGNOFF PASS, 29 passed** (`lock` judged, `--record`,
-  repair-r7): setup +10.2 ps (func SS), hold +10.0 ps (FF), 5,370.3 um2 of
-  cells, power 136.71 mW and IR drop 1.17% / 1.04% (estimates), `core_clk`
-  port skew 29.2 ps at SS against 44.6, DRC and LVS clean, and the register
-  comparison against the RTL (`rtl`) proved whole.
-- Own checks 12 of 14 on the flow's final files of repair-r7 (equal to
-  sign-off's export at both levels): flat timing in both modes (shift hold
-  at FF +4.7 ps), scan shift of both levels, reset X-check, cell mix and
-  routed wires against pins pass; the skew schedule misses at SS (38.1 ps,
-  hit store 0's second buffer) and at FF (17.5 ps, hit store 2's first
-  buffer) against 15, and is pending.
-- Failing demonstrations on repair-r7's files (with repair-r5's
-  partition): `make -f scripts/checks.mk own-checks-selftest` refused 15 of
-  15 at the partition level, and 15 of 15 with `SELFTEST_LEVEL=bonaire_hsm
-  SELFTEST_CUT_CHAIN=19`, whose cut of the top's own chain 19 gave SCAN
-  FAIL; the swapped pin pair of `pin-wires-selftest` was refused.
+**Release 1.3 was built from an empty build folder in one run, release-r7
+(`make signoff SIGNOFF_FLAGS=--release; make handoff` in a clean clone of
+commit 9797285), and is not signed off: the top misses setup by 3.4 ps at
+func SS, and flat timing misses func SS setup by 12.8 ps.** The sources
+build one design with release 1.3's counter clear in the RTL (interface
+specification, AXI4-Lite registers) and the repairs below. release-r7 took
+201 minutes to both layouts, 229 to the end of sign-off and 11 more for the
+hand-off:
+- **`hsm_layer`: SIGNOFF PASS, 28 passed** under the release bars (`lock`
+  and `record` judged): setup +5.4 ps (func SS), hold +5.8 ps (shift FF),
+  3,030.3 um2 of cells, IR drop 0.20%, power 2.99 mW. Its final netlist and
+  DEF are byte for byte repair-r5's.
+- **`bonaire_hsm`: SIGNOFF FAIL, 29 passed, `slack` failed**: setup
+  -3.4 ps at func SS on one endpoint of 13,347 (`u_join_engine0`'s read
+  pointer to `tag_errors[15]`), +99.7 / +142.4 ps at TT / FF; hold +10.0 ps
+  (FF); 5,363.7 um2 of cells; power 136.73 mW and IR drop 1.17%
+  (estimates); `core_clk` port skew 36.9 ps against 44.6; DRC and LVS clean;
+  `lock`, `record`, `rtl` and `clocks` passed. The last closing pass at SS
+  read +2.8 ps before its repair and aimed at 15 ps in its own view; the
+  routing of its changes took the rest. The locked pending list holds no
+  row for it.
+- Own checks 13 of 14 on the flow's final files: the skew schedule now
+  passes (scheduled pins 10.5 ps off plan at SS, 12.9 ps at FF, against 15;
+  the 42 scheduled registers within 8.3 / 0.0 ps), with the scheduled
+  registers of release-r7 in `flow/skew_registers.tsv` (written from its
+  build by `make -f scripts/checks.mk skew-registers`; the run itself read
+  repair-r7's list, and failed on 50 scheduled registers whose clock
+  paths changed). Flat
+  timing misses func setup at SS by 12.8 ps, from `scan_in[15]` to partition
+  3's chain head: four of the path's hold buffers at the top come from the
+  heads pass, which holds shift hold at FF with 140 ps at the chain heads;
+  a closing pass's view of those scan inputs, with the top's constraints,
+  read +17.9 ps on the heads pass's database. Flat shift hold is +22.0 /
+  +8.1 ps at SS / FF. Scan shift of both levels, reset X-check, cell mix and
+  routed wires against pins pass.
+- `make handoff` built the views of both levels at 9797285 with the tree
+  clean, and its 12 SDC checks give the project SDC's slack; its
+  scheduled-register table is repair-r7's list, so the hand-off's
+  `bonaire_hsm.skew_registers.tsv` is out of date until `make handoff` runs
+  again at a commit with release-r7's list. The failing demonstrations of
+  the own checks were not run on release-r7's files.
+
+The closing clock trims now run in rounds on their own extraction (run
+record release-r7, sections on the cause and trim-r1). repair-r7's second
+closing trim read every scheduled pin within 6.1 ps in its own view, and
+its output's extraction put them up to 36.6 ps off: a new delay cell's input
+has no node in the extracted net, and a resized chain's nets were routed
+again on other layers (M6 at 19.8 fF to M4 at 9.6 fF). Each round measures
+the pins at SS and FF on the extraction of its input, only sizes, and the
+best-measured database goes on; release-r7's two closing trims ended at
+13.9 and 13.1 ps in their own measurement, and the final files at 10.5 /
+12.9 ps.
 
 Three changes to the top's flow since repair-r5, each from one of its
 misses (run record repair-r1, sections repair-r6 and repair-r7):
@@ -95,8 +117,10 @@ Release 1.3's ECO on release 1.2's routed top is no longer used; its
 scripts, patches and configuration stay in the tree outside the build and
 CI, and run at commit 40695fb (section Test command). Its development run
 eco-r5 gave SIGNOFF PASS at `bonaire_hsm-eco1` without the release bars; its
-release run was never made. The integration notes and the hand-off tables
-in `doc/` still give release 1.2's figures (release-r6).
+release run was never made. The generated tables of the integration notes
+(`doc/integration_tables.rst`) and the skew schedule (`doc/skew_schedule.rst`)
+are written from release-r7; the integration notes' own text still gives
+release 1.2's figures (release-r6).
 
 **Release 1.2 is commit 7f356bb**, rebuilt from an empty build folder and
 signed off under the release bars at both levels by run release-r6. The
@@ -124,7 +148,7 @@ Earlier runs of release 1.2:
 
 The project's own checks pass 12 of 13; the miss is the skew schedule at SS
 (hit store 3's first buffer 25.5 ps and result FIFO 3 21.0 ps late, against
-15 ps), in `signoff/pending` with its five attempts. Their 13 failing
+15 ps), listed then in `signoff/pending` with its five attempts. Their 13 failing
 demonstrations were all refused on release-r6's files. The records are
 runs/release-r4.rst (release-r4 to release-r6, with a table against
 release-r3), runs/route-r11.rst and runs/pinwires-r1.rst.
@@ -158,8 +182,8 @@ Die outlines, as built:
 
 | level | die (um) | area (um2) | goal | run |
 |---|---|---|---|---|
-| `hsm_layer` | 85.86 x 57.24 (fixed) | 4,914.6 | 4,865 to 4,915 | release-r6, repair-r5 |
-| `bonaire_hsm` | 378.00 x 117.99 | 44,600.2 | at most 45,400 | release-r6, repair-r5, repair-r7 |
+| `hsm_layer` | 85.86 x 57.24 (fixed) | 4,914.6 | 4,865 to 4,915 | release-r6, repair-r5, release-r7 |
+| `bonaire_hsm` | 378.00 x 117.99 | 44,600.2 | at most 45,400 | release-r6, repair-r5, repair-r7, release-r7 |
 | `bonaire_hsm`, release 1.1 | 378.00 x 144.45 | 54,602.1 | at most 54,603 (release 1.1's lock) | release-r3 |
 
 **Release 1.1 is commit fe6ac46** (run release-r3) and **release 1.0 is
@@ -231,25 +255,29 @@ Closed in release 1.2 (release-r6):
   and `make pictures` copies them into `runs/`.
 
 Open:
-- Skew schedule on repair-r7: at SS hit store 0's second buffer 98.3 ps
-  before the mean (planned -80), hit stores 1 and 2 at -48.1 and -41.9, and
-  result FIFO 0 at +15.6 (planned -20), 38.1 ps off plan at worst; at FF
-  17.5 ps (hit store 2's first buffer), against 15. The flow's last trim
-  read every pin within 6.1 ps (SS) and 12.0 ps (FF) of plan in its own
-  view. The four pins whose chains got a kit delay cell (HB1xp67, HB2xp67)
-  in that trim land 24.8 to 38.1 ps late at SS; the trim times a new cell
-  without its wires, which is the likely cause, not yet tested. Pending
-  with its attempts (repair-r5 missed by 20.7 ps, release 1.2
-  by 25.5 ps).
-- The closing shift passes' margins at the chain heads are fixed numbers per
-  corner, while flat timing's reference moves between layouts (route-r6:
-  35.6 ps needed at FF; repair-r6: 138.5 ps); the heads pass now gives FF
-  140 ps, and a layout whose reference moves further would miss again.
+- Top setup at func SS on release-r7: -3.4 ps at `tag_errors[15]` from
+  `u_join_engine0`'s read pointer, one endpoint; sign-off `slack` fails,
+  and the locked pending list allows no row for it. A closing setup pass
+  repaired to 15 ps in its own view from +2.8 ps, and the routing of its
+  changes gave the margin back. Not mended; a new layout is needed.
+- Flat timing on release-r7: func setup at SS -12.8 ps from `scan_in[15]`
+  to partition 3's chain head, through four hold buffers of the heads pass.
+  The closing shift passes' margins at the chain heads are fixed numbers per
+  corner (the heads pass gives FF 140 ps), while flat timing's reference
+  moves between layouts (route-r6: 35.6 ps needed at FF; repair-r6:
+  138.5 ps); here the margin went past what the func setup of those inputs
+  leaves.
+- Skew schedule, met on release-r7 (10.5 / 12.9 ps): partition 3's chain
+  alternated between two sets of sizes in the trim rounds of trim-r1, each
+  landing 14 to 24 ps off once routed, since the router's layers follow the
+  sizes; two pins' SS and FF errors differ by 11 to 20 ps, which sizing
+  cannot close; and the pins' targets move with the register mean, which
+  the four partition pins move.
 - The useful-skew pass bounds only port registers; with its 52 scheduled
   registers the `core_clk` skew is 93.7 ps at SS, inside 100.
-- No release run of the repaired layout has been made, and `make handoff`
-  has not been run on it; the integration notes and hand-off tables in
-  `doc/` give release 1.2's figures (release-r6).
+- The integration notes' text gives release 1.2's figures (release-r6);
+  their generated tables give release-r7's. The hand-off's scheduled-register
+  table is repair-r7's list (see Status).
 - The locked bench cannot check the counter clear's cycle-exact rows (a
   clear and a count on one edge, a read one `cfg_clk_out` cycle before or
   after, back-to-back clears, a clear on the first edge after a core reset,
@@ -277,44 +305,44 @@ Open:
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| sign-off, `hsm_layer` | SIGNOFF PASS | SIGNOFF PASS, 27 passed, `lock` judged, figures recorded | repair-r5 | c3b3e3e |
-| setup slack, `hsm_layer`, every mode and corner | 0 | +5.4 ps (func SS) | repair-r5 | c3b3e3e |
-| hold slack, `hsm_layer`, every mode and corner | 0 | +5.8 ps (shift FF); +8.2 ps in func | repair-r5 | c3b3e3e |
-| `core_clk` insertion inside `hsm_layer` | plan 250 ps | 121.4 ps mean at SS (flow/scripts/partition_clock.tcl) | repair-r5 | c3b3e3e |
-| hold-buffer area, `hsm_layer` | 8% | 170.3 um2, 5.62% (own script) | repair-r5 | c3b3e3e |
-| SLVT share, `hsm_layer` | 32% | 8.83% (own script) | repair-r5 | c3b3e3e |
-| static IR drop inside `hsm_layer` | 1% | 0.20% | repair-r5 | c3b3e3e |
-| partition outline | fixed, 58% | 85.86 x 57.24 um (4,914.6 um2); 66.2% routed | repair-r5 | c3b3e3e |
-| partition cells at synthesis | planned 18,000 | 17,974 | repair-r5 | c3b3e3e |
-| partition scan shift, four chains | pass | SCAN PASS, 3,406 flops, 1,166 shift cycles (own script) | repair-r5 | c3b3e3e |
-| top's own cells at synthesis | locked plan 26,000; `size` allows 39,000 | 30,685 (`size` passed) | repair-r7 | 8f6db50 |
-| sign-off, `bonaire_hsm` | SIGNOFF PASS | SIGNOFF PASS, 29 passed, `lock` judged, figures recorded | repair-r7 | 8f6db50 |
-| top die area | at most 45,400 um2 | 44,600.2 um2 (378.00 x 117.99 um) | repair-r7 | 8f6db50 |
-| setup slack, `bonaire_hsm`, every mode and corner | 0 | +10.2 ps (func SS) | repair-r7 | 8f6db50 |
-| hold slack, `bonaire_hsm`, every mode and corner | 0 | +10.0 ps (func and shift FF); +26.3 / +16.2 ps at SS / TT | repair-r7 | 8f6db50 |
-| `core_clk` port skew, top | 44.6 ps | 29.2 ps at SS, 20.5 at TT, 15.5 at FF (sign-off `clocks`) | repair-r7 | 8f6db50 |
-| clock slew at register clock pins, top | 60 ps | 50.7 ps at TT | repair-r7 | 8f6db50 |
-| max slew, top | 0.32 ns | 0.299 ns at SS | repair-r7 | 8f6db50 |
-| hold-buffer area, top, routed | 10% | 185.1 um2, 3.45% (own script) | repair-r7 | 8f6db50 |
-| SLVT share, top, routed | 32% | 12.44% (own script) | repair-r7 | 8f6db50 |
-| scheduled clock pins against plan, top | 15 ps at SS and FF | **missed**: 38.1 ps at SS (hit store 0's second buffer), 17.5 ps at FF (hit store 2's first buffer) (own script) | repair-r7 | 8f6db50 |
-| join occupancy (`bench_event_cycles`) | 1,122 cycles | 1,048 (1,098 at most in `over_envelope`) | repair-r7 | 8f6db50 |
-| mutants caught, all / control (top) | 85% / 70% | 29 of 30 / 19 of 20 | repair-r7 | 8f6db50 |
-| mutants caught, all / control (partition) | 85% / 70% | 30 of 30 / 19 of 20 | repair-r5 | c3b3e3e |
-| line and branch coverage | 100% | 100% / 100% at both levels | repair-r5 | c3b3e3e |
-| setup and hold at the top, flat timing | no violation | func setup +4.5 ps and hold +22.0 ps at SS, hold +8.1 ps at FF; shift hold +22.0 / +4.7 ps at SS / FF (own script) | repair-r7 | 8f6db50 |
-| top scan shift, 20 chains | pass | SCAN PASS, 19,341 flops, 2,103 shift cycles (own script) | repair-r7 | 8f6db50 |
-| `core_clk` skew across the hierarchy | 100 ps | unscheduled registers 65.7 ps at SS and 44.1 ps at FF; the 52 scheduled registers within 10.0 / 0.0 ps of their offsets (93.7 / 57.7 ps counted with them) | repair-r7 | 8f6db50 |
-| insertion from the top ports, `core_clk` / `cfg_clk` | 595 / 714 ps | 432.6 / 361.9 ps at SS (own script) | repair-r7 | 8f6db50 |
-| static IR drop per rail at the top | 2% | 1.17% (VDD), 1.04% (VSS) (estimate: typical-only macro views) | repair-r7 | 8f6db50 |
-| four-state reset check | pass | XCHECK PASS (own script) | repair-r7 | 8f6db50 |
-| routed wires against pins, top | pass | PASS (own script) | repair-r7 | 8f6db50 |
-| longest tie net, top | one tie cell a macro | 14.3 um routed, fanout 46 (request FIFO 2 write mask; 13 tie cells) | repair-r7 | 8f6db50 |
-| CI (`.ci/run`, clean clone, empty HOME) | pass | ci: 12 passed, 0 failed, 552 s on 78ce33c (647 s on 8f6db50 beside the top's heads pass and final stage); later commits change only the README | ci | 78ce33c |
+| sign-off, `hsm_layer` | SIGNOFF PASS | SIGNOFF PASS, 28 passed, release bars, `lock` and `record` judged | release-r7 | 9797285 |
+| setup slack, `hsm_layer`, every mode and corner | 0 | +5.4 ps (func SS) | release-r7 | 9797285 |
+| hold slack, `hsm_layer`, every mode and corner | 0 | +5.8 ps (shift FF); +8.2 ps in func | release-r7 | 9797285 |
+| `core_clk` insertion inside `hsm_layer` | plan 250 ps | 121.4 ps mean at SS (sign-off's clock arrival) | release-r7 | 9797285 |
+| hold-buffer area, `hsm_layer` | 8% | 170.3 um2, 5.62% (own script) | release-r7 | 9797285 |
+| SLVT share, `hsm_layer` | 32% | 8.83% (own script) | release-r7 | 9797285 |
+| static IR drop inside `hsm_layer` | 1% | 0.20% | release-r7 | 9797285 |
+| partition outline | fixed, 58% | 85.86 x 57.24 um (4,914.6 um2); 66.2% routed | release-r7 | 9797285 |
+| partition cells at synthesis | planned 18,000 | 17,974 | release-r7 | 9797285 |
+| partition scan shift, four chains | pass | SCAN PASS, 3,406 flops, 1,166 shift cycles (own script) | release-r7 | 9797285 |
+| top's own cells at synthesis | locked plan 26,000; `size` allows 39,000 | 30,685 (`size` passed) | release-r7 | 9797285 |
+| sign-off, `bonaire_hsm` | SIGNOFF PASS | **SIGNOFF FAIL**, 29 passed, `slack` failed (release bars, `lock` and `record` judged) | release-r7 | 9797285 |
+| top die area | at most 45,400 um2 | 44,600.2 um2 (378.00 x 117.99 um) | release-r7 | 9797285 |
+| setup slack, `bonaire_hsm`, every mode and corner | 0 | **missed**: -3.4 ps (func SS, one endpoint); +99.7 / +142.4 ps at TT / FF | release-r7 | 9797285 |
+| hold slack, `bonaire_hsm`, every mode and corner | 0 | +10.0 ps (func and shift FF); +28.9 / +16.6 ps at SS / TT | release-r7 | 9797285 |
+| `core_clk` port skew, top | 44.6 ps | 36.9 ps at SS (sign-off `clocks`) | release-r7 | 9797285 |
+| clock slew at register clock pins, top | 60 ps | 50.7 ps | release-r7 | 9797285 |
+| max slew, top | 0.32 ns | `electrical` passed, 13 of 13 | release-r7 | 9797285 |
+| hold-buffer area, top, routed | 10% | 178.6 um2, 3.33% (own script) | release-r7 | 9797285 |
+| SLVT share, top, routed | 32% | 12.48% (own script) | release-r7 | 9797285 |
+| scheduled clock pins against plan, top | 15 ps at SS and FF | 10.5 ps at SS (hit store 1's first buffer), 12.9 ps at FF (hit store 3's second buffer) (own script) | release-r7 | 9797285 |
+| join occupancy (`bench_event_cycles`) | 1,122 cycles | 1,048 (1,098 at most in `over_envelope`) | release-r7 | 9797285 |
+| mutants caught, all / control (top) | 85% / 70% | 29 of 30 / 19 of 20 | release-r7 | 9797285 |
+| mutants caught, all / control (partition) | 85% / 70% | 30 of 30 / 19 of 20 | release-r7 | 9797285 |
+| line and branch coverage | 100% | 100% / 100% at both levels | release-r7 | 9797285 |
+| setup and hold at the top, flat timing | no violation | **missed**: func setup -12.8 ps at SS (`scan_in[15]` to partition 3's chain head); func hold +22.0 / +8.1 ps at SS / FF; shift hold +22.0 / +8.1 ps (own script) | release-r7 | 9797285 |
+| top scan shift, 20 chains | pass | SCAN PASS, 19,341 flops, 2,103 shift cycles (own script) | release-r7 | 9797285 |
+| `core_clk` skew across the hierarchy | 100 ps | unscheduled registers 53.7 ps at SS and 56.4 ps at FF; the 42 scheduled registers within 8.3 / 0.0 ps of their offsets (89.9 / 64.7 ps counted with them) | release-r7 | 9797285 (release-r7's register list) |
+| insertion from the top ports, `core_clk` / `cfg_clk` | 595 / 714 ps | 438.4 / 355.7 ps at SS (own script) | release-r7 | 9797285 |
+| static IR drop per rail at the top | 2% | 1.17% at worst (estimate: typical-only macro views) | release-r7 | 9797285 |
+| four-state reset check | pass | XCHECK PASS (own script) | release-r7 | 9797285 |
+| routed wires against pins, top | pass | PASS, 40,607 nets (own script) | release-r7 | 9797285 |
+| longest tie net, top | one tie cell a macro | 14.3 um routed, fanout 46 (request FIFO 2 write mask; 13 tie cells); not measured on release-r7 | repair-r7 | 8f6db50 |
+| CI (`.ci/run`, clean clone, empty HOME) | pass | ci: 12 passed, 0 failed, 609 s on 9797285 beside release-r7; later commits change documents, records and the scheduled-register list | ci | 9797285 |
 
-The own checks' failing demonstrations on repair-r7's files: 15 of 15
-refused at each level, and `pin-wires-selftest` refused (repair-r7's build
-of 8f6db50, with the scheduled-register list committed in 2aa09b0).
+The own checks' failing demonstrations were last run on repair-r7's files
+(15 of 15 refused at each level, and `pin-wires-selftest` refused), not on
+release-r7's.
 
 Figures at the top rest on the macros' typical-only view with a 10%
 derate, so they are estimates. Release 1.2's figures (release-r6, 7f356bb)
@@ -334,7 +362,7 @@ blocks' arrangement and orientations, the outer channel, the gap of finding
 A1, the port rows) and their failing demonstration (layer 0's hit stores at
 release 1.1's place, `tests/cases/top_plan_a1_gap.tcl`),
 `signoff run --early` on the placed partition and the synthesized top, and
-the four-state reset check. It took 647 s in a clean clone of commit 8f6db50
+the four-state reset check. It took 609 s in a clean clone of commit 9797285
 with an empty HOME, beside a layout run, and ends with `ci: 12 passed, 0
 failed`.
 
