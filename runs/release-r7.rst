@@ -230,5 +230,16 @@ Results:
   both modes: +22.0 ps at SS, +8.1 ps at FF.
 - ``make handoff`` built both levels' views at 9797285 with the tree
   clean; its 12 SDC checks give the project SDC's slack. Its
-  scheduled-register table is repair-r7's list.
-- The own checks' failing demonstrations were not run on these files.
+  scheduled-register table was repair-r7's list, so ``make handoff`` ran
+  again in a clean clone of fac38f8 (release-r7's list) on the same build:
+  the SDC, netlists, tables and the top's LEF and Liberty views were
+  written again and name fac38f8, the databases, GDS, SPEF and the
+  partition's views kept 9797285's, and the 12 SDC checks again gave the
+  project SDC's slack.
+- Failing demonstrations on the flow's final files, in a clean clone of
+  fac38f8 on the same build: ``make -f scripts/checks.mk
+  own-checks-selftest OWN_SOURCE=flow`` refused 15 of 15 at the partition
+  level, and 15 of 15 with ``SELFTEST_LEVEL=bonaire_hsm
+  SELFTEST_CUT_CHAIN=19``.
+- CI on fac38f8 in a clean clone with an empty HOME: ``ci: 12 passed, 0
+  failed``, 563 s.

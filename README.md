@@ -54,11 +54,12 @@ hand-off:
   +8.1 ps at SS / FF. Scan shift of both levels, reset X-check, cell mix and
   routed wires against pins pass.
 - `make handoff` built the views of both levels at 9797285 with the tree
-  clean, and its 12 SDC checks give the project SDC's slack; its
-  scheduled-register table is repair-r7's list, so the hand-off's
-  `bonaire_hsm.skew_registers.tsv` is out of date until `make handoff` runs
-  again at a commit with release-r7's list. The failing demonstrations of
-  the own checks were not run on release-r7's files.
+  clean, and its 12 SDC checks give the project SDC's slack. It ran again
+  at fac38f8 on the same build, to take release-r7's scheduled-register
+  list: the databases, GDS, SPEF and the partition's LEF and Liberty views
+  keep 9797285's build, while the SDC, netlists, tables and the top's LEF
+  and Liberty views name fac38f8, and the 12 SDC checks again give the
+  project SDC's slack.
 
 The closing clock trims now run in rounds on their own extraction (run
 record release-r7, sections on the cause and trim-r1). repair-r7's second
@@ -276,8 +277,7 @@ Open:
 - The useful-skew pass bounds only port registers; with its 52 scheduled
   registers the `core_clk` skew is 93.7 ps at SS, inside 100.
 - The integration notes' text gives release 1.2's figures (release-r6);
-  their generated tables give release-r7's. The hand-off's scheduled-register
-  table is repair-r7's list (see Status).
+  their generated tables give release-r7's.
 - The locked bench cannot check the counter clear's cycle-exact rows (a
   clear and a count on one edge, a read one `cfg_clk_out` cycle before or
   after, back-to-back clears, a clear on the first edge after a core reset,
@@ -338,11 +338,13 @@ Open:
 | four-state reset check | pass | XCHECK PASS (own script) | release-r7 | 9797285 |
 | routed wires against pins, top | pass | PASS, 40,607 nets (own script) | release-r7 | 9797285 |
 | longest tie net, top | one tie cell a macro | 14.3 um routed, fanout 46 (request FIFO 2 write mask; 13 tie cells); not measured on release-r7 | repair-r7 | 8f6db50 |
-| CI (`.ci/run`, clean clone, empty HOME) | pass | ci: 12 passed, 0 failed, 609 s on 9797285 beside release-r7; later commits change documents, records and the scheduled-register list | ci | 9797285 |
+| CI (`.ci/run`, clean clone, empty HOME) | pass | ci: 12 passed, 0 failed, 563 s on fac38f8 (609 s on 9797285 beside release-r7) | ci | fac38f8 |
 
-The own checks' failing demonstrations were last run on repair-r7's files
-(15 of 15 refused at each level, and `pin-wires-selftest` refused), not on
-release-r7's.
+The own checks' failing demonstrations on release-r7's files (fac38f8, with
+release-r7's scheduled-register list): `make -f scripts/checks.mk
+own-checks-selftest OWN_SOURCE=flow` refused 15 of 15 at the partition level,
+and 15 of 15 with `SELFTEST_LEVEL=bonaire_hsm SELFTEST_CUT_CHAIN=19`.
+`pin-wires-selftest` was last run on repair-r7's files.
 
 Figures at the top rest on the macros' typical-only view with a 10%
 derate, so they are estimates. Release 1.2's figures (release-r6, 7f356bb)
@@ -362,8 +364,8 @@ blocks' arrangement and orientations, the outer channel, the gap of finding
 A1, the port rows) and their failing demonstration (layer 0's hit stores at
 release 1.1's place, `tests/cases/top_plan_a1_gap.tcl`),
 `signoff run --early` on the placed partition and the synthesized top, and
-the four-state reset check. It took 609 s in a clean clone of commit 9797285
-with an empty HOME, beside a layout run, and ends with `ci: 12 passed, 0
+the four-state reset check. It took 563 s in a clean clone of commit fac38f8
+with an empty HOME, and ends with `ci: 12 passed, 0
 failed`.
 
 `make signoff` rebuilds every level from the committed files to GDS and runs
