@@ -37,8 +37,8 @@ hand-off:
   (estimates); `core_clk` port skew 36.9 ps against 44.6; DRC and LVS clean;
   `lock`, `record`, `rtl` and `clocks` passed. The last closing pass at SS
   read +2.8 ps before its repair and aimed at 15 ps in its own view; the
-  routing of its changes took the rest. The locked pending list holds no
-  row for it.
+  routing of its changes took the rest. The locked pending list allows no
+  row for it (section Open).
 - Own checks 13 of 14 on the flow's final files: the skew schedule now
   passes (scheduled pins 10.5 ps off plan at SS, 12.9 ps at FF, against 15;
   the 42 scheduled registers within 8.3 / 0.0 ps), with the scheduled
@@ -255,7 +255,9 @@ Closed in release 1.2 (release-r6):
 - The flow writes no committed file: pictures go to `build/<level>/pictures/`
   and `make pictures` copies them into `runs/`.
 
-Open:
+Open (neither miss below has a row in `signoff/pending`: the locked
+pending list holds only `clock_skew`, and a row `bonaire_hsm:slack` or
+`flat_timing` makes `signoff lock` fail, as tried on this tree):
 - Top setup at func SS on release-r7: -3.4 ps at `tag_errors[15]` from
   `u_join_engine0`'s read pointer, one endpoint; sign-off `slack` fails,
   and the locked pending list allows no row for it. A closing setup pass
