@@ -83,6 +83,13 @@ set_input_delay {*}[at_mean_arrival cfg_clk] -max 356 [get_ports {scan_in[19]}]
 set_input_delay {*}[at_mean_arrival cfg_clk] -min 0 [get_ports {scan_in[19]}]
 set_output_delay {*}[at_mean_arrival cfg_clk] -max 356 [get_ports {scan_out[19]}]
 set_output_delay {*}[at_mean_arrival cfg_clk] -min 0 [get_ports {scan_out[19]}]
+# With scan_en held low every scan flop captures D and none captures SI, where the scan inputs
+# end. The kit's scan flops keep one setup check at SI without a condition on SE, which case
+# analysis leaves timed, so these setup checks time no capture. The scan inputs keep their delays
+# and hold checks here, and their setup is timed in shift mode. Flat timing shows on both levels'
+# netlists that every register pin that they reach is an SI pin whose SE is held at 0 in this
+# mode (scripts/flat_timing.tcl).
+set_false_path -setup -from [get_ports {scan_in[*]}]
 
 # resets
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]

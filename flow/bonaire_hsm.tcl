@@ -303,9 +303,6 @@ set eco(slew_margin) 10
 # routed shift pass (eco(passes) shift), which the top does not run; see close(scan_in_margin)
 set eco(scan_in_margin) {{scan_in[3] scan_in[7] scan_in[11] scan_in[15] scan_in[16] scan_in[17] scan_in[18]
   scan_in[19]} 150}
-# the partitions' core_clk chain heads, for setup in the mission passes at SS: ports, margin (ps),
-# the mission constraints' input budget (ps) and its clock (flow/scripts/close.tcl)
-set eco(scan_in_setup_margin) {{scan_in[3] scan_in[7] scan_in[11] scan_in[15]} 15 356 core_clk}
 
 # The routed repair runs its mission pass alone (two corners, after the routed trim). Its hold pass
 # at FF and its shift passes (eco(passes) hold and shift) are left to the closing passes, which
@@ -366,6 +363,10 @@ set close(skew_port_window) 30
 # last passes met +4.5 and +5.3 ps in their own view at the routed repair's 5 ps, and read -7.8
 # and -0.1 ps once their changes were routed.
 set close(setup_margin) 15
+# Rounds of the last setup repair at SS, after the heads pass (flow/scripts/setup_rounds.sh): each
+# measured on the extraction of its input, the best-measured database goes on. release-r7's last
+# closing pass gained 10.4 ps in its own view and lost 6.2 ps once its changes were routed.
+set close(setup_rounds) 3
 # More hold at the heads of the core_clk chains in the closing shift passes, per corner (ps). Flat
 # timing launches the scan ports from the early clock arrival at the register that the
 # constraints choose among all the chip's registers; the closing shift passes launch them from

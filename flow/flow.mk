@@ -359,7 +359,24 @@ build/bonaire_hsm/7_5_heads.odb: build/bonaire_hsm/stamps/heads.md5
 	  $(OPENROAD) -no_init -no_splash -exit flow/scripts/close.tcl > build/bonaire_hsm/logs/heads.log 2>&1 \
 	  || { tail -20 build/bonaire_hsm/logs/heads.log; exit 1; }
 	@grep -h "FLW-0030\|FLW-007[0-3]\|FLW-008[13]" build/bonaire_hsm/logs/heads.log || true
-final_in_bonaire_hsm := 7_5_heads
+
+# The top's last setup repair, after the heads pass: mission passes at SS in rounds, each measured
+# on the extraction of its input, and the best-measured database goes on
+# (flow/scripts/setup_rounds.sh), since a pass times the nets whose pins it changes without their
+# wires.
+setup_in_bonaire_hsm := 7_5_heads
+build/bonaire_hsm/stamps/setup.md5: FORCE build/bonaire_hsm/$(setup_in_bonaire_hsm).odb
+	@$(STAMP) $@ synth,floorplan,place,cts,route,trim,eco,close flow/bonaire_hsm.tcl \
+	  build/bonaire_hsm/$(setup_in_bonaire_hsm).odb constraints/bonaire_hsm.func.sdc $(BACK_SCRIPTS) \
+	  flow/scripts/eco_extract.tcl flow/scripts/reroute.tcl flow/scripts/close.tcl flow/scripts/useful_skew.tcl \
+	  flow/scripts/setup_rounds.sh
+
+build/bonaire_hsm/7_6_setup.odb: build/bonaire_hsm/stamps/setup.md5
+	@echo "bonaire_hsm: setup rounds func:SS"
+	@$(call flow_env,bonaire_hsm) OPENROAD=$(OPENROAD) flow/scripts/setup_rounds.sh $(setup_in_bonaire_hsm) 7_6_setup \
+	  setup > build/bonaire_hsm/logs/setup.log 2>&1 || { tail -20 build/bonaire_hsm/logs/setup.log; exit 1; }
+	@grep -h "FLW-0030\|setup rounds" build/bonaire_hsm/logs/setup.log build/bonaire_hsm/logs/setup_r*.log || true
+final_in_bonaire_hsm := 7_6_setup
 
 $(foreach level,hsm_layer bonaire_hsm,$(eval $(call back_end,$(level))))
 

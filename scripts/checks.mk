@@ -109,6 +109,10 @@ SELFTEST_CUT_CHAIN ?= 0
 own-checks-selftest:
 	@mkdir -p $(OWN_OUT)/selftest
 	@sed -e 's/-period 891.07/-period 445.5/' constraints/bonaire_hsm.func.sdc > $(OWN_OUT)/selftest/short_period.sdc
+	@sed -e 's/^set_case_analysis 0 \[get_ports scan_en\]/set_case_analysis 1 [get_ports scan_en]/' \
+	  constraints/bonaire_hsm.func.sdc > $(OWN_OUT)/selftest/scan_en_high.sdc
+	@grep -q '^set_case_analysis 1 \[get_ports scan_en\]' $(OWN_OUT)/selftest/scan_en_high.sdc \
+	  || { echo "own-checks-selftest: no case analysis of scan_en to change in constraints/bonaire_hsm.func.sdc"; exit 1; }
 	@rm -rf $(OWN_OUT)/selftest/changed_export; mkdir -p $(OWN_OUT)/selftest/changed_export/layout \
 	  $(OWN_OUT)/selftest/changed_export/parasitics
 	@{ echo "// one line more than the flow wrote"; cat $(BUILD_$(SELFTEST_LEVEL))/8_final.v; } \
@@ -125,6 +129,8 @@ own-checks-selftest:
 	@passed=0; failed=0; \
 	$(call own_refuse,flat_timing_short_period,$(call own_flat_env,SS) OUT=$(OWN_OUT)/selftest MODE=func CORNER=SS \
 	  SDC=$(OWN_OUT)/selftest/short_period.sdc $(OWN_STA) scripts/flat_timing.tcl,flat_timing: setup .*FAIL) \
+	$(call own_refuse,flat_timing_scan_en_high,$(call own_flat_env,SS) OUT=$(OWN_OUT)/selftest MODE=func CORNER=SS \
+	  SDC=$(OWN_OUT)/selftest/scan_en_high.sdc $(OWN_STA) scripts/flat_timing.tcl,scan inputs end only at SI.*FAIL) \
 	$(call own_refuse,clock_skew_moved_offset,$(call own_flat_env,SS) OUT=$(OWN_OUT)/selftest MODE=func CORNER=SS BAD_SCHEDULE=1 \
 	  $(OWN_STA) scripts/clock_skew.tcl,scheduled pins off plan .*FAIL) \
 	$(call own_refuse,clock_skew_moved_offset_FF,$(call own_flat_env,FF) OUT=$(OWN_OUT)/selftest MODE=func CORNER=FF BAD_SCHEDULE=1 \

@@ -60,41 +60,11 @@ if {$pass eq "shift"} {
     utl::info FLW 81 "close: $margin ps more hold at {$pattern} at $scene"
   }
 }
-# The partitions' core_clk chain heads get more setup in the mission passes at the slow corner: a
-# partition's timing view gives its scan inputs scalar setup constraints, blind to the slew of the
-# top's driver, and flat timing read two of them 9.3 and 7.0 ps worse than this view (route-r5:
-# scan_in[7] +7.6 ps here and -1.7 ps flat, scan_in[15] +17.4 and +10.4). The ports' input delay,
-# the mission constraints' budget from the register mean, grows by the margin; the worst slack
-# from them must then fall by exactly the margin, or the budget given here is not the constraints'.
-# The delay counts from the register that the constraints chose when they were read (sign-off's
-# sdc.tcl keeps it in ::clock_arrival::chosen), on the same extraction as sign-off.
-proc worst_slack_from {ports} {
-  set worst ""
-  foreach path_end [find_timing_paths -path_delay max -from $ports -group_path_count 1 -endpoint_path_count 1] {
-    set slack [sta::time_sta_ui [$path_end slack]]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-if {$pass eq "func" && $scene eq [lindex $cts(corners) 0] && [info exists eco(scan_in_setup_margin)]} {
-  lassign $eco(scan_in_setup_margin) pattern margin budget clock
-  set ports [get_ports $pattern]
-  set plain [worst_slack_from $ports]
-  set chosen [array names ::clock_arrival::chosen $clock,*]
-  if {[llength $chosen] != 1} {
-    utl::error FLW 79 "close: the constraints chose [llength $chosen] reference registers for $clock, want one"
-  }
-  set reference $::clock_arrival::chosen([lindex $chosen 0])
-  set_input_delay -clock $clock -reference_pin $reference -max [expr {$budget + $margin}] $ports
-  set tightened [worst_slack_from $ports]
-  if {$plain eq "" || $tightened eq "" || abs($plain - $tightened - $margin) > 0.05} {
-    utl::error FLW 77 "close: the setup margin at {$pattern} moved their worst slack from $plain to $tightened ps, not by $margin"
-  }
-  utl::info FLW 78 [format "close: setup at {%s} %.1f ps, %.1f with the %g ps margin" $pattern $plain $tightened $margin]
-}
 report_corner_slack ${tag}_before
+# FLOW_CLOSE_MEASURE: the figures above only (flow/scripts/setup_rounds.sh), nothing written
+if {[info exists ::env(FLOW_CLOSE_MEASURE)] && $::env(FLOW_CLOSE_MEASURE) eq "1"} {
+  exit
+}
 
 set block [ord::get_db_block]
 set before [placement_snapshot]
@@ -190,9 +160,15 @@ if {$pass eq "skew"} {
     # route-r5b met its -16.1 ps at SS by moving all nine hold buffers of the scan_in[18] path to
     # SLVT, which took 14 ps each off the shift hold that the shift passes had bought, and flat
     # shift hold at SS then missed by 7.5 ps with no shift pass after it.
+    # The stages after the closing passes (the setup rounds, flow/scripts/setup_rounds.sh) follow
+    # their shift passes and the heads pass.
     set kept {}
-    set index [regsub {^7_4_close} $target {}]
-    if {[lsearch -glob [lrange $close(passes) 0 [expr {$index - 2}]] shift:*] >= 0} {
+    if {[regexp {^7_4_close([0-9]+)$} $target -> index]} {
+      set after_shift [expr {[lsearch -glob [lrange $close(passes) 0 [expr {$index - 2}]] shift:*] >= 0}]
+    } else {
+      set after_shift 1
+    }
+    if {$after_shift} {
       foreach inst [$block getInsts] {
         if {[regexp {^hold[0-9]+$} [$inst getName]]} {
           lappend kept [$inst getName]
