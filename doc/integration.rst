@@ -237,7 +237,10 @@ The top has no link registers of its own, so its link budget counts from the
 312 ps inside, because the neighbor's readout crosses the spine and the
 trigger latency allows no retiming stage. The chip must deliver ``req_data``
 and ``req_valid`` within 579 ps and must not delay ``req_ready`` by more than
-579 ps.
+579 ps. In mission mode the ``scan_in`` budgets above bound hold only:
+with ``scan_en`` low no scan flop captures SI, so the mission constraints
+take the scan inputs' setup checks as false paths, and shift mode times
+their setup.
 
 In ``shift`` mode one test clock of 5000 ps drives ``core_clk`` and every
 ``lnk_clk_K``:

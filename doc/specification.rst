@@ -708,9 +708,7 @@ closing passes therefore repairs the shift hold at FF once more with 140 ps
 at the chain heads (``flow/bonaire_hsm_heads.tcl``, stage ``7_5_heads``). On
 repair-r7 it found 8 endpoints under the margin (-36.1 ps at worst in its
 view), inserted 28 hold buffers and routed 56 nets again; flat shift hold at
-FF then reads +4.7 ps, and the top's setup at SS, which also times the scan
-inputs' paths, went from +10.7 to +10.2 ps. The margin at SS stays at
-210 ps.
+FF then reads +4.7 ps. The margin at SS stays at 210 ps.
 
 The chain heads' hold repair at SS is the largest of any pass (21 buffers
 for -148.6 ps in route-r6), and the routing of the new buffers and of the
@@ -719,19 +717,37 @@ cells that moved for them took 27 ps of it away: close 7 left every head at
 -10.9 ps. The shift pass at SS therefore runs a second time, on the
 routing of the first, after the TT and FF passes.
 
-In mission mode the same paths end on the scan inputs of mission-mode
-registers, and the shift passes' hold buffers lengthen them, so a last
-mission pass at SS follows the shift passes. That pass keeps the hold
-buffers (the cells named ``hold<N>``) out of its setup repair: in route-r5b
-it met its -16.1 ps by moving all nine hold buffers of the ``scan_in[18]``
-path to SLVT, about 14 ps each, and flat shift hold at SS then missed by
-7.5 ps with no shift pass after it (two of the buffers went back to RVT by
-hand in route-r5c). A partition's timing view gives its scan inputs scalar
-setup constraints, blind to the slew of the top's driver, and flat timing
-read two partition heads 9.3 and 7.0 ps worse than the flow's view; the
-mission passes at SS therefore give the four partition heads 15 ps more
-input budget, counted from the reference register that the constraints
-chose.
+In mission mode ``scan_en`` is held low, so every scan flop captures D and
+no SI pin captures anything. The kit's scan flops keep one setup check at SI
+without a condition on SE, which case analysis leaves timed, so the mission
+constraints take the scan inputs' setup checks as false paths
+(``set_false_path -setup -from scan_in[*]``) and keep their delays and hold
+checks; shift mode times their setup at the test clock's 5 ns. The project's
+flat timing check shows the exception true on both levels' netlists: every
+end of a scan input's paths must be an SI pin whose SE is held at 0 in
+mission mode, or the check fails (its failing demonstration holds
+``scan_en`` high). Timed, these checks had met the shift passes' hold
+buffers, bought at FF and about 1.7 times as slow at SS: release-r7's flat
+timing missed mission setup at SS by 12.8 ps from ``scan_in[15]`` to
+partition 3's chain head, behind four of the heads pass's buffers.
+
+The shift passes' hold buffers and their routing also move mission paths
+(route-r8: +0.6 ps at SS after close 2, -0.8 ps after close 7), so the last
+closing passes are mission passes at SS. They keep the hold buffers (the
+cells named ``hold<N>``) out of their setup repair, since moving them to
+SLVT takes about 14 ps each off the shift hold that the shift passes bought
+(route-r5b).
+
+After the heads pass comes the last setup repair (stage ``7_6_setup``,
+``flow/scripts/setup_rounds.sh``): the mission pass at SS in up to three
+rounds (``close(setup_rounds)``), each measuring setup on the extraction of
+its input, changing nothing once the worst slack is at least 10 ps
+(``eco(slack_margin)``), and repairing otherwise. The last round's output is
+measured as well, and the database that measured best goes on. A pass times
+the nets whose pins it changed without their wires until they are routed
+again: release-r7's last closing pass read +13.2 ps at SS in its own view
+after one resize and pin swaps on nine cells, and -3.4 ps on the extraction
+of its output, which sign-off confirmed.
 
 Clock skew between the tree's leaves costs the top's longest paths. In
 route-r10 the worst path at SS, request queue 2's group tag to its read
