@@ -3,15 +3,15 @@ bonaire_hsm,bench_event_cycles,1048
 bonaire_hsm,cell_area_um2,5370.32
 bonaire_hsm,core_area_um2,43533.5
 bonaire_hsm,die_area_um2,44600.2
-bonaire_hsm,excepted_endpoints,24
-bonaire_hsm,exceptions,7
+bonaire_hsm,excepted_endpoints,44
+bonaire_hsm,exceptions,8
 bonaire_hsm,hold_slack_ns,0.010036
 bonaire_hsm,max_delays_ns,0.891
 bonaire_hsm,period_ns,0.89107
 bonaire_hsm,power_mw,136.713
 bonaire_hsm,setup_slack_ns,0.010246
 bonaire_hsm,synth_cells,30685
-bonaire_hsm,timed_endpoints,25971
+bonaire_hsm,timed_endpoints,25951
 bonaire_hsm,wire_length_um,291148
 bonaire_hsm-eco1,bench_event_cycles,1048
 bonaire_hsm-eco1,cell_area_um2,5030.86
