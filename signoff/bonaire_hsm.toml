@@ -68,6 +68,13 @@ from = ["lnk_rst_n_*"]
 modes = ["shift"]
 reason = "the link resets stay asynchronous in shift, are held inactive by the tester and are synchronized inside the layers"
 
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_layer*.scan_in"]
+modes = ["func"]
+reason = "scan_en is held low in mission mode, so no scan flop captures SI and the mission constraints take the scan inputs' setup as false paths (their hold stays timed); the own flat timing check shows that every end of their paths is an SI pin whose SE is held at 0"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
