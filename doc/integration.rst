@@ -10,12 +10,13 @@ what it gets at the pins. Ports, words and registers are specified in the
 Bonaire-HSM interface specification, and the planned clock offsets inside the
 block in the skew schedule.
 
-These notes describe release 1.2 (commit 7f356bb). Its top and its four
-partitions are rebuilt from an empty build folder and signed off under the
-release bars in every mode and corner (run release-r6, whose databases are
-byte for byte those of release-r4 and release-r5); the open items are listed in the project overview
-(Bonaire-HSM, sections Status and Open). Release 1.1 (commit fe6ac46) had
-the same partition and interfaces in a taller outline.
+These notes describe release 1.3. Its top and its four partitions are
+rebuilt from an empty build folder (run release-r8) and signed off under the
+release bars in every mode and corner; the top's sign-off that passed ran
+on that build's files at commit 781574a (run release-r8b). The open items
+are listed in the project overview (Bonaire-HSM, sections Status and Open).
+Release 1.2 (commit 7f356bb) had the same outline and pins, and release 1.1
+(commit fe6ac46) the same partition and interfaces in a taller outline.
 
 Tables that end with a source line are generated from the run that they name
 and are written again for each release.
@@ -101,14 +102,14 @@ the top. Both were measured by sign-off's static analysis:
      - run
    * - ``hsm_layer``
      - 1%
-     - 0.24%
-     - 0.22%
-     - signoff-r3
+     - 0.20% (1.4 mV)
+     - 0.20% (1.4 mV)
+     - release-r8
    * - ``bonaire_hsm``
      - 2%
      - 1.17% (8.2 mV)
-     - 1.23% (8.6 mV)
-     - release-r6
+     - 1.04% (7.3 mV)
+     - release-r8
 
 The top's figures use the budgeted macro power of 3 mW for each 256 x 32 and
 1.5 mW for each 32 x 46 macro, so they are estimates.

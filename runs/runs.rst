@@ -511,6 +511,36 @@ the macros' typical-only timing view are estimates.
      - 0
      - 5,363.7 (top); 3,030.3 (partition)
      - 9797285
+   * - setup-r1
+     - ``bonaire_hsm``
+     - the last setup repair in rounds on release-r7's heads pass database, at 4 threads: measured -3.4, +2.5, -1.3 and +4.6 ps, the last output went on; no later stage
+     - +4.6
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - not recorded
+     - 15db4ae
+   * - release-r8
+     - both
+     - both levels from an empty build folder under the release bars, and the hand-off (clone at 15db4ae, fast-forwarded to badbcfe during the top's global routing): ``hsm_layer`` SIGNOFF PASS (28); ``bonaire_hsm`` SIGNOFF FAIL (29 passed, ``crossings``: the scan inputs into the layers unlisted); own checks 14 of 14
+     - +4.6
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 5,363.7 (top); 3,030.3 (partition)
+     - badbcfe
+   * - release-r8b
+     - ``bonaire_hsm``
+     - ``signoff run --release`` whole on release-r8's files in a clean clone of 781574a, with the scan inputs' crossing entry: SIGNOFF PASS (30)
+     - +4.6
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 5,363.7
+     - 781574a
 
 Records: ``place-r1.rst`` (first placement of both levels), ``bench-r1.rst``
 (the workload against the join's throughput), ``mutants-r1.rst`` (mutants and
@@ -553,7 +583,8 @@ registers in the skew schedule, on release-r6's files) and ``bench-r2.rst``
 (the repairs' cases and mutants-r4) and ``repair-r1.rst`` (both levels laid
 out with the repairs, repair-r1 to repair-r7) and ``release-r7.rst`` (the
 cause of repair-r7's skew-schedule miss, trim-r1 and release-r7, release
-1.3 from an empty build folder).
+1.3 from an empty build folder) and ``release-r8.rst`` (the causes of
+release-r7's two misses, setup-r1, release-r8 and release-r8b).
 route-r5c is recorded in ``route-r5.rst``.
 
 signoff-r2 ran on a partition database built with commit 4893c7e. Later
