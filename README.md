@@ -320,7 +320,7 @@ Open (`signoff/pending` is empty: no check or target misses on release-r8's file
 | top die area | at most 45,400 um2 | 44,600.2 um2 (378.00 x 117.99 um) | release-r8 | badbcfe |
 | setup slack, `bonaire_hsm`, every mode and corner | 0 | +4.6 ps (func SS); +99.7 / +142.4 ps at TT / FF | release-r8 | badbcfe |
 | hold slack, `bonaire_hsm`, every mode and corner | 0 | +10.0 ps (func and shift FF); +28.9 / +16.6 ps at SS / TT | release-r8 | badbcfe |
-| `core_clk` port skew, top | 44.6 ps | 36.9 ps at SS (sign-off `clocks`) | release-r8 | badbcfe |
+| `core_clk` port skew, top | 44.6 ps | 36.2 ps at SS in func, 36.9 ps for the test clock in shift (sign-off `clocks`) | release-r8b | 781574a |
 | clock slew at register clock pins, top | 60 ps | 50.7 ps | release-r8 | badbcfe |
 | max slew, top | 0.32 ns | `electrical` passed, 13 of 13 | release-r8 | badbcfe |
 | hold-buffer area, top, routed | 10% | 178.6 um2, 3.33% (own script) | release-r8 | badbcfe |
@@ -338,7 +338,7 @@ Open (`signoff/pending` is empty: no check or target misses on release-r8's file
 | four-state reset check | pass | XCHECK PASS (own script) | release-r8 | badbcfe |
 | routed wires against pins, top | pass | PASS, 40,607 nets (own script) | release-r8 | badbcfe |
 | longest tie net, top | one tie cell a macro | 14.3 um routed, fanout 46 (request FIFO 2 write mask; 13 tie cells); not measured on release-r7 or release-r8 | repair-r7 | 8f6db50 |
-| CI (`.ci/run`, clean clone, empty HOME) | pass | ci: 12 passed, 0 failed, 574 s on 781574a (15db4ae: also passed, beside release-r8) | ci | 781574a |
+| CI (`.ci/run`, clean clone, empty HOME) | pass | ci: 12 passed, 0 failed, 540 s on b11a39a (574 s on 781574a; 15db4ae also passed, beside release-r8) | ci | b11a39a |
 
 The own checks' failing demonstrations on release-r8's files (badbcfe):
 `make -f scripts/checks.mk own-checks-selftest OWN_SOURCE=flow` refused 16
@@ -365,7 +365,7 @@ blocks' arrangement and orientations, the outer channel, the gap of finding
 A1, the port rows) and their failing demonstration (layer 0's hit stores at
 release 1.1's place, `tests/cases/top_plan_a1_gap.tcl`),
 `signoff run --early` on the placed partition and the synthesized top, and
-the four-state reset check. It took 574 s in a clean clone of commit 781574a
+the four-state reset check. It took 540 s in a clean clone of commit b11a39a
 with an empty HOME, and ends with `ci: 12 passed, 0
 failed`.
 
