@@ -276,8 +276,8 @@ Open (`signoff/pending` is empty: no check or target misses on release-r8's file
   sizes; two pins' SS and FF errors differ by 11 to 20 ps, which sizing
   cannot close; and the pins' targets move with the register mean, which
   the four partition pins move.
-- The useful-skew pass bounds only port registers; with its 52 scheduled
-  registers the `core_clk` skew is 93.7 ps at SS, inside 100.
+- The useful-skew pass bounds only port registers; with its 42 scheduled
+  registers the `core_clk` skew is 89.9 ps at SS, inside 100 (release-r8).
 - The locked bench cannot check the counter clear's cycle-exact rows (a
   clear and a count on one edge, a read one `cfg_clk_out` cycle before or
   after, back-to-back clears, a clear on the first edge after a core reset,
