@@ -11,10 +11,10 @@ Bonaire-HSM interface specification, and the planned clock offsets inside the
 block in the skew schedule.
 
 These notes describe release 1.3. Its top and its four partitions are
-rebuilt from an empty build folder (run release-r8) and signed off under the
-release bars in every mode and corner; the top's sign-off that passed ran
-on that build's files at commit 781574a (run release-r8b). The open items
-are listed in the project overview (Bonaire-HSM, sections Status and Open).
+rebuilt from an empty build folder at commit 63001db and signed off under
+the release bars in every mode and corner, in one run (release-r9). The
+open items are listed in the project overview (Bonaire-HSM, sections Status
+and Open).
 Release 1.2 (commit 7f356bb) had the same outline and pins, and release 1.1
 (commit fe6ac46) the same partition and interfaces in a taller outline.
 
@@ -104,12 +104,12 @@ the top. Both were measured by sign-off's static analysis:
      - 1%
      - 0.20% (1.4 mV)
      - 0.20% (1.4 mV)
-     - release-r8
+     - release-r9
    * - ``bonaire_hsm``
      - 2%
      - 1.17% (8.2 mV)
      - 1.04% (7.3 mV)
-     - release-r8
+     - release-r9
 
 The top's figures use the budgeted macro power of 3 mW for each 256 x 32 and
 1.5 mW for each 32 x 46 macro, so they are estimates.

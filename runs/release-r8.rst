@@ -1,5 +1,5 @@
-setup-r1 and release-r8: the top's last setup repair, the scan inputs' mission setup, and release 1.3
-======================================================================================================
+setup-r1, release-r8 and release-r9: the top's last setup repair, the scan inputs' mission setup, and release 1.3
+==================================================================================================================
 
 Causes of release-r7's two misses
 ---------------------------------
@@ -234,3 +234,83 @@ The partition's release-r8 sign-off and the top's release-r8b sign-off give
 SIGNOFF PASS on the files of one build from an empty folder, but no single
 ``make signoff`` run has given SIGNOFF PASS at both levels: a release run of
 781574a from an empty build folder has not been made.
+
+release-r9
+----------
+
+``make signoff SIGNOFF_FLAGS=--release; make handoff`` in a clean clone of
+commit 63001db beside the lock folder, with an empty build folder under
+/var/cache, started at 04:32. It differs from release-r8's inputs by the
+scan inputs' ``[[crossing]]`` entry of 781574a and by documents. Nothing
+else ran beside it until ``make handoff``, beside which the failing
+demonstrations ran (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - minutes from the start
+   * - partition built, with its timing views
+     - 26
+   * - ``hsm_layer`` sign-off (``--release``, 4 jobs)
+     - 38
+   * - top: clock tree
+     - 42
+   * - top: both layouts built (final stage and GDS)
+     - 185
+   * - own checks on the flow's final files
+     - 195
+   * - ``bonaire_hsm`` sign-off (``--release``, 6 jobs)
+     - 208
+   * - ``make handoff``
+     - 216
+
+Every line that the flow printed equals release-r8's, the trim rounds and
+the setup rounds among them (-3.405, +2.512 and -1.319 ps, then +4.597 ps
+on round 3's output, which went on). Both levels' final netlists and DEFs
+have release-r8's MD5 sums; the SPEF and GDS files differ only in their
+dates.
+
+Results:
+
+- ``hsm_layer``: **SIGNOFF PASS, 28 passed**, ``lock`` and ``record``
+  judged; setup +5.4 ps (func SS), hold +5.8 ps (shift FF), IR drop 0.20%
+  (VDD 0.195%, VSS 0.205%), power 2.99 mW.
+- ``bonaire_hsm``: **SIGNOFF PASS, 30 passed**, ``lock``, ``levels`` and
+  ``record`` judged; setup +4.597 ps at func SS, +99.7 / +142.4 ps at TT /
+  FF; hold +10.042 ps (FF), +28.9 / +16.6 ps at SS / TT; port skew
+  36.2 ps (func SS) and 36.9 ps (shift SS) against 44.6; 5,363.7 um2 of
+  cells, 38,759 placed cells, power 136.73 mW, IR drop 1.17% on VDD and
+  1.04% on VSS (estimates); 25,951 timed endpoints, 8 exceptions covering
+  44 endpoints. Sign-off's export equals the flow's final files at both
+  levels (``scripts/same_inputs.sh``).
+- Own checks: 14 of 14, every output file equal to release-r8's but for
+  the checkout's path in the simulators' logs: flat func setup +4.6 ps at
+  SS, the scan inputs' paths ending at 20 SI pins with SE held at 0, flat
+  hold +22.0 / +8.1 ps at SS / FF in both modes; scheduled pins 10.5 ps off
+  plan at SS and 12.9 ps at FF, the 42 scheduled registers within 8.3 /
+  0.0 ps; SLVT 12.48%, hold buffers 178.6 um2 (3.33%) at the top; scan
+  shift through 20 chains; XCHECK PASS; routed wires against pins on
+  40,607 nets.
+- ``make handoff`` built both levels' views at 63001db with the tree clean
+  in 8 minutes; its 12 SDC checks give the project SDC's slack (top func
+  SS: +4.597 ps setup, +28.852 ps hold with either constraint set). The
+  top's SS Liberty view differs from release-r8's in one table: the
+  falling-edge ``cfg_clk_out`` arc's ``cell_rise`` reads -441.0 to
+  -202.4 ps, where release-r8's read +207.3 to +445.8 ps from the same
+  layout. The hand-off's copy of the skew schedule document is the
+  checkout's, which named release-r8 until the documents were written again
+  from this run.
+- ``make -f scripts/checks.mk handoff-docs OWN_SOURCE=flow
+  HANDOFF_DOCS_RUN=build/own_checks HANDOFF_DOCS_RUN_NAME=release-r9`` in
+  the clone wrote the integration tables and the skew schedule again; only
+  the run's name changed in them.
+- Failing demonstrations on the flow's final files, in a clean clone of
+  acd921f (63001db with one README line changed) on release-r9's build,
+  beside ``make handoff``: ``make -f scripts/checks.mk own-checks-selftest
+  OWN_SOURCE=flow`` refused 16 of 16 at the partition level, and 16 of 16
+  with ``SELFTEST_LEVEL=bonaire_hsm SELFTEST_CUT_CHAIN=19``, flat timing
+  with ``scan_en`` held high in mission mode among them.
+- ``make -f scripts/checks.mk pin-wires-selftest SELFTEST_LEVEL=bonaire_hsm``
+  in the same clone refused the swapped pin pair on the top's final
+  database (``PIN WIRES FAIL``, 32 s).

@@ -541,6 +541,16 @@ the macros' typical-only timing view are estimates.
      - 0
      - 5,363.7
      - 781574a
+   * - release-r9
+     - both
+     - both levels from an empty build folder under the release bars in one ``make signoff`` run, and the hand-off (clean clone of 63001db): ``hsm_layer`` SIGNOFF PASS (28); ``bonaire_hsm`` SIGNOFF PASS (30); own checks 14 of 14; final netlists and DEFs byte for byte release-r8's
+     - +4.6
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 5,363.7 (top); 3,030.3 (partition)
+     - 63001db
 
 Records: ``place-r1.rst`` (first placement of both levels), ``bench-r1.rst``
 (the workload against the join's throughput), ``mutants-r1.rst`` (mutants and
@@ -584,7 +594,8 @@ registers in the skew schedule, on release-r6's files) and ``bench-r2.rst``
 out with the repairs, repair-r1 to repair-r7) and ``release-r7.rst`` (the
 cause of repair-r7's skew-schedule miss, trim-r1 and release-r7, release
 1.3 from an empty build folder) and ``release-r8.rst`` (the causes of
-release-r7's two misses, setup-r1, release-r8 and release-r8b).
+release-r7's two misses, setup-r1, release-r8, release-r8b and
+release-r9, release 1.3 signed off in one run).
 route-r5c is recorded in ``route-r5.rst``.
 
 signoff-r2 ran on a partition database built with commit 4893c7e. Later

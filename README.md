@@ -8,7 +8,7 @@ joins them with the road requests of the pattern-match neighbor into
 road-tagged hits for the track fitter. It is built in ASAP7 at a 1.12224 GHz
 core clock, with 16 memory macros.
 
-![bonaire_hsm as routed in release-r8 (the same picture as release-r7): the four partitions along the south edge, the hit-store macros above them, and at each edge the four FIFOs as a block of two columns by two rows in the hit-store band](runs/bonaire_hsm_final.png)
+![bonaire_hsm as routed in release-r9 (the same picture as release-r7 and release-r8): the four partitions along the south edge, the hit-store macros above them, and at each edge the four FIFOs as a block of two columns by two rows in the hit-store band](runs/bonaire_hsm_final.png)
 
 The specification is in `doc/`: the plan with its floorplan, clocking and
 budgets (`doc/specification.rst`), the ports, words and registers
@@ -18,44 +18,33 @@ protocol models (`doc/protocol_models.rst`) and the integration notes
 
 ## Status
 
-**Release 1.3 is built from an empty build folder in one run, release-r8.
-Every level gives SIGNOFF PASS on its files under the release bars, and the
-own checks pass, but the top's SIGNOFF PASS comes from a second sign-off run
-on those files, release-r8b. The rule is one `make signoff` run with SIGNOFF
-PASS at every level, so the design is not yet signed off by it. A release
-run of 781574a from an empty build folder is the step still open.**
-release-r8 ran
-`make signoff SIGNOFF_FLAGS=--release; make handoff` in a clean clone of
-commit 15db4ae with an empty build folder. While the top's flow was at
-global routing, the clone was fast-forwarded to badbcfe. That commit only
-adds the exception figures that sign-off recorded for the new constraints
-(`runs/signoff.csv`) and two documents, and no flow input changed. The top's
-sign-off in that run failed `crossings` alone. The scan inputs, whose
-mission setup is now a false path, counted as asynchronous inputs into the
-layers, and the sign-off configuration had no `[[crossing]]` entry for
-them. Commit 781574a adds the entry. `signoff run signoff/bonaire_hsm.toml
---release` then ran whole in a clean clone of 781574a on release-r8's build,
-with its out folder beside the partition's run (run release-r8b). release-r8 took 217 minutes to both layouts, 242 to the
-end of sign-off and 10 more for the hand-off:
-- **`hsm_layer`: SIGNOFF PASS, 28 passed** under the release bars (`lock`
-  and `record` judged): setup +5.4 ps (func SS), hold +5.8 ps (shift FF),
-  3,030.3 um2 of cells, IR drop 0.20%, power 2.99 mW. Its final netlist and
-  DEF are byte for byte release-r7's and repair-r5's.
-- **`bonaire_hsm`: SIGNOFF PASS, 30 passed (release-r8b)** under the release
-  bars, with `lock` and `record` judged: setup +4.6 ps (func SS), +99.7 /
-  +142.4 ps at TT / FF, hold +10.0 ps (FF), 5,363.7 um2 of cells, power
-  136.73 mW and IR drop 1.17% (estimates). In release-r8 itself, 29 passed
-  and `crossings` failed, with the same figures.
-- Own checks 14 of 14 on the flow's final files in release-r8. Flat timing
-  func setup is +4.6 ps at SS, at the same endpoint as sign-off's, and every
-  end of the scan inputs' paths is an SI pin whose SE is held at 0 (20 of
-  20). Flat hold is +22.0 / +8.1 ps at SS / FF in both modes. The scheduled
-  pins are 10.5 ps off plan at SS and 12.9 ps at FF, against 15, and the 42
+**Release 1.3 is signed off: one run, release-r9, gives SIGNOFF PASS at
+every level under the release bars, and the project's own checks pass.**
+release-r9 ran `make signoff SIGNOFF_FLAGS=--release; make handoff` in a
+clean clone of commit 63001db with an empty build folder: 208 minutes to the
+end of sign-off and 8 more for the hand-off (record runs/release-r8.rst,
+section release-r9):
+- **`hsm_layer`: SIGNOFF PASS, 28 passed** (`lock` and `record` judged):
+  setup +5.4 ps (func SS), hold +5.8 ps (shift FF), 3,030.3 um2 of cells,
+  IR drop 0.20%, power 2.99 mW.
+- **`bonaire_hsm`: SIGNOFF PASS, 30 passed** (`lock`, `levels` and
+  `record` judged): setup +4.6 ps (func SS), +99.7 / +142.4 ps at TT / FF,
+  hold +10.0 ps (FF), 5,363.7 um2 of cells, power 136.73 mW and IR drop
+  1.17% (estimates).
+- Own checks 14 of 14 on the flow's final files. Flat timing func setup is
+  +4.6 ps at SS, at the same endpoint as sign-off's, and every end of the
+  scan inputs' paths is an SI pin whose SE is held at 0 (20 of 20). Flat
+  hold is +22.0 / +8.1 ps at SS / FF in both modes. The scheduled pins are
+  10.5 ps off plan at SS and 12.9 ps at FF, against 15, and the 42
   scheduled registers are within 8.3 / 0.0 ps of their offsets. Scan shift
   of both levels, the reset X-check, the cell mix and the routed wires
-  against pins pass.
-- `make handoff` built the views of both levels at badbcfe with the tree
+  against pins pass. Sign-off's export equals the flow's final files at
+  both levels (`scripts/same_inputs.sh`).
+- `make handoff` built the views of both levels at 63001db with the tree
   clean, and its 12 SDC checks give the project SDC's slack.
+- Both levels' final netlists and DEFs are byte for byte those of
+  release-r8 (commit 15db4ae), whose top failed `crossings` alone for want
+  of the scan inputs' entry, which 781574a adds.
 
 Two changes since release-r7, each from one of its misses (run record
 release-r8):
@@ -70,7 +59,7 @@ release-r8):
   `flow/scripts/setup_rounds.sh`) runs the mission pass at SS in up to three
   rounds. Each round is measured on the extraction of its input, and the
   best-measured database goes on. release-r7's last closing pass read
-  +13.2 ps in its own view and -3.4 ps once routed. In release-r8 the
+  +13.2 ps in its own view and -3.4 ps once routed. In release-r9 the
   rounds measured -3.4, +2.5 and -1.3 ps, and +4.6 ps on the last output,
   which went on.
 
@@ -125,7 +114,7 @@ CI, and run at commit 40695fb (section Test command). Its development run
 eco-r5 gave SIGNOFF PASS at `bonaire_hsm-eco1` without the release bars; its
 release run was never made. The integration notes and their generated
 tables (`doc/integration_tables.rst`) and the skew schedule
-(`doc/skew_schedule.rst`) describe release-r8.
+(`doc/skew_schedule.rst`) describe release-r9.
 
 **Release 1.2 is commit 7f356bb**, rebuilt from an empty build folder and
 signed off under the release bars at both levels by run release-r6. The
@@ -187,8 +176,8 @@ Die outlines, as built:
 
 | level | die (um) | area (um2) | goal | run |
 |---|---|---|---|---|
-| `hsm_layer` | 85.86 x 57.24 (fixed) | 4,914.6 | 4,865 to 4,915 | release-r6, repair-r5, release-r7, release-r8 |
-| `bonaire_hsm` | 378.00 x 117.99 | 44,600.2 | at most 45,400 | release-r6, repair-r5, repair-r7, release-r7, release-r8 |
+| `hsm_layer` | 85.86 x 57.24 (fixed) | 4,914.6 | 4,865 to 4,915 | release-r6, repair-r5, release-r7, release-r8, release-r9 |
+| `bonaire_hsm` | 378.00 x 117.99 | 44,600.2 | at most 45,400 | release-r6, repair-r5, repair-r7, release-r7, release-r8, release-r9 |
 | `bonaire_hsm`, release 1.1 | 378.00 x 144.45 | 54,602.1 | at most 54,603 (release 1.1's lock) | release-r3 |
 
 **Release 1.1 is commit fe6ac46** (run release-r3) and **release 1.0 is
@@ -259,25 +248,20 @@ Closed in release 1.2 (release-r6):
 - The flow writes no committed file: pictures go to `build/<level>/pictures/`
   and `make pictures` copies them into `runs/`.
 
-Open (`signoff/pending` is empty: no check or target misses on release-r8's files):
-- No single `make signoff` run has yet given SIGNOFF PASS at every level
-  of release 1.3: release-r8's top failed `crossings` for want of the scan
-  inputs' entry, which 781574a adds, and release-r8b signed off the top on
-  release-r8's files. A release run of 781574a from an empty build folder
-  has not been made.
+Open (`signoff/pending` is empty: no check or target misses on release-r9's files):
 - The top's last setup margin is thin (+4.6 ps at func SS). The mission
   passes at SS time the nets whose pins they swap or whose cells they resize
   without their new wires, and their own view was 8.4 to 16.8 ps better than
-  the routed result in every round of setup-r1 and release-r8. The rounds
+  the routed result in every round of setup-r1, release-r8 and release-r9. The rounds
   choose among measured layouts, but they do not converge.
-- Skew schedule, met on release-r7 and release-r8 (10.5 / 12.9 ps): partition 3's chain
+- Skew schedule, met on release-r7, release-r8 and release-r9 (10.5 / 12.9 ps): partition 3's chain
   alternated between two sets of sizes in the trim rounds of trim-r1, each
   landing 14 to 24 ps off once routed, since the router's layers follow the
   sizes; two pins' SS and FF errors differ by 11 to 20 ps, which sizing
   cannot close; and the pins' targets move with the register mean, which
   the four partition pins move.
 - The useful-skew pass bounds only port registers; with its 42 scheduled
-  registers the `core_clk` skew is 89.9 ps at SS, inside 100 (release-r8).
+  registers the `core_clk` skew is 89.9 ps at SS, inside 100 (release-r9).
 - The locked bench cannot check the counter clear's cycle-exact rows (a
   clear and a count on one edge, a read one `cfg_clk_out` cycle before or
   after, back-to-back clears, a clear on the first edge after a core reset,
@@ -298,54 +282,58 @@ Open (`signoff/pending` is empty: no check or target misses on release-r8's file
 - The partition's routed repair keeps its two-corner session with the
   constraints read before the parasitics.
 - The hand-off Liberty views are not reproducible (`write_timing_model`
-  orders arcs differently from run to run, and one `cfg_clk_out` arc at SS
-  read nonsense in release 1.2's files).
+  orders arcs differently from run to run), and the falling-edge
+  `cfg_clk_out` arc of the top's SS view reads -441 to -202 ps in
+  release-r9's files, where release-r8's read +207 to +446 ps from the same
+  layout.
 
 ## Targets and measured results
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| sign-off, `hsm_layer` | SIGNOFF PASS | SIGNOFF PASS, 28 passed, release bars, `lock` and `record` judged | release-r8 | 15db4ae |
-| setup slack, `hsm_layer`, every mode and corner | 0 | +5.4 ps (func SS) | release-r8 | 15db4ae |
-| hold slack, `hsm_layer`, every mode and corner | 0 | +5.8 ps (shift FF); +8.2 ps in func | release-r8 | 15db4ae |
-| `core_clk` insertion inside `hsm_layer` | plan 250 ps | 121.4 ps mean at SS (sign-off's clock arrival) | release-r8 | 15db4ae |
-| hold-buffer area, `hsm_layer` | 8% | 170.3 um2, 5.62% (own script) | release-r8 | 15db4ae |
-| SLVT share, `hsm_layer` | 32% | 8.83% (own script) | release-r8 | 15db4ae |
-| static IR drop inside `hsm_layer` | 1% | 0.20% | release-r8 | 15db4ae |
-| partition outline | fixed, 58% | 85.86 x 57.24 um (4,914.6 um2); 66.2% routed | release-r8 | 15db4ae |
-| partition cells at synthesis | planned 18,000 | 17,974 | release-r8 | 15db4ae |
-| partition scan shift, four chains | pass | SCAN PASS, 3,406 flops, 1,166 shift cycles (own script) | release-r8 | 15db4ae |
-| top's own cells at synthesis | locked plan 26,000; `size` allows 39,000 | 30,685 (`size` passed) | release-r8 | badbcfe |
-| sign-off, `bonaire_hsm` | SIGNOFF PASS | SIGNOFF PASS, 30 passed, release bars, `lock` and `record` judged (release-r8 itself: 29 passed, `crossings` failed for want of the scan inputs' entry) | release-r8b on release-r8's files | 781574a |
-| top die area | at most 45,400 um2 | 44,600.2 um2 (378.00 x 117.99 um) | release-r8 | badbcfe |
-| setup slack, `bonaire_hsm`, every mode and corner | 0 | +4.6 ps (func SS); +99.7 / +142.4 ps at TT / FF | release-r8 | badbcfe |
-| hold slack, `bonaire_hsm`, every mode and corner | 0 | +10.0 ps (func and shift FF); +28.9 / +16.6 ps at SS / TT | release-r8 | badbcfe |
-| `core_clk` port skew, top | 44.6 ps | 36.2 ps at SS in func, 36.9 ps for the test clock in shift (sign-off `clocks`) | release-r8b | 781574a |
-| clock slew at register clock pins, top | 60 ps | 50.7 ps | release-r8 | badbcfe |
-| max slew, top | 0.32 ns | `electrical` passed, 13 of 13 | release-r8 | badbcfe |
-| hold-buffer area, top, routed | 10% | 178.6 um2, 3.33% (own script) | release-r8 | badbcfe |
-| SLVT share, top, routed | 32% | 12.48% (own script) | release-r8 | badbcfe |
-| scheduled clock pins against plan, top | 15 ps at SS and FF | 10.5 ps at SS (hit store 1's first buffer), 12.9 ps at FF (hit store 3's second buffer) (own script) | release-r8 | badbcfe |
-| join occupancy (`bench_event_cycles`) | 1,122 cycles | 1,048 (1,098 at most in `over_envelope`) | release-r8 | badbcfe |
-| mutants caught, all / control (top) | 85% / 70% | 29 of 30 / 19 of 20 | release-r8 | badbcfe |
-| mutants caught, all / control (partition) | 85% / 70% | 30 of 30 / 19 of 20 | release-r8 | 15db4ae |
-| line and branch coverage | 100% | 100% / 100% at both levels | release-r8 | badbcfe |
-| setup and hold at the top, flat timing | no violation | func setup +4.6 ps at SS; func hold +22.0 / +8.1 ps at SS / FF; shift hold +22.0 / +8.1 ps; scan inputs end only at SI pins with SE held at 0, 20 of 20 (own script) | release-r8 | badbcfe |
-| top scan shift, 20 chains | pass | SCAN PASS, 19,341 flops, 2,103 shift cycles (own script) | release-r8 | badbcfe |
-| `core_clk` skew across the hierarchy | 100 ps | unscheduled registers 53.7 ps at SS and 56.4 ps at FF; the 42 scheduled registers within 8.3 / 0.0 ps of their offsets (89.9 / 64.7 ps counted with them) | release-r8 | badbcfe |
-| insertion from the top ports, `core_clk` / `cfg_clk` | 595 / 714 ps | 438.4 / 355.7 ps at SS (own script) | release-r8 | badbcfe |
-| static IR drop per rail at the top | 2% | 1.17% at worst (estimate: typical-only macro views) | release-r8 | badbcfe |
-| four-state reset check | pass | XCHECK PASS (own script) | release-r8 | badbcfe |
-| routed wires against pins, top | pass | PASS, 40,607 nets (own script) | release-r8 | badbcfe |
-| longest tie net, top | one tie cell a macro | 14.3 um routed, fanout 46 (request FIFO 2 write mask; 13 tie cells); not measured on release-r7 or release-r8 | repair-r7 | 8f6db50 |
+| sign-off, `hsm_layer` | SIGNOFF PASS | SIGNOFF PASS, 28 passed, release bars, `lock` and `record` judged | release-r9 | 63001db |
+| setup slack, `hsm_layer`, every mode and corner | 0 | +5.4 ps (func SS) | release-r9 | 63001db |
+| hold slack, `hsm_layer`, every mode and corner | 0 | +5.8 ps (shift FF); +8.2 ps in func | release-r9 | 63001db |
+| `core_clk` insertion inside `hsm_layer` | plan 250 ps | 121.4 ps mean at SS (sign-off's clock arrival) | release-r9 | 63001db |
+| hold-buffer area, `hsm_layer` | 8% | 170.3 um2, 5.62% (own script) | release-r9 | 63001db |
+| SLVT share, `hsm_layer` | 32% | 8.83% (own script) | release-r9 | 63001db |
+| static IR drop inside `hsm_layer` | 1% | 0.20% | release-r9 | 63001db |
+| partition outline | fixed, 58% | 85.86 x 57.24 um (4,914.6 um2); 66.2% routed | release-r9 | 63001db |
+| partition cells at synthesis | planned 18,000 | 17,974 | release-r9 | 63001db |
+| partition scan shift, four chains | pass | SCAN PASS, 3,406 flops, 1,166 shift cycles (own script) | release-r9 | 63001db |
+| top's own cells at synthesis | locked plan 26,000; `size` allows 39,000 | 30,685 (`size` passed) | release-r9 | 63001db |
+| sign-off, `bonaire_hsm` | SIGNOFF PASS | SIGNOFF PASS, 30 passed, release bars, `lock`, `levels` and `record` judged | release-r9 | 63001db |
+| top die area | at most 45,400 um2 | 44,600.2 um2 (378.00 x 117.99 um) | release-r9 | 63001db |
+| setup slack, `bonaire_hsm`, every mode and corner | 0 | +4.6 ps (func SS); +99.7 / +142.4 ps at TT / FF | release-r9 | 63001db |
+| hold slack, `bonaire_hsm`, every mode and corner | 0 | +10.0 ps (func and shift FF); +28.9 / +16.6 ps at SS / TT | release-r9 | 63001db |
+| `core_clk` port skew, top | 44.6 ps | 36.2 ps at SS in func, 36.9 ps for the test clock in shift (sign-off `clocks`) | release-r9 | 63001db |
+| clock slew at register clock pins, top | 60 ps | 50.7 ps | release-r9 | 63001db |
+| max slew, top | 0.32 ns | `electrical` passed, 13 of 13 | release-r9 | 63001db |
+| hold-buffer area, top, routed | 10% | 178.6 um2, 3.33% (own script) | release-r9 | 63001db |
+| SLVT share, top, routed | 32% | 12.48% (own script) | release-r9 | 63001db |
+| scheduled clock pins against plan, top | 15 ps at SS and FF | 10.5 ps at SS (hit store 1's first buffer), 12.9 ps at FF (hit store 3's second buffer) (own script) | release-r9 | 63001db |
+| join occupancy (`bench_event_cycles`) | 1,122 cycles | 1,048 (1,098 at most in `over_envelope`) | release-r9 | 63001db |
+| mutants caught, all / control (top) | 85% / 70% | 29 of 30 / 19 of 20 | release-r9 | 63001db |
+| mutants caught, all / control (partition) | 85% / 70% | 30 of 30 / 19 of 20 | release-r9 | 63001db |
+| line and branch coverage | 100% | 100% / 100% at both levels | release-r9 | 63001db |
+| setup and hold at the top, flat timing | no violation | func setup +4.6 ps at SS; func hold +22.0 / +8.1 ps at SS / FF; shift hold +22.0 / +8.1 ps; scan inputs end only at SI pins with SE held at 0, 20 of 20 (own script) | release-r9 | 63001db |
+| top scan shift, 20 chains | pass | SCAN PASS, 19,341 flops, 2,103 shift cycles (own script) | release-r9 | 63001db |
+| `core_clk` skew across the hierarchy | 100 ps | unscheduled registers 53.7 ps at SS and 56.4 ps at FF; the 42 scheduled registers within 8.3 / 0.0 ps of their offsets (89.9 / 64.7 ps counted with them) | release-r9 | 63001db |
+| insertion from the top ports, `core_clk` / `cfg_clk` | 595 / 714 ps | 438.4 / 355.7 ps at SS (own script) | release-r9 | 63001db |
+| static IR drop per rail at the top | 2% | 1.17% at worst (estimate: typical-only macro views) | release-r9 | 63001db |
+| four-state reset check | pass | XCHECK PASS (own script) | release-r9 | 63001db |
+| routed wires against pins, top | pass | PASS, 40,607 nets (own script) | release-r9 | 63001db |
+| longest tie net, top | one tie cell a macro | 14.3 um routed, fanout 46 (request FIFO 2 write mask; 13 tie cells); not measured on release-r7, release-r8 or release-r9 | repair-r7 | 8f6db50 |
 | CI (`.ci/run`, clean clone, empty HOME) | pass | ci: 12 passed, 0 failed, 540 s on b11a39a (574 s on 781574a; 15db4ae also passed, beside release-r8) | ci | b11a39a |
 
-The own checks' failing demonstrations on release-r8's files (badbcfe):
+The own checks' failing demonstrations on release-r9's files (in a clean
+clone of acd921f, whose flow inputs are 63001db's, on release-r9's build):
 `make -f scripts/checks.mk own-checks-selftest OWN_SOURCE=flow` refused 16
 of 16 at the partition level, and 16 of 16 with `SELFTEST_LEVEL=bonaire_hsm
 SELFTEST_CUT_CHAIN=19`, among them flat timing with `scan_en` held high in
 mission mode.
-`pin-wires-selftest` was last run on repair-r7's files.
+`make -f scripts/checks.mk pin-wires-selftest SELFTEST_LEVEL=bonaire_hsm`
+refused the swapped pin pair on release-r9's top database.
 
 Figures at the top rest on the macros' typical-only view with a 10%
 derate, so they are estimates. Release 1.2's figures (release-r6, 7f356bb)
