@@ -324,7 +324,7 @@ Open (`signoff/pending` is empty: no check or target misses on release-r9's file
 | four-state reset check | pass | XCHECK PASS (own script) | release-r9 | 63001db |
 | routed wires against pins, top | pass | PASS, 40,607 nets (own script) | release-r9 | 63001db |
 | longest tie net, top | one tie cell a macro | 14.3 um routed, fanout 46 (request FIFO 2 write mask; 13 tie cells); not measured on release-r7, release-r8 or release-r9 | repair-r7 | 8f6db50 |
-| CI (`.ci/run`, clean clone, empty HOME) | pass | ci: 12 passed, 0 failed, 540 s on b11a39a (574 s on 781574a; 15db4ae also passed, beside release-r8) | ci | b11a39a |
+| CI (`.ci/run`, clean clone, empty HOME) | pass | ci: 12 passed, 0 failed, 491 s on 4467992 | ci | 4467992 |
 
 The own checks' failing demonstrations on release-r9's files (in a clean
 clone of acd921f, whose flow inputs are 63001db's, on release-r9's build):
@@ -353,7 +353,7 @@ blocks' arrangement and orientations, the outer channel, the gap of finding
 A1, the port rows) and their failing demonstration (layer 0's hit stores at
 release 1.1's place, `tests/cases/top_plan_a1_gap.tcl`),
 `signoff run --early` on the placed partition and the synthesized top, and
-the four-state reset check. It took 540 s in a clean clone of commit b11a39a
+the four-state reset check. It took 491 s in a clean clone of commit 4467992
 with an empty HOME, and ends with `ci: 12 passed, 0
 failed`.
 
