@@ -572,7 +572,10 @@ def case_normal(name='normal', seed=1, events=8, long_cycles=0):
         for n, strips in enumerate(trailer_without_header(layer, events + 1, tag)):
             layer.cover((tag + n) % 256, strips, misses=2)
         request_port(case, layer, events + 4, (tag + 2) % 256)
-    finish(case, events + 6)
+    for layer in case.layers:
+        tag = (base_tags[layer.k] + events + 6) % 256
+        removed_while_filling(case, layer, events + 7, tag)
+    finish(case, events + 7)
     return case
 
 
@@ -623,6 +626,30 @@ def request_port(case, layer, slot, tag):
         accepted, ready = port_accepts(words)
         case.op(gate_ps + 300 * CORE_PS, OP_REQUEST_COUNT, layer.k, words_before(layer, index),
                 accepted, int(ready))
+
+
+def removed_while_filling(case, layer, slot, tag, below=99):
+    """The join is idle when the event of the next group begins, so the event fills the buffer
+    that the join takes next. Its hits come on every link in 30 link cycles. The group's first
+    request and ``below`` more lie under the first stored hit and are offered from the time that
+    hit is stored. The request queue removes all but the first as they come, so the port has
+    taken every one of them, and req_ready is high, while the event is still filling. The
+    requests on the stored hits and the end word follow after that check."""
+    start = trigger_cycle(layer.k, slot)
+    first = layer.rng.randint(0x400, 0x800)
+    strips = layer.event(start, tag, slots(layer.rng, 30, start=first, step=3))
+    low = min(strips)
+    present = sorted(set(strips))
+    wanted = sorted(layer.rng.randrange(low) for _ in range(1 + below))
+    wanted += sorted(layer.rng.sample(present, 10))
+    # the first hit is stored within STORE_CYCLES of its link edge
+    gate_ps = edge_ps(layer.k, start + 2) + (STORE_CYCLES + 4) * CORE_PS
+    check_ps = gate_ps + (1 + below + 70) * CORE_PS
+    # the event's last hits reach the hit store after the check
+    assert check_ps + 40 * CORE_PS < edge_ps(layer.k, start + 30), (layer.k, slot)
+    index = layer.request(tag, [Request(s, layer.road()) for s in wanted], gate_ps=int(gate_ps),
+                          gates={1 + below: int(check_ps + 10 * CORE_PS)})
+    case.op(check_ps, OP_REQUEST_COUNT, layer.k, words_before(layer, index), 1 + below, 1)
 
 
 def blocked_overflow(layer, slot, tag, link, blocker):
@@ -851,9 +878,30 @@ def case_core_reset():
         layer.cover(last, strips, misses=3)
     case.axi_read(release_ps + 200_000, ADDR_STATUS, 0)
 
+    # a core reset after an event with hits past 256 in buffer 0, the buffer that fills first
+    # after a reset: the five events with hits since the last reset took buffers 0, 1, 0, 1, 0.
+    # The event after the reset has fewer than 256 hits, and its end word carries no overflow
+    # flag.
+    overflow_slot = reset_slot + 6
+    start_ps = edge_ps(0, trigger_cycle(0, overflow_slot)) + 2345
+    release_ps = start_ps + 10 * CORE_PS
+    case.op(start_ps, OP_CORE_RESET, 0, int(10 * CORE_PS))
+    for layer in case.layers:
+        tag = (bases[layer.k] + events + 3) % 256
+        strips = layer.event(trigger_cycle(layer.k, overflow_slot - 2), tag,
+                             slots(layer.rng, 8, start=layer.rng.randint(0, 200), step=5))
+        layer.cover(tag, strips, misses=3)
+        overflow_event(layer, overflow_slot - 1, (tag + 1) % 256, 4, read_limit=1000)
+        layer.resets.append(('core', start_ps, release_ps + 3 * LINK_PS))
+        layer.resume.append((len(layer.groups), start_ps))
+        after = (tag + 2) % 256
+        strips = layer.event(trigger_cycle(layer.k, overflow_slot + 1), after,
+                             slots(layer.rng, 8, fill=1.0, start=0x300, step=5))
+        layer.cover(after, strips, misses=3)
+
     for variant in ({'assert': -2}, {'assert': 1}, {'release': 3}, {'assert': -1, 'release': 1}):
         case.variants.append(variant)
-    finish(case, reset_slot + 3)
+    finish(case, overflow_slot + 1)
     return case
 
 
@@ -1758,7 +1806,7 @@ def small_event(layer, slot, tag):
     layer.cover(tag, strips, misses=3, limit=40, read_limit=50)
 
 
-def overflow_event(layer, slot, tag, extra):
+def overflow_event(layer, slot, tag, extra, read_limit=50):
     """256 + extra hits on the unmasked links, one superstrip a link cycle, so the last extra are
     dropped."""
     base = layer.rng.randint(0x100, 0x800)
@@ -1767,7 +1815,7 @@ def overflow_event(layer, slot, tag, extra):
     event_slots = [{j: base + m for j in links[:count - len(links) * m]}
                    for m in range(math.ceil(count / len(links)))]
     layer.event(trigger_cycle(layer.k, slot), tag, event_slots)
-    layer.request(tag, [Request(base, layer.road())], read_limit=50)
+    layer.request(tag, [Request(base, layer.road())], read_limit=read_limit)
 
 
 def cut_event(layer, slot, tag):
