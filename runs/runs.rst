@@ -595,7 +595,8 @@ out with the repairs, repair-r1 to repair-r7) and ``release-r7.rst`` (the
 cause of repair-r7's skew-schedule miss, trim-r1 and release-r7, release
 1.3 from an empty build folder) and ``release-r8.rst`` (the causes of
 release-r7's two misses, setup-r1, release-r8, release-r8b and
-release-r9, release 1.3 signed off in one run).
+release-r9, release 1.3 signed off in one run) and ``bench-r3.rst`` (two
+faults of the hit store that every run had passed, and their cases).
 route-r5c is recorded in ``route-r5.rst``.
 
 signoff-r2 ran on a partition database built with commit 4893c7e. Later
