@@ -57,7 +57,29 @@ lock,design,bench``: 19 of 19 bench items at the top, 16 of 16 in the
 partition), and ``bench_event_cycles`` stays 1,048. Each fault fails its run
 with four errors, one a layer. The mutants draw is unchanged: top 29 of 30 and
 19 of 20 with survivors 5 and 108, partition 30 of 30 and 19 of 20 with
-survivor 106; coverage passes at both levels. The partition's gate-level
-simulation of its synthesised netlist passes all twelve runs; the top's runs
-on netlists are part of release-r10. The requests that both runs had before
-are unchanged but for their random bits 31:30, which the added groups shift.
+survivor 106; coverage passes at both levels. The requests that both runs
+had before are unchanged but for their random bits 31:30, which the added
+groups shift.
+
+release-r10: the cases on netlists
+----------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release; make handoff`` in a clean clone of
+commit 043e3b9 with an empty build folder under /var/cache, started at
+08:25. On this machine the flow ran about 2.2 times slower than in
+release-r9: the partition and its views were built in 58 minutes (26 in
+release-r9) and the top's clock tree in 92 (42).
+
+- ``hsm_layer``: **SIGNOFF PASS, 28 passed**, ``lock`` and ``record``
+  judged, with release-r9's figures: setup +5.409 ps, hold +5.811 ps,
+  3,030.3 um2 of cells, power 2.9937 mW, 17,974 cells at synthesis.
+  ``gatesim`` passed 24 of 24: all twelve runs on the synthesised and on the
+  final netlist, each from three random starts and from all ones.
+- ``bonaire_hsm``: ``signoff run --only gatesim`` on the top's synthesised
+  netlist of this build, beside the flow (out folder ``gatesim_synth``):
+  all twelve runs passed from the four starts (12 of 13 items; the final
+  netlist's item failed because the layout did not exist yet).
+- The top's layout reached its fifth closing pass (``7_4_close4`` saved)
+  after 275 minutes, where release-r9 had both layouts built after 185, and
+  the run was stopped there. The top's final netlist therefore has not run
+  the two cases, and release-r10 signs off neither the top nor the release.

@@ -551,6 +551,16 @@ the macros' typical-only timing view are estimates.
      - 0
      - 5,363.7 (top); 3,030.3 (partition)
      - 63001db
+   * - release-r10
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--release`` from an empty build folder (clean clone of 043e3b9, the cases of bench-r3): ``hsm_layer`` SIGNOFF PASS (28) with release-r9's figures, gatesim 24 of 24; the top's synthesised netlist passes all twelve runs; the top stopped at its fifth closing pass, not signed off
+     - +5.4 (partition)
+     - 0 (partition)
+     - +5.8 (partition)
+     - 0 (partition)
+     - 0 (partition)
+     - 3,030.3 (partition)
+     - 043e3b9
 
 Records: ``place-r1.rst`` (first placement of both levels), ``bench-r1.rst``
 (the workload against the join's throughput), ``mutants-r1.rst`` (mutants and

@@ -46,6 +46,19 @@ section release-r9):
   release-r8 (commit 15db4ae), whose top failed `crossings` alone for want
   of the scan inputs' entry, which 781574a adds.
 
+Since release-r9 the testbench has two more cases, and the RTL, the
+constraints and the flow are unchanged (run record bench-r3). The `normal`
+run checks that the request queue removes requests under the first stored
+hit of the buffer that the join takes next while that buffer fills, and the
+`core_reset` run that an overflow flag does not outlive a core reset. Each
+catches a one-line fault of the hit store that every run had passed. At
+043e3b9 they pass on the RTL at both levels, on the partition's synthesised
+and final netlists, where run release-r10 signed the partition off again
+(SIGNOFF PASS, 28 passed, with release-r9's figures), and on the top's
+synthesised netlist. The top's final netlist has not run them: release-r10
+was stopped at the top's fifth closing pass, before its layout was
+complete.
+
 Two changes since release-r7, each from one of its misses (run record
 release-r8):
 - The mission constraints take the scan inputs' setup checks as false
@@ -249,6 +262,12 @@ Closed in release 1.2 (release-r6):
   and `make pictures` copies them into `runs/`.
 
 Open (`signoff/pending` is empty: no check or target misses on release-r9's files):
+- The top's final netlist has not run the two cases of bench-r3; release-r9
+  signed it off on the runs before them. On the machine of release-r10 the
+  flow runs about 2.2 times slower than in release-r9 (partition built in 58
+  minutes, 26 before, and the top's clock tree in 92, 42 before), so one
+  `make signoff` would take about 450 minutes there (an estimate from those
+  stages).
 - The top's last setup margin is thin (+4.6 ps at func SS). The mission
   passes at SS time the nets whose pins they swap or whose cells they resize
   without their new wires, and their own view was 8.4 to 16.8 ps better than
@@ -324,7 +343,7 @@ Open (`signoff/pending` is empty: no check or target misses on release-r9's file
 | four-state reset check | pass | XCHECK PASS (own script) | release-r9 | 63001db |
 | routed wires against pins, top | pass | PASS, 40,607 nets (own script) | release-r9 | 63001db |
 | longest tie net, top | one tie cell a macro | 14.3 um routed, fanout 46 (request FIFO 2 write mask; 13 tie cells); not measured on release-r7, release-r8 or release-r9 | repair-r7 | 8f6db50 |
-| CI (`.ci/run`, clean clone, empty HOME) | pass | ci: 12 passed, 0 failed, 491 s on 4467992 | ci | 4467992 |
+| CI (`.ci/run`, clean clone, empty HOME) | pass | ci: 12 passed, 0 failed, 794 s on 043e3b9 | ci | 043e3b9 |
 
 The own checks' failing demonstrations on release-r9's files (in a clean
 clone of acd921f, whose flow inputs are 63001db's, on release-r9's build):
