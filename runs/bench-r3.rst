@@ -79,7 +79,7 @@ release-r9) and the top's clock tree in 92 (42).
   netlist of this build, beside the flow (out folder ``gatesim_synth``):
   all twelve runs passed from the four starts (12 of 13 items; the final
   netlist's item failed because the layout did not exist yet).
-- The top's layout reached its fifth closing pass (``7_4_close4`` saved)
-  after 275 minutes, where release-r9 had both layouts built after 185, and
-  the run was stopped there. The top's final netlist therefore has not run
+- The top's layout reached its seventh closing pass (``7_4_close6`` saved)
+  after 291 minutes, where release-r9 had both layouts built after 185, and
+  the run was stopped during that pass. The top's final netlist therefore has not run
   the two cases, and release-r10 signs off neither the top nor the release.

@@ -553,7 +553,7 @@ the macros' typical-only timing view are estimates.
      - 63001db
    * - release-r10
      - both
-     - ``make signoff SIGNOFF_FLAGS=--release`` from an empty build folder (clean clone of 043e3b9, the cases of bench-r3): ``hsm_layer`` SIGNOFF PASS (28) with release-r9's figures, gatesim 24 of 24; the top's synthesised netlist passes all twelve runs; the top stopped at its fifth closing pass, not signed off
+     - ``make signoff SIGNOFF_FLAGS=--release`` from an empty build folder (clean clone of 043e3b9, the cases of bench-r3): ``hsm_layer`` SIGNOFF PASS (28) with release-r9's figures, gatesim 24 of 24; the top's synthesised netlist passes all twelve runs; the top stopped in its seventh closing pass, not signed off
      - +5.4 (partition)
      - 0 (partition)
      - +5.8 (partition)

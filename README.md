@@ -56,7 +56,7 @@ catches a one-line fault of the hit store that every run had passed. At
 and final netlists, where run release-r10 signed the partition off again
 (SIGNOFF PASS, 28 passed, with release-r9's figures), and on the top's
 synthesised netlist. The top's final netlist has not run them: release-r10
-was stopped at the top's fifth closing pass, before its layout was
+was stopped in the top's seventh closing pass, before its layout was
 complete.
 
 Two changes since release-r7, each from one of its misses (run record
